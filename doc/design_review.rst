@@ -1,0 +1,237 @@
+=======================
+Chofu-DEP design review
+=======================
+
+The plan was reviewed before design work by engineers who had no part in
+it. They were given the requirements and the plan only, worked concrete
+cases through it by reading and arithmetic, and reported only faults they
+could show with a failing case. A second review of the plan, done the same
+way, added five cases. Every finding that held was fixed in the
+specification before the RTL was written. This table keeps the result.
+
+Bench runs are named by their ``+test=`` name in the top-level testbench.
+Each run compares every image bit for bit with the reference model and
+fails on any difference. Model tests are the pytest cases beside the model.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 27 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - The time-of-flight offset had one sign for all events. Pairs (50, 120)
+       and (300, 400) both fall in view 5, but the direction from A to B
+       along the view's axis is opposite, so half of all events were
+       mirrored about the midpoint (10 bins off for a 5-bin offset).
+     - The offset is negated when ``b > a`` differs from ``a + b < 512``,
+       and the sign of ``t`` is defined (Chofu-DEP specification, section
+       Arithmetic).
+     - Bench run ``dr``, first part: 400 pairs, many with sums across 512,
+       then the same pairs swapped with ``t`` negated. Both images must
+       equal the model's. Model tests ``test_swapped_crystals_give_same_bin``
+       and ``test_sum_straddling_512_lands_where_geometry_says``.
+   * - DR-2
+     - serious
+     - Backprojection neighbours outside 0 to 63 wrapped. View 4 at 50.6
+       degrees maps pixel (0, 63) to column 75.8, which a 6-bit column turns
+       into 11, and a row of 64 could carry into the view bits. About 13% of
+       samples were affected.
+     - Bins outside the range read as zero, and bank addresses are formed
+       only from indices inside it.
+     - Bench run ``dr``, second part: counts only in edge rows and columns,
+       16 angles and gains that push samples past every edge. Model test
+       ``test_edges_read_as_zero_beyond_range``.
+   * - DR-3
+     - serious
+     - A credit depth of RTT/2 lost the cycle in which a bin meets its
+       bank's write slot, since a read at t and its write at t+2 share a
+       phase. With RTT 8 and depth 4 the deposit rate was 90.9% against the
+       required 99.9%.
+     - Replaced by the fix of SR-5 (depth 16).
+     - Bench run ``rate``: alternation between two partitions with one bank
+       each and with random banks (``deposit_rate_pct``).
+   * - DR-4
+     - minor
+     - The plan tied A_BIST_DLY, which neither SRAM macro has. A wrapper
+       written that way does not elaborate.
+     - A_DLY is tied to 1, A_BIST_DLY is not used.
+     - Every bench run elaborates the wrappers against the kit's macro
+       models. The sign-off ``macros`` check compares LEF, Liberty and model
+       pins.
+   * - DR-5
+     - serious
+     - The event FIFO's two sides had different resets. ``rst_n`` alone with
+       read pointer 20 and write pointer 23 let the write side run on during
+       the reset, and after the release the reader saw 24 entries in a
+       16-entry FIFO and replayed old events, possibly an old marker.
+       ``evt_rst_n`` alone replayed 12.
+     - Both sides are cleared at either reset and ``evt_tready`` is 0 until
+       both are out of reset. The way both sides are cleared was later
+       replaced by the hold protocol of SR-1.
+     - Bench runs ``rst_core``, ``rst_evt`` and ``rst_both``: each reset
+       alone in mid-traffic and both from random points, 400 ns long, with
+       an access in the first cycle after the release. Images are compared
+       with the model, so no event can be deposited twice.
+   * - DR-6
+     - serious
+     - Nothing cleared the banks after a reset. A mid-frame reset left old
+       counts for the next frame, and at power-up the banks held random
+       data.
+     - After every reset each partition clears its banks before it reports
+       idle, and the top dispatches nothing until all four are idle.
+     - Bench run ``rst_core``: reset in mid-pass, then a full frame compared
+       with the model. The sign-off ``gatesim`` check runs every bench run
+       from random and all-ones starts.
+   * - DR-7
+     - serious
+     - BIST start and end had no drain. Events arriving during the
+       10,240-cycle march were lost, SRAMs were accessed within a cycle of
+       A_BIST_EN changing, and the march left the crystal tables at zero.
+     - A BIST start drains like a frame marker, ``evt_tready`` is 0 for the
+       run, table and coefficient writes get SLVERR, each wrapper holds its
+       enables low in the cycle where A_BIST_EN changes, and the tables must
+       be reloaded.
+     - Bench run ``bist``: a start during a pass, a start with events
+       streaming, table and coefficient writes during the run, and a frame
+       after reloading the tables.
+   * - DR-8
+     - medium
+     - Registering every partition port would register ``scan_en`` and
+       ``test_mode``, which then shift with the chain data and stop every
+       partition chain when a 0 passes.
+     - Scan, test and reset nets cross the partition boundary unregistered.
+     - The scan shift simulation through every chain on the final netlists.
+       This script does not exist yet.
+   * - DR-9
+     - serious
+     - The partition outline had no margin against 1.6:1. The banks fix the
+       width near 1,620 um, so 56% holds within 1.6:1 only above about
+       315,000 um2 of cells, and a 60 um channel pushed a plausible netlist
+       to 1.625:1.
+     - The port channel is 40 um. ``KERNEL_TAPS`` is chosen for the cell
+       count nearest 17,000, preferring a value that keeps 56% within 1.6:1,
+       and otherwise 1.6:1 sets the outline and the utilization is reported
+       as a miss.
+     - ``make dep_partition-placed-check`` runs ``check_floorplan.py`` on
+       the placed partition: aspect, utilization within 1% of 56%, the 40 um
+       channel, halos and pins. The first synthesis run record does not exist
+       yet.
+   * - DR-10
+     - medium
+     - North-south supply current crosses the partitions on their TopMetal1
+       straps, which the partition's check feeds as ideal sources, so nobody
+       judged their width. With stock straps the top's whole 1.0% went on
+       them.
+     - Partition TopMetal1 at least 20% per rail. If the top's analysis
+       counts partition pins only as sinks, the top's own north-south
+       TopMetal1 is sized to carry the current alone.
+     - ``check_floorplan.py`` (in ``make dep_partition-placed-check``)
+       fails when either rail's TopMetal1 takes less than 20% of the width.
+       Early IR runs at both levels and the reported sum of the two drops do
+       not exist yet.
+   * - DR-11
+     - medium
+     - ``frame_cycles`` ran from the marker to the first pixel while the next
+       pass waited for the previous readout, so a sink taking one pixel in
+       three gave about 38,300 cycles against 36,000.
+     - Convolution may overlap the readout, only backprojection waits for
+       it, and ``frame_cycles`` is measured with the sink always ready.
+     - Bench run ``workload`` (``frame_cycles``) and bench run ``slow``,
+       which takes one pixel in three, checks that the next convolution
+       overlaps the readout and that no pixel is lost.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 27 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR-1
+     - serious
+     - With either reset clearing both FIFO sides asynchronously,
+       ``evt_rst_n`` falling just before a ``clk`` edge cleared the read
+       side while the lookup and the credit counter were running. One flop
+       could take the event and another not, so a credit was spent with no
+       bin sent and the next marker waited for ever. ``rst_n`` likewise
+       dropped ``evt_tready`` outside its input budget.
+     - A reset reaches the other domain only as a synchronized hold. Reads
+       or ``evt_tready`` stop on the local clock first, and only then are the
+       pointers cleared. The minimum reset length covers that sequence
+       (specification, section Resets).
+     - Bench runs ``rst_core``, ``rst_evt`` and ``rst_both`` at 400 ns, the
+       last with both resets at random points and random gaps. The sign-off
+       ``cdc`` check finds any unsynchronized crossing.
+   * - SR-2
+     - serious
+     - Deposition truncated a position to its bin while backprojection split
+       the rotated pixel centre into index and fraction without the half-bin
+       shift. A source at the centre of pixel 32 at angle 0 was shared
+       equally by pixels 31 and 32, and the error turned with each view, so
+       the image was blurred as well as shifted.
+     - One convention for both units. Bin ``n`` covers ``[n, n+1)`` with its
+       centre at ``n + 0.5``, and backprojection subtracts one half before
+       the split (the constant 31.5 x 2^15).
+     - Model test ``test_pixel_centre_source_returns_to_its_pixel``. Every
+       bench run compares the RTL with the model bit for bit.
+   * - SR-3
+     - serious
+     - An asynchronous ``rst_n`` near a ``clk`` edge moves a table's enable
+       and address pins inside their setup and hold window and can disturb
+       a stored word, and nothing reloaded the tables after a reset. The
+       crystal then had a wrong position in every later image, with no flag.
+     - ``rst_n`` clears ``CTRL.tables_loaded``, and software reloads both
+       tables before events are taken.
+     - Bench run ``rst_core``: ``CTRL`` reads 0 after the reset, the tables
+       are reloaded, and the event held at the input is taken only after
+       the bit is set.
+   * - SR-4
+     - serious
+     - After BIST the queued events were looked up in zeroed tables and
+       deposited near the centre as valid bins. Loading 512 entries takes at
+       least 10.24 us, in which the input delivers about 819 more events.
+       The same gap existed between power-up and the first table load.
+     - ``evt_tready`` and lookup are held off until ``tables_loaded`` is set
+       after a reset or BIST, and events queued at a BIST start are read and
+       discarded without being counted.
+     - Bench run ``bist``: a start with events streaming, ``evt_tready``
+       checked low until the tables are reloaded, and the next image
+       compared with the model. Bench run ``rst_core`` for the reset case.
+   * - SR-5
+     - serious
+     - With RTT 8 and depth 5, six events for one partition and then six
+       for the other gave 12 events in 18 cycles, 0.67 per cycle, below even
+       the 0.8 per cycle of the 80 MHz input. Random 50/50 traffic often has
+       six of eight events for one partition, and a rate run with strict
+       alternation passed anyway.
+     - Depth 16, at least RTT + 8, which absorbs a run of 16 same-partition
+       events at one per cycle while the partition drains at half rate
+       (specification, section Credit link).
+     - Bench run ``rate``: runs of 16 on one bank per partition
+       (``deposit_rate_grouped_pct``, held to 99.9% like
+       ``deposit_rate_pct``) and random 50/50 with random banks
+       (``deposit_rate_random_pct``, recorded only, since a random stream can
+       exceed the bound for a while). Bench run ``hot`` sends more than half
+       of the events to one partition and checks that the input is
+       back-pressured and nothing is lost.
+
+Status
+======
+
+The bench runs named above exist in the testbench and its case generator.
+No result of them, of the sign-off checks or of the flow is recorded in
+``runs/`` yet, so no row is marked as passed. The scan shift simulation,
+the first synthesis run record and the early IR runs do not exist yet.

@@ -1,0 +1,733 @@
+=======================
+Chofu-DEP specification
+=======================
+
+Chofu-DEP is the preview engine of a PET reconstruction chip. It takes
+time-of-flight coincidence events, deposits each one into one of sixteen
+64 x 64 view histo-images, filters every view along its line axis at the end
+of a frame and backprojects the sixteen views into one 64 x 64 image, which it
+streams out while the next frame is acquired. It is built in IHP SG13G2 at
+100 MHz as one top level (``chofu_dep``) and four identical hardened
+partitions (``dep_partition``). Partition ``p`` (0 to 3) is the instance
+``g_part[p].u_part`` of the top.
+
+The ports and registers, and the outcome of every request that can meet
+another on one address or resource, are given in the Chofu-DEP ports and
+registers document. This document gives the function, the arithmetic, the
+sequencing, the clocks and resets, and the floorplan with its derived sizes.
+
+Function
+========
+
+Events arrive on a 64-bit AXI4-Stream in the ``evt_clk`` domain. Each carries
+two 9-bit crystal indices ``a`` and ``b``, a signed 12-bit timing difference
+``t`` and a frame marker. The top processes one event per ``clk`` cycle:
+
+- The event crosses into the ``clk`` domain through an asynchronous FIFO.
+- Both crystal positions are looked up in the same cycle, in two copies of
+  the crystal table.
+- The midpoint of the two positions is formed, and the view (direction
+  class) is taken from ``a + b``.
+- The midpoint is rotated into the view's frame and moved along the line axis
+  by the timing difference times a programmable scale.
+- The result is a bin (view, row, column). A bin outside 64 x 64 is dropped
+  and counted, and every other bin is sent over a credit link to the
+  partition that owns the view.
+
+View ``v`` (0 to 15) belongs to partition ``v mod 4`` as its local view
+``v >> 2``, so neighbouring directions fall in different partitions. Each
+partition keeps its four views in four 1024 x 64 SRAM banks and increments a
+bin by read-modify-write with forwarding, one bin per cycle when successive
+bins go to different banks.
+
+A word with the frame marker set ends the frame and carries no event. The top
+then drains the credit links and starts the frame pass in all four partitions
+on one cycle. Each partition convolves its four views with their symmetric
+kernels, then steps through the 64 x 64 image in raster order, samples every
+local view bilinearly at the rotated pixel position, weights it and sums its
+four views into a partial sum. The top adds the four partial sums, which
+arrive in lockstep, writes the pixels into its image buffer and streams the
+image out on a 32-bit AXI4-Stream (``img_*``). The banks are cleared after
+the pass, and deposition of the next frame resumes.
+
+Crystal tables, view angles, kernels, weights, the timing scale, frame
+counters and the memory BIST are reached over AXI4-Lite on ``axil_aclk``.
+
+Arithmetic
+==========
+
+Every operation below is exact. The reference model and the RTL must agree
+bit for bit, and the testbench compares them. ``>>>`` is an
+arithmetic shift (floor division by a power of two on signed values), ``>>``
+a logical shift on unsigned values.
+
+Event
+-----
+
+The fields of the event word are listed in the Chofu-DEP ports and registers
+document, section Event stream. The timing difference ``t`` is the arrival
+time at crystal A minus the arrival time at crystal B, so a positive ``t``
+places the event from the midpoint towards crystal B.
+
+Position, view and offset
+-------------------------
+
+A crystal table word holds ``x = word[15:0]`` and ``y = word[31:16]``, signed,
+in units of 1/64 pixel relative to the image centre. With ``(xa, ya)`` and
+``(xb, yb)`` the entries of ``a`` and ``b``::
+
+    mx = (xa + xb) >>> 1            my = (ya + yb) >>> 1      (17-bit sums)
+    v  = ((a + b) mod 512) >> 5     p = v mod 4,  lv = v >> 2
+    u  = (c*mx + s*my) >>> 14       w = (c*my - s*mx) >>> 14
+    d  = +1 if (b > a) == (a + b < 512), else -1
+    te = d * t                      (13-bit signed)
+    off = (te * tof_scale) >>> 8    (tof_scale unsigned 16-bit)
+    u2 = u + off
+
+``c`` and ``s`` are the cosine and sine of view ``v`` (signed 16-bit, 14
+fraction bits, register VIEW_ROT). The view alone does not give the direction
+from crystal A to crystal B along the view's axis, because on a ring of 512
+crystals it flips with the carry of ``a + b`` and with the order of the pair.
+The sign ``d`` corrects for both, so ``(a, b, t)`` and ``(b, a, -t)`` always
+give the same bin.
+
+Bin
+---
+
+::
+
+    col = (u2 >>> 6) + 32           row = (w >>> 6) + 32
+
+Both are kept at full width. A bin with ``col`` or ``row`` outside 0 to 63 is
+dropped and counted in DROP_COUNT, never wrapped. In bin coordinates
+(position / 64 + 32) bin ``n`` covers ``[n, n+1)`` and its centre lies at
+``n + 0.5``. Backprojection uses the same convention.
+
+Deposition
+----------
+
+A deposited bin becomes ``count = min(count + 1, 65535)``.
+
+Convolution
+-----------
+
+Each row of view ``v`` is filtered along its columns with the view's
+symmetric kernel of ``KERNEL_TAPS`` taps (odd, 5 to 11, default 7). With
+``H = (KERNEL_TAPS - 1) / 2`` and coefficients ``h[0..H]`` (signed 16-bit, 14
+fraction bits, register KERNEL)::
+
+    acc  = h[0]*x[c] + sum over k = 1..H of h[k]*(x[c-k] + x[c+k])
+    y[c] = clamp(acc >>> 14, 0, 65535)
+
+``x`` is the row before filtering and reads as zero outside columns 0 to 63.
+The result is written back in place.
+
+Backprojection
+--------------
+
+Pixel ``(x, y)`` (``x`` the column, ``y`` the row) is visited in raster order,
+``y`` outer. For each local view with ``c``, ``s`` and weight ``weight_v``
+(unsigned 16-bit, register VIEW_WEIGHT)::
+
+    U = c*(2x - 63) + s*(2y - 63) + 1032192
+    W = c*(2y - 63) - s*(2x - 63) + 1032192
+    col0 = U >>> 15     fu = U[14:7]
+    row0 = W >>> 15     fw = W[14:7]
+
+The constant 1032192 is 31.5 x 2^15. The pixel centre lies at ``x - 31.5``
+from the image centre, so ``U / 2^15`` is the rotated centre in bin
+coordinates less one half. The half moves the sample point from bin centres
+to bin edges, so ``col0`` is the bin whose centre lies at or before the
+sample and ``fu`` the fraction towards the next one. A pixel centre that
+rotates exactly onto a bin centre takes that bin alone (``fu = 0``).
+
+The four bins ``b00 = (row0, col0)``, ``b01 = (row0, col0+1)``,
+``b10 = (row0+1, col0)`` and ``b11 = (row0+1, col0+1)`` are read, and a bin
+whose row or column lies outside 0 to 63 reads as zero. Addresses are formed
+only from indices inside that range, so a sample never wraps to the far edge
+or into the next view::
+
+    interp   = ((256-fu)(256-fw) b00 + fu(256-fw) b01
+                + (256-fu) fw b10 + fu fw b11) >> 16       (16 bits)
+    weighted = (interp * weight_v) >> 8                      (24 bits)
+    psum     = sum of weighted over local views 0..3         (26 bits)
+
+The partition computes ``U`` and ``W`` by incremental rotation. The result
+must equal the closed form above exactly at every pixel, which holds because
+every step adds an exact integer.
+
+Image
+-----
+
+The top forms ``pixel = psum0 + psum1 + psum2 + psum3`` (28 bits) and sends it
+zero-extended to 32 bits.
+
+Widths
+------
+
+The ranges below follow from the formulas and the register widths. They are
+the least widths at which no intermediate overflows.
+
+======================  ==========================  ===========
+value                   range                       bits
+======================  ==========================  ===========
+``mx``, ``my``          -32768 to 32767             16 signed
+``u``, ``w``            within 2^17 in magnitude    19 signed
+``te``                  -2047 to 2048               13 signed
+``off``                 -524025 to 524280           20 signed
+``u2``                  -655097 to 655352           21 signed
+``acc`` (11 taps)       below 2^35 in magnitude     36 signed
+``U``, ``W``            -3096576 to 5160960         24 signed
+``col0``, ``row0``      -95 to 157                  9 signed
+``pixel``               below 2^28                  28
+======================  ==========================  ===========
+
+Memories and bank mapping
+=========================
+
+======================  ==================================  =====  =====================================
+group                   macro                               count  use
+======================  ==================================  =====  =====================================
+partition banks         RM_IHPSG13_1P_1024x64_c2_bm_bist    4 x 4  view histo-images, 4 bins a word
+crystal tables          RM_IHPSG13_1P_512x32_c2_bm_bist     2      one copy for each crystal of a pair
+image buffers           RM_IHPSG13_1P_1024x64_c2_bm_bist    2      one 64 x 64 image, 32 bits a pixel
+======================  ==================================  =====  =====================================
+
+Every macro sits behind a wrapper (``rtl/common``) that ties A_DLY to 1 and
+drives A_BIST_CLK from the A_CLK net, because the Liberty times A_DOUT only
+from A_CLK. The macro has no A_BIST_DLY pin. Clock to A_DOUT is 7.3 ns
+(1024 x 64) and 6.4 ns (512 x 32) at the slow corner, so A_DOUT goes straight
+into a flop with no logic in between. The wrapper holds A_MEN and A_BIST_MEN
+low in the cycle where A_BIST_EN changes.
+
+Partition banks
+---------------
+
+Bin (local view ``v``, row ``r``, column ``c``) lies in
+
+- bank ``2*r[0] + c[0]``,
+- word ``{v[1:0], r[5:1], c[5:3]}``,
+- lane ``c[2:1]``, bits ``16L+15:16L`` of the word.
+
+The four bins of any 2 x 2 neighbourhood differ in row and column parity, so
+they lie in four different banks and one read of each bank returns all four.
+A row of one view is 32 even columns in one bank and 32 odd columns in its
+neighbour, eight words each.
+
+Deposition reads the word at cycle t, registers A_DOUT at t+1, increments
+the lane with saturation in the cycle after that and writes at t+2. The
+forwarding compare lies in the same cycle as the increment. A read issued
+while an earlier write to the same word has not landed takes the written
+word from the forwarding register instead of A_DOUT. Because a read at t and
+its write at t+2 share the port's phase, one bank serves one bin every
+second cycle, and bins to other banks proceed in parallel.
+
+Image buffers
+-------------
+
+Pixel ``(x, y)`` goes to image buffer ``y[5]``, word ``{y[4:0], x[5:1]}``,
+bits 31:0 for ``x[0] = 0`` and bits 63:32 for ``x[0] = 1``, written with the
+bit mask.
+
+Frame sequence
+==============
+
+Normal operation runs as follows.
+
+1. Deposition. Events are read from the event FIFO, one per cycle, and their
+   bins are dispatched. Each partition holds up to 16 bins in its input FIFO
+   and returns one credit for every entry it frees.
+2. Drain. When the frame marker reaches dispatch, dispatch stops, and the
+   events behind it wait in the event pipeline and the FIFO. Events ahead of
+   the marker complete. The top waits until every credit has returned and
+   every partition has reported ``ctl_idle`` for several cycles, and then
+   takes the marker.
+3. Convolution. The top pulses ``ctl_frame_start`` to all four partitions on
+   one cycle. Each convolves its four views and raises ``ctl_conv_done``.
+4. Backprojection. When all four report ``ctl_conv_done`` and the readout of
+   the previous image has finished, the top pulses ``ctl_bp_start`` to all
+   four on one cycle. The four partial-sum streams arrive in lockstep, one
+   pixel every four cycles, and the top adds them without buffering and
+   writes the pixels into the image buffer.
+5. Clear. Each partition writes all four banks to zero in 1,024 cycles and
+   then raises ``ctl_idle``.
+6. Readout. Once the last pixel of the pass is in the image buffer the image
+   is streamed on ``img_*`` in raster order, ``img_tlast`` on pixel
+   (63, 63).
+7. Resume. When all four partitions are idle again the pass is complete.
+   FRAME_COUNT increments and dispatch resumes, even while the image is still
+   being read out.
+
+The event input is back-pressured from the marker until the clear has
+finished. Events arriving meanwhile wait in the event FIFO and, once it is
+full, at ``evt_tready``. They belong to the next frame. A frame with no
+events gives an image of zeros, and back-to-back markers give one pass each.
+
+The image buffer holds one image, so only the backprojection of the next
+frame waits for the readout. Its convolution may overlap the readout. A slow
+image sink therefore delays the next backprojection but never the next
+deposition or convolution.
+
+After every reset and after BIST each partition clears its banks before it
+reports idle, and the top dispatches nothing until all four are idle.
+
+Cycle budgets
+=============
+
+Convolution and backprojection must finish within 36,000 ``clk`` cycles of
+the frame marker. The bench figure ``frame_cycles`` measures it, from the
+marker's handshake at ``evt_tready`` to the first image pixel, with the image
+sink always ready.
+
+- Convolution produces two outputs a cycle. Four views of 64 x 64 bins are
+  16,384 outputs, so 8,192 cycles. Rows follow one another without a gap,
+  since zero padding at the row ends is applied by masking the window, so
+  the only overhead is the pipeline (10 cycles at 7 taps in ``dep_conv``),
+  8,202 cycles in all.
+- Backprojection visits 4,096 pixels on four cycles each, 16,384 cycles, plus
+  4 cycles to set up the rotation and the pipeline latency.
+- The clear takes 1,024 cycles. It is not on the path from a marker to its
+  first pixel, but a marker that arrives while the previous clear runs waits
+  for it.
+- The drain costs the event pipeline depth, at most 16 bins per partition
+  at half rate, the credit round trip and a few cycles of quiet link, under
+  100 cycles.
+
+The sum is about 8,202 + 16,396 + 1,024 + 100, so 25,700 cycles, which leaves
+about 10,300 cycles (29%) against the 36,000.
+
+Backprojection latency, from a pixel's last bank address to its partial sum
+at the partition's ``psum_data`` port, is at most 10 cycles and exactly the
+same in all four partitions. The figure of the RTL is given in the
+Chofu-DEP ports and registers document, section Partial sums. The top adds the four
+streams without a buffer, so equal latency is a functional requirement, not a
+timing one.
+
+Credit link
+===========
+
+The bin link from the top to a partition has one register stage on the
+spine in each direction, between the top's port register and the
+partition's input register, and the same on the way back for ``bin_credit``.
+The round trip RTT counts the cycles from the top spending a credit to the
+credit returning to its counter when the partition pops the bin at once. The
+RTT of the RTL is given in the Chofu-DEP ports and registers document,
+section Credit link. The partition's input FIFO holds ``D = 16`` entries and
+the top's counter starts at 16.
+
+Depth
+-----
+
+We size ``D`` for runs of same-partition events, not for strict alternation.
+A partition whose bins all fall in one bank drains one bin every two cycles.
+While the top sends it one event per cycle, its outstanding credits grow by
+one every cycle until the first credit returns after RTT cycles, and by one
+every two cycles after that. A run of N events into an idle partition
+therefore peaks at ``(RTT + N) / 2`` outstanding credits. If the partition is
+still draining a backlog when the run starts, the credits in flight on the
+return path add up to ``RTT / 2``. Both cases stay within
+
+::
+
+    D >= RTT + N / 2
+
+and with ``D = 16`` and ``RTT <= 8`` this gives ``N = 16``. The RTL's RTT is
+7, one cycle inside the bound. We guarantee one
+event per cycle for any stream in which no partition receives more than
+``n / 2 + 8`` of any ``n`` consecutive events. A run of 16 events for one
+partition, followed by at least as many for the others, is the largest burst
+this allows. Longer runs, or more than half of the events to one partition,
+back-pressure the input and lose nothing. The margin between the exact peak
+(12 credits at RTT 7) and 16 also covers the cycle a bin loses when it meets
+its bank's write slot.
+
+Strict alternation never leaves more than ``RTT / 2 + 1`` bins in a
+partition, so it passes at a depth that fails on real traffic. With RTT 8
+and D 5, six events for one partition and then six for the other give 12
+events in 18 cycles (0.67 per cycle), less even than the 0.8 per cycle that
+an 80 MHz input delivers, and random 50/50 traffic often holds six of eight
+events for one partition. The throughput is therefore measured on three
+streams: strict alternation (``deposit_rate_pct``), runs of 16
+(``deposit_rate_grouped_pct``) and random 50/50 (``deposit_rate_random_pct``).
+The first two are held to the specification's 99.9%. A random stream can
+exceed ``n / 2 + 8`` for a while, so its rate is recorded only.
+
+Note that a random 50/50 stream whose bins all fall in one bank loads each
+partition at exactly its drain rate, so no finite depth keeps it at one event
+per cycle. The random run must use bins spread over the banks, as real data
+is, and the grouped run covers the one-bank case.
+
+Clocks
+======
+
+==============  ======================================  =======  ========================================
+clock           source                                  period   notes
+==============  ======================================  =======  ========================================
+``clk``         port ``clk``                            10 ns    core
+``cfg_clk``     clock gate ``u_cfg_gate`` on ``clk``    20 ns    configuration, synchronous to ``clk``
+``axil_aclk``   output port, ``cfg_clk`` forwarded      20 ns    clock of the AXI4-Lite master
+``evt_clk``     port ``evt_clk``                        12.5 ns  event input, asynchronous to ``clk``
+==============  ======================================  =======  ========================================
+
+The enable of ``u_cfg_gate`` toggles every ``clk`` cycle, so ``cfg_clk``
+passes every second ``clk`` pulse. It is declared as a generated clock on the
+gate's output with edges 1, 2 and 5 of ``clk``, so it rises with every
+second rising edge of ``clk`` and is high for 5 ns of its 20 ns. Its test
+enable is ``test_mode``, so in test mode every ``clk`` pulse passes.
+``axil_aclk`` is declared as a generated clock on its port, and the AXI4-Lite
+budgets of 10 ns in and out are counted from that pin.
+
+``evt_clk`` meets ``clk`` only in the event FIFO (Gray-coded pointers through
+two-flop synchronizers) and in the single-bit hold, reset and
+``tables_loaded`` synchronizers described under Resets. Every other
+functional clock gate is an ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``.
+
+Setup uncertainty is 0.3 ns and hold uncertainty 50 ps on every clock in
+every mode, with 5% OCV.
+
+Port timing
+-----------
+
+The budgets are the specification's limits. They are counted from the mean
+clock arrival at the port registers, and for AXI4-Lite from the
+``axil_aclk`` pin.
+
+======================  ==============  ==========  ==========
+ports                   clock           input       output
+======================  ==============  ==========  ==========
+``evt_*``               ``evt_clk``     5.6 ns      5.6 ns
+``img_*``               ``clk``         4.0 ns      4.0 ns
+``axil_*``              ``axil_aclk``   10 ns       10 ns
+======================  ==============  ==========  ==========
+
+Every top input is driven by an ``sg13g2_buf_4``, as at the edge of the
+neighbouring block, and the clock inputs by an ``sg13g2_buf_8``. Every top
+output drives 10 fF, one such buffer's input over a short wire. The
+partition's ports see an ``sg13g2_buf_4`` and 20 fF, and keep 2 ns between a
+pin and its port register, because the spine stage outside takes the rest of
+the period. Reset, scan and ``test_mode`` cross the partition boundary
+without a port register, and the period is split evenly between the two
+levels for them.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` and ``cfg_clk`` domains, the AXI4-Lite interface
+included. ``evt_rst_n`` resets the ``evt_clk`` domain. Each asserts
+asynchronously in its own domain and is released through a two-flop reset
+synchronizer in that domain. The partitions receive the top's synchronized
+core reset on their ``rst_n`` port as a direct net. In test mode the
+synchronizers are bypassed, so the reset pins control every flop directly.
+
+Event FIFO
+----------
+
+Neither reset clears the other domain's side of the event FIFO
+asynchronously. A reset reaches the other side only as a synchronized hold,
+and the pointers change only on their own clock, so no flop on the far side
+samples a pointer, flag or data bit that changes asynchronously while it is
+in use. The one exception is the read pointer, which the core reset clears
+at once. The write side can see that change only in the few cycles before
+its own hold arrives, and every event then in the FIFO is dropped anyway.
+
+- On the ``clk`` side, ``rd_hold`` is set while the core reset is active or
+  while ``evt_rst_n`` is seen low through a two-flop synchronizer on ``clk``.
+  Reads stop while ``rd_hold`` is set. The registered ``rd_hold_q`` is sent
+  to the ``evt_clk`` side.
+- On the ``evt_clk`` side, ``wr_hold`` is set while ``evt_rst_n`` or
+  ``rst_n``, each through a two-flop synchronizer on ``evt_clk``, is low.
+  ``evt_tready`` is a flop that clears on the first ``evt_clk`` edge of
+  ``wr_hold``, and ``evt_rst_n`` also clears it at once through the
+  ``evt_clk`` domain's own reset synchronizer. The registered ``wr_hold_q``
+  is sent to the ``clk`` side.
+- The write pointer clears when ``wr_hold`` is set and the synchronized
+  ``rd_hold_q`` is seen. The read pointer clears when ``rd_hold`` is set and
+  the synchronized ``wr_hold_q`` is seen, or by the core reset.
+- A write needs neither ``wr_hold`` nor the synchronized ``rd_hold_q``. A
+  read needs neither ``rd_hold`` nor the synchronized ``wr_hold_q``.
+- ``evt_tready`` rises only when both sides are out of hold and
+  ``tables_loaded`` is set.
+
+Events held in the FIFO at a reset are dropped, and are not counted as
+drops. Events already read into the ``clk``-side pipeline complete normally
+when ``evt_rst_n`` alone is asserted.
+
+Each reset alone
+----------------
+
+When ``rst_n`` alone is asserted in mid-traffic:
+
+- Every ``clk`` and ``cfg_clk`` flop with a reset clears at once, in the top
+  and in the partitions, and every register returns to its reset value.
+- ``tables_loaded`` clears. ``evt_tready`` stays low after the release until
+  software has reloaded both crystal tables and set the bit again.
+- ``evt_tready`` falls on an ``evt_clk`` edge two to three cycles after the
+  assertion. Events accepted in those cycles are dropped with the rest of the
+  FIFO.
+- Bins in the partitions' FIFOs, the frame being deposited, a pass in
+  progress and the image being read out are lost. ``img_tvalid`` falls at
+  once, and the next image starts again at pixel (0, 0).
+- An AXI4-Lite transaction in progress is lost without a response.
+- After the release each partition clears its banks (1,024 cycles) before it
+  reports idle.
+
+When ``evt_rst_n`` alone is asserted in mid-traffic:
+
+- ``evt_tready`` falls at once.
+- The ``clk`` side stops reading the FIFO at the next ``clk`` edge after the
+  synchronized assertion. Events already read complete and are deposited.
+- Events still in the FIFO are dropped, a frame marker among them included,
+  so the current frame goes on collecting events after the release.
+- Tables, registers, counts, a pass in progress and the readout are not
+  affected.
+
+Both together reset both domains, and every event in flight or held is
+dropped.
+
+Minimum length
+--------------
+
+Each reset must be held low for at least 32 cycles of the slower of ``clk``
+and ``evt_clk`` (400 ns), with both clocks running. The FIFO protocol needs
+at most 8 of them: three to synchronize the assertion into the other domain,
+one to register the hold, three to synchronize it back and one to clear the
+pointer. The other flops are cleared asynchronously. We specify four times
+that figure so that a pulse timed in either clock, or stretched by a slow
+supervisor, is always long enough. A shorter pulse is outside this
+specification.
+
+An access in the first cycle after a release works. The AXI4-Lite ports are
+ready only when their logic is out of reset, and ``evt_tready`` is high only
+when both FIFO sides are out of hold and the tables are loaded. No port
+accepts a transfer while the logic behind it is in reset.
+
+Crystal tables after reset
+--------------------------
+
+An asynchronous ``rst_n`` near a ``clk`` edge can move the flops that drive a
+table's A_MEN, A_WEN and address inside the macro's setup and hold window and
+disturb a stored word. ``rst_n`` therefore invalidates both crystal tables.
+``CTRL.tables_loaded`` clears, and software must write all 512 entries and
+set the bit again before events are processed. The same holds after BIST,
+which leaves the tables at zero. While ``tables_loaded`` is 0, ``evt_tready``
+is 0 and no lookup is made. Loading 512 entries at one AXI4-Lite write per
+20 ns cycle takes at least 10.24 us.
+
+Modes and BIST
+==============
+
+========  ===================================  =========  ===========  =============
+mode      clocks                               scan_en    test_mode    use
+========  ===================================  =========  ===========  =============
+func      functional                           0          0            operation
+shift     every clock 40 ns                    1          1            scan shift
+bist      functional                           0          0            memory BIST
+========  ===================================  =========  ===========  =============
+
+Full scan covers the design, with four chains in each partition and four in
+the top (one of them in the ``evt_clk`` domain), twenty in all. Scan,
+``test_mode`` and the partition reset cross the partition boundary as direct
+nets, since a registered ``scan_en`` would shift with the chain data. No
+chain ends on the first stage of a synchronizer.
+
+The BIST controller in the top runs one March C- on all 20 SRAMs at once
+through their BIST ports over 1,024 addresses::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+The 512 x 32 tables are enabled for addresses 0 to 511 only. A run takes
+10 x 1,024 = 10,240 cycles of march, plus the drain before it, two guard
+cycles on each side of the march, and 14 cycles after ``bist_en`` falls for
+the last fail flags to return from the partitions.
+
+1. A BIST start waits for a running pass, its readout and its clear to
+   finish.
+2. Reads of events for deposition stop, and the design drains like a frame
+   marker (credits back, partitions idle, readout done).
+3. Events still in the event FIFO are read and discarded. They are neither
+   deposited nor counted as drops, and a frame marker among them starts no
+   pass. ``evt_tready`` stays 0 for the whole run.
+4. ``bist_en`` rises, two cycles pass, the march runs, two cycles pass,
+   ``bist_en`` falls, and at least two cycles pass before any functional
+   access.
+5. ``bist_done`` is set, ``tables_loaded`` stays 0, and every SRAM holds
+   zero.
+
+Read data is compared beside each SRAM, inside the partitions for their
+banks. The 20 sticky fail flags and the done flag are read over AXI4-Lite.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is drawn in its own frame with every pin on the south edge.
+Banks 0 and 1 lie along the north edge in R0, pins facing south. Banks 2 and
+3 sit in the south-west and south-east corners in MX, pins facing north.
+Between banks 2 and 3 a port channel 40 um wide runs from the south edge to
+the logic band between the two bank rows. Each bank's address and data
+registers lie along its pin edge, and the shared datapaths in the middle of
+the band.
+
+The banks fix the width. The core holds two banks of 784.48 um and the
+40 um channel, a whole number of 0.48 um sites, and the die adds 10 sites at
+the west and east edges and one 3.78 um row at the north and south edges::
+
+    core width  = 2 x 784.48 + 40            = 1,608.96 um
+    die width W = 1,608.96 + 2 x 4.80        = 1,618.56 um
+
+Utilization is the standard-cell area after scan insertion (fill and decap
+excluded) over the core area less the four bank outlines, 4 x 784.48 x
+336.46 = 1,055,785 um2. At 56% the core height follows from the cell area
+``A_cells``, rounded up to whole rows::
+
+    core height = (A_cells / 0.56 + 1,055,785) / 1,608.96
+    die height H = core height + 2 x 3.78
+
+The aspect ratio ``W / H`` may not exceed 1.6, so ``H >= 1,011.60 um``. The
+core height must then be at least 266 rows (1,005.48 um, H = 1,013.04 um,
+1.598:1), and the outline stays within 1.6:1 at 56% only while
+
+::
+
+    A_cells >= 0.56 x (1,608.96 x 1,005.48 - 1,055,785) = 314,700 um2
+
+which is 18.5 um2 a cell at 17,000 cells. Every further 1% of cell area adds
+about 3.5 um of height. The band between the bank rows is the core height
+less 2 x 336.46 um, 332.6 um at the least height. Each bank has a 5 um halo
+without rows, and the channel below the band has no rows, since it carries
+only the port wiring.
+
+``KERNEL_TAPS`` is chosen after the first synthesis as the value whose cell
+count after scan comes nearest 17,000. Where two values come about equally
+near, the one that keeps 56% within 1.6:1 is taken. If none does, 1.6:1 sets
+the outline and the utilization below 56% is reported as a miss with its
+figure. The floorplan step computes the outline by the formulas above from
+the netlist after scan replacement and warns when 1.6:1 binds. The final
+figures are taken from the first synthesis run record:
+
+==============================  =================================  ================
+figure                          derivation                         value
+==============================  =================================  ================
+cell area after scan            first synthesis run                not yet run
+``KERNEL_TAPS``                 cell count nearest 17,000          not yet chosen
+height ``H``                    formula above                      follows
+aspect ratio                    ``W / H``, at most 1.6             follows
+utilization                     56%, or less if 1.6:1 binds        follows
+==============================  =================================  ================
+
+The partition has 153 pins, all in the port channel:
+
+==============================  =====
+group                           pins
+==============================  =====
+credit link                     16
+frame control                   4
+partial sums                    27
+register bus                    73
+BIST                            21
+clock, reset, test and scan     12
+==============================  =====
+
+They sit on Metal2 and Metal4, which run north-south, on a 0.48 um track
+pitch with 1 um kept clear next to each bank. That leaves 79 tracks, each
+carrying one Metal2 and one Metal4 pin, so 158 places for 153 pins. Each pin
+leaves straight north to the band. This is the tightest figure of the
+floorplan, and a port added to the partition needs a wider channel. The
+groups run from west to east in the order register bus, clock and test,
+credit link, frame control, partial sums and BIST.
+
+Spare-cell groups with tied inputs lie on a grid fine enough that every logic
+cell is within 100 um of one. Decap fills the row gaps before detailed
+routing.
+
+Top
+---
+
+Partition 0 lies north-west (R0), partition 1 north-east (R0), partition 2
+south-west (MX) and partition 3 south-east (MX), so every partition's pin
+channel faces the east-west spine between the two rows. The gap between the
+west and east partitions is 40 um and holds no logic. The event stream and
+AXI4-Lite enter at the west end of the spine and the image stream leaves at
+its east end.
+
+From west to east the spine holds the west ports, the event FIFO, the
+registers and the crystal tables, then the event arithmetic and the dispatch
+to partitions 0 and 2 at their pin channels, then the partial-sum adder and
+the image buffers, then the dispatch to partitions 1 and 3
+and the readout at the east edge. No spine macro sits in front of a
+partition's pin channel. The long spine nets get their register stage and
+antenna diodes at the partition inputs.
+
+The spine's height ``S`` is set by its macros. The pin channel of partition 0
+starts 789.28 um from its west edge, and two crystal tables side by side
+(2 x 416.64 um) would cross it, so the tables are stacked with their pins
+facing a 100 um logic band between them. With 20 um of clearance to the
+partitions on either side::
+
+    S = 2 x 191.34 + 100 + 2 x 20 = 522.68 um, 139 rows, 525.42 um
+
+The two image buffers (784.48 x 336.46 um) sit side by side in the
+1,618.56 um between the two pin channels, with 49.6 um to spare, and fit in
+that height. A 40 um margin at the west and east edges holds the ports and
+the top's own north-south TopMetal1 straps. At the least partition height
+the die is
+
+::
+
+    width  = 2 x 1,618.56 + 40 + 2 x 40 = 3,357.12 um
+    height = 2 x 1,013.04 + 525.42      = 2,551.50 um
+
+about 8.6 mm2. The margin is checked against the IR budget in the first IR
+run (see IR budget).
+
+Layers and power grid
+---------------------
+
+Partitions route signals on Metal1 to Metal5, with their grid on Metal5
+(east-west, crossing the banks' Metal4 supply pins) and TopMetal1
+(north-south). The partition's TopMetal1 straps are its supply pins, and it
+routes no signal on TopMetal1. The top routes signals on Metal1 to Metal5,
+with TopMetal2 straps east-west over the whole die, joined to the partitions'
+TopMetal1 pins, and TopMetal1 straps north-south where the top owns that
+layer (the spine, the 40 um gap and the west and east margins). Each rail
+enters at six TopMetal2 pins, three on the north edge and three on the
+south. They are the sources of the IR analysis.
+
+IR budget
+---------
+
+Static drop is linear in current. The limit of 2% at 1.25 times the power of
+the backprojection pass is therefore 2% / 1.25 = 1.6% at the measured
+backprojection power. We give 1.0% to the top and 0.6% to the partition, and
+the project reports their sum against 1.6%. Power is taken at the slow corner
+(1.08 V, so 10.8 mV and 6.5 mV) over the backprojection window of the
+workload run (``bp_start_ns`` to ``bp_end_ns``).
+
+The taps are on the north and south edges and TopMetal2 runs east-west, so
+all north-south current crosses the partitions on their TopMetal1 straps.
+The partition's own IR check feeds those straps as ideal sources and never
+sees their resistance. Their width is therefore set from the top's share, and
+we make them at least 20% of TopMetal1 per rail (10 um straps at a 50 um
+pitch for each rail). With sheet resistance
+0.021 ohm/sq, a strap share ``f`` over the partition height and width gives
+
+::
+
+    R = 0.021 x H / (f x W)
+    drop at the spine edge = R x (I_p / 2 + I_s / 4)
+
+for a partition current ``I_p`` spread over its height and a spine current
+``I_s`` fed a quarter through each partition. The stock straps
+(2.2 um at 75.6 um, f = 2.9%) give R = 0.45 ohm and reach the whole 10.8 mV
+share at 24 mA. At f = 20% R is 0.066 ohm and the same drop needs 165 mA.
+Two rails at 20% fill 40% of TopMetal1, inside the layer's density window of
+25% to 70%.
+
+How the top's analysis treats the partitions' TopMetal1 pins is found with a
+first grid and estimated power in the first placement runs. If it counts
+them only as sinks, the top's own north-south TopMetal1 in the margins, the
+gap and the spine must carry the current alone, and the margins are
+widened for it by the same formula.

@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and a two-flop release.
+module rst_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic sync_meta;
+  logic sync_q;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      sync_meta <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      sync_meta <= 1'b1;
+      sync_q <= sync_meta;
+    end
+  end
+
+  // Scan needs every flop's reset straight from the pin
+  assign rst_n_out = test_mode ? rst_n_in : sync_q;
+
+endmodule

@@ -1,0 +1,132 @@
+// Deposition read-modify-write on the four banks, with a two-entry queue per bank.
+module dep_deposit (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              enable,
+  input  logic [13:0]       fifo_head,
+  input  logic              fifo_not_empty,
+  output logic              fifo_pop,
+  input  logic [3:0][63:0]  dout_q,
+  output logic [3:0]        bank_men,
+  output logic [3:0]        bank_wen,
+  output logic [3:0]        bank_ren,
+  output logic [3:0][9:0]   bank_addr,
+  output logic [3:0][63:0]  bank_din,
+  output logic              busy
+);
+
+  logic [1:0]  head_bank;
+  logic [11:0] head_entry;
+  logic [3:0]  queue_push;
+  logic [3:0]  read_go;
+
+  logic [3:0][1:0]  queue_count_q;
+  logic [3:0][11:0] queue_first_q;    // {word address, lane}
+  logic [3:0][11:0] queue_second_q;
+
+  logic [3:0]       read_valid_q;     // read sampled at the last edge
+  logic [3:0][11:0] read_entry_q;
+  logic [3:0]       update_valid_q;   // read data in dout_q, write this cycle
+  logic [3:0][11:0] update_entry_q;
+  logic [3:0]       forward_valid_q;  // write sampled at the last edge
+  logic [3:0][9:0]  forward_addr_q;
+  logic [3:0][63:0] forward_word_q;
+
+  logic [3:0]       forward_hit;
+  logic [3:0][63:0] base_word;
+  logic [3:0][15:0] base_count;
+  logic [3:0][15:0] new_count;
+  logic [3:0][63:0] new_word;
+
+  // Dispatch from the FIFO head
+  assign head_bank = {fifo_head[6], fifo_head[0]};
+  assign head_entry = {fifo_head[13:12], fifo_head[11:7], fifo_head[5:3], fifo_head[2:1]};
+  assign fifo_pop = enable & fifo_not_empty & (queue_count_q[head_bank] != 2'd2);
+
+  always_comb begin
+    queue_push = '0;
+    queue_push[head_bank] = fifo_pop;
+  end
+
+  // A read at t owns the port again at t+2 for its write.
+  assign read_go[0] = (queue_count_q[0] != 2'd0) & ~update_valid_q[0];
+  assign read_go[1] = (queue_count_q[1] != 2'd0) & ~update_valid_q[1];
+  assign read_go[2] = (queue_count_q[2] != 2'd0) & ~update_valid_q[2];
+  assign read_go[3] = (queue_count_q[3] != 2'd0) & ~update_valid_q[3];
+
+  // Bank queues
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (queue_push[b] && !read_go[b]) begin
+          queue_count_q[b] <= queue_count_q[b] + 2'd1;
+        end else if (read_go[b] && !queue_push[b]) begin
+          queue_count_q[b] <= queue_count_q[b] - 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (read_go[b]) begin
+        queue_first_q[b] <= (queue_count_q[b] == 2'd2) ? queue_second_q[b] : head_entry;
+      end else if (queue_push[b] && queue_count_q[b] == 2'd0) begin
+        queue_first_q[b] <= head_entry;
+      end
+      if (queue_push[b]) begin
+        queue_second_q[b] <= head_entry;
+      end
+    end
+  end
+
+  // Read, update and forward stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_q <= '0;
+      update_valid_q <= '0;
+      forward_valid_q <= '0;
+    end else begin
+      read_valid_q <= read_go;
+      update_valid_q <= read_valid_q;
+      forward_valid_q <= update_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_entry_q <= queue_first_q;
+    update_entry_q <= read_entry_q;
+    for (int b = 0; b < 4; b++) begin
+      forward_addr_q[b] <= update_entry_q[b][11:2];
+    end
+    forward_word_q <= new_word;
+  end
+
+  // Saturating increment with forwarding of the write still in flight
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      forward_hit[b] = forward_valid_q[b] & (forward_addr_q[b] == update_entry_q[b][11:2]);
+      base_word[b] = forward_hit[b] ? forward_word_q[b] : dout_q[b];
+      base_count[b] = base_word[b][16*update_entry_q[b][1:0] +: 16];
+      new_count[b] = (base_count[b] == 16'hffff) ? base_count[b] : base_count[b] + 16'd1;
+      new_word[b] = base_word[b];
+      new_word[b][16*update_entry_q[b][1:0] +: 16] = new_count[b];
+    end
+  end
+
+  // Bank requests
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_men[b] = read_go[b] | update_valid_q[b];
+      bank_wen[b] = update_valid_q[b];
+      bank_ren[b] = read_go[b];
+      bank_addr[b] = update_valid_q[b] ? update_entry_q[b][11:2] : queue_first_q[b][11:2];
+      bank_din[b] = new_word[b];
+    end
+  end
+
+  assign busy = (|queue_count_q) | (|read_valid_q) | (|update_valid_q);
+
+endmodule
