@@ -37,6 +37,7 @@ module frame_ctrl (
   logic        frame_start_q;
   logic        bp_start_q;
   logic [31:0] frame_count_q;
+  logic        open_q;
 
   // Quiet link
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,6 +51,19 @@ module frame_ctrl (
   end
 
   assign quiet = (quiet_q == QUIET_CYCLES) & credits_full & all_idle;
+
+  // Deposition window
+  // Partitions drop idle while they hold bins, so idle gates only the opening
+  // of the window, after reset and after each pass's bank clear.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q <= 1'b0;
+    end else if (state_q != RUN || marker_take) begin
+      open_q <= 1'b0;
+    end else if (all_idle) begin
+      open_q <= 1'b1;
+    end
+  end
 
   // Pass sequence
   assign settled = (settle_q == SETTLE_CYCLES);
@@ -95,7 +109,7 @@ module frame_ctrl (
     end
   end
 
-  assign dispatch_en = (state_q == RUN) & all_idle;
+  assign dispatch_en = (state_q == RUN) & open_q;
   assign marker_ok = (state_q == RUN) & quiet;
   assign frame_start = frame_start_q;
   assign bp_start = bp_start_q;
