@@ -62,6 +62,7 @@
       "+test=burst",
       "+test=rst_core",
       "+test=rst_evt",
+      "+test=rst_both +seed=1",
       "+test=rst_both +seed=3",
       "+test=conflicts",
       "+test=bist",

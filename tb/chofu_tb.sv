@@ -21,10 +21,13 @@ module chofu_tb;
   localparam logic [7:0] OP_WAIT_PIXEL    = 8'h23;
   localparam logic [7:0] OP_WAIT_ACCEPTED = 8'h24;
   localparam logic [7:0] OP_WAIT_NS       = 8'h25;
+  localparam logic [7:0] OP_WAIT_PS       = 8'h27;
+  localparam logic [7:0] OP_MARK_ACCEPTED = 8'h28;
   localparam logic [7:0] OP_SINK          = 8'h30;
   localparam logic [7:0] OP_RESET         = 8'h40;
   localparam logic [7:0] OP_RELEASE       = 8'h41;
   localparam logic [7:0] OP_RESET_RANDOM  = 8'h42;
+  localparam logic [7:0] OP_RESET_IN_WRITE = 8'h43;
   localparam logic [7:0] OP_CHECK_STALL   = 8'h50;
   localparam logic [7:0] OP_CHECK_DROPS   = 8'h51;
   localparam logic [7:0] OP_CHECK_OVERLAP = 8'h52;
@@ -219,6 +222,7 @@ module chofu_tb;
 
   logic        have_word = 1'b0;
   longint      accepted = 0;
+  longint      accepted_base = 0;            // counts of WAIT_ACCEPTED and evt_rst_n start here
   longint      accepted_at_evt_reset = -1;
   real         last_accept_time = 0.0;
   int          markers = 0;
@@ -416,6 +420,8 @@ module chofu_tb;
     int base;
     logic [63:0] h;
     int count;
+    longint held;
+    longint deposited;
     if (image_index >= image_total) fail($sformatf("image %0d arrived but no more images are expected", image_index));
     base = image_start[image_index];
     case (expected[base][63:56])
@@ -435,23 +441,24 @@ module chofu_tb;
         $display("[%0.1f ns] image %0d matches the model", $realtime, image_index);
       end
       IMAGE_CANDIDATES: begin
+        // Events accepted before evt_rst_n but still in the 16-entry FIFO are lost, so
+        // between this many less 16 and all of them are deposited.
         count = int'(expected[base][55:32]);
-        if (accepted_at_evt_reset != longint'(expected[base + 1]))
-          fail($sformatf("%0d events accepted before evt_rst_n, the run was built for %0d",
-                         accepted_at_evt_reset, expected[base + 1]));
+        held = accepted_at_evt_reset;
         h = 64'd4096;
         for (int i = 0; i < PIXELS; i++) h = hash_step(h, pixels[i]);
         matched_drops.delete();
         for (int i = 0; i < count; i++) begin
-          if (h === expected[base + 2 + 2 * i]) begin
+          deposited = longint'(expected[base][31:0]) + i;
+          if (h === expected[base + 2 + 2 * i] && deposited <= held && deposited >= held - 16) begin
             matched_drops.push_back(expected[base + 3 + 2 * i][31:0]);
-            $display("[%0.1f ns] image %0d matches the model with %0d of the events before evt_rst_n deposited",
-                     $realtime, image_index, expected[base][31:0] + i);
+            $display("[%0.1f ns] image %0d matches the model with %0d of the %0d events before evt_rst_n deposited",
+                     $realtime, image_index, deposited, held);
           end
         end
         if (matched_drops.size() == 0)
-          fail($sformatf("image %0d (hash %016h) matches no prefix of the events accepted before evt_rst_n",
-                         image_index, h));
+          fail($sformatf("image %0d (hash %016h) matches no prefix of the last 16 of the %0d events accepted before evt_rst_n",
+                         image_index, h, held));
       end
       default: fail($sformatf("expected image %0d has a bad header", image_index));
     endcase
@@ -526,6 +533,7 @@ module chofu_tb;
 
   // AXI4-LITE MASTER
   logic        axil_random = 1'b0;
+  logic        axil_abortable = 1'b0;   // a request in flight is cut by rst_n on purpose
   event        axil_tick;
   logic        aw_edge, w_edge, b_edge, ar_edge, r_edge;
   logic        awready_seen = 1'b0;
@@ -714,7 +722,8 @@ module chofu_tb;
 
   // RESETS
   task automatic assert_core_reset(input int next_image);
-    if (axil_awvalid || axil_wvalid || axil_arvalid) fail("bench error: rst_n during an AXI4-Lite request");
+    if (!axil_abortable && (axil_awvalid || axil_wvalid || axil_arvalid))
+      fail("bench error: rst_n during an AXI4-Lite request");
     rst_n = 1'b0;
     core_reset_time = $realtime;
     core_reset_seen = 1'b1;
@@ -733,7 +742,7 @@ module chofu_tb;
 
   task automatic assert_evt_reset();
     evt_rst_n = 1'b0;
-    accepted_at_evt_reset = accepted;
+    accepted_at_evt_reset = accepted - accepted_base;
     flush_events();
   endtask
 
@@ -879,12 +888,14 @@ module chofu_tb;
       end
       OP_WAIT_ACCEPTED: begin
         int guard = 0;
-        while (accepted < longint'(data)) begin
+        while (accepted - accepted_base < longint'(data)) begin
           @(evt_tick);
           if (++guard > WAIT_LIMIT) fail($sformatf("timed out waiting for %0d accepted events", data));
         end
       end
       OP_WAIT_NS: #(real'(arg));
+      OP_WAIT_PS: #(real'(arg) / 1000.0);
+      OP_MARK_ACCEPTED: accepted_base = accepted;
       OP_SINK: begin
         sink_mode = int'(arg[7:0]);
         sink_period = (arg[15:8] == 0) ? 3 : int'(arg[15:8]);
@@ -901,6 +912,29 @@ module chofu_tb;
         $display("[%0.1f ns] reset released", $realtime);
       end
       OP_RESET_RANDOM: random_resets(int'(arg), int'(data[15:0]));
+      OP_RESET_IN_WRITE: begin
+        // The master shares rst_n, so it drops the request, and the write must end
+        // without a response. bready stays low, so a response already given is cut too.
+        @(axil_tick);
+        axil_awaddr = arg[15:0];
+        axil_awvalid = 1'b1;
+        axil_wdata = data[31:0];
+        axil_wstrb = 4'hF;
+        axil_wvalid = 1'b1;
+        repeat (int'(arg[23:16])) begin
+          @(axil_tick);
+          if (aw_done) axil_awvalid = 1'b0;
+          if (w_done) axil_wvalid = 1'b0;
+        end
+        #(clk_period * 0.2);
+        $display("[%0.1f ns] rst_n asserted during a write to %04h (awvalid %0b, wvalid %0b, bvalid %0b)",
+                 $realtime, arg[15:0], axil_awvalid, axil_wvalid, axil_bvalid);
+        axil_abortable = 1'b1;
+        assert_core_reset(int'(data[47:32]));
+        axil_abortable = 1'b0;
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+      end
       OP_CHECK_STALL: begin
         if (arg[0] && stalls_any == 0) fail("the event input never stalled, so back-pressure was not exercised");
         $display("[%0.1f ns] %0d evt_clk cycles of back-pressure", $realtime, stalls_any);
@@ -928,8 +962,9 @@ module chofu_tb;
       OP_READY_LOW: ready_low_expected = arg[0];
       OP_BP_WINDOW: begin
         // The bench held the last pixel of the previous image until this frame's
-        // convolution had finished, so its backprojection starts at the img_tlast
-        // transfer and ends when the first pixel of this image is presented.
+        // convolution had finished, so its backprojection starts at that img_tlast
+        // transfer. The readout starts once the last pixel of the pass is in the
+        // buffer, so the first pixel of this image ends the window.
         int frame = int'(arg[5:0]);
         longint span = cycles_between(last_pixel_time[frame - 1], first_pixel_time[frame]);
         if (span < longint'(BP_CYCLES) || span > longint'(BP_CYCLES) + 100)

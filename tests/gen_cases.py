@@ -32,10 +32,13 @@ OP_WAIT_IMAGE = 0x22
 OP_WAIT_PIXEL = 0x23
 OP_WAIT_ACCEPTED = 0x24
 OP_WAIT_NS = 0x25
+OP_WAIT_PS = 0x27
+OP_MARK_ACCEPTED = 0x28
 OP_SINK = 0x30
 OP_RESET = 0x40
 OP_RELEASE = 0x41
 OP_RESET_RANDOM = 0x42
+OP_RESET_IN_WRITE = 0x43
 OP_CHECK_STALL = 0x50
 OP_CHECK_DROPS = 0x51
 OP_CHECK_OVERLAP = 0x52
@@ -105,11 +108,15 @@ def row_hashes(image):
 # COMMON CONFIGURATION
 def common_config(kernel_taps):
     cfg = m.Config.ring(radius_px=48.0, tof_scale=256, kernel_taps=kernel_taps)
-    sharpen = [24000, -3000, -1200, -400, -100, 0][:cfg.half_taps + 1]
+
+    # A bin of a few counts would floor to zero in the bilinear step at unit gain, so the
+    # kernels and weights are large enough for every event to reach the image.
+    half = cfg.half_taps
+    smooth = [32767] + [16384 >> (k - 1) for k in range(1, half + 1)]
+    sharpen = [32767] + [-(6000 >> (k - 1)) for k in range(1, half + 1)]
     for view in range(m.VIEWS):
-        cfg.weight[view] = 256 + 16 * view
-        if view >= 8:
-            cfg.kernel[view] = list(sharpen)
+        cfg.kernel[view] = list(smooth if view < 8 else sharpen)
+        cfg.weight[view] = 65535 - 1500 * view
     cfg.check()
     return cfg
 
@@ -235,6 +242,7 @@ class Case:
         self.images = []
         self.full_images = []
         self.accepted = 0
+        self.accepted_base = 0
         self.tables = {}
         self.tables_queued = set()
         if evt_permille is not None:
@@ -337,8 +345,14 @@ class Case:
     def wait_pixel(self, index):
         self.emit(OP_WAIT_PIXEL, index)
 
+    def mark(self):
+        """Count accepted events from here; the testbench's source must be drained."""
+        self.wait_drain()
+        self.emit(OP_MARK_ACCEPTED)
+        self.accepted_base = self.accepted
+
     def wait_accepted(self, count):
-        self.emit(OP_WAIT_ACCEPTED, 0, count)
+        self.emit(OP_WAIT_ACCEPTED, 0, count - self.accepted_base)
 
     def sink(self, mode, period=3):
         self.emit(OP_SINK, (period << 8) | mode)
@@ -361,9 +375,9 @@ class Case:
                     for value in image[1]:
                         out.write(f"{value:016x}\n")
                 else:
-                    _, first, accepted, candidates = image
+                    _, first, candidates = image
                     out.write(f"{IMAGE_CANDIDATES:02x}{len(candidates):06x}{first:08x}\n")
-                    out.write(f"{accepted:016x}\n")
+                    out.write(f"{0:016x}\n")
                     for checksum, drops in candidates:
                         out.write(f"{checksum:016x}\n{drops:016x}\n")
             out.write(f"{IMAGE_END:02x}{0:014x}\n")
@@ -656,6 +670,7 @@ def case_bist(rng):
 
     # start with events streaming; the word held at evt_tdata goes into the next frame
     held = c.tables[0][5]
+    c.mark()
     c.generate(PATTERN_RANDOM_ONE, 600, rng.getrandbits(31) | 1, 0)
     c.emit(OP_TAIL, 0, held)
     c.wait_accepted(c.accepted)
@@ -696,7 +711,7 @@ def case_dr(rng):
 
     # DR-1: pairs whose sums straddle 512, then the same pairs swapped with t negated
     triples = []
-    while len(triples) < 400:
+    while len(triples) < 256:
         total = rng.choice([rng.randint(500, 524), rng.randint(0, 1022)])
         a = rng.randrange(max(0, total - 511), min(511, total) + 1)
         b = total - a
@@ -705,9 +720,12 @@ def case_dr(rng):
             triples.append((a, b, t))
     for a, b, t in triples:
         assert m.event_bin(cfg, a, b, t) == m.event_bin(cfg, b, a, -t)
-    c.events([m.pack_event(a, b, t) for a, b, t in triples])
+    c.table(0, [m.pack_event(a, b, t) for a, b, t in triples])
+    c.table(1, [m.pack_event(b, a, -t) for a, b, t in triples])
+    seed = rng.getrandbits(31) | 1
+    c.generate(PATTERN_RANDOM_ONE, 2500, seed, 0)
     c.marker()
-    c.events([m.pack_event(b, a, -t) for a, b, t in triples])
+    c.generate(PATTERN_RANDOM_ONE, 2500, seed, 1)
     c.marker()
     assert c.images[-1] == c.images[-2]
     c.wait_image()
@@ -731,8 +749,8 @@ def case_dr(rng):
             except RuntimeError:
                 pass
     edge_words += random_events(cfg, rng, 200, on_edge)
-    c.table(0, edge_words[:256])
-    c.generate(PATTERN_RANDOM_ONE, 1500, rng.getrandbits(31) | 1, 0)
+    c.table(2, edge_words[:256])
+    c.generate(PATTERN_RANDOM_ONE, 2500, rng.getrandbits(31) | 1, 2)
     c.marker()
     c.wait_image()
     c.read(m.ADDR_DROP_COUNT)
@@ -775,13 +793,24 @@ def reset_reads(c):
 
 
 def case_rst_core(rng):
-    c = Case("rst_core", watchdog_us=3000)
+    c = Case("rst_core", watchdog_us=4000)
     c.config()
     c.write(m.ADDR_CTRL, m.CTRL_TABLES_LOADED)
     c.table(0, random_events(COMMON, rng, 256, lambda loc: True, junk=0.2))
-
-    # rst_n in mid-deposition: the held event word is taken after the reload
     held = m.pack_event(33, 300, 150)
+
+    def reload_and_frame(events):
+        c.config()
+        c.emit(OP_TAIL_END)
+        c.write(m.ADDR_CTRL, m.CTRL_TABLES_LOADED)
+        c.feed(held)
+        c.generate(PATTERN_RANDOM_ONE, events, rng.getrandbits(31) | 1, 0)
+        c.marker()
+        c.wait_image()
+        c.read(m.ADDR_DROP_COUNT)
+
+    # rst_n in mid-deposition: the word held at evt_tdata is taken after the reload
+    c.mark()
     c.generate(PATTERN_RANDOM_ONE, 900, rng.getrandbits(31) | 1, 0)
     c.emit(OP_TAIL, 0, held)
     c.wait_accepted(c.accepted)
@@ -791,16 +820,9 @@ def case_rst_core(rng):
     c.emit(OP_RELEASE, 1)
     c.read(m.ADDR_CTRL)
     reset_reads(c)
-    c.config()
-    c.emit(OP_TAIL_END)
-    c.write(m.ADDR_CTRL, m.CTRL_TABLES_LOADED)
-    c.feed(held)
-    c.generate(PATTERN_RANDOM_ONE, 700, rng.getrandbits(31) | 1, 0)
-    c.marker()
-    c.wait_image()
-    c.read(m.ADDR_DROP_COUNT)
+    reload_and_frame(700)
 
-    # rst_n in mid-pass, first access a write
+    # rst_n in mid-pass, cutting a write; the first access after it is a write
     c.generate(PATTERN_RANDOM_ONE, 500, rng.getrandbits(31) | 1, 0)
     c.marker()
     c.images.pop()
@@ -808,7 +830,7 @@ def case_rst_core(rng):
     c.wait_drain()
     c.poll(m.ADDR_STATUS, m.STATUS_PASS_BUSY, m.STATUS_PASS_BUSY)
     c.wait_cycles(3000)
-    c.emit(OP_RESET, 1, len(c.images))
+    c.emit(OP_RESET_IN_WRITE, (0 << 16) | m.ADDR_TOF_SCALE, (len(c.images) << 32) | 0x0155)
     c.chip.reset()
     c.emit(OP_WAIT_NS, 400)
     c.emit(OP_RELEASE, 1)
@@ -821,51 +843,85 @@ def case_rst_core(rng):
     c.generate(PATTERN_RANDOM_ONE, 600, rng.getrandbits(31) | 1, 0)
     c.marker()
     c.wait_image()
+
+    # rst_n in mid-deposition at other phases, with a write waiting for its response
+    for phase_ps in (4100, 8700):
+        c.mark()
+        c.generate(PATTERN_RANDOM_ONE, 600, rng.getrandbits(31) | 1, 0)
+        c.emit(OP_TAIL, 0, held)
+        c.wait_accepted(c.accepted)
+        c.emit(OP_WAIT_PS, phase_ps)
+        c.emit(OP_RESET_IN_WRITE, (3 << 16) | (m.ADDR_VIEW_WEIGHT + 4), (len(c.images) << 32) | 0x1234)
+        c.chip.reset()
+        c.emit(OP_WAIT_NS, 400)
+        c.emit(OP_RELEASE, 1)
+        c.read(m.ADDR_VIEW_WEIGHT + 4)
+        c.read(m.ADDR_CTRL)
+        reload_and_frame(400)
     c.read(m.ADDR_FRAME_COUNT)
-    c.read(m.ADDR_DROP_COUNT)
     c.end()
     return c
 
 
 def case_rst_evt(rng):
-    c = Case("rst_evt", watchdog_us=3000)
+    c = Case("rst_evt", watchdog_us=5000)
     c.config()
     c.write(m.ADDR_CTRL, m.CTRL_TABLES_LOADED)
-    c.table(0, random_events(COMMON, rng, 256, lambda loc: True, junk=0.2))
+
+    # Every tap at its largest, so that one count more or less shows in the image
+    for view in range(m.VIEWS):
+        for tap in range(COMMON.half_taps + 1):
+            c.write(m.ADDR_KERNEL + 0x20 * view + 4 * tap, 0x7FFF)
+    table = random_events(COMMON, rng, 232, lambda loc: loc is not None, junk=0.2)
+    table += random_events(COMMON, rng, 24, lambda loc: loc is None)
+    rng.shuffle(table)
+    c.table(0, table)
     fifo_depth = 16
-
-    # evt_rst_n in mid-deposition; events still in the FIFO are lost
-    seed_before = rng.getrandbits(31) | 1
-    seed_after = rng.getrandbits(31) | 1
-    before = expand(c.tables, PATTERN_RANDOM_ONE, 1200, seed_before, 0, 0, 0)
-    after = expand(c.tables, PATTERN_RANDOM_ONE, 300, seed_after, 0, 0, 0) + [MARKER]
     trigger = 700
-    start = copy.deepcopy(c.chip)
-    start_accepted = c.accepted
-    c.generate(PATTERN_RANDOM_ONE, 1200, seed_before, 0)
-    c.wait_accepted(start_accepted + trigger)
-    c.emit(OP_RESET, 2, len(c.images))
-    c.generate(PATTERN_RANDOM_ONE, 300, seed_after, 0)
-    c.marker()
-    c.emit(OP_WAIT_NS, 400)
-    c.emit(OP_RELEASE, 2)
+    late = 4
 
-    # The model saw every event of the frame; its image is replaced by one per
-    # number of events deposited before the reset.
-    candidates = []
-    for deposited in range(trigger - fifo_depth, trigger + 1):
-        chip = copy.deepcopy(start)
-        image = None
-        for word in before[:deposited] + after:
-            image = chip.event(word)
-        candidates.append((m.image_checksum(image), chip.drop_count))
-    c.images[-1] = ("candidates", trigger - fifo_depth, start_accepted + trigger, candidates)
-    c.full_images[-1] = image
-    c.chip = chip
-    c.accepted = start_accepted + trigger + len(after)
-    c.wait_image()
-    c.emit(OP_CHECK_DROPS)
-    c.write(m.ADDR_CTRL, m.CTRL_TABLES_LOADED | m.CTRL_DROP_CLEAR)
+    # evt_rst_n in mid-deposition at several delays after an acceptance, which puts it in
+    # every cycle of the events' crossing into the clk domain. Events still in the FIFO are
+    # lost, so the image is checked against every number of events that may have been
+    # deposited. Each stream is chosen so that those numbers all give different images.
+    for delay_ps in (0, 2500, 5000, 10000, 20000, 35000):
+        start = copy.deepcopy(c.chip)
+        for _ in range(40):
+            seed_before = rng.getrandbits(31) | 1
+            seed_after = rng.getrandbits(31) | 1
+            before = expand(c.tables, PATTERN_RANDOM_ONE, 1200, seed_before, 0, 0, 0)
+            after = expand(c.tables, PATTERN_RANDOM_ONE, 300, seed_after, 0, 0, 0) + [MARKER]
+            candidates = []
+            for deposited in range(trigger - fifo_depth, trigger + late + 1):
+                chip = copy.deepcopy(start)
+                image = None
+                for word in before[:deposited] + after:
+                    image = chip.event(word)
+                candidates.append((m.image_checksum(image), chip.drop_count))
+            if len(set(candidates)) == len(candidates):
+                break
+        else:
+            raise RuntimeError("rst_evt: no stream found whose prefixes all give different images")
+
+        c.mark()
+        c.generate(PATTERN_RANDOM_ONE, 1200, seed_before, 0)
+        c.wait_accepted(c.accepted_base + trigger)
+        if delay_ps:
+            c.emit(OP_WAIT_PS, delay_ps)
+        c.emit(OP_RESET, 2, len(c.images))
+        c.generate(PATTERN_RANDOM_ONE, 300, seed_after, 0)
+        c.marker()
+        c.emit(OP_WAIT_NS, 400)
+        c.emit(OP_RELEASE, 2)
+
+        # The model saw every event of the frame; its image is replaced by the candidates.
+        c.images[-1] = ("candidates", trigger - fifo_depth, candidates)
+        c.full_images[-1] = image
+        c.chip = chip
+        c.accepted = c.accepted_base + trigger + len(after)
+        c.wait_image()
+        c.emit(OP_CHECK_DROPS)
+        c.write(m.ADDR_CTRL, m.CTRL_TABLES_LOADED | m.CTRL_DROP_CLEAR)
 
     # the next frame is exact
     c.generate(PATTERN_RANDOM_ONE, 800, rng.getrandbits(31) | 1, 0)
@@ -956,7 +1012,8 @@ def main():
     write_common(args.out)
     for case in cases:
         case.write_files(args.out)
-        print(f"{case.name}: {len(case.commands)} commands, {len(case.images)} images")
+        lit = [sum(1 for pixel in image if pixel) for image in case.full_images]
+        print(f"{case.name}: {len(case.commands)} commands, {len(case.images)} images, non-zero pixels {lit}")
 
 
 if __name__ == "__main__":
