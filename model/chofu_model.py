@@ -1,7 +1,7 @@
 import math
 import random
 
-KERNEL_TAPS_DEFAULT = 7
+KERNEL_TAPS_DEFAULT = 5
 
 CRYSTALS = 512
 VIEWS = 16

@@ -25,9 +25,6 @@ module dep_backproj (
   logic        engine_clk;
   logic        init_now;
   logic        run_now;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [13:0] run_index;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  view;
   logic        row_end;
 
@@ -35,10 +32,16 @@ module dep_backproj (
   logic signed [15:0] sine;
   logic signed [23:0] cos_wide;
   logic signed [23:0] sin_wide;
-  logic signed [23:0] init_u;
-  logic signed [23:0] init_w;
-  logic signed [23:0] step_u;
-  logic signed [23:0] step_w;
+  logic signed [23:0] base_u;
+  logic signed [23:0] base_w;
+  logic signed [23:0] u_cos;
+  logic signed [23:0] u_cos_far;
+  logic signed [23:0] u_sin;
+  logic signed [23:0] u_sin_far;
+  logic signed [23:0] w_cos;
+  logic signed [23:0] w_cos_far;
+  logic signed [23:0] w_sin;
+  logic signed [23:0] w_sin_far;
   logic signed [23:0] next_u;
   logic signed [23:0] next_w;
   logic signed [23:0] pos_u_q [4];
@@ -109,9 +112,10 @@ module dep_backproj (
   assign done = active_q & (step_q == 15'(LAST_STEP));
   assign init_now = active_q & (step_q < 15'(INIT_STEPS));
   assign run_now = active_q & ~init_now & (step_q < 15'(INIT_STEPS + RUN_STEPS));
-  assign run_index = 14'(step_q - 15'(INIT_STEPS));
   assign view = step_q[1:0];
-  assign row_end = (run_index[7:2] == 6'd63);
+
+  // Pixel x is step_q[7:2] - 1, so the last pixel of a row has step_q[7:2] = 0.
+  assign row_end = (step_q[7:2] == 6'd0);
 
   clk_gate u_engine_gate (
     .clk         (clk),
@@ -126,12 +130,20 @@ module dep_backproj (
   assign cos_wide = 24'(cosine);
   assign sin_wide = 24'(sine);
 
-  assign init_u = ORIGIN + cos_wide - (cos_wide <<< 6) + sin_wide - (sin_wide <<< 6);
-  assign init_w = ORIGIN + cos_wide - (cos_wide <<< 6) - sin_wide + (sin_wide <<< 6);
-  assign step_u = row_end ? (cos_wide <<< 1) + (sin_wide <<< 1) - (cos_wide <<< 7) : (cos_wide <<< 1);
-  assign step_w = row_end ? (cos_wide <<< 1) - (sin_wide <<< 1) + (sin_wide <<< 7) : -(sin_wide <<< 1);
-  assign next_u = init_now ? init_u : pos_u_q[0] + step_u;
-  assign next_w = init_now ? init_w : pos_w_q[0] + step_w;
+  // Start at pixel (0,0), then step along the row, and at the row end back to x = 0 of the next row.
+  // Each update is one multi-operand sum, so that synthesis builds a single carry-save tree.
+  assign base_u = init_now ? ORIGIN : pos_u_q[0];
+  assign base_w = init_now ? ORIGIN : pos_w_q[0];
+  assign u_cos = init_now ? cos_wide : (cos_wide <<< 1);
+  assign u_cos_far = init_now ? (cos_wide <<< 6) : (row_end ? (cos_wide <<< 7) : 24'sd0);
+  assign u_sin = init_now ? sin_wide : (row_end ? (sin_wide <<< 1) : 24'sd0);
+  assign u_sin_far = init_now ? (sin_wide <<< 6) : 24'sd0;
+  assign w_cos = init_now ? cos_wide : (row_end ? (cos_wide <<< 1) : 24'sd0);
+  assign w_cos_far = init_now ? (cos_wide <<< 6) : 24'sd0;
+  assign w_sin = init_now ? sin_wide : (sin_wide <<< 1);
+  assign w_sin_far = init_now ? (sin_wide <<< 6) : (row_end ? (sin_wide <<< 7) : 24'sd0);
+  assign next_u = base_u + u_cos - u_cos_far + u_sin - u_sin_far;
+  assign next_w = base_w + w_cos - w_cos_far - w_sin + w_sin_far;
 
   always_ff @(posedge engine_clk) begin
     for (int i = 0; i < 3; i++) begin

@@ -8,6 +8,7 @@ module dep_bank (
   input  logic        ren,
   input  logic [9:0]  addr,
   input  logic [63:0] din,
+  input  logic [3:0]  lanes,
   output logic [63:0] dout_q,
   input  logic        bist_en,
   input  logic        bist_men,
@@ -21,9 +22,12 @@ module dep_bank (
 );
 
   logic [63:0] dout;
+  logic [63:0] bit_mask;
   logic        read_sampled_q;
   logic        dout_clk;
   logic        bist_read;
+
+  assign bit_mask = {{16{lanes[3]}}, {16{lanes[2]}}, {16{lanes[1]}}, {16{lanes[0]}}};
 
   sram_1024x64 u_sram (
     .clk       (clk),
@@ -33,7 +37,7 @@ module dep_bank (
     .ren       (ren),
     .addr      (addr),
     .din       (din),
-    .bm        ({64{1'b1}}),
+    .bm        (bit_mask),
     .dout      (dout),
     .bist_en   (bist_en),
     .bist_men  (bist_men),

@@ -12,6 +12,7 @@ module dep_deposit (
   output logic [3:0]        bank_ren,
   output logic [3:0][9:0]   bank_addr,
   output logic [3:0][63:0]  bank_din,
+  output logic [3:0][3:0]   bank_lanes,
   output logic              busy
 );
 
@@ -29,14 +30,13 @@ module dep_deposit (
   logic [3:0]       update_valid_q;   // read data in dout_q, write this cycle
   logic [3:0][11:0] update_entry_q;
   logic [3:0]       forward_valid_q;  // write sampled at the last edge
-  logic [3:0][9:0]  forward_addr_q;
-  logic [3:0][63:0] forward_word_q;
+  logic [3:0][11:0] forward_entry_q;
+  logic [3:0][15:0] forward_count_q;
 
   logic [3:0]       forward_hit;
-  logic [3:0][63:0] base_word;
+  logic [3:0][15:0] read_count;
   logic [3:0][15:0] base_count;
   logic [3:0][15:0] new_count;
-  logic [3:0][63:0] new_word;
 
   // Dispatch from the FIFO head
   assign head_bank = {fifo_head[6], fifo_head[0]};
@@ -98,21 +98,18 @@ module dep_deposit (
   always_ff @(posedge clk) begin
     read_entry_q <= queue_first_q;
     update_entry_q <= read_entry_q;
-    for (int b = 0; b < 4; b++) begin
-      forward_addr_q[b] <= update_entry_q[b][11:2];
-    end
-    forward_word_q <= new_word;
+    forward_entry_q <= update_entry_q;
+    forward_count_q <= new_count;
   end
 
-  // Saturating increment with forwarding of the write still in flight
+  // Saturating increment with forwarding of the write still in flight.
+  // Writes touch only their own lane, so only a hit on the same bin needs forwarding.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      forward_hit[b] = forward_valid_q[b] & (forward_addr_q[b] == update_entry_q[b][11:2]);
-      base_word[b] = forward_hit[b] ? forward_word_q[b] : dout_q[b];
-      base_count[b] = base_word[b][16*update_entry_q[b][1:0] +: 16];
+      forward_hit[b] = forward_valid_q[b] & (forward_entry_q[b] == update_entry_q[b]);
+      read_count[b] = dout_q[b][16*update_entry_q[b][1:0] +: 16];
+      base_count[b] = forward_hit[b] ? forward_count_q[b] : read_count[b];
       new_count[b] = (base_count[b] == 16'hffff) ? base_count[b] : base_count[b] + 16'd1;
-      new_word[b] = base_word[b];
-      new_word[b][16*update_entry_q[b][1:0] +: 16] = new_count[b];
     end
   end
 
@@ -123,7 +120,8 @@ module dep_deposit (
       bank_wen[b] = update_valid_q[b];
       bank_ren[b] = read_go[b];
       bank_addr[b] = update_valid_q[b] ? update_entry_q[b][11:2] : queue_first_q[b][11:2];
-      bank_din[b] = new_word[b];
+      bank_din[b] = {4{new_count[b]}};
+      bank_lanes[b] = 4'b0001 << update_entry_q[b][1:0];
     end
   end
 

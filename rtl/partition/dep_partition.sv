@@ -1,6 +1,6 @@
 // Partition of four views: bin deposition, convolution, backprojection and bank BIST.
 module dep_partition #(
-  parameter int KERNEL_TAPS = 7
+  parameter int KERNEL_TAPS = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -83,6 +83,7 @@ module dep_partition #(
   logic [3:0]        dep_ren;
   logic [3:0][9:0]   dep_addr;
   logic [3:0][63:0]  dep_din;
+  logic [3:0][3:0]   dep_lanes;
   logic [3:0]        conv_men;
   logic [3:0]        conv_wen;
   logic [3:0]        conv_ren;
@@ -96,6 +97,7 @@ module dep_partition #(
   logic [3:0]        bank_ren;
   logic [3:0][9:0]   bank_addr;
   logic [3:0][63:0]  bank_din;
+  logic [3:0][3:0]   bank_lanes;
   logic [3:0][63:0]  dout_q;
 
   logic unused_test;
@@ -212,6 +214,7 @@ module dep_partition #(
     .bank_ren       (dep_ren),
     .bank_addr      (dep_addr),
     .bank_din       (dep_din),
+    .bank_lanes     (dep_lanes),
     .busy           (deposit_busy)
   );
 
@@ -257,6 +260,7 @@ module dep_partition #(
       bank_ren[b] = 1'b0;
       bank_addr[b] = '0;
       bank_din[b] = '0;
+      bank_lanes[b] = 4'b1111;
       if (mode_clear) begin
         bank_men[b] = 1'b1;
         bank_wen[b] = 1'b1;
@@ -267,6 +271,7 @@ module dep_partition #(
         bank_ren[b] = dep_ren[b];
         bank_addr[b] = dep_addr[b];
         bank_din[b] = dep_din[b];
+        bank_lanes[b] = dep_lanes[b];
       end else if (mode_conv) begin
         bank_men[b] = conv_men[b];
         bank_wen[b] = conv_wen[b];
@@ -292,6 +297,7 @@ module dep_partition #(
       .ren         (bank_ren[b]),
       .addr        (bank_addr[b]),
       .din         (bank_din[b]),
+      .lanes       (bank_lanes[b]),
       .dout_q      (dout_q[b]),
       .bist_en     (bist_en_q),
       .bist_men    (bist_men_q),
