@@ -1,0 +1,103 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_FLOW := $(PROJECT_DIR)/flow/chofu_dep
+export COMMON_FLOW := $(PROJECT_DIR)/flow/common
+
+# DESIGN
+export DESIGN_NAME = chofu_dep
+export DESIGN_NICKNAME = chofu_dep
+export PLATFORM = ihp-sg13g2
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv))
+
+# The partitions are hardened: synthesis keeps dep_partition as a black box, and later stages read its abstract.
+export SYNTH_BLACKBOXES = dep_partition
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
+
+# CONSTRAINTS
+# The flow SDC leaves scan_en and test_mode free, so that shift paths get repaired too.
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints/chofu_dep
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+
+# MACROS
+# Both SRAMs come from the kit's SRAM folder: the platform's copy of the 1024x64 Liberty gives A_DOUT a
+# maximum capacitance of 6.4e-14 pF, which stops repair (RSZ-0169), where the kit's gives 0.064 pF. The
+# partition comes from its own flow. The partition's views are read only once they exist, and never by synthesis,
+# which takes the black box from the RTL (the typical view list feeds synthesis alone).
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TABLE_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+export IMAGE_SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export PARTITION_RESULTS ?= $(WORK_HOME)/results/$(PLATFORM)/dep_partition/$(FLOW_VARIANT)
+PARTITION_VIEWS = $(wildcard $(PARTITION_RESULTS)/dep_partition.lef)
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TABLE_SRAM).lef \
+                         $(SRAM_DIR)/lef/$(IMAGE_SRAM).lef \
+                         $(PARTITION_VIEWS)
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TABLE_SRAM)_typ_1p20V_25C.lib \
+                             $(SRAM_DIR)/lib/$(IMAGE_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TABLE_SRAM)_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/$(IMAGE_SRAM)_slow_1p08V_125C.lib \
+                              $(if $(PARTITION_VIEWS),$(PARTITION_RESULTS)/dep_partition_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TABLE_SRAM)_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/$(IMAGE_SRAM)_fast_1p32V_m55C.lib \
+                              $(if $(PARTITION_VIEWS),$(PARTITION_RESULTS)/dep_partition_fast.lib)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TABLE_SRAM).gds \
+                        $(SRAM_DIR)/gds/$(IMAGE_SRAM).gds \
+                        $(if $(PARTITION_VIEWS),$(PARTITION_RESULTS)/6_final.gds)
+
+# CORNERS
+export CORNERS = slow fast
+
+# SYNTHESIS
+# The area script maps for delay on this kit; the speed script left slower logic.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export TMPDIR = /tmp
+
+# FLOORPLAN
+# Die and core follow from the partition outline and the spine macros (size.tcl).
+export SPINE_CHANNEL = 40
+export SPINE_CLEARANCE = 20
+export SPINE_TABLE_BAND = 100
+export SPINE_WEST_LOGIC = 180
+export SPINE_BUFFER_GAP = 20
+export DIE_MARGIN = 40
+export TM1_WIDTH = 10
+export TM1_SPACING = 15
+export TM1_PITCH = 50
+export SCAN_CHAINS = 4
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/size.tcl
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export MACRO_HALO = 10
+export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/supply_pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export SPARE_TIE = $(TIELO_CELL_AND_PORT)
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/partition_diodes.tcl
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/decap.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PWR_NETS_VOLTAGES = VDD 1.08
+export GND_NETS_VOLTAGES = VSS 0.0

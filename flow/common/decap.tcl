@@ -1,0 +1,6 @@
+# DECAP
+# Decap fills the row gaps before detailed routing, so the router sees it; the final fill uses
+# plain filler cells. insert_decap overlapped placed cells here (DPL-0033), so the gaps are filled
+# with the filler placer instead, plain filler closing the gaps too narrow for decap.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect

@@ -1,0 +1,7 @@
+# GLOBAL ROUTE CAPACITY
+# Metal2 is kept light because crowding it slows detailed routing most.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,76 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+FLOW_VARIANT ?= base
+FLOW_WORK := $(CURDIR)/build/flow
+PYTHON ?= python3
+
+# Yosys runs ABC on several modules at once; hold it to the same thread count.
+export YOSYS_MAX_THREADS := $(NUM_CORES)
+export TMPDIR := /tmp
+
+LEVELS := dep_partition chofu_dep
+STAGES := synth floorplan place cts route final
+
+# ORFS for one level: $(call orfs,LEVEL) TARGET
+orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+results = $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
+logs = $(FLOW_WORK)/logs/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
+
+orfs_target.synth := synth
+orfs_target.floorplan := floorplan
+orfs_target.place := place
+orfs_target.cts := cts
+orfs_target.route := route
+orfs_target.final := finish
+
+# SRAM VIEWS
+# The kit's SRAM Liberty limits A_DOUT to 6.4e-14 pF, which stops repair (RSZ-0169). The flow reads
+# copies without that limit.
+SRAM_VIEWS := $(FLOW_WORK)/views
+SRAM_LIBS := $(patsubst $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(SRAM_VIEWS)/%,\
+	$(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_*_c2_bm_bist_*.lib))
+
+$(SRAM_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed '/max_capacitance *: *"6.4e-14"/d' $< > $@
+
+# STAGES
+define level_stage
+.PHONY: $(1)-$(2)
+$(1)-$(2): $$(SRAM_LIBS)
+	$$(call orfs,$(1)) $$(orfs_target.$(2))
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(level),$(stage)))))
+
+# PLACED CHECK
+# Synthesis through global placement, then the checks that CI holds the placed design to: every
+# mode's constraints, macros, supply connections, and the floorplan and scan targets.
+CHECK_MODES ?= flow func shift bist
+
+%-placed-check: $(SRAM_LIBS)
+	$(call orfs,$*) 3_3_place_gp
+	for mode in $(CHECK_MODES); do \
+		CHECK_ODB=$(call results,$*)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/$*/$$mode.sdc \
+		$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_checks.tcl \
+			RUN_LOG_NAME_STEM=placed_checks_$$mode || exit 1; \
+	done
+	$(PYTHON) scripts/check_floorplan.py --config flow/$*/config.mk \
+		--odb $(call results,$*)/3_3_place_gp.odb
+
+# IR ESTIMATE
+# Static drop on the placed design with the timer's default activity.
+%-ir-estimate:
+	IR_ODB=$(call results,$*)/3_place.odb IR_SDC=$(call results,$*)/3_place.sdc \
+		$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate
+
+# LAYOUT PICTURE
+IMAGE_STAGE ?= 3_place
+
+%-image:
+	IMAGE_ODB=$(call results,$*)/$(IMAGE_STAGE).odb IMAGE_FILE=$(CURDIR)/build/$*_$(IMAGE_STAGE).png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/common/layout_image.tcl
+
+%-clean:
+	$(call orfs,$*) clean_all

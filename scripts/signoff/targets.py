@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+"""Hold the final databases of both levels to the specification's targets that sign-off does not measure."""
+
+import argparse
+import fnmatch
+import json
+import math
+import os
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlists import Tally  # noqa: E402
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+FLOW_VARIANT = os.environ.get("FLOW_VARIANT", "base")
+
+# The specification's targets
+UTILIZATION_PCT = 56
+MAX_ASPECT = 1.6
+MAX_CHANNEL_UM = 40.0
+SPARE_REACH_UM = 100.0
+IR_DROP_SUM_PCT = 1.6
+WEST_PORTS = ["evt_*", "axil_*", "clk", "rst_n", "evt_clk", "evt_rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+EAST_PORTS = ["img_*"]
+
+
+def results(level):
+    return os.path.join(ROOT, "build", "flow", "results", "ihp-sg13g2", level, FLOW_VARIANT)
+
+
+def load(odb, path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    block = database.getChip().getBlock()
+    print(f"read  {path}")
+    return block
+
+
+def center(box):
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def kind(inst):
+    """How a cell counts: block, fill, decap, antenna, spare or logic."""
+    master = inst.getMaster()
+    name = master.getName()
+    if master.isBlock():
+        return "block"
+    if name.startswith("sg13g2_decap"):
+        return "decap"
+    if master.isFiller() or master.getType() == "CORE_SPACER":
+        return "fill"
+    if master.getType() == "CORE_ANTENNACELL":
+        return "antenna"
+    if inst.getName().startswith("spare_"):
+        return "spare"
+    return "logic"
+
+
+def area(inst):
+    master = inst.getMaster()
+    return master.getWidth() * master.getHeight()
+
+
+# PARTITION
+def partition_targets(tally, odb, path, floorplan_path):
+    block = load(odb, path)
+    um = 1.0 / block.getDbUnitsPerMicron()
+    die, core = block.getDieArea(), block.getCoreArea()
+
+    # OUTLINE
+    width, height = die.dx() * um, die.dy() * um
+    aspect = max(width, height) / min(width, height)
+    tally.check(aspect <= MAX_ASPECT, f"partition outline {width:.2f} x {height:.2f} um, {aspect:.3f}:1 "
+                                      f"(at most {MAX_ASPECT}:1)")
+
+    # UTILIZATION
+    # The standard-cell area after scan is that of the same run's floorplan, before the tree and repair add cells.
+    macro_area = sum(area(inst) for inst in block.getInsts() if kind(inst) == "block")
+    free_area = core.dx() * core.dy() - macro_area
+    final_area = sum(area(inst) for inst in block.getInsts() if kind(inst) in ("logic", "spare"))
+    if os.path.isfile(floorplan_path):
+        floorplan = load(odb, floorplan_path)
+        same_core = floorplan.getCoreArea().dx() == core.dx() and floorplan.getCoreArea().dy() == core.dy()
+        tally.check(same_core, "the floorplan database has the final core")
+        scan_area = sum(area(inst) for inst in floorplan.getInsts() if kind(inst) == "logic")
+        utilization = 100.0 * scan_area / free_area
+        tally.check(round(utilization) == UTILIZATION_PCT,
+                    f"partition utilization {utilization:.2f}% ({scan_area * um * um:.0f} um2 of cells after scan "
+                    f"over {free_area * um * um:.0f} um2 of core less macros; target {UTILIZATION_PCT}%)")
+    else:
+        tally.check(False, f"partition utilization not measured: {floorplan_path} not found")
+    print(f"info  the final partition holds {100.0 * final_area / free_area:.2f}% of that area in logic and spare "
+          f"cells (tree, repair and spares included; fill, decap and diodes excluded)")
+
+    # PINS
+    banks = sorted((inst for inst in block.getInsts() if kind(inst) == "block"), key=lambda inst: center(inst.getBBox()))
+    south = [inst for inst in banks if inst.getBBox().yMin() <= core.yMin() + (core.dy() // 2)]
+    south.sort(key=lambda inst: inst.getBBox().xMin())
+    if len(south) != 2:
+        tally.check(False, f"port channel not found: {len(south)} banks in the south half, expected 2")
+        channel = None
+    else:
+        channel = (south[0].getBBox().xMax(), south[1].getBBox().xMin())
+    misplaced, count = [], 0
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        count += 1
+        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+        inside = (boxes and channel is not None and all(
+            box.yMin() == die.yMin() and channel[0] <= box.xMin() and box.xMax() <= channel[1] for box in boxes))
+        if not inside:
+            misplaced.append(term.getName())
+    channel_text = f"{channel[0] * um:.2f} to {channel[1] * um:.2f} um" if channel else "not found"
+    tally.check(not misplaced and count > 0, f"{count - len(misplaced)} of {count} partition signal pins on the south "
+                                             f"edge inside the port channel ({channel_text})"
+                + (f"; not: {', '.join(misplaced[:6])}" if misplaced else ""))
+    return block
+
+
+# TOP
+def top_targets(tally, odb, path):
+    block = load(odb, path)
+    um = 1.0 / block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+
+    # CHANNELS
+    parts = {inst.getName(): inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "dep_partition"}
+    tally.check(sorted(parts) == [f"u_part{index}" for index in range(4)],
+                f"four partitions u_part0 to u_part3 ({', '.join(sorted(parts)) or 'none'})")
+    for west, east in (("u_part0", "u_part1"), ("u_part2", "u_part3")):
+        if west not in parts or east not in parts:
+            continue
+        one, other = parts[west], parts[east]
+        facing = one.yMin() < other.yMax() and other.yMin() < one.yMax()
+        gap = (other.xMin() - one.xMax()) * um
+        tally.check(facing and 0 <= gap <= MAX_CHANNEL_UM,
+                    f"channel between {west} and {east}: {gap:.2f} um (at most {MAX_CHANNEL_UM:.0f} um)"
+                    + ("" if facing else ", but they do not face each other"))
+
+    # PINS
+    for patterns, side in ((WEST_PORTS, "west"), (EAST_PORTS, "east")):
+        names, misplaced = [], []
+        for term in block.getBTerms():
+            if not any(fnmatch.fnmatchcase(term.getName(), pattern) for pattern in patterns):
+                continue
+            names.append(term.getName())
+            boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+            edge = (lambda box: box.xMin() == die.xMin()) if side == "west" else (lambda box: box.xMax() == die.xMax())
+            if not boxes or not all(edge(box) for box in boxes):
+                misplaced.append(term.getName())
+        tally.check(names and not misplaced, f"{len(names) - len(misplaced)} of {len(names)} top ports "
+                                             f"({', '.join(patterns)}) on the {side} edge"
+                    + (f"; not: {', '.join(misplaced[:6])}" if misplaced else ""))
+    return block
+
+
+# BOTH LEVELS
+def spares_and_decap(tally, block, level):
+    um = 1.0 / block.getDbUnitsPerMicron()
+
+    # SPARE CELLS
+    groups = {}
+    for inst in block.getInsts():
+        if kind(inst) == "spare":
+            groups.setdefault(inst.getName().split("_")[1], []).append(center(inst.getBBox()))
+    points = [(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells)) for cells in groups.values()]
+    logic = [inst for inst in block.getInsts() if kind(inst) == "logic"]
+    bucket = SPARE_REACH_UM / um
+    grid = {}
+    for x, y in points:
+        grid.setdefault((int(x // bucket), int(y // bucket)), []).append((x, y))
+    far, worst = [], 0.0
+    for inst in logic:
+        x, y = center(inst.getBBox())
+        column, row = int(x // bucket), int(y // bucket)
+        nearest = min((math.hypot(x - px, y - py) for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                       for px, py in grid.get((column + dx, row + dy), [])), default=math.inf)
+        if nearest > bucket:
+            nearest = min((math.hypot(x - px, y - py) for px, py in points), default=math.inf)
+            far.append(f"{inst.getName()} at {nearest * um:.0f} um")
+        worst = max(worst, nearest)
+    worst_text = "no group" if math.isinf(worst) else f"{worst * um:.1f} um"
+    tally.check(points and not far, f"{level}: {len(logic) - len(far)} of {len(logic)} logic cells within "
+                                    f"{SPARE_REACH_UM:.0f} um of one of {len(points)} spare-cell groups "
+                                    f"(farthest {worst_text})" + (f"; not: {', '.join(far[:4])}" if far else ""))
+    loose = []
+    for inst in block.getInsts():
+        if kind(inst) != "spare" or inst.getMaster().getName().startswith("sg13g2_tie"):
+            continue
+        for pin in inst.getITerms():
+            if not pin.isInputSignal():
+                continue
+            net = pin.getNet()
+            drivers = [term.getInst().getMaster().getName() for term in (net.getITerms() if net else [])
+                       if term.isOutputSignal()]
+            if not (len(drivers) == 1 and drivers[0].startswith("sg13g2_tie")):
+                loose.append(f"{inst.getName()}/{pin.getMTerm().getName()}")
+    tally.check(groups and not loose, f"{level}: every spare-cell input is tied"
+                + (f"; not: {', '.join(loose[:4])}" if loose else ""))
+
+    # DECAP
+    rows = {row.getOrigin()[1] for row in block.getRows()}
+    decaps = [inst for inst in block.getInsts() if kind(inst) == "decap"]
+    off_row = [inst.getName() for inst in decaps
+               if inst.getLocation()[1] not in rows or inst.getPlacementStatus() not in ("PLACED", "FIXED", "FIRM",
+                                                                                          "LOCKED")]
+    decap_area = sum(area(inst) for inst in decaps) * um * um
+    tally.check(decaps and not off_row, f"{level}: {len(decaps)} decap cells ({decap_area:.0f} um2) placed in the rows"
+                + (f"; not: {', '.join(off_row[:4])}" if off_row else ""))
+
+
+def ir_drop(tally, runs):
+    total, parts = 0.0, []
+    for level in ("dep_partition", "chofu_dep"):
+        report = os.path.join(runs, level, "report.json")
+        figure = None
+        if os.path.isfile(report):
+            figure = json.load(open(report)).get("figures", {}).get("ir_drop_pct")
+            print(f"read  {report}")
+        if figure is None:
+            tally.check(False, f"IR drop of {level} not measured (no ir_drop_pct in {report})")
+            return
+        parts.append(f"{level} {figure:.3f}%")
+        total += figure
+    tally.check(total <= IR_DROP_SUM_PCT, f"IR drop of both levels {total:.3f}% ({', '.join(parts)}; at most "
+                                          f"{IR_DROP_SUM_PCT}% at the backprojection power)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dep-partition", dest="partition", default=os.path.join(results("dep_partition"), "6_final.odb"))
+    parser.add_argument("--chofu-dep", dest="top", default=os.path.join(results("chofu_dep"), "6_final.odb"))
+    parser.add_argument("--signoff-runs", default=os.path.join(ROOT, "build", "signoff"),
+                        help="folder of the sign-off runs whose report.json gives ir_drop_pct")
+    parser.add_argument("--floorplan", help="the partition run's floorplan database (default: 2_floorplan.odb beside it)")
+    arguments = parser.parse_args()
+    if arguments.floorplan is None:
+        arguments.floorplan = os.path.join(os.path.dirname(arguments.partition), "2_floorplan.odb")
+
+    try:
+        import odb
+    except ImportError:
+        command = ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__),
+                   "--dep-partition", arguments.partition, "--chofu-dep", arguments.top,
+                   "--floorplan", arguments.floorplan, "--signoff-runs", arguments.signoff_runs]
+        sys.exit(subprocess.run(command).returncode)
+
+    tally = Tally("targets")
+    for level, path in (("dep_partition", arguments.partition), ("chofu_dep", arguments.top)):
+        if not os.path.isfile(path):
+            tally.check(False, f"{level}: {path} not found")
+            continue
+        block = partition_targets(tally, odb, path, arguments.floorplan) if level == "dep_partition" \
+            else top_targets(tally, odb, path)
+        spares_and_decap(tally, block, level)
+    ir_drop(tally, arguments.signoff_runs)
+    print("not judged here: what signoff and the placed floorplan check already hold (timing, grid, routing layers, "
+          "keep-outs, scan chains); decap is counted, not its capacitance against a need")
+    tally.finish()
+
+
+if __name__ == "__main__":
+    main()
