@@ -4,8 +4,9 @@ SIGNOFF ?= signoff
 CHECK_OUT := build/signoff-ci
 
 include flow/flow.mk
+include scripts/signoff/project.mk
 
-.PHONY: all ci model-test cases cases-check bench-check mutants-check early-check partition-ci signoff
+.PHONY: all ci model-test cases cases-check bench-check mutants-check early-check partition-ci signoff signoff-levels
 
 all: ci
 
@@ -40,3 +41,15 @@ early-check: partition-ci
 	$(call orfs,chofu_dep) $(call results,chofu_dep)/1_2_yosys.v
 	$(SIGNOFF) run signoff/chofu_dep.toml -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep.early \
 		--early $(call results,chofu_dep)/1_2_yosys.v
+
+# FULL SIGN-OFF
+# Every level from a clean checkout to GDS, the partition's views for the top, both sign-off runs and the
+# project's own scripts. It takes hours, so it runs outside CI; its misses stand in signoff/pending.
+signoff: signoff-levels signoff-scripts
+
+signoff-levels:
+	$(MAKE) dep_partition-final
+	$(MAKE) -f flow/chofu_dep/partition_views.mk partition-views NUM_CORES=$(NUM_CORES)
+	$(MAKE) chofu_dep-final
+	-$(SIGNOFF) run signoff/dep_partition.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/chofu_dep.toml -j $(NUM_CORES)
