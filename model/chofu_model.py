@@ -384,10 +384,11 @@ class Chip:
     # register decode
     @staticmethod
     def decode(addr):
-        """(register name, index) of a byte address, or None when unmapped."""
+        """(register name, index) of a byte address, or None when unmapped or misaligned."""
         if not 0 <= addr <= 0xFFFF:
             raise ValueError(f"address {addr:#x} is wider than 16 bits")
-        addr &= ~3
+        if addr & 3:
+            return None
         fixed = {
             ADDR_ID: "ID", ADDR_CTRL: "CTRL", ADDR_STATUS: "STATUS",
             ADDR_TOF_SCALE: "TOF_SCALE", ADDR_DROP_COUNT: "DROP_COUNT",

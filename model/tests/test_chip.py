@@ -71,11 +71,11 @@ def test_unmapped_addresses():
     assert chip.read(0x05FC)[1] == "OKAY"
 
 
-def test_byte_offset_within_word_ignored():
+def test_misaligned_address_is_an_error():
     chip = m.Chip()
-    assert chip.read(m.ADDR_ID + 3) == (0x43444550, "OKAY")
-    assert chip.write(m.ADDR_TOF_SCALE + 1, 0x55) == "OKAY"
-    assert read_data(chip, m.ADDR_TOF_SCALE) == 0x55
+    assert chip.read(m.ADDR_ID + 3) == (0, "SLVERR")
+    assert chip.write(m.ADDR_TOF_SCALE + 1, 0x55) == "SLVERR"
+    assert read_data(chip, m.ADDR_TOF_SCALE) == 0
     assert chip.read(0x001D) == (0, "SLVERR")
 
 

@@ -1,0 +1,71 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns
+setup uncertainty unless the row says otherwise; hold is at the fast corner. A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-taps
+     - dep_partition
+     - synthesis, KERNEL_TAPS 5 to 11
+     - +0.65 (no wires)
+     - 0
+     - -
+     - -
+     - -
+     - 379,000 (5 taps, no buffers)
+     - :doc:`synth_kernel_taps`
+   * - bench-rate
+     - chofu_dep
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`bench_deposit_rate`
+   * - mutants-1
+     - chofu_dep
+     - RTL mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`mutants_first`
+   * - part-place
+     - dep_partition
+     - global route after placement
+     - 0.00 (+0.36 worst)
+     - 0.00
+     - +0.01 after CTS
+     - 0
+     - -
+     - 484,042 placed cells; die 1618.56 x 1179.36 um
+     - :doc:`partition_placement`
+   * - top-place
+     - chofu_dep
+     - detailed placement, ideal clocks
+     - 0.00 (+0.44 worst)
+     - 0.00
+     - -1.47 before CTS
+     - -
+     - -
+     - 443,575 top cells; die 3448.80 x 3110.94 um
+     - :doc:`top_placement`
