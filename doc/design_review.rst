@@ -10,8 +10,12 @@ way, added five cases. Every finding that held was fixed in the
 specification before the RTL was written. This table keeps the result.
 
 Bench runs are named by their ``+test=`` name in the top-level testbench.
-Each run compares every image bit for bit with the reference model and
-fails on any difference. Model tests are the pytest cases beside the model.
+There are twelve: ``workload``, ``rate``, ``hot``, ``burst``, ``rst_core``,
+``rst_evt``, ``rst_both`` (twice, with ``+seed=1`` and ``+seed=3``),
+``conflicts``, ``bist``, ``dr`` and ``slow``. Each run compares every image
+bit for bit with the reference model and fails on any difference. Model
+tests are the pytest cases beside the model. Where the last column says a
+check has not run, no coverage of that kind exists yet.
 
 Plan review
 ===========
@@ -24,7 +28,7 @@ Plan review
      - severity
      - failing case
      - fix
-     - covered by
+     - test or run
    * - DR-1
      - serious
      - The time-of-flight offset had one sign for all events. Pairs (50, 120)
@@ -57,15 +61,16 @@ Plan review
        required 99.9%.
      - Replaced by the fix of SR-5 (depth 16).
      - Bench run ``rate``: alternation between two partitions with one bank
-       each and with random banks (``deposit_rate_pct``).
+       each and with random banks (``deposit_rate_pct``, 99.99 on the RTL).
    * - DR-4
      - minor
      - The plan tied A_BIST_DLY, which neither SRAM macro has. A wrapper
        written that way does not elaborate.
      - A_DLY is tied to 1, A_BIST_DLY is not used.
      - Every bench run elaborates the wrappers against the kit's macro
-       models. The sign-off ``macros`` check compares LEF, Liberty and model
-       pins.
+       models. The sign-off ``macros`` check, which compares LEF, Liberty and
+       model pins, has not run yet, since it needs the partition's final
+       views.
    * - DR-5
      - serious
      - The event FIFO's two sides had different resets. ``rst_n`` alone with
@@ -76,10 +81,11 @@ Plan review
      - Both sides are cleared at either reset and ``evt_tready`` is 0 until
        both are out of reset. The way both sides are cleared was later
        replaced by the hold protocol of SR-1.
-     - Bench runs ``rst_core``, ``rst_evt`` and ``rst_both``: each reset
-       alone in mid-traffic and both from random points, 400 ns long, with
-       an access in the first cycle after the release. Images are compared
-       with the model, so no event can be deposited twice.
+     - Bench runs ``rst_core``, ``rst_evt`` and ``rst_both`` (``+seed=1``
+       and ``+seed=3``): each reset alone in mid-traffic and both from random
+       points, 400 ns long, with an access in the first cycle after the
+       release. Images are compared with the model, so no event can be
+       deposited twice.
    * - DR-6
      - serious
      - Nothing cleared the banks after a reset. A mid-frame reset left old
@@ -88,8 +94,9 @@ Plan review
      - After every reset each partition clears its banks before it reports
        idle, and the top dispatches nothing until all four are idle.
      - Bench run ``rst_core``: reset in mid-pass, then a full frame compared
-       with the model. The sign-off ``gatesim`` check runs every bench run
-       from random and all-ones starts.
+       with the model. Gate-level runs from random and all-ones starts (the
+       sign-off ``gatesim`` check) have not run yet, since there are no
+       final netlists.
    * - DR-7
      - serious
      - BIST start and end had no drain. Events arriving during the
@@ -108,8 +115,10 @@ Plan review
        ``test_mode``, which then shift with the chain data and stop every
        partition chain when a 0 passes.
      - Scan, test and reset nets cross the partition boundary unregistered.
-     - The scan shift simulation through every chain on the final netlists.
-       This script does not exist yet.
+     - The scan shift simulation through every chain (``make
+       signoff-scan-shift``). It has run only on placed netlists so far,
+       without a run record. On the final netlists it has not run, since
+       they do not exist yet.
    * - DR-9
      - serious
      - The partition outline had no margin against 1.6:1. The banks fix the
@@ -122,8 +131,9 @@ Plan review
        as a miss.
      - ``make dep_partition-placed-check`` runs ``check_floorplan.py`` on
        the placed partition: aspect, utilization within 1% of 56%, the 40 um
-       channel, halos and pins. The first synthesis run record does not exist
-       yet.
+       channel, halos and pins. Run records Trial synthesis and the kernel
+       length (5 taps, nearest 17,000) and Partition placement (55.78% at
+       the floorplan, 1.372:1).
    * - DR-10
      - medium
      - North-south supply current crosses the partitions on their TopMetal1
@@ -134,9 +144,12 @@ Plan review
        counts partition pins only as sinks, the top's own north-south
        TopMetal1 is sized to carry the current alone.
      - ``check_floorplan.py`` (in ``make dep_partition-placed-check``)
-       fails when either rail's TopMetal1 takes less than 20% of the width.
-       Early IR runs at both levels and the reported sum of the two drops do
-       not exist yet.
+       fails when either rail's TopMetal1 takes less than 20% of the width
+       (21.7% and 22.1% in run record Partition placement). Early IR
+       estimates with estimated power: 0.22% and 0.28% in run record
+       Partition placement, 0.30% and 0.25% in run record Top-level
+       placement. IR at the final layout with the measured backprojection
+       power has not run yet.
    * - DR-11
      - medium
      - ``frame_cycles`` ran from the marker to the first pixel while the next
@@ -144,9 +157,9 @@ Plan review
        three gave about 38,300 cycles against 36,000.
      - Convolution may overlap the readout, only backprojection waits for
        it, and ``frame_cycles`` is measured with the sink always ready.
-     - Bench run ``workload`` (``frame_cycles``) and bench run ``slow``,
-       which takes one pixel in three, checks that the next convolution
-       overlaps the readout and that no pixel is lost.
+     - Bench run ``workload`` (``frame_cycles`` 24,644) and bench run
+       ``slow``, which takes one pixel in three, checks that the next
+       convolution overlaps the readout and that no pixel is lost.
 
 Second review
 =============
@@ -159,7 +172,7 @@ Second review
      - severity
      - failing case
      - fix
-     - covered by
+     - test or run
    * - SR-1
      - serious
      - With either reset clearing both FIFO sides asynchronously,
@@ -172,9 +185,11 @@ Second review
        or ``evt_tready`` stop on the local clock first, and only then are the
        pointers cleared. The minimum reset length covers that sequence
        (specification, section Resets).
-     - Bench runs ``rst_core``, ``rst_evt`` and ``rst_both`` at 400 ns, the
-       last with both resets at random points and random gaps. The sign-off
-       ``cdc`` check finds any unsynchronized crossing.
+     - Bench runs ``rst_core``, ``rst_evt`` and ``rst_both`` (``+seed=1``
+       and ``+seed=3``) at 400 ns, the last with both resets at random points
+       and random gaps. The sign-off ``crossings`` check finds any
+       unsynchronized crossing. It has run only on placed netlists so far,
+       without a run record, and not on final netlists.
    * - SR-2
      - serious
      - Deposition truncated a position to its bin while backprojection split
@@ -222,16 +237,29 @@ Second review
        (specification, section Credit link).
      - Bench run ``rate``: runs of 16 on one bank per partition
        (``deposit_rate_grouped_pct``, held to 99.9% like
-       ``deposit_rate_pct``) and random 50/50 with random banks
-       (``deposit_rate_random_pct``, recorded only, since a random stream can
-       exceed the bound for a while). Bench run ``hot`` sends more than half
-       of the events to one partition and checks that the input is
-       back-pressured and nothing is lost.
+       ``deposit_rate_pct``, 100.01 on the RTL) and random 50/50 with random
+       banks (``deposit_rate_random_pct``, 100.01, recorded only, since a
+       random stream can exceed the bound for a while). Bench run ``hot``
+       sends more than half of the events to one partition and checks that
+       the input is back-pressured and nothing is lost.
 
 Status
 ======
 
-The bench runs named above exist in the testbench and its case generator.
-No result of them, of the sign-off checks or of the flow is recorded in
-``runs/`` yet, so no row is marked as passed. The scan shift simulation,
-the first synthesis run record and the early IR runs do not exist yet.
+All twelve bench runs pass on the RTL at 5 taps in the sign-off bench check
+that CI runs, and the figures quoted in the table are from those runs. The
+run record Deposit rate: dispatch gated by idle gives the rates before and
+after the fix that brought them to one event per cycle. The rows covered by
+bench runs and model tests alone are therefore covered on the RTL. The rows
+that also name a gate-level run, a sign-off check on final netlists or IR at
+the final layout stay open until those have run.
+
+The mutant check catches 24 of 30 mutants in the general draw, against 85%
+needed, and the survivors are being answered with stronger bench cases (run
+record First mutant runs). A known weakness of that check is Verilator's
+handling of a wide variable-base part-select as Yosys writes it (a select
+wider than its source, with a negative base). Verilator takes the base
+modulo the source width, so a variable-base part-select write in future RTL
+can break the mutant bench while the RTL bench and the gate-level runs
+stay green. The reworked deposition logic writes its lane through the SRAM
+bit mask and has no such select.

@@ -15,20 +15,27 @@ Placement and pins
   edge, the image stream on the east edge. The coincidence processor may sit
   across the die, which the 5.6 ns event budget allows for.
 - The outline follows from the partition outline and the spine
-  (specification, section Floorplan). The final figure comes with the
-  hand-off LEF.
+  (specification, section Floorplan). The top placed so far measures
+  3,448.80 x 3,110.94 um (run record Top-level placement), built around a
+  taller partition of an earlier netlist. The die will shrink with the 5-tap
+  partition outline, and the final figure comes with the hand-off LEF.
 - Signals use Metal1 to Metal5 inside the block. TopMetal1 and TopMetal2 carry
   the block's grid, so chip routing over the block must stay off them.
 
 Power
 =====
 
-- Each rail (VDD and VSS) enters at six TopMetal2 pins, three on the north
-  edge and three on the south edge. All six must be connected.
-- The block's static drop stays within 1.6% at its measured backprojection
-  power, 1.0% in the top level and 0.6% in the partitions, which is the 2%
-  limit at 1.25 times that power. The chip grid's own drop up to the taps is
-  not part of that figure.
+- Each rail (VDD and VSS) enters at six TopMetal2 pins, three on its
+  northernmost TopMetal2 strap over the partitions and three on its
+  southernmost, at one sixth, one half and five sixths of the block's width.
+  The pins are inside the outline, not at its edge, and all six must be
+  connected.
+- The block's static drop is budgeted at 1.6% at its measured
+  backprojection power, 1.0% in the top level and 0.6% in the partitions,
+  which is the 2% limit at 1.25 times that power. The first estimates on the
+  placed levels are in the specification, section IR budget, and the final
+  analysis has not run yet. The chip grid's own drop up to the pins is not
+  part of that figure.
 
 Clocks and resets
 =================
@@ -72,10 +79,10 @@ Traffic
   receives more than ``n / 2 + 8`` of any ``n`` consecutive events
   (specification, section Credit link). At 80 MHz the input then never
   waits during deposition.
-- From the marker to the end of the bank clear, about 26,000 ``clk`` cycles,
-  the block takes no events once its 16-entry input FIFO is full. The
-  coincidence processor must hold its events for that time or accept the
-  back-pressure.
+- From the marker to the end of the bank clear, about 25,700 ``clk`` cycles
+  (specification, section Cycle budgets), the block takes no events once its
+  16-entry input FIFO is full. The coincidence processor must hold its
+  events for that time or accept the back-pressure.
 - The image sink may be slow. A slow sink delays the next frame's
   backprojection, never its deposition or convolution.
 

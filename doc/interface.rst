@@ -424,8 +424,9 @@ Partition ports
 Every ``dep_partition`` port is on ``clk``. Each functional input goes into a
 flop right after its pin, and each functional output leaves a flop right
 before its pin. Scan, ``test_mode`` and ``rst_n`` are direct nets. The
-parameter ``KERNEL_TAPS`` (odd, 5 to 11, default 7) sets the number of
-kernel taps. The partition has no reset synchronizer of its own, and its
+parameter ``KERNEL_TAPS`` (odd, 5 to 11) sets the number of kernel taps. It
+defaults to 5, the value the top uses, and the cycle figures below are at 5
+taps. The partition has no reset synchronizer of its own, and its
 ``rst_n`` is the top's synchronized core reset.
 
 .. list-table::
@@ -575,9 +576,9 @@ the first cycle in which the output shows the result at its pin.
   ``ctl_idle`` falls 2 cycles later. The convolution starts once the FIFO
   and the deposition pipeline are empty. A pulse at any other time is
   ignored.
-- ``ctl_conv_done`` rises 8,206 cycles after ``ctl_frame_start`` when the
-  partition is idle at the pulse (8,204 cycles at 5 taps, whose pipeline is
-  shorter). It stays high until 3 cycles after ``ctl_bp_start``.
+- ``ctl_conv_done`` rises 8,204 cycles after ``ctl_frame_start`` when the
+  partition is idle at the pulse (8,206 cycles at 7 taps, whose pipeline is
+  longer). It stays high until 3 cycles after ``ctl_bp_start``.
 - ``ctl_bp_start`` is taken only while ``ctl_conv_done`` is high and is
   ignored otherwise.
 

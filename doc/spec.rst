@@ -8,8 +8,9 @@ time-of-flight coincidence events, deposits each one into one of sixteen
 of a frame and backprojects the sixteen views into one 64 x 64 image, which it
 streams out while the next frame is acquired. It is built in IHP SG13G2 at
 100 MHz as one top level (``chofu_dep``) and four identical hardened
-partitions (``dep_partition``). Partition ``p`` (0 to 3) is the instance
-``g_part[p].u_part`` of the top.
+partitions (``dep_partition``). The top holds them as the instances
+``u_part0`` to ``u_part3``, and partition ``p`` (0 to 3) is the one numbered
+``p``.
 
 The ports and registers, and the outcome of every request that can meet
 another on one address or resource, are given in the Chofu-DEP ports and
@@ -112,7 +113,8 @@ Convolution
 -----------
 
 Each row of view ``v`` is filtered along its columns with the view's
-symmetric kernel of ``KERNEL_TAPS`` taps (odd, 5 to 11, default 7). With
+symmetric kernel of ``KERNEL_TAPS`` taps. The RTL accepts odd values from 5
+to 11, and the design is built with 5 (see Floorplan). With
 ``H = (KERNEL_TAPS - 1) / 2`` and coefficients ``h[0..H]`` (signed 16-bit, 14
 fraction bits, register KERNEL)::
 
@@ -282,10 +284,13 @@ sink always ready.
 - Convolution produces two outputs a cycle. Four views of 64 x 64 bins are
   16,384 outputs, so 8,192 cycles. Rows follow one another without a gap,
   since zero padding at the row ends is applied by masking the window, so
-  the only overhead is the pipeline (10 cycles at 7 taps in ``dep_conv``),
-  8,202 cycles in all.
+  the only overhead is the pipeline (8 cycles at 5 taps in ``dep_conv``),
+  8,200 cycles in all. At the partition's pins, with the port registers, it
+  is 8,204 cycles from ``ctl_frame_start`` to ``ctl_conv_done``.
 - Backprojection visits 4,096 pixels on four cycles each, 16,384 cycles, plus
-  4 cycles to set up the rotation and the pipeline latency.
+  4 cycles to set up the rotation and the pipeline latency of 8 cycles,
+  16,396 cycles in all. The last partial sum leaves the partition 16,397
+  cycles after ``ctl_bp_start``.
 - The clear takes 1,024 cycles. It is not on the path from a marker to its
   first pixel, but a marker that arrives while the previous clear runs waits
   for it.
@@ -293,8 +298,9 @@ sink always ready.
   at half rate, the credit round trip and a few cycles of quiet link, under
   100 cycles.
 
-The sum is about 8,202 + 16,396 + 1,024 + 100, so 25,700 cycles, which leaves
-about 10,300 cycles (29%) against the 36,000.
+The sum is about 8,200 + 16,396 + 1,024 + 100, so 25,700 cycles, which leaves
+about 10,300 cycles (29%) against the 36,000. The bench run ``workload``
+measures ``frame_cycles`` at 24,644, which excludes the clear.
 
 Backprojection latency, from a pixel's last bank address to its partial sum
 at the partition's ``psum_data`` port, is at most 10 cycles and exactly the
@@ -605,18 +611,33 @@ count after scan comes nearest 17,000. Where two values come about equally
 near, the one that keeps 56% within 1.6:1 is taken. If none does, 1.6:1 sets
 the outline and the utilization below 56% is reported as a miss with its
 figure. The floorplan step computes the outline by the formulas above from
-the netlist after scan replacement and warns when 1.6:1 binds. The final
-figures are taken from the first synthesis run record:
+the netlist after scan replacement and warns when 1.6:1 binds.
 
-==============================  =================================  ================
+The trial synthesis of every allowed length (run record Trial synthesis and
+the kernel length) gave 25,954, 30,731, 35,683 and 39,940 cells for 5, 7, 9
+and 11 taps, counted before scan and without ABC's buffers. No length comes
+near 17,000, and the count rises with the length, so 5 taps is the nearest
+and scan cannot change the order. The partition stays about 53% over the
+estimate of 17,000 cells. The figures of the outline are from the flow's own
+synthesis and scan replacement at 5 taps, recorded in the same run record
+and in the run record Partition placement:
+
+==============================  =================================  ==========================
 figure                          derivation                         value
-==============================  =================================  ================
-cell area after scan            first synthesis run                not yet run
-``KERNEL_TAPS``                 cell count nearest 17,000          not yet chosen
-height ``H``                    formula above                      follows
-aspect ratio                    ``W / H``, at most 1.6             follows
-utilization                     56%, or less if 1.6:1 binds        follows
-==============================  =================================  ================
+==============================  =================================  ==========================
+cells after scan                flow synthesis, 5 taps             36,606
+cell area after scan            flow synthesis, 5 taps             462,732 um2
+``KERNEL_TAPS``                 cell count nearest 17,000          5
+core height                     formula above, 310 rows            1,171.80 um
+die ``W`` x ``H``               formulas above                     1,618.56 x 1,179.36 um
+core                            die less the edge sites and rows   1,608.96 x 1,171.80 um
+aspect ratio                    ``W / H``, at most 1.6             1.372:1
+utilization                     area over core less the banks      55.78%
+==============================  =================================  ==========================
+
+The formula gives a core height of 1,169.76 um, which rounds up to 310 rows,
+so the utilization falls just below 56%. The band between the bank rows is
+498.88 um high.
 
 The partition has 153 pins, all in the port channel:
 
@@ -649,7 +670,8 @@ Top
 Partition 0 lies north-west (R0), partition 1 north-east (R0), partition 2
 south-west (MX) and partition 3 south-east (MX), so every partition's pin
 channel faces the east-west spine between the two rows. The gap between the
-west and east partitions is 40 um and holds no logic. The event stream and
+west and east partitions is 40 um rounded down to whole 0.48 um sites,
+39.84 um, and holds no logic. The event stream and
 AXI4-Lite enter at the west end of the spine and the image stream leaves at
 its east end.
 
@@ -671,17 +693,24 @@ partitions on either side::
 
 The two image buffers (784.48 x 336.46 um) sit side by side in the
 1,618.56 um between the two pin channels, with 49.6 um to spare, and fit in
-that height. A 40 um margin at the west and east edges holds the ports and
-the top's own north-south TopMetal1 straps. At the least partition height
-the die is
+that height. The north and south margins are 40 um rounded up to whole rows,
+41.58 um. The west and east margins hold the ports and the top's own
+north-south TopMetal1 straps. Each starts at 40 um and grows by whole sites
+until one strap pair (two 10 um straps 15 um apart, on the 50 um pitch
+counted from the pair centred in the gap) fits 2 um clear of the core edge
+and of the partition. In the placed top the two margins come to 171.84 um
+together, so with a partition of height ``H``::
 
-::
+    width  = 2 x 1,618.56 + 39.84 + 171.84 = 3,448.80 um
+    height = 2 x H + 525.42 + 2 x 41.58
 
-    width  = 2 x 1,618.56 + 40 + 2 x 40 = 3,357.12 um
-    height = 2 x 1,013.04 + 525.42      = 2,551.50 um
-
-about 8.6 mm2. The margin is checked against the IR budget in the first IR
-run (see IR budget).
+The placed top (run record Top-level placement) was built around the
+partition of an earlier 7-tap netlist, 1,251.18 um high, and has a die of
+3,448.80 x 3,110.94 um, a spine of 525.42 um and a gap of 39.84 um. The
+die will shrink with the 5-tap partition outline. With ``H`` = 1,179.36 um
+the same construction gives 3,448.80 x 2,967.30 um, about 10.2 mm2, which
+has not been run yet. The top's own logic synthesizes to 16,933 cells against
+an estimate of 15,000 (run record Trial synthesis and the kernel length).
 
 Layers and power grid
 ---------------------
@@ -692,9 +721,14 @@ Partitions route signals on Metal1 to Metal5, with their grid on Metal5
 routes no signal on TopMetal1. The top routes signals on Metal1 to Metal5,
 with TopMetal2 straps east-west over the whole die, joined to the partitions'
 TopMetal1 pins, and TopMetal1 straps north-south where the top owns that
-layer (the spine, the 40 um gap and the west and east margins). Each rail
-enters at six TopMetal2 pins, three on the north edge and three on the
-south. They are the sources of the IR analysis.
+layer (the spine, the gap and the west and east margins). Each rail enters
+at six TopMetal2 pins, three on its northernmost strap that crosses the
+partitions and three on its southernmost, at one sixth, one half and five
+sixths of the die width. They are the sources of the IR analysis. Pins on
+the edge straps in the margins would reach the partitions only through the
+top's few TopMetal1 straps in the margins and the gap, which gave an
+estimated 1.39% (VDD) and 1.59% (VSS) in a first placement of the top (run
+record Top-level placement).
 
 IR budget
 ---------
@@ -706,12 +740,12 @@ the project reports their sum against 1.6%. Power is taken at the slow corner
 (1.08 V, so 10.8 mV and 6.5 mV) over the backprojection window of the
 workload run (``bp_start_ns`` to ``bp_end_ns``).
 
-The taps are on the north and south edges and TopMetal2 runs east-west, so
-all north-south current crosses the partitions on their TopMetal1 straps.
-The partition's own IR check feeds those straps as ideal sources and never
-sees their resistance. Their width is therefore set from the top's share, and
-we make them at least 20% of TopMetal1 per rail (10 um straps at a 50 um
-pitch for each rail). With sheet resistance
+The supply pins sit on the outermost TopMetal2 straps over the partitions
+and TopMetal2 runs east-west, so the north-south current crosses the partitions
+on their TopMetal1 straps. The partition's own IR check feeds those straps
+as ideal sources and never sees their resistance. Their width is therefore
+set from the top's share, and we make them at least 20% of TopMetal1 per
+rail. With sheet resistance
 0.021 ohm/sq, a strap share ``f`` over the partition height and width gives
 
 ::
@@ -726,8 +760,23 @@ share at 24 mA. At f = 20% R is 0.066 ohm and the same drop needs 165 mA.
 Two rails at 20% fill 40% of TopMetal1, inside the layer's density window of
 25% to 70%.
 
-How the top's analysis treats the partitions' TopMetal1 pins is found with a
-first grid and estimated power in the first placement runs. If it counts
-them only as sinks, the top's own north-south TopMetal1 in the margins, the
-gap and the spine must carry the current alone, and the margins are
-widened for it by the same formula.
+The partition is built with 5.5 um straps every 25 um for each rail, 21.7%
+(VDD) and 22.1% (VSS) of TopMetal1, so R is about 0.07 ohm at its height.
+Straps of 11 um every 50 um gave an estimated 1.14% on VDD, because the drop
+is set by the via stacks from Metal1 and the finer pitch doubles them (run
+record Partition placement).
+
+The top's analysis counts the partitions' TopMetal1 pins as conductors, so
+the top's own TopMetal1 in the margins, the gap and the spine need not carry
+the current alone. The first estimates, on placed designs with estimated
+power rather than the backprojection window, are:
+
+=========  ==================================  ======  ======  =======  ===========================
+level      power                               VDD     VSS     budget   run record
+=========  ==================================  ======  ======  =======  ===========================
+partition  79.5 mW, default activity           0.22%   0.28%   0.6%     Partition placement
+top        199 mW, activity 0.1                0.30%   0.25%   1.0%     Top-level placement
+=========  ==================================  ======  ======  =======  ===========================
+
+The sums are 0.52% (VDD) and 0.53% (VSS) against 1.6%. The drop at the final
+layout with the measured backprojection power has not been analysed yet.
