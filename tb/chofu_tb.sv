@@ -42,6 +42,7 @@ module chofu_tb;
   // EXPECTED IMAGE KINDS
   localparam logic [7:0] IMAGE_ROWS       = 8'h01;
   localparam logic [7:0] IMAGE_CANDIDATES = 8'h02;
+  localparam logic [7:0] IMAGE_FIFO_FULL  = 8'h03;
   localparam logic [7:0] IMAGE_END        = 8'hFF;
 
   // EVENT SOURCE SEGMENTS
@@ -422,6 +423,7 @@ module chofu_tb;
     int count;
     longint held;
     longint deposited;
+    longint most;
     if (image_index >= image_total) fail($sformatf("image %0d arrived but no more images are expected", image_index));
     base = image_start[image_index];
     case (expected[base][63:56])
@@ -440,24 +442,26 @@ module chofu_tb;
         end
         $display("[%0.1f ns] image %0d matches the model", $realtime, image_index);
       end
-      IMAGE_CANDIDATES: begin
+      IMAGE_CANDIDATES, IMAGE_FIFO_FULL: begin
         // Events accepted before evt_rst_n but still in the 16-entry FIFO are lost, so
-        // between this many less 16 and all of them are deposited.
+        // between this many less 16 and all of them are deposited. A FIFO that a pass
+        // held full loses exactly 16.
         count = int'(expected[base][55:32]);
         held = accepted_at_evt_reset;
+        most = (expected[base][63:56] == IMAGE_FIFO_FULL) ? held - 16 : held;
         h = 64'd4096;
         for (int i = 0; i < PIXELS; i++) h = hash_step(h, pixels[i]);
         matched_drops.delete();
         for (int i = 0; i < count; i++) begin
           deposited = longint'(expected[base][31:0]) + i;
-          if (h === expected[base + 2 + 2 * i] && deposited <= held && deposited >= held - 16) begin
+          if (h === expected[base + 2 + 2 * i] && deposited <= most && deposited >= held - 16) begin
             matched_drops.push_back(expected[base + 3 + 2 * i][31:0]);
             $display("[%0.1f ns] image %0d matches the model with %0d of the %0d events before evt_rst_n deposited",
                      $realtime, image_index, deposited, held);
           end
         end
         if (matched_drops.size() == 0)
-          fail($sformatf("image %0d (hash %016h) matches no prefix of the last 16 of the %0d events accepted before evt_rst_n",
+          fail($sformatf("image %0d (hash %016h) matches no allowed prefix of the %0d events accepted before evt_rst_n",
                          image_index, h, held));
       end
       default: fail($sformatf("expected image %0d has a bad header", image_index));
@@ -1038,7 +1042,7 @@ module chofu_tb;
       image_total++;
       case (expected[position][63:56])
         IMAGE_ROWS: position += 65;
-        IMAGE_CANDIDATES: position += 2 + 2 * int'(expected[position][55:32]);
+        IMAGE_CANDIDATES, IMAGE_FIFO_FULL: position += 2 + 2 * int'(expected[position][55:32]);
         default: fail($sformatf("images.hex: bad header at entry %0d", position));
       endcase
     end

@@ -52,6 +52,7 @@ OP_END = 0xFF
 
 IMAGE_ROWS = 0x01
 IMAGE_CANDIDATES = 0x02
+IMAGE_FIFO_FULL = 0x03
 IMAGE_END = 0xFF
 
 RESP = {"OKAY": 0, "SLVERR": 2}
@@ -375,8 +376,9 @@ class Case:
                     for value in image[1]:
                         out.write(f"{value:016x}\n")
                 else:
-                    _, first, candidates = image
-                    out.write(f"{IMAGE_CANDIDATES:02x}{len(candidates):06x}{first:08x}\n")
+                    kind, first, candidates = image
+                    code = IMAGE_CANDIDATES if kind == "candidates" else IMAGE_FIFO_FULL
+                    out.write(f"{code:02x}{len(candidates):06x}{first:08x}\n")
                     out.write(f"{0:016x}\n")
                     for checksum, drops in candidates:
                         out.write(f"{checksum:016x}\n{drops:016x}\n")
@@ -521,6 +523,12 @@ def case_burst(rng, saturation_events):
     c.table(0, [word(2, 12, 8), word(2, 12, 9)])
     c.table(1, [word(6, 12, 8)])
     c.generate(PATTERN_GROUPED, 1200, 1, 0, 1, 5)
+    # counts past 512 in every bank of every partition, one local view per bank
+    heavy = [word(4 * bank + partition, 20 + 2 * partition + (bank >> 1), 24 + 2 * bank + (bank & 1))
+             for partition in range(4) for bank in range(4)]
+    c.table(4, heavy[:8])
+    c.table(5, heavy[8:])
+    c.generate(PATTERN_ALTERNATE, 16 * 530, 1, 4, 5)
     # saturation of the count and the convolution, and the clamp at zero
     c.repeat(word(9, 32, 31), saturation_events)
     c.table(2, [word(13, 30 + k, 28 + 2 * k) for k in range(8)])
@@ -557,6 +565,22 @@ def case_conflicts(rng):
             c.read(m.ADDR_KERNEL + 0x20 * view + 4 * tap)
     for crystal in range(m.CRYSTALS):
         c.read(m.ADDR_CRYSTAL + 4 * crystal)
+
+    # every bit of every partition register both ways, all eight tap addresses included
+    # All are written before any is read, and each address gets its own value, so a write
+    # that lands on another register shows too.
+    coefficients = []
+    for view in range(m.VIEWS):
+        coefficients.append(m.ADDR_VIEW_ROT + 4 * view)
+        coefficients.append(m.ADDR_VIEW_WEIGHT + 4 * view)
+        coefficients += [m.ADDR_KERNEL + 0x20 * view + 4 * tap for tap in range(8)]
+    for pattern in (0x5A5AA5A5, 0xA5A55A5A):
+        for number, addr in enumerate(coefficients):
+            c.write(addr, pattern ^ (number * 0x00010001) ^ (0xFFFF0000 if number & 1 else 0))
+        for addr in coefficients:
+            c.read(addr)
+    for addr, data in register_writes(COMMON)[1:]:
+        c.write(addr, data)
 
     # write and read of one register in the same cycle
     c.write_read(m.ADDR_TOF_SCALE, 300)
@@ -926,8 +950,42 @@ def case_rst_evt(rng):
     # the next frame is exact
     c.generate(PATTERN_RANDOM_ONE, 800, rng.getrandbits(31) | 1, 0)
     c.marker()
+
+    # evt_rst_n while its pass holds the FIFO full. The events behind the marker wait in the
+    # event pipeline and fill the FIFO, so exactly the last 16 accepted are lost.
+    start = copy.deepcopy(c.chip)
+    pipeline_most = 12
+    for _ in range(40):
+        seed_behind = rng.getrandbits(31) | 1
+        seed_after = rng.getrandbits(31) | 1
+        behind = expand(c.tables, PATTERN_RANDOM_ONE, 300, seed_behind, 0, 0, 0)
+        after = expand(c.tables, PATTERN_RANDOM_ONE, 300, seed_after, 0, 0, 0) + [MARKER]
+        candidates = []
+        for deposited in range(pipeline_most + 1):
+            chip = copy.deepcopy(start)
+            image = None
+            for word in behind[:deposited] + after:
+                image = chip.event(word)
+            candidates.append((m.image_checksum(image), chip.drop_count))
+        if len(set(candidates)) == len(candidates):
+            break
+    else:
+        raise RuntimeError("rst_evt: no stream found whose prefixes all give different images")
+
+    c.mark()
+    c.generate(PATTERN_RANDOM_ONE, 300, seed_behind, 0)
+    c.poll(m.ADDR_STATUS, m.STATUS_PASS_BUSY, m.STATUS_PASS_BUSY)
+    c.wait_cycles(2000)
+    c.emit(OP_RESET, 2, len(c.images))
+    c.generate(PATTERN_RANDOM_ONE, 300, seed_after, 0)
+    c.marker()
+    c.emit(OP_WAIT_NS, 400)
+    c.emit(OP_RELEASE, 2)
+    c.images[-1] = ("fifo_full", 0, candidates)
+    c.full_images[-1] = image
+    c.chip = chip
     c.wait_image()
-    c.read(m.ADDR_DROP_COUNT)
+    c.emit(OP_CHECK_DROPS)
     c.read(m.ADDR_FRAME_COUNT)
     c.end()
     return c
