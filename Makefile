@@ -11,7 +11,7 @@ include scripts/signoff/project.mk
 all: ci
 
 # CONTINUOUS INTEGRATION
-ci: model-test cases-check bench-check partition-ci early-check
+ci: model-test cases-check bench-check mutants-check partition-ci early-check
 
 model-test:
 	$(PYTHON) -m pytest model/tests -q
@@ -30,7 +30,8 @@ bench-check:
 	$(SIGNOFF) run signoff/chofu_dep.toml --only lock,design,bench -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep
 
 mutants-check:
-	$(SIGNOFF) run signoff/chofu_dep.toml --only mutants -j $(NUM_CORES) --out $(CHECK_OUT)/mutants
+	$(SIGNOFF) run signoff/chofu_dep.toml --only mutants -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep.mutants
+	$(SIGNOFF) run signoff/dep_partition.toml --only mutants -j $(NUM_CORES) --out $(CHECK_OUT)/dep_partition.mutants
 
 # Synthesis through global placement of the partition, with the placed checks and the floorplan targets.
 partition-ci: dep_partition-placed-check

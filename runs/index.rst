@@ -39,9 +39,9 @@ produce the figure.
      - -
      - -
      - :doc:`bench_deposit_rate`
-   * - mutants-1
+   * - mutants-1 to 3
      - chofu_dep
-     - RTL mutants
+     - RTL mutants (24, 26, 28 of 30)
      - -
      - -
      - -

@@ -40,12 +40,12 @@ Closed:
 - Bit-exact reference model (`model/`), 63 tests.
 - RTL of both levels at full size, with scan ports, clock gates, and SRAMs, clock gates and synchronizers behind
   wrappers. `KERNEL_TAPS` is 5, the value nearest the planned size.
-- Top-level testbench, twelve runs in about 15 s, all passing on the RTL, with cases generated from the model.
+- Top-level testbench, twelve runs in about 15 s, all passing on the RTL, with cases generated from the model;
+  mutants 28 of 30 in the general draw and 14 of 20 in control, both within the bars.
 - Constraints by level and mode (`constraints/`), sign-off configurations (`signoff/`), ORFS flows and hooks for
   both levels (`flow/`), both levels placed on their designed floorplans with timing met at placement.
 
 Open:
-- Mutants: 24 of 30 caught in the general draw (85% needed); the control draw passes.
 - The partition's clock tree (skew about 1.6 ns), routing, fill, GDS and views from a routed partition; the top's
   clock tree, routing and GDS; every sign-off check that needs a routed database (see `signoff/pending`).
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
