@@ -69,3 +69,5 @@ produce the figure.
      - -
      - 443,575 top cells; die 3448.80 x 3110.94 um
      - :doc:`top_placement`
+
+Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

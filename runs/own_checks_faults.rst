@@ -1,0 +1,56 @@
+==================================
+Own checks against bad inputs
+==================================
+
+Every check the project writes was run once on a deliberately broken input, in a scratch copy under build/ and
+never in the repository, to show that it fails. The results were read from each check's exit code and message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - placed checks (``make dep_partition-placed-check``), unconstrained endpoint
+     - ``psum_*`` output delays deleted from the partition SDC
+     - 27 unconstrained endpoints, target stops
+   * - placed checks, constraint matching nothing
+     - ``ctl_idle`` mistyped as ``ctl_idel``; a bus pattern ``psum_dta[*]``
+     - STA-0366 turned into a failure; OpenSTA stops on the pattern, which also fails
+   * - placed checks, illegal macro
+     - bank 3 moved 60 um west with overlap allowed
+     - overlap reported, target stops (``place_macro`` refuses it without the override, MPL-0041)
+   * - placed checks, unconnected supply
+     - the banks' ``VDDARRAY!`` connection removed
+     - 4 supply pins unconnected, target stops
+   * - ``scripts/check_floorplan.py``
+     - bank 2 turned to R0 in a copy of the placed database
+     - orientation miss printed, exit 1
+   * - ``scripts/signoff`` scan shift
+     - first flop of chain 2 with SCE tied to 0; chain 1 given one flop short
+     - 0 of 256 bits (all X); 121 of 256 bits; exit 1 each
+   * - ``scripts/signoff`` four-state reset check
+     - ``ctl_idle_q`` without its reset in a synthesized partition
+     - ``ctl_idle`` X in 3,000 samples, exit 1
+   * - ``scripts/signoff`` BIST on netlists
+     - bank 1 fail flag tied to 0 in a synthesized partition
+     - BIST_FAIL 0 where 0x200 is due, exit 1
+   * - ``scripts/signoff`` flat timing
+     - SDC copy with a 6 ns core period
+     - setup WNS -2.786 ns, exit 1
+   * - ``scripts/signoff`` targets
+     - pin moved 100 um west, a spare group deleted, ``u_part1`` shifted 30 um, another run's floorplan,
+       IR figures of 0.55% + 1.12%
+     - each check fails (channel reads 69.84 um; utilization 59.16%; IR sum over 1.6%)
+   * - model tests (``make model-test``)
+     - 37 broken copies of the model, one fault each
+     - every copy fails its target tests; every test fails at least once
+   * - bench
+     - 11 faults in copies of the RTL (DR-1 sign, forwarding off, saturation off, wstrb ignored, early
+       ``img_tlast``, DR-2 range check off, backprojection not waiting for readout, no SLVERR during a pass,
+       no convolution clamp, FIFO pointers not cleared on either side)
+     - every fault fails a run
+
+The SDC guard that looks for exactly one ``GCLK`` pin under ``u_cfg_gate`` and the floorplan's guard against a
+spine macro in front of a partition's pin window were also seen to stop on a bad input (tables moved to
+x = 600 um).
