@@ -36,10 +36,18 @@ $(SRAM_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
 	sed '/max_capacitance *: *"6.4e-14"/d' $< > $@
 
+# PARTITION FILL
+# The top runs its TopMetal2 straps across the partitions, so a partition fills up to TopMetal1 only.
+PARTITION_FILL := $(SRAM_VIEWS)/fill_partition.json
+
+$(PARTITION_FILL): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+
 # STAGES
 define level_stage
 .PHONY: $(1)-$(2)
-$(1)-$(2): $$(SRAM_LIBS)
+$(1)-$(2): $$(SRAM_LIBS) $$(PARTITION_FILL)
 	$$(call orfs,$(1)) $$(orfs_target.$(2))
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(level),$(stage)))))

@@ -101,26 +101,23 @@ place_locked [lindex $tables 0] $table_x [expr { $spine_top - $clearance - $tabl
 place_locked [lindex $tables 1] $table_x [expr { $spine_bottom + $clearance }] MX
 
 # IMAGE BUFFERS
-# Both face south into the band that holds the adder and the readout, either side of the die's middle.
+# Both face south. Side by side they filled the spine between the two pin windows, and global routing then
+# overflowed in the band below them. One stands in the die's middle and the other east of the east window,
+# beside the readout, each SPINE_CHANNEL or more from the nearest window.
 set buffers [instances_of $block $::env(IMAGE_SRAM)]
 lassign [size_of [$db findMaster $::env(IMAGE_SRAM)] $dbu] buffer_width buffer_height
 set middle [expr { $margin_x + $partition_width + $channel / 2.0 }]
 set buffer_y [expr { $spine_top - $clearance - $buffer_height }]
+set east_window [lindex $windows 1 1]
 set buffer_x [list \
-  [expr { round(($middle - $::env(SPINE_BUFFER_GAP) / 2.0 - $buffer_width) / $site_width) * $site_width }] \
-  [expr { round(($middle + $::env(SPINE_BUFFER_GAP) / 2.0) / $site_width) * $site_width }]]
+  [expr { round(($middle - $buffer_width / 2.0) / $site_width) * $site_width }] \
+  [expr { ceil(($east_window + $::env(SPINE_CHANNEL)) / $site_width) * $site_width }]]
 foreach inst $buffers x $buffer_x {
   check_window $inst $x $buffer_width $windows
+  if { $x + $buffer_width > double([[$block getCoreArea] xMax]) / $dbu - $clearance } {
+    utl::error FLW 934 "[$inst getName] would leave no room for the east-edge pins"
+  }
   place_locked $inst $x $buffer_y R0
-}
-
-# CENTRAL CHANNELS
-# The channels between west and east partitions carry only the top's north-south supply straps.
-set channel_low [expr { ($margin_x + $partition_width) * $dbu }]
-set channel_high [expr { $east_x * $dbu }]
-foreach {low high} [list $margin_y $spine_bottom $spine_top [expr { $die_height - $margin_y }]] {
-  odb::dbBlockage_create $block [expr { int($channel_low) }] [expr { int($low * $dbu) }] \
-    [expr { int($channel_high) }] [expr { int($high * $dbu) }]
 }
 
 # PINS

@@ -47,9 +47,11 @@ define_pdn_grid -name partitions -macro -cells dep_partition -voltage_domains CO
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # SPINE MACROS
-# The SRAMs' supply pins run north-south on Metal4; Metal5 stripes cross them and reach TopMetal1.
+# The SRAMs' supply pins run north-south on Metal4; Metal5 stripes cross them and reach TopMetal1. Over the
+# macros Metal5 is the spine's only free signal layer, and a pair every 10 um left global routing without
+# capacity over the image buffers, so a pair stands every 30 um.
 define_pdn_grid -name srams -macro -cells [list $::env(TABLE_SRAM) $::env(IMAGE_SRAM)] -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -spacing 3.0 -pitch 30.0 -offset 2.0
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}

@@ -14,4 +14,41 @@ $buffer setLocation [expr { [[$pin getBBox] xMax] + 2000 }] [[$pin getBBox] yMin
 $buffer setPlacementStatus PLACED
 global_connect
 
-source $::env(COMMON_FLOW)/post_cts.tcl
+# TIMING REPAIR AFTER THE TREE
+# Port delays count from the mean clock arrival, which exists only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# With two corners in one session the timer gives cfg_clk and axil_aclk the latency up to u_cfg_gate from
+# the other corner, about 1.3 ns off here, so hold repair filled the AXI4-Lite inputs with delay cells that
+# then broke setup. The flow repairs no hold check between cfg_clk and the other two clocks, and each corner
+# alone is checked for them. Within cfg_clk the common path cancels the error.
+set_false_path -hold -from [get_clocks {clk axil_aclk}] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks {clk axil_aclk}]
+
+# USEFUL SKEW AT THE IMAGE BUFFERS
+# The macro tree clocks the image buffers with the partitions, about 1.5 ns after the flops that capture their
+# A_DOUT, and the 7.3 ns read then missed setup by 0.2 ns. A delay cell ahead of each capture gate's clock pin
+# moves those flops later.
+estimate_parasitics -placement
+set capture_clocks [get_pins u_img_buffer.g_buffer*.u_gate_capture.u_cell/CLK]
+if { [llength $capture_clocks] != 2 } {
+  utl::error FLW 980 "expected two image buffer capture gates, found [llength $capture_clocks]"
+}
+set index 0
+foreach gate_clock $capture_clocks {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $gate_clock -buffer_name image_capture_skew_$index \
+    -net_name image_capture_skew_clk_$index
+  incr index
+}
+
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# SPARES AFTER REPAIR
+source $::env(TOP_FLOW)/spare_coverage.tcl
+detailed_placement
+check_placement -verbose

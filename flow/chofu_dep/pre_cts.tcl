@@ -11,3 +11,10 @@ foreach term [$port_net getITerms] {
   }
 }
 delete_generated_clock [get_clocks axil_aclk]
+
+# CONFIGURATION CLOCK
+# With cfg_clk defined on the gate's output, the tree builder cannot trace clk to the cfg_clk registers
+# (CTS-0179), takes the gate for a sink of no insertion delay and delays it to the partitions' internal
+# latency, which left those registers about 1.7 ns behind the clk registers at the slow corner. Without the
+# generated clock the gate is balanced like every other clock gate. The constraints come back after the tree.
+delete_generated_clock [get_clocks cfg_clk]

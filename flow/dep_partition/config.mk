@@ -32,7 +32,7 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_NAME).gds
 export CORNERS = slow fast
 
 # SYNTHESIS
-# The area script maps for delay here; the speed script left slower logic.
+# ABC's area script, which maps for delay; its speed script gives slower logic on this kit.
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 # Yosys's generic abc -fast pass ran over 15 minutes on the convolution without ending; the
@@ -68,14 +68,23 @@ export POST_RESIZE_TCL = $(COMMON_FLOW)/repair_placed.tcl
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+# Sign-off times each corner alone on extracted wires, so hold is repaired with room to spare.
+export HOLD_SLACK_MARGIN = 0.06
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PWR_NETS_VOLTAGES = VDD 1.08
 export GND_NETS_VOLTAGES = VSS 0.0
+
+# METAL FILL
+# The rules are flow.mk's copy of the kit's without TopMetal2. The platform sets FILL_CONFIG
+# unconditionally, hence the override.
+export USE_FILL = 1
+override export FILL_CONFIG = $(SRAM_VIEWS)/fill_partition.json
