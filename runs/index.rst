@@ -69,5 +69,25 @@ produce the figure.
      - -
      - 443,575 top cells; die 3448.80 x 3110.94 um
      - :doc:`top_placement`
+   * - run1
+     - dep_partition
+     - detailed route (4 markers), antenna repair failed
+     - 0.00 at global route
+     - 0.00
+     - 137 hold buffers at CTS
+     - 0
+     - 4
+     - -
+     - :doc:`first_route_attempts`
+   * - cts1
+     - chofu_dep
+     - global route
+     - -1.71 at CTS
+     - -15.36
+     - 654 hold buffers at CTS
+     - 7
+     - -
+     - -
+     - :doc:`first_route_attempts`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

@@ -9,12 +9,13 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 ![top placed with its four partitions](runs/img/chofu_dep_placed_cells.png)
 
-The design is **not signed off**: no level has been routed yet, and `signoff/pending` lists every open item.
+The design is **not signed off**: no level has a routed, clean database yet, and `signoff/pending` lists every
+open item with its figure.
 
 ## Targets against measured results
 
-Figures are from the runs named in `runs/index.rst`, on the RTL of commit 8c82730 unless the run record says
-otherwise. Slow corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertainty.
+Figures are from the runs named in `runs/index.rst`, on the RTL of commit 8c82730 (bench figures on commit
+c1f4068) unless the run record says otherwise. Slow corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,8 +29,9 @@ otherwise. Slow corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertaint
 | partition aspect | at most 1.6:1 | 1.372:1 (1618.56 x 1179.36 um) | part-place |
 | channel between partitions | at most 40 um | 39.84 um | top-place |
 | static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | estimate 0.28% + 0.30% with estimated power | part-place, top-place |
-| clock-tree skew | port registers within 500 ps of the mean | about 1.6 ns in the partition | part-place (open) |
-| routing, antennas, fill, DRC, LVS | clean | not run | - |
+| clock-tree skew | port registers within 500 ps of the mean | about 1.6 ns in the partition; top not balanced (8.33 ns pair) | part-place, cts1 (open) |
+| routing, antennas | clean | partition: 4 spacing markers, diodes not placeable (DPL-0036); top: 7 overflows at global route | run1, cts1 (open) |
+| fill, DRC, LVS | clean | not run | - |
 | memory BIST | March C- of all 20 SRAMs at once | passes on RTL and synthesized netlists | own script |
 
 ## What is closed and what is open
@@ -46,8 +48,10 @@ Closed:
   both levels (`flow/`), both levels placed on their designed floorplans with timing met at placement.
 
 Open:
-- The partition's clock tree (skew about 1.6 ns), routing, fill, GDS and views from a routed partition; the top's
-  clock tree, routing and GDS; every sign-off check that needs a routed database (see `signoff/pending`).
+- The partition's clock-tree skew (about 1.6 ns), its last 4 routing markers and antenna repair in the port
+  channel, fill, GDS and views from a routed partition; the top's tree balance against the partitions, routing and
+  GDS; every sign-off check that needs a routed database, and the project's own scripts on final netlists (see
+  `signoff/pending`). The RTL is not frozen.
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
 
 ## Building and testing
