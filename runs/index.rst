@@ -89,5 +89,15 @@ produce the figure.
      - -
      - -
      - :doc:`first_route_attempts`
+   * - cts2
+     - chofu_dep
+     - detailed route cut at five iterations (124 violations)
+     - -0.29 at global route
+     - -2.98
+     - -0.28
+     - 0
+     - 124
+     - 492,483 top cells; die 3448.80 x 2967.30 um
+     - :doc:`first_route_attempts`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

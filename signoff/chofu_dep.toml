@@ -94,12 +94,12 @@ lib = { slow = "$partition/dep_partition_slow.lib", typical = "$partition/dep_pa
 # POWER
 # Each rail enters at its six TopMetal2 pins, three north and three south, which the flow places on the
 # outermost straps that cross the partitions, at a sixth, a half and five sixths of the die's width. These
-# points follow the die (3448.80 x 3110.94 um for a partition of 1618.56 x 1251.18 um) and move with it.
+# points follow the die (3448.80 x 2967.30 um for a partition of 1618.56 x 1179.36 um) and move with it.
 [power]
 sources.VDD = [["TopMetal2", 574.8, 86.28], ["TopMetal2", 1724.4, 86.28], ["TopMetal2", 2874.0, 86.28],
-               ["TopMetal2", 574.8, 3036.28], ["TopMetal2", 1724.4, 3036.28], ["TopMetal2", 2874.0, 3036.28]]
+               ["TopMetal2", 574.8, 2886.28], ["TopMetal2", 1724.4, 2886.28], ["TopMetal2", 2874.0, 2886.28]]
 sources.VSS = [["TopMetal2", 574.8, 61.28], ["TopMetal2", 1724.4, 61.28], ["TopMetal2", 2874.0, 61.28],
-               ["TopMetal2", 574.8, 3061.28], ["TopMetal2", 1724.4, 3061.28], ["TopMetal2", 2874.0, 3061.28]]
+               ["TopMetal2", 574.8, 2911.28], ["TopMetal2", 1724.4, 2911.28], ["TopMetal2", 2874.0, 2911.28]]
 
 # CROSSINGS
 [[crossing]]

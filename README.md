@@ -19,7 +19,7 @@ c1f4068) unless the run record says otherwise. Slow corner is 1.08 V, 125 C, wit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz | placed WNS 0.00 ns (partition, top with ideal clocks) | part-place, top-place |
+| core clock | 100 MHz | placed WNS 0.00 ns (partition; top with ideal clocks); partition 0.00 ns at global route; top -0.29 ns at global route | part-place, run1, cts2 |
 | deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | bench (twelve runs) |
 | event stall while depositing | 0 | `event_stall_cycles` 0 | bench workload |
 | frame pass | within 36,000 cycles | `frame_cycles` 24,644 | bench workload |
@@ -27,10 +27,10 @@ c1f4068) unless the run record says otherwise. Slow corner is 1.08 V, 125 C, wit
 | top size | 15,000 cells (plan) | 16,933 cells | synth-taps |
 | partition utilization | 56% | 55.78% at the floorplan | part-place |
 | partition aspect | at most 1.6:1 | 1.372:1 (1618.56 x 1179.36 um) | part-place |
-| channel between partitions | at most 40 um | 39.84 um | top-place |
+| channel between partitions | at most 40 um | 39.84 um | top-place, cts2 |
 | static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | estimate 0.28% + 0.30% with estimated power | part-place, top-place |
-| clock-tree skew | port registers within 500 ps of the mean | about 1.6 ns in the partition; top not balanced (8.33 ns pair) | part-place, cts1 (open) |
-| routing, antennas | clean | partition: 4 spacing markers, diodes not placeable (DPL-0036); top: 7 overflows at global route | run1, cts1 (open) |
+| clock-tree skew | port registers within 500 ps of the mean | about 1.6 ns in the partition; top tree balanced against the partitions' latency in cts2, not yet judged by sign-off | part-place, cts2 (open) |
+| routing, antennas | clean | partition: 4 spacing markers, diodes not placeable (DPL-0036); top: 0 overflow, 124 violations after five detailed-route iterations | run1, cts2 (open) |
 | fill, DRC, LVS | clean | not run | - |
 | memory BIST | March C- of all 20 SRAMs at once | passes on RTL and synthesized netlists | own script |
 
@@ -49,7 +49,7 @@ Closed:
 
 Open:
 - The partition's clock-tree skew (about 1.6 ns), its last 4 routing markers and antenna repair in the port
-  channel, fill, GDS and views from a routed partition; the top's tree balance against the partitions, routing and
+  channel, fill, GDS and views from a routed partition; the top's timing at global route (setup -0.29 ns, hold -0.28 ns in cts2), its detailed routing and
   GDS; every sign-off check that needs a routed database, and the project's own scripts on final netlists (see
   `signoff/pending`). The RTL is not frozen.
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
