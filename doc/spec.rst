@@ -691,9 +691,13 @@ partitions on either side::
 
     S = 2 x 191.34 + 100 + 2 x 20 = 522.68 um, 139 rows, 525.42 um
 
-The two image buffers (784.48 x 336.46 um) sit side by side in the
-1,618.56 um between the two pin channels, with 49.6 um to spare, and fit in
-that height. The north and south margins are 40 um rounded up to whole rows,
+The two image buffers (784.48 x 336.46 um) fit side by side in the
+1,618.56 um between the two pin channels, with 49.6 um to spare, but placed
+so they left about 16 um at each channel and global routing overflowed there
+(run ``cts1``, run record on the first clock-tree and routing attempts). We
+therefore put image buffer 0 in the middle of the die and image buffer 1
+40 um east of the east pin channel, beside the readout (run ``cts2``, no
+overflow). The north and south margins are 40 um rounded up to whole rows,
 41.58 um. The west and east margins hold the ports and the top's own
 north-south TopMetal1 straps. Each starts at 40 um and grows by whole sites
 until one strap pair (two 10 um straps 15 um apart, on the 50 um pitch
