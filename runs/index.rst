@@ -79,6 +79,16 @@ produce the figure.
      - 4
      - -
      - :doc:`first_route_attempts`
+   * - run2
+     - dep_partition
+     - routed, filled GDS; whole sign-off run
+     - -0.129 (sign-off)
+     - -0.477
+     - -0.025 (sign-off)
+     - 0
+     - 0
+     - 528,513 cells; die 1618.56 x 1179.36 um
+     - :doc:`partition_route_run2`
    * - cts1
      - chofu_dep
      - global route

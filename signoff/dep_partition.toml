@@ -1,10 +1,14 @@
 include = "signoff/dep_partition.limits.toml"
 design = "designs/dep_partition.json"
 
+# The flow variant whose results are judged: make signoff builds base; -D variant=run2 judges that run
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/dep_partition/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dep_partition/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dep_partition/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/dep_partition/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dep_partition/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dep_partition/$variant/6_final.gds"
 
 # MODES
 # Functional operation comes first, as the main mode
@@ -84,3 +88,10 @@ reason = "the partition's reset arrives already synchronized and its clock gates
 figure = "aspect_ratio"
 value = "die_width_um / die_height_um"
 max = 1.6
+
+# BANK OUTPUTS
+# The kit's SRAM Liberty limits A_DOUT to 6.4e-14 pF (0.064 fF), which no load meets, so the SDC holds these
+# pins to 64 fF with set_max_capacitance
+[[timing.macro_pin]]
+name = ["*/A_DOUT*"]
+reason = "the SRAM Liberty limits A_DOUT to 6.4e-14 pF (0.064 fF), which no load meets; the SDC holds the pins to 64 fF"

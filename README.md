@@ -9,8 +9,9 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 ![top placed with its four partitions](runs/img/chofu_dep_placed_cells.png)
 
-The design is **not signed off**: no level has a routed, clean database yet, and `signoff/pending` lists every
-open item with its figure.
+The design is **not signed off**. The partition is routed and filled (run2) and its sign-off run misses only
+slack (setup -0.129 ns, hold -0.025 ns), electrical (9 SRAM data pins over the slew limit, 6 scan ports without a
+buffer) and the record; the top is not routed clean yet. `signoff/pending` lists every open item with its figure.
 
 ## Targets against measured results
 
@@ -28,10 +29,11 @@ c1f4068) unless the run record says otherwise. Slow corner is 1.08 V, 125 C, wit
 | partition utilization | 56% | 55.78% at the floorplan | part-place |
 | partition aspect | at most 1.6:1 | 1.372:1 (1618.56 x 1179.36 um) | part-place |
 | channel between partitions | at most 40 um | 39.84 um | top-place, cts2 |
-| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | estimate 0.28% + 0.30% with estimated power | part-place, top-place |
-| clock-tree skew | port registers within 500 ps of the mean | about 1.6 ns in the partition; top tree balanced against the partitions' latency in cts2, not yet judged by sign-off | part-place, cts2 (open) |
-| routing, antennas | clean | partition: 4 spacing markers, diodes not placeable (DPL-0036); top: 0 overflow, 124 violations after five detailed-route iterations | run1, cts2 (open) |
-| fill, DRC, LVS | clean | not run | - |
+| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.074% at 35.8 mW (sign-off, workload power); top estimate 0.30% on the earlier die | run2, top-place |
+| clock-tree skew | port registers within 500 ps of the mean | partition 0.114 ns (register skew 0.327 ns); top not yet judged by sign-off | run2, cts2 |
+| routing, antennas | clean | partition: 0 markers, 0 antenna violations; top: 0 overflow, 124 violations after five detailed-route iterations | run2, cts2 (top open) |
+| fill, DRC, LVS | clean | partition: metal fill in, DRC (main rules) and LVS clean; top: not run | run2 |
+| partition timing at sign-off | no negative slack | setup -0.129 ns (6 endpoints), hold -0.025 ns (5 endpoints) | run2 (open) |
 | memory BIST | March C- of all 20 SRAMs at once | passes on RTL and synthesized netlists | own script |
 
 ## What is closed and what is open
@@ -48,8 +50,7 @@ Closed:
   both levels (`flow/`), both levels placed on their designed floorplans with timing met at placement.
 
 Open:
-- The partition's clock-tree skew (about 1.6 ns), its last 4 routing markers and antenna repair in the port
-  channel, fill, GDS and views from a routed partition; the top's timing at global route (setup -0.29 ns, hold -0.28 ns in cts2), its detailed routing and
+- The partition's sign-off misses (slack, electrical, record); the top's timing at global route (setup -0.29 ns, hold -0.28 ns in cts2), its detailed routing and
   GDS; every sign-off check that needs a routed database, and the project's own scripts on final netlists (see
   `signoff/pending`). The RTL is not frozen.
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
