@@ -29,9 +29,8 @@ Partition, ``run1`` (5 taps, eight threads)
        stopped
 
 The 4 markers sit where the two pins leave the die edge in the crowded channel (153 pins in 158 slots), and the
-diodes failed because the channel's rows are cut and the band next to it is full. A second run (``run2``) with a
-larger hold margin and the routing hooks of commit f478a1b was in detailed routing when this record was written;
-it has no result yet.
+diodes failed because the channel's rows are cut and the band next to it is full. The second run (``run2``), with a
+larger hold margin and the routing hooks of commit f478a1b, fixed both; it has a record of its own.
 
 Top, ``cts1``
 =============
