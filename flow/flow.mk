@@ -82,3 +82,32 @@ IMAGE_STAGE ?= 3_place
 
 %-clean:
 	$(call orfs,$*) clean_all
+
+# ECO ON THE ROUTED DATABASE
+# Port buffers, macro pin slew, setup and hold are repaired on the extracted, routed database, in passes of
+# CORNERS/REROUTE. The top's generated clocks take latency from the other corner when two are loaded, so each
+# of its passes loads one corner, and the slow corner's edits are routed with the fast one's. The flow's routed database is kept as 5_route_pre_eco.odb, and the last pass writes
+# 5_route.odb, which the final stage reads.
+eco_passes.dep_partition := slow+fast/full
+eco_passes.chofu_dep := slow/later fast/full
+
+define level_eco
+.PHONY: $(1)-eco
+$(1)-eco: $$(SRAM_LIBS) $$(PARTITION_FILL)
+	$$(call orfs,$(1)) route
+	$$(MAKE) --no-print-directory $$(call results,$(1))/5_route_eco.done
+
+$$(call results,$(1))/5_route_eco.done: $$(call results,$(1))/5_3_fillcell.odb $(CURDIR)/flow/common/eco.tcl
+	cp $$< $$(@D)/5_route_pre_eco.odb
+	input=5_route_pre_eco.odb; count=0; last=$$(words $$(eco_passes.$(1))); \
+	for pass in $$(eco_passes.$(1)); do \
+	  count=$$$$((count + 1)); output=5_route_eco$$$$count.odb; \
+	  [ $$$$count -eq $$$$last ] && output=5_route.odb; \
+	  ECO_PASS=eco$$$$count ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output ECO_REROUTE=$$$${pass#*/} \
+	    $$(call orfs,$(1)) run CORNERS="$$$$(echo $$$${pass%/*} | tr + ' ')" RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco$$$$count || exit 1; \
+	  input=$$$$output; \
+	done
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_eco,$(level))))

@@ -5,15 +5,16 @@ design = "designs/chofu_dep.json"
 # three times its usual time.
 patience = 3
 
-# The partition's views come from its final run; an early run may point at views of the placed partition
-# with -D partition=build/flow/results/ihp-sg13g2/dep_partition/early.
+# make signoff builds both levels as variant base. Another run of the top is judged with -D variant=NAME, and
+# the partition's views are taken from its final run, or from another with -D partition=FOLDER.
 [vars]
+variant = "base"
 partition = "build/flow/results/ihp-sg13g2/dep_partition/base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/chofu_dep/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/chofu_dep/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/chofu_dep/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/chofu_dep/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/chofu_dep/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/chofu_dep/$variant/6_final.gds"
 
 # MODES
 # Functional operation comes first, as the main mode

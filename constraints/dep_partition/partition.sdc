@@ -11,7 +11,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views for the top are written without the clock port's driving cell (views.sdc), because it
+# would enter every arc of the views while the top's own tree drives that pin.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if { ![info exists timing_views] } {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 set_load 0.02 [all_outputs]
 
 # BANK OUTPUTS

@@ -102,3 +102,9 @@ export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PWR_NETS_VOLTAGES = VDD 1.08
 export GND_NETS_VOLTAGES = VSS 0.0
+
+# ECO
+# The ECO keeps the diodes beside the partition pins, so before routing it sets the clock nets' rules only, and
+# it repairs with the hold exceptions of the tree stage.
+export ECO_ROUTE_TCL = $(TOP_FLOW)/clock_rules.tcl
+export ECO_CONSTRAINTS_TCL = $(TOP_FLOW)/repair_exceptions.tcl

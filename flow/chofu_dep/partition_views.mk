@@ -10,9 +10,13 @@ PARTITION_STAGE ?= 6_final
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/results/ihp-sg13g2/dep_partition/$(FLOW_VARIANT)
 
+# The views are written from constraints without the clock port's driving cell (views.sdc), by a script
+# of the flow's generate_abstract steps.
 partition_abstract = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/dep_partition/config.mk WORK_HOME=$(PROJECT_DIR)/build/flow \
-	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) ABSTRACT_SOURCE=$(PARTITION_STAGE) do-generate_abstract
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) ABSTRACT_SOURCE=$(PARTITION_STAGE) \
+	VIEWS_SDC=$(PROJECT_DIR)/constraints/dep_partition/views.sdc \
+	run RUN_SCRIPT=$(PROJECT_DIR)/flow/chofu_dep/partition_abstract.tcl RUN_LOG_NAME_STEM=generate_abstract
 
 .PHONY: partition-views
 partition-views:

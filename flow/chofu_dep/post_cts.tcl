@@ -3,6 +3,8 @@
 set block [ord::get_db_block]
 set port [$block findBTerm axil_aclk]
 set root [$port getNet]
+# The net keeps the port's name unless renamed, and the written netlist then joins the gate's output to the port.
+$root rename axil_aclk_root
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] axil_aclk_port_buffer]
 set port_net [odb::dbNet_create $block axil_aclk_port]
 $port disconnect
@@ -19,12 +21,7 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# With two corners in one session the timer gives cfg_clk and axil_aclk the latency up to u_cfg_gate from
-# the other corner, about 1.3 ns off here, so hold repair filled the AXI4-Lite inputs with delay cells that
-# then broke setup. The flow repairs no hold check between cfg_clk and the other two clocks, and each corner
-# alone is checked for them. Within cfg_clk the common path cancels the error.
-set_false_path -hold -from [get_clocks {clk axil_aclk}] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks {clk axil_aclk}]
+source $::env(TOP_FLOW)/repair_exceptions.tcl
 
 # USEFUL SKEW AT THE IMAGE BUFFERS
 # The macro tree clocks the image buffers with the partitions, about 1.5 ns after the flops that capture their

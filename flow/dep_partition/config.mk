@@ -88,3 +88,7 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # unconditionally, hence the override.
 export USE_FILL = 1
 override export FILL_CONFIG = $(SRAM_VIEWS)/fill_partition.json
+
+# ECO
+# The global-route hook only sets the clock port's rule, so the ECO sources it again before routing.
+export ECO_ROUTE_TCL = $(PARTITION_FLOW)/pre_global_route.tcl

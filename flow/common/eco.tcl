@@ -1,0 +1,210 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
+
+# PASS
+# ECO_INPUT and ECO_OUTPUT name the databases of one pass. ECO_REROUTE is full, or later, which leaves the
+# routing to the next pass.
+set eco_pass $::env(ECO_PASS)
+set reroute $::env(ECO_REROUTE)
+load_design $::env(ECO_INPUT) 5_route.sdc
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+if { [info exists ::env(ECO_CONSTRAINTS_TCL)] } {
+  source $::env(ECO_CONSTRAINTS_TCL)
+}
+
+# EXTRACTION
+# The kit's OpenRCX rules with sign-off's via resistances, and wire capacitance scaled by 1.12 at the slow
+# corner and 0.88 at the fast one as in sign-off's extraction. The database keeps its own via values afterwards.
+set via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set kept_ohms {}
+foreach {layer ohms} $via_ohms {
+  lappend kept_ohms $layer [[$tech findLayer $layer] getResistance]
+  [$tech findLayer $layer] setResistance $ohms
+}
+proc extract_eco {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set corner_spef [file rootname $spef]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $corner_spef
+    if { [catch {exec grep -q "^\\*C_UNIT $scale PF" $corner_spef}] } {
+      error "no capacitance unit to scale in $spef"
+    }
+    read_spef -corner $corner $corner_spef
+  }
+}
+extract_eco $::env(RESULTS_DIR)/5_route_${eco_pass}_before.spef
+
+proc report_eco {stage} {
+  set report $::env(REPORTS_DIR)/eco_${::eco_pass}_$stage.rpt
+  set stream [open $report w]
+  foreach {corner kind} {slow max fast min} {
+    if { $corner ni $::env(CORNERS) } { continue }
+    set scene [sta::find_scene $corner]
+    puts $stream [format "%s %s: worst slack %.4f ns, total negative slack %.4f ns" $corner $kind \
+      [expr { 1e9 * [sta::worst_slack_scene $scene $kind] }] \
+      [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene $kind] }]]
+  }
+  close $stream
+  report_checks -path_delay max -group_path_count 10 -format end >> $report
+  report_checks -path_delay min -group_path_count 10 -format end >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  puts [exec cat $report]
+}
+report_eco before
+
+remove_fillers
+
+# PORT BUFFERS
+# Scan ports were joined to their chains after the flow buffered the ports, so some meet a flop directly.
+set port_buffer sg13g2_buf_2
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set port_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports } { continue }
+  set masters {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$master getType] ne "CORE_ANTENNACELL" } {
+      lappend masters [$master getName]
+    }
+  }
+  if { [llength $masters] == 0 } { continue }
+  if { [llength $masters] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $masters 0]] } { continue }
+  set name eco_port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm X] connect $net
+  } else {
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $port_net
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - 10000) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - 10000) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr port_buffers
+  puts "Port buffer $name on [$bterm getName]"
+}
+puts "Port buffers inserted: $port_buffers"
+
+# SLEW, CAPACITANCE AND FANOUT
+# The cells' fanout limit of 8 is set for repair, since the flow gives none.
+set_max_fanout 8 [current_design]
+repair_design -slew_margin 15 -cap_margin 10 -verbose
+
+# MACRO PIN SLEW
+# repair_design left some bank data pins over their limit. Each such pin's driver is upsized, or where no
+# stronger cell exists a buffer is placed at the pin.
+set macro_slew 0.5
+proc stronger_master {name} {
+  if { ![regexp {^(.*_)([0-9]+)$} $name -> stem drive] } { return "" }
+  foreach candidate {2 4 8} {
+    if { $candidate > $drive && [[ord::get_db] findMaster $stem$candidate] ne "NULL" } {
+      return $stem$candidate
+    }
+  }
+  return ""
+}
+set slow_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if { [get_property $pin slew_max] > $macro_slew } {
+      lappend slow_pins $pin
+    }
+  }
+}
+foreach pin $slow_pins {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  set cell [get_cells -of_objects $driver]
+  set master [stronger_master [get_property $cell ref_name]]
+  if { $master ne "" } {
+    replace_cell $cell $master
+    puts "Upsized [get_full_name $cell] to $master for [get_full_name $pin]"
+  }
+  if { [get_property $pin slew_max] > $macro_slew } {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [ord::dbu_to_microns [$box xMin]] \
+      [expr { [ord::dbu_to_microns [$box yMin]] - 5.0 }]]
+    puts "Buffered [get_full_name $pin]"
+  }
+}
+
+# SETUP AND HOLD
+# Margins cover the difference between this one extraction and sign-off's, one corner a session.
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 0.06 -setup_margin 0.05 -verbose
+report_eco repaired
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Every cell may move a little, so that a new one finds a site near its place; every net is routed again.
+detailed_placement
+check_placement -verbose
+
+# ROUTING
+# A pass that leaves routing to the next one writes its edits and stops. The router, in a new session, takes
+# kept wires as blockages and stopped on wires it had written itself (DRT-1010), so every signal wire is removed
+# and both routers run as in the flow.
+if { $reroute eq "later" } {
+  foreach {layer ohms} $kept_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  exit
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source $::env(FASTROUTE_TCL)
+source $::env(ECO_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+source $::env(PRE_DETAIL_ROUTE_TCL)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# RESULT
+extract_eco $::env(RESULTS_DIR)/5_route_${eco_pass}_after.spef
+report_eco after
+foreach {layer ohms} $kept_ohms {
+  [$tech findLayer $layer] setResistance $ohms
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
