@@ -60,6 +60,7 @@ signoff-levels:
 	$(MAKE) dep_partition-eco
 	$(MAKE) dep_partition-final
 	$(MAKE) -f flow/chofu_dep/partition_views.mk partition-views NUM_CORES=$(NUM_CORES)
+	$(MAKE) chofu_dep-eco
 	$(MAKE) chofu_dep-final
 	status=0; \
 	$(SIGNOFF) run signoff/dep_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/dep_partition \

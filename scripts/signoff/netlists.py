@@ -10,7 +10,6 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.dirname(os.path.abspath(__file__))
 LEVELS = ("chofu_dep", "dep_partition")
-FLOW_VARIANT = os.environ.get("FLOW_VARIANT", "base")
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 SRAMS = ("RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist")
 
@@ -40,8 +39,27 @@ class Tally:
         sys.exit(1 if self.failed else 0)
 
 
+def guarded(main):
+    """Run a script's main; an unexpected error is a failure with a FAIL line, never a silent exit."""
+    try:
+        main()
+    except Exception as error:
+        print(f"FAIL  {os.path.basename(sys.argv[0])} stopped: {type(error).__name__}: {error}", flush=True)
+        raise
+
+
+def setting(name, default):
+    return os.environ.get(name) or default
+
+
+# The two levels may come from different flow variants, for example the partition's ECO under a later top.
+def variant(level):
+    flow_variant = setting("FLOW_VARIANT", "base")
+    return setting("TOP_VARIANT" if level == "chofu_dep" else "PARTITION_VARIANT", flow_variant)
+
+
 def results(level):
-    return os.path.join(ROOT, "build", "flow", "results", "ihp-sg13g2", level, FLOW_VARIANT)
+    return os.path.join(ROOT, "build", "flow", "results", "ihp-sg13g2", level, variant(level))
 
 
 def final_netlist(level):
@@ -51,7 +69,8 @@ def final_netlist(level):
 
 
 def work_folder(name):
-    folder = os.path.join(ROOT, "build", "signoff_scripts", name)
+    scratch = setting("SIGNOFF_SCRIPTS_WORK", os.path.join(ROOT, "build", "signoff_scripts"))
+    folder = os.path.join(os.path.abspath(scratch), name)
     os.makedirs(folder, exist_ok=True)
     return folder
 

@@ -1,11 +1,18 @@
 # PROJECT SIGN-OFF SCRIPTS
-# Each script reads the final netlists and databases of both levels unless told otherwise. A netlist is a .v, an
-# .odb (written out by OpenROAD) or, for the simulations, the word rtl.
+# Each script reads the final results of both levels unless told otherwise. The simulations take a netlist (.v),
+# a database (.odb, written out by OpenROAD) or the word rtl; flat timing and the targets take the databases.
 PYTHON ?= python3
 SIGNOFF_SCRIPTS := scripts/signoff
-SIGNOFF_SCRIPTS_LOGS := build/signoff_scripts
+SIGNOFF_SCRIPTS_LOGS ?= build/signoff_scripts
+
+# The partition may come from another flow variant than the top, for example an ECO of the frozen partition.
+PARTITION_VARIANT ?= $(FLOW_VARIANT)
+TOP_VARIANT ?= $(FLOW_VARIANT)
 TOP_NETLIST ?=
 PARTITION_NETLIST ?=
+TOP_DATABASE ?=
+PARTITION_DATABASE ?=
+script_env = SIGNOFF_SCRIPTS_WORK=$(SIGNOFF_SCRIPTS_LOGS) PARTITION_VARIANT=$(PARTITION_VARIANT) TOP_VARIANT=$(TOP_VARIANT)
 netlist_options = $(if $(TOP_NETLIST),--chofu-dep $(TOP_NETLIST)) $(if $(PARTITION_NETLIST),--dep-partition $(PARTITION_NETLIST))
 
 .PHONY: signoff-scripts signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets
@@ -14,12 +21,12 @@ signoff-scripts: signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta 
 
 signoff-scan-shift:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
-	$(PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py $(netlist_options) > $(SIGNOFF_SCRIPTS_LOGS)/scan_shift.log 2>&1; \
+	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/scan_shift.py $(netlist_options) > $(SIGNOFF_SCRIPTS_LOGS)/scan_shift.log 2>&1; \
 		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/scan_shift.log; exit $$status
 
 signoff-xprop:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
-	$(PYTHON) $(SIGNOFF_SCRIPTS)/xprop.py $(netlist_options) > $(SIGNOFF_SCRIPTS_LOGS)/xprop.log 2>&1; \
+	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/xprop.py $(netlist_options) > $(SIGNOFF_SCRIPTS_LOGS)/xprop.log 2>&1; \
 		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/xprop.log; exit $$status
 
 # One march for each TOP:PARTITION pair, for example BIST_NETLISTS="rtl:rtl build/.../1_2_yosys.v:rtl"
@@ -29,26 +36,44 @@ signoff-bist:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
 	status=0; for pair in $(BIST_NETLISTS); do \
 		top=$${pair%%:*}; partition=$${pair#*:}; \
-		$(PYTHON) $(SIGNOFF_SCRIPTS)/bist_netlist.py \
+		$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/bist_netlist.py \
 			$$([ $$top != final ] && echo --chofu-dep $$top) \
 			$$([ $$partition != final ] && echo --dep-partition $$partition) || status=1; \
 	done > $(SIGNOFF_SCRIPTS_LOGS)/bist_netlist.log 2>&1; \
 	cat $(SIGNOFF_SCRIPTS_LOGS)/bist_netlist.log; exit $$status
 
-# One OpenSTA session for each mode and corner. FLAT_NO_SPEF=1 times placed databases without parasitics.
+# One OpenSTA session for each mode and corner. A SPEF setting names one file for every corner or a folder with
+# a file per corner, as a sign-off run writes them (its parasitics folder); by default each level's 6_final.spef.
+# FLAT_NO_SPEF=1 times placed databases without parasitics.
 FLAT_MODES ?= func shift bist
 FLAT_CORNERS ?= slow fast
+FLAT_TIMEOUT ?= 4h
+TOP_SPEF ?=
+PARTITION_SPEF ?=
 
 signoff-flat-sta:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
 	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(TOP_NETLIST) FLAT_PARTITION=$(PARTITION_NETLIST) \
-			sta -no_init -exit $(SIGNOFF_SCRIPTS)/flat_sta.tcl > $(SIGNOFF_SCRIPTS_LOGS)/flat_sta_$${mode}_$$corner.log 2>&1 \
-			|| status=1; \
-		grep -E '^(PASS|FAIL|read|not)|passed,' $(SIGNOFF_SCRIPTS_LOGS)/flat_sta_$${mode}_$$corner.log; \
+		log=$(SIGNOFF_SCRIPTS_LOGS)/flat_sta_$${mode}_$$corner.log; \
+		$(script_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(TOP_DATABASE) FLAT_PARTITION=$(PARTITION_DATABASE) \
+			FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_PARTITION_SPEF=$(PARTITION_SPEF) \
+			timeout $(FLAT_TIMEOUT) sta -no_init -exit $(SIGNOFF_SCRIPTS)/flat_sta.tcl > $$log 2>&1; \
+		code=$$?; \
+		grep -E '^(PASS|FAIL|read|note|not)|passed,' $$log; \
+		if [ $$code -ne 0 ]; then \
+			status=1; grep -q '^FAIL' $$log || echo "FAIL  flat timing $$mode $$corner: sta exited with $$code (124: time-out), see $$log"; \
+		elif ! grep -qE '^[0-9]+ passed, 0 failed$$' $$log; then \
+			status=1; echo "FAIL  flat timing $$mode $$corner: sta ended without a result, see $$log"; \
+		fi; \
 	done; done; exit $$status
+
+# The IR drops come from each level's sign-off run of the same databases (the folder given to signoff --out).
+PARTITION_SIGNOFF ?= build/signoff/dep_partition
+TOP_SIGNOFF ?= build/signoff/chofu_dep
 
 signoff-targets:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
-	$(PYTHON) $(SIGNOFF_SCRIPTS)/targets.py $(netlist_options) > $(SIGNOFF_SCRIPTS_LOGS)/targets.log 2>&1; \
+	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/targets.py \
+		$(if $(TOP_DATABASE),--chofu-dep $(TOP_DATABASE)) $(if $(PARTITION_DATABASE),--dep-partition $(PARTITION_DATABASE)) \
+		--partition-signoff $(PARTITION_SIGNOFF) --top-signoff $(TOP_SIGNOFF) > $(SIGNOFF_SCRIPTS_LOGS)/targets.log 2>&1; \
 		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/targets.log; exit $$status

@@ -25,6 +25,7 @@ class Module:
         if match is None:
             raise netlists.Missing(f"module {name} not found in {path}")
         self.ranges = {}
+        self.inputs = set()
         self.outputs = set()
         self.cells = {}
         self.pins = {}
@@ -48,9 +49,9 @@ class Module:
             name = self.clean(name)
             if found.group(1) is not None:
                 self.ranges[name] = (int(found.group(1)), int(found.group(2)))
-            if kind == "output":
+            if kind in ("input", "output"):
                 for bit in self.bits(name):
-                    self.outputs.add(bit)
+                    (self.inputs if kind == "input" else self.outputs).add(bit)
 
     @staticmethod
     def clean(name):
@@ -193,8 +194,14 @@ def trace(module, chain, partition_chains, visited):
             return None, None, f"{name} has no output net"
 
 
-def chains_of(tally, level, module, partition_chains):
+def chains_of(tally, level, module, partition_chains, outputs):
     module.index_loads()
+    unknown = sorted({cell for cell in module.cells.values() if cell not in outputs})
+    tally.check(not unknown, f"{level}: every cell has a model" + (f"; not: {', '.join(unknown[:6])}" if unknown else ""))
+    shorted = driven_twice(module, outputs)
+    examples = [f"{net} by {' and '.join(found[:3])}" for net, found in list(shorted.items())[:3]]
+    tally.check(not shorted, f"{level}: no net has two drivers" + (f"; {len(shorted)} have: " + "; ".join(examples)
+                                                                   if shorted else ""))
     found, visited = {}, set()
     for chain in range(CHAINS[level]):
         length, inverted, error = trace(module, chain, partition_chains, visited)
@@ -205,6 +212,33 @@ def chains_of(tally, level, module, partition_chains):
     flops = [name for name, cell in module.cells.items() if SCAN_FLOP.match(cell)]
     tally.check(len(visited) == len(flops), f"{level}: {len(visited)} of its own {len(flops)} scan flops are on the chains")
     return found
+
+
+# DRIVERS
+def output_pins(paths):
+    """Output pin names of every module in the given model files."""
+    outputs = {}
+    for path in paths:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(path).read(), flags=re.S)
+        for found in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule", text, flags=re.S):
+            names = set()
+            for declaration in re.finditer(r"\boutput\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([^;]*);", found.group(2)):
+                names.update(name.strip() for name in declaration.group(1).split(","))
+            outputs[found.group(1)] = names
+    return outputs
+
+
+def driven_twice(module, outputs):
+    """Nets with more than one driver, with their drivers; an assign joins its two names into one net."""
+    drivers = {}
+    for bit in module.inputs:
+        drivers.setdefault(module.find(bit), []).append(f"input {bit}")
+    for name, pins in module.pins.items():
+        cell_outputs = outputs.get(module.cells[name], set())
+        for pin, net in pins.items():
+            if "[" in pin and pin.split("[")[0] in cell_outputs and not net.startswith("const:"):
+                drivers.setdefault(module.find(net), []).append(f"{name}/{pin}")
+    return {net: found for net, found in drivers.items() if len(found) > 1}
 
 
 # SIMULATION
@@ -256,11 +290,16 @@ def main():
         tally.check(False, str(error))
         tally.finish()
 
-    partition = chains_of(tally, "dep_partition", modules["dep_partition"], None)
+    outputs = output_pins(models)
+    if outputs.get("sg13g2_sdfrbpq_1") != {"Q"}:
+        tally.check(False, "the output pins of the kit's cells were not read from their models")
+        tally.finish()
+    outputs["dep_partition"] = {bit.split("[")[0] for bit in modules["dep_partition"].outputs}
+    partition = chains_of(tally, "dep_partition", modules["dep_partition"], None, outputs)
     for level in arguments.levels:
         lengths = partition
         if level == "chofu_dep":
-            lengths = chains_of(tally, level, modules[level], partition)
+            lengths = chains_of(tally, level, modules[level], partition, outputs)
         lengths = dict(lengths)
         for override in arguments.length:
             name, chain, length = override.split(":")
@@ -280,4 +319,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    netlists.guarded(main)

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import hashlib
 import json
 import math
 import os
@@ -10,10 +11,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlists import Tally  # noqa: E402
-
-ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-FLOW_VARIANT = os.environ.get("FLOW_VARIANT", "base")
+from netlists import ROOT, Tally, guarded, results  # noqa: E402
 
 # The specification's targets
 UTILIZATION_PCT = 56
@@ -23,10 +21,6 @@ SPARE_REACH_UM = 100.0
 IR_DROP_SUM_PCT = 1.6
 WEST_PORTS = ["evt_*", "axil_*", "clk", "rst_n", "evt_clk", "evt_rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]
 EAST_PORTS = ["img_*"]
-
-
-def results(level):
-    return os.path.join(ROOT, "build", "flow", "results", "ihp-sg13g2", level, FLOW_VARIANT)
 
 
 def load(odb, path):
@@ -202,27 +196,68 @@ def spares_and_decap(tally, block, level):
                 + (f"; not: {', '.join(loose[:4])}" if loose else ""))
 
     # DECAP
-    rows = {row.getOrigin()[1] for row in block.getRows()}
+    rows = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
     decaps = [inst for inst in block.getInsts() if kind(inst) == "decap"]
-    off_row = [inst.getName() for inst in decaps
-               if inst.getLocation()[1] not in rows or inst.getPlacementStatus() not in ("PLACED", "FIXED", "FIRM",
-                                                                                          "LOCKED")]
+    off_row = []
+    for inst in decaps:
+        box = inst.getBBox()
+        in_row = any(start <= box.xMin() and box.xMax() <= end for start, end in rows.get(box.yMin(), []))
+        if not in_row or inst.getPlacementStatus() not in ("PLACED", "FIXED", "FIRM", "LOCKED"):
+            off_row.append(inst.getName())
     decap_area = sum(area(inst) for inst in decaps) * um * um
     tally.check(decaps and not off_row, f"{level}: {len(decaps)} decap cells ({decap_area:.0f} um2) placed in the rows"
                 + (f"; not: {', '.join(off_row[:4])}" if off_row else ""))
 
 
-def ir_drop(tally, runs):
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def ir_drop(tally, reports, databases):
+    """Sum of the levels' static IR drops, each from the sign-off report of the database checked here."""
     total, parts = 0.0, []
     for level in ("dep_partition", "chofu_dep"):
-        report = os.path.join(runs, level, "report.json")
-        figure = None
-        if os.path.isfile(report):
-            figure = json.load(open(report)).get("figures", {}).get("ir_drop_pct")
-            print(f"read  {report}")
-        if figure is None:
-            tally.check(False, f"IR drop of {level} not measured (no ir_drop_pct in {report})")
+        path = os.path.join(reports[level], "report.json")
+        if not os.path.isfile(path):
+            tally.check(False, f"IR drop of {level} not measured: {path} not found")
             return
+        try:
+            report = json.load(open(path))
+        except ValueError as error:
+            tally.check(False, f"IR drop of {level} not measured: {path} is not JSON ({error})")
+            return
+        print(f"read  {path} (sign-off of {report.get('top')}, verdict {report.get('verdict')})")
+        if report.get("top") != level:
+            tally.check(False, f"{path} is a sign-off run of {report.get('top')}, not {level}")
+            return
+
+        # The figure must come from the database that the other targets are judged on.
+        judged = [name for name in report.get("inputs", {}) if name.endswith(".odb")]
+        database = os.path.realpath(databases[level])
+        same = [name for name in judged if os.path.realpath(os.path.join(ROOT, name)) == database]
+        if not same:
+            tally.check(False, f"{level}: the sign-off report judged {', '.join(judged) or 'no database'}, "
+                               f"not {databases[level]}")
+            return
+        if report["inputs"][same[0]] != sha256(database):
+            tally.check(False, f"{level}: {databases[level]} has changed since the sign-off run of {path}")
+            return
+
+        figure = report.get("figures", {}).get("ir_drop_pct")
+        if not isinstance(figure, (int, float)):
+            status = report.get("checks", {}).get("ir", {}).get("status")
+            tally.check(False, f"IR drop of {level} not measured: no ir_drop_pct in {path} (ir check {status})")
+            return
+        window = [note for note in report.get("checks", {}).get("power", {}).get("notes", []) if "counted" in note]
+        print(f"info  {level} power {report.get('figures', {}).get('power_mw', float('nan')):.2f} mW, "
+              + (window[0] if window else "no activity window noted"))
         parts.append(f"{level} {figure:.3f}%")
         total += figure
     tally.check(total <= IR_DROP_SUM_PCT, f"IR drop of both levels {total:.3f}% ({', '.join(parts)}; at most "
@@ -233,8 +268,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dep-partition", dest="partition", default=os.path.join(results("dep_partition"), "6_final.odb"))
     parser.add_argument("--chofu-dep", dest="top", default=os.path.join(results("chofu_dep"), "6_final.odb"))
-    parser.add_argument("--signoff-runs", default=os.path.join(ROOT, "build", "signoff"),
-                        help="folder of the sign-off runs whose report.json gives ir_drop_pct")
+    parser.add_argument("--partition-signoff", default=os.path.join(ROOT, "build", "signoff", "dep_partition"),
+                        help="the partition's sign-off run folder (its --out), whose report.json gives ir_drop_pct")
+    parser.add_argument("--top-signoff", default=os.path.join(ROOT, "build", "signoff", "chofu_dep"),
+                        help="the top's sign-off run folder (its --out), whose report.json gives ir_drop_pct")
     parser.add_argument("--floorplan", help="the partition run's floorplan database (default: 2_floorplan.odb beside it)")
     arguments = parser.parse_args()
     if arguments.floorplan is None:
@@ -245,22 +282,27 @@ def main():
     except ImportError:
         command = ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__),
                    "--dep-partition", arguments.partition, "--chofu-dep", arguments.top,
-                   "--floorplan", arguments.floorplan, "--signoff-runs", arguments.signoff_runs]
-        sys.exit(subprocess.run(command).returncode)
+                   "--floorplan", arguments.floorplan, "--partition-signoff", arguments.partition_signoff,
+                   "--top-signoff", arguments.top_signoff]
+        code = subprocess.run(command).returncode
+        if code not in (0, 1):
+            print(f"FAIL  targets: openroad exited with {code}", flush=True)
+        sys.exit(code or 0)
 
     tally = Tally("targets")
     for level, path in (("dep_partition", arguments.partition), ("chofu_dep", arguments.top)):
-        if not os.path.isfile(path):
-            tally.check(False, f"{level}: {path} not found")
+        if not os.path.isfile(path) or not path.endswith(".odb"):
+            tally.check(False, f"{level}: {path} not found or not a database (.odb)")
             continue
         block = partition_targets(tally, odb, path, arguments.floorplan) if level == "dep_partition" \
             else top_targets(tally, odb, path)
         spares_and_decap(tally, block, level)
-    ir_drop(tally, arguments.signoff_runs)
+    ir_drop(tally, {"dep_partition": arguments.partition_signoff, "chofu_dep": arguments.top_signoff},
+            {"dep_partition": arguments.partition, "chofu_dep": arguments.top})
     print("not judged here: what signoff and the placed floorplan check already hold (timing, grid, routing layers, "
           "keep-outs, scan chains); decap is counted, not its capacitance against a need")
     tally.finish()
 
 
 if __name__ == "__main__":
-    main()
+    guarded(main)
