@@ -85,11 +85,11 @@ IMAGE_STAGE ?= 3_place
 
 # ECO ON THE ROUTED DATABASE
 # Port buffers, macro pin slew, setup and hold are repaired on the extracted, routed database, in passes of
-# CORNERS/REROUTE. The top's generated clocks take latency from the other corner when two are loaded, so each
-# of its passes loads one corner, and the slow corner's edits are routed with the fast one's. The flow's routed database is kept as 5_route_pre_eco.odb, and the last pass writes
+# CORNERS/REROUTE. The top's generated clocks take latency from the other corner when two are loaded, so its
+# first passes load one corner each, and the last, which routes, both, with the hold exceptions of the tree stage. The flow's routed database is kept as 5_route_pre_eco.odb, and the last pass writes
 # 5_route.odb, which the final stage reads.
 eco_passes.dep_partition := slow+fast/full
-eco_passes.chofu_dep := slow/later fast/full
+eco_passes.chofu_dep := slow/later fast/later slow+fast/full
 
 define level_eco
 .PHONY: $(1)-eco

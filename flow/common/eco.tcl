@@ -14,7 +14,7 @@ set tech [ord::get_db_tech]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-if { [info exists ::env(ECO_CONSTRAINTS_TCL)] } {
+if { [info exists ::env(ECO_CONSTRAINTS_TCL)] && [llength $::env(CORNERS)] > 1 } {
   source $::env(ECO_CONSTRAINTS_TCL)
 }
 
@@ -109,15 +109,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers inserted: $port_buffers"
 
-# SLEW, CAPACITANCE AND FANOUT
-# The cells' fanout limit of 8 is set for repair, since the flow gives none.
-set_max_fanout 8 [current_design]
-repair_design -slew_margin 15 -cap_margin 10 -verbose
-
-# MACRO PIN SLEW
-# repair_design left some bank data pins over their limit. Each such pin's driver is upsized, or where no
-# stronger cell exists a buffer is placed at the pin.
-set macro_slew 0.5
+# REPAIRS
+# Slew, capacitance and fanout (with the cells' fanout limit of 8, which the flow does not set), the macro
+# pins' slew, then setup and hold. The margins cover the gap to sign-off's extraction at each corner alone.
+# Some SRAM data pins stay over their limit after repair_design: each such pin's driver is upsized, or where
+# no stronger cell exists a buffer is placed at the pin.
 proc stronger_master {name} {
   if { ![regexp {^(.*_)([0-9]+)$} $name -> stem drive] } { return "" }
   foreach candidate {2 4 8} {
@@ -127,38 +123,46 @@ proc stronger_master {name} {
   }
   return ""
 }
-set slow_pins {}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } { continue }
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+
+proc repair_macro_pins {} {
+  set macro_slew 0.5
+  set slow_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } { continue }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if { [get_property $pin slew_max] > $macro_slew } {
+        lappend slow_pins $pin $iterm
+      }
+    }
+  }
+  foreach {pin iterm} $slow_pins {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    set cell [get_cells -of_objects $driver]
+    set master [stronger_master [get_property $cell ref_name]]
+    if { $master ne "" } {
+      replace_cell $cell $master
+      puts "Upsized [get_full_name $cell] to $master for [get_full_name $pin]"
+    }
     if { [get_property $pin slew_max] > $macro_slew } {
-      lappend slow_pins $pin
+      set box [$iterm getBBox]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [ord::dbu_to_microns [$box xMin]] \
+        [expr { [ord::dbu_to_microns [$box yMin]] - 5.0 }]]
+      puts "Buffered [get_full_name $pin]"
     }
   }
 }
-foreach pin $slow_pins {
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-  set cell [get_cells -of_objects $driver]
-  set master [stronger_master [get_property $cell ref_name]]
-  if { $master ne "" } {
-    replace_cell $cell $master
-    puts "Upsized [get_full_name $cell] to $master for [get_full_name $pin]"
-  }
-  if { [get_property $pin slew_max] > $macro_slew } {
-    set iterm [$block findITerm [get_full_name $pin]]
-    set box [$iterm getBBox]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [ord::dbu_to_microns [$box xMin]] \
-      [expr { [ord::dbu_to_microns [$box yMin]] - 5.0 }]]
-    puts "Buffered [get_full_name $pin]"
-  }
+
+proc repair_eco {setup_margin} {
+  set_max_fanout 8 [current_design]
+  repair_design -slew_margin 15 -cap_margin 10 -verbose
+  repair_macro_pins
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+  repair_timing -hold -hold_margin 0.06 -setup_margin 0.05 -verbose
 }
 
-# SETUP AND HOLD
-# Margins cover the difference between this one extraction and sign-off's, one corner a session.
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 0.06 -setup_margin 0.05 -verbose
+repair_eco 0.1
 report_eco repaired
 
 # PLACEMENT OF NEW AND RESIZED CELLS
@@ -185,6 +189,20 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 source $::env(ECO_ROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# REPAIRS AT GLOBAL ROUTE
+# As in the flow, the new routes are estimated and repaired again, since routing every net anew moves some
+# paths by tenths of a nanosecond. The estimate reads about 0.07 ns better than sign-off, hence the larger
+# setup margin.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_eco routed
+repair_eco 0.15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
+estimate_parasitics -global_routing
+report_eco rerouted
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
