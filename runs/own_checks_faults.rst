@@ -42,6 +42,35 @@ never in the repository, to show that it fails. The results were read from each 
      - pin moved 100 um west, a spare group deleted, ``u_part1`` shifted 30 um, another run's floorplan,
        IR figures of 0.55% + 1.12%
      - each check fails (channel reads 69.84 um; utilization 59.16%; IR sum over 1.6%)
+   * - ``scripts/signoff`` scan shift, nets with two drivers
+     - top netlist written from run cts2, where the forwarded-clock net kept the name ``axil_aclk`` and the
+       written ``assign`` joined it to the port
+     - ``axil_aclk_port`` driven by the port buffer and by ``u_cfg_gate``; chain 16 gives 0 of 256 bits (all X);
+       exit 1
+   * - ``scripts/signoff`` scan shift, cell without a model
+     - one ``sg13g2_xnor2_1`` of the run2 partition renamed to ``sg13g2_xnor9_1``
+     - ``not: sg13g2_xnor9_1``; the simulation does not compile; exit 1
+   * - ``scripts/signoff`` BIST on netlists, stalled master
+     - final top of run top3, whose ``axil_aclk`` has the same loop
+     - no ID read, ``BENCH FAIL`` from the watchdog after 1 ms of simulation, BIST_FAIL not read; exit 1
+   * - ``scripts/signoff`` flat timing, port net with two drivers
+     - the cts2 netlist above
+     - ``axil_aclk (2)``, the session stops before the SPEF; without this check the session ran for more than
+       50 minutes without a result
+   * - ``scripts/signoff`` flat timing, SPEF against the netlist
+     - the run2 partition's ``6_final.v`` (antenna diodes left out) with the SPEF extracted from its database
+     - 2,200 SPEF nodes not found, 96 driver and load pins partly annotated; exit 1
+   * - ``scripts/signoff`` flat timing, parasitics of every loaded net
+     - top SPEF cut after 3,000 of its 28,290 nets; also the partition SPEF read before the top's (the order
+       the script used to have)
+     - 24,632 drivers without parasitics; 1,545 driver and load pins of boundary nets partly annotated; exit 1 each
+   * - ``make signoff-flat-sta``, time-out
+     - ``FLAT_TIMEOUT=20``
+     - ``sta exited with 124``, make stops
+   * - ``scripts/signoff`` targets, IR reports
+     - the partition's sign-off report given as the top's; a top report whose database digest differs; a top
+       figure of 1.55%
+     - each fails (run of ``dep_partition``, not ``chofu_dep``; database changed since the run; sum 1.624%)
    * - model tests (``make model-test``)
      - 37 broken copies of the model, one fault each
      - every copy fails its target tests; every test fails at least once

@@ -113,6 +113,17 @@ module bist_tb;
     axil_rready = 1'b0;
   endtask
 
+  // WATCHDOG
+  // The master waits on edges of axil_aclk, which never come if that clock is stuck or unknown.
+  realtime watchdog_ns;
+
+  initial begin
+    watchdog_ns = 1000000.0;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail($sformatf("no result after %0.0f ns of simulation", watchdog_ns));
+  end
+
   // MARCH
   logic [31:0] data;
   logic [31:0] status;
