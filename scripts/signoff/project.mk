@@ -42,14 +42,18 @@ signoff-bist:
 	done > $(SIGNOFF_SCRIPTS_LOGS)/bist_netlist.log 2>&1; \
 	cat $(SIGNOFF_SCRIPTS_LOGS)/bist_netlist.log; exit $$status
 
+# The sign-off runs of the same databases (the folders given to signoff --out).
+PARTITION_SIGNOFF ?= build/signoff/dep_partition
+TOP_SIGNOFF ?= build/signoff/chofu_dep
+
 # One OpenSTA session for each mode and corner. A SPEF setting names one file for every corner or a folder with
-# a file per corner, as a sign-off run writes them (its parasitics folder); by default each level's 6_final.spef.
-# FLAT_NO_SPEF=1 times placed databases without parasitics.
+# a file per corner, as a sign-off run writes them: by default the sign-off runs' parasitics where they exist,
+# else each level's 6_final.spef. FLAT_NO_SPEF=1 times placed databases without parasitics.
 FLAT_MODES ?= func shift bist
 FLAT_CORNERS ?= slow fast
 FLAT_TIMEOUT ?= 4h
-TOP_SPEF ?=
-PARTITION_SPEF ?=
+TOP_SPEF ?= $(wildcard $(TOP_SIGNOFF)/parasitics)
+PARTITION_SPEF ?= $(wildcard $(PARTITION_SIGNOFF)/parasitics)
 
 signoff-flat-sta:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
@@ -67,10 +71,7 @@ signoff-flat-sta:
 		fi; \
 	done; done; exit $$status
 
-# The IR drops come from each level's sign-off run of the same databases (the folder given to signoff --out).
-PARTITION_SIGNOFF ?= build/signoff/dep_partition
-TOP_SIGNOFF ?= build/signoff/chofu_dep
-
+# The IR drops come from each level's sign-off run of the same databases.
 signoff-targets:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
 	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/targets.py \
