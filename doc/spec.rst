@@ -784,3 +784,28 @@ top        199 mW, activity 0.1                0.30%   0.25%   1.0%     Top-leve
 
 The sums are 0.52% (VDD) and 0.53% (VSS) against 1.6%. The drop at the final
 layout with the measured backprojection power has not been analysed yet.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen as it stands at commit 8c82730, the last
+commit that changed ``rtl/``. Every run from the first routed partition on
+was built from it, and the routed layouts, the sign-off runs and the
+project's scripts have called for no RTL change. A later change needs a
+reason from a report, a review or a failing test, and is named with that
+reason in its commit.
+
+The frozen partition outline is the one in section Floorplan, Partition:
+
+=====================  ================================
+figure                 value
+=====================  ================================
+die ``W`` x ``H``      1,618.56 x 1,179.36 um
+core                   1,608.96 x 1,171.80 um
+die area               1,908,865 um2 (1.909 mm2)
+aspect ratio           1.372:1 (at most 1.6:1)
+utilization            55.78% (56% target)
+=====================  ================================
+
+At 56% the cell area after scan sets the height, and 1.6:1 does not bind,
+since the cell area is above the 314,700 um2 at which it would.

@@ -124,6 +124,7 @@ proc stronger_master {name} {
   return ""
 }
 
+set ::pin_buffers 0
 proc repair_macro_pins {} {
   set macro_slew 0.5
   set slow_pins {}
@@ -146,9 +147,20 @@ proc repair_macro_pins {} {
       puts "Upsized [get_full_name $cell] to $master for [get_full_name $pin]"
     }
     if { [get_property $pin slew_max] > $macro_slew } {
+      # insert_buffer crashed here in the top's hierarchy (a signal 11 while naming the cell), so the buffer is
+      # made in the database.
+      set block [ord::get_db_block]
+      set name eco_${::eco_pass}_pin_buffer_[incr ::pin_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set pin_net [odb::dbNet_create $block ${name}_net]
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $pin_net
       set box [$iterm getBBox]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [ord::dbu_to_microns [$box xMin]] \
-        [expr { [ord::dbu_to_microns [$box yMin]] - 5.0 }]]
+      $buffer setLocation [$box xMin] [expr { [$box yMin] - 5 * [$block getDbUnitsPerMicron] }]
+      $buffer setPlacementStatus PLACED
       puts "Buffered [get_full_name $pin]"
     }
   }
