@@ -87,7 +87,8 @@ IMAGE_STAGE ?= 3_place
 # Port buffers, macro pin slew, setup and hold are repaired on the extracted, routed database, in passes of
 # CORNERS/REROUTE. The top's generated clocks take latency from the other corner when two are loaded, so its
 # first passes load one corner each, and the last, which routes, both, with the hold exceptions of the tree stage. The flow's routed database is kept as 5_route_pre_eco.odb, and the last pass writes
-# 5_route.odb, which the final stage reads.
+# 5_route.odb, which the final stage reads. OpenSTA reads a script as it runs it, and an edit during a run broke
+# one, so the passes run a copy.
 eco_passes.dep_partition := slow+fast/full
 eco_passes.chofu_dep := slow/later fast/later slow+fast/full
 
@@ -99,12 +100,13 @@ $(1)-eco: $$(SRAM_LIBS) $$(PARTITION_FILL)
 
 $$(call results,$(1))/5_route_eco.done: $$(call results,$(1))/5_3_fillcell.odb $(CURDIR)/flow/common/eco.tcl
 	cp $$< $$(@D)/5_route_pre_eco.odb
+	cp $(CURDIR)/flow/common/eco.tcl $$(@D)/eco.tcl
 	input=5_route_pre_eco.odb; count=0; last=$$(words $$(eco_passes.$(1))); \
 	for pass in $$(eco_passes.$(1)); do \
 	  count=$$$$((count + 1)); output=5_route_eco$$$$count.odb; \
 	  [ $$$$count -eq $$$$last ] && output=5_route.odb; \
 	  ECO_PASS=eco$$$$count ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output ECO_REROUTE=$$$${pass#*/} \
-	    $$(call orfs,$(1)) run CORNERS="$$$$(echo $$$${pass%/*} | tr + ' ')" RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	    $$(call orfs,$(1)) run CORNERS="$$$$(echo $$$${pass%/*} | tr + ' ')" RUN_SCRIPT=$$(@D)/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco$$$$count || exit 1; \
 	  input=$$$$output; \
 	done
