@@ -232,9 +232,14 @@ global_connect
 check_placement -verbose
 
 # RESULT
-extract_eco $::env(RESULTS_DIR)/5_route_${eco_pass}_after.spef
-report_eco after
+# extract_parasitics drops the router's patches from the wires, which then break the minimum-area rules, so
+# the database is written before the last extraction.
 foreach {layer ohms} $kept_ohms {
   [$tech findLayer $layer] setResistance $ohms
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+foreach {layer ohms} $via_ohms {
+  [$tech findLayer $layer] setResistance $ohms
+}
+extract_eco $::env(RESULTS_DIR)/5_route_${eco_pass}_after.spef
+report_eco after
