@@ -86,17 +86,23 @@ foreach bterm [$block getBTerms] {
   }
   if { [llength $masters] == 0 } { continue }
   if { [llength $masters] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $masters 0]] } { continue }
+  # The port keeps its net, whose name the written netlist gives the port, and the cells other than the
+  # diodes move to the buffer's side.
   set name eco_port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
   set inst [odb::dbInst_create $block $buffer_master $name]
-  set port_net [odb::dbNet_create $block ${name}_net]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+  }
   if { [$bterm getIoType] eq "INPUT" } {
-    [$inst findITerm A] connect $port_net
-    [$inst findITerm X] connect $net
-  } else {
     [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $port_net
+    [$inst findITerm X] connect $inner_net
+  } else {
+    [$inst findITerm A] connect $inner_net
+    [$inst findITerm X] connect $net
   }
   set box [$bterm getBBox]
   set core [$block getCoreArea]
