@@ -108,3 +108,7 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # it repairs with the hold exceptions of the tree stage.
 export ECO_ROUTE_TCL = $(TOP_FLOW)/clock_rules.tcl
 export ECO_CONSTRAINTS_TCL = $(TOP_FLOW)/repair_exceptions.tcl
+
+# METAL FILL
+# The kit's rules on every metal up to TopMetal2. Active and poly fill are not part of the flow.
+export USE_FILL = 1
