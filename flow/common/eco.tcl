@@ -131,7 +131,7 @@ proc stronger_master {name} {
 }
 
 set ::pin_buffers 0
-proc repair_macro_pins {} {
+proc repair_macro_pins {allow_buffers} {
   set macro_slew 0.5
   set slow_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -152,7 +152,7 @@ proc repair_macro_pins {} {
       replace_cell $cell $master
       puts "Upsized [get_full_name $cell] to $master for [get_full_name $pin]"
     }
-    if { [get_property $pin slew_max] > $macro_slew } {
+    if { $allow_buffers && [get_property $pin slew_max] > $macro_slew } {
       # insert_buffer crashed here in the top's hierarchy (a signal 11 while naming the cell), so the buffer is
       # made in the database.
       set block [ord::get_db_block]
@@ -172,15 +172,15 @@ proc repair_macro_pins {} {
   }
 }
 
-proc repair_eco {setup_margin} {
+proc repair_eco {setup_margin allow_buffers} {
   set_max_fanout 8 [current_design]
   repair_design -slew_margin 15 -cap_margin 10 -verbose
-  repair_macro_pins
+  repair_macro_pins $allow_buffers
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin 0.06 -setup_margin 0.05 -verbose
 }
 
-repair_eco 0.1
+repair_eco 0.1 1
 report_eco repaired
 
 # PLACEMENT OF NEW AND RESIZED CELLS
@@ -211,11 +211,12 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 # REPAIRS AT GLOBAL ROUTE
 # As in the flow, the new routes are estimated and repaired again, since routing every net anew moves some
 # paths by tenths of a nanosecond. The estimate reads about 0.07 ns better than sign-off, hence the larger
-# setup margin.
+# setup margin. SRAM pins are only upsized here: the global router crashed on a pin buffer made in the
+# database at this point (signal 11 in addDirtyNet, run top6).
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_eco routed
-repair_eco 0.15
+repair_eco 0.15 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
