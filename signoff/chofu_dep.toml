@@ -6,10 +6,12 @@ design = "designs/chofu_dep.json"
 patience = 3
 
 # make signoff builds both levels as variant base. Another run of the top is judged with -D variant=NAME, and
-# the partition's views are taken from its final run, or from another with -D partition=FOLDER.
+# the partition's views are taken from its final run, or from another with -D partition=FOLDER, whose own
+# sign-off run is named with -D partition_signoff=FOLDER.
 [vars]
 variant = "base"
 partition = "build/flow/results/ihp-sg13g2/dep_partition/base"
+partition_signoff = "build/signoff/dep_partition"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/chofu_dep/$variant/1_2_yosys.v"
@@ -91,6 +93,7 @@ name = "dep_partition"
 lef = "$partition/dep_partition.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$partition/dep_partition_slow.lib", typical = "$partition/dep_partition_typ.lib", fast = "$partition/dep_partition_fast.lib" }
+report = "$partition_signoff/report.json"
 
 # POWER
 # Each rail enters at its six TopMetal2 pins, three north and three south, which the flow places on the
