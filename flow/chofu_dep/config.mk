@@ -105,9 +105,9 @@ export GND_NETS_VOLTAGES = VSS 0.0
 
 # ECO
 # The ECO keeps the diodes beside the partition pins, so before routing it sets the clock nets' rules only, and
-# it repairs with the hold exceptions of the tree stage.
+# its two-corner pass leaves the crossings with cfg_clk, which the one-corner passes repair, alone.
 export ECO_ROUTE_TCL = $(TOP_FLOW)/clock_rules.tcl
-export ECO_CONSTRAINTS_TCL = $(TOP_FLOW)/repair_exceptions.tcl
+export ECO_CONSTRAINTS_TCL = $(TOP_FLOW)/eco_exceptions.tcl
 
 # METAL FILL
 # The kit's rules on every metal up to TopMetal2. Active and poly fill are not part of the flow.

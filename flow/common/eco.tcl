@@ -176,7 +176,7 @@ proc repair_eco {setup_margin allow_buffers} {
   set_max_fanout 8 [current_design]
   repair_design -slew_margin 15 -cap_margin 10 -verbose
   repair_macro_pins $allow_buffers
-  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.06 -setup_margin 0.05 -verbose
 }
 
