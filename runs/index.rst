@@ -109,5 +109,45 @@ produce the figure.
      - 124
      - 492,483 top cells; die 3448.80 x 2967.30 um
      - :doc:`first_route_attempts`
+   * - top3
+     - chofu_dep
+     - routed, GDS; sign-off without bench, mutants, gatesim, drc
+     - -0.969 (sign-off)
+     - -
+     - -0.773 slow, -0.396 fast (sign-off)
+     - 0
+     - 0 (router)
+     - die 3448.80 x 2967.30 um
+     - :doc:`top_routed`
+   * - eco1 to eco4
+     - dep_partition
+     - ECO on run2's routed database
+     - -0.278 (eco1, sign-off)
+     - -
+     - -0.00025 (eco1, sign-off)
+     - 0
+     - 31,863 M2.d (eco1, patches lost)
+     - -
+     - :doc:`partition_eco`
+   * - base (clean rebuild)
+     - dep_partition
+     - synthesis to GDS with the ECO; whole sign-off run
+     - slack check passes
+     - -
+     - slack check passes
+     - 0
+     - 0 (sign-off drc)
+     - die 1618.56 x 1179.36 um
+     - :doc:`make_signoff`
+   * - top6
+     - chofu_dep
+     - ECO, routed, metal fill, GDS; whole sign-off run
+     - -0.631 (sign-off)
+     - -20.42
+     - -0.664 slow, -0.366 fast (sign-off)
+     - 0
+     - see record
+     - die 3448.80 x 2967.30 um
+     - :doc:`top_routed`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

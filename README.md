@@ -9,18 +9,23 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 ![top placed with its four partitions](runs/img/chofu_dep_placed_cells.png)
 
-The design is **not signed off**. The partition is routed and filled (run2) and its sign-off run misses only
-slack (setup -0.129 ns, hold -0.025 ns), electrical (9 SRAM data pins over the slew limit, 6 scan ports without a
-buffer) and the record; the top is not routed clean yet. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The partition, rebuilt from a clean checkout with its ECO stage, passes
+every sign-off check in its run but the record, which that run is still writing. The top is routed, metal-filled
+and merged into a GDS with the partitions, and its sign-off misses are setup (-0.63 ns), hold (-0.66 ns on the
+crystal tables), electrical limits on long spine nets, and the checks that wait for the partition's report.
+`signoff/pending` lists every open item with its figure. The RTL is frozen (see below).
 
 ## Targets against measured results
 
-Figures are from the runs named in `runs/index.rst`, on the RTL of commit 8c82730 (bench figures on commit
-c1f4068) unless the run record says otherwise. Slow corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertainty.
+Figures are from the runs named in `runs/index.rst`, on the RTL of commit 8c82730, the frozen RTL, with the
+flow of the commits that each run record names; this table was written at commit 636aee8 and the commit that
+adds it. Slow corner is 1.08 V, 125 C, with 5% OCV and
+0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz | placed WNS 0.00 ns (partition; top with ideal clocks); partition 0.00 ns at global route; top -0.29 ns at global route | part-place, run1, cts2 |
+| core clock, partition | 100 MHz, no negative slack at sign-off | every mode and corner passes (slack check 63 of 64 items, the 64th being a pending row since removed) | clean rebuild |
+| core clock, top | 100 MHz | setup -0.631 ns (67 endpoints), hold -0.664 ns slow, -0.366 ns fast | top6 (open) |
 | deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | bench (twelve runs) |
 | event stall while depositing | 0 | `event_stall_cycles` 0 | bench workload |
 | frame pass | within 36,000 cycles | `frame_cycles` 24,644 | bench workload |
@@ -28,13 +33,14 @@ c1f4068) unless the run record says otherwise. Slow corner is 1.08 V, 125 C, wit
 | top size | 15,000 cells (plan) | 16,933 cells | synth-taps |
 | partition utilization | 56% | 55.78% at the floorplan | part-place |
 | partition aspect | at most 1.6:1 | 1.372:1 (1618.56 x 1179.36 um) | part-place |
-| channel between partitions | at most 40 um | 39.84 um | top-place, cts2 |
-| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.074% at 35.8 mW (sign-off, workload power); top estimate 0.30% on the earlier die | run2, top-place |
-| clock-tree skew | port registers within 500 ps of the mean | partition 0.114 ns (register skew 0.327 ns); top not yet judged by sign-off | run2, cts2 |
-| routing, antennas | clean | partition: 0 markers, 0 antenna violations; top: 0 overflow, 124 violations after five detailed-route iterations | run2, cts2 (top open) |
-| fill, DRC, LVS | clean | partition: metal fill in, DRC (main rules) and LVS clean; top: not run | run2 |
-| partition timing at sign-off | no negative slack | setup -0.129 ns (6 endpoints), hold -0.025 ns (5 endpoints) | run2 (open) |
-| memory BIST | March C- of all 20 SRAMs at once | passes on RTL and synthesized netlists | own script |
+| channel between partitions | at most 40 um | 39.84 um | top6 (own targets script) |
+| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition passes sign-off's ir check in the clean rebuild; top: no figure yet | clean rebuild, top6 (open) |
+| clock-tree skew | port registers within 500 ps of the mean | partition and top pass sign-off's clocks check | clean rebuild, top6 |
+| routing, antennas | clean | partition: routing and antenna pass; top: routing passes | clean rebuild, top6 |
+| fill, DRC, LVS | clean | partition: metal fill, DRC (density not checked) and LVS pass; top: metal fill in, DRC and LVS open | clean rebuild, top6 |
+| scan | every chain shifts on the final netlists | all 20 chains pass (own script) | top6 with the clean rebuild's partition |
+| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists, and finds an injected stuck cell | top6 with the clean rebuild's partition |
+| coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions | coverage check, cov-top |
 
 ## What is closed and what is open
 
@@ -42,17 +48,22 @@ Closed:
 - Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`), integration notes and the review
   table of the plan's eleven findings and five later cases (`doc/design_review.rst`).
 - Bit-exact reference model (`model/`), 63 tests.
-- RTL of both levels at full size, with scan ports, clock gates, and SRAMs, clock gates and synchronizers behind
-  wrappers. `KERNEL_TAPS` is 5, the value nearest the planned size.
-- Top-level testbench, twelve runs in about 15 s, all passing on the RTL, with cases generated from the model;
-  mutants 28 of 30 in the general draw and 14 of 20 in control, both within the bars.
-- Constraints by level and mode (`constraints/`), sign-off configurations (`signoff/`), ORFS flows and hooks for
-  both levels (`flow/`), both levels placed on their designed floorplans with timing met at placement.
+- RTL of both levels at full size, frozen at commit 8c82730 (section RTL freeze of the specification). A later
+  RTL change needs a reason from a report, a review or a failing test.
+- Top-level testbench, twelve runs in about 15 s, all passing; coverage 99.2% of lines and 98.1% of branches;
+  mutants within the bars at both levels.
+- Both levels routed, metal-filled and streamed to GDS, with scan stitched (four chains a partition, four at the
+  top), clock trees, decap, spare cells and antenna repair. The partition has an ECO stage after routing
+  (`make dep_partition-eco`), and its sign-off run in the clean rebuild passes every check but record.
+- The project's own scripts (scan shift, four-state reset check, BIST, flat timing, targets) run on the final
+  netlists and databases.
 
 Open:
-- The partition's sign-off misses (slack, electrical, record); the top's timing at global route (setup -0.29 ns, hold -0.28 ns in cts2), its detailed routing and
-  GDS; every sign-off check that needs a routed database, and the project's own scripts on final netlists (see
-  `signoff/pending`). The RTL is not frozen.
+- The top's sign-off misses (setup, hold, electrical) and the checks that wait on the partition's report
+  (power, ir, levels, lvs), DRC at the top, and the record of both levels (`signoff/pending`).
+- The rebuild of every level by `make signoff` from a clean checkout is under way and its outcome is not
+  recorded yet (runs/make_signoff.rst).
+- Active and poly fill are not part of the flow; metal fill is.
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
 
 ## Building and testing
@@ -65,8 +76,9 @@ It runs the model's tests, checks that the committed test cases equal their gene
 `signoff run --only lock,design,bench` for both levels, takes `dep_partition` through global placement with the
 placed checks (unconstrained endpoints, constraints matching nothing, macro legality, supply connections) and the
 floorplan and scan targets (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels.
-`make signoff` rebuilds every level to GDS and runs the whole sign-off and the project's own scripts
-(`scripts/signoff/`); it takes hours and runs outside CI.
+`make signoff` rebuilds every level to GDS (with each level's ECO stage and the partition's views for the top),
+runs the whole sign-off of both levels into `build/signoff/` (`RECORD=1` records their figures) and the
+project's own scripts (`scripts/signoff/`); it takes hours and runs outside CI.
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off, and the
 only source of a SIGNOFF PASS), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
