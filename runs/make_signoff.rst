@@ -27,11 +27,39 @@ Partition
 =========
 
 The ECO's own extraction read setup +0.013 ns and hold +0.012 ns after the reroute. A sign-off run of that
-partition (``signoff run signoff/dep_partition.toml --record``, one core, outside make) passed lock, design,
-size, structure, equiv, routing, lvs, crossings, placement, corners, drc (density not checked), antenna,
-macros, sdc, constrained, clocks, exceptions, coverage, rtl, power, ir, bench and gatesim, and its slack and
-electrical checks failed only through the pending rows that no longer had a miss under them, which were then
-removed. Its mutants check and its record had not finished when this was written.
+partition (``signoff run signoff/dep_partition.toml --record``, one core, outside make, 88 minutes) passed 27
+checks: lock, design, size, structure, equiv, routing, lvs, crossings, placement, corners, drc (density not
+checked), antenna, macros, sdc, constrained, clocks, exceptions, coverage, rtl, power, ir, bench, gatesim,
+mutants, grid, parasitics and goals. Its slack, electrical and record checks failed only through pending rows
+that had no miss under them, which were then removed, and it wrote the partition's row of
+``runs/signoff.csv``. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst mode and corner
+     - +0.026 ns
+   * - hold slack, worst mode and corner
+     - +0.012 ns
+   * - power (workload)
+     - 35.83 mW
+   * - static IR drop
+     - 0.074%
+   * - register clock skew / port-register skew
+     - 0.340 ns / 0.110 ns
+   * - standard-cell area / placed cells
+     - 529,935 um2 / 41,328
+   * - DRC markers
+     - 0
+   * - lines / branches covered
+     - 99.0% / 97.5%
+   * - mutants killed (general / control)
+     - 96.7% / 95.0%
+
+The verdict of that run was SIGNOFF FAIL, for the three stale pending rows alone; the partition's sign-off
+inside ``make signoff`` runs with them removed.
 
 Top
 ===
