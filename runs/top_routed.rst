@@ -102,6 +102,32 @@ whose views differ from eco1's, against which top6 was built, by the ECO's own e
    fail capacitance/func/slow_1p08V_125C: 25 pins over; worst g_link[0].u_link.psum_spine_q[7]/Q 382.8 fF
    fail fanout: clkbuf_0_u_evt_lookup.capture_clk/X 16 (at most 8)
 
+That first sign-off run of top6 ended when the machine ran out of memory: the sign-off process itself had
+grown to 32 GB while DRC, LVS, gatesim and mutants ran side by side, and it was killed. A second run on two
+cores, without drc, gatesim and mutants (``build/signoff-top6b``), finished in 24 minutes. It passed size,
+structure, equiv, rtl, crossings, antenna, placement, grid, routing, bench, parasitics, corners, coverage,
+power, constrained, clocks, macros, exceptions, sdc, ir and goals, with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power (workload, each partition with the 35.83 mW of its own run)
+     - 163.4 mW
+   * - static IR drop, top (six TopMetal2 points per rail)
+     - 0.622% (6.7 mV); with the partition's 0.074%, 0.70% against 1.6%
+   * - register clock skew / port-register skew
+     - 0.786 ns / 0.103 ns
+   * - top standard-cell area / placed cells / all levels' cells
+     - 500,163 um2 / 30,020 / 157,781
+   * - wire
+     - 2.16 m
+
+Its misses were slack and electrical as above, LVS only in that the merged partition GDS (run eco1, against
+whose views top6 was built) differs from the rebuilt partition's GDS named in the run, and levels, since the
+rebuilt partition's recorded run said FAIL for three stale pending rows.
+
 Structure and equivalence now pass, with the forwarded clock no longer a loop. The hold misses are the crystal
 tables again: the one-corner passes had repaired them (the fast pass read -0.033 ns before its repair), and
 the two-corner pass, which misjudges setup across ``cfg_clk`` by the same latency error, removed the hold cells
@@ -122,5 +148,6 @@ clean and 00000200 with a stuck cell in ``u_part2`` bank 1 (7 checks).
 Not run
 =======
 
-DRC at the top in top3 (left out until the rest passes), active and poly fill (not part of the flow), and a
-strict antenna deck on the merged GDS.
+DRC at the top (left out of top3's run and of top6's second run; top6's first run ended before it), gatesim
+and mutants at the top (the CI's mutants run covers the top's RTL), active and poly fill (not part of the flow),
+and a strict antenna deck on the merged GDS.

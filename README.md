@@ -13,7 +13,7 @@ The design is **not signed off**. The partition, rebuilt from a clean checkout w
 sign-off check in its run (setup +0.026 ns, hold +0.012 ns), whose verdict was still FAIL through three pending
 rows that had no miss left under them; they are removed, and its figures are in `runs/signoff.csv`. The top is routed, metal-filled
 and merged into a GDS with the partitions, and its sign-off misses are setup (-0.63 ns), hold (-0.66 ns on the
-crystal tables), electrical limits on long spine nets, and the checks that wait for the partition's report.
+crystal tables) and electrical limits on long spine nets; DRC at the top has not been judged yet.
 `signoff/pending` lists every open item with its figure. The RTL is frozen (see below).
 
 ## Targets against measured results
@@ -35,7 +35,7 @@ adds it. Slow corner is 1.08 V, 125 C, with 5% OCV and
 | partition utilization | 56% | 55.78% at the floorplan | part-place |
 | partition aspect | at most 1.6:1 | 1.372:1 (1618.56 x 1179.36 um) | part-place |
 | channel between partitions | at most 40 um | 39.84 um | top6 (own targets script) |
-| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.074% at 35.8 mW (workload power); top: no figure yet | clean rebuild, top6 (open) |
+| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.074% at 35.8 mW, top 0.622% at 163.4 mW (workload power), 0.70% together | clean rebuild, top6 |
 | clock-tree skew | port registers within 500 ps of the mean | partition and top pass sign-off's clocks check | clean rebuild, top6 |
 | routing, antennas | clean | partition: routing and antenna pass; top: routing passes | clean rebuild, top6 |
 | fill, DRC, LVS | clean | partition: metal fill, DRC (density not checked) and LVS pass; top: metal fill in, DRC and LVS open | clean rebuild, top6 |
@@ -61,8 +61,8 @@ Closed:
   netlists and databases.
 
 Open:
-- The top's sign-off misses (setup, hold, electrical) and the checks that wait on the partition's report
-  (power, ir, levels, lvs), DRC at the top, and the record of both levels (`signoff/pending`).
+- The top's sign-off misses (setup, hold, electrical), DRC at the top, levels and LVS of the partition as
+  merged, and the top's record (`signoff/pending`).
 - The rebuild of every level by `make signoff` from a clean checkout is under way and its outcome is not
   recorded yet (runs/make_signoff.rst).
 - Active and poly fill are not part of the flow; metal fill is.
