@@ -61,13 +61,38 @@ that had no miss under them, which were then removed, and it wrote the partition
 The verdict of that run was SIGNOFF FAIL, for the three stale pending rows alone; the partition's sign-off
 inside ``make signoff`` runs with them removed.
 
+Inside ``make signoff`` the partition's own sign-off run, with those rows removed and the recorded figures in
+``runs/signoff.csv``, ended with ``SIGNOFF PASS dep_partition: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, 16 minutes on eight cores.
+
 Top
 ===
 
-The top's stages of this rebuild had reached detailed routing when this was written; the top's figures in
-this record come from run top6 (:doc:`top_routed`) until the rebuild ends.
+The top's ECO read, at its own extraction after the reroute, setup -0.607 ns and hold -0.132 ns with both
+corners loaded. Sign-off of the top, on eight cores:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.60687 ns, u_evt_arith.s3_cos_q[15]/Q to u_evt_arith.s4_cos_mx_lo_q[23]/D;
+        24 of 7581 endpoints miss, by 4.321 ns in all
+   fail hold/func/slow_1p08V_125C: -0.75386 ns, u_axil_slave.req_wdata[11]/Q to
+        u_evt_lookup.u_table_a.u_macro/A_DIN[11]; 122 of 7563 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.41158 ns, the same path; 151 endpoints miss
+   fail slew/func/slow_1p08V_125C: 1 pins over; u_img_buffer.g_buffer[0].u_sram.u_macro/A_DIN[46] 0.6657 ns
+   fail capacitance/func/slow_1p08V_125C: 29 pins over; worst g_link[0].u_link.psum_spine_q[17]/Q 386.3 fF
+   fail fanout: clkbuf_0_u_evt_lookup.capture_clk/X 16 (at most 8)
+   fail clocks slew/func/typ_1p20V_25C: 150.78 ps (at most 150), u_clk_reset.cfg_phase_q/CLK
+
+Lock, design, size, bench, antenna, placement, structure, equiv, grid, crossings, parasitics, corners,
+constrained, exceptions, sdc, coverage, macros, gatesim, power, ir, routing, rtl and mutants passed, and LVS
+passed with the partition as a black box passed in its own run. DRC-STATUS
+
+The hold misses on the crystal tables were not mended by the ECO's one-corner passes either: the fast pass read
+the worst of them at -0.038 ns before its repair, where sign-off reads -0.41 ns on the same path. The cause of
+that difference has not been found; the next step is to time that path in the ECO's session and in sign-off's
+with the same constraints file and compare them stage by stage.
 
 Outcome
 =======
 
-Not yet recorded: the rebuild had not ended when this record was written.
+OUTCOME-TEXT

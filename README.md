@@ -9,11 +9,10 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 ![top placed with its four partitions](runs/img/chofu_dep_placed_cells.png)
 
-The design is **not signed off**. The partition, rebuilt from a clean checkout with its ECO stage, passed every
-sign-off check in its run (setup +0.026 ns, hold +0.012 ns), whose verdict was still FAIL through three pending
-rows that had no miss left under them; they are removed, and its figures are in `runs/signoff.csv`. The top is routed, metal-filled
-and merged into a GDS with the partitions, and its sign-off misses are setup (-0.63 ns), hold (-0.66 ns on the
-crystal tables) and electrical limits on long spine nets; DRC at the top has not been judged yet.
+The design is **not signed off**. The partition is: rebuilt from a clean checkout by `make signoff`, with its
+ECO stage, its sign-off run ended SIGNOFF PASS (setup +0.026 ns, hold +0.012 ns, figures in `runs/signoff.csv`). The top is routed, metal-filled
+and merged into a GDS with the partitions, and in the same rebuild its sign-off misses are setup (-0.607 ns), hold (-0.754 ns on the
+crystal tables), electrical limits on long spine nets and one clock pin's slew.
 `signoff/pending` lists every open item with its figure. The RTL is frozen (see below).
 
 ## Targets against measured results
@@ -26,7 +25,7 @@ adds it. Slow corner is 1.08 V, 125 C, with 5% OCV and
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.026 ns, hold +0.012 ns, every mode and corner | clean rebuild |
-| core clock, top | 100 MHz | setup -0.631 ns (67 endpoints), hold -0.664 ns slow, -0.366 ns fast | top6 (open) |
+| core clock, top | 100 MHz | setup -0.607 ns (24 endpoints), hold -0.754 ns slow, -0.412 ns fast | clean rebuild (open) |
 | deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | bench (twelve runs) |
 | event stall while depositing | 0 | `event_stall_cycles` 0 | bench workload |
 | frame pass | within 36,000 cycles | `frame_cycles` 24,644 | bench workload |
@@ -55,7 +54,7 @@ Closed:
   mutants within the bars at both levels.
 - Both levels routed, metal-filled and streamed to GDS, with scan stitched (four chains a partition, four at the
   top), clock trees, decap, spare cells and antenna repair. The partition has an ECO stage after routing
-  (`make dep_partition-eco`), and its sign-off run in the clean rebuild passed every check, its figures recorded in
+  (`make dep_partition-eco`), and its sign-off run in the clean rebuild ended SIGNOFF PASS, its figures recorded in
   `runs/signoff.csv`.
 - The project's own scripts (scan shift, four-state reset check, BIST, flat timing, targets) run on the final
   netlists and databases.
@@ -63,8 +62,8 @@ Closed:
 Open:
 - The top's sign-off misses (setup, hold, electrical), DRC at the top, levels and LVS of the partition as
   merged, and the top's record (`signoff/pending`).
-- The rebuild of every level by `make signoff` from a clean checkout is under way and its outcome is not
-  recorded yet (runs/make_signoff.rst).
+- The rebuild of every level by `make signoff` from a clean checkout ran on the commits listed in
+  runs/make_signoff.rst, restarted during the partition's ECO after fixes; the partition passed, the top did not.
 - Active and poly fill are not part of the flow; metal fill is.
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
 
