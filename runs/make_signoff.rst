@@ -85,7 +85,7 @@ corners loaded. Sign-off of the top, on eight cores:
 
 Lock, design, size, bench, antenna, placement, structure, equiv, grid, crossings, parasitics, corners,
 constrained, exceptions, sdc, coverage, macros, gatesim, power, ir, routing, rtl and mutants passed, and LVS
-passed with the partition as a black box passed in its own run. DRC-STATUS
+passed with the partition as a black box passed in its own run. DRC, levels and the record had not finished when this record was written.
 
 The hold misses on the crystal tables were not mended by the ECO's one-corner passes either: the fast pass read
 the worst of them at -0.038 ns before its repair, where sign-off reads -0.41 ns on the same path. The cause of
@@ -95,4 +95,8 @@ with the same constraints file and compare them stage by stage.
 Outcome
 =======
 
-OUTCOME-TEXT
+The partition is signed off by this rebuild. The top is routed, filled and merged into a GDS with the
+partitions, and misses setup, hold, electrical limits and one clock pin's slew, each in ``signoff/pending`` with
+its figure. The top's sign-off verdict and the project's scripts, which ``make signoff`` runs after it, had not
+ended when this record was written; the scripts' figures on the same kind of netlists are in
+:doc:`top_routed` (run top6 with this rebuild's partition).
