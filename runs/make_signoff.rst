@@ -85,7 +85,10 @@ corners loaded. Sign-off of the top, on eight cores:
 
 Lock, design, size, bench, antenna, placement, structure, equiv, grid, crossings, parasitics, corners,
 constrained, exceptions, sdc, coverage, macros, gatesim, power, ir, routing, rtl and mutants passed, and LVS
-passed with the partition as a black box passed in its own run. DRC, levels and the record had not finished when this record was written.
+passed with the partition as a black box passed in its own run. The kit's main DRC rules found five markers, all minimum area in the top cell where
+routes meet the partitions' pins (one M3.d, four M4.d, at x 875.42 and 2533.82 um, one for each partition);
+the other rule groups found none. The density deck, levels and the record had not finished when this record
+was written, about 45 minutes into the top's DRC.
 
 The hold misses on the crystal tables were not mended by the ECO's one-corner passes either: the fast pass read
 the worst of them at -0.038 ns before its repair, where sign-off reads -0.41 ns on the same path. The cause of

@@ -12,7 +12,8 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 The design is **not signed off**. The partition is: rebuilt from a clean checkout by `make signoff`, with its
 ECO stage, its sign-off run ended SIGNOFF PASS (setup +0.026 ns, hold +0.012 ns, figures in `runs/signoff.csv`). The top is routed, metal-filled
 and merged into a GDS with the partitions, and in the same rebuild its sign-off misses are setup (-0.607 ns), hold (-0.754 ns on the
-crystal tables), electrical limits on long spine nets and one clock pin's slew.
+crystal tables), electrical limits on long spine nets, one clock pin's slew, and five minimum-area DRC
+markers at the partitions' pins.
 `signoff/pending` lists every open item with its figure. The RTL is frozen (see below).
 
 ## Targets against measured results
@@ -37,7 +38,7 @@ adds it. Slow corner is 1.08 V, 125 C, with 5% OCV and
 | static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.074% at 35.8 mW, top 0.622% at 163.4 mW (workload power), 0.70% together | clean rebuild, top6 |
 | clock-tree skew | port registers within 500 ps of the mean | partition and top pass sign-off's clocks check | clean rebuild, top6 |
 | routing, antennas | clean | partition: routing and antenna pass; top: routing passes | clean rebuild, top6 |
-| fill, DRC, LVS | clean | partition: metal fill, DRC (density not checked) and LVS pass; top: metal fill in, DRC and LVS open | clean rebuild, top6 |
+| fill, DRC, LVS | clean | partition: metal fill, DRC (density not checked) and LVS pass; top: metal fill, LVS passes, DRC 5 minimum-area markers (density deck not finished) | clean rebuild |
 | scan | every chain shifts on the final netlists | all 20 chains pass (own script) | top6 with the clean rebuild's partition |
 | memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists, and finds an injected stuck cell | top6 with the clean rebuild's partition |
 | coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions | coverage check, cov-top |
@@ -60,8 +61,8 @@ Closed:
   netlists and databases.
 
 Open:
-- The top's sign-off misses (setup, hold, electrical), DRC at the top, levels and LVS of the partition as
-  merged, and the top's record (`signoff/pending`).
+- The top's sign-off misses (setup, hold, electrical, one clock pin's slew, five DRC markers) and its levels and
+  record checks (`signoff/pending`).
 - The rebuild of every level by `make signoff` from a clean checkout ran on the commits listed in
   runs/make_signoff.rst, restarted during the partition's ECO after fixes; the partition passed, the top did not.
 - Active and poly fill are not part of the flow; metal fill is.
