@@ -149,5 +149,15 @@ produce the figure.
      - see record
      - die 3448.80 x 2967.30 um
      - :doc:`top_routed`
+   * - base (clean rebuild)
+     - chofu_dep
+     - ECO, routed, metal fill, merged GDS; whole sign-off run (not ended at the record)
+     - -0.607 (sign-off)
+     - -4.32
+     - -0.754 slow, -0.412 fast (sign-off)
+     - 0
+     - 5 (main rules)
+     - die 3448.80 x 2967.30 um
+     - :doc:`make_signoff`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

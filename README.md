@@ -19,8 +19,8 @@ markers at the partitions' pins.
 ## Targets against measured results
 
 Figures are from the runs named in `runs/index.rst`, on the RTL of commit 8c82730, the frozen RTL, with the
-flow of the commits that each run record names; this table was written at commit 636aee8 and the commit that
-adds it. Slow corner is 1.08 V, 125 C, with 5% OCV and
+flow of the commits that each run record names (the rebuild by `make signoff` lists its own in
+runs/make_signoff.rst); this table was last brought up to date at commit 476cf36. Slow corner is 1.08 V, 125 C, with 5% OCV and
 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
