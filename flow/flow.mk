@@ -84,11 +84,12 @@ IMAGE_STAGE ?= 3_place
 	$(call orfs,$*) clean_all
 
 # ECO ON THE ROUTED DATABASE
-# Port buffers, macro pin slew, setup and hold are repaired on the extracted, routed database, in passes of
-# CORNERS/REROUTE. The top's generated clocks take latency from the other corner when two are loaded, so its
-# first passes load one corner each, and the last, which routes, both, with the hold exceptions of the tree stage. The flow's routed database is kept as 5_route_pre_eco.odb, and the last pass writes
-# 5_route.odb, which the final stage reads. OpenSTA reads a script as it runs it, and an edit during a run broke
-# one, so the passes run a copy.
+# Port buffers, clock buffers, macro pin slew, setup and hold are repaired on the extracted, routed database, in
+# passes of CORNERS/REROUTE. The top's generated clocks take latency from the other corner when two are loaded,
+# so its first passes load one corner each, and the last, which routes, both, with the hold exceptions of the tree
+# stage. The flow's routed database is kept as 5_route_pre_eco.odb, and the last pass writes 5_route.odb, which
+# the final stage reads. OpenSTA reads a script as it runs it, and an edit during a run broke one, so the passes
+# run a copy.
 eco_passes.dep_partition := slow+fast/full
 eco_passes.chofu_dep := slow/later fast/later slow+fast/full
 

@@ -6,16 +6,29 @@ set_thread_count $::env(NUM_CORES)
 # routing to the next pass.
 set eco_pass $::env(ECO_PASS)
 set reroute $::env(ECO_REROUTE)
-load_design $::env(ECO_INPUT) 5_route.sdc
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+# A one-corner pass reads the flow's constraints alone. The tree stage's SDC carries the exceptions that only a
+# two-corner session needs (hold between cfg_clk and clk at the top), and with them no pass repaired those paths.
+if { [llength $::env(CORNERS)] == 1 } {
+  set ::clock_tree_built 1
+  set stream [open $::env(RESULTS_DIR)/${eco_pass}.sdc w]
+  puts $stream "source $::env(FLOW_SDC)"
+  close $stream
+  load_design $::env(ECO_INPUT) ${eco_pass}.sdc
+} else {
+  load_design $::env(ECO_INPUT) 5_route.sdc
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set_propagated_clock [all_clocks]
 if { [info exists ::env(ECO_CONSTRAINTS_TCL)] && [llength $::env(CORNERS)] > 1 } {
   source $::env(ECO_CONSTRAINTS_TCL)
+}
+if { [info exists ::env(ECO_MAX_CAPACITANCE)] } {
+  set_max_capacitance $::env(ECO_MAX_CAPACITANCE) [current_design]
 }
 
 # EXTRACTION
@@ -46,7 +59,7 @@ extract_eco $::env(RESULTS_DIR)/5_route_${eco_pass}_before.spef
 proc report_eco {stage} {
   set report $::env(REPORTS_DIR)/eco_${::eco_pass}_$stage.rpt
   set stream [open $report w]
-  foreach {corner kind} {slow max fast min} {
+  foreach {corner kind} {slow max slow min fast max fast min} {
     if { $corner ni $::env(CORNERS) } { continue }
     set scene [sta::find_scene $corner]
     puts $stream [format "%s %s: worst slack %.4f ns, total negative slack %.4f ns" $corner $kind \
@@ -89,6 +102,9 @@ foreach bterm [$block getBTerms] {
   # The port keeps its net, whose name the written netlist gives the port, and the cells other than the
   # diodes move to the buffer's side.
   set name eco_port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  if { [$block findInst $name] ne "NULL" } {
+    set name eco_${eco_pass}_port_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  }
   set inst [odb::dbInst_create $block $buffer_master $name]
   set inner_net [odb::dbNet_create $block ${name}_net]
   foreach iterm [$net getITerms] {
@@ -114,6 +130,91 @@ foreach bterm [$block getBTerms] {
   puts "Port buffer $name on [$bterm getName]"
 }
 puts "Port buffers inserted: $port_buffers"
+
+# CLOCK BUFFERS
+# The tree builder left a buffer driving 16 branches of a gated clock, over the fanout limit of 8. Such a buffer
+# gets a twin on its input net, which takes the loads east of the median.
+set clock_twins 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } { continue }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] <= 8 } { continue }
+  set inst [$driver getInst]
+  if { ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
+    puts "Clock net [$net getName] keeps [llength $loads] loads: its driver is no buffer"
+    continue
+  }
+  set loads [lsort -integer -index 1 [lmap iterm $loads { list $iterm [[[$iterm getInst] getBBox] xMin] }]]
+  set moved [lrange $loads [expr { [llength $loads] / 2 }] end]
+  set name [$inst getName]_twin
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]
+  $twin setPlacementStatus PLACED
+  incr clock_twins
+  puts "Clock buffer $name takes [llength $moved] of [llength $loads] loads of [$net getName]"
+}
+puts "Clock buffer twins: $clock_twins"
+
+# CLOCK SINKS FAR FROM THEIR BUFFER
+# A register's clock pin ECO_CLOCK_REACH um or more from the buffer that drives it gets a buffer halfway,
+# since the wire alone broke the clock slew limit (a configuration register at the top's west edge).
+if { [info exists ::env(ECO_CLOCK_REACH)] } {
+  set reach [expr { $::env(ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron] }]
+  set reach_buffers 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } { continue }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver $iterm }
+    }
+    if { $driver eq "" } { continue }
+    set source [[$driver getInst] getBBox]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { ![$iterm isInputSignal] || [$master isBlock] || [regexp {_(buf|inv|[a-z]*gcp)_} [$master getName]] } {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set dx [expr { [$box xMin] - [$source xMin] }]
+      set dy [expr { [$box yMin] - [$source yMin] }]
+      if { abs($dx) + abs($dy) < $reach } { continue }
+      set name clock_reach_${eco_pass}_[incr reach_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      $buffer_net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $buffer_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffer_net
+      $buffer setLocation [expr { [$source xMin] + $dx / 2 }] [expr { [$source yMin] + $dy / 2 }]
+      $buffer setPlacementStatus PLACED
+      puts "Clock buffer $name for [[$iterm getInst] getName], [expr { (abs($dx) + abs($dy)) / [$block getDbUnitsPerMicron] }] um from [[$driver getInst] getName]"
+    }
+  }
+  puts "Clock buffers for far sinks: $reach_buffers"
+}
 
 # REPAIRS
 # Slew, capacitance and fanout (with the cells' fanout limit of 8, which the flow does not set), the macro
@@ -182,6 +283,9 @@ proc repair_eco {setup_margin allow_buffers} {
 
 repair_eco 0.1 1
 report_eco repaired
+if { [info exists ::env(ECO_SPARE_TCL)] } {
+  source $::env(ECO_SPARE_TCL)
+}
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell may move a little, so that a new one finds a site near its place; every net is routed again.
