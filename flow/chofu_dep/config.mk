@@ -72,6 +72,7 @@ export SCAN_CHAINS = 4
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/size.tcl
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 10 10
 export MACRO_HALO = 10
@@ -108,6 +109,10 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # its two-corner pass leaves the crossings with cfg_clk, which the one-corner passes repair, alone.
 export ECO_ROUTE_TCL = $(TOP_FLOW)/clock_rules.tcl
 export ECO_CONSTRAINTS_TCL = $(TOP_FLOW)/eco_exceptions.tcl
+# The spine's long nets are held to 270 fF, 10% below sign-off's 300 fF, which the cells' Liberty does not set.
+export ECO_MAX_CAPACITANCE = 0.27
+export ECO_CLOCK_REACH = 500
+export ECO_SPARE_TCL = $(TOP_FLOW)/spare_coverage.tcl
 
 # METAL FILL
 # The kit's rules on every metal up to TopMetal2. Active and poly fill are not part of the flow.
