@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# The IHP SG13G2 kit, where PDK_ROOT is not set.
+export PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 4
 FLOW_VARIANT ?= base
 FLOW_WORK := $(CURDIR)/build/flow

@@ -27,6 +27,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 # maximum capacitance of 6.4e-14 pF, which stops repair (RSZ-0169), where the kit's gives 0.064 pF. The
 # partition comes from its own flow. The partition's views are read only once they exist, and never by synthesis,
 # which takes the black box from the RTL (the typical view list feeds synthesis alone).
+# The kit lies in /opt/pdk where PDK_ROOT is not set.
+PDK_ROOT ?= /opt/pdk
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export TABLE_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 export IMAGE_SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
