@@ -193,7 +193,9 @@ if { [info exists ::env(ECO_CLOCK_REACH)] } {
     set source [[$driver getInst] getBBox]
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if { ![$iterm isInputSignal] || [$master isBlock] || [regexp {_(buf|inv|[a-z]*gcp)_} [$master getName]] } {
+      # Antenna diodes stay on the net whose gates they guard; a buffer gives them nothing to do.
+      if { ![$iterm isInputSignal] || [$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"
+           || [regexp {_(buf|inv|[a-z]*gcp)_} [$master getName]] } {
         continue
       }
       set box [[$iterm getInst] getBBox]
