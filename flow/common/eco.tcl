@@ -331,8 +331,52 @@ report_eco rerouted
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+# Antenna repair legalizes each diode to the nearest free site, and where decap filled the rows around the
+# gate that was 50 to 90 um away, where it guards nothing: in the rebuild at 58431c7 one net of the top
+# (ratio 302 on Metal2 against 200) kept its fault through three rounds. Before each round the decap and
+# filler cells within 10 um of every pin of a failing net are taken out; the final fill closes the
+# gaps that no diode takes.
+proc clear_diode_room { report reach_um } {
+  set block [ord::get_db_block]
+  set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
+  set stream [open $report r]
+  set gates {}
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)/\S+\s+\(} $line -> name] } {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        utl::error FLW 941 "antenna report names $name, which the database does not hold"
+      }
+      lappend gates $inst
+    }
+  }
+  close $stream
+  set windows [lmap inst [lsort -unique $gates] {
+    set box [$inst getBBox]
+    list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]
+  }]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^sg13g2_(decap|fill)_} [[$inst getMaster] getName]] } { continue }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "Antenna room: $removed decap and filler cells taken out around [llength $windows] pins"
+}
+
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
+  set report $::env(REPORTS_DIR)/eco_antennas_${eco_pass}_round$antenna_rounds.log
+  check_antennas -report_file $report
+  clear_diode_room $report 10
   repair_antennas
   detailed_route {*}$route_args
   incr antenna_rounds
