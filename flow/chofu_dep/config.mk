@@ -114,6 +114,8 @@ export ECO_CONSTRAINTS_TCL = $(TOP_FLOW)/eco_exceptions.tcl
 # The spine's long nets are held to 270 fF, 10% below sign-off's 300 fF, which the cells' Liberty does not set.
 export ECO_MAX_CAPACITANCE = 0.27
 export ECO_CLOCK_REACH = 500
+# SRAM outputs whose nets span 150 um or more get a buffer at the pin (the kit allows 64 fF on A_DOUT).
+export ECO_MACRO_OUTPUT_REACH = 150
 export ECO_SPARE_TCL = $(TOP_FLOW)/spare_coverage.tcl
 
 # METAL FILL

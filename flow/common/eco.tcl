@@ -275,8 +275,59 @@ proc repair_macro_pins {allow_buffers} {
   }
 }
 
+# SRAM OUTPUTS FAR FROM THEIR LOADS
+# An SRAM output may drive 64 fF. The repairs run on global-route estimates, and after the last route one
+# image-buffer output whose net ran 205 um to its register read 65.5 fF at sign-off (second rebuild, 58431c7).
+# Where ECO_MACRO_OUTPUT_REACH is set, an SRAM output whose net spans that many um or more gets a buffer
+# beside the pin, which then drives the wire.
+proc buffer_macro_outputs {} {
+  if { ![info exists ::env(ECO_MACRO_OUTPUT_REACH)] } { return }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { $::env(ECO_MACRO_OUTPUT_REACH) * $dbu }]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } { continue }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      set span 0
+      foreach other [$net getITerms] {
+        if { $other eq $iterm } { continue }
+        lassign [$other getAvgXY] other_found other_x other_y
+        set span [expr { max($span, abs($other_x - $x) + abs($other_y - $y)) }]
+      }
+      if { $span < $reach } { continue }
+      set name eco_${::eco_pass}_out_buffer_[incr ::out_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set pin_net [odb::dbNet_create $block ${name}_net]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm A] connect $pin_net
+      [$buffer findITerm X] connect $net
+      # Beside the pin, outside the macro's edge that carries it.
+      set box [$iterm getBBox]
+      set macro [$inst getBBox]
+      if { [$box yMin] > ([$macro yMin] + [$macro yMax]) / 2 } {
+        set buffer_y [expr { [$macro yMax] + 5 * $dbu }]
+      } else {
+        set buffer_y [expr { [$macro yMin] - 10 * $dbu }]
+      }
+      $buffer setLocation [$box xMin] $buffer_y
+      $buffer setPlacementStatus PLACED
+      incr buffered
+      puts "Buffered [$inst getName]/[[$iterm getMTerm] getName], [expr { $span / $dbu }] um from its farthest load"
+    }
+  }
+  puts "SRAM output buffers: $buffered"
+}
+
 proc repair_eco {setup_margin allow_buffers} {
   set_max_fanout 8 [current_design]
+  if { $allow_buffers } {
+    buffer_macro_outputs
+  }
   repair_design -slew_margin 15 -cap_margin 10 -verbose
   repair_macro_pins $allow_buffers
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
