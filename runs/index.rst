@@ -160,4 +160,75 @@ produce the figure.
      - die 3448.80 x 2967.30 um
      - :doc:`make_signoff`
 
+   * - top8
+     - chofu_dep
+     - ECO passes on the first rebuild's routed top (databases lost with the machine)
+     - -0.949 (ECO extraction, third pass before the fitted wire values)
+     - -
+     - +0.12 slow, +0.055 fast (ECO extraction)
+     - -
+     - -
+     - -
+     - :doc:`top_eco_hold`
+   * - top9
+     - chofu_dep
+     - global placement with a fence round the arithmetic unit: stopped (GPL-0304)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_eco_hold`
+   * - base (second rebuild)
+     - dep_partition
+     - synthesis to GDS with the ECO; whole sign-off run, SIGNOFF PASS
+     - slack check passes (+0.026)
+     - 0
+     - slack check passes (+0.012)
+     - 0
+     - 0 (sign-off drc)
+     - die 1618.56 x 1179.36 um
+     - :doc:`make_signoff_2`
+   * - base (second rebuild)
+     - chofu_dep
+     - ECO, routed, filled, merged GDS; sign-off stopped in its DRC
+     - slack check passes (ECO extraction +0.504)
+     - 0
+     - slack check passes
+     - 0
+     - not reached
+     - die 3448.80 x 2967.30 um
+     - :doc:`make_signoff_2`
+   * - base2
+     - chofu_dep
+     - ECO of c86ab2d on the second rebuild's routed top; whole sign-off run
+     - BASE2_SETUP (sign-off)
+     - 0
+     - BASE2_HOLD (sign-off)
+     - 0
+     - BASE2_DRC
+     - die 3448.80 x 2967.30 um
+     - :doc:`make_signoff_2`
+   * - base3
+     - chofu_dep
+     - ECO of 08ac751 on the same routed top; sign-off of slack, electrical, antenna and clocks
+     - +0.402 (sign-off)
+     - 0
+     - +0.028 (sign-off)
+     - 0
+     - not run
+     - die 3448.80 x 2967.30 um
+     - :doc:`make_signoff_2`
+   * - spine2
+     - chofu_dep
+     - global route with a spine 100 um taller
+     - +0.06 at global route
+     - 0
+     - -
+     - 0
+     - -
+     - die about 3449 x 3065 um
+     - :doc:`make_signoff_2`
+
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

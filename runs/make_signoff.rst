@@ -93,7 +93,8 @@ was written, about 45 minutes into the top's DRC.
 The hold misses on the crystal tables were not mended by the ECO's one-corner passes either: the fast pass read
 the worst of them at -0.038 ns before its repair, where sign-off reads -0.41 ns on the same path. The cause of
 that difference has not been found; the next step is to time that path in the ECO's session and in sign-off's
-with the same constraints file and compare them stage by stage.
+with the same constraints file and compare them stage by stage. (The cause was found later: the one-corner
+passes read the tree stage's constraints, which exclude those paths from hold; see :doc:`top_eco_hold`.)
 
 Outcome
 =======

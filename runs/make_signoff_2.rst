@@ -40,9 +40,9 @@ Commit 58431c7 differs from the first rebuild's commits by the top's ECO fixes a
    * - top final stage (fill, merge, report)
      - 14:05
      - 2 min
-   * - top sign-off
+   * - top sign-off (stopped in its DRC, see below)
      - 14:07
-     - FIGURE
+     - 49 min
 
 Partition
 =========
@@ -104,10 +104,107 @@ Two faults of the ECO showed in this run, each fixed in the script after it:
   90 um from the gate, since decap filled the rows round it. Since commit c86ab2d each round first takes out
   the decap and filler cells within 10 um of every pin of a failing net.
 
-SIGNOFF_TOP
+Sign-off of that top (``build/signoff/chofu_dep``, fourteen jobs) passed lock, design, size, placement,
+bench, structure, grid, parasitics, corners, crossings, equiv, coverage, constrained, exceptions, sdc, macros,
+gatesim, power, routing, ir, rtl, mutants and lvs. Slack, electrical and clocks failed only through the pending
+rows of the first rebuild, under which nothing failed any more: setup, hold, slew, capacitance, fanout and
+clock slew all passed. Antenna failed on one net:
+
+.. code-block:: text
+
+   fail nets: 1 nets break an antenna rule: g_link[3].u_link.reg_rdata[13] on Metal2 at _33730_/B2
+        (ratio 302.51, at most 200.00)
+
+The run was stopped 49 minutes in, during its DRC, once the ECO had been mended for that net (and for the
+clock buffer on a diode), so that the mended top could have the machine's memory for a whole run of its own;
+its drc, goals, levels and record checks were not reached.
+
+The ECO of commit c86ab2d was then run again on the same routed database (variant ``base2``; the stages up
+to detailed route are this rebuild's, copied, and the checkout's files were dated back so that make kept
+them). Its extraction read setup +0.460 ns, hold +0.119 ns slow and +0.045 ns fast; the antenna rounds took
+out 4,003, then 58 decap and filler cells round the failing gates and ended with 0 nets. Its final stage
+took 2 minutes.
+
+The whole sign-off run of ``base2`` (``build/signoff/chofu_dep_base2``, fourteen jobs, with ``--record``,
+started 14:57 on commit 951c142, whose sign-off files equal 58431c7's but for the pending list) passed lock,
+design, size, bench, placement, antenna, grid, parasitics, structure, corners, slack, equiv, crossings,
+coverage, constrained, clocks, exceptions, sdc, macros, gatesim, power, routing, ir, rtl, mutants and lvs.
+Its timing reports give, worst over each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (func, bist / shift)
+     - hold (every mode)
+   * - slow 1.08 V, 125 C
+     - +0.460 / +7.406 ns
+     - +0.086 ns
+   * - typical 1.20 V, 25 C
+     - +3.010 / +8.483 ns
+     - +0.041 ns
+   * - fast 1.32 V, -40 C
+     - +3.994 / +9.068 ns
+     - +0.025 ns
+
+Electrical failed on one pin:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+        u_img_buffer.g_buffer[0].u_sram.u_macro/A_DOUT[54] 65.51 fF (at most 64)
+        (the same pin in shift and bist)
+
+``A_DOUT[54]`` drives 205 um of wire to its register, ``word_q[54]``; the ECO's last extraction read it at
+0.065 pF too, after its last repair. The kit's main DRC rules found four markers, all M4.d at the
+partitions' pin edges, the same tool artifact as in the first rebuild (:doc:`top_eco_hold`); the project's
+drc-clips check passed all four on the merged GDS (the deck found no M4.d in a 10 x 10 um clip round each).
+The M3.d marker of the first rebuild did not come back, so the pending row for it, which this run read, is
+one under which nothing fails. When this record was written, 95 minutes into the run, the density deck was
+at its eighteenth rule (``M2Fil.h``), one rule about every ten minutes, so the run's verdict, its goals,
+levels and record checks and the top's row of ``runs/signoff.csv`` were not yet there; they are not in this
+record.
+
+The project's own scripts on ``base2`` with this rebuild's partition (``build/signoff_scripts_base2``):
+scan shift passed every chain (56 checks), the four-state reset check 34 checks, and the March C- run on all
+20 SRAMs 7 checks. Flat timing, with both sign-off runs' parasitics, passed setup in every mode and corner
+(worst +0.460 ns at slow) and hold at slow (+0.026 ns), and missed hold at fast by 0.033 ns on one path in
+each mode, the top's own port path from ``img_tready`` to ``u_img_readout.img_tvalid``:
+
+.. code-block:: text
+
+   clock clk (rise edge)                      1.746   clock network delay (propagated)
+   img_tready (in) -> input2763 -> _31299_ -> _36226_ -> u_img_readout.img_tvalid/D   arrival 1.984
+   u_img_readout.img_tvalid/CLK               2.118   (capture clock network delay 2.068, uncertainty 0.050)
+   library hold time -0.102, required 2.017, slack -0.033 (VIOLATED)
+
+Sign-off's own hold check of the same top, with its port budgets, passes; why the two differ on this path
+was not looked into. It stands under ``flat_sta`` in ``signoff/pending``.
+
+The ECO of commit 08ac751, which buffers SRAM outputs whose nets span 150 um or more, ran once more on the
+same routed database (variant ``base3``, eight threads, 52 minutes, then the final stage). Its first pass
+buffered 30 outputs (of the image buffer and the crystal tables), its third one more after the reroute; the
+extraction read setup +0.402 ns, hold +0.116 ns slow and +0.047 ns fast, and no SRAM output over its
+limit. Its antenna rounds left one net: ``bist_addr[3]``, Metal3 ratio 335.64 at ``place10571/A``, whose gate
+had no decap or filler cell within 10 um to take out by the last round, so its diodes again landed away from
+it. A sign-off run of ``base3`` limited to slack, electrical, antenna and clocks
+(``build/signoff/chofu_dep_base3``):
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed     setup +0.40183 ns, hold +0.028119 ns
+   PASS  clocks
+   FAIL  electrical   only through the pending row of base2's A_DOUT[54]: nothing fails under it
+   FAIL  antenna      bist_addr[3] on Metal3 at place10571/A (ratio 335.64, at most 200.00)
+
+So of three ECOs on this routed top, two left one antenna net of about a hundred after the reroute, a
+different one each time, and one (``base2``) none. A diode beside a gate in a full row needs cells moved, or
+a jumper to a higher layer, which the ECO does not yet do. ``base3`` had no whole sign-off run.
 
 .. image:: img/chofu_dep_rebuild2_routed.png
    :width: 700
+
+The picture is of ``base2``'s final database.
 
 Spine experiment
 ================

@@ -9,24 +9,27 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 ![top placed with its four partitions](runs/img/chofu_dep_placed_cells.png)
 
-The design is **not signed off**. The partition is: rebuilt from a clean checkout by `make signoff`, with its
-ECO stage, its sign-off run ended SIGNOFF PASS (setup +0.026 ns, hold +0.012 ns, figures in `runs/signoff.csv`). The top is routed, metal-filled
-and merged into a GDS with the partitions, and in the same rebuild its sign-off misses are setup (-0.607 ns), hold (-0.754 ns on the
-crystal tables), electrical limits on long spine nets, one clock pin's slew, and five minimum-area DRC
-markers at the partitions' pins.
-`signoff/pending` lists every open item with its figure. The RTL is frozen (see below).
+The design is **not signed off**. The partition is: rebuilt twice from a clean checkout, the second time at
+commit 58431c7, its sign-off run ended SIGNOFF PASS both times with the same figures (setup +0.026 ns, hold
++0.012 ns, in `runs/signoff.csv`). The top, in the second rebuild with the ECO of commit c86ab2d (variant
+`base2`), meets timing at sign-off (setup +0.460 ns, hold +0.025 ns, every mode and corner), passes its clock,
+antenna, LVS, power and IR checks, and misses the kit's 64 fF on one SRAM output (65.51 fF); its DRC markers
+are a tool artifact (see below), and its density deck had not ended when these figures were taken. A later
+ECO (commit 08ac751, variant `base3`) cleared that capacitance miss but left one antenna fault; it has had a
+sign-off run of slack, electrical, antenna and clocks only. `signoff/pending` lists every open item with its
+figure. The RTL is frozen (see below).
 
 ## Targets against measured results
 
 Figures are from the runs named in `runs/index.rst`, on the RTL of commit 8c82730, the frozen RTL, with the
-flow of the commits that each run record names (the rebuild by `make signoff` lists its own in
-runs/make_signoff.rst); this table was last brought up to date at commit 476cf36. Slow corner is 1.08 V, 125 C, with 5% OCV and
-0.3 ns setup uncertainty.
+flow of the commits that each run record names (the second rebuild lists its own in
+runs/make_signoff_2.rst); this table was last brought up to date after commit 08ac751. Slow corner is 1.08 V,
+125 C, with 5% OCV and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.026 ns, hold +0.012 ns, every mode and corner | clean rebuild |
-| core clock, top | 100 MHz | setup -0.607 ns (24 endpoints), hold -0.754 ns slow, -0.412 ns fast | clean rebuild (open) |
+| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.026 ns, hold +0.012 ns, every mode and corner | both rebuilds |
+| core clock, top | 100 MHz | setup +0.460 ns, hold +0.025 ns, every mode and corner (flat timing across both levels: hold -0.033 ns on one top port path, open) | base2 (second rebuild) |
 | deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | bench (twelve runs) |
 | event stall while depositing | 0 | `event_stall_cycles` 0 | bench workload |
 | frame pass | within 36,000 cycles | `frame_cycles` 24,644 | bench workload |
@@ -35,12 +38,12 @@ runs/make_signoff.rst); this table was last brought up to date at commit 476cf36
 | partition utilization | 56% | 55.78% at the floorplan | part-place |
 | partition aspect | at most 1.6:1 | 1.372:1 (1618.56 x 1179.36 um) | part-place |
 | channel between partitions | at most 40 um | 39.84 um | top6 (own targets script) |
-| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.074% at 35.8 mW, top 0.622% at 163.4 mW (workload power), 0.70% together | clean rebuild, top6 |
-| clock-tree skew | port registers within 500 ps of the mean | partition and top pass sign-off's clocks check | clean rebuild, top6 |
-| routing, antennas | clean | partition: routing and antenna pass; top: routing passes | clean rebuild, top6 |
-| fill, DRC, LVS | clean | partition: metal fill, DRC (density not checked) and LVS pass; top: metal fill, LVS passes, DRC 5 minimum-area markers (density deck not finished) | clean rebuild |
-| scan | every chain shifts on the final netlists | all 20 chains pass (own script) | top6 with the clean rebuild's partition |
-| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists, and finds an injected stuck cell | top6 with the clean rebuild's partition |
+| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.074% at 35.8 mW; top 0.53% on VDD and 0.37% on VSS at 164 mW (read from the ir check's tool logs), 0.60% together | both rebuilds, base2 |
+| clock-tree skew | port registers within 500 ps of the mean | partition and top pass sign-off's clocks check | both rebuilds, base2 |
+| routing, antennas | clean | partition: routing and antenna pass; top: routing and antenna pass in base2; base3, with the later ECO, 1 antenna net (open) | second rebuild |
+| fill, DRC, LVS | clean | partition: metal fill, DRC (density not checked) and LVS pass; top: metal fill and LVS pass, main DRC rules 4 M4.d markers that the drc-clips check clears on the merged GDS (tool row), density deck not finished | second rebuild |
+| scan | every chain shifts on the final netlists | all 20 chains pass (own script) | base2 with the second rebuild's partition |
+| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | base2 with the second rebuild's partition |
 | coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions | coverage check, cov-top |
 
 ## What is closed and what is open
@@ -54,17 +57,29 @@ Closed:
 - Top-level testbench, twelve runs in about 15 s, all passing; coverage 99.2% of lines and 98.1% of branches;
   mutants within the bars at both levels.
 - Both levels routed, metal-filled and streamed to GDS, with scan stitched (four chains a partition, four at the
-  top), clock trees, decap, spare cells and antenna repair. The partition has an ECO stage after routing
-  (`make dep_partition-eco`), and its sign-off run in the clean rebuild ended SIGNOFF PASS, its figures recorded in
-  `runs/signoff.csv`.
-- The project's own scripts (scan shift, four-state reset check, BIST, flat timing, targets) run on the final
-  netlists and databases.
+  top), clock trees, decap, spare cells and antenna repair, and an ECO stage after routing at each level
+  (`make dep_partition-eco`, `make chofu_dep-eco`). The partition's sign-off run ended SIGNOFF PASS in both
+  rebuilds, its figures recorded in `runs/signoff.csv`.
+- The top's timing at sign-off (setup, hold, slew, capacitance but one SRAM pin, fanout, clock slew and skew)
+  in the second rebuild (variant base2): the crystal tables' hold, the spine's setup and the clock-tree
+  faults of the first rebuild are closed by the ECO's constraint fix, the fitted wire capacitances and the
+  ECO's clock repairs (runs/top_eco_hold.rst, runs/make_signoff_2.rst).
+- The project's own scripts (scan shift, four-state reset check, BIST, flat timing, targets, DRC clips) run on
+  the final netlists and databases; on base2 all but targets, which needs the top's finished sign-off report.
 
 Open:
-- The top's sign-off misses (setup, hold, electrical, one clock pin's slew, five DRC markers) and its levels and
-  record checks (`signoff/pending`).
-- The rebuild of every level by `make signoff` from a clean checkout ran on the commits listed in
-  runs/make_signoff.rst, restarted during the partition's ECO after fixes; the partition passed, the top did not.
+- The top has no whole sign-off verdict on its latest flow: base2's run (every check but drc passed or failed
+  as listed) had not finished its density deck when these figures were taken, and its goals, levels and record
+  checks had not run; the top has no row in `runs/signoff.csv`.
+- The top's misses (`signoff/pending`): with the ECO of 08ac751 (base3, a run of slack, electrical, antenna and
+  clocks only) one antenna net; base2, with the ECO before it, one SRAM output at 65.51 fF against 64.
+- The top's DRC reads four M4.d markers at the partitions' pin edges that come from signoff's cut-down view of
+  the partitions: a `tool:` row in `signoff/pending`, with the project's `make signoff-drc-clips` as the
+  stand-in check, which passes on the merged GDS.
+- Flat timing across both levels misses hold at fast by 0.033 ns on one top port path (`img_tready` to
+  `u_img_readout.img_tvalid`), where sign-off's own timing of the top passes.
+- `make signoff` from a clean checkout has not run on the current commit in one go: the second rebuild ran its
+  targets at commit 58431c7, and the later ECOs on its routed top (runs/make_signoff_2.rst).
 - Active and poly fill are not part of the flow; metal fill is.
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
 
@@ -83,6 +98,7 @@ runs the whole sign-off of both levels into `build/signoff/` (`RECORD=1` records
 project's own scripts (`scripts/signoff/`); it takes hours and runs outside CI.
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off, and the
-only source of a SIGNOFF PASS), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
+only source of a SIGNOFF PASS; where its top-level DRC misreads the partitions' minimum-area patches, the
+item stays open as a `tool:` row in `signoff/pending` and `make signoff-drc-clips` stands in), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
 Icarus Verilog, KLayout, the IHP SG13G2 kit, GNU make and Python 3 with pytest (`.ci/run` installs pytest when it
 is missing). `build/` holds every generated file and is never committed.
