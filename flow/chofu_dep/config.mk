@@ -116,6 +116,8 @@ export ECO_MAX_CAPACITANCE = 0.27
 export ECO_CLOCK_REACH = 500
 # SRAM outputs whose nets span 150 um or more get a buffer at the pin (the kit allows 64 fF on A_DOUT).
 export ECO_MACRO_OUTPUT_REACH = 150
+# Diodes on the global routes before the last detailed route, with 30% margin on each antenna ratio.
+export ECO_GRT_ANTENNA_MARGIN = 30
 export ECO_SPARE_TCL = $(TOP_FLOW)/spare_coverage.tcl
 
 # METAL FILL

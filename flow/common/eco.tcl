@@ -367,8 +367,9 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # REPAIRS AT GLOBAL ROUTE
 # As in the flow, the new routes are estimated and repaired again, since routing every net anew moves some
-# paths by tenths of a nanosecond. The estimate reads about 0.07 ns better than sign-off, hence the larger
-# setup margin. SRAM pins are only upsized here: the global router crashed on a pin buffer made in the
+# paths by tenths of a nanosecond. Before the top's fitted wire values the estimate read about 0.07 ns better
+# than sign-off, hence the larger setup margin; with them it read 0.28 ns worse on the top (second rebuild,
+# base2: +0.176 ns against sign-off's +0.460 ns). SRAM pins are only upsized here: the global router crashed on a pin buffer made in the
 # database at this point (signal 11 in addDirtyNet, run top6).
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -379,6 +380,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 estimate_parasitics -global_routing
 report_eco rerouted
+# ANTENNAS BEFORE DETAILED ROUTING
+# Where ECO_GRT_ANTENNA_MARGIN is set, diodes go in on the global routes, with that margin on every ratio, so
+# that fewer nets are left to the rounds after detailed routing, whose diodes can land far from their gates.
+if { [info exists ::env(ECO_GRT_ANTENNA_MARGIN)] } {
+  repair_antennas -ratio_margin $::env(ECO_GRT_ANTENNA_MARGIN)
+}
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
