@@ -202,12 +202,12 @@ produce the figure.
      - :doc:`make_signoff_2`
    * - base2
      - chofu_dep
-     - ECO of c86ab2d on the second rebuild's routed top; whole sign-off run
-     - BASE2_SETUP (sign-off)
+     - ECO of c86ab2d on the second rebuild's routed top; whole sign-off run, SIGNOFF FAIL (drc, electrical)
+     - +0.460 (sign-off)
      - 0
-     - BASE2_HOLD (sign-off)
+     - +0.025 (sign-off)
      - 0
-     - BASE2_DRC
+     - density rules only (5)
      - die 3448.80 x 2967.30 um
      - :doc:`make_signoff_2`
    * - base3
@@ -216,6 +216,16 @@ produce the figure.
      - +0.402 (sign-off)
      - 0
      - +0.028 (sign-off)
+     - 0
+     - not run
+     - die 3448.80 x 2967.30 um
+     - :doc:`make_signoff_2`
+   * - base4
+     - chofu_dep
+     - ECO of dce0972 on the same routed top; sign-off of slack, electrical, antenna and clocks (all pass)
+     - +0.465 (sign-off)
+     - 0
+     - +0.020 (sign-off)
      - 0
      - not run
      - die 3448.80 x 2967.30 um

@@ -156,14 +156,24 @@ Electrical failed on one pin:
         (the same pin in shift and bist)
 
 ``A_DOUT[54]`` drives 205 um of wire to its register, ``word_q[54]``; the ECO's last extraction read it at
-0.065 pF too, after its last repair. The kit's main DRC rules found four markers, all M4.d at the
-partitions' pin edges, the same tool artifact as in the first rebuild (:doc:`top_eco_hold`); the project's
-drc-clips check passed all four on the merged GDS (the deck found no M4.d in a 10 x 10 um clip round each).
-The M3.d marker of the first rebuild did not come back, so the pending row for it, which this run read, is
-one under which nothing fails. When this record was written, 95 minutes into the run, the density deck was
-at its eighteenth rule (``M2Fil.h``), one rule about every ten minutes, so the run's verdict, its goals,
-levels and record checks and the top's row of ``runs/signoff.csv`` were not yet there; they are not in this
-record.
+0.065 pF too, after its last repair. The run ended after 112 minutes with ``SIGNOFF FAIL chofu_dep (not
+signed off): 28 passed; failed: drc, electrical; not applicable: frozen, rebuilt, faults, record``; levels
+and goals passed, and it wrote the top's row of ``runs/signoff.csv`` (setup +0.460 ns, hold +0.0246 ns,
+163.6 mW, 513,232 um2 of top cells, 2.14 m of wire). Its drc check failed on the density rules alone:
+
+.. code-block:: text
+
+   fail rule/AFil.g: Min. global Activ density 35.00%
+   fail rule/M2.j, rule/M3.j, rule/M5.j: Min. global Metal2/3/5 density 35.00%
+   fail rule/M2Fil.h: 10 windows of 800 x 800 um under 25% Metal2 coverage, first at (800, 800) um
+   note: black boxes, not checked inside: dep_partition
+   note: nothing fails under the pending row chofu_dep:drc:rule/M3.d ... rule/M4.d
+
+Active and poly fill are not part of the flow; whether the partitions, read as black boxes, counted as empty
+area in the metal density rules was not looked into. The four M4.d markers of the first rebuild's kind stand
+in the run's ``extra5.lyrdb``, but the check did not count them (so the two ``tool:`` rows were removed);
+the project's drc-clips check passed all four on the merged GDS all the same (the deck found no M4.d in a
+10 x 10 um clip round each).
 
 The project's own scripts on ``base2`` with this rebuild's partition (``build/signoff_scripts_base2``):
 scan shift passed every chain (56 checks), the four-state reset check 34 checks, and the March C- run on all
@@ -200,6 +210,24 @@ it. A sign-off run of ``base3`` limited to slack, electrical, antenna and clocks
 So of three ECOs on this routed top, two left one antenna net of about a hundred after the reroute, a
 different one each time, and one (``base2``) none. A diode beside a gate in a full row needs cells moved, or
 a jumper to a higher layer, which the ECO does not yet do. ``base3`` had no whole sign-off run.
+
+The ECO of commit dce0972 adds diodes on the global routes, with 30% margin on every ratio, before the last
+detailed route. Run on the same routed database (variant ``base4``, twelve threads, 26 minutes, then the
+final stage), it inserted 50 diodes there; the detailed route then left 17 antenna nets in place of about a
+hundred, and the first round after it (1,086 decap and filler cells taken out round 42 pins) left none. Its
+extraction read setup +0.465 ns, hold +0.125 ns slow and +0.051 ns fast. A sign-off run of ``base4`` limited
+to slack, electrical, antenna and clocks (``build/signoff/chofu_dep_base4``):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   FAIL  electrical   only through the pending row of base2's A_DOUT[54]: nothing fails under it
+   PASS  slack        57 of 57 items passed     setup +0.46491 ns, hold +0.019973 ns
+   PASS  clocks       33 of 33 items passed
+
+So the top of the current flow (commit dce0972 on the second rebuild's routed database) passes timing,
+electrical limits, antennas and clocks at sign-off; its whole run, with the density rules above, is the next
+step. The electrical pending row was removed after this run.
 
 .. image:: img/chofu_dep_rebuild2_routed.png
    :width: 700

@@ -11,13 +11,13 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 The design is **not signed off**. The partition is: rebuilt twice from a clean checkout, the second time at
 commit 58431c7, its sign-off run ended SIGNOFF PASS both times with the same figures (setup +0.026 ns, hold
-+0.012 ns, in `runs/signoff.csv`). The top, in the second rebuild with the ECO of commit c86ab2d (variant
-`base2`), meets timing at sign-off (setup +0.460 ns, hold +0.025 ns, every mode and corner), passes its clock,
-antenna, LVS, power and IR checks, and misses the kit's 64 fF on one SRAM output (65.51 fF); its DRC markers
-are a tool artifact (see below), and its density deck had not ended when these figures were taken. A later
-ECO (commit 08ac751, variant `base3`) cleared that capacitance miss but left one antenna fault; it has had a
-sign-off run of slack, electrical, antenna and clocks only. `signoff/pending` lists every open item with its
-figure. The RTL is frozen (see below).
++0.012 ns, in `runs/signoff.csv`). The top's whole sign-off run (second rebuild, ECO of commit c86ab2d,
+variant `base2`) ended SIGNOFF FAIL with 28 checks passed, timing among them (setup +0.460 ns, hold
++0.025 ns, every mode and corner), and two failed: electrical, one SRAM output at 65.51 fF against the kit's
+64, and drc, on the density rules alone (Activ, Metal2, Metal3 and Metal5 global density, Metal2 coverage).
+The ECO of commit dce0972 (variant `base4`, same routed database) clears the electrical miss and keeps
+antennas clean, in a sign-off run of slack, electrical, antenna and clocks only (setup +0.465 ns, hold
++0.020 ns). `signoff/pending` lists every open item with its figure. The RTL is frozen (see below).
 
 ## Targets against measured results
 
@@ -29,7 +29,7 @@ runs/make_signoff_2.rst); this table was last brought up to date after commit 08
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.026 ns, hold +0.012 ns, every mode and corner | both rebuilds |
-| core clock, top | 100 MHz | setup +0.460 ns, hold +0.025 ns, every mode and corner (flat timing across both levels: hold -0.033 ns on one top port path, open) | base2 (second rebuild) |
+| core clock, top | 100 MHz | setup +0.460 ns, hold +0.025 ns, every mode and corner (base4: +0.465 ns, +0.020 ns); flat timing across both levels: hold -0.033 ns on one top port path (open) | base2, base4 (second rebuild) |
 | deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | bench (twelve runs) |
 | event stall while depositing | 0 | `event_stall_cycles` 0 | bench workload |
 | frame pass | within 36,000 cycles | `frame_cycles` 24,644 | bench workload |
@@ -40,8 +40,8 @@ runs/make_signoff_2.rst); this table was last brought up to date after commit 08
 | channel between partitions | at most 40 um | 39.84 um | top6 (own targets script) |
 | static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.074% at 35.8 mW; top 0.53% on VDD and 0.37% on VSS at 164 mW (read from the ir check's tool logs), 0.60% together | both rebuilds, base2 |
 | clock-tree skew | port registers within 500 ps of the mean | partition and top pass sign-off's clocks check | both rebuilds, base2 |
-| routing, antennas | clean | partition: routing and antenna pass; top: routing and antenna pass in base2; base3, with the later ECO, 1 antenna net (open) | second rebuild |
-| fill, DRC, LVS | clean | partition: metal fill, DRC (density not checked) and LVS pass; top: metal fill and LVS pass, main DRC rules 4 M4.d markers that the drc-clips check clears on the merged GDS (tool row), density deck not finished | second rebuild |
+| routing, antennas | clean | partition: routing and antenna pass; top: routing and antenna pass (base2; antenna also base4) | second rebuild |
+| fill, DRC, LVS | clean | partition: metal fill, DRC (density not checked) and LVS pass; top: metal fill and LVS pass, DRC fails five density rules (open; no active fill) | second rebuild, base2 |
 | scan | every chain shifts on the final netlists | all 20 chains pass (own script) | base2 with the second rebuild's partition |
 | memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | base2 with the second rebuild's partition |
 | coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions | coverage check, cov-top |
@@ -60,26 +60,24 @@ Closed:
   top), clock trees, decap, spare cells and antenna repair, and an ECO stage after routing at each level
   (`make dep_partition-eco`, `make chofu_dep-eco`). The partition's sign-off run ended SIGNOFF PASS in both
   rebuilds, its figures recorded in `runs/signoff.csv`.
-- The top's timing at sign-off (setup, hold, slew, capacitance but one SRAM pin, fanout, clock slew and skew)
-  in the second rebuild (variant base2): the crystal tables' hold, the spine's setup and the clock-tree
-  faults of the first rebuild are closed by the ECO's constraint fix, the fitted wire capacitances and the
-  ECO's clock repairs (runs/top_eco_hold.rst, runs/make_signoff_2.rst).
+- The top's timing at sign-off (setup, hold, slew, fanout, clock slew and skew), antennas, LVS, power, IR,
+  levels and goals in the second rebuild (base2, whole run): the crystal tables' hold, the spine's setup and the
+  clock-tree faults of the first rebuild are closed by the ECO's constraint fix, the fitted wire capacitances
+  and the ECO's clock repairs (runs/top_eco_hold.rst, runs/make_signoff_2.rst). The top's row of
+  `runs/signoff.csv` comes from that run.
 - The project's own scripts (scan shift, four-state reset check, BIST, flat timing, targets, DRC clips) run on
-  the final netlists and databases; on base2 all but targets, which needs the top's finished sign-off report.
+  the final netlists and databases; on base2 all but targets, which had been run on top6.
 
 Open:
-- The top has no whole sign-off verdict on its latest flow: base2's run (every check but drc passed or failed
-  as listed) had not finished its density deck when these figures were taken, and its goals, levels and record
-  checks had not run; the top has no row in `runs/signoff.csv`.
-- The top's misses (`signoff/pending`): with the ECO of 08ac751 (base3, a run of slack, electrical, antenna and
-  clocks only) one antenna net; base2, with the ECO before it, one SRAM output at 65.51 fF against 64.
-- The top's DRC reads four M4.d markers at the partitions' pin edges that come from signoff's cut-down view of
-  the partitions: a `tool:` row in `signoff/pending`, with the project's `make signoff-drc-clips` as the
-  stand-in check, which passes on the merged GDS.
+- The top's DRC density rules (`signoff/pending`): Activ (no active fill in the flow) and Metal2, Metal3 and
+  Metal5 global density and Metal2 coverage, with the partitions read as black boxes; not yet looked into.
+- The ECO of dce0972 (base4), which clears base2's one capacitance miss, has had a sign-off run of slack,
+  electrical, antenna and clocks only, not a whole one.
 - Flat timing across both levels misses hold at fast by 0.033 ns on one top port path (`img_tready` to
   `u_img_readout.img_tvalid`), where sign-off's own timing of the top passes.
 - `make signoff` from a clean checkout has not run on the current commit in one go: the second rebuild ran its
   targets at commit 58431c7, and the later ECOs on its routed top (runs/make_signoff_2.rst).
+- The targets script has not been run on the second rebuild's top.
 - Active and poly fill are not part of the flow; metal fill is.
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
 
@@ -98,7 +96,8 @@ runs the whole sign-off of both levels into `build/signoff/` (`RECORD=1` records
 project's own scripts (`scripts/signoff/`); it takes hours and runs outside CI.
 
 Tools the project needs, all installed on the build machine: the `signoff` command (the project's sign-off, and the
-only source of a SIGNOFF PASS; where its top-level DRC misreads the partitions' minimum-area patches, the
-item stays open as a `tool:` row in `signoff/pending` and `make signoff-drc-clips` stands in), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
+only source of a SIGNOFF PASS; `make signoff-drc-clips` checks each marker of its top-level DRC again on a
+flat clip of the merged GDS, since a partition's minimum-area patch read as a fault there in the first
+rebuild), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
 Icarus Verilog, KLayout, the IHP SG13G2 kit, GNU make and Python 3 with pytest (`.ci/run` installs pytest when it
 is missing). `build/` holds every generated file and is never committed.
