@@ -51,8 +51,27 @@ define level_stage
 .PHONY: $(1)-$(2)
 $(1)-$(2): $$(SRAM_LIBS) $$(PARTITION_FILL)
 	$$(call orfs,$(1)) $$(orfs_target.$(2))
+	$$(if $$(filter final,$(2)),$$(MAKE) --no-print-directory $$(call results,$(1))/6_fill.txt)
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(level),$(stage)))))
+
+# ACTIVE AND METAL FILL
+# The flow's final GDS (6_1_merged.gds, which the flow copies to 6_final.gds) gets Activ and denser metal fill
+# by flow/common/fill_gds.py, written as 6_final.gds; 6_fill.txt is its report. None goes into the SRAMs, nor at
+# the top into the partitions, whose own GDS is filled when it is made. Once 6_final.gds is newer than the merged
+# GDS, the flow no longer copies over it; a new merge makes the fill run again.
+fill_keep_out.dep_partition := ^RM_IHPSG13_
+fill_keep_out.chofu_dep := ^(RM_IHPSG13_|dep_partition$$)
+
+define level_fill
+$$(call results,$(1))/6_fill.txt: $$(call results,$(1))/6_1_merged.gds $(CURDIR)/flow/common/fill_gds.py
+	rm -f $$@
+	klayout -b -r $(CURDIR)/flow/common/fill_gds.py -rd input=$$< -rd output=$$(@D)/6_final.gds \
+		-rd keep_out_cells='$$(fill_keep_out.$(1))' -rd threads=$$(NUM_CORES) -rd report=$$@.tmp \
+		2>&1 | tee $$(call logs,$(1))/6_fill_gds.log
+	mv $$@.tmp $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_fill,$(level))))
 
 # PLACED CHECK
 # Synthesis through global placement, then the checks that CI holds the placed design to: every
