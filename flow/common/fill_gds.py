@@ -93,6 +93,8 @@ def keep_region(shapes, keep_outs, margin, dbu):
 
 SLOT = 0.6
 SLOT_PITCH = 5.0
+FILL_WIDTH = 1.0
+FILL_SPACE = 0.42
 
 
 def slots(tile, die, dbu):
@@ -169,12 +171,26 @@ def tile_fill(job):
         allowed = inside - keep_region(shapes, keep_outs, 0.0, dbu)
         if not placed.is_empty():
             allowed -= placed.sized(int(round(strip_space / dbu)), 2)
+        allowed -= slots(tile, die, dbu)
         half = int(round(0.5 / dbu))
-        allowed = allowed.sized(-half, 2).sized(half, 2)
-        if not allowed.is_empty():
-            allowed -= slots(tile, die, dbu)
-            allowed = allowed.sized(-half, 2).sized(half, 2)
-            for polygon in allowed.each_merged():
+        near = int(round(FILL_SPACE / dbu))
+        opened = allowed.sized(-half, 2).sized(half, 2)
+        if not opened.is_empty():
+            # Opening cuts thin necks, which can leave two pieces closer than the fill space, and can leave steps
+            # narrower than the fill width: a piece that the kit's width check of fill would flag is left out, and
+            # of two pieces too close the first of the pair, until none is flagged.
+            for _ in range(5):
+                errors = opened.width_check(int(round(FILL_WIDTH / dbu))).polygons(1)
+                close = opened.space_check(near)
+                if errors.is_empty() and close.is_empty():
+                    break
+                if not errors.is_empty():
+                    opened = opened.select_not_interacting(errors)
+                if not close.is_empty():
+                    opened = opened.select_not_interacting(close.first_edges())
+            else:
+                opened = pya.Region()
+            for polygon in opened.each_merged():
                 positions.append(polygon.to_s())
         found[name] = positions
     return job, found

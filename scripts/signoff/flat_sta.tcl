@@ -237,6 +237,14 @@ if {[catch {read_sdc $sdc} error]} {
   finish
 }
 puts "read  $sdc"
+# The port budgets count from the register nearest that mean; a sign-off run of the top alone, which sees the
+# partitions as timing views, picks one of the top's own registers, so port paths can differ between the two.
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    puts "note  port budgets of $clock count from $pin, the register nearest the mean clock arrival of both levels' registers"
+  }
+}
 if {!$no_spef} {
   set_propagated_clock [all_clocks]
   # A load set by the SDC is timed correctly only once the SPEF is read again.
