@@ -60,14 +60,16 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stage,$(
 # by flow/common/fill_gds.py, written as 6_final.gds; 6_fill.txt is its report. None goes into the SRAMs, nor at
 # the top into the partitions, whose own GDS is filled when it is made. Once 6_final.gds is newer than the merged
 # GDS, the flow no longer copies over it; a new merge makes the fill run again.
+# Python with the klayout module: under the klayout binary one worker process died on the top and the run hung.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 fill_keep_out.dep_partition := ^RM_IHPSG13_
 fill_keep_out.chofu_dep := ^(RM_IHPSG13_|dep_partition$$)
 
 define level_fill
 $$(call results,$(1))/6_fill.txt: $$(call results,$(1))/6_1_merged.gds $(CURDIR)/flow/common/fill_gds.py
 	rm -f $$@
-	klayout -b -r $(CURDIR)/flow/common/fill_gds.py -rd input=$$< -rd output=$$(@D)/6_final.gds \
-		-rd keep_out_cells='$$(fill_keep_out.$(1))' -rd threads=$$(NUM_CORES) -rd report=$$@.tmp \
+	$$(KLAYOUT_PYTHON) $(CURDIR)/flow/common/fill_gds.py --input $$< --output $$(@D)/6_final.gds \
+		--keep-out-cells '$$(fill_keep_out.$(1))' --threads $$(NUM_CORES) --report $$@.tmp \
 		2>&1 | tee $$(call logs,$(1))/6_fill_gds.log
 	mv $$@.tmp $$@
 endef

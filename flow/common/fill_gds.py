@@ -17,6 +17,7 @@
 # Usage: klayout -b -r fill_gds.py -rd input=IN.gds -rd output=OUT.gds [-rd keep_out_cells=REGEX]
 #        [-rd threads=N] [-rd report=FILL.txt]
 # or:    python3 fill_gds.py --input IN.gds --output OUT.gds ... (with the klayout module)
+import concurrent.futures
 import math
 import multiprocessing
 import re
@@ -218,9 +219,10 @@ def main():
         raise SystemExit(f"fill_gds: {options['input']} already has a cell {fill_name}")
     fill = layout.create_cell(fill_name)
     counts = {}
+    # A worker that dies stops the run (BrokenProcessPool), where a multiprocessing pool would wait for ever.
     context = multiprocessing.get_context("fork")
-    with context.Pool(options["threads"]) as pool:
-        for done, (job, found) in enumerate(pool.imap_unordered(tile_fill, jobs, chunksize=4), 1):
+    with concurrent.futures.ProcessPoolExecutor(options["threads"], mp_context=context) as pool:
+        for done, (job, found) in enumerate(pool.map(tile_fill, jobs, chunksize=4), 1):
             for name, (fill_layer, fill_datatype), keep_outs, patterns in chosen:
                 index = layout.layer(fill_layer, fill_datatype)
                 shapes = fill.shapes(index)
