@@ -240,5 +240,45 @@ produce the figure.
      - -
      - die about 3449 x 3065 um
      - :doc:`make_signoff_2`
+   * - base (third rebuild)
+     - dep_partition
+     - synthesis to GDS with the ECO and the new fill; whole sign-off run, SIGNOFF PASS
+     - slack check passes (+0.038)
+     - 0
+     - slack check passes (+0.012)
+     - 0
+     - 0 (sign-off drc, with the fill)
+     - die 1618.56 x 1179.36 um
+     - :doc:`make_signoff_3`
+   * - base (third rebuild)
+     - chofu_dep
+     - synthesis to GDS with the ECO and the new fill; sign-off of antenna, routing, electrical, slack and clocks
+     - slack check: setup passes (ECO extraction +0.673)
+     - 0
+     - -0.006 (sign-off, one endpoint)
+     - 0
+     - not run
+     - die 3448.80 x 2967.30 um
+     - :doc:`make_signoff_3`
+   * - fill1
+     - dep_partition
+     - the second rebuild's partition with the new fill; whole sign-off run, SIGNOFF PASS
+     - slack check passes (+0.026)
+     - 0
+     - slack check passes (+0.012)
+     - 0
+     - 0 (sign-off drc, with the fill)
+     - die 1618.56 x 1179.36 um
+     - :doc:`make_signoff_3`
+   * - base5
+     - chofu_dep
+     - base4 with the new fill in both levels' GDS; sign-off run ended in its drc check, 27 checks passed
+     - +0.465 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0 new markers outside the density deck, which did not finish
+     - die 3448.80 x 2967.30 um
+     - :doc:`make_signoff_3`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).
