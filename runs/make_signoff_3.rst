@@ -153,6 +153,7 @@ in its cell as the top's merge does, by a scratch script), the same map gave:
      - 40.3%, 46.4%
      - as Metal1
 
+The map of ``base5``'s own final GDS (below), made by the flow, gave the same figures to a tenth of a percent.
 The before column is the density check's own log of base2; the windows are the map's 8 x 8 tiles, stepped
 by one tile, which is coarser than the check's own windows. The sign-off run of ``base5`` below judged the
 rules themselves. Metal2 in 100 um tiles, tenths,
