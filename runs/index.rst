@@ -272,12 +272,12 @@ produce the figure.
      - :doc:`make_signoff_3`
    * - base5
      - chofu_dep
-     - base4 with the new fill in both levels' GDS; sign-off run ended in its drc check, 27 checks passed
+     - base4 with the new fill in both levels' GDS; whole sign-off run, SIGNOFF FAIL only on stale density pending rows
      - +0.465 (sign-off)
      - 0
      - +0.020 (sign-off)
      - 0
-     - 0 new markers outside the density deck, which did not finish
+     - 0 (every density rule passes)
      - die 3448.80 x 2967.30 um
      - :doc:`make_signoff_3`
 

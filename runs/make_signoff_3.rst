@@ -4,8 +4,7 @@ Third rebuild, and the fill stage
 
 This record covers three things done on one day: a third build of both levels from a clean checkout by the
 targets of ``make signoff``, a fill stage added to the flow while that build ran (commits 424649a, d1310d4,
-2deabc6), and a sign-off run of the second rebuild's routed top with the fill, which was ended before its
-density deck had finished.
+2deabc6), and a whole sign-off run of the second rebuild's routed top with the fill.
 
 Third rebuild
 =============
@@ -213,23 +212,30 @@ faults, record``, with the second rebuild's figures (setup +0.026 ns, hold +0.01
 LVS passed with the fill.
 
 The top's whole sign-off run (``build/signoff/chofu_dep_base5``, twelve jobs, with ``--record``, started
-21:11 UTC) had passed 27 checks when this record was written (22:55 UTC): lock, design, size, placement,
-antenna, grid, bench, structure, equiv, crossings, parasitics, electrical, slack, corners, coverage, macros,
-exceptions, constrained, clocks, sdc, gatesim, power, routing, ir, rtl, mutants and lvs; frozen and rebuilt
-were not applicable. Slack read setup +0.465 ns and hold +0.020 ns (``base4``'s database), electrical passed
-with no pending row, IR read 0.51% on VDD and 0.37% on VSS, and LVS passed with the fill in both levels.
+21:11 UTC) ended at 23:19 with ``SIGNOFF FAIL chofu_dep (not signed off): 29 passed; failed: drc; not
+applicable: frozen, rebuilt, faults, record``. It passed lock, design, size, placement, antenna, grid, bench,
+structure, equiv, crossings, parasitics, electrical, slack, corners, coverage, macros, exceptions,
+constrained, clocks, sdc, gatesim, power, routing, ir, rtl, mutants, lvs, levels and goals. Slack read setup
++0.465 ns and hold +0.020 ns (``base4``'s database), electrical passed with no pending row, IR read 0.51% on
+VDD and 0.37% on VSS, and LVS passed with the fill in both levels. It wrote the top's row of
+``runs/signoff.csv`` (163.55 mW, 513,417 um2 of top cells, 2.14 m of wire).
 
-Its drc check had not ended. Of its decks, front, back, wells and extra0 to extra5 had finished: the only
+Its drc check (7,704 s; the density deck alone, on one thread, about 70 minutes, its window rules about 13
+minutes each with the fill's shapes) failed only on the five density rows of ``signoff/pending``, under which
+nothing failed any more:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 8 items passed, 7704 s
+         fail pending/rule/AFil.g: nothing fails under the pending row chofu_dep:drc:rule/AFil.g: remove the row
+         fail pending/rule/M2.j, pending/rule/M3.j, pending/rule/M5.j, pending/rule/M2Fil.h: the same
+
+So with the fill every density rule of the top passes, and so does every other rule of the decks; the only
 markers were the four M4.d markers of the partitions' minimum-area patches in ``extra5.lyrdb``, which the
-check did not count in ``base2`` either (:doc:`make_signoff_2`); no fill rule had a marker. The density deck,
-which judges the five rules that ``base2`` failed, had started at 22:08 on one thread and was in its window
-rules, which took about 13 minutes each with the fill's shapes (M1Fil.h 22:32, M1Fil.k 22:45, with eight
-more to go); in ``base2`` the whole deck took 62 minutes. The run could not finish before this work was
-landed and was ended with it, so its density, levels, goals and record checks have no result, the top's row of
-``runs/signoff.csv`` is still ``base2``'s, and the five density rows stay in ``signoff/pending`` with the
-map's figures above as the only measure of them. The five density rows were taken out of ``signoff/pending`` in
-that run's checkout before its drc check was judged, since the fill was made to close them; if
-they still fail, the check fails on them.
+check does not count, as in ``base2`` (:doc:`make_signoff_2`). The run read the pending rows when it started:
+they had been taken out of its checkout at 22:35, while it ran, and are now out of the project's
+``signoff/pending`` too. A drc run of ``base5`` with the rows taken out, which would end without a failed
+check, was not made.
 
 The project's own scripts on ``base5`` with ``fill1`` (``build/signoff_scripts_base5``; scan shift,
 four-state check, BIST and flat timing ran beside the sign-off run, once its parasitics were written):
@@ -249,10 +255,10 @@ four-state check, BIST and flat timing ran beside the sign-off run, once its par
      - setup passes everywhere (+0.465 ns worst, slow); hold +0.008 ns at slow; hold -0.044 ns at fast in each
        mode, on ``img_tready`` to ``u_img_readout.img_tvalid``
    * - targets
-     - 14 of 16 pass; fails: ``wire12309`` (a buffer of the ECO) 297 um from the nearest of 110 spare-cell groups,
-       and the IR sum, since the top's sign-off run had not written its report
+     - 15 of 16 pass (the IR sum of both levels 0.581% against 1.6%, run after the sign-off run had ended);
+       fails: ``wire12309`` (a buffer of the ECO) 297 um from the nearest of 110 spare-cell groups
    * - DRC clips
-     - not run: it reads the top's drc results, which had not ended
+     - not run
 
 The flat timing script now names the register its port budgets count from. In the flat session the mean
 clock arrival of ``clk`` counts the partitions' registers, and the register nearest it is one of a

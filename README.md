@@ -9,14 +9,16 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 ![the partition, routed (third rebuild)](runs/img/dep_partition_rebuild3_routed.png)
 
-The design is **not signed off**. The partition is: its sign-off run ended SIGNOFF PASS in each of three
-rebuilds from a clean checkout, the third with the new Activ and metal fill in its GDS (setup +0.038 ns, hold
-+0.012 ns), and again on the second rebuild's partition with that fill (variant `fill1`, setup +0.026 ns,
-hold +0.012 ns, the figures in `runs/signoff.csv`). The top's whole sign-off run with the new
-fill (variant `base5`: the second rebuild's routed top, ECO of commit dce0972, with both levels' GDS filled
-at commit 2deabc6) had passed 27 checks, among them slack (setup +0.465 ns, hold +0.020 ns), electrical, antenna, routing, IR and LVS, when it was ended in its drc check's density deck, which it had not finished; the density rules therefore have no sign-off result yet (pending), though the project's density map reads every layer above the kit's minimum. The third rebuild, `make signoff`'s targets from a clean checkout,
-reached a routed, filled top whose limited sign-off run misses hold by 6 ps on one endpoint at fast (open). `signoff/pending` lists every open item with
-its figure. The RTL is frozen (see below).
+The design is **not signed off**. The partition is: its sign-off run ended SIGNOFF PASS in each of three rebuilds
+from a clean checkout, the third with the new Activ and metal fill in its GDS (setup +0.038 ns, hold +0.012 ns),
+and again on the second rebuild's partition with that fill (variant `fill1`, setup +0.026 ns, hold +0.012 ns, the
+figures in `runs/signoff.csv`). The top's whole sign-off run with the new fill (variant `base5`: the second
+rebuild's routed top, ECO of commit dce0972, with both levels' GDS filled at commit 2deabc6) ended SIGNOFF FAIL
+with 29 checks passed, timing among them (setup +0.465 ns, hold +0.020 ns); its drc check failed only on the five
+density rows of `signoff/pending`, under which nothing failed any more, so every density rule passes with the
+fill, and those rows are now removed. The third rebuild, `make signoff`'s targets from a clean checkout, reached
+a routed, filled top whose limited sign-off run misses hold by 6 ps on one endpoint at fast (open).
+`signoff/pending` lists every open item with its figure. The RTL is frozen (see below).
 
 ## Targets against measured results
 
@@ -37,10 +39,10 @@ flow of the commits that each run record names (runs/make_signoff_3.rst lists th
 | partition utilization | 56% | 55.78% at the floorplan | part-place |
 | partition aspect | at most 1.6:1 | 1.372:1 (1618.56 x 1179.36 um) | part-place |
 | channel between partitions | at most 40 um | 39.84 um | base5 (own targets script) |
-| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.06% on VDD, 0.07% on VSS; top 0.51% on VDD, 0.37% on VSS (each read from the ir check's tool logs), about 0.58% together | fill1, base5 |
+| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.06% on VDD, 0.07% on VSS; top 0.51% on VDD, 0.37% on VSS (each read from the ir check's tool logs), 0.581% together (own targets script) | fill1, base5 |
 | clock-tree skew | port registers within 500 ps of the mean | partition and top pass sign-off's clocks check | fill1, base5, third rebuild |
 | routing, antennas | clean | partition and top: routing and antenna pass | fill1, base5, third rebuild |
-| fill, DRC, LVS | clean | partition: Activ and metal fill, DRC (density not checked at this level) and LVS pass; top: every deck but density without a new marker, density not finished (open; the project's density map reads Activ 37.8%, Metal2 36.8%), LVS passes | fill1, base5 |
+| fill, DRC, LVS | clean | partition: Activ and metal fill, DRC (density not checked at this level) and LVS pass; top: every rule of the decks passes with the fill (drc failed only on stale pending rows, now removed), LVS passes | fill1, base5 |
 | scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | base5 with fill1 |
 | memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | base5 with fill1 |
 | coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions | coverage check, cov-top |
@@ -61,8 +63,9 @@ Closed:
   `make chofu_dep-eco`). The partition's sign-off run ended SIGNOFF PASS in all three rebuilds and on the
   second rebuild's partition with the fill (`fill1`), whose figures are in `runs/signoff.csv`.
 - The top's timing at sign-off (setup, hold, slew, capacitance, fanout, clock slew and skew), electrical
-  limits, antennas, routing, LVS, power and IR, in `base5`'s sign-off run; the top's row of
-  `runs/signoff.csv` is still `base2`'s, since that run was ended before it recorded.
+  limits, antennas, routing, LVS, power, IR, levels, goals and every DRC rule, density included, in `base5`'s
+  whole sign-off run, whose drc check failed only on the density rows of `signoff/pending` (now removed);
+  the top's row of `runs/signoff.csv` comes from that run.
 - The project's own scripts (scan shift, four-state reset check, BIST, flat timing, targets, DRC clips) run on
   `base5` and `fill1`; scan shift, the reset check and BIST pass.
 
@@ -76,14 +79,11 @@ Open:
   `u_img_readout.img_tvalid`): its port budgets count from a partition's register, sign-off's from a top
   register, which gives +0.108 ns on the same path. Which reference the port budget means in a flat view is
   not settled.
-- The top's density rules (`signoff/pending`): the fill raised Activ from 32.6% to 37.8% of the die and
-  Metal2, Metal3 and Metal5 above 35% by the project's density map (runs/make_signoff_3.rst), but
-  `base5`'s drc check was ended in its density deck (about 13 minutes a window rule with the fill), so none
-  has a sign-off result; its other decks found no new marker. `base5`'s levels, goals and record checks were
-  not reached either.
-- Targets script on `base5`: one top cell, an ECO buffer, 297 um from the nearest spare-cell group; the IR
-  sum was not measured, as `base5`'s sign-off report was not written (its ir check read 0.51% on VDD and
-  0.37% on VSS; the partition about 0.07%). The DRC clips script was not run on `base5`.
+- No top run has yet ended SIGNOFF PASS: `base5`'s drc check failed on its stale pending rows, and a drc
+  run without them was not made.
+- Targets script on `base5`: one top cell, an ECO buffer, 297 um from the nearest spare-cell group (15 of 16
+  checks pass; the IR sum of both levels is 0.581% against 1.6%). The DRC clips script was not run on
+  `base5`.
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
 
 ## Building and testing
