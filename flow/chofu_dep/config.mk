@@ -111,6 +111,8 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # its two-corner pass leaves the crossings with cfg_clk, which the one-corner passes repair, alone.
 export ECO_ROUTE_TCL = $(TOP_FLOW)/clock_rules.tcl
 export ECO_CONSTRAINTS_TCL = $(TOP_FLOW)/eco_exceptions.tcl
+# The one-corner passes leave room on those crossings for the last pass's reroute, which does not time them.
+export ECO_ONE_CORNER_TCL = $(TOP_FLOW)/eco_one_corner.tcl
 # The spine's long nets are held to 270 fF, 10% below sign-off's 300 fF, which the cells' Liberty does not set.
 export ECO_MAX_CAPACITANCE = 0.27
 export ECO_CLOCK_REACH = 500

@@ -27,6 +27,9 @@ set_propagated_clock [all_clocks]
 if { [info exists ::env(ECO_CONSTRAINTS_TCL)] && [llength $::env(CORNERS)] > 1 } {
   source $::env(ECO_CONSTRAINTS_TCL)
 }
+if { [info exists ::env(ECO_ONE_CORNER_TCL)] && [llength $::env(CORNERS)] == 1 } {
+  source $::env(ECO_ONE_CORNER_TCL)
+}
 if { [info exists ::env(ECO_MAX_CAPACITANCE)] } {
   set_max_capacitance $::env(ECO_MAX_CAPACITANCE) [current_design]
 }
