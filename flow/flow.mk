@@ -137,3 +137,29 @@ $$(call results,$(1))/5_route_eco.done: $$(call results,$(1))/5_3_fillcell.odb $
 	touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_eco,$(level))))
+
+# SPARE-CELL ECO ON THE ROUTED DATABASE
+# make chofu_dep-eco-spare FLOW_VARIANT=NEW ECO_BASE=OLD copies variant OLD's results, logs, reports and objects
+# with their dates, so that nothing before the route runs again, puts spare buffers in front of the drivers that
+# eco_spare_swaps names (flow/common/eco_spare.tcl: metal only, no cell moves), and runs the final stage again.
+# The pairs name instances of one routed database.
+# Third-rebuild flow, fourth rebuild's top (base): place9888 (sg13g2_buf_2) drove 350 um to the image buffer's
+# A_DIN[48], whose slew read 0.6159 ns at slow against 0.5952 at sign-off; spare_32_6 (sg13g2_buf_4) stands 60 um
+# from it, on the way.
+ECO_BASE ?= base
+eco_spare_swaps.chofu_dep := place9888 spare_32_6
+
+define level_eco_spare
+.PHONY: $(1)-eco-spare
+$(1)-eco-spare:
+	test -n "$$(eco_spare_swaps.$(1))" && test "$$(ECO_BASE)" != "$$(FLOW_VARIANT)"
+	for kind in results logs reports objects; do \
+	  rm -rf $$(FLOW_WORK)/$$$$kind/ihp-sg13g2/$(1)/$$(FLOW_VARIANT); \
+	  cp -a $$(FLOW_WORK)/$$$$kind/ihp-sg13g2/$(1)/$$(ECO_BASE) $$(FLOW_WORK)/$$$$kind/ihp-sg13g2/$(1)/$$(FLOW_VARIANT) || exit 1; \
+	done
+	cp -p $$(call results,$(1))/5_route.odb $$(call results,$(1))/5_route_pre_spare.odb
+	ECO_INPUT=5_route_pre_spare.odb ECO_OUTPUT=5_route.odb ECO_SPARE_SWAPS="$$(eco_spare_swaps.$(1))" \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_spare.tcl RUN_LOG_NAME_STEM=5_5_eco_spare
+	$$(MAKE) --no-print-directory $(1)-final
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_eco_spare,$(level))))

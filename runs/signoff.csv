@@ -28,15 +28,15 @@ dep_partition,bench_deposit_rate_pct,99.99
 dep_partition,bench_deposit_rate_random_pct,100.01
 dep_partition,bench_event_stall_cycles,0
 dep_partition,bench_frame_cycles,24644
-dep_partition,cell_area_um2,529935
+dep_partition,cell_area_um2,529930
 dep_partition,core_area_um2,1.88538e+06
 dep_partition,die_area_um2,1.90886e+06
 dep_partition,excepted_endpoints,0
 dep_partition,exceptions,3
-dep_partition,hold_slack_ns,0.012378
+dep_partition,hold_slack_ns,0.011962
 dep_partition,period_ns,10
 dep_partition,power_mw,35.8324
-dep_partition,setup_slack_ns,0.025939
+dep_partition,setup_slack_ns,0.037981
 dep_partition,synth_cells,36833
 dep_partition,timed_endpoints,20217
-dep_partition,wire_length_um,1.53719e+06
+dep_partition,wire_length_um,1.53714e+06

@@ -1,0 +1,94 @@
+# METAL-ONLY ECO WITH SPARE CELLS ON THE ROUTED DATABASE
+# A placed spare buffer is put in front of a weak driver: the driver then drives only the spare, and the spare
+# drives the driver's old net. No cell moves and none is added, so only wires change.
+#   ECO_INPUT, ECO_OUTPUT: databases in RESULTS_DIR
+#   ECO_SPARE_SWAPS: pairs of driver instance and spare instance, the spare a buffer whose output is free
+# Every net whose pins change loses its wires and is routed again by incremental global routing and detailed
+# routing. The stage stops on an antenna fault or a routing marker.
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
+load_design $::env(ECO_INPUT) 5_route.sdc
+set block [ord::get_db_block]
+
+proc eco_error {message} {
+  utl::error FLW 980 $message
+}
+
+proc output_iterm {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } { lappend found $iterm }
+  }
+  if { [llength $found] != 1 } {
+    eco_error "[$inst getName] has [llength $found] signal outputs, not one"
+  }
+  return [lindex $found 0]
+}
+
+proc destroy_wire {net} {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set count 0
+foreach {driver_name spare_name} $::env(ECO_SPARE_SWAPS) {
+  set driver [$block findInst $driver_name]
+  set spare [$block findInst $spare_name]
+  if { $driver eq "NULL" || $spare eq "NULL" } {
+    eco_error "no instance $driver_name or $spare_name"
+  }
+  if { ![string match spare_* [$spare getName]] } {
+    eco_error "$spare_name is not a spare cell"
+  }
+  set driver_out [output_iterm $driver]
+  set spare_out [output_iterm $spare]
+  set net [$driver_out getNet]
+  if { $net eq "NULL" || [$spare_out getNet] ne "NULL" } {
+    eco_error "$driver_name drives no net, or the output of $spare_name is in use"
+  }
+  set spare_in {}
+  foreach iterm [$spare getITerms] {
+    if { [$iterm isInputSignal] } { lappend spare_in $iterm }
+  }
+  if { [llength $spare_in] != 1 } {
+    eco_error "$spare_name is not a buffer ([llength $spare_in] inputs)"
+  }
+  set spare_in [lindex $spare_in 0]
+  set tie_net [$spare_in getNet]
+
+  $spare setDoNotTouch 0
+  set inner [odb::dbNet_create $block eco_spare_[incr count]_net]
+  foreach changed [list $net $tie_net] {
+    destroy_wire $changed
+  }
+  $spare_in disconnect
+  $driver_out disconnect
+  $driver_out connect $inner
+  $spare_in connect $inner
+  $spare_out connect $net
+  $spare setDoNotTouch 1
+  lassign [$driver_out getAvgXY] found dx dy
+  lassign [$spare_out getAvgXY] found sx sy
+  set dbu [$block getDbUnitsPerMicron]
+  puts "ECO: $spare_name ([[$spare getMaster] getName]) now drives [$net getName] for $driver_name,\
+    [expr { (abs($sx - $dx) + abs($sy - $dy)) / $dbu }] um away"
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_spare.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_spare.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/eco_spare_antennas.log
+if { [check_antennas] } {
+  eco_error "antenna violations after the spare-cell ECO"
+}
+set stream [open $::env(REPORTS_DIR)/5_route_drc_eco_spare.rpt r]
+set markers [regexp -all {violation type} [read $stream]]
+close $stream
+puts "ECO: detailed routing left $markers markers"
+if { $markers != 0 } {
+  eco_error "detailed routing left $markers markers"
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
