@@ -71,6 +71,10 @@ never in the repository, to show that it fails. The results were read from each 
      - the partition's sign-off report given as the top's; a top report whose database digest differs; a top
        figure of 1.55%
      - each fails (run of ``dep_partition``, not ``chofu_dep``; database changed since the run; sum 1.624%)
+   * - ``scripts/signoff`` targets, spare-cell ties (since the fourth rebuild, which put a spare to use)
+     - the fourth rebuild's top (``spare1``, where ``spare_32_6`` drives a net after the spare-cell ECO) with
+       the input of the free spare ``spare_33_6`` disconnected
+     - fails (``not: spare_33_6/A``); the same top unchanged passes with ``spare_32_6`` counted as in use
    * - model tests (``make model-test``)
      - 37 broken copies of the model, one fault each
      - every copy fails its target tests; every test fails at least once

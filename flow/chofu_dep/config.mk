@@ -113,7 +113,9 @@ export ECO_ROUTE_TCL = $(TOP_FLOW)/clock_rules.tcl
 export ECO_CONSTRAINTS_TCL = $(TOP_FLOW)/eco_exceptions.tcl
 # The one-corner passes leave room on those crossings for the last pass's reroute, which does not time them.
 export ECO_ONE_CORNER_TCL = $(TOP_FLOW)/eco_one_corner.tcl
-# The spine's long nets are held to 270 fF, 10% below sign-off's 300 fF, which the cells' Liberty does not set.
+# The spine's long nets are held to 270 fF. Neither the cells' Liberty nor the SDC sets a limit on these outputs, so
+# sign-off's electrical check, which judges those limits, does not read one; the ECO's own report lists the pins
+# over 270 fF (73 in the fourth rebuild, worst 0.42 pF on the clock buffer clkbuf_6_27_0_clk_regs).
 export ECO_MAX_CAPACITANCE = 0.27
 export ECO_CLOCK_REACH = 500
 # SRAM outputs whose nets span 150 um or more get a buffer at the pin (the kit allows 64 fF on A_DOUT).

@@ -180,9 +180,15 @@ def spares_and_decap(tally, block, level):
     tally.check(points and not far, f"{level}: {len(logic) - len(far)} of {len(logic)} logic cells within "
                                     f"{SPARE_REACH_UM:.0f} um of one of {len(points)} spare-cell groups "
                                     f"(farthest {worst_text})" + (f"; not: {', '.join(far[:4])}" if far else ""))
-    loose = []
+    # A spare that an ECO has put to use (its output drives a net with a load) is logic now, and its inputs
+    # come from the design; every other spare's inputs must come from a tie cell.
+    loose, used = [], []
     for inst in block.getInsts():
         if kind(inst) != "spare" or inst.getMaster().getName().startswith("sg13g2_tie"):
+            continue
+        outputs = [pin.getNet() for pin in inst.getITerms() if pin.isOutputSignal() and pin.getNet()]
+        if any(len(net.getITerms()) + len(net.getBTerms()) > 1 for net in outputs):
+            used.append(inst.getName())
             continue
         for pin in inst.getITerms():
             if not pin.isInputSignal():
@@ -192,8 +198,9 @@ def spares_and_decap(tally, block, level):
                        if term.isOutputSignal()]
             if not (len(drivers) == 1 and drivers[0].startswith("sg13g2_tie")):
                 loose.append(f"{inst.getName()}/{pin.getMTerm().getName()}")
-    tally.check(groups and not loose, f"{level}: every spare-cell input is tied"
-                + (f"; not: {', '.join(loose[:4])}" if loose else ""))
+    tally.check(groups and not loose, f"{level}: every input of a spare cell not in use is tied"
+                + (f"; not: {', '.join(loose[:4])}" if loose else "")
+                + (f" ({len(used)} in use by an ECO: {', '.join(used[:4])})" if used else ""))
 
     # DECAP
     rows = {}
