@@ -280,5 +280,25 @@ produce the figure.
      - 0 (every density rule passes)
      - die 3448.80 x 2967.30 um
      - :doc:`make_signoff_3`
+   * - base (fourth rebuild)
+     - dep_partition
+     - synthesis to GDS with the ECO and the fill; whole sign-off run, SIGNOFF PASS
+     - +0.038 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - die 1618.56 x 1179.36 um
+     - :doc:`make_signoff_4`
+   * - spare1 (fourth rebuild)
+     - chofu_dep
+     - synthesis to GDS, top started on early views, ECO, spare-cell ECO, fill; whole sign-off run, SIGNOFF PASS
+     - +0.680 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - 0 (sign-off drc, every density rule)
+     - die 3448.80 x 2967.30 um
+     - :doc:`make_signoff_4`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

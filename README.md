@@ -7,30 +7,29 @@ streams it out on a 32-bit AXI4-Stream while the next frame is acquired. It is b
 OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and four identical hardened partitions
 (`dep_partition`, instances `u_part0` to `u_part3`), with 20 SRAMs.
 
-![the partition, routed (third rebuild)](runs/img/dep_partition_rebuild3_routed.png)
+![the top, final (fourth rebuild)](runs/img/chofu_dep_rebuild4_final.png)
 
-The design is **not signed off**. The partition is: its sign-off run ended SIGNOFF PASS in each of three rebuilds
-from a clean checkout, the third with the new Activ and metal fill in its GDS (setup +0.038 ns, hold +0.012 ns),
-and again on the second rebuild's partition with that fill (variant `fill1`, setup +0.026 ns, hold +0.012 ns, the
-figures in `runs/signoff.csv`). The top's whole sign-off run with the new fill (variant `base5`: the second
-rebuild's routed top, ECO of commit dce0972, with both levels' GDS filled at commit 2deabc6) ended SIGNOFF FAIL
-with 29 checks passed, timing among them (setup +0.465 ns, hold +0.020 ns); its drc check failed only on the five
-density rows of `signoff/pending`, under which nothing failed any more, so every density rule passes with the
-fill, and those rows are now removed. The third rebuild, `make signoff`'s targets from a clean checkout, reached
-a routed, filled top whose limited sign-off run misses hold by 6 ps on one endpoint at fast (open).
-`signoff/pending` lists every open item with its figure. The RTL is frozen (see below).
+The design is **not signed off**, though both levels' whole sign-off runs now end SIGNOFF PASS on one build. In
+the fourth rebuild from a clean checkout (runs/make_signoff_4.rst; flow of commits 7d515ee and d95f705, spare-cell
+ECO of d533c80), the partition ended SIGNOFF PASS (setup +0.038 ns, hold +0.012 ns) and the top, variant
+`spare1`, ended SIGNOFF PASS with 30 checks passed (setup +0.680 ns, hold +0.047 ns, every DRC rule with the fill,
+LVS, IR); the figures are in `runs/signoff.csv`. Two of the project's own scripts still miss: flat timing across
+both levels reads hold -0.045 ns on one top port path, and six repair buffers of the top stand up to 375 um from a
+spare-cell group. That run differs from `make signoff` in one way: the top started on timing views of the
+partition's routed database before its ECO, and read the final views from its ECO on. `signoff/pending` lists
+every open item with its figure. The RTL is frozen (see below).
 
 ## Targets against measured results
 
 Figures are from the runs named in `runs/index.rst`, on the RTL of commit 8c82730, the frozen RTL, with the
-flow of the commits that each run record names (runs/make_signoff_3.rst lists the third rebuild's and
-`base5`'s); this table was last brought up to date after commit 2deabc6. Slow corner is 1.08 V, 125 C, with
+flow of the commits that each run record names (runs/make_signoff_4.rst lists the fourth rebuild's); this table
+was last brought up to date after commit e66a6b7. Slow corner is 1.08 V, 125 C, with
 5% OCV and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.026 ns, hold +0.012 ns, every mode and corner (third rebuild: +0.038 ns, +0.012 ns) | second rebuild, fill1, third rebuild |
-| core clock, top | 100 MHz | setup +0.465 ns, hold +0.020 ns, every mode and corner; third rebuild's top: hold -0.006 ns at fast on one endpoint (open); flat timing across both levels: hold -0.044 ns on one top port path (open) | base5, third rebuild |
+| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.038 ns, hold +0.012 ns, every mode and corner | fourth rebuild |
+| core clock, top | 100 MHz | setup +0.680 ns, hold +0.047 ns, every mode and corner; flat timing across both levels: hold -0.045 ns on one top port path (open) | spare1 (fourth rebuild) |
 | deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | bench (twelve runs) |
 | event stall while depositing | 0 | `event_stall_cycles` 0 | bench workload |
 | frame pass | within 36,000 cycles | `frame_cycles` 24,644 | bench workload |
@@ -38,13 +37,13 @@ flow of the commits that each run record names (runs/make_signoff_3.rst lists th
 | top size | 15,000 cells (plan) | 16,933 cells | synth-taps |
 | partition utilization | 56% | 55.78% at the floorplan | part-place |
 | partition aspect | at most 1.6:1 | 1.372:1 (1618.56 x 1179.36 um) | part-place |
-| channel between partitions | at most 40 um | 39.84 um | base5 (own targets script) |
-| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.06% on VDD, 0.07% on VSS; top 0.51% on VDD, 0.37% on VSS (each read from the ir check's tool logs), 0.581% together (own targets script) | fill1, base5 |
-| clock-tree skew | port registers within 500 ps of the mean | partition and top pass sign-off's clocks check | fill1, base5, third rebuild |
-| routing, antennas | clean | partition and top: routing and antenna pass | fill1, base5, third rebuild |
-| fill, DRC, LVS | clean | partition: Activ and metal fill, DRC (density not checked at this level) and LVS pass; top: every rule of the decks passes with the fill (drc failed only on stale pending rows, now removed), LVS passes | fill1, base5 |
-| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | base5 with fill1 |
-| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | base5 with fill1 |
+| channel between partitions | at most 40 um | 39.84 um | spare1 (own targets script) |
+| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.078%, top 0.466%, 0.544% together (own targets script, from both sign-off runs) | fourth rebuild |
+| clock-tree skew | port registers within 500 ps of the mean | partition and top pass sign-off's clocks check | fourth rebuild |
+| routing, antennas | clean | partition and top: routing and antenna pass | fourth rebuild |
+| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (every density rule at the top) and LVS pass at both | fourth rebuild |
+| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | spare1 with base |
+| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | spare1 with base |
 | coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions | coverage check, cov-top |
 
 ## What is closed and what is open
@@ -69,21 +68,20 @@ Closed:
 - The project's own scripts (scan shift, four-state reset check, BIST, flat timing, targets, DRC clips) run on
   `base5` and `fill1`; scan shift, the reset check and BIST pass.
 
+Also closed since the third rebuild: both levels' whole sign-off runs end SIGNOFF PASS on one build (fourth
+rebuild); the top's ECO repairs the cfg_clk crossings with room for its last reroute (the third rebuild's 6 ps
+hold miss); a metal-only spare-cell ECO stage on the routed database (`make chofu_dep-eco-spare`).
+
 Open:
-- The third rebuild's top (`make signoff`'s targets from a clean checkout) misses hold at fast by 6 ps on one
-  endpoint (`u_axil_slave.req_wdata[19]` to `u_evt_arith.g_rot[4].word_q[19]`) in a sign-off run limited to
-  antenna, routing, electrical, slack and clocks; its whole sign-off run was not made, since its detailed
-  route took 100 minutes (one router iteration ran 37 minutes on one thread), which left too little time for
-  its two hours. `make signoff` has therefore not yet ended with both levels passing.
-- Flat timing across both levels misses hold at fast by 0.044 ns on one top port path (`img_tready` to
+- Flat timing across both levels misses hold at fast by 0.045 ns on one top port path (`img_tready` to
   `u_img_readout.img_tvalid`): its port budgets count from a partition's register, sign-off's from a top
-  register, which gives +0.108 ns on the same path. Which reference the port budget means in a flat view is
-  not settled.
-- No top run has yet ended SIGNOFF PASS: `base5`'s drc check failed on its stale pending rows, and a drc
-  run without them was not made.
-- Targets script on `base5`: one top cell, an ECO buffer, 297 um from the nearest spare-cell group (15 of 16
-  checks pass; the IR sum of both levels is 0.581% against 1.6%). The DRC clips script was not run on
-  `base5`.
+  register (`u_img_readout.count_q[1]`), under which the path passes. Which reference the port budget means in a
+  flat view is not settled.
+- Targets: six repair buffers of the top stand up to 375 um from a spare-cell group, in a two-row pocket between
+  `u_part0`, `u_part1` and an image-buffer SRAM where no group fits (15 of 16 checks pass; IR sum 0.544%).
+- The design is signed off only when one `make signoff` run passes at both levels and the own scripts pass; the
+  fourth rebuild started the top before the partition's ECO, and a plain `make signoff` run at the current
+  commit has not been made. The DRC clips script's outcome on the fourth rebuild is not recorded.
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
 
 ## Building and testing
