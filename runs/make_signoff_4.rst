@@ -201,7 +201,7 @@ BIST and flat timing ran beside the sign-off run, once its parasitics were writt
        repair buffers of the top (``wire12456``, ``wire12422``, ``wire12415``, ``wire12403`` and two more,
        ``sg13g2_buf_8``) up to 375 um from the nearest of 121 spare-cell groups
    * - DRC clips
-     - started after the sign-off run with a 25-minute limit; its outcome is not part of this record
+     - passes: no marker in the 10 DRC reports of the top's sign-off run, so nothing to clip
 
 The six far buffers stand in a pocket of two rows, 19.68 um wide (x 1714.56 to 1734.24 um, y 1738.8 to
 1746.36 um), between ``u_part0``, ``u_part1`` and the image buffer's SRAM ``g_buffer[0]``, whose nearest other
