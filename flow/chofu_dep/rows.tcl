@@ -34,3 +34,21 @@ foreach blockage [$block getBlockages] {
     }
   }
 }
+
+# POCKETS
+# A row segment narrower than 30 um, left between partitions and SRAMs once their halos are cut, holds too few
+# sites for a spare-cell group beside the cells that the flow puts there, so those cells stand far from every
+# group. In the fourth rebuild five rows of 19.68 um between u_part0, u_part1 and the image buffer's g_buffer[0]
+# took six repair buffers of the ECO, up to 375 um from a group, and the group that spare coverage added there
+# was legalized 368 um away. Such segments lose their rows; the widest kept segments are the 36.96 um column at
+# the east edge, which takes groups.
+set min_segment [expr { 30 * [$block getDbUnitsPerMicron] }]
+set pockets 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMax] - [$box xMin] < $min_segment } {
+    odb::dbRow_destroy $row
+    incr pockets
+  }
+}
+puts "Rows removed in pockets narrower than 30 um: $pockets"
