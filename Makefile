@@ -6,7 +6,7 @@ CHECK_OUT := build/signoff-ci
 include flow/flow.mk
 include scripts/signoff/project.mk
 
-.PHONY: all ci model-test cases cases-check bench-check mutants-check early-check partition-ci signoff signoff-levels
+.PHONY: all ci model-test cases cases-check bench-check mutants-check early-check partition-ci signoff
 
 all: ci
 
@@ -44,27 +44,12 @@ early-check: partition-ci
 		--early $(call results,chofu_dep)/1_2_yosys.v
 
 # FULL SIGN-OFF
-# Every level from a clean checkout to GDS, the partition's ECO and its views for the top, both sign-off runs
-# and the project's own scripts. It takes hours, so it runs outside CI; its misses stand in signoff/pending.
-# RECORD=1 writes each run's figures to runs/signoff.csv.
-SIGNOFF_OUT := build/signoff
+# Every level from a clean checkout to GDS, the partition's ECO and its views for the top, the top's ECOs, both
+# sign-off runs and the project's own scripts, as the pipeline of scripts/signoff/levels.sh (its logs in
+# build/make_signoff). It takes about five hours, so it runs outside CI; its misses stand in signoff/pending.
+# Thread counts are pinned in the script, not taken from NUM_CORES. RECORD=1 writes each sign-off run's figures to
+# runs/signoff.csv.
 RECORD ?=
 
 signoff:
-	status=0; \
-	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) -k signoff-scripts || status=1; \
-	exit $$status
-
-signoff-levels:
-	$(MAKE) dep_partition-eco
-	$(MAKE) dep_partition-final
-	$(MAKE) -f flow/chofu_dep/partition_views.mk partition-views NUM_CORES=$(NUM_CORES)
-	$(MAKE) chofu_dep-eco
-	$(MAKE) chofu_dep-final
-	status=0; \
-	$(SIGNOFF) run signoff/dep_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/dep_partition \
-		$(if $(RECORD),--record) || status=1; \
-	$(SIGNOFF) run signoff/chofu_dep.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/chofu_dep \
-		$(if $(RECORD),--record) || status=1; \
-	exit $$status
+	RECORD=$(RECORD) scripts/signoff/levels.sh

@@ -140,26 +140,44 @@ $(foreach level,$(LEVELS),$(eval $(call level_eco,$(level))))
 
 # SPARE-CELL ECO ON THE ROUTED DATABASE
 # make chofu_dep-eco-spare FLOW_VARIANT=NEW ECO_BASE=OLD copies variant OLD's results, logs, reports and objects
-# with their dates, so that nothing before the route runs again, puts spare buffers in front of the drivers that
-# eco_spare_swaps names (flow/common/eco_spare.tcl: metal only, no cell moves), and runs the final stage again.
-# The pairs name instances of one routed database.
-# Third-rebuild flow, fourth rebuild's top (base): place9888 (sg13g2_buf_2) drove 350 um to the image buffer's
-# A_DIN[48], whose slew read 0.6159 ns at slow against 0.5952 at sign-off; spare_32_6 (sg13g2_buf_4) stands 60 um
-# from it, on the way.
+# with their dates, so that nothing before the route runs again, puts spare buffers in front of weak drivers
+# (flow/common/eco_spare.tcl: metal only, no cell moves), and runs the final stage again.
+# ECO_SPARE_SWAPS names the pairs of driver and spare, instances of one routed database. With 'auto' they are
+# picked on variant OLD by flow/common/eco_spare_pick.tcl: a spare for the driver of each SRAM input whose slew
+# in the ECO's last extraction exceeds ECO_SPARE_SLEW, written to OLD's eco_spare_picks.txt. With no pair the
+# target stops after the pick and makes no variant; spare-variant prints the variant to sign off.
+# The fourth rebuild's top ran with the pair 'place9888 spare_32_6' named by hand; the pick chooses the same on
+# that database.
 ECO_BASE ?= base
-eco_spare_swaps.chofu_dep := place9888 spare_32_6
+ECO_SPARE_SWAPS ?= auto
+ECO_SPARE_SLEW ?= 0.55
+spare_picks = $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(ECO_BASE)/eco_spare_picks.txt
 
 define level_eco_spare
-.PHONY: $(1)-eco-spare
-$(1)-eco-spare:
-	test -n "$$(eco_spare_swaps.$(1))" && test "$$(ECO_BASE)" != "$$(FLOW_VARIANT)"
+.PHONY: $(1)-eco-spare $(1)-spare-pick
+$(1)-spare-pick:
+	ECO_SPARE_SLEW=$$(ECO_SPARE_SLEW) ECO_SPARE_PICKS=$$(call spare_picks,$(1)).tmp \
+	  $$(call orfs,$(1)) FLOW_VARIANT=$$(ECO_BASE) CORNERS="slow fast" \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_spare_pick.tcl RUN_LOG_NAME_STEM=5_5_spare_pick
+	mv $$(call spare_picks,$(1)).tmp $$(call spare_picks,$(1))
+
+$(1)-eco-spare: $$(if $$(filter auto,$$(ECO_SPARE_SWAPS)),$(1)-spare-pick)
+	test "$$(ECO_BASE)" != "$$(FLOW_VARIANT)"
+	swaps="$$(if $$(filter auto,$$(ECO_SPARE_SWAPS)),$$$$(cat $$(call spare_picks,$(1))),$$(ECO_SPARE_SWAPS))"; \
+	if [ -z "$$$$swaps" ]; then echo "Spare-cell ECO: no pair, no variant $$(FLOW_VARIANT)"; exit 0; fi; \
 	for kind in results logs reports objects; do \
 	  rm -rf $$(FLOW_WORK)/$$$$kind/ihp-sg13g2/$(1)/$$(FLOW_VARIANT); \
 	  cp -a $$(FLOW_WORK)/$$$$kind/ihp-sg13g2/$(1)/$$(ECO_BASE) $$(FLOW_WORK)/$$$$kind/ihp-sg13g2/$(1)/$$(FLOW_VARIANT) || exit 1; \
-	done
-	cp -p $$(call results,$(1))/5_route.odb $$(call results,$(1))/5_route_pre_spare.odb
-	ECO_INPUT=5_route_pre_spare.odb ECO_OUTPUT=5_route.odb ECO_SPARE_SWAPS="$$(eco_spare_swaps.$(1))" \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_spare.tcl RUN_LOG_NAME_STEM=5_5_eco_spare
+	done; \
+	cp -p $$(call results,$(1))/5_route.odb $$(call results,$(1))/5_route_pre_spare.odb && \
+	ECO_INPUT=5_route_pre_spare.odb ECO_OUTPUT=5_route.odb ECO_SPARE_SWAPS="$$$$swaps" \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_spare.tcl RUN_LOG_NAME_STEM=5_5_eco_spare && \
 	$$(MAKE) --no-print-directory $(1)-final
+
+# The variant that the spare-cell ECO left: FLOW_VARIANT when it made one from ECO_BASE, else ECO_BASE.
+.PHONY: $(1)-spare-variant
+$(1)-spare-variant:
+	@if [ -s $$(call spare_picks,$(1)) ] || [ "$$(ECO_SPARE_SWAPS)" != auto ]; then echo $$(FLOW_VARIANT); \
+	else echo $$(ECO_BASE); fi
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_eco_spare,$(level))))

@@ -4,7 +4,7 @@
 # record gives the commits and times. Thread counts are pinned, since the flow repeats exactly only with the
 # same ones.
 #
-# What differs from 'make signoff': the top does not wait for the partition's ECO. Its stages up to detailed
+# What differed from 'make signoff' at the time: the top did not wait for the partition's ECO. Its stages up to detailed
 # routing read timing views written from the partition's routed database before the ECO (variant 'early'); the
 # partition's final views are then copied into that folder with the early views' dates, so that make does not
 # run the top's earlier stages again, and the top's ECO and final stage read them. The partition's abstract
@@ -62,7 +62,8 @@ top_final() {
 }
 
 top_spare() {
-  make chofu_dep-eco-spare FLOW_VARIANT=spare1 NUM_CORES=8 PARTITION_RESULTS=$early
+  # At d533c80 the pair was set in flow/flow.mk; it is named here since the pick became automatic.
+  make chofu_dep-eco-spare FLOW_VARIANT=spare1 NUM_CORES=8 PARTITION_RESULTS=$early ECO_SPARE_SWAPS="place9888 spare_32_6"
 }
 
 top_signoff() {
