@@ -17,6 +17,9 @@
 #      the targets and the DRC clips, which read both sign-off runs.
 # Thread counts are pinned, since the flow repeats exactly only with the same ones.
 #   RECORD=1 passes --record to both sign-off runs.
+#   scripts/signoff/levels.sh JOB runs one job alone (partition_route, early_views, partition_final,
+#   partition_signoff, top_route, top_final, top_spare), for example to go on after a stop; VARIANT names the
+#   top's variant for top_signoff and the scripts (script NAME).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -30,6 +33,7 @@ mkdir -p "$logs"
 job() {
   local name=$1
   shift
+  [ $# -gt 0 ] || set -- "$name"
   echo "$(date -u +%FT%TZ) start $name"
   if "$@" > "$logs/$name.log" 2>&1; then
     echo "$(date -u +%FT%TZ) done  $name"
@@ -90,6 +94,12 @@ top_signoff() {
 script() {
   make -k "signoff-$1" TOP_VARIANT="$variant" PARTITION_VARIANT=base
 }
+
+if [ $# -gt 0 ]; then
+  variant=${VARIANT:-base}
+  job "$@"
+  exit
+fi
 
 status=0
 job partition_route partition_route || exit 1
