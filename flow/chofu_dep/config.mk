@@ -122,6 +122,11 @@ export ECO_CLOCK_REACH = 500
 export ECO_MACRO_OUTPUT_REACH = 150
 # Diodes on the global routes before the last detailed route, with 30% margin on each antenna ratio.
 export ECO_GRT_ANTENNA_MARGIN = 30
+# The ECO's last pass takes out every signal wire and routes again, with its own antenna repair (above, and up to
+# three rounds after detailed routing), so the flow's detailed route makes no antenna repair of its own. In the
+# fourth rebuild those rounds took 50 of its 73 minutes (one guides-tiles iteration alone 24 minutes, on one
+# thread), for wires that the ECO then removed.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_SPARE_TCL = $(TOP_FLOW)/spare_coverage.tcl
 
 # METAL FILL

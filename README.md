@@ -94,9 +94,13 @@ It runs the model's tests, checks that the committed test cases equal their gene
 `signoff run --only lock,design,bench` for both levels, takes `dep_partition` through global placement with the
 placed checks (unconstrained endpoints, constraints matching nothing, macro legality, supply connections) and the
 floorplan and scan targets (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels.
-`make signoff` rebuilds every level to GDS (with each level's ECO stage and the partition's views for the top),
-runs the whole sign-off of both levels into `build/signoff/` (`RECORD=1` records their figures) and the
-project's own scripts (`scripts/signoff/`); it takes hours and runs outside CI.
+`make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of both
+levels into `build/signoff/` (`RECORD=1` records their figures) and the project's own scripts (`scripts/signoff/`),
+as the pipeline of `scripts/signoff/levels.sh`: the top routes on the partition's timing views from before its
+ECO while the partition's ECO runs, and takes the final views from its own ECO on; the spare-cell ECO picks its
+own pairs; the simulations run beside the top's sign-off run. Its logs go to `build/make_signoff/`. It takes
+about five hours (estimated from the fourth rebuild's stage times) and runs outside CI; `levels.sh JOB` runs one
+of its jobs alone.
 
 Tools the project needs, all installed on the build machine (the fill step runs under Python with KLayout's
 `klayout` module, `KLAYOUT_PYTHON`, by default `$PYTHON_EXE`): the `signoff` command (the project's sign-off, and the
