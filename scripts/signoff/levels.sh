@@ -97,7 +97,11 @@ script() {
 
 if [ $# -gt 0 ]; then
   variant=${VARIANT:-base}
-  job "$@"
+  if [ "$1" = script ]; then
+    job "script_$2" script "$2"
+  else
+    job "$1"
+  fi
   exit
 fi
 
