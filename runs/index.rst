@@ -300,5 +300,15 @@ produce the figure.
      - 0 (sign-off drc, every density rule)
      - die 3448.80 x 2967.30 um
      - :doc:`make_signoff_4`
+   * - spare (fifth rebuild)
+     - chofu_dep
+     - top only, jobs of make signoff on the fourth rebuild's partition; sign-off stopped on a missing partition report
+     - +0.439 (sign-off slack check)
+     - 0
+     - +0.035 (sign-off slack check)
+     - 0
+     - not run (drc in ERROR)
+     - -
+     - :doc:`make_signoff_5`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

@@ -9,15 +9,18 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 ![the top, final (fourth rebuild)](runs/img/chofu_dep_rebuild4_final.png)
 
-The design is **not signed off**, though both levels' whole sign-off runs now end SIGNOFF PASS on one build. In
+The design is **not signed off**, though both levels' whole sign-off runs ended SIGNOFF PASS on one build. In
 the fourth rebuild from a clean checkout (runs/make_signoff_4.rst; flow of commits 7d515ee and d95f705, spare-cell
 ECO of d533c80), the partition ended SIGNOFF PASS (setup +0.038 ns, hold +0.012 ns) and the top, variant
 `spare1`, ended SIGNOFF PASS with 30 checks passed (setup +0.680 ns, hold +0.047 ns, every DRC rule with the fill,
-LVS, IR); the figures are in `runs/signoff.csv`. Two of the project's own scripts still miss: flat timing across
-both levels reads hold -0.045 ns on one top port path, and six repair buffers of the top stand up to 375 um from a
-spare-cell group. That run differs from `make signoff` in one way: the top started on timing views of the
-partition's routed database before its ECO, and read the final views from its ECO on. `signoff/pending` lists
-every open item with its figure. The RTL is frozen (see below).
+LVS, IR); the figures are in `runs/signoff.csv`. Two of the project's own scripts missed there: flat timing read
+hold -0.045 ns on one top port path, and six repair buffers stood up to 375 um from a spare-cell group. Commits
+79d3f1e to a1c8ba9 change the top for both and make `make signoff` one pipeline; a fifth build of the top alone
+through that pipeline's jobs (runs/make_signoff_5.rst) then read hold +0.012 ns on that path (flat, func, fast:
+the only session run) and every top cell within 100 um of a group, but its sign-off run stopped on five checks
+for a partition report missing from its build folder, so those changes are not signed off. No whole `make
+signoff` run has been made. `signoff/pending` lists every open item with its figure. The RTL is frozen (see
+below).
 
 ## Targets against measured results
 
@@ -70,18 +73,20 @@ Closed:
 
 Also closed since the third rebuild: both levels' whole sign-off runs end SIGNOFF PASS on one build  (fourth
 rebuild), where scan shift, the reset check, BIST and DRC clips pass too; the top's ECO repairs the cfg_clk crossings with room for its last reroute (the third rebuild's 6 ps
-hold miss); a metal-only spare-cell ECO stage on the routed database (`make chofu_dep-eco-spare`).
+hold miss); a metal-only spare-cell ECO stage on the routed database (`make chofu_dep-eco-spare`), which now picks
+its own pairs; `make signoff` as one pipeline (`scripts/signoff/levels.sh`).
 
 Open:
-- Flat timing across both levels misses hold at fast by 0.045 ns on one top port path (`img_tready` to
-  `u_img_readout.img_tvalid`): its port budgets count from a partition's register, sign-off's from a top
-  register (`u_img_readout.count_q[1]`), under which the path passes. Which reference the port budget means in a
-  flat view is not settled.
-- Targets: six repair buffers of the top stand up to 375 um from a spare-cell group, in a two-row pocket between
-  `u_part0`, `u_part1` and an image-buffer SRAM where no group fits (15 of 16 checks pass; IR sum 0.544%).
-- The design is signed off only when one `make signoff` run passes at both levels and the own scripts pass; the
-  fourth rebuild started the top before the partition's ECO, and a plain `make signoff` run at the current
-  commit has not been made.
+- Flat timing across both levels: hold -0.045 ns at fast on `img_tready` to `u_img_readout.img_tvalid` in the
+  fourth rebuild, whose port budgets counted from a partition's register while sign-off's count from a top
+  register. The top's one-corner ECO passes now give the inputs 0.15 ns of hold room (79d3f1e); the fifth
+  rebuild's top read +0.012 ns in func at fast, and its other five sessions were not run.
+- Targets: in the fourth rebuild six repair buffers of the top stood up to 375 um from a spare-cell group, in a
+  19.68 um pocket of rows. The top now removes row segments narrower than 30 um (79d3f1e); the fifth rebuild's
+  top had every cell within 100 um of a group (farthest 90.2 um), with its IR sum unmeasured.
+- The design is signed off only when one `make signoff` run passes at both levels and the own scripts pass. No
+  such run has been made at the current commit; the pipeline (`scripts/signoff/levels.sh`) is estimated at about
+  four and a half hours from the fourth and fifth rebuilds' stage times.
 - The partition is about 53% and the top about 13% over the plan's cell estimates.
 
 ## Building and testing
@@ -99,7 +104,7 @@ levels into `build/signoff/` (`RECORD=1` records their figures) and the project'
 as the pipeline of `scripts/signoff/levels.sh`: the top routes on the partition's timing views from before its
 ECO while the partition's ECO runs, and takes the final views from its own ECO on; the spare-cell ECO picks its
 own pairs; the simulations run beside the top's sign-off run. Its logs go to `build/make_signoff/`. It takes
-about five hours (estimated from the fourth rebuild's stage times) and runs outside CI; `levels.sh JOB` runs one
+about four and a half hours (estimated from the fourth and fifth rebuilds' stage times; not yet run whole) and runs outside CI; `levels.sh JOB` runs one
 of its jobs alone.
 
 Tools the project needs, all installed on the build machine (the fill step runs under Python with KLayout's
