@@ -82,6 +82,9 @@ Results
 
   Scan shift, the four-state check, BIST and the DRC clips were not run on this top.
 
+.. image:: img/chofu_dep_rebuild5_final.png
+   :alt: the fifth rebuild's top, variant spare, final stage (make chofu_dep-image IMAGE_STAGE=6_final)
+
 Not done
 ========
 
