@@ -46,7 +46,7 @@ early-check: partition-ci
 # FULL SIGN-OFF
 # Every level from a clean checkout to GDS, the partition's ECO and its views for the top, the top's ECOs, both
 # sign-off runs and the project's own scripts, as the pipeline of scripts/signoff/levels.sh (its logs in
-# build/make_signoff). It takes about five hours, so it runs outside CI; its misses stand in signoff/pending.
+# build/make_signoff). It took 4 h 8 min in the sixth rebuild, so it runs outside CI; misses stand in signoff/pending.
 # Thread counts are pinned in the script, not taken from NUM_CORES. RECORD=1 writes each sign-off run's figures to
 # runs/signoff.csv.
 RECORD ?=

@@ -310,5 +310,25 @@ produce the figure.
      - not run (drc in ERROR)
      - -
      - :doc:`make_signoff_5`
+   * - base (sixth rebuild)
+     - dep_partition
+     - one whole make signoff run from a clean clone: synthesis to GDS with the ECO and the fill; sign-off, SIGNOFF PASS
+     - +0.038 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - die 1618.56 x 1179.36 um
+     - :doc:`make_signoff_6`
+   * - spare (sixth rebuild)
+     - chofu_dep
+     - the same make signoff run: synthesis to GDS, ECO, spare-cell ECO, fill; sign-off, SIGNOFF PASS; every own script passes
+     - +0.439 (sign-off)
+     - 0
+     - +0.035 (sign-off)
+     - 0
+     - 0 (sign-off drc, every density rule)
+     - die 3448.80 x 2967.30 um
+     - :doc:`make_signoff_6`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).
