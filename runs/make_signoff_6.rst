@@ -172,6 +172,32 @@ Not done
 
 - The flow's own ``make lvs`` was not run (it fails as installed); LVS is sign-off's lvs check, which passed at
   both levels.
-- The stricter antenna deck for partition edges (a copy of the kit's antenna rule deck with the diode
-  credit changed) was not run on this GDS; sign-off's antenna check and the top's ECO antenna rounds were.
+- The cause of the stricter antenna probe's twelve gates (below) was not established, and nothing was changed
+  for them.
+
+Stricter antenna probe
+======================
+
+After the run, a stricter copy of the kit's antenna rule deck was run on the top's signed-off GDS
+(``6_final.gds`` of variant ``spare``, top cell ``chofu_dep``). The copy is made at run time outside the
+repository from the kit's ``antenna.drc`` (in the kit's KLayout rule decks), so that a diode counts for a gate
+only where it joins the gate's net at the layer being judged, and not where only a higher metal joins it:
+
+.. code-block:: sh
+
+   D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+   sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+       -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > /tmp/strict.drc
+   klayout -b -r /tmp/strict.drc -rd input=6_final.gds -rd topcell=chofu_dep -rd report=antenna.lyrdb
+
+It took 1,670 s on one thread and marked 12 gates (24 gate polygons, each in up to six Ant.b rules,
+cumulative metal to gate area without a diode, limit 200). Their worst cumulative ratios: 433, 284, 257, 246,
+237, 232, 210, 208, 207, 206, 204 and 202; six are over 220. Two are top cells in the spine:
+``fanout12258`` (``sg13g2_buf_1``, input ``g_link[3].u_link.psum_valid``, 433) and ``_32938_``
+(``sg13g2_mux2_1``, inputs ``g_link[3].u_link.reg_rdata[7]`` and ``cfg_rdata[7]``, 284). The other ten lie in
+``u_part2`` only, on or beside the SRAM instances ``g_bank[3]`` and ``g_bank[1]`` of the partition (one on the
+partition's buffer ``g_bank[3].u_bank.u_sram/wire9902``), although the four partitions are one GDS cell; the
+same spots in ``u_part0``, ``u_part1`` and ``u_part3`` were not marked. Sign-off's antenna check (OpenROAD's,
+on each level's database) and the kit deck inside sign-off's drc passed at both levels; this probe is not part
+of sign-off or of the project's scripts, and its marks stand open in the README.
 - No further run was made at this commit; the figures come from this one run.
