@@ -194,7 +194,11 @@ It took 1,670 s on one thread and marked 12 gates (24 gate polygons, each in up 
 cumulative metal to gate area without a diode, limit 200). Their worst cumulative ratios: 433, 284, 257, 246,
 237, 232, 210, 208, 207, 206, 204 and 202; six are over 220. Two are top cells in the spine:
 ``fanout12258`` (``sg13g2_buf_1``, input ``g_link[3].u_link.psum_valid``, 433) and ``_32938_``
-(``sg13g2_mux2_1``, inputs ``g_link[3].u_link.reg_rdata[7]`` and ``cfg_rdata[7]``, 284). The other ten lie in
+(``sg13g2_mux2_1``, inputs ``g_link[3].u_link.reg_rdata[7]`` and ``cfg_rdata[7]``, 284). Read from the
+top's final database: the net of ``fanout12258`` has two pins, the partition output ``u_part3/psum_valid`` and
+the buffer's input, and no diode, so this repair buffer stands where the partition-edge diodes, placed before
+the ECO's repair, do not reach; the net ``cfg_rdata[7]`` of ``_32938_`` has its diode
+(``partition_diode_562``), and the probe marks that gate from Metal2 up, where the diode is not yet joined. The other ten lie in
 ``u_part2`` only, on or beside the SRAM instances ``g_bank[3]`` and ``g_bank[1]`` of the partition (one on the
 partition's buffer ``g_bank[3].u_bank.u_sram/wire9902``), although the four partitions are one GDS cell; the
 same spots in ``u_part0``, ``u_part1`` and ``u_part3`` were not marked. Sign-off's antenna check (OpenROAD's,

@@ -78,8 +78,9 @@ Open:
 - A stricter copy of the kit's antenna deck (a diode counts only where it joins the gate's net at the layer
   judged), run once on the signed-off top GDS after the sign-off run, marks 12 gates with cumulative ratios
   from 202 to 433 against 200 (six over 220): two top cells in the spine (`fanout12258`, 433, and `_32938_`,
-  284) and ten spots in `u_part2` only, at its SRAMs `g_bank[3]` and `g_bank[1]`. The cause is not established
-  and nothing was changed; sign-off's antenna check and its kit DRC pass at both levels
+  284) and ten spots in `u_part2` only, at its SRAMs `g_bank[3]` and `g_bank[1]`. The net of `fanout12258`,
+  a repair buffer of the top's ECO on the partition output `u_part3/psum_valid`, has no diode; the other causes
+  are not established, and nothing was changed; sign-off's antenna check and its kit DRC pass at both levels
   (runs/make_signoff_6.rst, section Stricter antenna probe).
 - Not run: the flow's own `make lvs`, which fails as installed; sign-off's lvs check passed at both levels.
 
