@@ -73,8 +73,8 @@ Closed:
 
 Open:
 - Nothing of the sign-off is open: `signoff/pending` is empty.
-- The partition is about 53% and the top about 13% over the plan's cell estimates (the specification's sizes
-  are the plan's estimates, not limits; the partition's outline and utilization meet theirs).
+- The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
+  sizes as estimates; the partition's outline and utilization meet their targets).
 - A stricter copy of the kit's antenna deck (a diode counts only where it joins the gate's net at the layer
   judged), run once on the signed-off top GDS after the sign-off run, marks 12 gates with cumulative ratios
   from 202 to 433 against 200 (six over 220): two top cells in the spine (`fanout12258`, 433, and `_32938_`,
