@@ -138,6 +138,15 @@ $$(call results,$(1))/5_route_eco.done: $$(call results,$(1))/5_3_fillcell.odb $
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_eco,$(level))))
 
+# PARTITION-EDGE DIODES
+# make chofu_dep-edge-diodes lists the partition-edge pins of a top database (EDGE_DIODE_ODB, by default the
+# variant's final one) that have no diode of their own (flow/chofu_dep/edge_diodes.tcl), and fails if there is one.
+EDGE_DIODE_ODB ?= $(call results,chofu_dep)/6_final.odb
+
+.PHONY: chofu_dep-edge-diodes
+chofu_dep-edge-diodes:
+	EDGE_DIODE_ODB=$(EDGE_DIODE_ODB) openroad -no_init -exit $(CURDIR)/flow/chofu_dep/edge_diode_check.tcl
+
 # SPARE-CELL ECO ON THE ROUTED DATABASE
 # make chofu_dep-eco-spare FLOW_VARIANT=NEW ECO_BASE=OLD copies variant OLD's results, logs, reports and objects
 # with their dates, so that nothing before the route runs again, puts spare buffers in front of weak drivers

@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# The partition outline, fixed with the RTL at 56% utilization: 1618.56 x 1179.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 1908865

@@ -128,6 +128,9 @@ export ECO_GRT_ANTENNA_MARGIN = 30
 # thread), for wires that the ECO then removed.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_SPARE_TCL = $(TOP_FLOW)/spare_coverage.tcl
+# Every partition-edge pin that the ECO's repairs leave without a diode gets one after the last repair, and the
+# ECO and the spare-cell ECO stop if one is left without (the sixth rebuild's ECO left 11).
+export ECO_EDGE_DIODES_TCL = $(TOP_FLOW)/edge_diodes.tcl
 
 # METAL FILL
 # The kit's rules on every metal up to TopMetal2. Active and poly fill are not part of the flow.
