@@ -5,6 +5,7 @@ CHECK_OUT := build/signoff-ci
 
 include flow/flow.mk
 include scripts/signoff/project.mk
+include flow/handoff.mk
 
 .PHONY: all ci model-test cases cases-check bench-check mutants-check early-check partition-ci signoff
 
@@ -27,7 +28,7 @@ cases-check:
 
 bench-check:
 	$(SIGNOFF) run signoff/dep_partition.toml --only lock,design,bench -j $(NUM_CORES) --out $(CHECK_OUT)/dep_partition
-	$(SIGNOFF) run signoff/chofu_dep.toml --only lock,design,bench -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep
+	$(SIGNOFF) run signoff/chofu_dep.toml --only lock,design,bench,coverage -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep
 
 mutants-check:
 	$(SIGNOFF) run signoff/chofu_dep.toml --only mutants -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep.mutants
@@ -45,11 +46,13 @@ early-check: partition-ci
 
 # FULL SIGN-OFF
 # Every level from a clean checkout to GDS, the partition's ECO and its views for the top, the top's ECOs, both
-# sign-off runs and the project's own scripts, as the pipeline of scripts/signoff/levels.sh (its logs in
-# build/make_signoff). It took 4 h 8 min in the sixth rebuild, so it runs outside CI; misses stand in signoff/pending.
+# sign-off runs, the project's own scripts and the hand-off views, as the pipeline of scripts/signoff/levels.sh
+# (its logs in build/make_signoff). It took 4 h 8 min in the sixth rebuild, without the hand-off views, so it runs
+# outside CI; misses stand in signoff/pending.
 # Thread counts are pinned in the script, not taken from NUM_CORES. RECORD=1 writes each sign-off run's figures to
-# runs/signoff.csv.
+# runs/signoff.csv, and RELEASE=1 runs both sign-off runs with the release bars. The hand-off views follow.
 RECORD ?=
+RELEASE ?=
 
 signoff:
-	RECORD=$(RECORD) scripts/signoff/levels.sh
+	RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff/levels.sh

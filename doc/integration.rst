@@ -2,97 +2,398 @@
 Chofu-DEP integration notes
 ===========================
 
-Chofu-DEP is delivered as one hardened block, ``chofu_dep``, with its four
-partitions already placed inside it. These notes list what the chip around
-it must provide and what software must do. Ports, registers and their timing
-are in the Chofu-DEP ports and registers document, and the reasons behind
-the rules below are in the Chofu-DEP specification.
+Chofu-DEP is handed to the chip as one hardened block, ``chofu_dep``. It
+contains the four partitions ``u_part0`` to ``u_part3`` (one hardened
+``dep_partition`` placed four times), the top's logic and six SRAMs, and
+the partitions hold the other sixteen SRAMs. The ports and registers are
+given in the Chofu-DEP ports and registers document, and the reasons behind
+the rules below in the Chofu-DEP specification.
 
-Placement and pins
-==================
+Positions, sides and layers in these notes were read from the final database
+of the sixth rebuild (top variant ``spare``, partition ``base``), the latest
+full build. The release build has not run yet, so each figure here names
+the run that made it, and positions may move if the outline changes.
 
-- The event stream, AXI4-Lite, clocks, resets and test ports are on the west
-  edge, the image stream on the east edge. The coincidence processor may sit
-  across the die, which the 5.6 ns event budget allows for.
-- The outline follows from the partition outline and the spine
-  (specification, section Floorplan). The top placed so far measures
-  3,448.80 x 3,110.94 um (run record Top-level placement), built around a
-  taller partition of an earlier netlist. The die will shrink with the 5-tap
-  partition outline, and the final figure comes with the hand-off LEF.
-- Signals use Metal1 to Metal5 inside the block. TopMetal1 and TopMetal2 carry
-  the block's grid, so chip routing over the block must stay off them.
+Outline
+=======
+
+The outline is a rectangle of 3,448.80 x 2,967.30 um (10.23 mm2) in the
+sixth rebuild, with its origin at (0, 0). It is 7,185 sites wide (0.48 um
+each) and 785 rows high (3.78 um each), and the core keeps 10 sites at the
+west and east edges and one row at the north and south edges. The views
+describe the block in R0. The repository does not state whether the chip may
+place it in another orientation, nor a keep-out between the block and its
+neighbours.
+
+Partitions 0 and 1 lie in the north half (R0), partitions 2 and 3 in the
+south half (MX), each 1,618.56 x 1,179.36 um. The spine between the two rows
+runs from y = 1,220.94 to 1,746.36 um, and all signal pins of the block lie
+within its height.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/LEVEL/`` (``chofu_dep`` and ``dep_partition``). It needs
+the sign-off runs of the same databases, because the SPEF files are sign-off's
+extraction. The top is the variant that ``make signoff`` signs off. The
+chip needs the top's views. The partition's views are needed only to look
+inside the block, for example for a gate-level simulation or a flat timing
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - contents
+   * - ``chofu_dep.gds``
+     - Final layout with Activ and metal fill. It holds the partition layout
+       (one cell, placed four times), the kit's SRAM layouts and the top's
+       fill cell.
+   * - ``chofu_dep.lef``
+     - Abstract: outline, signal pins, supply pins and obstructions. Each rail
+       has six TopMetal2 pin rectangles, at the taps given under Power.
+   * - ``chofu_dep_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models in functional mode, each corner written in a session of
+       its own, with libraries named ``chofu_dep_slow`` and so on. They are
+       written without the clock ports' driving cells and with zero source
+       latency, from the flow's final extraction.
+   * - ``chofu_dep.v``, ``chofu_dep_pg.v``
+     - Final netlist without and with supply pins. The partitions appear as
+       instances of ``dep_partition``, whose netlist is among the partition's
+       views.
+   * - ``chofu_dep_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Sign-off's extraction of the final layout at its corners: slow
+       1.08 V 125 C, typ 1.20 V 25 C, fast 1.32 V -40 C.
+   * - ``chofu_dep_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - Each mode's constraints, written out whole by OpenSTA on the final
+       layout, so that each file stands alone. The port budgets name the
+       clock pin of their reference register with ``-reference_pin``.
+   * - ``MANIFEST``
+     - Size and SHA-256 of each file. The target fails on a missing or
+       empty view.
+
+The Liberty corners are those of the SPEF files. The kit's fast SRAM views
+are characterised at -55 C only, so the fast Liberty view combines standard
+cells at -40 C with SRAMs at -55 C.
+
+Signal pins
+===========
+
+There are 262 signal pins, 227 on the west edge and 35 on the east edge.
+Each is a 0.8 x 0.2 um rectangle at the die edge (x from 0 to 0.8 um on the
+west, from 3,448.0 to 3,448.8 um on the east). Pins alternate between Metal3
+and Metal5 from south to north, starting with Metal3 on each edge, so the
+west edge has 114 on Metal3 and 113 on Metal5 and the east edge 18 and 17.
+The west pins stand 2.10 um apart and the east pins 13.86 um apart. Values of
+y below are pin centres in um.
+
+=====================  ====  =====  =====================  ==========================================
+group                  side  pins   y, first to last       order from south to north
+=====================  ====  =====  =====================  ==========================================
+test                   west  42     1,246.56 to 1,332.66   ``test_mode``, ``scan_en``,
+                                                           ``scan_in[0]`` to ``[19]``,
+                                                           ``scan_out[0]`` to ``[19]``
+clocks and resets      west  4      1,334.76 to 1,341.06   ``clk``, ``rst_n``, ``evt_clk``,
+                                                           ``evt_rst_n``
+event stream           west  66     1,343.16 to 1,479.66   ``evt_tvalid``, ``evt_tready``,
+                                                           ``evt_tdata[0]`` to ``[63]``
+AXI4-Lite              west  115    1,481.76 to 1,721.16   ``axil_aclk``, then the AW, W, B, AR and R
+                                                           channels, each in name order
+image stream           east  35     1,248.24 to 1,719.48   ``img_tvalid``, ``img_tready``,
+                                                           ``img_tdata[0]`` to ``[31]``, ``img_tlast``
+=====================  ====  =====  =====================  ==========================================
+
+The pins that carry clocks, resets and test controls are:
+
+=============  ====  ======  ========
+pin            side  layer   y (um)
+=============  ====  ======  ========
+``test_mode``  west  Metal3  1,246.56
+``scan_en``    west  Metal5  1,248.66
+``clk``        west  Metal3  1,334.76
+``rst_n``      west  Metal5  1,336.86
+``evt_clk``    west  Metal3  1,338.96
+``evt_rst_n``  west  Metal5  1,341.06
+``axil_aclk``  west  Metal3  1,481.76
+=============  ====  ======  ========
+
+The layers and positions of the other pins are in the LEF abstract.
+
+Layers over the block
+=====================
+
+The block uses every metal layer of the kit over its whole outline, so chip
+routing must not cross it. The abstract obstructs each layer that carries
+shapes over the block's area.
+
+==========================  ===================================================================
+layer                       use inside the outline
+==========================  ===================================================================
+Metal1                      cell wiring and the 0.44 um followpin rails
+Metal2 to Metal5            signal routing, and the pins on Metal3 and Metal5. Over the
+                            spine SRAMs, Metal5 also carries supply stripes (2 um every
+                            30 um).
+TopMetal1                   north-south supply straps, 10 um wide and 15 um apart on a 50 um
+                            pitch, in the spine, the gap between partitions and the west and
+                            east margins. Over the partitions, their straps of 5.5 um every
+                            25 um per rail are the partitions' supply pins.
+TopMetal2                   east-west supply straps over the whole die, 10 um wide and 15 um
+                            apart, on a 50 um pitch per rail, and the supply taps
+Activ and all metals        fill (see Antennas and fill)
+==========================  ===================================================================
 
 Power
 =====
 
-- Each rail (VDD and VSS) enters at six TopMetal2 pins, three on its
-  northernmost TopMetal2 strap over the partitions and three on its
-  southernmost, at one sixth, one half and five sixths of the block's width.
-  The pins are inside the outline, not at its edge, and all six must be
-  connected.
-- The block's static drop is budgeted at 1.6% at its measured
-  backprojection power, 1.0% in the top level and 0.6% in the partitions,
-  which is the 2% limit at 1.25 times that power. The first estimates on the
-  placed levels are in the specification, section IR budget, and the final
-  analysis has not run yet. The chip grid's own drop up to the pins is not
-  part of that figure.
+Each rail enters at six TopMetal2 taps, three near the north edge and three
+near the south edge, at one sixth, one half and five sixths of the die
+width. The taps stand on the outermost TopMetal2 straps that cross the
+partitions, inside the outline. Each tap is 20 um long along its strap and
+as wide as the strap (10 um). They are the ideal sources of sign-off's
+static IR analysis, which therefore assumes that the chip's grid feeds all
+twelve.
 
-Clocks and resets
+======  =====  ==========================  ==================================
+rail    edge   tap y span (um)             tap x centres (um), each +/- 10 um
+======  =====  ==========================  ==================================
+VSS     north  2,906.28 to 2,916.28        574.80, 1,724.40, 2,874.00
+VDD     north  2,881.28 to 2,891.28        574.80, 1,724.40, 2,874.00
+VDD     south  81.28 to 91.28              574.80, 1,724.40, 2,874.00
+VSS     south  56.28 to 66.28              574.80, 1,724.40, 2,874.00
+======  =====  ==========================  ==================================
+
+Note that TopMetal2 is the top metal of the kit, and that straps of the
+block's grid lie between each tap and the nearer die edge, at least one
+of them of the other rail. The margin straps are VSS at y = 6.28 to 16.28 um
+and VDD at 31.28 to 41.28 um in the south, and VDD at 2,931.28 to 2,941.28 um
+and VSS at 2,956.28 to 2,966.28 um in the north. VSS straps run from x = 6.90
+to 3,416.90 um and VDD straps from 31.90 to 3,441.90 um. The repository does
+not state how the chip's grid reaches the taps.
+
+The specification's limit is a static drop of 2% per rail at 1.25 times the
+power of the backprojection pass, which is 1.6% at the measured power. The
+block shares it out as 1.0% to the top and 0.6% to the partition (the
+Chofu-DEP specification, section IR budget). In the sixth rebuild the top
+read 0.573% (VSS) and 0.386% (VDD) and the partition 0.078%, 0.651% together.
+The power was 163.60 mW for the whole block, with each partition counted at
+the 35.83 mW of the partition's sign-off run. The drop in the chip's grid up to the
+taps is not part of these figures, and its share of the 2% is not stated.
+
+Clocks
+======
+
+==============  =============================  ==========  =====  ==========================================
+clock           source                         func, bist  shift  notes
+==============  =============================  ==========  =====  ==========================================
+``clk``         port ``clk``                   10 ns       40 ns  core clock
+``cfg_clk``     clock gate ``u_cfg_gate``      20 ns       40 ns  every second ``clk`` pulse, high for 5 ns,
+                                                                  and every pulse in test mode
+``axil_aclk``   output port                    20 ns       40 ns  ``cfg_clk`` forwarded by a drive-8 buffer
+                                                                  beside the pin, clock of the AXI4-Lite
+                                                                  master
+``evt_clk``     port ``evt_clk``               12.5 ns     40 ns  asynchronous to ``clk``
+==============  =============================  ==========  =====  ==========================================
+
+All clocks have 0.3 ns of setup and 50 ps of hold uncertainty, with 5%
+derates on cell and net delays. ``evt_clk`` meets the ``clk`` domains only in
+the event FIFO and its synchronizers, so the chip needs no phase relation
+between the two. The AXI4-Lite master must run on ``axil_aclk``, which stops
+low while ``rst_n`` is asserted. Note that its duty cycle is 25% in
+functional operation.
+
+Sign-off's clock check of the sixth rebuild read these mean clock arrivals
+at the port registers, after the edge at the clock port:
+
+=============  ===============  ========  ========  ========
+clock          port registers   slow      typ       fast
+=============  ===============  ========  ========  ========
+``clk``        62               4.409 ns  2.812 ns  1.958 ns
+``cfg_clk``    105              4.143 ns  2.631 ns  1.802 ns
+``evt_clk``    507              1.109 ns  0.707 ns  0.480 ns
+=============  ===============  ========  ========  ========
+
+Each port register stood within 0.101 ns of its mean, inside sign-off's
+limit. The Liberty views carry the insertion delay in their arcs.
+
+Drivers and loads
+-----------------
+
+Sign-off and the flow assume the following at the ports:
+
+=========================  ==========================================================
+ports                      assumed
+=========================  ==========================================================
+``clk``, ``evt_clk``       driven by an ``sg13g2_buf_8`` of the chip's clock tree
+every other input          driven by an ``sg13g2_buf_4`` at the neighbouring block's edge
+every output               10 fF, one ``sg13g2_buf_4`` input (3.5 fF) over a short wire
+=========================  ==========================================================
+
+Inside the block, the ECO puts an ``sg13g2_buf_2`` between each signal port
+other than the clock ports and its logic, unless the port already meets a
+single buffer or delay cell.
+
+Port budgets
+============
+
+The budgets are the specification's limits, written as external delays. An
+input budget is the time the chip may use from the clock to the port, and an
+output budget the time it needs after the port. They count from the mean
+clock arrival at the block's port registers, and for AXI4-Lite from the
+``axil_aclk`` pin. The minimum delay is 0 ns for all ports in all modes.
+The budgets hold only if the chip clocks the neighbouring logic in step with
+the block's port registers (see Clocks), whose reference pin each hand-off
+SDC names.
+
+====================================================  =============  ==========  =========
+ports                                                 clock          func, bist  shift
+====================================================  =============  ==========  =========
+``evt_tvalid``, ``evt_tdata`` (in)                    ``evt_clk``    5.6 ns      5.6 ns
+``evt_tready`` (out)                                  ``evt_clk``    5.6 ns      5.6 ns
+``img_tready`` (in)                                   ``clk``        4.0 ns      4.0 ns
+``img_tvalid``, ``img_tdata``, ``img_tlast`` (out)    ``clk``        4.0 ns      4.0 ns
+``axil_*`` inputs and outputs                         ``axil_aclk``  10 ns       10 ns
+``scan_in[18:0]``, ``scan_out[18:0]``                 ``clk``        2.0 ns      10 ns
+``scan_in[19]``, ``scan_out[19]``                     ``evt_clk``    2.0 ns      10 ns
+``rst_n``, ``evt_rst_n``                              see Resets     10 ns max   held at 1
+``scan_en``, ``test_mode``                            none           held at 0   held at 1
+====================================================  =============  ==========  =========
+
+In the shift mode the functional interfaces keep their functional budgets
+while all clocks run at 40 ns. The scan ports carry nothing in func and
+bist, and their 2 ns keeps the chain ends timed. The resets are bounded to
+10 ns from the port with no hold check, because they assert asynchronously
+and are released through synchronizers.
+
+Resets
+======
+
+=============  ===============================================  ===========================
+reset          clears                                           released through
+=============  ===============================================  ===========================
+``rst_n``      the ``clk`` and ``cfg_clk`` domains, AXI4-Lite,  two-flop synchronizer on
+               the partitions and the event FIFO                ``clk``
+``evt_rst_n``  the ``evt_clk`` domain and the event FIFO        two-flop synchronizer on
+                                                                ``evt_clk``
+=============  ===============================================  ===========================
+
+Both resets are active low and assert asynchronously. Each must be held low
+for at least 32 cycles of the slower of ``clk`` and ``evt_clk`` (400 ns),
+with both clocks running. The specification gives the outcome of each reset
+alone and of both together, so no order between them is required (the
+Chofu-DEP specification, section Resets). A power-up sequence beyond these
+rules is not stated.
+
+- A reset of either domain drops the events held in the event FIFO, without
+  counting them.
+- An AXI4-Lite transaction in progress at ``rst_n`` is lost without a
+  response, and ``axil_aclk`` stays low until the synchronized release.
+- After ``rst_n`` each partition clears its banks, and ``ctl_idle`` rises
+  1,025 cycles after the release. The crystal tables are invalid, and
+  ``evt_tready`` stays 0 until software has written all 512 CRYSTAL entries
+  and set ``CTRL.tables_loaded``.
+- In test mode the reset synchronizers are bypassed, so the reset pins reach
+  every flop directly.
+
+Scan and BIST
+=============
+
+The block has 20 scan chains. The RTL drives ``scan_out`` to 0, and the
+chains are stitched by the flow, so only the netlists shift. In the shift
+mode ``scan_en`` and ``test_mode`` are 1, both resets are held at 1 and
+all clocks run at 40 ns (25 MHz). The functional clock gates
+(``sg13g2_slgcp_1``) take their test enable from ``scan_en``, and
+``u_cfg_gate`` passes every ``clk`` pulse when ``test_mode`` is 1.
+
+==========================  ===============================  ===========  ==============================
+``scan_in``, ``scan_out``   chains                           clock        flops a chain (sixth rebuild)
+==========================  ===============================  ===========  ==============================
+``[4p+3:4p]``               the four chains of partition p   ``clk``      642 or 643
+``[18:16]``                 three chains of the top          ``clk``      929, 930, 930
+``[19]``                    one chain of the top             ``evt_clk``  527
+==========================  ===============================  ===========  ==============================
+
+The scan shift simulation through all 20 chains passed on the final
+netlists of the sixth rebuild. The repository holds no capture-mode
+constraints, no ATPG patterns and no fault coverage figure.
+
+Memory BIST has no pins. Software starts it with
+``CTRL.bist_start`` over AXI4-Lite and polls ``STATUS.bist_done``, and
+BIST_FAIL gives one sticky flag for each of the 20 SRAMs (the Chofu-DEP ports
+and registers document, section Register map). It runs one March C- on all
+SRAMs at once in the bist mode, at the functional clocks with ``scan_en`` and
+``test_mode`` at 0. A run drains the design first, holds ``evt_tready`` at 0
+and takes 10,240 cycles of march plus the drain and a few guard cycles. It
+leaves all SRAMs at zero, so the crystal tables must be loaded again. The
+BIST simulation on the final netlists passed in the sixth rebuild.
+
+Antennas and fill
 =================
 
-- ``clk`` is the 100 MHz core clock and ``evt_clk`` the 80 MHz event clock.
-  They are asynchronous and need no phase relation.
-- The AXI4-Lite master must run on ``axil_aclk``, which the block drives at
-  50 MHz from ``clk``. It stops low while ``rst_n`` is asserted and for two
-  ``clk`` cycles after the release, then runs.
-- ``rst_n`` and ``evt_rst_n`` may be asserted and released in any order, and
-  each must stay low for at least 400 ns with both clocks running.
-- ``rst_n`` loses any AXI4-Lite transaction in progress without a response.
-  The master should be reset with ``rst_n``, or have nothing outstanding when
-  it is asserted.
-- A reset of either domain drops the events held in the event FIFO.
+The partition's abstract carries no antenna values, so the router's check at
+the top cannot judge the nets at the partition edges. Before global routing
+the top therefore places an ``sg13g2_antennanp`` diode beside each partition
+input pin, and one beside each gate that a partition output drives. A later
+repair can put a buffer on such a net and leave the side that the partition
+drives without a diode. The top's ECO therefore gives every partition-edge
+pin its own diode after its last repair, and the ECO and the spare-cell ECO
+stop if a pin is left without one. This step was added after the sixth
+rebuild. In that rebuild's final database, ``make chofu_dep-edge-diodes``
+lists 11 partition-edge pins left without a diode, among them the
+repair buffer ``fanout12258`` on ``u_part3/psum_valid``.
 
-Software
-========
+Sign-off's antenna check and the kit's DRC deck passed at both levels in the
+sixth rebuild. A stricter copy of the kit's antenna deck, which credits a
+diode only where it joins the gate's net at the layer judged, was run once
+on the top's GDS after that run. It marks 12 gates with cumulative ratios
+from 202 to 433 against 200, two in the spine (``fanout12258`` the worst) and
+ten in ``u_part2`` at its banks 1 and 3. Apart from ``fanout12258``, their
+cause has not been established (the run record Sixth rebuild, section
+Stricter antenna probe).
 
-After ``rst_n``, and again after a BIST run, the block takes no events until
-software has loaded it:
+The hand-off LEF is written by the same command as the partition's abstract
+and carries no antenna values either. The repository does not state the gate
+area behind each port, so the chip's antenna check must judge its wires into
+the block on the merged GDS.
 
-1. Write VIEW_ROT, VIEW_WEIGHT and KERNEL for the 16 views and TOF_SCALE.
-   These keep their values through BIST but not through ``rst_n``.
-2. Write all 512 CRYSTAL entries. Each write fills both table copies.
-3. Set ``CTRL.tables_loaded``. ``evt_tready`` rises and events are taken.
+The fill is drawn as follows:
 
-A frame ends with a marker word on the event stream. The image then follows
-on the image stream, 4,096 pixels ending with ``img_tlast``, and FRAME_COUNT
-increments when the pass is complete.
+- The fill step adds Activ and Metal1 to Metal5 fill to each level's GDS, in
+  a separate cell, keeping to the kit's fill spacings. It puts none inside
+  the SRAMs, nor at the top inside the partitions, which carry their fill.
+  This fill is in the GDS alone.
+- The flow's density fill stands in the final database and in the GDS,
+  up to TopMetal2 at the top and up to TopMetal1 in the partitions.
+- No GatPoly fill is drawn. The top's sign-off DRC passed all density rules
+  with the fill in the sixth rebuild.
+- The fill floats, so it changes no static IR drop. The
+  repository does not state whether chip-level fill may be added over the
+  outline.
 
-For a memory test, write ``CTRL.bist_start``, poll STATUS until ``bist_done``
-is 1, and read BIST_FAIL. The run waits for a frame pass in progress, drops
-the events still queued, and leaves every memory at zero, so the tables must
-be loaded again.
+Estimates and what was not run
+==============================
 
-Traffic
-=======
-
-- The block takes one event per ``clk`` cycle as long as no partition
-  receives more than ``n / 2 + 8`` of any ``n`` consecutive events
-  (specification, section Credit link). At 80 MHz the input then never
-  waits during deposition.
-- From the marker to the end of the bank clear, about 25,700 ``clk`` cycles
-  (specification, section Cycle budgets), the block takes no events once its
-  16-entry input FIFO is full. The coincidence processor must hold its
-  events for that time or accept the back-pressure.
-- The image sink may be slow. A slow sink delays the next frame's
-  backprojection, never its deposition or convolution.
-
-Test
-====
-
-- Scan shift runs at 25 MHz on every clock with ``scan_en`` and
-  ``test_mode`` at 1. There are 20 chains, and chain 19 is clocked by
-  ``evt_clk``.
-- In test mode the reset synchronizers are bypassed, so the reset pins reach
-  every flop directly, and ``axil_aclk`` follows every ``clk`` pulse.
-- Memory BIST runs at the functional clocks with ``test_mode`` at 0, started
-  over AXI4-Lite.
+- The figures here are from the sixth rebuild. The release build, the
+  partition-edge diode step in a full build and ``make handoff`` on a full
+  build have not run yet.
+- Sign-off timed the top at the slow, typical and fast corners with 5% OCV,
+  on the partitions' Liberty views. The sixth rebuild read setup +0.439 ns
+  and hold +0.035 ns there. The project's flat timing of both levels, at slow
+  and fast only, read hold +0.012 ns at its worst.
+- The parasitics come from one extraction with the kit's nominal OpenRCX
+  rules. The slow and fast SPEF scale its wire capacitance by 1.12 and 0.88,
+  and its resistance is the same at all corners. The Liberty views come from
+  the flow's final extraction, not from sign-off's, and model only the
+  functional mode.
+- Neither extraction sees the fill that is in the GDS alone.
+- Power is sign-off's figure at the slow corner over the backprojection
+  window of the testbench's workload run. Sign-off notes that this activity
+  comes from a run without cell delays, so glitch power is left out.
+- IR drop is static only, with ideal sources at the twelve taps. No dynamic
+  drop or electromigration analysis was run.
+- Sign-off's DRC and LVS passed at both levels. Its report notes that at the
+  top they treat the partitions and the SRAMs as black boxes, the partition
+  being checked in its sign-off run and the SRAMs being the kit's. The flow's own
+  ``make lvs`` was not used, because it fails as installed.
+- No silicon exists.

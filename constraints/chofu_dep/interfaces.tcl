@@ -4,7 +4,11 @@ source /opt/signoff/sdc.tcl
 # Every input is driven by a drive-4 buffer at the neighbouring block's edge, and every output drives one such
 # buffer's input (3.5 fF) over a short wire, 10 fF in all. The clock ports come from drive-8 clock buffers.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk evt_clk}]
+# The timing views for hand-off leave the clock ports' driving cells out, since write_timing_model counts a clock
+# port's driving cell into every arc (views.sdc sets timing_views).
+if { ![info exists timing_views] } {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk evt_clk}]
+}
 set_load 0.010 [all_outputs]
 
 # EVENT STREAM

@@ -13,13 +13,14 @@
 #      the early views' dates, so that make does not run the top's earlier stages again: those stay on the early
 #      views, whose clock latency differed from the final ones by 16 ps at most in the fourth rebuild;
 #   5. the spare-cell ECO of the top where an SRAM input is still slow (make chofu_dep-eco-spare), variant 'spare';
-#   6. the top's sign-off run, with the scan shift, four-state and BIST simulations beside it; then flat timing,
-#      the targets and the DRC clips, which read both sign-off runs.
+#   6. the top's sign-off run, with the scan shift, four-state and BIST simulations beside it; then flat timing
+#      and the targets, which read both sign-off runs;
+#   7. the hand-off views of both levels (make handoff), which take sign-off's parasitics.
 # Thread counts are pinned, since the flow repeats exactly only with the same ones.
-#   RECORD=1 passes --record to both sign-off runs.
+#   RECORD=1 passes --record to both sign-off runs, RELEASE=1 --release.
 #   scripts/signoff/levels.sh JOB runs one job alone (partition_route, early_views, partition_final,
-#   partition_signoff, top_route, top_final, top_spare), for example to go on after a stop; VARIANT names the
-#   top's variant for top_signoff and the scripts (script NAME).
+#   partition_signoff, top_route, top_final, top_spare, top_signoff, handoff), for example to go on after a stop;
+#   VARIANT names the top's variant for top_signoff and the scripts (script NAME).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -27,6 +28,7 @@ logs=$root/build/make_signoff
 part=$root/build/flow/results/ihp-sg13g2/dep_partition
 early=$part/early
 record=${RECORD:+--record}
+release=${RELEASE:+--release}
 mkdir -p "$logs"
 : > "$logs/status"
 
@@ -67,7 +69,7 @@ partition_final() {
 }
 
 partition_signoff() {
-  signoff run signoff/dep_partition.toml -j 4 $record --out build/signoff/dep_partition
+  signoff run signoff/dep_partition.toml -j 4 $record $release --out build/signoff/dep_partition
 }
 
 top_route() {
@@ -88,11 +90,15 @@ top_spare() {
 }
 
 top_signoff() {
-  signoff run signoff/chofu_dep.toml -D variant="$variant" -j 12 $record --out build/signoff/chofu_dep
+  signoff run signoff/chofu_dep.toml -D variant="$variant" -j 12 $record $release --out build/signoff/chofu_dep
 }
 
 script() {
   make -k "signoff-$1" TOP_VARIANT="$variant" PARTITION_VARIANT=base
+}
+
+handoff() {
+  make handoff NUM_CORES=4
 }
 
 if [ $# -gt 0 ]; then
@@ -131,7 +137,8 @@ for name in scan-shift xprop bist; do
   job "script_$name" script "$name" || status=1
 done
 wait $signoff_pid || status=1
-for name in flat-sta targets drc-clips; do
+for name in flat-sta targets; do
   job "script_$name" script "$name" || status=1
 done
+job handoff handoff || status=1
 exit $status

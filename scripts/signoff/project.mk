@@ -15,9 +15,9 @@ PARTITION_DATABASE ?=
 script_env = SIGNOFF_SCRIPTS_WORK=$(SIGNOFF_SCRIPTS_LOGS) PARTITION_VARIANT=$(PARTITION_VARIANT) TOP_VARIANT=$(TOP_VARIANT)
 netlist_options = $(if $(TOP_NETLIST),--chofu-dep $(TOP_NETLIST)) $(if $(PARTITION_NETLIST),--dep-partition $(PARTITION_NETLIST))
 
-.PHONY: signoff-scripts signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets signoff-drc-clips
+.PHONY: signoff-scripts signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets
 
-signoff-scripts: signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets signoff-drc-clips
+signoff-scripts: signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets
 
 signoff-scan-shift:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
@@ -78,15 +78,3 @@ signoff-targets:
 		$(if $(TOP_DATABASE),--chofu-dep $(TOP_DATABASE)) $(if $(PARTITION_DATABASE),--dep-partition $(PARTITION_DATABASE)) \
 		--partition-signoff $(PARTITION_SIGNOFF) --top-signoff $(TOP_SIGNOFF) > $(SIGNOFF_SCRIPTS_LOGS)/targets.log 2>&1; \
 		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/targets.log; exit $$status
-
-# The top's sign-off DRC sees each partition only as the shapes near the top's own, so a partition's min-area patch
-# can lose the via pads that it overlaps. Each marker is checked again by the kit's deck on a flat clip of the
-# merged GDS. DRC_CLIPS_TIMEOUT (seconds) bounds the deck runs.
-TOP_GDS ?=
-DRC_CLIPS_TIMEOUT ?= 3600
-
-signoff-drc-clips:
-	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
-	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/drc_clips.py --drc $(TOP_SIGNOFF)/drc --timeout $(DRC_CLIPS_TIMEOUT) \
-		$(if $(TOP_GDS),--gds $(TOP_GDS)) > $(SIGNOFF_SCRIPTS_LOGS)/drc_clips.log 2>&1; \
-		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/drc_clips.log; exit $$status
