@@ -50,7 +50,8 @@ early-check: partition-ci
 # (its logs in build/make_signoff). It took 4 h 8 min in the sixth rebuild, without the hand-off views, so it runs
 # outside CI; misses stand in signoff/pending.
 # Thread counts are pinned in the script, not taken from NUM_CORES. RECORD=1 writes each sign-off run's figures to
-# runs/signoff.csv, and RELEASE=1 runs both sign-off runs with the release bars. The hand-off views follow.
+# runs/signoff.csv, and RELEASE=1 runs both sign-off runs with the release bars, where their figures are compared
+# with runs/signoff.csv and not recorded. The hand-off views follow.
 RECORD ?=
 RELEASE ?=
 

@@ -338,19 +338,12 @@ input pin, and one beside each gate that a partition output drives. A later
 repair can put a buffer on such a net and leave the side that the partition
 drives without a diode. The top's ECO therefore gives every partition-edge
 pin its own diode after its last repair, and the ECO and the spare-cell ECO
-stop if a pin is left without one. This step was added after the sixth
-rebuild. In that rebuild's final database, ``make chofu_dep-edge-diodes``
-lists 11 partition-edge pins left without a diode, among them the
-repair buffer ``fanout12258`` on ``u_part3/psum_valid``.
-
-Sign-off's antenna check and the kit's DRC deck passed at both levels in the
-sixth rebuild. A stricter copy of the kit's antenna deck, which credits a
-diode only where it joins the gate's net at the layer judged, was run once
-on the top's GDS after that run. It marks 12 gates with cumulative ratios
-from 202 to 433 against 200, two in the spine (``fanout12258`` the worst) and
-ten in ``u_part2`` at its banks 1 and 3. Apart from ``fanout12258``, their
-cause has not been established (the run record Sixth rebuild, section
-Stricter antenna probe).
+stop if a pin is left without one. In the sixth rebuild, built before this
+step existed, ``make chofu_dep-edge-diodes`` lists 11 partition-edge pins
+without a diode of their own, among them the repair buffer ``fanout12258``
+on ``u_part3/psum_valid``. In the run that rebuilt the top from its ECO with
+the step (run record Partition-edge diodes), the ECO placed 11 diodes and
+the check lists none of the 616 pins in the final database.
 
 The hand-off LEF is written by the same command as the partition's abstract
 and carries no antenna values either. The repository does not state the gate
@@ -374,9 +367,9 @@ The fill is drawn as follows:
 Estimates and what was not run
 ==============================
 
-- The figures here are from the sixth rebuild. The release build, the
-  partition-edge diode step in a full build and ``make handoff`` on a full
-  build have not run yet.
+- The figures here are from the sixth rebuild unless they name the run
+  Partition-edge diodes, which rebuilt the top from its ECO on the sixth
+  rebuild's routed database. The release build has not run yet.
 - Sign-off timed the top at the slow, typical and fast corners with 5% OCV,
   on the partitions' Liberty views. The sixth rebuild read setup +0.439 ns
   and hold +0.035 ns there. The project's flat timing of both levels, at slow

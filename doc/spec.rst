@@ -708,13 +708,15 @@ together, so with a partition of height ``H``::
     width  = 2 x 1,618.56 + 39.84 + 171.84 = 3,448.80 um
     height = 2 x H + 525.42 + 2 x 41.58
 
-The placed top (run record Top-level placement) was built around the
-partition of an earlier 7-tap netlist, 1,251.18 um high, and has a die of
-3,448.80 x 3,110.94 um, a spine of 525.42 um and a gap of 39.84 um. The
-die will shrink with the 5-tap partition outline. With ``H`` = 1,179.36 um
-the same construction gives 3,448.80 x 2,967.30 um, about 10.2 mm2, which
-has not been run yet. The top's own logic synthesizes to 16,933 cells against
-an estimate of 15,000 (run record Trial synthesis and the kernel length).
+The first placed top (run record Top-level placement) was built around the
+partition of an earlier 7-tap netlist, 1,251.18 um high, and had a die of
+3,448.80 x 3,110.94 um. With the 5-tap outline, ``H`` = 1,179.36 um, the
+same construction gives 3,448.80 x 2,967.30 um (10.23 mm2), with a spine of
+525.42 um and a gap of 39.84 um. Every routed top was built at that size,
+from the run record First clock-tree and routing attempts to the run record
+Sixth rebuild. The top's own logic synthesizes to 16,933 cells
+against an estimate of 15,000 (run record Trial synthesis and the kernel
+length).
 
 Layers and power grid
 ---------------------
@@ -782,8 +784,26 @@ partition  79.5 mW, default activity           0.22%   0.28%   0.6%     Partitio
 top        199 mW, activity 0.1                0.30%   0.25%   1.0%     Top-level placement
 =========  ==================================  ======  ======  =======  ===========================
 
-The sums are 0.52% (VDD) and 0.53% (VSS) against 1.6%. The drop at the final
-layout with the measured backprojection power has not been analysed yet.
+The sums are 0.52% (VDD) and 0.53% (VSS) against 1.6%.
+
+At the final layout sign-off analyses each level with the measured
+backprojection power, after fill. The fill (the flow's density fill in the
+database and the Activ and denser metal fill that the fill step adds to the
+GDS) is joined to no net and floats, so it carries no supply current and
+changes no static drop. The sixth rebuild read:
+
+=========  ==================  ===============================  ===============================  =======
+level      power               VDD                              VSS                              budget
+=========  ==================  ===============================  ===============================  =======
+partition  35.83 mW            0.067% at (1,090.32, 831.09)     0.078% at (1,102.32, 828.21)     0.6%
+top        163.60 mW in all    0.573% at (1,315.92, 1,715.61)   0.386% at (1,315.92, 1,727.07)   1.0%
+=========  ==================  ===============================  ===============================  =======
+
+The partition's worst points lie at the clock buffers of bank 1, and the
+top's at clock delay buffers in the spine (coordinates in um, each level in
+its own frame). Per rail the sums are 0.640% (VDD) and 0.464% (VSS), and the
+sum of the two levels' worst figures, which the project's targets script
+reports, is 0.651%, all against 1.6% (run record Sixth rebuild).
 
 RTL freeze
 ==========

@@ -75,6 +75,14 @@ never in the repository, to show that it fails. The results were read from each 
      - the fourth rebuild's top (``spare1``, where ``spare_32_6`` drives a net after the spare-cell ECO) with
        the input of the free spare ``spare_33_6`` disconnected
      - fails (``not: spare_33_6/A``); the same top unchanged passes with ``spare_32_6`` counted as in use
+   * - ``make chofu_dep-edge-diodes`` (partition-edge pins without a diode of their own)
+     - the sixth rebuild's final top (variant ``spare``), written before the ECO's diode step existed
+     - 11 pins listed, among them ``fanout12258/A`` on ``g_link[3].u_link.psum_valid``; exit 1 (make exits 2).
+       The same build's database before its ECO (``5_route_pre_eco.odb``) passes with 670 pins guarded
+   * - ``scripts/handoff_manifest.py`` (hand-off views)
+     - a hard-linked copy of the top's hand-off folder from the sixth rebuild with ``chofu_dep_typ.spef``
+       removed, ``chofu_dep_bist.sdc`` emptied and the TopMetal2 rectangles of the LEF's ``VDD`` pin deleted
+     - 3 of 13 views fail (missing, empty, no supply pin ``VDD``), no MANIFEST; exit 1
    * - model tests (``make model-test``)
      - 37 broken copies of the model, one fault each
      - every copy fails its target tests; every test fails at least once

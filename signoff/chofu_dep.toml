@@ -1,7 +1,7 @@
 include = "signoff/chofu_dep.limits.toml"
 design = "designs/chofu_dep.json"
 
-# The top carries four hardened partitions and six SRAMs on a die of about 9 mm2, so every tool gets
+# The top carries four hardened partitions and six SRAMs on a die of 10.2 mm2, so every tool gets
 # three times its usual time.
 patience = 3
 

@@ -133,5 +133,6 @@ export ECO_SPARE_TCL = $(TOP_FLOW)/spare_coverage.tcl
 export ECO_EDGE_DIODES_TCL = $(TOP_FLOW)/edge_diodes.tcl
 
 # METAL FILL
-# The kit's rules on every metal up to TopMetal2. Active and poly fill are not part of the flow.
+# The kit's rules on every metal up to TopMetal2. Activ and denser metal fill are added to the GDS after the
+# flow (flow/common/fill_gds.py); no poly fill is drawn.
 export USE_FILL = 1

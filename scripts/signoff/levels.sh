@@ -17,7 +17,8 @@
 #      and the targets, which read both sign-off runs;
 #   7. the hand-off views of both levels (make handoff), which take sign-off's parasitics.
 # Thread counts are pinned, since the flow repeats exactly only with the same ones.
-#   RECORD=1 passes --record to both sign-off runs, RELEASE=1 --release.
+#   RECORD=1 passes --record to both sign-off runs, RELEASE=1 --release (and no --record, which signoff refuses
+#   in a release run: that run's record check compares its figures with runs/signoff.csv).
 #   scripts/signoff/levels.sh JOB runs one job alone (partition_route, early_views, partition_final,
 #   partition_signoff, top_route, top_final, top_spare, top_signoff, handoff), for example to go on after a stop;
 #   VARIANT names the top's variant for top_signoff and the scripts (script NAME).
@@ -29,6 +30,11 @@ part=$root/build/flow/results/ihp-sg13g2/dep_partition
 early=$part/early
 record=${RECORD:+--record}
 release=${RELEASE:+--release}
+# signoff refuses --record with --release: a release run compares its figures with runs/signoff.csv instead.
+if [ -n "$release" ] && [ -n "$record" ]; then
+  echo "RELEASE=1: the sign-off runs compare their figures with runs/signoff.csv and record none"
+  record=
+fi
 mkdir -p "$logs"
 : > "$logs/status"
 
