@@ -243,23 +243,87 @@ Second review
        sends more than half of the events to one partition and checks that
        the input is back-pressured and nothing is lost.
 
+Findings on the signed-off build
+================================
+
+A reading of the sixth rebuild, the first build signed off at both levels,
+found three more faults, in the flow and in the project's checks rather
+than in the plan. Each was fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 27 27
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - test or run
+   * - SB-1
+     - serious
+     - A gate on a spine net had no antenna diode. The partition-edge
+       diodes are placed before global routing, and the top's ECO then
+       repairs slew, setup and hold. A repair buffer put on a net that
+       enters or leaves a partition can take the net's diodes to its own
+       output, which leaves its input, driven by the partition, without
+       one. In the sixth rebuild the ECO's repair buffer ``fanout12258``
+       stood alone on the partition output ``u_part3/psum_valid``, and 11
+       partition-edge pins had no diode of their own. Sign-off's antenna
+       check cannot see this, because the partition's abstract has no
+       antenna values.
+     - The top's ECO gives every partition-edge pin that its last repair
+       left without a diode one of its own, before the last detailed
+       route, and the ECO and the spare-cell ECO stop if a pin is left
+       without (``flow/chofu_dep/edge_diodes.tcl``).
+       ``make chofu_dep-edge-diodes`` lists such pins in any top database.
+     - Run record Partition-edge diodes: the listing reads 11 pins on the
+       sixth rebuild's final top and none before its ECO. Rebuilt from its
+       ECO at commit 726797a, the top's ECO placed 11 diodes, the listing
+       reads none of 616 pins in the final database, and the top's sign-off
+       run ended SIGNOFF PASS (antenna, DRC and LVS included).
+   * - SB-2
+     - minor
+     - The project re-checked what sign-off checks. A stricter copy of the
+       kit's antenna deck had been run once on the signed-off top, and
+       ``make signoff-drc-clips`` checked each marker of sign-off's DRC
+       again on a clip, although sign-off's DRC has passed with no marker
+       since the fourth rebuild. Sign-off is the project's only judge of
+       its own checks.
+     - The deck copy is not run again, and the README states the design
+       fact of SB-1 and its fix in place of its marks. The DRC clips
+       script and its target are taken out of ``make signoff``.
+     - Commit 116754a. In the run record Partition-edge diodes, sign-off's
+       antenna and DRC checks passed at both levels and stand alone.
+   * - SB-3
+     - medium
+     - The requirements run coverage in CI from RTL freeze on, but
+       ``make ci`` ran only the lock, design and bench checks, with the
+       mutants.
+     - The top's CI sign-off run includes ``coverage``, in its own
+       ``--out`` folder.
+     - ``.ci/run`` on a clean clone of commit 60c3d1c, with an empty
+       ``HOME``: coverage passed 3 of 3 items (99.2% of lines, 98.1% of
+       branches), and the whole run took 22 min 23 s on three cores beside
+       a sign-off run.
+
 Status
 ======
 
 All twelve bench runs pass on the RTL at 5 taps in the sign-off bench check
-that CI runs, and the figures quoted in the table are from those runs. The
+that CI runs, and the figures quoted in the tables are from those runs. The
 run record Deposit rate: dispatch gated by idle gives the rates before and
-after the fix that brought them to one event per cycle. The rows covered by
-bench runs and model tests alone are therefore covered on the RTL. The rows
-that also name a gate-level run, a sign-off check on final netlists or IR at
-the final layout stay open until those have run.
+after the fix that brought them to one event per cycle. The rows that also
+name a gate-level run, a sign-off check on final netlists or IR at the final
+layout are covered by the sixth rebuild, in which both levels ended SIGNOFF
+PASS with the gate-level runs, and the project's scan shift, four-state and
+BIST simulations passed on the final netlists.
 
-The mutant check catches 24 of 30 mutants in the general draw, against 85%
-needed, and the survivors are being answered with stronger bench cases (run
-record First mutant runs). A known weakness of that check is Verilator's
-handling of a wide variable-base part-select as Yosys writes it (a select
-wider than its source, with a negative base). Verilator takes the base
-modulo the source width, so a variable-base part-select write in future RTL
-can break the mutant bench while the RTL bench and the gate-level runs
-stay green. The reworked deposition logic writes its lane through the SRAM
-bit mask and has no such select.
+The mutant check of that build caught 28 of 30 mutants in the general draw
+of the top and 29 of 30 in the partition, against 85% needed, and 14 of 20
+and 19 of 20 in the control draw, against 70%. A known weakness of that
+check is Verilator's handling of a wide variable-base part-select as Yosys
+writes it (a select wider than its source, with a negative base). Verilator
+takes the base modulo the source width, so a variable-base part-select write
+in future RTL can break the mutant bench while the RTL bench and the
+gate-level runs stay green. The deposition logic writes its lane through the
+SRAM bit mask and has no such select.

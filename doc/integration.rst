@@ -170,13 +170,17 @@ of them of the other rail. The margin straps are VSS at y = 6.28 to 16.28 um
 and VDD at 31.28 to 41.28 um in the south, and VDD at 2,931.28 to 2,941.28 um
 and VSS at 2,956.28 to 2,966.28 um in the north. VSS straps run from x = 6.90
 to 3,416.90 um and VDD straps from 31.90 to 3,441.90 um. The repository does
-not state how the chip's grid reaches the taps.
+not state how the chip's grid reaches the taps. The LEF obstructs TopMetal2 over the
+whole outline, so a chip router cannot reach the taps from outside the
+block, and the connection to them is open until it is agreed with the chip.
 
 The specification's limit is a static drop of 2% per rail at 1.25 times the
 power of the backprojection pass, which is 1.6% at the measured power. The
 block shares it out as 1.0% to the top and 0.6% to the partition (the
 Chofu-DEP specification, section IR budget). In the sixth rebuild the top
-read 0.573% (VSS) and 0.386% (VDD) and the partition 0.078%, 0.651% together.
+read 0.573% (VDD) and 0.386% (VSS) and the partition 0.067% (VDD) and 0.078%
+(VSS), so 0.651% for the worst of each level together. The run
+Partition-edge diodes read the same figures.
 The power was 163.60 mW for the whole block, with each partition counted at
 the 35.83 mW of the partition's sign-off run. The drop in the chip's grid up to the
 taps is not part of these figures, and its share of the 2% is not stated.

@@ -330,5 +330,25 @@ produce the figure.
      - 0 (sign-off drc, every density rule)
      - die 3448.80 x 2967.30 um
      - :doc:`make_signoff_6`
+   * - base (partition-edge diodes run)
+     - dep_partition
+     - the sixth rebuild's database; sign-off again under the outline goal, SIGNOFF PASS, and with --release
+     - +0.038 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - die 1618.56 x 1179.36 um
+     - :doc:`top_edge_diodes`
+   * - base (partition-edge diodes run)
+     - chofu_dep
+     - ECO with a diode for each partition-edge pin, on the sixth rebuild's routed top; final, fill; sign-off, SIGNOFF PASS; every own script passes
+     - +0.343 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0 (sign-off drc, every density rule)
+     - die 3448.80 x 2967.30 um
+     - :doc:`top_edge_diodes`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

@@ -119,7 +119,7 @@ slack, electrical, equiv, crossings, clocks, constrained, exceptions, sdc, cover
 ir, routing, rtl, mutants, lvs, drc (every density rule with the fill), levels and goals. Setup +0.439 ns
 (slow, ``u_evt_arith.s4_sin_my_hi_q[0]`` to ``s5_u_q[4]``), hold +0.035 ns (fast,
 ``u_psum_adder.pixel_value[6]`` to ``u_img_buffer.g_buffer[1].u_sram.u_macro/A_DIN[38]``), 163.60 mW,
-519,535 um2 of top cells, 2.170 m of wire, IR drop 0.573% (VSS) and 0.386% (VDD) against 1.0%; the worst SRAM
+519,535 um2 of top cells, 2.170 m of wire, IR drop 0.573% (VDD) and 0.386% (VSS) against 1.0%; the worst SRAM
 data-input slew 0.4632 ns against 0.5952. These are the top's rows of ``runs/signoff.csv``, which replace the
 fourth rebuild's ``spare1`` rows.
 
@@ -203,5 +203,7 @@ the ECO's repair, do not reach; the net ``cfg_rdata[7]`` of ``_32938_`` has its 
 partition's buffer ``g_bank[3].u_bank.u_sram/wire9902``), although the four partitions are one GDS cell; the
 same spots in ``u_part0``, ``u_part1`` and ``u_part3`` were not marked. Sign-off's antenna check (OpenROAD's,
 on each level's database) and the kit deck inside sign-off's drc passed at both levels; this probe is not part
-of sign-off or of the project's scripts, and its marks stand open in the README.
+of sign-off or of the project's scripts, and its marks stood open in the README
+until the run record Partition-edge diodes. That run fixed the cause of ``fanout12258`` in the top's ECO, and
+since then the project does not run this copy of the deck again: antennas are judged by sign-off alone.
 - No further run was made at this commit; the figures come from this one run.

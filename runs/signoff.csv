@@ -6,20 +6,20 @@ chofu_dep,bench_deposit_rate_pct,99.99
 chofu_dep,bench_deposit_rate_random_pct,100.01
 chofu_dep,bench_event_stall_cycles,0
 chofu_dep,bench_frame_cycles,24644
-chofu_dep,cell_area_um2,519535
+chofu_dep,cell_area_um2,519644
 chofu_dep,core_area_um2,1.01791e+07
 chofu_dep,deposit_rate_random_pct,100.01
 chofu_dep,die_area_um2,1.02336e+07
 chofu_dep,excepted_endpoints,312
 chofu_dep,exceptions,14
-chofu_dep,hold_slack_ns,0.035115
+chofu_dep,hold_slack_ns,0.020994
 chofu_dep,max_delays_ns,10
 chofu_dep,period_ns,10
-chofu_dep,power_mw,163.604
-chofu_dep,setup_slack_ns,0.438683
+chofu_dep,power_mw,163.59
+chofu_dep,setup_slack_ns,0.342991
 chofu_dep,synth_cells,21560
 chofu_dep,timed_endpoints,24906
-chofu_dep,wire_length_um,2.16966e+06
+chofu_dep,wire_length_um,2.1702e+06
 dep_partition,aspect_ratio,1.37241
 dep_partition,bench_bp_end_ns,1.33561e+06
 dep_partition,bench_bp_start_ns,1.17151e+06
