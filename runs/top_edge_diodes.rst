@@ -39,6 +39,7 @@ is unchanged at 726797a, so a clean ``make signoff`` at 726797a repeats them at 
    RECORD=1 scripts/signoff/levels.sh partition_signoff
    signoff run signoff/dep_partition.toml -j 4 --release --out build/signoff-release/dep_partition
    signoff run signoff/chofu_dep.toml -D variant=base -j 12 --record --out build/signoff/chofu_dep
+   signoff run signoff/chofu_dep.toml -D variant=base -j 12 --release --out build/signoff-release/chofu_dep
    VARIANT=base scripts/signoff/levels.sh script scan-shift     # then xprop, bist, flat-sta, targets
    make handoff NUM_CORES=4                          # from commit 60c3d1c, on the same build
 
@@ -75,6 +76,9 @@ Stages
    * - ``make handoff``, both levels (four threads)
      - 02:28
      - 2 min 18 s
+   * - the top's sign-off run again, with ``--release`` (twelve jobs)
+     - 02:31
+     - 101 min (drc 6,049 s)
 
 A first start of the top's sign-off run with both ``--record`` and ``--release`` stopped at once with
 ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``. Since commit
@@ -186,7 +190,9 @@ The partition's sign-off run ended ``SIGNOFF PASS dep_partition: 29 passed``, wi
 rebuild's (setup +0.038 ns, hold +0.012 ns, 35.83 mW, IR 0.078%). Its run with ``--release`` ended
 ``SIGNOFF PASS dep_partition: 30 passed``: it compared its 22 recorded figures with ``runs/signoff.csv``
 (``record``, 22 of 22), and its DRC ran 590 rules, since a release of over 10,000 cells leaves out the kit's
-extra rules. ``runs/signoff.csv`` takes the top's new rows. The partition's rows are unchanged.
+extra rules. ``runs/signoff.csv`` takes the top's new rows. The partition's rows are unchanged. The top's run
+with ``--release``, after those rows were written, ended ``SIGNOFF PASS chofu_dep: 31 passed`` with
+``record`` 23 of 23 and a DRC of 590 rules with density, for the same reason.
 
 Own scripts
 ===========
@@ -229,5 +235,4 @@ Not done
   the sixth rebuild's build, whose flow has not changed since. The release build runs it whole.
 - The stricter copy of the kit's antenna deck that the sixth rebuild's record describes was not run again.
   Antennas are judged by sign-off's own check, and the partition edges by the diode listing above.
-- The top's sign-off run was not repeated with ``--release``. Only the partition's was.
 - The flow's own ``make lvs`` was not run, because it fails as installed.

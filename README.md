@@ -16,9 +16,9 @@ top's ECO give every partition-edge pin a diode of its own after its last repair
 ECO stage at that commit, on the sixth rebuild's routed database, through its final stage, the spare-cell stage
 and a whole sign-off run, which ended `SIGNOFF PASS chofu_dep` (30 checks; setup +0.343 ns, hold +0.021 ns,
 antenna, every DRC rule with the fill, LVS, IR). The partition's sign-off run ended `SIGNOFF PASS
-dep_partition` (29 checks; setup +0.038 ns, hold +0.012 ns) under the limits that now hold its outline, and again
-with `--release`. Every own script passed on that build: scan shift (56 checks), the four-state reset check
-(34), BIST (7), flat timing across both levels (36; hold +0.012 ns worst) and targets (16), and `make handoff`
+dep_partition` (29 checks; setup +0.038 ns, hold +0.012 ns) under the limits that now hold its outline. Both
+levels passed again with `--release` on that build. Every own script passed on that build: scan shift (56
+checks), the four-state reset check (34), BIST (7), flat timing across both levels (36; hold +0.012 ns worst) and targets (16), and `make handoff`
 built every hand-off view of both levels (runs/top_edge_diodes.rst, the partition-edge diodes run). Its sign-off
 figures are in `runs/signoff.csv`. `signoff/pending` is empty. The RTL is frozen (see below). Release 1.0, one
 whole `make signoff` run of the current commit with `--release`, has not run yet.
@@ -88,7 +88,6 @@ Open:
   hand-off views, has not run. The current flow has not yet been run whole from an empty `build/`: the
   edge-diodes run took the top's stages before its ECO, and the partition, from the sixth rebuild's build,
   whose flow has not changed since.
-- The top's sign-off run has not been run with `--release`; the partition's passed with it.
 - The supply taps stand on TopMetal2, the kit's top metal, inside the outline, and the abstract obstructs
   TopMetal2 over the whole block, so how the chip's grid reaches them is open (`doc/integration.rst`, Power).
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
