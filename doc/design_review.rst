@@ -314,11 +314,12 @@ that CI runs, and the figures quoted in the tables are from those runs. The
 run record Deposit rate: dispatch gated by idle gives the rates before and
 after the fix that brought them to one event per cycle. The rows that also
 name a gate-level run, a sign-off check on final netlists or IR at the final
-layout are covered by the sixth rebuild, in which both levels ended SIGNOFF
-PASS with the gate-level runs, and the project's scan shift, four-state and
-BIST simulations passed on the final netlists.
+layout are covered by the sixth rebuild and by the release 1.0 build, in each
+of which both levels ended SIGNOFF PASS with the gate-level runs, and the
+project's scan shift, four-state and BIST simulations passed on the final
+netlists.
 
-The mutant check of that build caught 28 of 30 mutants in the general draw
+The mutant check of both builds caught 28 of 30 mutants in the general draw
 of the top and 29 of 30 in the partition, against 85% needed, and 14 of 20
 and 19 of 20 in the control draw, against 70%. A known weakness of that
 check is Verilator's handling of a wide variable-base part-select as Yosys

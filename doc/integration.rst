@@ -10,15 +10,14 @@ given in the Chofu-DEP ports and registers document, and the reasons behind
 the rules below in the Chofu-DEP specification.
 
 Positions, sides and layers in these notes were read from the final database
-of the sixth rebuild (top variant ``spare``, partition ``base``), the latest
-full build. The release build has not run yet, so each figure here names
-the run that made it, and positions may move if the outline changes.
+and the hand-off LEF of the release 1.0 build (commit f4881f3, tag ``v1.0``,
+top and partition variant ``base``), and the figures are from that build
+unless they name another run.
 
 Outline
 =======
 
-The outline is a rectangle of 3,448.80 x 2,967.30 um (10.23 mm2) in the
-sixth rebuild, with its origin at (0, 0). It is 7,185 sites wide (0.48 um
+The outline is a rectangle of 3,448.80 x 2,967.30 um (10.23 mm2), with its origin at (0, 0). It is 7,185 sites wide (0.48 um
 each) and 785 rows high (3.78 um each), and the core keeps 10 sites at the
 west and east edges and one row at the north and south edges. The views
 describe the block in R0. The repository does not state whether the chip may
@@ -177,11 +176,11 @@ block, and the connection to them is open until it is agreed with the chip.
 The specification's limit is a static drop of 2% per rail at 1.25 times the
 power of the backprojection pass, which is 1.6% at the measured power. The
 block shares it out as 1.0% to the top and 0.6% to the partition (the
-Chofu-DEP specification, section IR budget). In the sixth rebuild the top
-read 0.573% (VDD) and 0.386% (VSS) and the partition 0.067% (VDD) and 0.078%
-(VSS), so 0.651% for the worst of each level together. The run
-Partition-edge diodes read the same figures.
-The power was 163.60 mW for the whole block, with each partition counted at
+Chofu-DEP specification, section IR budget). In the release build the top
+read 0.573% (VDD, at ``delaybuf_32_clk`` in the spine) and 0.386% (VSS) and
+the partition 0.067% (VDD) and 0.078% (VSS, at a clock buffer of bank 1),
+so 0.651% for the worst of each level together, after fill.
+The power was 163.59 mW for the whole block, with each partition counted at
 the 35.83 mW of the partition's sign-off run. The drop in the chip's grid up to the
 taps is not part of these figures, and its share of the 2% is not stated.
 
@@ -207,18 +206,18 @@ between the two. The AXI4-Lite master must run on ``axil_aclk``, which stops
 low while ``rst_n`` is asserted. Note that its duty cycle is 25% in
 functional operation.
 
-Sign-off's clock check of the sixth rebuild read these mean clock arrivals
+Sign-off's clock check of the release build read these mean clock arrivals
 at the port registers, after the edge at the clock port:
 
 =============  ===============  ========  ========  ========
 clock          port registers   slow      typ       fast
 =============  ===============  ========  ========  ========
-``clk``        62               4.409 ns  2.812 ns  1.958 ns
-``cfg_clk``    105              4.143 ns  2.631 ns  1.802 ns
-``evt_clk``    507              1.109 ns  0.707 ns  0.480 ns
+``clk``        62               4.408 ns  2.811 ns  1.957 ns
+``cfg_clk``    105              4.139 ns  2.630 ns  1.802 ns
+``evt_clk``    507              1.112 ns  0.708 ns  0.480 ns
 =============  ===============  ========  ========  ========
 
-Each port register stood within 0.101 ns of its mean, inside sign-off's
+Each port register stood within 0.100 ns of its mean (``clk`` at slow), inside sign-off's
 limit. The Liberty views carry the insertion delay in their arcs.
 
 Drivers and loads
@@ -311,7 +310,7 @@ all clocks run at 40 ns (25 MHz). The functional clock gates
 ``u_cfg_gate`` passes every ``clk`` pulse when ``test_mode`` is 1.
 
 ==========================  ===============================  ===========  ==============================
-``scan_in``, ``scan_out``   chains                           clock        flops a chain (sixth rebuild)
+``scan_in``, ``scan_out``   chains                           clock        flops a chain (release build)
 ==========================  ===============================  ===========  ==============================
 ``[4p+3:4p]``               the four chains of partition p   ``clk``      642 or 643
 ``[18:16]``                 three chains of the top          ``clk``      929, 930, 930
@@ -319,7 +318,7 @@ all clocks run at 40 ns (25 MHz). The functional clock gates
 ==========================  ===============================  ===========  ==============================
 
 The scan shift simulation through all 20 chains passed on the final
-netlists of the sixth rebuild. The repository holds no capture-mode
+netlists of the release build. The repository holds no capture-mode
 constraints, no ATPG patterns and no fault coverage figure.
 
 Memory BIST has no pins. Software starts it with
@@ -330,7 +329,7 @@ SRAMs at once in the bist mode, at the functional clocks with ``scan_en`` and
 ``test_mode`` at 0. A run drains the design first, holds ``evt_tready`` at 0
 and takes 10,240 cycles of march plus the drain and a few guard cycles. It
 leaves all SRAMs at zero, so the crystal tables must be loaded again. The
-BIST simulation on the final netlists passed in the sixth rebuild.
+BIST simulation on the final netlists passed in the release build.
 
 Antennas and fill
 =================
@@ -345,9 +344,9 @@ pin its own diode after its last repair, and the ECO and the spare-cell ECO
 stop if a pin is left without one. In the sixth rebuild, built before this
 step existed, ``make chofu_dep-edge-diodes`` lists 11 partition-edge pins
 without a diode of their own, among them the repair buffer ``fanout12258``
-on ``u_part3/psum_valid``. In the run that rebuilt the top from its ECO with
-the step (run record Partition-edge diodes), the ECO placed 11 diodes and
-the check lists none of the 616 pins in the final database.
+on ``u_part3/psum_valid``. In the release build the ECO placed 11 diodes
+for the same pins, and the check lists none of the 616 pins in the final
+database.
 
 The hand-off LEF is written by the same command as the partition's abstract
 and carries no antenna values either. The repository does not state the gate
@@ -363,7 +362,7 @@ The fill is drawn as follows:
 - The flow's density fill stands in the final database and in the GDS,
   up to TopMetal2 at the top and up to TopMetal1 in the partitions.
 - No GatPoly fill is drawn. The top's sign-off DRC passed all density rules
-  with the fill in the sixth rebuild.
+  with the fill in the release build.
 - The fill floats, so it changes no static IR drop. The
   repository does not state whether chip-level fill may be added over the
   outline.
@@ -371,12 +370,11 @@ The fill is drawn as follows:
 Estimates and what was not run
 ==============================
 
-- The figures here are from the sixth rebuild unless they name the run
-  Partition-edge diodes, which rebuilt the top from its ECO on the sixth
-  rebuild's routed database. The release build has not run yet.
+- The figures here are from the release 1.0 build, a whole ``make signoff``
+  run of commit f4881f3 from an empty build folder, with the release bars.
 - Sign-off timed the top at the slow, typical and fast corners with 5% OCV,
-  on the partitions' Liberty views. The sixth rebuild read setup +0.439 ns
-  and hold +0.035 ns there. The project's flat timing of both levels, at slow
+  on the partitions' Liberty views. The release build read setup +0.343 ns
+  and hold +0.021 ns there. The project's flat timing of both levels, at slow
   and fast only, read hold +0.012 ns at its worst.
 - The parasitics come from one extraction with the kit's nominal OpenRCX
   rules. The slow and fast SPEF scale its wire capacitance by 1.12 and 0.88,

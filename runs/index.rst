@@ -350,5 +350,25 @@ produce the figure.
      - 0 (sign-off drc, every density rule)
      - die 3448.80 x 2967.30 um
      - :doc:`top_edge_diodes`
+   * - base (release 1.0)
+     - dep_partition
+     - one whole make signoff RELEASE=1 run of commit f4881f3 from a clean clone; sign-off with --release, SIGNOFF PASS, record 22 of 22; hand-off views
+     - +0.038 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - die 1618.56 x 1179.36 um
+     - :doc:`release_1_0`
+   * - base (release 1.0)
+     - chofu_dep
+     - the same run: synthesis to GDS, ECO with the edge diodes, spare-cell pick, fill; sign-off with --release, SIGNOFF PASS, record 23 of 23; every own script passes; hand-off views
+     - +0.343 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0 (sign-off drc, every density rule)
+     - die 3448.80 x 2967.30 um
+     - :doc:`release_1_0`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

@@ -7,50 +7,45 @@ streams it out on a 32-bit AXI4-Stream while the next frame is acquired. It is b
 OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and four identical hardened partitions
 (`dep_partition`, instances `u_part0` to `u_part3`), with 20 SRAMs.
 
-![the top, final (partition-edge diodes run)](runs/img/chofu_dep_edge_diodes_final.png)
+![the top, final (release 1.0 build)](runs/img/chofu_dep_release_1_0_final.png)
 
-The design is **signed off**. The last whole `make signoff RECORD=1` run, on a clean clone of commit d8fcbdd with
-an empty `build/` (the sixth rebuild, runs/make_signoff_6.rst), built both levels to filled GDS in 4 h 8 min and
-ended SIGNOFF PASS at both, with every one of the project's own scripts passing. Commit 726797a then made the
-top's ECO give every partition-edge pin a diode of its own after its last repair. The top was rebuilt from its
-ECO stage at that commit, on the sixth rebuild's routed database, through its final stage, the spare-cell stage
-and a whole sign-off run, which ended `SIGNOFF PASS chofu_dep` (30 checks; setup +0.343 ns, hold +0.021 ns,
-antenna, every DRC rule with the fill, LVS, IR). The partition's sign-off run ended `SIGNOFF PASS
-dep_partition` (29 checks; setup +0.038 ns, hold +0.012 ns) under the limits that now hold its outline. Both
-levels passed again with `--release` on that build. Every own script passed on that build: scan shift (56
-checks), the four-state reset check (34), BIST (7), flat timing across both levels (36; hold +0.012 ns worst) and targets (16), and `make handoff`
-built every hand-off view of both levels (runs/top_edge_diodes.rst, the partition-edge diodes run). Its sign-off
-figures are in `runs/signoff.csv`. `signoff/pending` is empty. The RTL is frozen (see below). Release 1.0, one
-whole `make signoff` run of the current commit with `--release`, has not run yet.
+This is **release 1.0**, commit f4881f3 (tag `v1.0`), and the design is **signed off**. One whole
+`make signoff RECORD=1 RELEASE=1` run of that commit, on a clean clone with an empty `build/`, built both
+levels to filled GDS, ECOs included, and ended `SIGNOFF PASS` at both with the release bars (`--release`):
+`dep_partition` 30 checks, with the outline goal among the passed goals, and `chofu_dep` 31 checks. Each
+compared its recorded figures with `runs/signoff.csv` (22 of 22 and 23 of 23 within the check's 2%), and every
+one equals its row to the digits that the file holds.
+Every one of the project's own scripts passed on that build: scan shift (56 checks), the four-state reset
+check (34), BIST of all 20 SRAMs at once on the final netlists (7), flat timing across both levels (36) and
+targets (16). `make handoff` then built all 13 hand-off views of each level. The run took 3 h 27 min
+(runs/release_1_0.rst, the release 1.0 record). `signoff/pending` is empty. The RTL is frozen (see below).
 
 ## Targets against measured results
 
-Figures are from the runs named in `runs/index.rst`, on the RTL of commit 8c82730, the frozen RTL, with the
-flow of the commits that each run record names; the sixth rebuild is the `make signoff` run of commit d8fcbdd
-(runs/make_signoff_6.rst), and the edge-diodes run rebuilt the top from its ECO at commit 726797a on that build
-(runs/top_edge_diodes.rst). This table was last brought up to date after the edge-diodes run. Slow corner is 1.08 V, 125 C, with
-5% OCV and 0.3 ns setup uncertainty.
+Figures are from the release 1.0 build of commit f4881f3 (runs/release_1_0.rst) unless the row names another
+run of `runs/index.rst`, on the RTL of commit 8c82730, the frozen RTL. Slow corner is 1.08 V, 125 C, with 5% OCV
+and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.038 ns, hold +0.012 ns, every mode and corner | sixth rebuild; edge-diodes run, the same |
-| core clock, top | 100 MHz | setup +0.343 ns, hold +0.021 ns, every mode and corner; flat timing across both levels: setup +0.343 ns, hold +0.012 ns (fast), every mode | edge-diodes run |
-| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | bench (twelve runs) |
-| event stall while depositing | 0 | `event_stall_cycles` 0 | bench workload |
-| frame pass | within 36,000 cycles | `frame_cycles` 24,644 | bench workload |
+| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.038 ns, hold +0.012 ns, every mode and corner | release 1.0 |
+| core clock, top | 100 MHz | setup +0.343 ns, hold +0.021 ns, every mode and corner; flat timing across both levels: setup +0.343 ns, hold +0.012 ns (fast), every mode | release 1.0 |
+| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release 1.0 (sign-off bench, twelve runs) |
+| event stall while depositing | 0 | `event_stall_cycles` 0 | release 1.0 (bench workload) |
+| frame pass | within 36,000 cycles | `frame_cycles` 24,644 | release 1.0 (bench workload) |
 | partition size | 17,000 cells (plan) | 25,954 cells at 5 taps (ORFS synthesis, no buffers) | synth-taps |
 | top size | 15,000 cells (plan) | 16,933 cells | synth-taps |
-| partition utilization | 56% | 55.78% at the floorplan | part-place |
-| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | part-place; edge-diodes run |
-| channel between partitions | at most 40 um | 39.84 um | edge-diodes run (own targets script) |
-| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.078% (VSS), top 0.573% (VDD), 0.651% together (own targets script, from both sign-off runs); fill floats and carries no current | edge-diodes run |
-| clock-tree skew | port registers within 500 ps of the mean | partition and top pass sign-off's clocks check | edge-diodes run |
-| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (616 of 616, `make chofu_dep-edge-diodes`) | edge-diodes run |
-| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (every density rule at the top) and LVS pass at both | edge-diodes run |
-| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | edge-diodes run |
-| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | edge-diodes run |
-| spare cells | a group within 100 um of every logic cell | partition 40,571 cells, farthest 95.8 um; top 29,269 cells, farthest 90.2 um (own targets script) | edge-diodes run |
-| coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions; run in CI | coverage check, CI |
+| partition utilization | 56% | 55.78% at the floorplan | release 1.0 (own targets script) |
+| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release 1.0 |
+| channel between partitions | at most 40 um | 39.84 um | release 1.0 (own targets script) |
+| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.078% (VSS), top 0.573% (VDD), 0.651% together (own targets script, from both sign-off runs); fill floats and carries no current | release 1.0 |
+| clock-tree skew | port registers within 500 ps of the mean | worst 0.100 ns (`clk`, slow); partition and top pass sign-off's clocks check | release 1.0 |
+| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (616 of 616) | release 1.0 |
+| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules with `--release`, every density rule at the top) and LVS pass at both | release 1.0 |
+| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release 1.0 |
+| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release 1.0 |
+| spare cells | a group within 100 um of every logic cell | partition 40,571 cells, farthest 95.8 um; top 29,269 cells, farthest 90.2 um (own targets script) | release 1.0 |
+| coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions; also run in CI | release 1.0 (coverage check) |
 
 ## What is closed and what is open
 
@@ -74,25 +69,26 @@ Closed:
   one: in the sixth rebuild 11 partition-edge pins had no diode of their own, among them the repair buffer
   `fanout12258` alone on `u_part3/psum_valid`. Since commit 726797a the ECO gives each such pin a diode after
   its last repair and stops if one is left without; `make chofu_dep-edge-diodes` lists such pins in any top
-  database and reads none in the final top of the edge-diodes run.
-- Sign-off of the design: the sixth rebuild's whole `make signoff` run (runs/make_signoff_6.rst), and the top
-  rebuilt from its ECO with the diode step and signed off again, with the partition's sign-off run under the
-  outline goal and every own script passing on that build (runs/top_edge_diodes.rst).
-- Hand-off views of both levels (`make handoff`, below), built on the edge-diodes run's databases.
-- Earlier runs: the partition ended SIGNOFF PASS in every rebuild; both levels ended SIGNOFF PASS on one build in
-  the fourth rebuild (runs/make_signoff_4.rst), where two own-script misses stood that the sixth closed.
+  database and reads none in the final top of the edge-diodes run and of the release build.
+- Release 1.0: one whole `make signoff RECORD=1 RELEASE=1` run of commit f4881f3 from a clean clone with an
+  empty `build/`, both levels `SIGNOFF PASS` with `--release`, every own script passing and the hand-off views
+  built (runs/release_1_0.rst). It repeated the sixth rebuild's partition and the edge-diodes run's top to the
+  last recorded digit.
+- Hand-off views of both levels (`make handoff`, below), from the release build.
+- Earlier runs: the sixth rebuild's whole `make signoff` run (runs/make_signoff_6.rst) and the edge-diodes run
+  (runs/top_edge_diodes.rst), both signed off; the partition ended SIGNOFF PASS in every rebuild.
 
 Open:
 - Nothing of the sign-off is open: `signoff/pending` is empty.
-- Release 1.0: one whole `make signoff RELEASE=1` run of the current commit from a clean clone, with the
-  hand-off views, has not run. The current flow has not yet been run whole from an empty `build/`: the
-  edge-diodes run took the top's stages before its ECO, and the partition, from the sixth rebuild's build,
-  whose flow has not changed since.
 - The supply taps stand on TopMetal2, the kit's top metal, inside the outline, and the abstract obstructs
   TopMetal2 over the whole block, so how the chip's grid reaches them is open (`doc/integration.rst`, Power).
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
   sizes as estimates; the partition's outline and utilization meet their targets).
-- Not run: the flow's own `make lvs`, which fails as installed; sign-off's lvs check passed at both levels.
+- Mutant survivors within the bars have no stronger test yet (top: 28 of 30 caught in the general draw and 14
+  of 20 in control; partition: 29 of 30 and 19 of 20); runs/release_1_0.rst lists the ten.
+- Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels), and
+  the kit's extra DRC rules in the release build, which signoff leaves out of a release of over 10,000 cells
+  (they passed in the edge-diodes run).
 
 ## Building and testing
 
@@ -105,7 +101,7 @@ It runs the model's tests, checks that the committed test cases equal their gene
 both, takes `dep_partition` through global placement with the placed checks (unconstrained endpoints,
 constraints matching nothing, macro legality, supply connections) and the floorplan and scan targets
 (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels. It took 22 min on three cores
-(commit 60c3d1c).
+(commit 60c3d1c) and 14 min on eight (commit f4881f3).
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
@@ -114,7 +110,7 @@ views, as the pipeline of `scripts/signoff/levels.sh`. `RECORD=1` records the si
 since signoff records none in a release run. The top routes on the partition's timing views from before its
 ECO while the partition's ECO runs, and takes the final views from its own ECO on; the spare-cell ECO picks its
 own pairs; the simulations run beside the top's sign-off run. Its logs go to `build/make_signoff/`. It took
-4 h 8 min in the sixth rebuild (runs/make_signoff_6.rst) and runs outside CI; `levels.sh JOB` runs one of its
+3 h 27 min in the release 1.0 build, hand-off views included (runs/release_1_0.rst), and runs outside CI; `levels.sh JOB` runs one of its
 jobs alone.
 
 ## Hand-off views
