@@ -727,14 +727,70 @@ Partitions route signals on Metal1 to Metal5, with their grid on Metal5
 routes no signal on TopMetal1. The top routes signals on Metal1 to Metal5,
 with TopMetal2 straps east-west over the whole die, joined to the partitions'
 TopMetal1 pins, and TopMetal1 straps north-south where the top owns that
-layer (the spine, the gap and the west and east margins). Each rail enters
-at six TopMetal2 pins, three on its northernmost strap that crosses the
-partitions and three on its southernmost, at one sixth, one half and five
-sixths of the die width. They are the sources of the IR analysis. Pins on
-the edge straps in the margins would reach the partitions only through the
-top's few TopMetal1 straps in the margins and the gap, which gave an
-estimated 1.39% (VDD) and 1.59% (VSS) in a first placement of the top (run
-record Top-level placement).
+layer (the spine, the gap and the west and east margins). The straps are
+10 um wide at a 50 um pitch, alternating VSS and VDD from y = 6.28 um.
+
+Supply entry
+------------
+
+The requirements put each rail's entry at six TopMetal2 taps, three north
+and three south. TopMetal2 is the kit's top metal, so the chip's grid can
+only meet a tap on that layer, coming in from the die edge. Each tap is
+therefore a feed: a 30 um wide TopMetal2 rectangle that runs from the die
+edge to its rail's outermost strap over the partitions, and the whole feed
+is the block pin. The chip's straps meet it at the edge.
+
+The 41.58 um margins between the partition rows and the die edges held two
+straps each (VSS outside, VDD inside, in the south and mirrored in the
+north). They reached TopMetal1 only in the west and east margins and the
+gap, so they carried little current, and every feed would have to cross
+one of them. The flow takes them out. Fed on those margin straps, the grid
+gave an estimated 1.39% (VDD) and 1.59% (VSS) in a first placement of the top
+(run record Top-level placement), which is why each feed runs on to a strap
+over the partitions. A strap over the partitions then lies
+first on each edge, and it is VSS (south 56.28 to 66.28 um, north 2,906.28 to
+2,916.28 um), so only the VDD feeds cross a strap of the other rail. That
+strap is cut 5 um either side of each VDD feed, with the TopVia2 cuts under
+the gap. TopMetal2 needs 2 um of space, and 5 um beside a line wider than
+5 um over a run of more than 50 um (TM2.b and TM2.bR of the layout rules).
+
+=====  =====  ==========================  ===========================================
+rail   edge   feed y (um)                 feed x (um)
+=====  =====  ==========================  ===========================================
+VDD    south  0 to 91.28                  534.80 to 564.80, 1,684.40 to 1,714.40,
+                                          2,834.00 to 2,864.00
+VSS    south  0 to 66.28                  584.80 to 614.80, 1,734.40 to 1,764.40,
+                                          2,884.00 to 2,914.00
+VDD    north  2,881.28 to 2,967.30        as in the south
+VSS    north  2,906.28 to 2,967.30        as in the south
+=====  =====  ==========================  ===========================================
+
+The feeds stand in pairs at one sixth, one half and five sixths of the die
+width, VDD 25 um to the west and VSS 25 um to the east, so that a VSS feed
+keeps 15 um from the cut beside its VDD neighbour and joins the cut strap.
+The feeds and cuts lie within 92 um of the die edges, where the top has
+no signal pins (those are on the west and east edges between y = 1,246 and
+1,722 um). They take nothing from the spine, and signals route on Metal2 to
+Metal5 only. Over the partitions a feed crosses TopMetal1 pins of both rails,
+and it meets only those of its own rail, through the straps that it joins.
+
+A feed of length ``L`` and width 30 um has ``R = 0.0145 x L / 30`` ohm
+(TopMetal2 sheet resistance), 0.044 ohm for a south VDD feed and 0.032 ohm
+for a south VSS feed. At 163.59 mW and 1.08 V a rail carries 151 mA, 25 mA
+a feed at an even share, which drops 1.1 mV (0.10%) along a VDD feed and
+0.8 mV (0.07%) along a VSS feed. These add to the top's drop, whose share is
+1.0%.
+
+The feeds are the sources of sign-off's IR analysis, each at the middle of
+its width 5 um inside the die edge. The abstract exports each feed as a
+TopMetal2 pin rectangle and opens the TopMetal2 obstruction over it and 5 um
+either side, and ``make handoff`` checks on the written abstract that a feed
+from outside the outline reaches every supply pin without meeting an
+obstruction or a pin of another net (``scripts/lef_supply_access.py``).
+
+Release 1.0 put the taps on the outermost straps over the partitions, 51 to
+91 um inside the outline, behind at least one TopMetal2 strap of the other
+rail, so a chip feed could not reach them (design review, finding SE-1).
 
 IR budget
 ---------
@@ -746,7 +802,7 @@ the project reports their sum against 1.6%. Power is taken at the slow corner
 (1.08 V, so 10.8 mV and 6.5 mV) over the backprojection window of the
 workload run (``bp_start_ns`` to ``bp_end_ns``).
 
-The supply pins sit on the outermost TopMetal2 straps over the partitions
+The supply feeds end on the outermost TopMetal2 straps over the partitions
 and TopMetal2 runs east-west, so the north-south current crosses the partitions
 on their TopMetal1 straps. The partition's own IR check feeds those straps
 as ideal sources and never sees their resistance. Their width is therefore

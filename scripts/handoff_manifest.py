@@ -4,13 +4,15 @@
 Every view that flow/handoff.mk lists must be there, non-empty and of its kind: a GDS stream header, a LEF macro of
 the level's name with its supply pins (at the top, six TopMetal2 rectangles a rail), a Liberty library named after
 the level and its corner holding the level's cell, a Verilog module of the level (the second with supply pins), a
-SPEF of the level's design, and an SDC with a clock. MANIFEST gives each file's size and SHA-256. Exits 1 on any
-miss, naming it.
+SPEF of the level's design, and an SDC with a clock. At the top, a chip feed on TopMetal2 must reach every supply pin
+from outside the outline (scripts/lef_supply_access.py). MANIFEST gives each file's size and SHA-256. Exits 1 on
+any miss, naming it.
 """
 import argparse
 import hashlib
 import pathlib
 import re
+import subprocess
 import sys
 
 CORNERS = ("fast", "typ", "slow")
@@ -72,6 +74,12 @@ def judge(path, kind, level, name):
                 problems.append(f"no supply pin {net}")
             elif level == "chofu_dep" and layers.count("TopMetal2") != 6:
                 problems.append(f"{net} has {layers.count('TopMetal2')} TopMetal2 rectangles, not 6")
+        if level == "chofu_dep":
+            access = subprocess.run([sys.executable, str(pathlib.Path(__file__).with_name("lef_supply_access.py")),
+                                     str(path)], capture_output=True, text=True)
+            print(access.stdout, end="")
+            if access.returncode != 0:
+                problems.append("a supply pin cannot be fed from outside the outline")
         return problems
     if kind == "liberty":
         corner = name[len(level) + 1:-len(".lib")]

@@ -96,14 +96,16 @@ lib = { slow = "$partition/dep_partition_slow.lib", typical = "$partition/dep_pa
 report = "$partition_signoff/report.json"
 
 # POWER
-# Each rail enters at its six TopMetal2 pins, three north and three south, which the flow places on the
-# outermost straps that cross the partitions, at a sixth, a half and five sixths of the die's width. These
-# points follow the die (3448.80 x 2967.30 um for a partition of 1618.56 x 1179.36 um) and move with it.
+# Each rail enters at six TopMetal2 feeds, three from the south edge and three from the north, which run from the
+# die edge to the rail's outermost strap over the partitions. The chip's grid meets a feed at the die edge, so
+# each source is the middle of a feed's width, 5 um inside the edge. The feeds stand 25 um either side of a
+# sixth, a half and five sixths of the die's width (3448.80 x 2967.30 um for a partition of 1618.56 x 1179.36 um),
+# VDD to the west and VSS to the east, and move with the die.
 [power]
-sources.VDD = [["TopMetal2", 574.8, 86.28], ["TopMetal2", 1724.4, 86.28], ["TopMetal2", 2874.0, 86.28],
-               ["TopMetal2", 574.8, 2886.28], ["TopMetal2", 1724.4, 2886.28], ["TopMetal2", 2874.0, 2886.28]]
-sources.VSS = [["TopMetal2", 574.8, 61.28], ["TopMetal2", 1724.4, 61.28], ["TopMetal2", 2874.0, 61.28],
-               ["TopMetal2", 574.8, 2911.28], ["TopMetal2", 1724.4, 2911.28], ["TopMetal2", 2874.0, 2911.28]]
+sources.VDD = [["TopMetal2", 549.8, 5.0], ["TopMetal2", 1699.4, 5.0], ["TopMetal2", 2849.0, 5.0],
+               ["TopMetal2", 549.8, 2962.3], ["TopMetal2", 1699.4, 2962.3], ["TopMetal2", 2849.0, 2962.3]]
+sources.VSS = [["TopMetal2", 599.8, 5.0], ["TopMetal2", 1749.4, 5.0], ["TopMetal2", 2899.0, 5.0],
+               ["TopMetal2", 599.8, 2962.3], ["TopMetal2", 1749.4, 2962.3], ["TopMetal2", 2899.0, 2962.3]]
 
 # CROSSINGS
 [[crossing]]

@@ -81,6 +81,9 @@ export MACRO_HALO = 10
 export TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/supply_pins.tcl
+export SUPPLY_FEED_WIDTH = 30
+export SUPPLY_FEED_CLEARANCE = 5
+export SUPPLY_FEED_PAIR_OFFSET = 25
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55

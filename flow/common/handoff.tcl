@@ -13,6 +13,115 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set name $::env(DESIGN_NAME)
+
+# SUPPLY ACCESS
+# write_abstract_lef obstructs TopMetal2 over the bounding box of its shapes, which covers the top's supply feeds.
+# The obstruction is written again as that box less a channel over each TopMetal2 supply pin, widened on both
+# sides by the clearance that the flow cut into the other rail's straps, so that a chip feed on TopMetal2 can
+# reach the pin from the die edge. The procedure stops if a shape of another supply net lies in a channel.
+proc open_supply_access { lef } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer TopMetal2]
+  set clearance [expr { round($::env(SUPPLY_FEED_CLEARANCE) * $dbu) }]
+
+  set channels {}
+  foreach term [$block getBTerms] {
+    if { [$term getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if { [$box getTechLayer] eq $layer } {
+          lappend channels [list [$term getName] [expr { [$box xMin] - $clearance }] [$box yMin] \
+            [expr { [$box xMax] + $clearance }] [$box yMax]]
+        }
+      }
+    }
+  }
+  if { $channels eq {} } {
+    return
+  }
+
+  foreach channel $channels {
+    lassign $channel owner x1 y1 x2 y2
+    foreach net [$block getNets] {
+      if { [$net getName] eq $owner || [$net getSigType] ni {POWER GROUND} } {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if { [$box isVia] } {
+            set via [$box getBlockVia]
+            if { $via eq "NULL" } {
+              set via [$box getTechVia]
+            }
+            set top [$via getTopLayer]
+          } else {
+            set top [$box getTechLayer]
+          }
+          if { $top eq $layer && [$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1 } {
+            utl::error FLW 992 "[$net getName] has TopMetal2 at [$box xMin] [$box yMin] in the access channel of $owner"
+          }
+        }
+      }
+    }
+  }
+
+  set stream [open $lef]
+  set text [read $stream]
+  close $stream
+  set number {(-?[0-9.]+)}
+  set pattern "(\n  OBS\n(?:.*\n)*?)    LAYER TopMetal2 ;\n     RECT  $number $number $number $number ;\n"
+  if { ![regexp $pattern $text match head left bottom right top] } {
+    utl::error FLW 993 "no TopMetal2 obstruction in $lef"
+  }
+
+  # The box less the channels, in vertical slabs between the channels' edges
+  set edges [list $left $right]
+  foreach channel $channels {
+    lassign $channel owner x1 y1 x2 y2
+    foreach x [list [expr { double($x1) / $dbu }] [expr { double($x2) / $dbu }]] {
+      if { $x > $left && $x < $right } {
+        lappend edges $x
+      }
+    }
+  }
+  set edges [lsort -real -unique $edges]
+  set rects ""
+  foreach slab_left [lrange $edges 0 end-1] slab_right [lrange $edges 1 end] {
+    set free [list [list $bottom $top]]
+    foreach channel $channels {
+      lassign $channel owner x1 y1 x2 y2
+      if { double($x1) / $dbu > $slab_left || double($x2) / $dbu < $slab_right } {
+        continue
+      }
+      set low [expr { double($y1) / $dbu }]
+      set high [expr { double($y2) / $dbu }]
+      set remaining {}
+      foreach span $free {
+        lassign $span span_low span_high
+        if { $span_low < $low } {
+          lappend remaining [list $span_low [expr { min($span_high, $low) }]]
+        }
+        if { $span_high > $high } {
+          lappend remaining [list [expr { max($span_low, $high) }] $span_high]
+        }
+      }
+      set free $remaining
+    }
+    foreach span $free {
+      append rects [format "     RECT  %.3f %.3f %.3f %.3f ;\n" $slab_left [lindex $span 0] $slab_right [lindex $span 1]]
+    }
+  }
+  set replacement "${head}    LAYER TopMetal2 ;\n$rects"
+  set text [string replace $text [string first $match $text] \
+    [expr { [string first $match $text] + [string length $match] - 1 }] $replacement]
+  set stream [open $lef w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "Supply access: TopMetal2 obstruction written as [regexp -all {RECT} $rects] rectangles around [llength $channels] pins"
+}
 set out $::env(HANDOFF_DIR)
 file mkdir $out
 
@@ -32,6 +141,9 @@ switch $::env(HANDOFF_STEP) {
   }
   abstract {
     write_abstract_lef -bloat_occupied_layers $out/$name.lef
+    if { [info exists ::env(SUPPLY_FEED_CLEARANCE)] } {
+      open_supply_access $out/$name.lef
+    }
     write_verilog $out/$name.v
     write_verilog -include_pwr_gnd $out/${name}_pg.v
   }
