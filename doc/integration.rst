@@ -10,7 +10,7 @@ given in the Chofu-DEP ports and registers document, and the reasons behind
 the rules below in the Chofu-DEP specification.
 
 Positions, sides and layers in these notes were read from the final database
-and the hand-off LEF of the release 1.0 build (commit f4881f3, tag ``v1.0``,
+and the hand-off LEF of the release 1.0 build (commit f4881f3,
 top and partition variant ``base``), and the figures are from that build
 unless they name another run.
 
@@ -146,32 +146,40 @@ Activ and all metals        fill (see Antennas and fill)
 Power
 =====
 
-Each rail enters at six TopMetal2 taps, three near the north edge and three
-near the south edge, at one sixth, one half and five sixths of the die
-width. The taps stand on the outermost TopMetal2 straps that cross the
-partitions, inside the outline. Each tap is 20 um long along its strap and
-as wide as the strap (10 um). They are the ideal sources of sign-off's
-static IR analysis, which therefore assumes that the chip's grid feeds all
-twelve.
+Each rail enters at six TopMetal2 pins, three on the south edge and three
+on the north edge. Each pin is a 30 um wide feed that touches the die edge
+and runs into the block to the rail's outermost TopMetal2 strap over the
+partitions, which it joins. The chip feeds a pin on TopMetal2 from outside
+the outline, over the pin's x span: a strap of the chip's grid that ends on
+the pin at the die edge, or overlaps it further in, connects it. Values are
+in um, in the block's frame.
 
-======  =====  ==========================  ==================================
-rail    edge   tap y span (um)             tap x centres (um), each +/- 10 um
-======  =====  ==========================  ==================================
-VSS     north  2,906.28 to 2,916.28        574.80, 1,724.40, 2,874.00
-VDD     north  2,881.28 to 2,891.28        574.80, 1,724.40, 2,874.00
-VDD     south  81.28 to 91.28              574.80, 1,724.40, 2,874.00
-VSS     south  56.28 to 66.28              574.80, 1,724.40, 2,874.00
-======  =====  ==========================  ==================================
+======  =====  =======================  ==========================================
+rail    edge   pin y                    pin x
+======  =====  =======================  ==========================================
+VDD     south  0 to 91.28               534.80 to 564.80, 1,684.40 to 1,714.40,
+                                        2,834.00 to 2,864.00
+VSS     south  0 to 66.28               584.80 to 614.80, 1,734.40 to 1,764.40,
+                                        2,884.00 to 2,914.00
+VDD     north  2,881.28 to 2,967.30     534.80 to 564.80, 1,684.40 to 1,714.40,
+                                        2,834.00 to 2,864.00
+VSS     north  2,906.28 to 2,967.30     584.80 to 614.80, 1,734.40 to 1,764.40,
+                                        2,884.00 to 2,914.00
+======  =====  =======================  ==========================================
 
-Note that TopMetal2 is the top metal of the kit, and that straps of the
-block's grid lie between each tap and the nearer die edge, at least one
-of them of the other rail. The margin straps are VSS at y = 6.28 to 16.28 um
-and VDD at 31.28 to 41.28 um in the south, and VDD at 2,931.28 to 2,941.28 um
-and VSS at 2,956.28 to 2,966.28 um in the north. VSS straps run from x = 6.90
-to 3,416.90 um and VDD straps from 31.90 to 3,441.90 um. The repository does
-not state how the chip's grid reaches the taps. The LEF obstructs TopMetal2 over the
-whole outline, so a chip router cannot reach the taps from outside the
-block, and the connection to them is open until it is agreed with the chip.
+Within 5 um either side of each pin the block has no TopMetal2 of another
+net, and the abstract leaves TopMetal2 unobstructed over each pin and those
+5 um, up to the pin's inner end. Everywhere else TopMetal2 is obstructed.
+The chip's feed should keep its other-net TopMetal2 at least 5 um from a
+pin's sides (the layout rules' TM2.bR spacing for wide lines). ``make
+handoff`` checks on the written abstract that a straight feed from outside
+the outline reaches each of the twelve pins, 2 um wider than the pin on each
+side, without meeting an obstruction or a pin of another net
+(``scripts/lef_supply_access.py``), and writes no MANIFEST if one cannot.
+
+Sign-off's static IR analysis feeds each rail at its six pins, at the middle
+of each pin's width 5 um inside the die edge, as ideal sources. It therefore
+assumes that the chip holds every pin's edge at the supply voltage.
 
 The specification's limit is a static drop of 2% per rail at 1.25 times the
 power of the backprojection pass, which is 1.6% at the measured power. The

@@ -2,7 +2,7 @@
 Release 1.0: the release build of f4881f3
 =========================================
 
-Release 1.0 is commit f4881f3, tagged ``v1.0``. We built it once from a clean clone with an empty ``build/``,
+Release 1.0 is commit f4881f3 of the main branch. We built it once from a clean clone with an empty ``build/``,
 as the one ``make signoff`` run of the release. Both levels' sign-off runs used the release bars
 (``--release``), which also compare every recorded figure with ``runs/signoff.csv``. The run ended with the
 hand-off views. Nothing was run by hand between its jobs. The figures below come from its logs

@@ -3,8 +3,10 @@
 
 A pin on the feed layer is reached by a straight feed from the nearest die edge, as wide as the pin along that
 edge, that covers the pin. The feed, widened on both sides by the layer's minimum spacing, must overlap no
-obstruction on the layer and no pin of another net there. Prints one line for each supply pin rectangle and
-exits 1 if any fails, and also if the LEF has no outline or no supply pin on the layer.
+obstruction on the layer and no pin of another net there. Every other point of the outline on that layer must be
+obstructed or a pin, except the channel over each supply pin that the abstract leaves open (the pin, widened by
+the margin on both sides). Prints one line for each supply pin rectangle and exits 1 if any fails, if any point is
+left open outside the channels, and also if the LEF has no outline or no supply pin on the layer.
 """
 import argparse
 import pathlib
@@ -88,6 +90,7 @@ def main():
     parser.add_argument("lef", type=pathlib.Path)
     parser.add_argument("--layer", default="TopMetal2")
     parser.add_argument("--spacing", type=float, default=2.0, help="minimum spacing on the layer, um (TM2.b)")
+    parser.add_argument("--margin", type=float, default=4.0, help="open width beside each supply pin, um")
     args = parser.parse_args()
 
     try:
@@ -123,7 +126,35 @@ def main():
         else:
             print(f"PASS  {where}")
     print(f"{len(supplies) - failed} of {len(supplies)} supply pins on {args.layer} can be fed from outside")
+
+    channels = [widen(feed(box, outline)[1], feed(box, outline)[0], args.margin) for name, box in supplies]
+    covered = blocked + [box for name, use, layer, box in pins if layer == args.layer]
+    opening = uncovered(outline, covered, channels)
+    if opening:
+        print(f"FAIL  {args.layer} at {opening} is neither obstructed, a pin nor a supply pin's channel")
+        failed += 1
     return 1 if failed else 0
+
+
+def uncovered(outline, covered, channels):
+    """A point of the outline in no covered box and no channel, or None, on the grid of all their edges."""
+    xs = sorted({outline[0], outline[2]} | {box[i] for box in covered + channels for i in (0, 2)})
+    ys = sorted({outline[1], outline[3]} | {box[i] for box in covered + channels for i in (1, 3)})
+    xs = [x for x in xs if outline[0] <= x <= outline[2]]
+    ys = [y for y in ys if outline[1] <= y <= outline[3]]
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            cell = (left, bottom, right, top)
+            if right - left < EPSILON or top - bottom < EPSILON:
+                continue
+            if not any(inside(cell, box) for box in covered + channels):
+                return ((left + right) / 2, (bottom + top) / 2)
+    return None
+
+
+def inside(cell, box):
+    return (box[0] <= cell[0] + EPSILON and cell[2] <= box[2] + EPSILON
+            and box[1] <= cell[1] + EPSILON and cell[3] <= box[3] + EPSILON)
 
 
 if __name__ == "__main__":

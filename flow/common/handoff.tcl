@@ -16,14 +16,16 @@ set name $::env(DESIGN_NAME)
 
 # SUPPLY ACCESS
 # write_abstract_lef obstructs TopMetal2 over the bounding box of its shapes, which covers the top's supply feeds.
-# The obstruction is written again as that box less a channel over each TopMetal2 supply pin, widened on both
-# sides by the clearance that the flow cut into the other rail's straps, so that a chip feed on TopMetal2 can
-# reach the pin from the die edge. The procedure stops if a shape of another supply net lies in a channel.
+# The obstruction is written again as that box less a channel over each TopMetal2 supply pin, SUPPLY_ACCESS_MARGIN
+# wider on both sides, so that a chip feed on TopMetal2 can reach the pin from the die edge. The margin stays
+# inside the 5 um that the flow cuts into the other rail's straps and the 4.9 um that its TopMetal2 fill keeps
+# from drawn metal. The procedure stops if a supply wire of another net, a fill shape or a cell's TopMetal2 lies
+# in a channel. Signal nets route no higher than Metal5.
 proc open_supply_access { lef } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set layer [[ord::get_db_tech] findLayer TopMetal2]
-  set clearance [expr { round($::env(SUPPLY_FEED_CLEARANCE) * $dbu) }]
+  set margin [expr { round($::env(SUPPLY_ACCESS_MARGIN) * $dbu) }]
 
   set channels {}
   foreach term [$block getBTerms] {
@@ -33,8 +35,8 @@ proc open_supply_access { lef } {
     foreach pin [$term getBPins] {
       foreach box [$pin getBoxes] {
         if { [$box getTechLayer] eq $layer } {
-          lappend channels [list [$term getName] [expr { [$box xMin] - $clearance }] [$box yMin] \
-            [expr { [$box xMax] + $clearance }] [$box yMax]]
+          lappend channels [list [$term getName] [expr { [$box xMin] - $margin }] [$box yMin] \
+            [expr { [$box xMax] + $margin }] [$box yMax]]
         }
       }
     }
@@ -64,6 +66,38 @@ proc open_supply_access { lef } {
             utl::error FLW 992 "[$net getName] has TopMetal2 at [$box xMin] [$box yMin] in the access channel of $owner"
           }
         }
+      }
+    }
+  }
+
+  set others {}
+  foreach fill [$block getFills] {
+    if { [$fill getTechLayer] eq $layer } {
+      set rect [$fill getRect]
+      lappend others [list "fill" [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![info exists upper([$master getName])] } {
+      set upper([$master getName]) 0
+      foreach obstruction [$master getObstructions] {
+        if { [$obstruction getTechLayer] eq $layer } {
+          set upper([$master getName]) 1
+        }
+      }
+    }
+    if { $upper([$master getName]) } {
+      set box [$inst getBBox]
+      lappend others [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach channel $channels {
+    lassign $channel owner x1 y1 x2 y2
+    foreach other $others {
+      lassign $other what left bottom right top
+      if { $left < $x2 && $right > $x1 && $bottom < $y2 && $top > $y1 } {
+        utl::error FLW 994 "$what has TopMetal2 at $left $bottom in the access channel of $owner"
       }
     }
   }
@@ -141,7 +175,7 @@ switch $::env(HANDOFF_STEP) {
   }
   abstract {
     write_abstract_lef -bloat_occupied_layers $out/$name.lef
-    if { [info exists ::env(SUPPLY_FEED_CLEARANCE)] } {
+    if { [info exists ::env(SUPPLY_ACCESS_MARGIN)] } {
       open_supply_access $out/$name.lef
     }
     write_verilog $out/$name.v

@@ -43,6 +43,10 @@ END LIBRARY
 """
 
 
+# The obstruction of a good abstract: everything but each supply pin widened by 4 um on both sides
+OPEN = ["0 0 16 80", "16 30 34 80", "34 0 56 80", "56 20 74 80", "74 0 100 80"]
+
+
 def run(tmp_path, vdd, obstructions):
     lef = tmp_path / "block.lef"
     rects = "".join(f"     RECT  {rect} ;\n" for rect in obstructions)
@@ -51,13 +55,13 @@ def run(tmp_path, vdd, obstructions):
 
 
 def test_open_channels_pass(tmp_path):
-    result = run(tmp_path, "20 0 30 30", ["0 0 15 80", "15 30 35 80", "35 0 55 80", "55 20 75 80", "75 0 100 80"])
+    result = run(tmp_path, "20 0 30 30", OPEN)
     assert result.returncode == 0, result.stdout
     assert "2 of 2 supply pins" in result.stdout
 
 
 def test_pin_inside_the_outline_fails(tmp_path):
-    result = run(tmp_path, "20 20 30 30", ["0 0 15 80", "15 30 35 80", "35 0 55 80", "55 20 75 80", "75 0 100 80"])
+    result = run(tmp_path, "20 20 30 30", OPEN)
     assert result.returncode == 1
     assert "does not touch the outline" in result.stdout
 
@@ -69,7 +73,7 @@ def test_obstruction_over_the_pin_fails(tmp_path):
 
 
 def test_obstruction_within_spacing_fails(tmp_path):
-    result = run(tmp_path, "20 0 30 30", ["0 0 19 80", "19 30 35 80", "35 0 55 80", "55 20 75 80", "75 0 100 80"])
+    result = run(tmp_path, "20 0 30 30", ["0 0 19 80", "19 30 34 80", "34 0 56 80", "56 20 74 80", "74 0 100 80"])
     assert result.returncode == 1
     assert "FAIL  VDD" in result.stdout
 
@@ -87,3 +91,15 @@ def test_unparsed_line_fails(tmp_path):
     result = subprocess.run([sys.executable, str(SCRIPT), str(lef)], capture_output=True, text=True)
     assert result.returncode == 1
     assert "unparsed" in result.stdout
+
+
+def test_missing_obstruction_fails(tmp_path):
+    result = run(tmp_path, "20 0 30 30", [])
+    assert result.returncode == 1
+    assert "neither obstructed" in result.stdout
+
+
+def test_channel_wider_than_the_margin_fails(tmp_path):
+    result = run(tmp_path, "20 0 30 30", ["0 0 15 80", "15 30 35 80", "35 0 56 80", "56 20 74 80", "74 0 100 80"])
+    assert result.returncode == 1
+    assert "neither obstructed" in result.stdout
