@@ -306,6 +306,86 @@ than in the plan. Each was fixed at its cause.
        branches), and the whole run took 22 min 23 s on three cores beside
        a sign-off run.
 
+Supply entry
+============
+
+Release 1.0 was signed off with supply taps that the chip could not reach.
+The new supply entry (Chofu-DEP specification, section Supply entry) changed
+the plan's grid, so it was reviewed before the top was built again, in the
+same way as the plan, by a reviewer with no part in it who had the
+requirements and the changed plan and worked cases on the floorplan
+database, on release 1.0's final database with the new entry applied and on
+the abstract written from it. SE-1 is the fault that the change fixes, and
+SE-2 to SE-4 are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 27 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - SE-1
+     - serious
+     - Every tap lay 51 to 91 um inside its edge on TopMetal2, the kit's
+       top metal, behind at least one TopMetal2 strap of the other rail,
+       and the abstract obstructed TopMetal2 over the outline. A chip feed
+       running north on TopMetal2 from the south edge to the VDD tap at
+       x = 564.8 to 584.8 um, y = 81.28 to 91.28 um crossed the VSS margin
+       strap at y = 6.28 to 16.28 um and the VSS strap under the VSS tap at
+       y = 56.28 to 66.28 um, a short. A router reading the abstract did not
+       enter the outline at all. The north edge was the same with the rails
+       swapped.
+     - Each tap is a 30 um TopMetal2 feed from the die edge to its rail's
+       outermost strap over the partitions, and the whole feed is the pin.
+       The margin straps are taken out, and the VSS strap that a VDD feed
+       crosses is cut 5 um either side of it. The abstract leaves TopMetal2
+       open over each pin and 4 um either side. Sign-off's IR sources are
+       the feeds' edge ends.
+     - ``scripts/lef_supply_access.py``, run by ``make handoff``'s manifest
+       check: 0 of 12 pins on release 1.0's abstract, 12 of 12 on the new
+       one. Run record Supply entry.
+   * - SE-2
+     - medium
+     - The top's TopMetal2 fill keeps 4.9 um from drawn metal, and the first
+       abstract opened 5 um either side of each pin. The flow's density fill,
+       run for TopMetal2 on release 1.0's final database with the new entry,
+       put 60 of its 7,120 shapes inside 10 of the 12 open channels, 4.90 um
+       from a feed (for example at x = 569.7 to 579.7 um, y = 43.78 to
+       48.78 um beside the VDD feed at x = 534.8 to 564.8 um). A chip feed
+       using the open 5 um would meet floating fill.
+     - The abstract opens 4 um either side of a pin
+       (``SUPPLY_ACCESS_MARGIN``), inside both the 5 um strap cut and the
+       4.9 um fill spacing. Writing the abstract stops if a fill shape, a
+       supply wire of another net or a cell's TopMetal2 obstruction lies in
+       a channel.
+     - The abstract step on that refilled database stops at 5 um (FLW-0994,
+       a fill shape in the channel of a VDD pin) and passes at 4 um. Run
+       record Supply entry.
+   * - SE-3
+     - minor
+     - The first access check passed an abstract with no TopMetal2
+       obstruction at all, and one obstructed only between y = 1,500 and
+       2,800 um, which would let a chip router onto the grid's straps.
+     - The check also fails where TopMetal2 inside the outline is neither
+       obstructed, a pin, nor the 4 um channel beside a supply pin.
+     - The check's own tests (``make scripts-test``, in CI) include an
+       abstract without the obstruction and one with channels wider than
+       4 um, and both fail. Release 1.0's abstract also fails this part,
+       at the open strip below y = 6.28 um.
+   * - SE-4
+     - medium
+     - The integration notes still gave release 1.0's taps, the margin
+       straps and an open connection, while the new abstract has feed pins
+       from the die edges.
+     - The Power section of the integration notes gives the feed pins, the
+       open channels, how the chip feeds them and the feeds' part of the
+       drop.
+     - Integration notes, section Power, with the figures of run record
+       Supply entry.
+
 Status
 ======
 
