@@ -23,6 +23,7 @@ module chofu_tb;
   localparam logic [7:0] OP_WAIT_NS       = 8'h25;
   localparam logic [7:0] OP_WAIT_PS       = 8'h27;
   localparam logic [7:0] OP_MARK_ACCEPTED = 8'h28;
+  localparam logic [7:0] OP_ALIGN         = 8'h29;
   localparam logic [7:0] OP_SINK          = 8'h30;
   localparam logic [7:0] OP_RESET         = 8'h40;
   localparam logic [7:0] OP_RELEASE       = 8'h41;
@@ -33,6 +34,8 @@ module chofu_tb;
   localparam logic [7:0] OP_CHECK_OVERLAP = 8'h52;
   localparam logic [7:0] OP_READY_LOW     = 8'h53;
   localparam logic [7:0] OP_BP_WINDOW     = 8'h54;
+  localparam logic [7:0] OP_OPTIONAL      = 8'h55;
+  localparam logic [7:0] OP_BIST_TIMED    = 8'h56;
   localparam logic [7:0] OP_FRAME_CYCLES  = 8'h60;
   localparam logic [7:0] OP_STALL_FIGURE  = 8'h61;
   localparam logic [7:0] OP_RATE_FIGURE   = 8'h62;
@@ -43,6 +46,7 @@ module chofu_tb;
   localparam logic [7:0] IMAGE_ROWS       = 8'h01;
   localparam logic [7:0] IMAGE_CANDIDATES = 8'h02;
   localparam logic [7:0] IMAGE_FIFO_FULL  = 8'h03;
+  localparam logic [7:0] IMAGE_OPTIONAL   = 8'h04;
   localparam logic [7:0] IMAGE_END        = 8'hFF;
 
   // EVENT SOURCE SEGMENTS
@@ -54,11 +58,13 @@ module chofu_tb;
   // REGISTERS AND LIMITS
   localparam logic [1:0]  OKAY           = 2'b00;
   localparam logic [15:0] ADDR_CTRL      = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS    = 16'h0008;
   localparam logic [15:0] ADDR_DROP      = 16'h0010;
   localparam logic [63:0] HASH_PRIME     = 64'h9E3779B97F4A7C15;
   localparam int          PIXELS         = 4096;
   localparam int          BP_CYCLES      = 16384;  // one pixel per 4 cycles
   localparam int          CONV_CYCLES    = 8192;   // two outputs per cycle
+  localparam int          BIST_CYCLES    = 10258;  // march, guard cycles and fail-flag return
   localparam int          MAX_FRAMES     = 64;
   localparam int          WAIT_LIMIT     = 400000; // clk cycles for any single wait
 
@@ -427,7 +433,7 @@ module chofu_tb;
     if (image_index >= image_total) fail($sformatf("image %0d arrived but no more images are expected", image_index));
     base = image_start[image_index];
     case (expected[base][63:56])
-      IMAGE_ROWS: begin
+      IMAGE_ROWS, IMAGE_OPTIONAL: begin
         for (int row = 0; row < 64; row++) begin
           h = row_hash(row);
           if (h !== expected[base + 1 + row]) begin
@@ -805,6 +811,11 @@ module chofu_tb;
       write_check(config_tables[i][47:32], config_tables[i][31:0], 4'hF, OKAY);
   endtask
 
+  // BIST RUNS AND OPTIONAL IMAGES
+  longint      bist_length = -1;
+  int          optional_taken = 0;
+  int          optional_missing = 0;
+
   // FIGURES
   function automatic longint cycles_between(input real from, input real to);
     return longint'((to - from) / clk_period + 0.5);
@@ -819,7 +830,11 @@ module chofu_tb;
     arg = command[87:64];
     data = command[63:0];
     case (op)
-      OP_WRITE: write_check(arg[15:0], data[31:0], arg[19:16], arg[21:20]);
+      OP_WRITE: begin
+        // arg[23]: the write goes on in the background while the next commands run
+        if (arg[23]) fork write_check(arg[15:0], data[31:0], arg[19:16], arg[21:20]); join_none
+        else write_check(arg[15:0], data[31:0], arg[19:16], arg[21:20]);
+      end
       OP_READ: read_check(arg[15:0], data[31:0], data[63:32], arg[21:20]);
       OP_WRITE_READ: begin
         logic [1:0] wresp;
@@ -900,6 +915,11 @@ module chofu_tb;
       OP_WAIT_NS: #(real'(arg));
       OP_WAIT_PS: #(real'(arg) / 1000.0);
       OP_MARK_ACCEPTED: accepted_base = accepted;
+      OP_ALIGN: begin
+        // Every clock has a whole number of periods in 100 ns, so their phases are fixed from here.
+        @(posedge clk);
+        while (longint'($realtime / clk_period) % longint'(arg) != 0) @(posedge clk);
+      end
       OP_SINK: begin
         sink_mode = int'(arg[7:0]);
         sink_period = (arg[15:8] == 0) ? 3 : int'(arg[15:8]);
@@ -977,6 +997,61 @@ module chofu_tb;
         $display("FIGURE bp_start_ns %0d", longint'(last_pixel_time[frame - 1] + 0.5));
         $display("FIGURE bp_end_ns %0d", longint'(first_pixel_time[frame] + 0.5));
       end
+      OP_OPTIONAL: begin
+        // A marker in the event pipeline at a BIST start runs its pass before the march, and
+        // one still in the FIFO is discarded, so the image of such a marker may be missing.
+        int frame = int'(arg[5:0]);
+        if (arg[8]) begin
+          if (optional_taken == 0 || optional_missing == 0)
+            fail($sformatf("bench error: %0d markers ran their pass and %0d were discarded, so no BIST start fell between the FIFO and the pipeline",
+                           optional_taken, optional_missing));
+          optional_taken = 0;
+          optional_missing = 0;
+        end else begin
+          if (expected[image_start[frame]][63:56] != IMAGE_OPTIONAL)
+            fail($sformatf("bench error: image %0d is not optional", frame));
+          if (image_index < frame)
+            fail($sformatf("bench error: image %0d resolved before image %0d", frame, image_index));
+          if (image_index == frame && pixel_index != 0)
+            fail($sformatf("image %0d was still being read out when the BIST run had finished", frame));
+          if (image_index == frame) begin
+            $display("[%0.1f ns] image %0d not produced: its marker was discarded at the BIST start", $realtime, frame);
+            image_index++;
+            optional_missing++;
+          end else begin
+            optional_taken++;
+          end
+        end
+      end
+      OP_BIST_TIMED: begin
+        // A run on an idle chip has a fixed drain, two guard cycles on each side of the march
+        // and a fixed wait for the fail flags, so every such run takes as long as the first.
+        // The case places the first poll (arg[15:0] axil_aclk cycles after the start) in the
+        // first cycles of bist_done, where a longer run is seen.
+        logic [1:0]  resp;
+        logic [31:0] rdata;
+        real         start;
+        longint      length;
+        int          polls = 0;
+        axil_write(ADDR_CTRL, 32'h0000_0002, 4'hF, 1'b1, resp);
+        if (resp !== OKAY) fail($sformatf("BIST start: bresp %0d", resp));
+        start = $realtime;
+        repeat (int'(arg[15:0])) @(axil_tick);
+        do begin
+          axil_read(ADDR_STATUS, 1'b1, rdata, resp);
+          polls++;
+          if (polls > 20000) fail("BIST run on an idle chip did not finish");
+        end while (resp !== OKAY || rdata[4] !== 1'b1);
+        length = cycles_between(start, $realtime);
+        $display("[%0.1f ns] BIST run on an idle chip: bist_done read %0d cycles after the start (%0d polls)",
+                 $realtime, length, polls);
+        if (rdata[3] !== 1'b0) fail("bist_busy still set with bist_done");
+        if (length < longint'(BIST_CYCLES))
+          fail($sformatf("BIST run finished after %0d cycles, fewer than its %0d", length, BIST_CYCLES));
+        if (arg[16] && length != bist_length)
+          fail($sformatf("BIST run took %0d cycles to bist_done, the first run on an idle chip %0d", length, bist_length));
+        bist_length = length;
+      end
       OP_FRAME_CYCLES: begin
         longint worst = 0;
         for (int f = 0; f < 24; f++) begin
@@ -1041,7 +1116,7 @@ module chofu_tb;
       image_start[image_total] = position;
       image_total++;
       case (expected[position][63:56])
-        IMAGE_ROWS: position += 65;
+        IMAGE_ROWS, IMAGE_OPTIONAL: position += 65;
         IMAGE_CANDIDATES, IMAGE_FIFO_FULL: position += 2 + 2 * int'(expected[position][55:32]);
         default: fail($sformatf("images.hex: bad header at entry %0d", position));
       endcase

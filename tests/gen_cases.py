@@ -34,6 +34,7 @@ OP_WAIT_ACCEPTED = 0x24
 OP_WAIT_NS = 0x25
 OP_WAIT_PS = 0x27
 OP_MARK_ACCEPTED = 0x28
+OP_ALIGN = 0x29
 OP_SINK = 0x30
 OP_RESET = 0x40
 OP_RELEASE = 0x41
@@ -44,6 +45,8 @@ OP_CHECK_DROPS = 0x51
 OP_CHECK_OVERLAP = 0x52
 OP_READY_LOW = 0x53
 OP_BP_WINDOW = 0x54
+OP_OPTIONAL = 0x55
+OP_BIST_TIMED = 0x56
 OP_FRAME_CYCLES = 0x60
 OP_STALL_FIGURE = 0x61
 OP_RATE_FIGURE = 0x62
@@ -53,6 +56,7 @@ OP_END = 0xFF
 IMAGE_ROWS = 0x01
 IMAGE_CANDIDATES = 0x02
 IMAGE_FIFO_FULL = 0x03
+IMAGE_OPTIONAL = 0x04
 IMAGE_END = 0xFF
 
 RESP = {"OKAY": 0, "SLVERR": 2}
@@ -62,6 +66,13 @@ PATTERN_ALTERNATE, PATTERN_GROUPED, PATTERN_RANDOM_TWO, PATTERN_RANDOM_ONE = 0, 
 MARKER = m.pack_event(0, 0, 0, marker=True)
 IGNORED_BITS = ((1 << 64) - 1) & ~(0x1FF | (0x1FF << 16) | (0xFFF << 32) | (1 << 63))
 UNMAPPED = [0x001C, 0x0020, 0x00FC, 0x0140, 0x01FC, 0x0240, 0x03FC, 0x0600, 0x0FFC, 0x1800, 0x8000, 0xFFFC]
+
+# BIST timing of the bist case, found by simulation of the RTL. The first poll of a timed run
+# (axil_aclk cycles after its start) is served in the first cycle that shows bist_done. A lone
+# marker queued 10 ns after a BIST start is in the event pipeline's first stages when the drain
+# begins, and one queued 20 ns after it is still in the FIFO.
+BIST_FIRST_POLL = 5126
+BIST_START_DELAYS_NS = [10, 20]
 
 
 def xorshift(x):
@@ -264,13 +275,13 @@ class Case:
             self.full_images.append(image)
 
     # registers
-    def write(self, addr, data, strb=0xF, expect=None, apply=True):
+    def write(self, addr, data, strb=0xF, expect=None, apply=True, background=False):
         resp = self.chip.write(addr, data, strb) if apply else None
         if expect is None:
             expect = resp
         elif resp is not None and resp != expect:
             raise AssertionError(f"{self.name}: model answers {resp} to {addr:#06x}, case wants {expect}")
-        self.emit(OP_WRITE, addr | (strb << 16) | (RESP[expect] << 20), data)
+        self.emit(OP_WRITE, addr | (strb << 16) | (RESP[expect] << 20) | (int(background) << 23), data)
 
     def read(self, addr, expect=None, mask=0xFFFFFFFF, resp=None):
         data, model_resp = self.chip.read(addr)
@@ -332,6 +343,17 @@ class Case:
     def marker(self):
         self.events([MARKER])
 
+    def model_marker(self):
+        """The model's image of a marker that the caller emits later; the image is optional."""
+        image = self.chip.event(MARKER)
+        self.accepted += 1
+        self.images.append(("optional", row_hashes(image)))
+        self.full_images.append(image)
+        return len(self.images) - 1
+
+    def resolve_optional(self, index):
+        self.emit(OP_OPTIONAL, index)
+
     # control
     def wait_drain(self):
         self.emit(OP_WAIT_DRAIN)
@@ -355,6 +377,14 @@ class Case:
     def wait_accepted(self, count):
         self.emit(OP_WAIT_ACCEPTED, 0, count - self.accepted_base)
 
+    def align(self):
+        self.emit(OP_ALIGN, 10)
+
+    def bist_timed(self, first_poll, compare):
+        """BIST run on an idle chip, timed from its start to bist_done."""
+        self.emit(OP_BIST_TIMED, (int(compare) << 16) | first_poll)
+        self.chip.bist()
+
     def sink(self, mode, period=3):
         self.emit(OP_SINK, (period << 8) | mode)
 
@@ -371,8 +401,9 @@ class Case:
         with open(os.path.join(folder, "images.hex"), "w") as out:
             out.write(HEADER)
             for image in self.images:
-                if image[0] == "rows":
-                    out.write(f"{IMAGE_ROWS:02x}{64:06x}{0:08x}\n")
+                if image[0] in ("rows", "optional"):
+                    code = IMAGE_ROWS if image[0] == "rows" else IMAGE_OPTIONAL
+                    out.write(f"{code:02x}{64:06x}{0:08x}\n")
                     for value in image[1]:
                         out.write(f"{value:016x}\n")
                 else:
@@ -668,13 +699,18 @@ def case_conflicts(rng):
     return c
 
 
-def case_bist(rng):
-    c = Case("bist", watchdog_us=3000)
+def case_bist(rng, first_poll=BIST_FIRST_POLL, start_delays=BIST_START_DELAYS_NS):
+    c = Case("bist", watchdog_us=4000)
     c.config()
-    c.write(m.ADDR_CTRL, m.CTRL_TABLES_LOADED)
-    c.table(0, random_events(COMMON, rng, 256, lambda loc: loc is not None))
     done = m.STATUS_BIST_DONE
     busy = m.STATUS_BIST_BUSY
+
+    # first run after reset on the idle chip, the reference for the last run
+    c.align()
+    c.bist_timed(first_poll, compare=False)
+    c.config(tables_only=True)
+    c.write(m.ADDR_CTRL, m.CTRL_TABLES_LOADED)
+    c.table(0, random_events(COMMON, rng, 256, lambda loc: loc is not None))
 
     # start during a frame pass: the run waits for the pass and its readout
     c.generate(PATTERN_RANDOM_ONE, 800, rng.getrandbits(31) | 1, 0)
@@ -723,6 +759,33 @@ def case_bist(rng):
     c.wait_image()
     c.read(m.ADDR_FRAME_COUNT)
     c.read(m.ADDR_DROP_COUNT)
+
+    # A BIST start and a lone marker in quick succession. A marker already in the event
+    # pipeline must run its pass before the march, and one still in the FIFO is discarded. The
+    # delays put the drain's start on either side of the marker's move into the pipeline.
+    c.table(1, random_events(COMMON, rng, 64, lambda loc: loc is not None))
+    for number, delay in enumerate(start_delays):
+        if number > 0:
+            c.emit(OP_READY_LOW, 1)
+            c.config(tables_only=True)
+            c.write(m.ADDR_CTRL, m.CTRL_TABLES_LOADED)
+        c.generate(PATTERN_RANDOM_ONE, 300, rng.getrandbits(31) | 1, 1)
+        c.wait_drain()
+        c.wait_cycles(100)
+        index = c.model_marker()
+        c.align()
+        c.write(m.ADDR_CTRL, m.CTRL_BIST_START, background=True)
+        c.emit(OP_WAIT_NS, delay)
+        c.emit(OP_EVENTS, 1, MARKER)
+        c.poll(m.ADDR_STATUS, done, done | busy)
+        c.resolve_optional(index)
+    c.emit(OP_OPTIONAL, 1 << 8)
+    c.read(m.ADDR_BIST_FAIL)
+
+    # the last run on the idle chip takes as long as the first
+    c.emit(OP_READY_LOW, 1)
+    c.align()
+    c.bist_timed(first_poll, compare=True)
     c.end()
     return c
 
