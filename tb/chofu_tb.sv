@@ -1046,6 +1046,8 @@ module chofu_tb;
         $display("[%0.1f ns] BIST run on an idle chip: bist_done read %0d cycles after the start (%0d polls)",
                  $realtime, length, polls);
         if (rdata[3] !== 1'b0) fail("bist_busy still set with bist_done");
+        if (!arg[16] && polls != 1)
+          fail("bench error: the first poll of the first timed BIST run came before bist_done, so the case's first poll needs a new value");
         if (length < longint'(BIST_CYCLES))
           fail($sformatf("BIST run finished after %0d cycles, fewer than its %0d", length, BIST_CYCLES));
         if (arg[16] && length != bist_length)

@@ -68,7 +68,8 @@ IGNORED_BITS = ((1 << 64) - 1) & ~(0x1FF | (0x1FF << 16) | (0xFFF << 32) | (1 <<
 UNMAPPED = [0x001C, 0x0020, 0x00FC, 0x0140, 0x01FC, 0x0240, 0x03FC, 0x0600, 0x0FFC, 0x1800, 0x8000, 0xFFFC]
 
 # BIST timing of the bist case, found by simulation of the RTL. The first poll of a timed run
-# (axil_aclk cycles after its start) is served in the first cycle that shows bist_done. A lone
+# (axil_aclk cycles after its start) is served in the first cycle that shows bist_done, and one
+# axil_aclk cycle less puts it before bist_done. A lone
 # marker queued 10 ns after a BIST start is in the event pipeline's first stages when the drain
 # begins, and one queued 20 ns after it is still in the FIFO.
 BIST_FIRST_POLL = 5126
