@@ -370,5 +370,15 @@ produce the figure.
      - 0 (sign-off drc, every density rule)
      - die 3448.80 x 2967.30 um
      - :doc:`release_1_0`
+   * - mutants-4
+     - chofu_dep, dep_partition
+     - RTL mutants after the survivor cases of commit 19adec0 (top 28 of 30 and 16 of 20, partition 29 of 30 and 19 of 20); proofs of 6, 91, 103, 111
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`mutant_survivors`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

@@ -1,0 +1,261 @@
+=================================
+Mutant survivors of release 1.0
+=================================
+
+Both mutant checks of release 1.0 passed within their bars, but ten mutants survived with no stronger test
+(run record Release 1.0, section on mutant survivors). We worked out each one on the RTL of release 1.0, which is
+unchanged here, and on the same draw. Two are now caught by new checks in the ``bist`` case, four are proved to
+change no top-level output, three change none in any reachable run by an argument that rests on the partitions
+running in lockstep, and one, a timing-only change, stays a survivor.
+
+The bench, cases and mutant figures come from these runs on commit 19adec0, and the proofs from the same
+files run by the script of commit 8bc40bc:
+
+.. code-block:: text
+
+   signoff run signoff/chofu_dep.toml --only mutants -j 4 --out build/check/chofu_dep.mutants
+   signoff run signoff/dep_partition.toml --only mutants -j 4 --out build/check/dep_partition.mutants
+   tests/mutants/port_trace.sh build/check/chofu_dep.mutants/mutants build/port_trace "0 23 97 103 108 111"
+   tests/mutants/prove.sh build/mutants
+
+The "before" lines are from the same two mutant commands on commit 4933e51 (release 1.0).
+
+Caught by the bench
+===================
+
+**Top 100**, ``bist_ctrl.sv:72``, the ``if (drained)`` that clears ``wait_q`` on the way into the march, stuck
+at 0. The counter ends every run at 14, so from the second run on the entry wait counts 14, 15, 0, 1 and the
+march starts two cycles late. The specification fixes the sequence (``bist_en`` rises, two cycles pass, the
+march runs), so two runs started on an idle chip must take equally long. The ``bist`` case now starts one run
+right after reset and one at its end, both on the idle chip, and times each from the start write to the first
+read of ``bist_done``. The first poll is placed in the first cycle that shows ``bist_done``, so a run two
+cycles longer needs a second poll:
+
+.. code-block:: text
+
+   BENCH FAIL bist: BIST run took 10273 cycles to bist_done, the first run on an idle chip 10263
+
+**Top 105**, ``evt_lookup.sv:251``, lookup stage 2 left out of the pipeline-empty term of the BIST drain. A
+frame marker that has left the event FIFO must still run its pass before the march, but with this mutant the
+drain sees an empty pipeline while the marker sits in stage 2, the march starts, and the marker then starts
+a pass during the march. The ``bist`` case now writes ``bist_start`` and queues a lone marker 10 ns and 20 ns later,
+after aligning the clocks to a common 100 ns edge. At 10 ns the drain begins with the marker in the
+pipeline's first stages, and its image must match the model before the march. At 20 ns the marker is still
+in the FIFO and is discarded. Because either outcome is correct for a marker near that boundary, the bench
+takes the image as optional, and requires one of each so that the sweep is seen to straddle the boundary.
+The mutant's pass runs on banks under BIST, and its image of zeros arrives after the run:
+
+.. code-block:: text
+
+   [1271226.0 ns] image 2 not produced: its marker was discarded at the BIST start
+   BENCH FAIL bist: image 3 differs from the model in row 3 (row hash b00ccee70eccc040, expected 64996a5ad8b6cda8)
+
+Image 2 is the marker queued 10 ns after the start, which the original runs before the march. The row hash
+b00ccee70eccc040 is that of a row of zeros.
+
+Both checks were first seen to fail on their mutant. The straddle requirement was seen to fail on start
+delays that all fell on one side while the delays were being chosen, and the first-poll requirement on a
+scratch copy of the case with the first poll one ``axil_aclk`` cycle early (``bench error: the first poll of
+the first timed BIST run came before bist_done``).
+
+Proved to change no top-level output
+====================================
+
+Each proof is a k-induction in SymbiYosys (``smtbmc yices``) on the RTL as committed, with formal stand-ins
+for the clock gate cell and for the 1024 x 64 macro (``tests/mutants/formal_models.sv``). Each has a negative
+run that is expected to fail and does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 28 22
+
+   * - mutant
+     - change and why no output moves
+     - proof
+     - negative run
+   * - partition 6, ``dep_bank.sv:58``
+     - The bank's read register loads at every edge instead of after a read. The kit's model changes
+       ``A_DOUT`` only at an edge with an enabled read (a write with ``A_REN`` also returns data), and the
+       original loads at the next edge after every such read, so both registers hold the same word from the
+       first read on.
+     - ``bank_read``: ``dout_q`` equals a register loaded at every edge once the first read has been sampled;
+       the macro's read data is free.
+     - a macro whose output also moves on a plain write: a helper invariant fails at step 1
+   * - partition 91, ``dep_ctrl.sv:44``
+     - ``bp_go`` loses its ``CONV_DONE`` term. The top sends ``ctl_bp_start`` only when it has seen
+       ``ctl_conv_done``, which the partition leaves only on ``bp_go``.
+     - ``partition_link``: ``ctl_bp_start`` reaches ``dep_ctrl`` only in ``CONV_DONE``, with ``frame_ctrl``,
+       ``bist_ctrl``, ``part_link`` and the whole ``dep_partition``; the other partitions' status and every
+       other input are free. Induction succeeded at step 23 of 40.
+     - the partition's ``ctl_bp_start`` from a free input: fails at step 5
+   * - top 103, ``dep_bank.sv:52``
+     - The bank's BIST read loses its ``bist_en`` term. ``bist_ctrl`` raises the memory enable only in the
+       march, inside ``bist_en``, and both pass the same register stages to the bank.
+     - ``partition_link``: the partition's registered ``bist_men`` implies its registered ``bist_en``
+     - the link's ``bist_men`` from a free input: the link's helper invariant fails at step 3
+   * - top 111, ``dep_conv.sv:186``
+     - Bit 15 of staging register 2 of the odd columns loads at every engine edge. At 5 taps a word is
+       written in the cycle after its third output was staged, so the written word is the same.
+     - ``conv_stage``: at every write, staging register 2 equals a register loaded at every engine edge
+     - the same proof at 7 taps, where a write waits one cycle: fails at step 29
+
+The proofs of 91 and 103 cover one partition with the controllers that drive it, so they hold for each of the
+four. Top mutant 103 sits in ``u_part2`` and is judged at the top's ports; the proof carries it to the
+partition's port registers, and from there the BIST inputs go to the banks unchanged.
+
+Masked by the lockstep partitions
+=================================
+
+Three top mutants change a partition's own pins but no top-level output, because the top combines the four
+partitions' levels with an AND and the four run in lockstep through a pass.
+
+- **Top 23**, ``dep_ctrl.sv:37``, bit 1 of ``state_q`` stuck at 0 in ``u_part1``'s ``mode_deposit`` decode,
+  so ``CONV_DONE`` (3) reads as ``DEPOSIT`` (1). While partition 1 waits for ``ctl_bp_start`` its
+  ``ctl_idle`` rises and its deposition logic is enabled. No bin arrives in that wait, since dispatch stops
+  at the marker with every credit back, and partitions 0, 2 and 3 are in ``CONV_DONE`` in the same cycles, so
+  the top's AND of the four idle levels stays low.
+- **Top 97**, ``part_link.sv:107``, link 2's ``psum_valid_spine_q`` stuck at 1. The adder's AND of the four
+  valid levels then follows the other three, and partition 2's port register reloads every cycle from a
+  spine register that changes only with its own valid. Both are unchanged wherever the four valid levels
+  are equal.
+- **Top 108**, ``dep_backproj.sv:114``, ``run_now`` kept high for the 8 steps after the 16,384 run steps in
+  ``u_part2``. Partition 2 samples two pixels past (63, 63) and pulses ``psum_valid`` after its last pixel,
+  when the other three have finished, so the AND stays low and no pixel is written. The port register it
+  changes is reloaded before the next pass's first pixel.
+
+The lockstep follows from the RTL. The four partitions get ``ctl_frame_start`` and ``ctl_bp_start`` from one
+``frame_ctrl`` through four equal links. The top takes a marker only with every credit back and all four idle,
+so all four start their convolution on the same cycle. The convolution and the backprojection are step
+counters of fixed length with no data dependence, and the proof of partition mutant 91 shows that each
+partition takes ``ctl_bp_start`` in ``CONV_DONE``. We did not prove the lockstep itself at the top, which
+would need the four partitions in one model.
+
+In simulation, ``tests/mutants/port_trace.sh`` builds the mutant check's own bench on the mutated netlist with
+a hash of every top-level output, sampled every 2.5 ns with its time, and runs all twelve bench runs with and
+without the mutant. Mutants 23, 97 and 108, and the proved 103 and 111, give identical traces in all twelve
+runs:
+
+.. code-block:: text
+
+   mutant 23, +test=bist: bench pass, outputs identical (30793 changes)
+   mutant 97, +test=burst: bench pass, outputs identical (84800 changes)
+   mutant 108, +test=workload: bench pass, outputs identical (3532 changes)
+   mutant 0, +test=workload: bench pass, outputs differ from 350000.3 ns
+
+60 of the 72 comparisons are identical, and the other 12 are those of mutant 0. The script was seen to fail on
+a bad input: its first version reported identical traces for runs that had not been built, and it now stops
+when the build fails or a run leaves no trace.
+
+A survivor: top 0
+=================
+
+``frame_ctrl.sv:43``, ``quiet_q[1]`` stuck at 1. The quiet-link counter then steps 2, 3, 6, 7 instead of 0 to
+7, so a marker waiting for a quiet link is taken after 3 quiet cycles instead of 7. Every pass starts 4
+cycles earlier. The traces differ in every run, by time alone: all images match, and the ``workload`` run
+reports ``frame_cycles`` 24,639 against 24,644.
+
+The shorter wait loses nothing. A bin clears the partition's ``drained`` term from its input register, so
+``ctl_idle`` falls at the partition's pin one cycle before the bin's credit leaves it, and both cross the same
+two register stages to the top. The top never sees every credit back while a partition's idle level is stale.
+The specification gives the drain only as a few cycles of quiet link, under 100 cycles, so no check that it
+supports can tell 3 quiet cycles from 7. The mutant stays a survivor within the bars.
+
+Verdicts
+========
+
+Before (commit 4933e51) and after (commit 19adec0), from the reports of the two mutant checks:
+
+.. code-block:: text
+
+   before  chofu_dep      all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   before  chofu_dep      control  70 % (at least 70), 14 of 20 caught (1 others proved equivalent, 1 set aside)
+   before  dep_partition  all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   before  dep_partition  control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+   after   chofu_dep      all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   after   chofu_dep      control  80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+   after   dep_partition  all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   after   dep_partition  control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+
+   100,control,caught,test=bist,"rtl/top/bist_ctrl.sv:72: u_bist_ctrl.drained stuck at 0 as the condition of 'if (drained) begin', ..."
+   105,control,caught,test=bist,"rtl/top/evt_lookup.sv:251: u_evt_lookup.s2_valid_q stuck at 0 in 's0_valid_q | s1_valid_q | s2_valid_q', ..."
+
+The draw is the same in both runs, mutant for mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - release 1.0
+     - this branch
+     - bar
+   * - top, all modules
+     - 28 of 30 (survivors 0, 23)
+     - 28 of 30 (survivors 0, 23)
+     - 26 of 30
+   * - top, control
+     - 14 of 20 (survivors 97, 100, 103, 105, 108, 111)
+     - 16 of 20 (survivors 97, 103, 108, 111)
+     - 14 of 20
+   * - partition, all modules
+     - 29 of 30 (survivor 6)
+     - 29 of 30 (survivor 6)
+     - 26 of 30
+   * - partition, control
+     - 19 of 20 (survivor 91)
+     - 19 of 20 (survivor 91)
+     - 14 of 20
+
+The check still lists 0, 23, 97, 103, 108, 111, 6 and 91 as survivors. Its own proof, which cuts out the SRAM
+macros and latches, did not settle them within its time. This record gives the proof or the argument for each.
+
+Bench run time
+==============
+
+Only the ``bist`` run grows. It simulates 1.83 ms instead of 1.00 ms, for four more BIST runs, one more frame
+pass and two table reloads, and the twelve runs together simulate 16.39 ms instead of 15.56 ms (5.3% more,
+from the end times that the output-hash harness printed around each commit's bench). Run one after another on this
+shared machine, the twelve runs took 20.5 s of wall time against 19.0 s for the release bench. Single runs
+varied by up to 30% between repeats, so the wall times are rough. The mutant checks took 557 s (top) and
+207 s (partition) against 532 s and 168 s for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (4933e51)
+     - this branch (19adec0)
+   * - ``bist`` run, simulated
+     - 1.00 ms
+     - 1.83 ms
+   * - twelve runs, simulated
+     - 15.56 ms
+     - 16.39 ms
+   * - twelve runs, wall time, one after another
+     - 19.0 s
+     - 20.5 s
+   * - coverage of the top bench, lines and branches (sign-off coverage check)
+     - 99.245%, 98.125%
+     - 99.245%, 98.125%
+
+Not run, and weaknesses
+=======================
+
+- The two delays of the marker sweep and the first poll of the timed BIST runs were found by simulation of
+  this RTL. A change of the event path or of the BIST sequence can move them. The bench then stops with a
+  bench error if the sweep no longer straddles the FIFO boundary or if the first poll comes before
+  ``bist_done``. It cannot see the first poll coming later than the first cycle of ``bist_done``, in which case
+  the equal-length check would lose its edge without failing.
+- The specification states that events still in the FIFO are discarded at a BIST start. It does not say in
+  so many words that a marker already read from the FIFO runs its pass first. The bench takes that from the
+  rule that the design drains like a frame marker.
+- The lockstep of the four partitions is argued from the RTL and seen in simulation, not proved. The proofs
+  rest on the kit's behavioural SRAM model for ``A_DOUT`` (partition 6) and on ``KERNEL_TAPS`` 5 (top 111).
+- Mutants 23, 91, 103 and 108 do change a partition's own pins for inputs that the top never gives or that
+  the top masks, and 23 and 108 break the ports document's ``ctl_idle`` and ``psum_valid`` rules at partition
+  pins. A bench of the partition alone would catch them. The project has none, and the partition's check runs
+  the top bench.
+- No memory fault is injected in the sign-off bench, which may not reach inside ``dut``. The fail-flag lines of
+  ``dep_bist_cmp`` stay uncovered (coverage report), and the netlist BIST script of the release keeps the one
+  stuck-cell run.
+- Not run on this branch: gate-level simulation (``gatesim``) with the new ``bist`` case, the other sign-off
+  checks, CI's flow targets and ``make signoff``.
