@@ -213,9 +213,9 @@ Bench run time
 
 Only the ``bist`` run grows. It simulates 1.83 ms instead of 1.00 ms, for four more BIST runs, one more frame
 pass and two table reloads, and the twelve runs together simulate 16.39 ms instead of 15.56 ms (5.3% more,
-from the end times that the output-hash harness printed around each commit's bench). Run one after another on this
-shared machine, the twelve runs took 20.5 s of wall time against 19.0 s for the release bench. Single runs
-varied by up to 30% between repeats, so the wall times are rough. The mutant checks took 557 s (top) and
+from the end times that the output-hash harness printed around each commit's bench). Run one after another
+on a machine that other jobs also used, the twelve runs took 20.5 s of wall time against 19.0 s for the
+release bench. Single runs varied by up to 30% between repeats, so the wall times are rough. The mutant checks took 557 s (top) and
 207 s (partition) against 532 s and 168 s for release 1.0.
 
 .. list-table::
