@@ -12,7 +12,9 @@ the rules below in the Chofu-DEP specification.
 Positions, sides and layers in these notes were read from the final database
 and the hand-off LEF of the release 1.0 build (commit f4881f3,
 top and partition variant ``base``), and the figures are from that build
-unless they name another run.
+unless they name another run. The supply pins and the IR figures are those
+of the supply-entry run (commit 9cbaa5e), which rebuilt the top with its
+taps as feeds from the die edges.
 
 Outline
 =======
@@ -184,13 +186,17 @@ assumes that the chip holds every pin's edge at the supply voltage.
 The specification's limit is a static drop of 2% per rail at 1.25 times the
 power of the backprojection pass, which is 1.6% at the measured power. The
 block shares it out as 1.0% to the top and 0.6% to the partition (the
-Chofu-DEP specification, section IR budget). In the release build the top
-read 0.573% (VDD, at ``delaybuf_32_clk`` in the spine) and 0.386% (VSS) and
-the partition 0.067% (VDD) and 0.078% (VSS, at a clock buffer of bank 1),
-so 0.651% for the worst of each level together, after fill.
-The power was 163.59 mW for the whole block, with each partition counted at
-the 35.83 mW of the partition's sign-off run. The drop in the chip's grid up to the
-taps is not part of these figures, and its share of the 2% is not stated.
+Chofu-DEP specification, section IR budget). With the feeds, the top read
+0.612% (VDD, at ``delaybuf_32_clk`` in the spine) and 0.466% (VSS), and the
+partition 0.067% (VDD) and 0.078% (VSS, at a clock buffer of bank 1), so
+0.690% for the worst of each level together, after fill (run record Supply
+entry). The feeds' own resistance accounts for about 1.1 mV (VDD) and 0.8 mV
+(VSS) of the top's figures. The power was 163.59 mW for the whole block,
+with each partition counted at the 35.83 mW of the partition's sign-off
+run. The drop in the chip's grid up to the pins' edge ends comes on top of
+these figures. At the measured power the block leaves 0.91 points of the
+1.6% to it, but the specification does not share the limit with the chip,
+so that share is the chip's to set.
 
 Clocks
 ======

@@ -846,21 +846,27 @@ At the final layout sign-off analyses each level with the measured
 backprojection power, after fill. The fill (the flow's density fill in the
 database and the Activ and denser metal fill that the fill step adds to the
 GDS) is joined to no net and floats, so it carries no supply current and
-changes no static drop. The release 1.0 build read:
+changes no static drop. The release 1.0 build, with its taps inside the
+outline, and the supply-entry run, with the feeds of section Supply entry,
+read:
 
-=========  ==================  ===============================  ===============================  =======
-level      power               VDD                              VSS                              budget
-=========  ==================  ===============================  ===============================  =======
-partition  35.83 mW            0.067% at (1,090.32, 831.09)     0.078% at (1,102.32, 828.21)     0.6%
-top        163.59 mW in all    0.573% at (1,315.92, 1,715.61)   0.386% at (1,315.92, 1,727.07)   1.0%
-=========  ==================  ===============================  ===============================  =======
+===========  ==================  ===============================  ===============================  =======
+level        power               VDD                              VSS                              budget
+===========  ==================  ===============================  ===============================  =======
+partition    35.83 mW            0.067% at (1,090.32, 831.09)     0.078% at (1,102.32, 828.21)     0.6%
+top, 1.0     163.59 mW in all    0.573% at (1,315.92, 1,715.61)   0.386% at (1,315.92, 1,727.07)   1.0%
+top, feeds   163.59 mW in all    0.612% at (1,315.92, 1,715.61)   0.466% at (1,315.92, 1,727.07)   1.0%
+===========  ==================  ===============================  ===============================  =======
 
 The partition's worst points lie at the clock buffers of bank 1, and the
 top's at clock delay buffers in the spine (coordinates in um, each level in
 its own frame). Per rail the sums are 0.640% (VDD) and 0.464% (VSS), and the
 sum of the two levels' worst figures, which the project's targets script
 reports, is 0.651%, all against 1.6% (run record Release 1.0). The sixth rebuild
-read the same drops.
+read the same drops. With the feeds the sums are 0.679% (VDD) and 0.544%
+(VSS), and the targets script reads 0.690% (run record Supply entry). The
+VSS drop rose by 0.86 mV, more than its feeds alone give, because the VSS
+strap nearest each edge is cut under the three VDD feeds.
 
 RTL freeze
 ==========

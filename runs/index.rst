@@ -370,6 +370,16 @@ produce the figure.
      - 0 (sign-off drc, every density rule)
      - die 3448.80 x 2967.30 um
      - :doc:`release_1_0`
+   * - base (supply entry)
+     - chofu_dep
+     - the whole top again at commit 9cbaa5e with its taps as TopMetal2 feeds from the die edges, on the release 1.0 partition; sign-off with --record, SIGNOFF PASS, IR 0.612% (VDD) and 0.466% (VSS); every own script passes; hand-off access check 12 of 12 pins
+     - +0.343 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0 (sign-off drc, 862 rules with density)
+     - die 3448.80 x 2967.30 um
+     - :doc:`top_supply_entry`
    * - mutants-4
      - chofu_dep, dep_partition
      - RTL mutants after the survivor cases of commit 19adec0 (top 28 of 30 and 16 of 20, partition 29 of 30 and 19 of 20); proofs of 6, 91, 103, 111

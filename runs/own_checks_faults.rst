@@ -83,6 +83,21 @@ never in the repository, to show that it fails. The results were read from each 
      - a hard-linked copy of the top's hand-off folder from the sixth rebuild with ``chofu_dep_typ.spef``
        removed, ``chofu_dep_bist.sdc`` emptied and the TopMetal2 rectangles of the LEF's ``VDD`` pin deleted
      - 3 of 13 views fail (missing, empty, no supply pin ``VDD``), no MANIFEST; exit 1
+   * - ``scripts/lef_supply_access.py`` (a chip feed reaches every TopMetal2 supply pin), also run by
+       ``scripts/handoff_manifest.py`` at the top
+     - release 1.0's hand-off abstract (taps inside the outline, TopMetal2 obstructed from y = 6.28 um); the
+       new abstract with its TopMetal2 obstruction put back over the whole outline; and the check's own tests
+       (``make scripts-test``): a pin inside the outline, an obstruction over a pin, an obstruction within
+       2 um of a feed, another net's pin in a feed, no TopMetal2 obstruction, channels wider than 4 um and an
+       unparsed line
+     - 0 of 12 pins on release 1.0's abstract (each "does not touch the outline", obstructed, and the VDD
+       feeds meet a VSS pin), and TopMetal2 left open at (280.4, 3.14) um; 0 of 12 on the closed abstract;
+       every bad test input exits 1. The manifest then writes no MANIFEST
+   * - access channels of the abstract (``flow/common/handoff.tcl``, step ``abstract``)
+     - release 1.0's final top with the new supply entry and its TopMetal2 fill made again by the flow's
+       density fill (7,120 shapes), written with a 5 um channel
+     - FLW-0994, a fill shape at (2,868.90, 2,921.18) um in the channel of a VDD pin; exit 2. The same
+       database with the 4 um channel passes
    * - model tests (``make model-test``)
      - 37 broken copies of the model, one fault each
      - every copy fails its target tests; every test fails at least once
