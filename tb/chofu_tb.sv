@@ -36,6 +36,7 @@ module chofu_tb;
   localparam logic [7:0] OP_BP_WINDOW     = 8'h54;
   localparam logic [7:0] OP_OPTIONAL      = 8'h55;
   localparam logic [7:0] OP_BIST_TIMED    = 8'h56;
+  localparam logic [7:0] OP_CHECK_QUEUED  = 8'h57;
   localparam logic [7:0] OP_FRAME_CYCLES  = 8'h60;
   localparam logic [7:0] OP_STALL_FIGURE  = 8'h61;
   localparam logic [7:0] OP_RATE_FIGURE   = 8'h62;
@@ -67,6 +68,14 @@ module chofu_tb;
   localparam int          BIST_CYCLES    = 10258;  // march, guard cycles and fail-flag return
   localparam int          MAX_FRAMES     = 64;
   localparam int          WAIT_LIMIT     = 400000; // clk cycles for any single wait
+
+  // PASS TO PASS WITH THE MARKER WAITING AT DISPATCH
+  localparam int          IDLE_AFTER_BP  = 17423;  // ctl_bp_start to ctl_idle at the partition pins
+  localparam int          CONV_AT_PINS   = 8204;   // ctl_frame_start to ctl_conv_done
+  localparam int          LINK_CYCLES    = 2;      // port and spine registers, each way
+  localparam int          QUIET_CYCLES   = 8;      // quiet link before a marker is taken
+  localparam int          QUEUED_PASS_CYCLES = IDLE_AFTER_BP + LINK_CYCLES + (QUIET_CYCLES - 1) + LINK_CYCLES
+                                             + CONV_AT_PINS + LINK_CYCLES + LINK_CYCLES;
 
   // RUN SETTINGS
   string     test_name;
@@ -234,6 +243,7 @@ module chofu_tb;
   real         last_accept_time = 0.0;
   int          markers = 0;
   real         marker_time [0:MAX_FRAMES-1];
+  longint      marker_word [0:MAX_FRAMES-1];   // words accepted before the marker
   logic        depositing = 1'b0;
   longint      stall_cycles = 0;
   int          stall_run = 0;
@@ -364,7 +374,10 @@ module chofu_tb;
       if (evt_data_edge[63]) begin
         $display("[%0.1f ns] marker %0d accepted, %0d stall cycles while depositing so far",
                  evt_edge_time, markers, stall_cycles);
-        if (markers < MAX_FRAMES) marker_time[markers] = evt_edge_time;
+        if (markers < MAX_FRAMES) begin
+          marker_time[markers] = evt_edge_time;
+          marker_word[markers] = accepted - 1;
+        end
         markers++;
         depositing = 1'b0;
       end else begin
@@ -409,6 +422,7 @@ module chofu_tb;
   logic        first_pixel_seen [0:MAX_FRAMES-1];
   real         first_pixel_time [0:MAX_FRAMES-1];
   real         last_pixel_time [0:MAX_FRAMES-1];
+  logic        sink_held [0:MAX_FRAMES-1];    // img_tready low under img_tvalid during the image
   logic [31:0] matched_drops[$];            // DROP_COUNT of every matching candidate
   logic        img_valid_seen = 1'b0;
   logic [31:0] img_data_seen;
@@ -504,6 +518,7 @@ module chofu_tb;
     clk_cycles++;
 
     transfer = img_valid_seen && img_ready_edge && rst_n && !core_reset_seen;
+    if (img_valid_seen && !img_ready_edge && image_index < MAX_FRAMES) sink_held[image_index] = 1'b1;
     if (transfer) take_pixel(img_data_seen, img_last_seen, clk_edge_time);
 
     case (sink_mode)
@@ -983,6 +998,21 @@ module chofu_tb;
           fail($sformatf("convolution of frame %0d did not overlap the readout of image %0d (%0d cycles)",
                          arg, arg - 1, gap));
       end
+      OP_CHECK_QUEUED: begin
+        // This frame's marker directly followed the previous one and waited at dispatch
+        // through its pass, so each stage from one ctl_bp_start to the next has a fixed
+        // length and the two images start a fixed number of cycles apart.
+        int frame = int'(arg[5:0]);
+        longint gap = longint'((first_pixel_time[frame] - first_pixel_time[frame - 1]) / clk_period);
+        if (marker_word[frame] != marker_word[frame - 1] + 1 || marker_time[frame] >= first_pixel_time[frame - 1])
+          fail($sformatf("bench error: marker %0d did not directly follow marker %0d during its pass", frame, frame - 1));
+        if (sink_held[frame - 1])
+          fail($sformatf("bench error: the sink held off image %0d, whose readout may then delay the next pass", frame - 1));
+        $display("[%0.1f ns] image %0d: first pixel %0d cycles after that of image %0d", $realtime, frame, gap, frame - 1);
+        if (gap != longint'(QUEUED_PASS_CYCLES))
+          fail($sformatf("image %0d started %0d cycles after image %0d, not %0d: its marker was taken after a quiet link other than %0d cycles, or a pass stage changed length",
+                         frame, gap, frame - 1, QUEUED_PASS_CYCLES, QUIET_CYCLES));
+      end
       OP_READY_LOW: ready_low_expected = arg[0];
       OP_BP_WINDOW: begin
         // The bench held the last pixel of the previous image until this frame's
@@ -1104,6 +1134,7 @@ module chofu_tb;
     foreach (config_regs[i]) config_regs[i] = '1;
     foreach (config_tables[i]) config_tables[i] = '1;
     foreach (first_pixel_seen[i]) first_pixel_seen[i] = 1'b0;
+    foreach (sink_held[i]) sink_held[i] = 1'b0;
     foreach (table_length[i]) table_length[i] = 1;
     $readmemh({case_dir, "commands.hex"}, commands);
     $readmemh({case_dir, "images.hex"}, expected);

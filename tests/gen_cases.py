@@ -47,6 +47,7 @@ OP_READY_LOW = 0x53
 OP_BP_WINDOW = 0x54
 OP_OPTIONAL = 0x55
 OP_BIST_TIMED = 0x56
+OP_CHECK_QUEUED = 0x57
 OP_FRAME_CYCLES = 0x60
 OP_STALL_FIGURE = 0x61
 OP_RATE_FIGURE = 0x62
@@ -686,12 +687,13 @@ def case_conflicts(rng):
     c.read(m.ADDR_FRAME_COUNT)
     c.read(m.ADDR_DROP_COUNT)
 
-    # back-to-back markers give an empty frame
+    # back-to-back markers give an empty frame, whose pass follows the previous one at a fixed distance
     c.table(1, random_events(cfg, rng, 128, lambda loc: True))
     c.generate(PATTERN_RANDOM_ONE, 300, rng.getrandbits(31) | 1, 1)
     c.marker()
     c.marker()
     c.wait_image()
+    c.emit(OP_CHECK_QUEUED, len(c.images) - 1)
     c.read(m.ADDR_FRAME_COUNT)
     c.read(m.ADDR_DROP_COUNT)
     c.write(m.ADDR_CTRL, m.CTRL_TABLES_LOADED | m.CTRL_DROP_CLEAR)
