@@ -167,6 +167,14 @@ The readout starts when the backprojection of a frame has finished. The
 next frame's deposition and convolution go on during the readout, and only
 its backprojection waits for the readout to end.
 
+A frame marker is taken once the links to the partitions have been quiet for
+8 cycles (no bin sent, every credit returned and every partition idle). When
+a marker directly follows the previous marker and is accepted at
+``evt_tready`` before the previous image's first pixel, and ``img_tready``
+stays high through that image, the first pixel of its image comes exactly
+25,642 ``clk`` cycles after the first pixel of the previous image. The
+derivation is in the Chofu-DEP specification, section Frame sequence.
+
 AXI4-Lite
 ---------
 

@@ -241,9 +241,10 @@ Normal operation runs as follows.
    and returns one credit for every entry it frees.
 2. Drain. When the frame marker reaches dispatch, dispatch stops, and the
    events behind it wait in the event pipeline and the FIFO. Events ahead of
-   the marker complete. The top waits until every credit has returned and
-   every partition has reported ``ctl_idle`` for several cycles, and then
-   takes the marker.
+   the marker complete. The top then waits for a quiet link, 8 cycles in a
+   row in which no bin is sent, every credit is back in its counter and all
+   four ``ctl_idle`` levels read 1 at the top. It takes the marker in the
+   eighth of these cycles.
 3. Convolution. The top pulses ``ctl_frame_start`` to all four partitions on
    one cycle. Each convolves its four views and raises ``ctl_conv_done``.
 4. Backprojection. When all four report ``ctl_conv_done`` and the readout of
@@ -273,6 +274,46 @@ deposition or convolution.
 After every reset and after BIST each partition clears its banks before it
 reports idle, and the top dispatches nothing until all four are idle.
 
+Marker timing
+-------------
+
+A level at a partition's pins reaches the frame control 2 cycles later,
+through the spine register and the top's port register. A pulse that the
+frame control decides in cycle t passes its port register and the spine
+register and is at the partition's pins in cycle t+2.
+
+A marker that reaches dispatch while a pass runs waits there for the end of
+the pass, and is then taken at a fixed point. This is the case for the
+second of two back-to-back markers. Counted from the ``ctl_bp_start`` of the
+running pass at the partition's pins in cycle c, the next pass starts as
+follows.
+
+=========================================  ===========  ============================================
+step                                       cycle        from
+=========================================  ===========  ============================================
+``ctl_idle`` rises after the bank clear    c+17,423     ports document, section Partial sums
+the top sees all four partitions idle      c+17,425     2 link cycles, first quiet cycle
+marker taken                               c+17,432     eighth quiet cycle
+``ctl_frame_start``                        c+17,434     2 link cycles
+``ctl_conv_done``                          c+25,638     8,204, ports document, section Frame control
+the top sees it and decides                c+25,640     2 link cycles
+``ctl_bp_start`` of the next pass          c+25,642     2 link cycles
+=========================================  ===========  ============================================
+
+Each image leaves the readout at the same distance from its own
+``ctl_bp_start``, so the first pixel of the second image comes exactly 25,642
+cycles after the first pixel of the first. This needs three conditions:
+
+- the second marker directly follows the first, with no event between them;
+- it is accepted at ``evt_tready`` before the first image's readout starts,
+  so it waits at dispatch well before the bank clear ends;
+- the sink takes every pixel of the first image at once, so the readout
+  (4,096 cycles) ends long before the next convolution does.
+
+Every register on this path is clocked by ``clk``, so the figure is exact and
+has no window for the ``evt_clk`` crossing. The bench case ``conflicts``
+checks it on its back-to-back markers.
+
 Cycle budgets
 =============
 
@@ -295,7 +336,7 @@ sink always ready.
   first pixel, but a marker that arrives while the previous clear runs waits
   for it.
 - The drain costs the event pipeline depth, at most 16 bins per partition
-  at half rate, the credit round trip and a few cycles of quiet link, under
+  at half rate, the credit round trip and 8 cycles of quiet link, under
   100 cycles.
 
 The sum is about 8,200 + 16,396 + 1,024 + 100, so 25,700 cycles, which leaves
