@@ -390,5 +390,15 @@ produce the figure.
      - -
      - -
      - :doc:`mutant_survivors`
+   * - mutants-5
+     - chofu_dep, dep_partition
+     - RTL mutants after the pass-to-pass timing check of commit a92f211 (top 29 of 30 and 16 of 20, partition 29 of 30 and 19 of 20); top 0 caught by ``conflicts``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`mutant_survivors`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

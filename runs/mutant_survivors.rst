@@ -5,8 +5,10 @@ Mutant survivors of release 1.0
 Both mutant checks of release 1.0 passed within their bars, but ten mutants survived with no stronger test
 (run record Release 1.0, section on mutant survivors). We worked out each one on the RTL of release 1.0, which is
 unchanged here, and on the same draw. Two are now caught by new checks in the ``bist`` case, four are proved to
-change no top-level output, three change none in any reachable run by an argument that rests on the partitions
-running in lockstep, and one, a timing-only change, stays a survivor.
+change no top-level output, and three change none in any reachable run by an argument that rests on the partitions
+running in lockstep. The last, top 0, changes only the timing of a frame pass. It survived the first round of this
+work, and is now caught by a pass-to-pass timing check in the ``conflicts`` case, after the specification was
+made to state the quiet-link wait that it shortens.
 
 The bench, cases and mutant figures come from these runs on commit 19adec0, and the proofs from the same
 files run by the script of commit 8bc40bc:
@@ -18,7 +20,17 @@ files run by the script of commit 8bc40bc:
    tests/mutants/port_trace.sh build/check/chofu_dep.mutants/mutants build/port_trace "0 23 97 103 108 111"
    tests/mutants/prove.sh build/mutants
 
-The "before" lines are from the same two mutant commands on commit 4933e51 (release 1.0).
+The "before" lines are from the same two mutant commands on commit 4933e51 (release 1.0). The work on top 0
+(section Caught by a pass-timing check: top 0) comes from these runs, the mutant checks on commit a92f211 and
+the others on commit 1c2c653, which changes only the specification and the ports document:
+
+.. code-block:: text
+
+   signoff run signoff/chofu_dep.toml --only mutants -j 3 --out build/check/chofu_dep.mutants
+   signoff run signoff/dep_partition.toml --only mutants -j 3 --out build/check/dep_partition.mutants
+   signoff run signoff/chofu_dep.toml --only lock,design,bench,coverage -j 3 --out build/check/chofu_dep
+   signoff run signoff/dep_partition.toml --only lock,design,bench -j 3 --out build/check/dep_partition
+   make cases-check
 
 Caught by the bench
 ===================
@@ -146,24 +158,99 @@ runs:
 a bad input: its first version reported identical traces for runs that had not been built, and it now stops
 when the build fails or a run leaves no trace.
 
-A survivor: top 0
-=================
+Caught by a pass-timing check: top 0
+====================================
 
 ``frame_ctrl.sv:43``, ``quiet_q[1]`` stuck at 1. The quiet-link counter then steps 2, 3, 6, 7 instead of 0 to
-7, so a marker waiting for a quiet link is taken after 3 quiet cycles instead of 7. Every pass starts 4
-cycles earlier. The traces differ in every run, by time alone: all images match, and the ``workload`` run
-reports ``frame_cycles`` 24,639 against 24,644.
+7, so a marker waiting for a quiet link is taken in the fourth quiet cycle instead of the eighth. Every pass
+that follows such a wait starts 4 cycles earlier. The traces differ in every run, by time alone: all images
+match, and the ``workload`` run reports ``frame_cycles`` 24,639 against 24,644.
 
-The shorter wait loses nothing. A bin clears the partition's ``drained`` term from its input register, so
-``ctl_idle`` falls at the partition's pin one cycle before the bin's credit leaves it, and both cross the same
-two register stages to the top. The top never sees every credit back while a partition's idle level is stale.
-The specification gives the drain only as a few cycles of quiet link, under 100 cycles, so no check that it
-supports can tell 3 quiet cycles from 7. The mutant stays a survivor within the bars.
+No functional test
+------------------
+
+We looked for a case in which the shorter wait breaks something at the ports, and found none. For a bin sent
+by the top in cycle s:
+
+- the credit count drops in s+1 and is full again in s+8 at the earliest (RTT 7 and the counter's update),
+  later when the partition holds the bin in its FIFO;
+- the bin clears the partition's ``drained`` term from its input register, so ``ctl_idle`` is low at the pin
+  from s+4 and at the top from s+6, and rises again only when the FIFO and the deposition pipeline are empty,
+  which is after the pop that returns the credit.
+
+In every cycle from s+1 until the bin has been written, a credit is out or a partition reads busy at the top,
+so one quiet cycle already shows an empty link, and the mutant's four do. Back-pressure, a late credit, a hot
+partition or a marker right behind the last event only lengthen the stretch in which a credit is out or a
+partition is busy. The ``evt_clk`` phase moves only the marker's arrival at dispatch. The BIST drain uses the
+same quiet term and the same argument holds for it. This is reasoning on the RTL, not a proof.
+
+The check
+---------
+
+The wait is still a fixed number of cycles that a user of the block sees, for example as the distance between
+two frames' images, and the specification gave it only as "a few cycles of quiet link". It now states the
+wait as the RTL has it (section Frame sequence): 8 cycles in a row with no bin sent, every credit home and all
+four ``ctl_idle`` levels at 1 at the top, the marker taken in the eighth. From that rule, the 2 link cycles
+each way between the frame control and a partition's pins, and the ports document's figures, it derives the
+distance between two passes when the second marker waits at dispatch through the first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, at the partition's pins
+     - cycle
+   * - ``ctl_bp_start`` of the first pass
+     - c
+   * - ``ctl_idle`` after the bank clear (ports document)
+     - c+17,423
+   * - marker taken in the eighth quiet cycle at the top
+     - c+17,432
+   * - ``ctl_frame_start``
+     - c+17,434
+   * - ``ctl_conv_done`` (8,204, ports document)
+     - c+25,638
+   * - ``ctl_bp_start`` of the second pass
+     - c+25,642
+
+Both images leave the readout at the same distance from their ``ctl_bp_start``, so their first pixels are
+25,642 cycles apart. The path is all ``clk``, so the figure has no window. The ports document states it at the
+image stream.
+
+The ``conflicts`` case already ended with two back-to-back markers and an always-ready sink. The bench now
+times them (``OP_CHECK_QUEUED``): the second image's first pixel must come exactly 25,642 cycles after the
+first image's. The bench adds the figure up from the same steps, and stops with a bench error if the two
+markers were not consecutive words accepted before the first image's readout, or if the sink held the first
+image back. The RTL line is from the bench check on commit 1c2c653, and the mutant's from the mutant check's
+run of mutant 0 on commit a92f211:
+
+.. code-block:: text
+
+   RTL:       [1157835.0 ns] image 2: first pixel 25642 cycles after that of image 1
+   mutant 0:  [1157715.0 ns] image 2: first pixel 25638 cycles after that of image 1
+              BENCH FAIL conflicts: image 2 started 25638 cycles after image 1, not 25642: its marker was taken
+              after a quiet link other than 8 cycles, or a pass stage changed length (at 1157715.0 ns)
+
+Each part of the check was seen to fail. The timing check fails on the mutant, first on a copy of
+``frame_ctrl.sv`` with the bit forced in a scratch build and then in the mutant check. The two bench errors
+fail on scratch copies of the case, one that applies the check to image 1, whose marker follows 300 events,
+and one that switches the sink to one pixel in three before image 1:
+
+.. code-block:: text
+
+   BENCH FAIL conflicts: bench error: marker 1 did not directly follow marker 0 during its pass (at 1157835.0 ns)
+   BENCH FAIL conflicts: bench error: the sink held off image 1, whose readout may then delay the next pass (at 1270285.0 ns)
+
+The first version of the check measured the gap with the bench's ``cycles_between``, which read 25,643 on the
+RTL. That function adds 0.5 before a conversion that already rounds to the nearest integer, so a whole number
+of cycles reads one more. The check now divides without the offset. ``cycles_between`` is unchanged, because
+the figure ``frame_cycles`` and the checks of the backprojection window, the readout overlap and the BIST runs
+use it, and for a marker taken on an ``evt_clk`` edge it gives the cycle count rounded up.
 
 Verdicts
 ========
 
-Before (commit 4933e51) and after (commit 19adec0), from the reports of the two mutant checks:
+Before (commit 4933e51), after the first round (commit 19adec0) and now (commit a92f211, the timing check of
+top 0), from the reports of the two mutant checks:
 
 .. code-block:: text
 
@@ -175,37 +262,47 @@ Before (commit 4933e51) and after (commit 19adec0), from the reports of the two 
    after   chofu_dep      control  80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
    after   dep_partition  all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
    after   dep_partition  control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+   now     chofu_dep      all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+   now     chofu_dep      control  80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+   now     dep_partition  all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   now     dep_partition  control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
 
+   0,all,caught,test=conflicts,"rtl/top/frame_ctrl.sv:43: u_frame_ctrl.quiet_q[1] stuck at 1 (Yosys's $aldff, pin Q, bit 1 of 3)"
    100,control,caught,test=bist,"rtl/top/bist_ctrl.sv:72: u_bist_ctrl.drained stuck at 0 as the condition of 'if (drained) begin', ..."
    105,control,caught,test=bist,"rtl/top/evt_lookup.sv:251: u_evt_lookup.s2_valid_q stuck at 0 in 's0_valid_q | s1_valid_q | s2_valid_q', ..."
 
-The draw is the same in both runs, mutant for mutant.
+The draw is the same in all three runs, mutant for mutant.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - release 1.0
-     - this branch
+     - release 1.0 (4933e51)
+     - first round (19adec0)
+     - now (a92f211)
      - bar
    * - top, all modules
      - 28 of 30 (survivors 0, 23)
      - 28 of 30 (survivors 0, 23)
+     - 29 of 30 (survivor 23)
      - 26 of 30
    * - top, control
      - 14 of 20 (survivors 97, 100, 103, 105, 108, 111)
      - 16 of 20 (survivors 97, 103, 108, 111)
+     - 16 of 20 (survivors 97, 103, 108, 111)
      - 14 of 20
    * - partition, all modules
+     - 29 of 30 (survivor 6)
      - 29 of 30 (survivor 6)
      - 29 of 30 (survivor 6)
      - 26 of 30
    * - partition, control
      - 19 of 20 (survivor 91)
      - 19 of 20 (survivor 91)
+     - 19 of 20 (survivor 91)
      - 14 of 20
 
-The check still lists 0, 23, 97, 103, 108, 111, 6 and 91 as survivors. Its own proof, which cuts out the SRAM
+The check still lists 23, 97, 103, 108, 111, 6 and 91 as survivors. Its own proof, which cuts out the SRAM
 macros and latches, did not settle them within its time. This record gives the proof or the argument for each.
 
 Bench run time
@@ -217,6 +314,10 @@ from the end times that the output-hash harness printed around each commit's ben
 on a machine that other jobs also used, the twelve runs took 20.5 s of wall time against 19.0 s for the
 release bench. Single runs varied by up to 30% between repeats, so the wall times are rough. The mutant checks took 557 s (top) and
 207 s (partition) against 532 s and 168 s for release 1.0.
+
+The timing check of top 0 adds no simulated time, since it reads times that the ``conflicts`` run records
+anyway. On commit a92f211 with 3 jobs, on a machine that a release build also used, the mutant checks took
+714 s (top) and 235 s (partition), and the bench check of the top 16 s to 39 s between repeats.
 
 .. list-table::
    :header-rows: 1
@@ -257,5 +358,17 @@ Not run, and weaknesses
 - No memory fault is injected in the sign-off bench, which may not reach inside ``dut``. The fail-flag lines of
   ``dep_bist_cmp`` stay uncovered (coverage report), and the netlist BIST script of the release keeps the one
   stuck-cell run.
-- Not run on this branch: gate-level simulation (``gatesim``) with the new ``bist`` case, the other sign-off
-  checks, CI's flow targets and ``make signoff``.
+- Top 0 is caught by timing alone. That no input makes the shorter quiet wait lose or misplace a bin rests on
+  the argument in its section, not on a proof. By that argument the quiet wait is longer than the link needs,
+  and the check holds the design to the specified 8 cycles, not to a functional need.
+- The timing check covers only a marker that waits at dispatch through a pass. The latency from a marker
+  accepted at ``evt_tready`` to its first pixel, which crosses from ``evt_clk`` and includes the event
+  pipeline and the readout start, is still given only as the budget (``frame_cycles`` within 36,000), so a
+  mutant that moves only that path by a few cycles would still survive.
+- The check runs in one case only, the ``conflicts`` run, on its one pair of back-to-back markers.
+- ``cycles_between`` in the bench counts a whole number of cycles as one more (top 0's section). It was left
+  as it is.
+- ``tests/mutants/port_trace.sh`` was not run again for top 0, because it runs four simulations at a time. The
+  mutant check's own run of mutant 0 and the scratch build give the failing lines above.
+- Not run on this branch: gate-level simulation (``gatesim``) with the new ``bist`` case and the timing check,
+  the other sign-off checks, CI's flow targets and ``make signoff``.
