@@ -401,7 +401,8 @@ netlists.
 
 The mutant check of both builds caught 28 of 30 mutants in the general draw
 of the top and 29 of 30 in the partition, against 85% needed, and 14 of 20
-and 19 of 20 in the control draw, against 70%. A known weakness of that
+and 19 of 20 in the control draw, against 70%. With the stronger cases of
+run record Mutant survivors the top's figures are 29 of 30 and 16 of 20. A known weakness of that
 check is Verilator's handling of a wide variable-base part-select as Yosys
 writes it (a select wider than its source, with a negative base). Verilator
 takes the base modulo the source width, so a variable-base part-select write
