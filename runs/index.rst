@@ -380,6 +380,26 @@ produce the figure.
      - 0 (sign-off drc, 862 rules with density)
      - die 3448.80 x 2967.30 um
      - :doc:`top_supply_entry`
+   * - base (release 1.1)
+     - dep_partition
+     - one whole make signoff RELEASE=1 run of commit b804d8b from a clean clone; sign-off with --release, SIGNOFF PASS, record 22 of 22; hand-off views
+     - +0.038 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - die 1618.56 x 1179.36 um
+     - :doc:`release_1_1`
+   * - base (release 1.1)
+     - chofu_dep
+     - the same run: synthesis to GDS with the supply feeds, ECO with the edge diodes, spare-cell pick, fill; sign-off with --release, SIGNOFF PASS, record 23 of 23, IR 0.612% and 0.466%; every own script passes; hand-off views, access check 12 of 12 pins
+     - +0.343 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0 (sign-off drc, every density rule)
+     - die 3448.80 x 2967.30 um
+     - :doc:`release_1_1`
    * - mutants-4
      - chofu_dep, dep_partition
      - RTL mutants after the survivor cases of commit 19adec0 (top 28 of 30 and 16 of 20, partition 29 of 30 and 19 of 20); proofs of 6, 91, 103, 111

@@ -7,57 +7,70 @@ streams it out on a 32-bit AXI4-Stream while the next frame is acquired. It is b
 OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and four identical hardened partitions
 (`dep_partition`, instances `u_part0` to `u_part3`), with 20 SRAMs.
 
-![the top, final (release 1.0 build)](runs/img/chofu_dep_release_1_0_final.png)
+![the top's supply grid and its twelve supply feeds (release 1.1 build)](runs/img/chofu_dep_supply_entry_grid.png)
 
-This is **release 1.0**, commit f4881f3 (tag `v1.0`), and the design is **signed off**. One whole
-`make signoff RECORD=1 RELEASE=1` run of that commit, on a clean clone with an empty `build/`, built both
-levels to filled GDS, ECOs included, and ended `SIGNOFF PASS` at both with the release bars (`--release`):
-`dep_partition` 30 checks, with the outline goal among the passed goals, and `chofu_dep` 31 checks. Each
-compared its recorded figures with `runs/signoff.csv` (22 of 22 and 23 of 23 within the check's 2%), and every
-one equals its row to the digits that the file holds.
-Every one of the project's own scripts passed on that build: scan shift (56 checks), the four-state reset
-check (34), BIST of all 20 SRAMs at once on the final netlists (7), flat timing across both levels (36) and
-targets (16). `make handoff` then built all 13 hand-off views of each level. The run took 3 h 27 min
-(runs/release_1_0.rst, the release 1.0 record). `signoff/pending` is empty. The RTL is frozen (see below).
+This is **release 1.1**, commit b804d8b, and the design is **signed off**. Release 1.1 changes the top's
+supply entry: each rail's six TopMetal2 taps are now feeds that run from the die edge to the grid, so that the
+chip can reach them on TopMetal2, the kit's top metal, and the abstract leaves each one open
+(`doc/integration.rst`, Power). In release 1.0 (commit f4881f3) the taps lay inside the outline behind straps
+of the other rail. Release 1.1 also carries a stronger BIST case from the work on the mutant survivors. The
+partition, the RTL, the constraints and the clocking are those of release 1.0.
+
+One whole `make signoff RECORD=1 RELEASE=1` run of commit b804d8b, on a clean clone with an empty `build/`,
+built both levels to filled GDS, ECOs included, and ended `SIGNOFF PASS` at both with the release bars
+(`--release`): `dep_partition` 30 checks, with the outline goal among the passed goals, and `chofu_dep`
+31 checks. Each compared its recorded figures with `runs/signoff.csv` (22 of 22 and 23 of 23 within the
+check's 2%). Every one of the project's own scripts passed on that build: scan shift (56 checks), the
+four-state reset check (34), BIST of all 20 SRAMs at once on the final netlists (7), flat timing across both
+levels (36) and targets (16). `make handoff` then built all 13 hand-off views of each level, and the top's
+abstract passed the supply-access check (12 of 12 pins). The run took 3 h 40 min (runs/release_1_1.rst, the
+release 1.1 record). `signoff/pending` is empty. The RTL is frozen (see below).
 
 ## Targets against measured results
 
-Figures are from the release 1.0 build of commit f4881f3 (runs/release_1_0.rst) unless the row names another
+Figures are from the release 1.1 build of commit b804d8b (runs/release_1_1.rst) unless the row names another
 run of `runs/index.rst`, on the RTL of commit 8c82730, the frozen RTL. Slow corner is 1.08 V, 125 C, with 5% OCV
 and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.038 ns, hold +0.012 ns, every mode and corner | release 1.0 |
-| core clock, top | 100 MHz | setup +0.343 ns, hold +0.021 ns, every mode and corner; flat timing across both levels: setup +0.343 ns, hold +0.012 ns (fast), every mode | release 1.0 |
-| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release 1.0 (sign-off bench, twelve runs) |
-| event stall while depositing | 0 | `event_stall_cycles` 0 | release 1.0 (bench workload) |
-| frame pass | within 36,000 cycles | `frame_cycles` 24,644 | release 1.0 (bench workload) |
+| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.038 ns, hold +0.012 ns, every mode and corner | release 1.1 |
+| core clock, top | 100 MHz | setup +0.343 ns, hold +0.021 ns, every mode and corner; flat timing across both levels: setup +0.343 ns, hold +0.012 ns (fast), every mode | release 1.1 |
+| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release 1.1 (sign-off bench, twelve runs) |
+| event stall while depositing | 0 | `event_stall_cycles` 0 | release 1.1 (bench workload) |
+| frame pass | within 36,000 cycles | `frame_cycles` 24,644 | release 1.1 (bench workload) |
 | partition size | 17,000 cells (plan) | 25,954 cells at 5 taps (ORFS synthesis, no buffers) | synth-taps |
 | top size | 15,000 cells (plan) | 16,933 cells | synth-taps |
-| partition utilization | 56% | 55.78% at the floorplan | release 1.0 (own targets script) |
-| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release 1.0 |
-| channel between partitions | at most 40 um | 39.84 um | release 1.0 (own targets script) |
-| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.078% (VSS), top 0.573% (VDD), 0.651% together (own targets script, from both sign-off runs); fill floats and carries no current | release 1.0 |
-| clock-tree skew | port registers within 500 ps of the mean | worst 0.100 ns (`clk`, slow); partition and top pass sign-off's clocks check | release 1.0 |
-| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (616 of 616) | release 1.0 |
-| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules with `--release`, every density rule at the top) and LVS pass at both | release 1.0 |
-| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release 1.0 |
-| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release 1.0 |
-| spare cells | a group within 100 um of every logic cell | partition 40,571 cells, farthest 95.8 um; top 29,269 cells, farthest 90.2 um (own targets script) | release 1.0 |
-| coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions; also run in CI | release 1.0 (coverage check) |
+| partition utilization | 56% | 55.78% at the floorplan | release 1.1 (own targets script) |
+| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release 1.1 |
+| channel between partitions | at most 40 um | 39.84 um | release 1.1 (own targets script) |
+| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.078% (VSS), top 0.612% (VDD) fed at the die edge, 0.690% together (own targets script, from both sign-off runs); fill floats and carries no current | release 1.1 |
+| clock-tree skew | port registers within 500 ps of the mean | worst 0.100 ns (`clk`, slow); partition and top pass sign-off's clocks check | release 1.1 |
+| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (616 of 616) | release 1.1 |
+| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules with `--release`, every density rule at the top; the kit's 862 with its extra rules in the supply-entry run) and LVS pass at both | release 1.1 |
+| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release 1.1 |
+| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release 1.1 |
+| spare cells | a group within 100 um of every logic cell | partition 40,571 cells, farthest 95.8 um; top 29,269 cells, farthest 90.2 um (own targets script) | release 1.1 |
+| supply entry | six TopMetal2 taps a rail, three north and three south | each a 30 um feed from the die edge; a chip feed reaches 12 of 12 pins in the abstract (own hand-off check) | release 1.1 |
+| coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions; also run in CI | release 1.1 (coverage check) |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`), integration notes for the chip
-  team (`doc/integration.rst`), and the review table of the plan's eleven findings, five later cases and three
-  findings on the signed-off build (`doc/design_review.rst`).
+  team (`doc/integration.rst`), and the review table of the plan's eleven findings, five later cases, three
+  findings on the signed-off build and the supply entry's fault and three review findings
+  (`doc/design_review.rst`).
 - Bit-exact reference model (`model/`), 63 tests.
 - RTL of both levels at full size, frozen at commit 8c82730 (section RTL freeze of the specification). A later
   RTL change needs a reason from a report, a review or a failing test.
-- Top-level testbench, twelve runs in about 15 s, all passing; coverage 99.2% of lines and 98.1% of branches,
-  checked in CI; mutants within the bars at both levels.
+- Top-level testbench, twelve runs in about 20 s, all passing; coverage 99.2% of lines and 98.1% of branches,
+  checked in CI; mutants within the bars at both levels (top 29 of 30 in the general draw and 16 of 20 in
+  control, partition 29 of 30 and 19 of 20, commit a92f211).
+- Mutant survivors of release 1.0 (runs/mutant_survivors.rst): of the ten, top 100 and 105 are caught by the
+  stronger `bist` case (in release 1.1), top 0 by the pass-to-pass timing check of the `conflicts` case
+  (commit a92f211, after release 1.1, so that release's own mutant check still lists it), and top 103 and 111
+  and partition 6 and 91 are proved by k-induction (`tests/mutants/prove.sh`) to change no top-level output.
 - Both levels routed, filled (Activ and metal, `flow/common/fill_gds.py` in each level's final stage) and
   streamed to GDS, with scan stitched (four chains a partition, four at the top), clock trees, decap, spare
   cells and antenna repair, an ECO stage after routing at each level (`make dep_partition-eco`,
@@ -74,21 +87,30 @@ Closed:
   empty `build/`, both levels `SIGNOFF PASS` with `--release`, every own script passing and the hand-off views
   built (runs/release_1_0.rst). It repeated the sixth rebuild's partition and the edge-diodes run's top to the
   last recorded digit.
-- Hand-off views of both levels (`make handoff`, below), from the release build.
+- Supply entry (release 1.1). Each rail's six TopMetal2 taps are 30 um feeds from the north and south die
+  edges to the rail's outermost strap over the partitions; the margin straps are gone and the VSS strap under
+  each VDD feed is cut. The abstract leaves TopMetal2 open over each pin and 4 um either side, and
+  `make handoff` checks that a chip feed reaches every supply pin (`scripts/lef_supply_access.py`, 0 of 12 on
+  release 1.0's abstract, 12 of 12 now). The top was first rebuilt alone on it and signed off with the kit's
+  extra DRC rules (runs/top_supply_entry.rst).
+- Release 1.1: one whole `make signoff RECORD=1 RELEASE=1` run of commit b804d8b from a clean clone with an
+  empty `build/`, both levels `SIGNOFF PASS` with `--release`, every own script passing and the hand-off views
+  built (runs/release_1_1.rst).
+- Hand-off views of both levels (`make handoff`, below), from the release 1.1 build.
 - Earlier runs: the sixth rebuild's whole `make signoff` run (runs/make_signoff_6.rst) and the edge-diodes run
   (runs/top_edge_diodes.rst), both signed off; the partition ended SIGNOFF PASS in every rebuild.
 
 Open:
 - Nothing of the sign-off is open: `signoff/pending` is empty.
-- The supply taps stand on TopMetal2, the kit's top metal, inside the outline, and the abstract obstructs
-  TopMetal2 over the whole block, so how the chip's grid reaches them is open (`doc/integration.rst`, Power).
+- The specification does not share the 2% IR limit with the chip's grid up to the supply pins. The block's
+  two levels use 0.690% of the 1.6% at the measured power, fed at the pins' edge ends.
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
   sizes as estimates; the partition's outline and utilization meet their targets).
-- Mutant survivors within the bars have no stronger test yet (top: 28 of 30 caught in the general draw and 14
-  of 20 in control; partition: 29 of 30 and 19 of 20); runs/release_1_0.rst lists the ten.
+- Top mutants 23, 97 and 108 survive. They change no top-level output in any of the twelve bench runs because
+  the four partitions run in lockstep, which is argued, not proved (runs/mutant_survivors.rst).
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels), and
   the kit's extra DRC rules in the release build, which signoff leaves out of a release of over 10,000 cells
-  (they passed in the edge-diodes run).
+  (they passed at the top in the supply-entry run and at the partition in the edge-diodes run).
 
 ## Building and testing
 
@@ -96,12 +118,13 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's tests, checks that the committed test cases equal their generator's output, runs
+It runs the model's tests and the tests of the project's own checks (`make scripts-test`), checks that the
+committed test cases equal their generator's output, runs
 `signoff run --only lock,design,bench` for both levels (with `coverage` at the top) and the mutant check of
 both, takes `dep_partition` through global placement with the placed checks (unconstrained endpoints,
 constraints matching nothing, macro legality, supply connections) and the floorplan and scan targets
 (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels. It took 22 min on three cores
-(commit 60c3d1c) and 14 min on eight (commit f4881f3).
+(commit 60c3d1c), 14 min on eight (commit f4881f3) and 19 min on six beside a running build (commit b804d8b).
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
@@ -110,7 +133,7 @@ views, as the pipeline of `scripts/signoff/levels.sh`. `RECORD=1` records the si
 since signoff records none in a release run. The top routes on the partition's timing views from before its
 ECO while the partition's ECO runs, and takes the final views from its own ECO on; the spare-cell ECO picks its
 own pairs; the simulations run beside the top's sign-off run. Its logs go to `build/make_signoff/`. It took
-3 h 27 min in the release 1.0 build, hand-off views included (runs/release_1_0.rst), and runs outside CI; `levels.sh JOB` runs one of its
+3 h 40 min in the release 1.1 build, hand-off views included (runs/release_1_1.rst), and runs outside CI; `levels.sh JOB` runs one of its
 jobs alone.
 
 ## Hand-off views
@@ -122,12 +145,12 @@ described in `doc/integration.rst`.
 | view | files (LEVEL is `chofu_dep` or `dep_partition`) |
 |---|---|
 | GDS with Activ and metal fill (the top's holds the partitions and SRAMs) | `LEVEL.gds` |
-| LEF abstract: pins, supply pins (the top's six TopMetal2 taps per rail), obstructions | `LEVEL.lef` |
+| LEF abstract: pins, supply pins (the top's six TopMetal2 feeds per rail, open to the die edge), obstructions | `LEVEL.lef` |
 | Liberty, one OpenROAD session a corner | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` |
 | netlists without and with supply pins | `LEVEL.v`, `LEVEL_pg.v` |
 | SPEF of the final layout at sign-off's corners (sign-off's own extraction) | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` |
 | SDC of each mode, written out whole on the final layout | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, `LEVEL_bist.sdc` |
-| size and SHA-256 of each file (`scripts/handoff_manifest.py`, which fails on a missing or empty view) | `MANIFEST` |
+| size and SHA-256 of each file (`scripts/handoff_manifest.py`, which fails on a missing or empty view, and at the top on a supply pin that a chip feed cannot reach) | `MANIFEST` |
 
 The SPEF files are copied from the sign-off runs, so `make handoff` runs after them.
 
