@@ -14,7 +14,8 @@ and the hand-off LEF of the release 1.0 build (commit f4881f3,
 top and partition variant ``base``), and the figures are from that build
 unless they name another run. The supply pins and the IR figures are those
 of the supply-entry run (commit 9cbaa5e), which rebuilt the top with its
-taps as feeds from the die edges.
+taps as feeds from the die edges, and of the release 1.1 build (commit
+b804d8b), which read the same.
 
 Outline
 =======
