@@ -832,8 +832,9 @@ module chofu_tb;
   int          optional_missing = 0;
 
   // FIGURES
+  // The cast to an integer already rounds to the nearest value, so nothing is added before it.
   function automatic longint cycles_between(input real from, input real to);
-    return longint'((to - from) / clk_period + 0.5);
+    return longint'((to - from) / clk_period);
   endfunction
 
   // COMMANDS
@@ -1003,7 +1004,7 @@ module chofu_tb;
         // through its pass, so each stage from one ctl_bp_start to the next has a fixed
         // length and the two images start a fixed number of cycles apart.
         int frame = int'(arg[5:0]);
-        longint gap = longint'((first_pixel_time[frame] - first_pixel_time[frame - 1]) / clk_period);
+        longint gap = cycles_between(first_pixel_time[frame - 1], first_pixel_time[frame]);
         if (marker_word[frame] != marker_word[frame - 1] + 1 || marker_time[frame] >= first_pixel_time[frame - 1])
           fail($sformatf("bench error: marker %0d did not directly follow marker %0d during its pass", frame, frame - 1));
         if (sink_held[frame - 1])
@@ -1024,8 +1025,8 @@ module chofu_tb;
         if (span < longint'(BP_CYCLES) || span > longint'(BP_CYCLES) + 100)
           fail($sformatf("image %0d came %0d cycles after the readout was released, not one backprojection",
                          arg, span));
-        $display("FIGURE bp_start_ns %0d", longint'(last_pixel_time[frame - 1] + 0.5));
-        $display("FIGURE bp_end_ns %0d", longint'(first_pixel_time[frame] + 0.5));
+        $display("FIGURE bp_start_ns %0d", longint'(last_pixel_time[frame - 1]));
+        $display("FIGURE bp_end_ns %0d", longint'(first_pixel_time[frame]));
       end
       OP_OPTIONAL: begin
         // A marker in the event pipeline at a BIST start runs its pass before the march, and
