@@ -7,12 +7,12 @@ include flow/flow.mk
 include scripts/signoff/project.mk
 include flow/handoff.mk
 
-.PHONY: all ci model-test scripts-test cases cases-check bench-check mutants-check early-check partition-ci signoff
+.PHONY: all ci model-test scripts-test cases cases-check bench-check lockstep-check mutants-check early-check partition-ci signoff
 
 all: ci
 
 # CONTINUOUS INTEGRATION
-ci: model-test scripts-test cases-check bench-check mutants-check partition-ci early-check
+ci: model-test scripts-test cases-check bench-check lockstep-check mutants-check partition-ci early-check
 
 model-test:
 	$(PYTHON) -m pytest model/tests -q
@@ -33,6 +33,10 @@ cases-check:
 bench-check:
 	$(SIGNOFF) run signoff/dep_partition.toml --only lock,design,bench -j $(NUM_CORES) --out $(CHECK_OUT)/dep_partition
 	$(SIGNOFF) run signoff/chofu_dep.toml --only lock,design,bench,coverage -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep
+
+# The partitions' pins, which the sign-off bench may not reach, checked on the bench check's own build
+lockstep-check: bench-check
+	tests/lockstep/lockstep.sh $(CHECK_OUT)/chofu_dep/bench build/lockstep
 
 mutants-check:
 	$(SIGNOFF) run signoff/chofu_dep.toml --only mutants -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep.mutants
