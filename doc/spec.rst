@@ -341,7 +341,8 @@ sink always ready.
 
 The sum is about 8,200 + 16,396 + 1,024 + 100, so 25,700 cycles, which leaves
 about 10,300 cycles (29%) against the 36,000. The bench run ``workload``
-measures ``frame_cycles`` at 24,644, which excludes the clear.
+measures ``frame_cycles`` at 24,643 in the sign-off bench check of commit
+090277d, which excludes the clear.
 
 Backprojection latency, from a pixel's last bank address to its partial sum
 at the partition's ``psum_data`` port, is at most 10 cycles and exactly the

@@ -420,5 +420,15 @@ produce the figure.
      - -
      - -
      - :doc:`mutant_survivors`
+   * - mutants-6
+     - chofu_dep, dep_partition
+     - RTL mutants, bench and gatesim on release 1.1's netlists after the cycle rounding fix of commit 090277d (verdicts unchanged, ``frame_cycles`` 24,643); own lockstep check of the partition pins, which catches top 23 on a scratch build
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`mutant_survivors`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

@@ -131,9 +131,11 @@ partitions' levels with an AND and the four run in lockstep through a pass.
   spine register that changes only with its own valid. Both are unchanged wherever the four valid levels
   are equal.
 - **Top 108**, ``dep_backproj.sv:114``, ``run_now`` kept high for the 8 steps after the 16,384 run steps in
-  ``u_part2``. Partition 2 samples two pixels past (63, 63) and pulses ``psum_valid`` after its last pixel,
-  when the other three have finished, so the AND stays low and no pixel is written. The port register it
-  changes is reloaded before the next pass's first pixel.
+  ``u_part2``. The 8 extra samples reach the last stage after the engine clock has stopped with ``active_q``,
+  so that stage's view stays at 1, ``psum_valid`` never pulses and only the accumulator changes, which the
+  next pass's view 0 overwrites. No pin of the partition changes. This item first said that partition 2
+  pulses ``psum_valid`` after its last pixel, which simulation does not show (section Lockstep check of the
+  partition pins).
 
 The lockstep follows from the RTL. The four partitions get ``ctl_frame_start`` and ``ctl_bp_start`` from one
 ``frame_ctrl`` through four equal links. The top takes a marker only with every credit back and all four idle,
@@ -351,10 +353,10 @@ Not run, and weaknesses
   rule that the design drains like a frame marker.
 - The lockstep of the four partitions is argued from the RTL and seen in simulation, not proved. The proofs
   rest on the kit's behavioural SRAM model for ``A_DOUT`` (partition 6) and on ``KERNEL_TAPS`` 5 (top 111).
-- Mutants 23, 91, 103 and 108 do change a partition's own pins for inputs that the top never gives or that
-  the top masks, and 23 and 108 break the ports document's ``ctl_idle`` and ``psum_valid`` rules at partition
-  pins. A bench of the partition alone would catch them. The project has none, and the partition's check runs
-  the top bench.
+- Mutants 23, 91 and 103 do change a partition's own pins for inputs that the top never gives or that the
+  top masks, and 23 breaks the ports document's ``ctl_idle`` rule at partition pins. A bench of the partition
+  alone would catch it. The project has none, and the partition's check runs the top bench. The own lockstep
+  check now catches 23 (section Lockstep check of the partition pins). Top 108 changes no partition pin.
 - No memory fault is injected in the sign-off bench, which may not reach inside ``dut``. The fail-flag lines of
   ``dep_bist_cmp`` stay uncovered (coverage report), and the netlist BIST script of the release keeps the one
   stuck-cell run.
@@ -367,8 +369,292 @@ Not run, and weaknesses
   mutant that moves only that path by a few cycles would still survive.
 - The check runs in one case only, the ``conflicts`` run, on its one pair of back-to-back markers.
 - ``cycles_between`` in the bench counts a whole number of cycles as one more (top 0's section). It was left
-  as it is.
+  as it is here and is corrected in section Lockstep check of the partition pins.
 - ``tests/mutants/port_trace.sh`` was not run again for top 0, because it runs four simulations at a time. The
   mutant check's own run of mutant 0 and the scratch build give the failing lines above.
 - Not run on this branch: gate-level simulation (``gatesim``) with the new ``bist`` case and the timing check,
   the other sign-off checks, CI's flow targets and ``make signoff``.
+
+Lockstep check of the partition pins
+====================================
+
+The three top mutants of section Masked by the lockstep partitions survive because the top combines the four
+partitions' levels, which the argument above says are equal. We set out to check that equality in the top
+bench, at the pins of ``u_part0`` to ``u_part3``. The sign-off command does not allow it. Its bench rules
+say that the bench does not reach inside ``dut``, and its design check fails a probe bound into
+``dep_partition`` (run ``build/so-try``, a scratch state of the bench that was not committed):
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 1 s
+           fail bench/inside: 1 places where the bench reaches inside the design: tb/chofu_tb.sv:1316 bind dep_partition
+
+A hierarchical name would not serve either. The top's mutant check runs the bench on the whole top flattened
+by Yosys (``mutants/mutated.v`` holds no partition instance and no ``ctl_idle`` or ``psum_valid`` net), and
+the top's gatesim renames the partition instances of the final netlist (``u_u_part0`` in
+``gatesim/final/flat.sv``). Only the partition's gatesim and mutant check keep ``dut.u_part0``.
+
+The checks are therefore an own script, ``tests/lockstep/lockstep.sh``, which ``make lockstep-check`` runs
+after the bench check, as CI does. Like ``tests/mutants/port_trace.sh`` it rebuilds the bench from a sign-off
+build command, here with ``partition_lockstep`` as the top. That module instantiates the bench unchanged, and
+a probe bound to every ``dep_partition`` reports the pins under any instance name, so the same script runs on
+the RTL, on the top's netlists (partitions as RTL) and on the partition's netlists (all four as the netlist).
+It fails a run that shows fewer than four partitions, compares nothing, or ends without ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - check
+     - rule, in every ``clk`` cycle once the partition reset has been seen
+     - from
+   * - ``ctl_idle`` equal
+     - the four levels are equal from a reset or a ``ctl_frame_start`` until all four are 1 again
+     - specification, Frame sequence; ports document, Frame control
+   * - ``psum_valid`` equal
+     - the four levels are equal
+     - ports document, Partial sums
+   * - partial-sum timing
+     - with ``ctl_bp_start`` taken (high with ``ctl_conv_done``) in cycle c, ``psum_valid`` is high in
+       exactly the cycles c+17+4k, k = 0 to 4,095, and low in every other cycle; a second ``ctl_bp_start``
+       before c+16,397 fails
+     - ports document, Partial sums and Frame control
+
+The first version compared ``ctl_idle`` in every cycle after reset and failed in all twelve runs on the RTL,
+for example ``ctl_idle is 1 at ...u_part0 and 0 at ...u_part3 (at 70825.0 ns)`` in ``workload``. The
+ports document gives the reason: while a partition deposits, ``ctl_idle`` is 1 only with its own input FIFO
+and pipeline empty, so it follows that partition's bins. The four run the same steps on the same cycles only
+from a reset, and from the ``ctl_frame_start`` that the top sends with all four idle, until the bank clear
+ends. The count of 4,096 partial sums per pass needs no check of its own, because each pulse is checked at
+its cycle.
+
+On the RTL (``tests/lockstep/lockstep.sh build/so-bench/bench build/lockstep-rtl``, commit 3e9bebc) every
+run passes, 38 passes in all:
+
+.. code-block:: text
+
+   pass: +test=workload: LOCKSTEP 4 partitions, 137572 cycles compared, 4 passes of 4096 partial sums, ctl_idle compared in 115321 cycles
+   pass: +test=rst_evt: LOCKSTEP 4 partitions, 243566 cycles compared, 8 passes of 4096 partial sums, ctl_idle compared in 206082 cycles
+   PASS: 38 passes checked
+
+What the check catches
+----------------------
+
+We built each mutant as a scratch copy of the RTL outside the repository, with a parameter that turns the
+change on in the named instance only, and ran the script on it. The bench itself passes on all three, as in
+the mutant check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - mutant
+     - at the partition pins
+     - own lockstep check
+   * - top 23
+     - ``u_part1`` raises ``ctl_idle`` while it waits in ``CONV_DONE``
+     - caught in all twelve runs by ``ctl_idle`` equal
+   * - top 97
+     - no change: the stuck register is link 2's spine register in the top
+     - passes all twelve runs
+   * - top 108
+     - no change, see below
+     - passes all twelve runs
+
+.. code-block:: text
+
+   mutant 23: LOCKSTEP FAIL workload: partitions out of lockstep: ctl_idle is 1 at partition_lockstep.tb.dut.u_part1 and 0 at partition_lockstep.tb.dut.u_part0 (at 178005.0 ns)
+
+Top 108 keeps ``run_now`` high for 8 more steps, and ``u_part2`` counts 65,569 ``run_now`` cycles in the
+``workload`` run against 65,536 in ``u_part0``. The extra samples reach the last stage after the engine clock
+gate has closed with ``active_q``. The stage's view register runs on that clock and stays at 1, so
+``psum_valid`` does not pulse, and every partition gives 16,384 partial sums over the four passes. Only
+``accum_q`` changes, and the next pass's first view overwrites it. With the gate held open in a scratch copy,
+the same change pulses ``psum_valid`` after the pass, as section Masked by the lockstep partitions first
+assumed, and the check fails (below). Neither 97 nor 108 changes a pin of any partition, so no check of the
+partition pins can catch them. The argument that they change no output stands, and rests on the lockstep,
+which the own check now watches but which remains unproved.
+
+The top's mutant check cannot run the own check, because its bench has no partition. Run on that check's
+own build (``tests/lockstep/lockstep.sh build/so-mutants-top/mutants/bench0 build/lockstep-flat``), the
+script fails every run:
+
+.. code-block:: text
+
+   FAIL: +test=workload: LOCKSTEP 0 partitions, 0 cycles compared, 0 passes of 4096 partial sums, ctl_idle compared in 0 cycles
+   FAIL: no run checked a whole backprojection pass
+
+Each check seen to fail
+-----------------------
+
+Every branch of the check failed once on a scratch copy of the RTL. The lines are from the ``workload`` run,
+and the other eleven runs fail in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - scratch change
+     - failing line
+   * - top 23 in ``u_part1``
+     - ``partitions out of lockstep: ctl_idle is 1 at ...u_part1 and 0 at ...u_part0 (at 178005.0 ns)``
+   * - ``psum_valid`` one cycle early (last stage's view 2 instead of 3) in ``u_part2``
+     - ``partitions out of lockstep: psum_valid is 1 at ...u_part2 and 0 at ...u_part0 (at 178205.0 ns)``
+   * - the same in all four partitions
+     - ``...u_part0: psum_valid high 16 cycles after ctl_bp_start, where no pixel is due (at 178205.0 ns)``
+   * - the first partial sum of each pass dropped in all four
+     - ``...u_part0: psum_valid low 17 cycles after ctl_bp_start, where pixel 0 is due (at 178215.0 ns)``
+   * - top 108 with the engine clock gate held open, in all four
+     - ``...u_part0: psum_valid high outside a backprojection pass, 16401 cycles after its last ctl_bp_start (at 342055.0 ns)``
+   * - ``ctl_bp_start`` held for two cycles in every link
+     - ``...u_part0 took ctl_bp_start 1 cycles into its backprojection pass (at 178055.0 ns)``
+   * - the flattened top of the mutant check
+     - ``LOCKSTEP 0 partitions, 0 cycles compared`` (script: ``FAIL``)
+
+The check that the four probes were sampled equally often was not seen to fail.
+
+A process on the falling edge of ``clk`` in the bound probe was never woken in Verilator 5.046, and the first
+build compared nothing in any run (``0 cycles compared``), which the script reported as a failure. The probe
+now samples 1 ns after the rising edge.
+
+On the netlists
+---------------
+
+Both gatesim checks passed on the final netlists of release 1.1 (a copy of that build, whose RTL equals this
+branch's), with the bench of commit 090277d, and the own check passed on the same four builds. In the
+partition's builds all four partitions are the netlist, and each run prints the netlist's mark four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - sign-off gatesim
+     - own lockstep check
+   * - top, synthesized and final netlist, partitions as RTL
+     - 24 of 24 items passed, 104 s
+     - 12 of 12 runs, 38 passes, on each netlist
+   * - partition, synthesized and final netlist, in the top's RTL
+     - 24 of 24 items passed, 188 s
+     - 12 of 12 runs, 38 passes, on each netlist
+
+The own check runs each bench run once, from the seed 1 start, where gatesim also runs seeds 2 and 3 and
+the start of all ones.
+
+Cycle counts rounded to the nearest cycle
+-----------------------------------------
+
+``cycles_between`` added 0.5 before a cast that already rounds to the nearest integer, so a whole number of
+cycles read one more, and a count between two clocks read the next whole number up. It now divides and casts
+(commit 090277d). The ``bp_start_ns`` and ``bp_end_ns`` figures had the same offset on a time in ns and lose it
+too, and the pass-to-pass check of ``conflicts``, which divided without the offset already, now calls the
+function. The figures from the top's bench check before (``build/so-bench-before``, commit e086b81) and after
+(``build/so-bench``, commit 090277d):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - figure or check (run)
+     - before
+     - after
+     - bar
+   * - ``frame_cycles`` (``workload``, largest of frames 0 to 2)
+     - 24,644 (24,643, 24,644, 24,644)
+     - 24,643 (24,643 in all three)
+     - 36,000 at most
+   * - readout overlap gap, images 1 and 3 (``slow``)
+     - 16,411 and 16,417
+     - 16,410 and 16,416
+     - below 24,576 (backprojection plus convolution)
+   * - backprojection span (``workload``, not printed)
+     - 16,411
+     - 16,410
+     - 16,384 to 16,484
+   * - ``bp_start_ns``, ``bp_end_ns`` (``workload``)
+     - 1,171,506 and 1,335,606
+     - 1,171,505 and 1,335,605
+     - none, the power window
+   * - BIST run length, both timed runs (``bist``)
+     - 10,263
+     - 10,262
+     - at least 10,258, and equal to the first run
+   * - pass-to-pass gap (``conflicts``)
+     - 25,642
+     - 25,642
+     - exactly 25,642
+
+Every run passes before and after, and no bar had absorbed the extra cycle. The two lower bars keep a margin
+of 26 and 4 cycles, and the others are far away or exact. Frame 0's count did not move, because its marker
+comes on an ``evt_clk`` edge and its true count lies between 24,642.5 and 24,643. The specification's
+``frame_cycles`` figure (section Cycle budgets) now reads 24,643. Coverage of the top bench is unchanged at
+99.245% of lines and 98.125% of branches.
+
+Verdicts and runs
+-----------------
+
+The sign-off bench is unchanged apart from the rounding, so the mutant checks on commit 090277d give the
+verdicts of commit a92f211, mutant for mutant (the partition's list also equals that of release 1.1):
+
+.. code-block:: text
+
+   chofu_dep      all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+   chofu_dep      control  80 % (at least 70), 16 of 20 caught (1 others proved equivalent, 1 set aside)
+   dep_partition  all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   dep_partition  control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before (a92f211)
+     - now (090277d)
+   * - top, all modules
+     - 29 of 30 (survivor 23)
+     - 29 of 30 (survivor 23)
+   * - top, control
+     - 16 of 20 (survivors 97, 103, 108, 111)
+     - 16 of 20 (survivors 97, 103, 108, 111)
+   * - partition, all modules
+     - 29 of 30 (survivor 6)
+     - 29 of 30 (survivor 6)
+   * - partition, control
+     - 19 of 20 (survivor 91)
+     - 19 of 20 (survivor 91)
+
+Runs, each with its own folder under ``build/``:
+
+.. code-block:: text
+
+   signoff run signoff/chofu_dep.toml --only bench -j 6 --out build/so-bench-before                    # e086b81
+   signoff run signoff/chofu_dep.toml --only lock,design,bench,coverage -j 6 --out build/so-bench       # 090277d
+   signoff run signoff/dep_partition.toml --only lock,design,bench -j 6 --out build/so-bench-part
+   signoff run signoff/chofu_dep.toml --only mutants -j 4 --out build/so-mutants-top
+   signoff run signoff/dep_partition.toml --only mutants -j 4 --out build/so-mutants-part
+   signoff run signoff/chofu_dep.toml --only gatesim -j 4 --out build/so-gatesim-top
+   signoff run signoff/dep_partition.toml --only gatesim -j 4 --out build/so-gatesim-part
+   tests/lockstep/lockstep.sh build/so-bench/bench build/lockstep-rtl                                 # 3e9bebc
+   tests/lockstep/lockstep.sh build/so-gatesim-top/gatesim/final build/lockstep-top-final             # and synth
+   tests/lockstep/lockstep.sh build/so-gatesim-part/gatesim/final build/lockstep-part-final           # and synth
+   tests/lockstep/lockstep.sh build/so-mutants-top/mutants/bench0 build/lockstep-flat                 # expected to fail
+
+All passed except the last, as expected. The mutant checks took 498 s (top) and 152 s (partition).
+
+Not run, and weaknesses
+-----------------------
+
+- Mutants 23, 97 and 108 still survive the sign-off mutant check, which runs only the sign-off bench, on a top
+  flattened through the partitions. The own check catches 23 on a scratch build and cannot see 97 or 108,
+  which change no partition pin. The argument that 97 and 108 change no output rests on the lockstep, which
+  is still not proved.
+- The own check runs in CI on the RTL only. On the netlists it was run here by hand on the gatesim builds,
+  from one start each; ``make signoff`` does not run it.
+- ``ctl_idle`` is compared only from a reset or a frame start until all four are idle. While the partitions
+  deposit, or while the banks are under BIST, it is not compared, and the ports document gives no lockstep
+  rule there.
+- The check of equal sample counts of the four probes was not seen to fail.
+- The scratch mutants were written by hand with a parameter in the named instance, not taken from the
+  mutant check's netlist, which has no partition pins.
+- The recorded bench figures in the run table (``bench_frame_cycles`` 24,644, ``bench_bp_start_ns`` and
+  ``bench_bp_end_ns``) and the figure in the README and the design review come from the rounding before this
+  change. They move by one cycle and one ns, within the record check's 2%, and are not recorded here.
+- Not run on this branch: the other sign-off checks, the flow, CI's placement targets and ``make signoff``.
