@@ -511,7 +511,10 @@ and the other eleven runs fail in the same way.
    * - the flattened top of the mutant check
      - ``LOCKSTEP 0 partitions, 0 cycles compared`` (script: ``FAIL``)
 
-The check that the four probes were sampled equally often was not seen to fail.
+The check that the four probes were sampled equally often was not seen to fail. The first build went on
+after a failure and printed the other partitions' failures of the same cycle as well. The check now stops at
+its first failure, and the lines above are from that version, which the RTL also passes (38 passes). The
+netlist runs below used commit 3e9bebc, which differs only after a failure.
 
 A process on the falling edge of ``clk`` in the bound probe was never woken in Verilator 5.046, and the first
 build compared nothing in any run (``0 cycles compared``), which the script reported as a failure. The probe
@@ -592,8 +595,9 @@ comes on an ``evt_clk`` edge and its true count lies between 24,642.5 and 24,643
 Verdicts and runs
 -----------------
 
-The sign-off bench is unchanged apart from the rounding, so the mutant checks on commit 090277d give the
-verdicts of commit a92f211, mutant for mutant (the partition's list also equals that of release 1.1):
+The sign-off bench is unchanged apart from the rounding. The mutant checks on commit 090277d give the
+verdicts and survivors of commit a92f211, and their lists equal those of release 1.1's run mutant for mutant,
+apart from top 0, which the timing check of a92f211 catches:
 
 .. code-block:: text
 

@@ -106,6 +106,12 @@ never in the repository, to show that it fails. The results were read from each 
        ``img_tlast``, DR-2 range check off, backprojection not waiting for readout, no SLVERR during a pass,
        no convolution clamp, FIFO pointers not cleared on either side)
      - every fault fails a run
+   * - ``tests/lockstep/lockstep.sh`` (partition pins, run record Mutant survivors of release 1.0)
+     - six copies of the RTL in ``/tmp``, one fault each (top mutant 23 in ``u_part1``; ``psum_valid`` one cycle
+       early in ``u_part2`` and in all four; the first partial sum dropped; extra partial sums after the pass;
+       ``ctl_bp_start`` two cycles long), and the top flattened by the mutant check
+     - every copy fails every run, each with the check it was made for; the flattened top shows 0
+       partitions and the script exits 1
 
 The SDC guard that looks for exactly one ``GCLK`` pin under ``u_cfg_gate`` and the floorplan's guard against a
 spine macro in front of a partition's pin window were also seen to stop on a bad input (tables moved to

@@ -38,6 +38,7 @@ module partition_lockstep;
   task automatic fail(input string reason);
     $display("LOCKSTEP FAIL %s: %s (at %0.1f ns)", test_name, reason, $realtime);
     $finish;
+    wait (1'b0);
   endtask
 
   // PROBE REGISTRATION
