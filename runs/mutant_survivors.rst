@@ -395,7 +395,7 @@ the top's gatesim renames the partition instances of the final netlist (``u_u_pa
 ``gatesim/final/flat.sv``). Only the partition's gatesim and mutant check keep ``dut.u_part0``.
 
 The checks are therefore an own script, ``tests/lockstep/lockstep.sh``, which ``make lockstep-check`` runs
-after the bench check, as CI does. Like ``tests/mutants/port_trace.sh`` it rebuilds the bench from a sign-off
+after the bench check, in CI too. Like ``tests/mutants/port_trace.sh`` it rebuilds the bench from a sign-off
 build command, here with ``partition_lockstep`` as the top. That module instantiates the bench unchanged, and
 a probe bound to every ``dep_partition`` reports the pins under any instance name, so the same script runs on
 the RTL, on the top's netlists (partitions as RTL) and on the partition's netlists (all four as the netlist).
