@@ -658,7 +658,9 @@ Not run, and weaknesses
 - The check of equal sample counts of the four probes was not seen to fail.
 - The scratch mutants were written by hand with a parameter in the named instance, not taken from the
   mutant check's netlist, which has no partition pins.
-- The recorded bench figures in the run table (``bench_frame_cycles`` 24,644, ``bench_bp_start_ns`` and
-  ``bench_bp_end_ns``) and the figure in the README and the design review come from the rounding before this
-  change. They move by one cycle and one ns, within the record check's 2%, and are not recorded here.
+- The bench figures in the run table were recorded again after this change, with one bench-only run of each
+  level on commit 4ad4d30 (``signoff run ... --only bench --record``, folders ``build/rec-bench-top`` and
+  ``build/rec-bench-part``): ``bench_frame_cycles`` 24,643 and ``bench_bp_start_ns`` and ``bench_bp_end_ns``
+  1,171,505 and 1,335,605 at both levels, 16 of 16 bench items passed at each. The README's and the design
+  review's 24,644 come from release 1.1, built before this change.
 - Not run on this branch: the other sign-off checks, the flow, CI's placement targets and ``make signoff``.

@@ -1,11 +1,11 @@
 name,figure,value
-chofu_dep,bench_bp_end_ns,1.33561e+06
-chofu_dep,bench_bp_start_ns,1.17151e+06
+chofu_dep,bench_bp_end_ns,1.3356e+06
+chofu_dep,bench_bp_start_ns,1.1715e+06
 chofu_dep,bench_deposit_rate_grouped_pct,100.01
 chofu_dep,bench_deposit_rate_pct,99.99
 chofu_dep,bench_deposit_rate_random_pct,100.01
 chofu_dep,bench_event_stall_cycles,0
-chofu_dep,bench_frame_cycles,24644
+chofu_dep,bench_frame_cycles,24643
 chofu_dep,cell_area_um2,519644
 chofu_dep,core_area_um2,1.01791e+07
 chofu_dep,deposit_rate_random_pct,100.01
@@ -21,13 +21,13 @@ chofu_dep,synth_cells,21560
 chofu_dep,timed_endpoints,24906
 chofu_dep,wire_length_um,2.1702e+06
 dep_partition,aspect_ratio,1.37241
-dep_partition,bench_bp_end_ns,1.33561e+06
-dep_partition,bench_bp_start_ns,1.17151e+06
+dep_partition,bench_bp_end_ns,1.3356e+06
+dep_partition,bench_bp_start_ns,1.1715e+06
 dep_partition,bench_deposit_rate_grouped_pct,100.01
 dep_partition,bench_deposit_rate_pct,99.99
 dep_partition,bench_deposit_rate_random_pct,100.01
 dep_partition,bench_event_stall_cycles,0
-dep_partition,bench_frame_cycles,24644
+dep_partition,bench_frame_cycles,24643
 dep_partition,cell_area_um2,529930
 dep_partition,core_area_um2,1.88538e+06
 dep_partition,die_area_um2,1.90886e+06
