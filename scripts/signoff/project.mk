@@ -15,9 +15,11 @@ PARTITION_DATABASE ?=
 script_env = SIGNOFF_SCRIPTS_WORK=$(SIGNOFF_SCRIPTS_LOGS) PARTITION_VARIANT=$(PARTITION_VARIANT) TOP_VARIANT=$(TOP_VARIANT)
 netlist_options = $(if $(TOP_NETLIST),--chofu-dep $(TOP_NETLIST)) $(if $(PARTITION_NETLIST),--dep-partition $(PARTITION_NETLIST))
 
-.PHONY: signoff-scripts signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets
+.PHONY: signoff-scripts signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets \
+	signoff-lockstep signoff-feeds
 
-signoff-scripts: signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets
+signoff-scripts: signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets signoff-lockstep \
+	signoff-feeds
 
 signoff-scan-shift:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
@@ -78,3 +80,21 @@ signoff-targets:
 		$(if $(TOP_DATABASE),--chofu-dep $(TOP_DATABASE)) $(if $(PARTITION_DATABASE),--dep-partition $(PARTITION_DATABASE)) \
 		--partition-signoff $(PARTITION_SIGNOFF) --top-signoff $(TOP_SIGNOFF) > $(SIGNOFF_SCRIPTS_LOGS)/targets.log 2>&1; \
 		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/targets.log; exit $$status
+
+# The lockstep check on the gate-level builds of both sign-off runs: the top's netlist with the partitions' RTL,
+# and the top's RTL with the partition's netlist.
+signoff-lockstep:
+	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
+	status=0; for level in chofu_dep dep_partition; do \
+		signoff=$$([ $$level = chofu_dep ] && echo $(TOP_SIGNOFF) || echo $(PARTITION_SIGNOFF)); \
+		echo "lockstep on $$signoff/gatesim/final"; \
+		tests/lockstep/lockstep.sh $$signoff/gatesim/final $(SIGNOFF_SCRIPTS_LOGS)/lockstep_$$level || status=1; \
+	done > $(SIGNOFF_SCRIPTS_LOGS)/lockstep.log 2>&1; \
+	cat $(SIGNOFF_SCRIPTS_LOGS)/lockstep.log; exit $$status
+
+# The current in each supply feed, from the top's sign-off IR analysis
+signoff-feeds:
+	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
+	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/feed_currents.py --signoff $(TOP_SIGNOFF) \
+		> $(SIGNOFF_SCRIPTS_LOGS)/feed_currents.log 2>&1; \
+		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/feed_currents.log; exit $$status

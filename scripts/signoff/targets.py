@@ -18,7 +18,9 @@ UTILIZATION_PCT = 56
 MAX_ASPECT = 1.6
 MAX_CHANNEL_UM = 40.0
 SPARE_REACH_UM = 100.0
-IR_DROP_SUM_PCT = 1.6
+# Shares of the 2% drop limit at the worst mode's measured power (2% / 1.25 = 1.6%), the rest being the chip's
+IR_DROP_SHARE_PCT = {"dep_partition": 0.2, "chofu_dep": 0.8}
+IR_DROP_SUM_PCT = 1.0
 WEST_PORTS = ["evt_*", "axil_*", "clk", "rst_n", "evt_clk", "evt_rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]
 EAST_PORTS = ["img_*"]
 
@@ -267,8 +269,10 @@ def ir_drop(tally, reports, databases):
               + (window[0] if window else "no activity window noted"))
         parts.append(f"{level} {figure:.3f}%")
         total += figure
+        tally.check(figure <= IR_DROP_SHARE_PCT[level], f"IR drop of {level} {figure:.3f}%, at most "
+                                                        f"{IR_DROP_SHARE_PCT[level]}% (its share)")
     tally.check(total <= IR_DROP_SUM_PCT, f"IR drop of both levels {total:.3f}% ({', '.join(parts)}; at most "
-                                          f"{IR_DROP_SUM_PCT}% at the backprojection power)")
+                                          f"{IR_DROP_SUM_PCT}%, the block's share at the backprojection power)")
 
 
 def main():
