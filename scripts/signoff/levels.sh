@@ -14,7 +14,8 @@
 #      views, whose clock latency differed from the final ones by 16 ps at most in the fourth rebuild;
 #   5. the spare-cell ECO of the top where an SRAM input is still slow (make chofu_dep-eco-spare), variant 'spare';
 #   6. the top's sign-off run, with the scan shift, four-state and BIST simulations beside it; then flat timing
-#      and the targets, which read both sign-off runs;
+#      and the targets, which read both sign-off runs, with the power of every mode beside them (it takes the
+#      sign-off runs' parasitics);
 #   7. the hand-off views of both levels (make handoff), which take sign-off's parasitics.
 # Thread counts are pinned, since the flow repeats exactly only with the same ones.
 #   RECORD=1 passes --record to both sign-off runs, RELEASE=1 --release (and no --record, which signoff refuses
@@ -143,8 +144,11 @@ for name in scan-shift xprop bist; do
   job "script_$name" script "$name" || status=1
 done
 wait $signoff_pid || status=1
+job script_power script power &
+power_pid=$!
 for name in flat-sta targets; do
   job "script_$name" script "$name" || status=1
 done
+wait $power_pid || status=1
 job handoff handoff || status=1
 exit $status

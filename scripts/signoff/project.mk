@@ -15,9 +15,9 @@ PARTITION_DATABASE ?=
 script_env = SIGNOFF_SCRIPTS_WORK=$(SIGNOFF_SCRIPTS_LOGS) PARTITION_VARIANT=$(PARTITION_VARIANT) TOP_VARIANT=$(TOP_VARIANT)
 netlist_options = $(if $(TOP_NETLIST),--chofu-dep $(TOP_NETLIST)) $(if $(PARTITION_NETLIST),--dep-partition $(PARTITION_NETLIST))
 
-.PHONY: signoff-scripts signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets
+.PHONY: signoff-scripts signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-power signoff-targets
 
-signoff-scripts: signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-targets
+signoff-scripts: signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-power signoff-targets
 
 signoff-scan-shift:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
@@ -70,6 +70,18 @@ signoff-flat-sta:
 			status=1; echo "FAIL  flat timing $$mode $$corner: sta ended without a result, see $$log"; \
 		fi; \
 	done; done; exit $$status
+
+# Gate-level runs of both final netlists (Verilator) give each mode's activity, and one OpenSTA session for each
+# mode takes the power at the slow corner with the sign-off runs' slow parasitics.
+POWER_JOBS ?= 8
+
+signoff-power:
+	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
+	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/power_modes.py $(netlist_options) --jobs $(POWER_JOBS) \
+		--top-spef $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		--partition-spef $(PARTITION_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		--top-signoff $(TOP_SIGNOFF) --partition-signoff $(PARTITION_SIGNOFF) > $(SIGNOFF_SCRIPTS_LOGS)/power_modes.log 2>&1; \
+		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/power_modes.log; exit $$status
 
 # The IR drops come from each level's sign-off run of the same databases.
 signoff-targets:

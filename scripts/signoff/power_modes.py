@@ -1,0 +1,524 @@
+#!/usr/bin/env python3
+"""Power of the block and of each partition in every mode, from gate-level runs of both final netlists."""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlists  # noqa: E402
+
+CORNER = "slow_1p08V_125C"
+PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
+MIN_ANNOTATED_PCT = 95.0
+AGREEMENT_PCT = 5.0
+
+# Mode, the run that gives its activity, and the constraints that define its clocks
+MODES = (
+    ("deposition", "workload", "func"),
+    ("convolution", "workload", "func"),
+    ("backprojection", "workload", "func"),
+    ("bist", "bist", "bist"),
+    ("shift", "shift", "shift"),
+    ("idle", "idle", "func"),
+)
+
+# The workload's last frame is the one whose pass the bench times for power (FIGURE bp_start_ns, bp_end_ns).
+IDLE_WAIT_CYCLES = 6000
+IDLE_SETTLE_NS = 1000.0
+IDLE_WINDOW_NS = 40000.0
+SHIFT_PERIOD_NS = 40.0
+SHIFT_BITS = 1000
+
+
+# RUN OUTPUT
+def marks(text):
+    """MARK lines of power_window.sv: (name, value, time in ns), in order."""
+    found = []
+    for line in text.splitlines():
+        match = re.match(r"MARK (\w+) (\S+) ([0-9.]+)$", line.strip())
+        if match:
+            found.append((match.group(1), match.group(2), float(match.group(3))))
+    return found
+
+
+def figures(text):
+    return {match.group(1): float(match.group(2))
+            for match in re.finditer(r"^FIGURE (\w+) (-?[0-9.]+)\s*$", text, flags=re.M)}
+
+
+def first(found, name, value=None, after=-1.0):
+    for mark, mark_value, when in found:
+        if mark == name and (value is None or mark_value == value) and when > after:
+            return when
+    raise netlists.Missing(f"no {name}{'' if value is None else ' ' + value} after {after:.1f} ns")
+
+
+def workload_windows(found, bench_figures):
+    """Deposition, convolution and backprojection windows of the workload's last frame."""
+    markers = [int(value) for name, value, _ in found if name == "marker"]
+    if not markers:
+        raise netlists.Missing("the workload run accepted no frame marker")
+    frame = str(max(markers))
+    windows = {}
+    windows["deposition"] = (first(found, "first_event", frame), first(found, "marker", frame))
+    conv_start = first(found, "ctl_frame_start", "1", windows["deposition"][1])
+    windows["convolution"] = (conv_start, first(found, "ctl_conv_done", "1", conv_start))
+    for name in ("bp_start_ns", "bp_end_ns"):
+        if name not in bench_figures:
+            raise netlists.Missing(f"the workload run printed no FIGURE {name}")
+    windows["backprojection"] = (bench_figures["bp_start_ns"], bench_figures["bp_end_ns"])
+    return windows
+
+
+def bist_window(found):
+    start = first(found, "bist_en", "1")
+    return start, first(found, "bist_en", "0", start)
+
+
+def idle_window(found):
+    start = first(found, "ctl_idle", "1") + IDLE_SETTLE_NS
+    return start, start + IDLE_WINDOW_NS
+
+
+def shift_window(longest):
+    """Shift cycles after the longest chain has filled with the random pattern; each cycle ends at its falling edge."""
+    start = SHIFT_PERIOD_NS * (longest + 0.5)
+    return start, start + SHIFT_PERIOD_NS * SHIFT_BITS * 0.75
+
+
+# OPENSTA REPORTS
+def group_table(text):
+    """Rows of a report_power group table in watts: group -> (internal, switching, leakage, total)."""
+    rows = {}
+    for match in re.finditer(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(?:\s+\S+%)?\s*$",
+                             text, flags=re.M):
+        rows[match.group(1)] = tuple(float(value) for value in match.groups()[1:])
+    missing = [name for name in ("Sequential", "Combinational", "Clock", "Macro", "Total") if name not in rows]
+    if missing:
+        raise netlists.Missing(f"report_power has no row for {', '.join(missing)}")
+    return rows
+
+
+def instance_rows(text):
+    """Rows of report_power -instances in watts: instance -> (internal, switching, leakage, total)."""
+    rows = {}
+    for match in re.finditer(r"^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+(\S+)\s*$",
+                             text, flags=re.M):
+        rows[match.group(5)] = tuple(float(value) for value in match.groups()[:4])
+    return rows
+
+
+def annotation(text):
+    """Pins annotated from the activity file and all pins, from report_activity_annotation."""
+    counts = {match.group(1): int(match.group(2))
+              for match in re.finditer(r"^(\w+)\s+(\d+)\s*$", text, flags=re.M)}
+    if "saif" not in counts:
+        raise netlists.Missing("report_activity_annotation shows no pin annotated from the activity file")
+    return counts["saif"], sum(counts.values())
+
+
+def power_report(text):
+    """Block groups and each partition's row of one power_modes.tcl session, in mW."""
+    if "\nDONE" not in text:
+        failed = re.search(r"^FAIL  .*$", text, flags=re.M)
+        raise netlists.Missing(failed.group(0)[6:] if failed else "the power session did not finish")
+    block_text = text.split("\nBLOCK\n", 1)[1].split("\nPARTITION ", 1)[0]
+    groups = group_table(block_text)
+    result = {"internal": groups["Total"][0] * 1e3, "switching": groups["Total"][1] * 1e3,
+              "leakage": groups["Total"][2] * 1e3, "total": groups["Total"][3] * 1e3,
+              "clock": groups["Clock"][3] * 1e3, "macro": groups["Macro"][3] * 1e3, "partitions": {}}
+    for part in text.split("\nPARTITION ")[1:]:
+        name = part.split(None, 1)[0]
+        rows = instance_rows(part.split("\nPARTITION ", 1)[0])
+        if name not in rows:
+            raise netlists.Missing(f"report_power -instances gave no row for {name}")
+        result["partitions"][name] = rows[name][3] * 1e3
+    missing = [name for name in PARTITIONS if name not in result["partitions"]]
+    if missing:
+        raise netlists.Missing(f"no power for {', '.join(missing)}")
+    result["annotated"], result["pins"] = annotation(text)
+    return result
+
+
+# NETLISTS AND MODELS
+def write_netlist(level, source, work):
+    """A netlist for simulation and power alike: a database is written without its cells that have no signal pin."""
+    if source.endswith(".v"):
+        if not os.path.isfile(source):
+            raise netlists.Missing(f"{level}: {source} not found")
+        print(f"read  {level}: {source}")
+        return source
+    if not os.path.isfile(source):
+        raise netlists.Missing(f"{level}: {source} not found")
+    output = os.path.join(work, f"{level}.v")
+    stamp = f"{os.path.abspath(source)} {os.path.getmtime(source)} {os.path.getsize(source)}"
+    if os.path.isfile(output) and os.path.isfile(output + ".source") and open(output + ".source").read() == stamp:
+        print(f"read  {level}: {source}, written earlier as {output}")
+        return output
+    script = os.path.join(work, f"write_{level}.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"read_db {{{source}}}\n")
+        handle.write("set empty {}\n")
+        handle.write("foreach library [[ord::get_db] getLibs] {\n"
+                     "  foreach master [$library getMasters] {\n"
+                     "    set signals [lsearch -all -inline -not -regexp [lmap term [$master getMTerms] "
+                     "{$term getSigType}] {POWER|GROUND}]\n"
+                     "    if {[llength $signals] == 0} { lappend empty [$master getName] }\n"
+                     "  }\n}\n")
+        handle.write(f"write_verilog -remove_cells $empty {{{output}}}\n")
+    netlists.run(["openroad", "-no_init", "-no_splash", "-exit", script], os.path.join(work, f"write_{level}.log"), 900)
+    open(output + ".source", "w").write(stamp)
+    print(f"read  {level}: {source}, written as {output}")
+    return output
+
+
+def verilator_models(work):
+    """The kit models for Verilator: every cell reads its inputs directly.
+
+    The timing checks of the cell models drive delayed copies of the inputs (delayed_D and so on), which Verilator
+    leaves undriven, since it ignores specify blocks; the copies are renamed to the inputs themselves.
+    """
+    models = netlists.kit_models(work)
+    cells = models[0]
+    text = open(cells).read()
+    text, count = re.subn(r"^\s*wire\s+delayed_\w+(\s*,\s*delayed_\w+)*\s*;\s*$", "", text, flags=re.M)
+    text, renamed = re.subn(r"\bdelayed_(\w+)", r"\1", text)
+    if count == 0 or renamed == 0:
+        raise netlists.Missing(f"no delayed input copies found in {cells}")
+    output = os.path.join(work, "models", "sg13g2_stdcell_verilator.v")
+    open(output, "w").write(text)
+    return [output] + models[1:]
+
+
+# SIMULATION
+def compile_bench(work, name, sources, top, defines, jobs):
+    folder = os.path.join(work, f"obj_{name}")
+    command = ["verilator", "--timing", "--timescale", "1ns/1ps", "--trace-saif", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-SPECIFYIGN", "-Wno-ZERODLY",
+               "--x-initial", "unique", "--x-assign", "unique", "--Mdir", folder, "--cc", "--main", "--exe",
+               "--build", "-j", str(jobs), "--top-module", top, "-o", "bench"]
+    command += [f"-D{define}" for define in defines] + sources
+    binary = os.path.join(folder, "bench")
+
+    # A bench is built again only when its command or a source has changed, since a build takes many minutes.
+    stamp = " ".join(command) + "".join(f"\n{path} {os.path.getmtime(path)} {os.path.getsize(path)}"
+                                        for path in sources)
+    stamp_file = os.path.join(work, f"build_{name}.source")
+    if os.path.isfile(binary) and os.path.isfile(stamp_file) and open(stamp_file).read() == stamp:
+        print(f"info  {name} bench built earlier from the same sources ({folder})")
+        return binary
+    if os.path.exists(stamp_file):
+        os.remove(stamp_file)
+    started = time.time()
+    netlists.run(command, os.path.join(work, f"build_{name}.log"), 7200)
+    open(stamp_file, "w").write(stamp)
+    print(f"info  {name} bench built in {time.time() - started:.0f} s ({folder})")
+    return binary
+
+
+def simulate(binary, log, plusargs, cwd):
+    started = time.time()
+    text = netlists.run([binary, "+verilator+seed+1"] + plusargs, log, 7200, cwd=cwd)
+    return text, time.time() - started
+
+
+def idle_case(folder):
+    """A bench case of its own: reset, then clocks only, with no register access and no event."""
+    cases = os.path.join(folder, "tests", "cases")
+    os.makedirs(os.path.join(cases, "power_idle"), exist_ok=True)
+    for name in ("common", "workload", "bist"):
+        link = os.path.join(cases, name)
+        if not os.path.islink(link):
+            os.symlink(os.path.join(netlists.ROOT, "tests", "cases", name), link)
+    with open(os.path.join(cases, "power_idle", "commands.hex"), "w") as handle:
+        handle.write("// Written by scripts/signoff/power_modes.py.\n")
+        handle.write(f"7f{1000:06x}{12500:016x}\n")
+        handle.write(f"21{IDLE_WAIT_CYCLES:06x}{0:016x}\n")
+        handle.write(f"ff{0:06x}{0:016x}\n")
+    with open(os.path.join(cases, "power_idle", "images.hex"), "w") as handle:
+        handle.write("// Written by scripts/signoff/power_modes.py.\n")
+        handle.write(f"ff{0:014x}\n")
+
+
+def chain_lengths(sources, models):
+    """Each scan chain's length as scan_shift.py traces it, with its inversion."""
+    import scan_shift
+    modules = {level: scan_shift.Module(sources[level], level) for level in netlists.LEVELS}
+    outputs = scan_shift.output_pins(models)
+    outputs["dep_partition"] = {bit.split("[")[0] for bit in modules["dep_partition"].outputs}
+    lengths = {}
+    for level, count in (("dep_partition", 4), ("chofu_dep", 20)):
+        module = modules[level]
+        module.index_loads()
+        lengths[level] = {}
+        for chain in range(count):
+            length, inverted, error = scan_shift.trace(module, chain, lengths.get("dep_partition"), set())
+            if error:
+                raise netlists.Missing(f"{level} chain {chain} {error}")
+            lengths[level][chain] = (length, inverted)
+    return lengths["chofu_dep"]
+
+
+# POWER
+def liberty_files():
+    cells = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lib",
+                         f"sg13g2_stdcell_{CORNER}.lib")
+    srams = [os.path.join(netlists.KIT, "sg13g2_sram", "lib", f"{name}_{CORNER}.lib") for name in netlists.SRAMS]
+    return [cells] + srams
+
+
+def power(work, mode, sdc, saif, sources, spefs, instances):
+    environment = {
+        "POWER_LIBERTY": " ".join(liberty_files()),
+        "POWER_TOP_NETLIST": sources["chofu_dep"],
+        "POWER_PARTITION_NETLIST": sources["dep_partition"],
+        "POWER_TOP_SPEF": spefs["chofu_dep"],
+        "POWER_PARTITION_SPEF": spefs["dep_partition"],
+        "POWER_SDC": os.path.join(netlists.ROOT, "constraints", "chofu_dep", f"{sdc}.sdc"),
+        "POWER_SAIF": saif,
+        "POWER_SCOPE": "chofu_tb/dut" if mode != "shift" else "scan_shift_tb/dut",
+        "POWER_INSTANCES": instances,
+    }
+    log = os.path.join(work, f"power_{mode}.log")
+    if shutil.which("sta") is None:
+        raise netlists.Missing("sta is not on PATH")
+    # Each session gets its settings through env, because the sessions run side by side.
+    command = ["env"] + [f"{name}={value}" for name, value in environment.items()]
+    command += ["sta", "-no_init", "-exit", os.path.join(netlists.HERE, "power_modes.tcl")]
+    started = time.time()
+    try:
+        netlists.run(command, log, 7200, cwd=netlists.ROOT)
+    except netlists.Missing as error:
+        text = open(log).read() if os.path.isfile(log) else ""
+        failed = re.search(r"^FAIL  .*$", text, flags=re.M)
+        raise netlists.Missing(failed.group(0)[6:] if failed else str(error))
+    return power_report(open(log).read()), time.time() - started
+
+
+# REPORT
+def signoff_figure(folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        raise netlists.Missing(f"{path} not found")
+    value = json.load(open(path)).get("figures", {}).get("power_mw")
+    if not isinstance(value, (int, float)):
+        raise netlists.Missing(f"{path} has no figure power_mw")
+    return float(value)
+
+
+def instance_table(report, output):
+    """The per-instance report of one mode as a table of leaf instances in W."""
+    rows = instance_rows(open(report).read())
+    leaves = {name: row for name, row in rows.items() if name not in PARTITIONS}
+    if not leaves:
+        raise netlists.Missing(f"{report} holds no instance row")
+    with open(output, "w") as handle:
+        handle.write("instance\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n")
+        for name, row in sorted(leaves.items()):
+            handle.write(name.replace("\\", "") + "\t" + "\t".join(f"{value:.6e}" for value in row) + "\n")
+    return len(leaves)
+
+
+def table(results, windows, runs):
+    head = (f"{'mode':<15}{'window ns':>22}  {'run':<9}{'block':>9}{'internal':>9}{'switch':>9}{'leakage':>9}"
+            f"{'clock':>9}{'macro':>9}{'u_part0':>9}" + "".join(f"{name:>9}" for name in PARTITIONS[1:]))
+    print(head)
+    print("-" * len(head))
+    for mode, run, _ in MODES:
+        if mode not in results:
+            print(f"{mode:<15}{'not measured':>22}  {run:<9}")
+            continue
+        figure = results[mode]
+        start, end = windows[mode]
+        print(f"{mode:<15}{f'{start:.0f}-{end:.0f}':>22}  {run:<9}{figure['total']:9.2f}{figure['internal']:9.2f}"
+              f"{figure['switching']:9.2f}{figure['leakage']:9.3f}{figure['clock']:9.2f}{figure['macro']:9.2f}"
+              + "".join(f"{figure['partitions'][name]:9.2f}" for name in PARTITIONS))
+    print("(mW at slow_1p08V_125C; partition columns are each instance's whole power)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    netlists.level_arguments(parser)
+    parser.add_argument("--top-spef", default=os.path.join(netlists.ROOT, "build", "signoff", "chofu_dep", "parasitics",
+                                                           f"{CORNER}.spef"))
+    parser.add_argument("--partition-spef", default=os.path.join(netlists.ROOT, "build", "signoff", "dep_partition",
+                                                                 "parasitics", f"{CORNER}.spef"))
+    parser.add_argument("--top-signoff", default=os.path.join(netlists.ROOT, "build", "signoff", "chofu_dep"))
+    parser.add_argument("--partition-signoff", default=os.path.join(netlists.ROOT, "build", "signoff", "dep_partition"))
+    parser.add_argument("--jobs", type=int, default=8, help="simulations, power sessions and compile jobs at once")
+    parser.add_argument("--window", action="append", default=[], metavar="MODE:START:END",
+                        help="use this window in ns in place of the one found (to see the check fail)")
+    arguments = parser.parse_args()
+    for level in netlists.LEVELS:
+        default = os.path.join(netlists.results(level), "6_final.odb")
+        if getattr(arguments, level) == netlists.final_netlist(level) and os.path.isfile(default):
+            setattr(arguments, level, default)
+    tally = netlists.Tally("power_modes")
+    work = netlists.work_folder("power_modes")
+    spefs = {"chofu_dep": arguments.top_spef, "dep_partition": arguments.partition_spef}
+
+    # INPUTS
+    try:
+        for level, spef in spefs.items():
+            if not os.path.isfile(spef):
+                raise netlists.Missing(f"{level}: SPEF {spef} not found")
+        references = {"block": signoff_figure(arguments.top_signoff),
+                      "partition": signoff_figure(arguments.partition_signoff)}
+        sources = {level: write_netlist(level, getattr(arguments, level), work) for level in netlists.LEVELS}
+        models = verilator_models(work)
+        lengths = chain_lengths(sources, models)
+    except netlists.Missing as error:
+        tally.check(False, str(error))
+        tally.finish()
+    print(f"read  {spefs['chofu_dep']}, and {spefs['dep_partition']} at each partition instance")
+    longest = max(length for length, _ in lengths.values())
+    print(f"info  scan chains of the top: {len(lengths)}, the longest {longest} flops")
+
+    # BENCHES
+    design = [sources["chofu_dep"], sources["dep_partition"]] + models
+    window_file = os.path.join(netlists.HERE, "power_window.sv")
+    shift_plusargs = [f"+bits={SHIFT_BITS}"]
+    for chain, (length, inverted) in lengths.items():
+        shift_plusargs += [f"+length{chain}={length}", f"+invert{chain}={int(inverted)}"]
+    bench_folder = os.path.join(work, "bench")
+    idle_case(bench_folder)
+    try:
+        with concurrent.futures.ThreadPoolExecutor(2) as pool:
+            workload_build = pool.submit(compile_bench, work, "chofu_tb",
+                                         [os.path.join(netlists.ROOT, "tb", "chofu_tb.sv"), window_file] + design,
+                                         "chofu_tb", ["FUNCTIONAL"], max(1, arguments.jobs // 2))
+            shift_build = pool.submit(compile_bench, work, "scan_shift_tb",
+                                      [os.path.join(netlists.HERE, "scan_shift_tb.sv"), window_file] + design,
+                                      "scan_shift_tb", ["FUNCTIONAL", "POWER_SHIFT"], max(1, arguments.jobs // 2))
+            binaries = {"workload": workload_build.result(), "shift": shift_build.result()}
+    except netlists.Missing as error:
+        tally.check(False, f"bench build: {error}")
+        tally.finish()
+    binaries["bist"] = binaries["idle"] = binaries["workload"]
+    tests = {"workload": "workload", "bist": "bist", "idle": "power_idle"}
+
+    # WINDOWS
+    windows, run_seconds, bench_figures = {}, {}, {}
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        jobs = {run: pool.submit(simulate, binaries[run], os.path.join(work, f"run_{run}.log"),
+                                 [f"+test={test}"], bench_folder) for run, test in tests.items()}
+    for run, job in jobs.items():
+        try:
+            text, seconds = job.result()
+        except netlists.Missing as error:
+            tally.check(False, f"{run} run: {error}")
+            continue
+        run_seconds[run] = seconds
+        tally.check("BENCH PASS" in text, f"{run} run on the final netlists ended with BENCH PASS ({seconds:.0f} s)")
+        found = marks(text)
+        try:
+            if run == "workload":
+                bench_figures = figures(text)
+                windows.update(workload_windows(found, bench_figures))
+            elif run == "bist":
+                windows["bist"] = bist_window(found)
+            else:
+                windows["idle"] = idle_window(found)
+        except netlists.Missing as error:
+            tally.check(False, f"{run} run: a window was not found: {error}")
+    windows["shift"] = shift_window(longest)
+    for override in arguments.window:
+        mode, start, end = override.split(":")
+        print(f"note  {mode}: window {start}-{end} ns given in place of the one found")
+        windows[mode] = (float(start), float(end))
+
+    # ACTIVITY
+    saifs, seconds = {}, {}
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        jobs = {}
+        for mode, run, _ in MODES:
+            if mode not in windows:
+                continue
+            start, end = windows[mode]
+            saifs[mode] = os.path.join(work, f"{mode}.saif")
+            if os.path.exists(saifs[mode]):
+                os.remove(saifs[mode])
+            plusargs = [f"+power_saif={saifs[mode]}", f"+power_from_ns={start}", f"+power_to_ns={end}"]
+            plusargs += shift_plusargs if run == "shift" else [f"+test={tests[run]}"]
+            jobs[mode] = pool.submit(simulate, binaries[run], os.path.join(work, f"dump_{mode}.log"), plusargs,
+                                     bench_folder)
+    for mode, job in jobs.items():
+        start, end = windows[mode]
+        try:
+            text, seconds[mode] = job.result()
+        except netlists.Missing as error:
+            tally.check(False, f"{mode}: activity run: {error}")
+            continue
+        opened = re.search(r"^POWER DUMP ON ([0-9.]+)", text, flags=re.M)
+        closed = re.search(r"^POWER DUMP OFF ([0-9.]+)", text, flags=re.M)
+        written = os.path.isfile(saifs[mode]) and os.path.getsize(saifs[mode]) > 0
+        tally.check(opened is not None and closed is not None and written,
+                    f"{mode}: activity of {start:.0f}-{end:.0f} ns written to {saifs[mode]} ({seconds[mode]:.0f} s)"
+                    if written else f"{mode}: the window {start:.0f}-{end:.0f} ns gave no activity file")
+        if mode == "shift":
+            wrong = [line for line in text.splitlines() if re.match(r"CHAIN \d+ .* MISMATCHES [1-9]", line)]
+            tally.check("CHAIN 19 " in text and not wrong or not closed,
+                        f"shift: every chain shifted its pattern" + (f"; not: {wrong[0]}" if wrong else ""))
+
+    # POWER
+    results, sta_seconds = {}, {}
+    with concurrent.futures.ThreadPoolExecutor(max(1, min(arguments.jobs, 20 // 4))) as pool:
+        jobs = {mode: pool.submit(power, work, mode, sdc, saifs[mode], sources, spefs,
+                                  os.path.join(work, f"instances_{mode}.txt"))
+                for mode, _, sdc in MODES if mode in saifs and os.path.isfile(saifs[mode])}
+    for mode, job in jobs.items():
+        try:
+            results[mode], sta_seconds[mode] = job.result()
+        except netlists.Missing as error:
+            tally.check(False, f"{mode}: power: {error}")
+            continue
+        figure = results[mode]
+        share = 100.0 * figure["annotated"] / figure["pins"]
+        tally.check(share >= MIN_ANNOTATED_PCT, f"{mode}: {share:.1f}% of {figure['pins']} pins have activity from "
+                                                f"the run (at least {MIN_ANNOTATED_PCT:.0f}%)")
+    for mode, _, _ in MODES:
+        if mode not in results:
+            tally.check(False, f"{mode}: no power figure")
+
+    # TABLE
+    print()
+    table(results, windows, {mode: run for mode, run, _ in MODES})
+    print()
+    for mode, _, _ in MODES:
+        if mode in results:
+            print(f"info  {mode}: activity run {seconds.get(mode, 0):.0f} s, power session {sta_seconds[mode]:.0f} s")
+
+    # AGAINST SIGN-OFF
+    if "backprojection" in results:
+        own = results["backprojection"]
+        block_like = own["total"] - sum(own["partitions"].values()) + 4 * references["partition"]
+        for label, mine, theirs in (("block", own["total"], references["block"]),
+                                    ("partition u_part0", own["partitions"]["u_part0"], references["partition"])):
+            difference = 100.0 * (mine - theirs) / theirs
+            tally.check(abs(difference) <= AGREEMENT_PCT,
+                        f"backprojection {label}: {mine:.2f} mW against sign-off's {theirs:.2f} mW "
+                        f"({difference:+.1f}%, at most {AGREEMENT_PCT:.0f}%)")
+        print(f"info  backprojection block with each partition at sign-off's own {references['partition']:.2f} mW, "
+              f"as sign-off counts it: {block_like:.2f} mW")
+        worst = max(results, key=lambda mode: results[mode]["total"])
+        margin = 100.0 * (results[worst]["total"] / own["total"] - 1.0)
+        print(f"info  worst mode: {worst}, {results[worst]['total']:.2f} mW, {margin:+.1f}% against backprojection")
+        try:
+            output = os.path.join(work, "instances_worst.tsv")
+            count = instance_table(os.path.join(work, f"instances_{worst}.txt"), output)
+            tally.check(True, f"per-instance power of {worst} written to {output} ({count} instances)")
+        except netlists.Missing as error:
+            tally.check(False, f"per-instance power of {worst}: {error}")
+    print("not counted: glitches, since the runs have no cell delays; the partitions' own clock and macro groups, "
+          "which report_power -instances does not split")
+    tally.finish()
+
+
+if __name__ == "__main__":
+    netlists.guarded(main)

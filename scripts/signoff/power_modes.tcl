@@ -1,0 +1,74 @@
+# POWER OF ONE MODE ON BOTH LEVELS
+# Settings come from power_modes.py in the environment; every line that it reads starts with a capital word.
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL  power_modes.tcl: $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+proc fail {message} {
+  puts "FAIL  $message"
+  exit 1
+}
+
+# LIBRARIES
+foreach library [setting POWER_LIBERTY] {
+  if {![file exists $library]} {
+    fail "Liberty $library not found"
+  }
+  read_liberty $library
+}
+
+# NETLISTS
+if {[catch {
+  read_verilog [setting POWER_PARTITION_NETLIST]
+  read_verilog [setting POWER_TOP_NETLIST]
+  link_design chofu_dep
+} error]} {
+  fail "the netlists do not link: $error"
+}
+set partitions [lsort [lmap instance [get_cells u_part*] {get_full_name $instance}]]
+puts "PARTITIONS $partitions"
+
+# PARASITICS
+# The top's SPEF is read first, then the partition's at each instance, as in the project's flat timing.
+foreach spef [list [setting POWER_TOP_SPEF] [setting POWER_PARTITION_SPEF]] {
+  if {![file exists $spef]} {
+    fail "SPEF $spef not found"
+  }
+}
+read_spef [setting POWER_TOP_SPEF]
+foreach instance $partitions {
+  read_spef -path $instance [setting POWER_PARTITION_SPEF]
+}
+
+# CONSTRAINTS
+if {[catch {read_sdc [setting POWER_SDC]} error]} {
+  fail "read_sdc [setting POWER_SDC] failed: $error"
+}
+set_propagated_clock [all_clocks]
+
+# ACTIVITY
+set saif [setting POWER_SAIF]
+if {![file exists $saif]} {
+  fail "activity file $saif not found"
+}
+if {[catch {read_saif -scope [setting POWER_SCOPE] $saif} error]} {
+  fail "read_saif $saif failed: $error"
+}
+report_activity_annotation
+
+# POWER
+puts "BLOCK"
+report_power -digits 6
+foreach instance $partitions {
+  puts "PARTITION $instance"
+  report_power -instances [get_cells $instance] -digits 6
+}
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  report_power -instances [get_cells -hierarchical *] -digits 6 > $::env(POWER_INSTANCES)
+  puts "INSTANCES $::env(POWER_INSTANCES)"
+}
+puts "DONE"
