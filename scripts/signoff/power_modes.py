@@ -34,6 +34,7 @@ IDLE_SETTLE_NS = 1000.0
 IDLE_WINDOW_NS = 40000.0
 SHIFT_PERIOD_NS = 40.0
 SHIFT_BITS = 1000
+SHIFT_WINDOW_CYCLES = 800
 
 
 # RUN OUTPUT
@@ -89,7 +90,59 @@ def idle_window(found):
 def shift_window(longest):
     """Shift cycles after the longest chain has filled with the random pattern; each cycle ends at its falling edge."""
     start = SHIFT_PERIOD_NS * (longest + 0.5)
-    return start, start + SHIFT_PERIOD_NS * SHIFT_BITS * 0.75
+    return start, start + SHIFT_PERIOD_NS * SHIFT_WINDOW_CYCLES
+
+
+# ACTIVITY FILES
+def window_saif(raw, output, start_ns, end_ns):
+    """The dump of one window as a SAIF file of that window alone; returns the scope of the design (dut) in it.
+
+    Verilator counts DURATION and T0 from time 0 even when the dump opens later, so DURATION becomes the window's
+    length and each T0 loses the time before the window. Its first sample at the opening also counts one transition
+    for every bit that is high there, which stays in TC.
+    """
+    scale = None
+    duration = None
+    scope = None
+    depth = 0
+    path = []
+    with open(raw) as source, open(output, "w") as target:
+        for line in source:
+            found = re.match(r"\s*\(INSTANCE\s+(\S+)", line)
+            if found and scope is None:
+                while path and path[-1][1] >= depth:
+                    path.pop()
+                path.append((found.group(1), depth))
+                if found.group(1) == "dut":
+                    scope = "/".join(name for name, _ in path)
+            depth += line.count("(") - line.count(")")
+            if scale is None:
+                found = re.match(r"\(TIMESCALE\s*(\d+)\s*(s|ms|us|ns|ps|fs)\s*\)", line.strip())
+                if found:
+                    unit = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[found.group(2)]
+                    scale = int(found.group(1)) * unit
+            found = re.match(r"\s*\(DURATION\s+(\d+)\)", line)
+            if found:
+                if scale is None:
+                    raise netlists.Missing(f"{raw} has no TIMESCALE before its DURATION")
+                duration = int(found.group(1))
+                start = round(start_ns / scale)
+                if abs(duration * scale - end_ns) > 1.0:
+                    raise netlists.Missing(f"{raw} ends at {duration * scale:.1f} ns, not at the window's end "
+                                           f"{end_ns:.1f} ns")
+                line = f"(DURATION {duration - start})\n"
+            elif duration is not None and "(T0 " in line:
+                found = re.search(r"\(T0 (\d+)\)", line)
+                zero = int(found.group(1)) - start
+                if zero < 0:
+                    raise netlists.Missing(f"{raw}: a net is low for less than the time before the window")
+                line = line[:found.start(1)] + str(zero) + line[found.end(1):]
+            target.write(line)
+    if duration is None:
+        raise netlists.Missing(f"{raw} has no DURATION")
+    if scope is None:
+        raise netlists.Missing(f"{raw} has no instance dut")
+    return scope
 
 
 # OPENSTA REPORTS
@@ -273,7 +326,7 @@ def liberty_files():
     return [cells] + srams
 
 
-def power(work, mode, sdc, saif, sources, spefs, instances):
+def power(work, mode, sdc, saif, scope, sources, spefs, instances):
     environment = {
         "POWER_LIBERTY": " ".join(liberty_files()),
         "POWER_TOP_NETLIST": sources["chofu_dep"],
@@ -282,7 +335,7 @@ def power(work, mode, sdc, saif, sources, spefs, instances):
         "POWER_PARTITION_SPEF": spefs["dep_partition"],
         "POWER_SDC": os.path.join(netlists.ROOT, "constraints", "chofu_dep", f"{sdc}.sdc"),
         "POWER_SAIF": saif,
-        "POWER_SCOPE": "chofu_tb/dut" if mode != "shift" else "scan_shift_tb/dut",
+        "POWER_SCOPE": scope,
         "POWER_INSTANCES": instances,
     }
     log = os.path.join(work, f"power_{mode}.log")
@@ -325,7 +378,7 @@ def instance_table(report, output):
     return len(leaves)
 
 
-def table(results, windows, runs):
+def table(results, windows):
     head = (f"{'mode':<15}{'window ns':>22}  {'run':<9}{'block':>9}{'internal':>9}{'switch':>9}{'leakage':>9}"
             f"{'clock':>9}{'macro':>9}{'u_part0':>9}" + "".join(f"{name:>9}" for name in PARTITIONS[1:]))
     print(head)
@@ -401,40 +454,48 @@ def main():
         tally.check(False, f"bench build: {error}")
         tally.finish()
     binaries["bist"] = binaries["idle"] = binaries["workload"]
-    tests = {"workload": "workload", "bist": "bist", "idle": "power_idle"}
+    plusargs = {"workload": ["+test=workload"], "bist": ["+test=bist"], "idle": ["+test=power_idle"],
+                "shift": shift_plusargs}
 
     # WINDOWS
-    windows, run_seconds, bench_figures = {}, {}, {}
+    # Each run goes once in full, which checks it and marks its windows, and then once for each window.
+    windows, run_seconds = {}, {}
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        jobs = {run: pool.submit(simulate, binaries[run], os.path.join(work, f"run_{run}.log"),
-                                 [f"+test={test}"], bench_folder) for run, test in tests.items()}
+        jobs = {run: pool.submit(simulate, binaries[run], os.path.join(work, f"run_{run}.log"), plusargs[run],
+                                 bench_folder) for run in plusargs}
     for run, job in jobs.items():
         try:
-            text, seconds = job.result()
+            text, run_seconds[run] = job.result()
         except netlists.Missing as error:
             tally.check(False, f"{run} run: {error}")
             continue
-        run_seconds[run] = seconds
-        tally.check("BENCH PASS" in text, f"{run} run on the final netlists ended with BENCH PASS ({seconds:.0f} s)")
+        if run == "shift":
+            wrong = [line for line in text.splitlines() if re.match(r"CHAIN \d+ .* MISMATCHES [1-9]", line)]
+            chains = len(re.findall(r"^CHAIN \d+ ", text, flags=re.M))
+            tally.check("BENCH DONE" in text and chains == len(lengths) and not wrong,
+                        f"shift run: {chains - len(wrong)} of {len(lengths)} chains shifted their pattern "
+                        f"({run_seconds[run]:.0f} s)")
+            windows["shift"] = shift_window(longest)
+            continue
+        tally.check("BENCH PASS" in text, f"{run} run on the final netlists ended with BENCH PASS "
+                                          f"({run_seconds[run]:.0f} s)")
         found = marks(text)
         try:
             if run == "workload":
-                bench_figures = figures(text)
-                windows.update(workload_windows(found, bench_figures))
+                windows.update(workload_windows(found, figures(text)))
             elif run == "bist":
                 windows["bist"] = bist_window(found)
             else:
                 windows["idle"] = idle_window(found)
         except netlists.Missing as error:
             tally.check(False, f"{run} run: a window was not found: {error}")
-    windows["shift"] = shift_window(longest)
     for override in arguments.window:
         mode, start, end = override.split(":")
         print(f"note  {mode}: window {start}-{end} ns given in place of the one found")
         windows[mode] = (float(start), float(end))
 
     # ACTIVITY
-    saifs, seconds = {}, {}
+    saifs, scopes, seconds = {}, {}, {}
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         jobs = {}
         for mode, run, _ in MODES:
@@ -442,12 +503,12 @@ def main():
                 continue
             start, end = windows[mode]
             saifs[mode] = os.path.join(work, f"{mode}.saif")
-            if os.path.exists(saifs[mode]):
-                os.remove(saifs[mode])
-            plusargs = [f"+power_saif={saifs[mode]}", f"+power_from_ns={start}", f"+power_to_ns={end}"]
-            plusargs += shift_plusargs if run == "shift" else [f"+test={tests[run]}"]
-            jobs[mode] = pool.submit(simulate, binaries[run], os.path.join(work, f"dump_{mode}.log"), plusargs,
-                                     bench_folder)
+            for path in (saifs[mode], saifs[mode] + ".raw"):
+                if os.path.exists(path):
+                    os.remove(path)
+            dump = [f"+power_saif={saifs[mode]}.raw", f"+power_from_ns={start}", f"+power_to_ns={end}"]
+            jobs[mode] = pool.submit(simulate, binaries[run], os.path.join(work, f"dump_{mode}.log"),
+                                     plusargs[run] + dump, bench_folder)
     for mode, job in jobs.items():
         start, end = windows[mode]
         try:
@@ -457,21 +518,23 @@ def main():
             continue
         opened = re.search(r"^POWER DUMP ON ([0-9.]+)", text, flags=re.M)
         closed = re.search(r"^POWER DUMP OFF ([0-9.]+)", text, flags=re.M)
-        written = os.path.isfile(saifs[mode]) and os.path.getsize(saifs[mode]) > 0
-        tally.check(opened is not None and closed is not None and written,
-                    f"{mode}: activity of {start:.0f}-{end:.0f} ns written to {saifs[mode]} ({seconds[mode]:.0f} s)"
-                    if written else f"{mode}: the window {start:.0f}-{end:.0f} ns gave no activity file")
-        if mode == "shift":
-            wrong = [line for line in text.splitlines() if re.match(r"CHAIN \d+ .* MISMATCHES [1-9]", line)]
-            tally.check("CHAIN 19 " in text and not wrong or not closed,
-                        f"shift: every chain shifted its pattern" + (f"; not: {wrong[0]}" if wrong else ""))
+        written = opened is not None and closed is not None and os.path.isfile(saifs[mode] + ".raw")
+        if written:
+            try:
+                scopes[mode] = window_saif(saifs[mode] + ".raw", saifs[mode], start, end)
+            except netlists.Missing as error:
+                print(f"note  {mode}: {error}")
+                written = False
+        tally.check(written, f"{mode}: activity of {start:.0f}-{end:.0f} ns written to {saifs[mode]} "
+                             f"({seconds[mode]:.0f} s)" if written
+                    else f"{mode}: the window {start:.0f}-{end:.0f} ns gave no activity file")
 
     # POWER
     results, sta_seconds = {}, {}
     with concurrent.futures.ThreadPoolExecutor(max(1, min(arguments.jobs, 20 // 4))) as pool:
-        jobs = {mode: pool.submit(power, work, mode, sdc, saifs[mode], sources, spefs,
+        jobs = {mode: pool.submit(power, work, mode, sdc, saifs[mode], scopes[mode], sources, spefs,
                                   os.path.join(work, f"instances_{mode}.txt"))
-                for mode, _, sdc in MODES if mode in saifs and os.path.isfile(saifs[mode])}
+                for mode, _, sdc in MODES if mode in scopes}
     for mode, job in jobs.items():
         try:
             results[mode], sta_seconds[mode] = job.result()
@@ -488,7 +551,7 @@ def main():
 
     # TABLE
     print()
-    table(results, windows, {mode: run for mode, run, _ in MODES})
+    table(results, windows)
     print()
     for mode, _, _ in MODES:
         if mode in results:
