@@ -29,9 +29,8 @@ MODES = (
 )
 
 # The workload's last frame is the one whose pass the bench times for power (FIGURE bp_start_ns, bp_end_ns).
+POWER_FRAME = 3
 IDLE_WAIT_CYCLES = 6000
-IDLE_SETTLE_NS = 1000.0
-IDLE_WINDOW_NS = 40000.0
 SHIFT_PERIOD_NS = 40.0
 SHIFT_BITS = 1000
 SHIFT_WINDOW_CYCLES = 800
@@ -60,12 +59,14 @@ def first(found, name, value=None, after=-1.0):
     raise netlists.Missing(f"no {name}{'' if value is None else ' ' + value} after {after:.1f} ns")
 
 
-def workload_windows(found, bench_figures):
-    """Deposition, convolution and backprojection windows of the workload's last frame."""
+def workload_windows(found, bench_figures, frame):
+    """Deposition, convolution and backprojection windows of the workload's power frame, its last."""
     markers = [int(value) for name, value, _ in found if name == "marker"]
     if not markers:
         raise netlists.Missing("the workload run accepted no frame marker")
-    frame = str(max(markers))
+    if max(markers) != frame:
+        raise netlists.Missing(f"the workload's last frame is {max(markers)}, not the power frame {frame}")
+    frame = str(frame)
     windows = {}
     windows["deposition"] = (first(found, "first_event", frame), first(found, "marker", frame))
     conv_start = first(found, "ctl_frame_start", "1", windows["deposition"][1])
@@ -77,14 +78,18 @@ def workload_windows(found, bench_figures):
     return windows
 
 
-def bist_window(found):
-    start = first(found, "bist_en", "1")
-    return start, first(found, "bist_en", "0", start)
-
-
-def idle_window(found):
-    start = first(found, "ctl_idle", "1") + IDLE_SETTLE_NS
-    return start, start + IDLE_WINDOW_NS
+def dump_window(text):
+    """Start and end in ns of the window that a run dumped."""
+    opened = re.search(r"^POWER DUMP ON ([0-9.]+)", text, flags=re.M)
+    closed = re.search(r"^POWER DUMP OFF ([0-9.]+)", text, flags=re.M)
+    failed = re.search(r"^POWER FAIL (.*)$", text, flags=re.M)
+    if failed:
+        raise netlists.Missing(failed.group(1))
+    if opened is None:
+        raise netlists.Missing("the window never opened")
+    if closed is None:
+        raise netlists.Missing(f"the window opened at {float(opened.group(1)):.0f} ns and never closed")
+    return float(opened.group(1)), float(closed.group(1))
 
 
 def shift_window(longest):
@@ -405,8 +410,6 @@ def main():
     parser.add_argument("--top-signoff", default=os.path.join(netlists.ROOT, "build", "signoff", "chofu_dep"))
     parser.add_argument("--partition-signoff", default=os.path.join(netlists.ROOT, "build", "signoff", "dep_partition"))
     parser.add_argument("--jobs", type=int, default=8, help="simulations, power sessions and compile jobs at once")
-    parser.add_argument("--window", action="append", default=[], metavar="MODE:START:END",
-                        help="use this window in ns in place of the one found (to see the check fail)")
     arguments = parser.parse_args()
     for level in netlists.LEVELS:
         default = os.path.join(netlists.results(level), "6_final.odb")
@@ -457,81 +460,75 @@ def main():
     plusargs = {"workload": ["+test=workload"], "bist": ["+test=bist"], "idle": ["+test=power_idle"],
                 "shift": shift_plusargs}
 
-    # WINDOWS
-    # Each run goes once in full, which checks it and marks its windows, and then once for each window.
-    windows, run_seconds = {}, {}
+    # RUNS
+    # The workload and shift runs go once in full, for their own checks and the bench's figures, and every mode
+    # has a run of its own that dumps its window and ends there. The workload bench finds its windows itself.
+    saifs, started = {}, {}
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         jobs = {run: pool.submit(simulate, binaries[run], os.path.join(work, f"run_{run}.log"), plusargs[run],
-                                 bench_folder) for run in plusargs}
-    for run, job in jobs.items():
-        try:
-            text, run_seconds[run] = job.result()
-        except netlists.Missing as error:
-            tally.check(False, f"{run} run: {error}")
-            continue
-        if run == "shift":
-            wrong = [line for line in text.splitlines() if re.match(r"CHAIN \d+ .* MISMATCHES [1-9]", line)]
-            chains = len(re.findall(r"^CHAIN \d+ ", text, flags=re.M))
-            tally.check("BENCH DONE" in text and chains == len(lengths) and not wrong,
-                        f"shift run: {chains - len(wrong)} of {len(lengths)} chains shifted their pattern "
-                        f"({run_seconds[run]:.0f} s)")
-            windows["shift"] = shift_window(longest)
-            continue
-        tally.check("BENCH PASS" in text, f"{run} run on the final netlists ended with BENCH PASS "
-                                          f"({run_seconds[run]:.0f} s)")
-        found = marks(text)
-        try:
-            if run == "workload":
-                windows.update(workload_windows(found, figures(text)))
-            elif run == "bist":
-                windows["bist"] = bist_window(found)
-            else:
-                windows["idle"] = idle_window(found)
-        except netlists.Missing as error:
-            tally.check(False, f"{run} run: a window was not found: {error}")
-    for override in arguments.window:
-        mode, start, end = override.split(":")
-        print(f"note  {mode}: window {start}-{end} ns given in place of the one found")
-        windows[mode] = (float(start), float(end))
-
-    # ACTIVITY
-    saifs, scopes, seconds = {}, {}, {}
-    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        jobs = {}
+                                 bench_folder) for run in ("workload", "shift")}
         for mode, run, _ in MODES:
-            if mode not in windows:
-                continue
-            start, end = windows[mode]
             saifs[mode] = os.path.join(work, f"{mode}.saif")
             for path in (saifs[mode], saifs[mode] + ".raw"):
                 if os.path.exists(path):
                     os.remove(path)
-            dump = [f"+power_saif={saifs[mode]}.raw", f"+power_from_ns={start}", f"+power_to_ns={end}"]
+            dump = [f"+power_saif={saifs[mode]}.raw"]
+            if run == "shift":
+                start, end = shift_window(longest)
+                dump += [f"+power_from_ns={start}", f"+power_to_ns={end}"]
+            else:
+                dump += [f"+power_window={mode}", f"+power_frame={POWER_FRAME}"]
             jobs[mode] = pool.submit(simulate, binaries[run], os.path.join(work, f"dump_{mode}.log"),
                                      plusargs[run] + dump, bench_folder)
-    for mode, job in jobs.items():
-        start, end = windows[mode]
+    outputs, seconds = {}, {}
+    for name, job in jobs.items():
         try:
-            text, seconds[mode] = job.result()
+            outputs[name], seconds[name] = job.result()
         except netlists.Missing as error:
-            tally.check(False, f"{mode}: activity run: {error}")
+            tally.check(False, f"{name} run: {error}")
+
+    # CHECK RUNS
+    marked = {}
+    if "workload" in outputs:
+        text = outputs["workload"]
+        tally.check("BENCH PASS" in text, f"workload run on the final netlists ended with BENCH PASS "
+                                          f"({seconds['workload']:.0f} s)")
+        try:
+            marked = workload_windows(marks(text), figures(text), POWER_FRAME)
+        except netlists.Missing as error:
+            tally.check(False, f"workload run: {error}")
+    if "shift" in outputs:
+        text = outputs["shift"]
+        wrong = [line for line in text.splitlines() if re.match(r"CHAIN \d+ .* MISMATCHES [1-9]", line)]
+        chains = len(re.findall(r"^CHAIN \d+ ", text, flags=re.M))
+        tally.check("BENCH DONE" in text and chains == len(lengths) and not wrong,
+                    f"shift run: {chains - len(wrong)} of {len(lengths)} chains shifted their pattern "
+                    f"({seconds['shift']:.0f} s)")
+
+    # ACTIVITY
+    windows, scopes = {}, {}
+    for mode, run, _ in MODES:
+        if mode not in outputs:
             continue
-        opened = re.search(r"^POWER DUMP ON ([0-9.]+)", text, flags=re.M)
-        closed = re.search(r"^POWER DUMP OFF ([0-9.]+)", text, flags=re.M)
-        written = opened is not None and closed is not None and os.path.isfile(saifs[mode] + ".raw")
-        if written:
-            try:
-                scopes[mode] = window_saif(saifs[mode] + ".raw", saifs[mode], start, end)
-            except netlists.Missing as error:
-                print(f"note  {mode}: {error}")
-                written = False
-        tally.check(written, f"{mode}: activity of {start:.0f}-{end:.0f} ns written to {saifs[mode]} "
-                             f"({seconds[mode]:.0f} s)" if written
-                    else f"{mode}: the window {start:.0f}-{end:.0f} ns gave no activity file")
+        try:
+            windows[mode] = dump_window(outputs[mode])
+            scopes[mode] = window_saif(saifs[mode] + ".raw", saifs[mode], *windows[mode])
+        except netlists.Missing as error:
+            tally.check(False, f"{mode}: {error}")
+            continue
+        start, end = windows[mode]
+        tally.check(True, f"{mode}: activity of {start:.0f}-{end:.0f} ns of the {run} run written to {saifs[mode]} "
+                          f"({seconds[mode]:.0f} s)")
+        if mode in marked:
+            agree = all(abs(mine - theirs) <= 1.0 for mine, theirs in zip(windows[mode], marked[mode]))
+            tally.check(agree, f"{mode}: the window is the one the full workload run marks "
+                               f"({marked[mode][0]:.0f}-{marked[mode][1]:.0f} ns"
+                               + (", the bench's FIGURE bp_start_ns and bp_end_ns)" if mode == "backprojection"
+                                  else ")"))
 
     # POWER
     results, sta_seconds = {}, {}
-    with concurrent.futures.ThreadPoolExecutor(max(1, min(arguments.jobs, 20 // 4))) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max(1, min(arguments.jobs, len(MODES)))) as pool:
         jobs = {mode: pool.submit(power, work, mode, sdc, saifs[mode], scopes[mode], sources, spefs,
                                   os.path.join(work, f"instances_{mode}.txt"))
                 for mode, _, sdc in MODES if mode in scopes}

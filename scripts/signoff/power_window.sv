@@ -1,14 +1,15 @@
 `timescale 1ns/1ps
 
 // ACTIVITY DUMP
-// With +power_saif=FILE the design's activity is dumped from +power_from_ns to +power_to_ns, and the run ends there.
+// With +power_saif=FILE, +power_from_ns and +power_to_ns the design's activity is dumped over that window, and the
+// run ends with it. The workload bench takes +power_window=NAME instead, and power_marks finds that window.
 module power_dump;
   string   file;
   realtime from_ns;
   realtime to_ns;
 
   initial begin
-    if ($value$plusargs("power_saif=%s", file)) begin
+    if ($value$plusargs("power_saif=%s", file) && !$test$plusargs("power_window=")) begin
       if (!$value$plusargs("power_from_ns=%f", from_ns) || !$value$plusargs("power_to_ns=%f", to_ns)
           || to_ns <= from_ns) begin
         $display("POWER FAIL no window given for %s", file);
@@ -27,24 +28,80 @@ endmodule
 
 `ifndef POWER_SHIFT
 // WINDOW MARKS
-// Accepted markers and first events at the event port, and changes of u_part0's control pins, taken at the clock
-// edges of the bench.
+// Accepted markers and first events at the event port, image transfers, and changes of u_part0's control pins,
+// taken at the bench's clock edges. The windows belong to frame +power_frame (its deposition, convolution and
+// backprojection), to the first march (bist), or to idle time after the partitions' first ctl_idle.
 module power_marks;
-  int   markers = 0;
-  logic first_pending = 1'b1;
+  localparam realtime IDLE_SETTLE_NS = 1000.0;
+  localparam realtime IDLE_WINDOW_NS = 40000.0;
 
+  string file;
+  string window = "";
+  int    frame = 3;
+  int    markers = 0;
+  logic  first_pending = 1'b1;
+  logic  frame_marked = 1'b0;     // marker of the power frame accepted
+  logic  convolving = 1'b0;
+  logic  last_seen = 1'b0;        // the last pixel of the image before the power frame's
+  logic  idle_started = 1'b0;
+  logic  opened = 1'b0;
+
+  initial begin
+    if ($value$plusargs("power_saif=%s", file)) begin
+      void'($value$plusargs("power_window=%s", window));
+      void'($value$plusargs("power_frame=%d", frame));
+    end
+  end
+
+  task automatic open_window();
+    if (!opened) begin
+      $dumpfile(file);
+      $dumpvars(0, chofu_tb.dut);
+      opened = 1'b1;
+      $display("POWER DUMP ON %0.3f", $realtime);
+    end
+  endtask
+
+  task automatic close_window();
+    if (opened) begin
+      $display("POWER DUMP OFF %0.3f", $realtime);
+      $finish;
+    end
+  endtask
+
+  // EVENT PORT
   always @(posedge chofu_tb.evt_clk)
     if (chofu_tb.evt_tvalid === 1'b1 && chofu_tb.evt_tready === 1'b1) begin
       if (chofu_tb.evt_tdata[63]) begin
         $display("MARK marker %0d %0.3f", markers, $realtime);
+        if (window == "deposition" && markers == frame) close_window();
+        if (markers == frame) frame_marked = 1'b1;
         markers++;
         first_pending = 1'b1;
       end else if (first_pending) begin
         $display("MARK first_event %0d %0.3f", markers, $realtime);
+        if (window == "deposition" && markers == frame) open_window();
         first_pending = 1'b0;
       end
     end
 
+  // IMAGE PORT
+  // The bench holds the last pixel of the image before the power frame's until that frame is convolved, so its
+  // transfer starts the backprojection and the next transfer, the power frame's first pixel, ends it.
+  always @(posedge chofu_tb.clk)
+    if (frame_marked && chofu_tb.img_tvalid === 1'b1 && chofu_tb.img_tready === 1'b1) begin
+      if (last_seen) begin
+        $display("MARK first_pixel %0d %0.3f", frame, $realtime);
+        if (window == "backprojection") close_window();
+        frame_marked = 1'b0;
+      end else if (chofu_tb.img_tlast === 1'b1) begin
+        $display("MARK last_pixel %0d %0.3f", frame - 1, $realtime);
+        if (window == "backprojection") open_window();
+        last_seen = 1'b1;
+      end
+    end
+
+  // PARTITION PINS
   wire [4:0] pins = {chofu_tb.dut.u_part0.ctl_frame_start, chofu_tb.dut.u_part0.ctl_conv_done,
                      chofu_tb.dut.u_part0.ctl_bp_start, chofu_tb.dut.u_part0.ctl_idle, chofu_tb.dut.u_part0.bist_en};
   logic [4:0] pins_q = '0;
@@ -53,6 +110,25 @@ module power_marks;
   always @(posedge chofu_tb.clk) begin
     for (int i = 0; i < 5; i++)
       if (pins[i] !== pins_q[i]) $display("MARK %s %b %0.3f", names[i], pins[i], $realtime);
+    if (window == "convolution" && frame_marked && pins[4] === 1'b1 && pins_q[4] !== 1'b1) begin
+      open_window();
+      convolving = 1'b1;
+    end
+    if (window == "convolution" && convolving && pins[3] === 1'b1 && pins_q[3] !== 1'b1)
+      close_window();
+    if (window == "bist" && pins[0] === 1'b1 && pins_q[0] !== 1'b1) open_window();
+    if (window == "bist" && pins[0] !== 1'b1 && pins_q[0] === 1'b1) close_window();
+    if (window == "idle" && !idle_started && pins[1] === 1'b1 && pins_q[1] !== 1'b1) begin
+      idle_started = 1'b1;
+      fork
+        begin
+          #(IDLE_SETTLE_NS);
+          open_window();
+          #(IDLE_WINDOW_NS);
+          close_window();
+        end
+      join_none
+    end
     pins_q <= pins;
   end
 endmodule

@@ -56,7 +56,7 @@ def session(annotated="saif          600000\nunannotated    11496\n"):
 
 # WINDOWS
 def test_workload_windows_are_the_last_frame():
-    windows = power_modes.workload_windows(power_modes.marks(WORKLOAD), power_modes.figures(WORKLOAD))
+    windows = power_modes.workload_windows(power_modes.marks(WORKLOAD), power_modes.figures(WORKLOAD), 1)
     assert windows["deposition"] == (400003.1, 425003.1)
     assert windows["convolution"] == (425150.0, 507200.0)
     assert windows["backprojection"] == (1171506.0, 1335606.0)
@@ -65,27 +65,33 @@ def test_workload_windows_are_the_last_frame():
 def test_a_window_that_never_closes_fails():
     text = WORKLOAD.replace("MARK ctl_conv_done 1 507200.000\n", "")
     with pytest.raises(netlists.Missing, match="ctl_conv_done"):
-        power_modes.workload_windows(power_modes.marks(text), power_modes.figures(text))
+        power_modes.workload_windows(power_modes.marks(text), power_modes.figures(text), 1)
 
 
 def test_a_missing_backprojection_figure_fails():
     text = WORKLOAD.replace("FIGURE bp_end_ns 1335606\n", "")
     with pytest.raises(netlists.Missing, match="bp_end_ns"):
-        power_modes.workload_windows(power_modes.marks(text), power_modes.figures(text))
+        power_modes.workload_windows(power_modes.marks(text), power_modes.figures(text), 1)
 
 
 def test_a_run_without_markers_fails():
     with pytest.raises(netlists.Missing, match="no frame marker"):
-        power_modes.workload_windows(power_modes.marks("MARK ctl_idle 1 100.000\n"), {})
+        power_modes.workload_windows(power_modes.marks("MARK ctl_idle 1 100.000\n"), {}, 1)
 
 
-def test_bist_and_idle_windows():
-    found = power_modes.marks("MARK ctl_idle 1 11250.000\nMARK bist_en 1 20000.000\nMARK bist_en 0 122000.000\n")
-    assert power_modes.bist_window(found) == (20000.0, 122000.0)
-    start, end = power_modes.idle_window(found)
-    assert start == 11250.0 + power_modes.IDLE_SETTLE_NS and end - start == power_modes.IDLE_WINDOW_NS
-    with pytest.raises(netlists.Missing, match="bist_en 0"):
-        power_modes.bist_window(found[:2])
+def test_a_run_that_is_not_the_power_frame_fails():
+    with pytest.raises(netlists.Missing, match="not the power frame 3"):
+        power_modes.workload_windows(power_modes.marks(WORKLOAD), power_modes.figures(WORKLOAD), 3)
+
+
+def test_dump_windows():
+    assert power_modes.dump_window("POWER DUMP ON 20000.000\nPOWER DUMP OFF 122000.000\n") == (20000.0, 122000.0)
+    with pytest.raises(netlists.Missing, match="never opened"):
+        power_modes.dump_window("BENCH PASS\n")
+    with pytest.raises(netlists.Missing, match="never closed"):
+        power_modes.dump_window("POWER DUMP ON 20000.000\nBENCH FAIL bist: watchdog expired\n")
+    with pytest.raises(netlists.Missing, match="no window given"):
+        power_modes.dump_window("POWER FAIL no window given for x.saif\n")
 
 
 # REPORTS
