@@ -99,28 +99,49 @@ def shift_window(longest):
 
 
 # ACTIVITY FILES
-def window_saif(raw, output, start_ns, end_ns):
-    """The dump of one window as a SAIF file of that window alone; returns the scope of the design (dut) in it.
+def escaped(name):
+    return re.sub(r"(?<!\\)([\[\]/])", r"\\\1", name)
+
+
+def window_saif(raw, output, pins, start_ns, end_ns):
+    """The dump of one window as a SAIF file of that window alone; returns the design's scope (dut) in it.
 
     Verilator counts DURATION and T0 from time 0 even when the dump opens later, so DURATION becomes the window's
     length and each T0 loses the time before the window. Its first sample at the opening also counts one transition
     for every bit that is high there, which stays in TC.
+
+    OpenSTA's SAIF reader takes no instance name that holds a divider, which every cell that synthesis named after
+    a flattened hierarchy does (g_bank[0].u_bank.u_sram/_2_), nor one that starts with '$' (Verilator's primitives
+    inside the cell models). Cells of the first kind go to a Tcl file of activity commands instead, the second kind
+    is left out, and brackets in the remaining names are escaped.
     """
     scale = None
     duration = None
     scope = None
     depth = 0
-    path = []
-    with open(raw) as source, open(output, "w") as target:
+    path = []                  # (name, depth, kept) of each open instance
+    count = 0
+    with open(raw) as source, open(output, "w") as target, open(pins, "w") as commands:
         for line in source:
             found = re.match(r"\s*\(INSTANCE\s+(\S+)", line)
-            if found and scope is None:
-                while path and path[-1][1] >= depth:
-                    path.pop()
-                path.append((found.group(1), depth))
-                if found.group(1) == "dut":
-                    scope = "/".join(name for name, _ in path)
+            if found:
+                name = found.group(1)
+                inside = path[-1][2] if path else "keep"
+                kept = inside
+                if inside == "keep" and scope is not None and "/" in name:
+                    kept = "pins"
+                elif inside != "keep" or name.startswith("$"):
+                    kept = "drop"
+                path.append((name, depth, kept))
+                if name == "dut" and scope is None:
+                    scope = "/".join(entry[0] for entry in path)
+                    top = len(path)
+                if kept == "keep":
+                    line = line[:found.start(1)] + escaped(name) + line[found.end(1):]
+            kept = path[-1][2] if path else "keep"
             depth += line.count("(") - line.count(")")
+            while path and path[-1][1] >= depth:
+                path.pop()
             if scale is None:
                 found = re.match(r"\(TIMESCALE\s*(\d+)\s*(s|ms|us|ns|ps|fs)\s*\)", line.strip())
                 if found:
@@ -137,12 +158,22 @@ def window_saif(raw, output, start_ns, end_ns):
                                            f"{end_ns:.1f} ns")
                 line = f"(DURATION {duration - start})\n"
             elif duration is not None and "(T0 " in line:
-                found = re.search(r"\(T0 (\d+)\)", line)
-                zero = int(found.group(1)) - start
+                found = re.match(r"\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)\)", line)
+                if found is None:
+                    raise netlists.Missing(f"{raw}: unparsed line {line.strip()[:80]}")
+                zero = int(found.group(2)) - start
                 if zero < 0:
                     raise netlists.Missing(f"{raw}: a net is low for less than the time before the window")
-                line = line[:found.start(1)] + str(zero) + line[found.end(1):]
-            target.write(line)
+                if kept == "pins":
+                    cell = "/".join(escaped(entry[0]) for entry in path[top:])
+                    pin = found.group(1).replace("\\", "")
+                    window = (duration - start) * scale
+                    commands.write(f"activity {{{cell}/{pin}}} {int(found.group(4)) / window:.6g} "
+                                   f"{int(found.group(3)) / (duration - start):.6g}\n")
+                    count += 1
+                line = line[:found.start(2)] + str(zero) + line[found.end(2):]
+            if kept == "keep":
+                target.write(line)
     if duration is None:
         raise netlists.Missing(f"{raw} has no DURATION")
     if scope is None:
@@ -173,12 +204,15 @@ def instance_rows(text):
 
 
 def annotation(text):
-    """Pins annotated from the activity file and all pins, from report_activity_annotation."""
+    """Pins annotated from the run and all pins, from report_activity_annotation.
+
+    The activity commands count as 'input' or 'user' there, as set_power_activity does; no other command sets one.
+    """
     counts = {match.group(1): int(match.group(2))
               for match in re.finditer(r"^(\w+)\s+(\d+)\s*$", text, flags=re.M)}
     if "saif" not in counts:
         raise netlists.Missing("report_activity_annotation shows no pin annotated from the activity file")
-    return counts["saif"], sum(counts.values())
+    return counts["saif"] + counts.get("input", 0) + counts.get("user", 0), sum(counts.values())
 
 
 def power_report(text):
@@ -281,8 +315,20 @@ def compile_bench(work, name, sources, top, defines, jobs):
 
 
 def simulate(binary, log, plusargs, cwd):
+    """Output and seconds of one run; a run of the same bench binary with the same arguments is reused."""
+    command = [binary, "+verilator+seed+1"] + plusargs
+    stamp = f"{os.path.getmtime(binary)} {' '.join(command)}"
+    done = log + ".done"
+    if os.path.isfile(done) and os.path.isfile(log):
+        recorded, _, seconds = open(done).read().rpartition(" seconds ")
+        if recorded == stamp:
+            print(f"info  {os.path.basename(log)}: the same run made earlier is reused ({log})")
+            return open(log).read(), float(seconds)
+    if os.path.exists(done):
+        os.remove(done)
     started = time.time()
-    text = netlists.run([binary, "+verilator+seed+1"] + plusargs, log, 7200, cwd=cwd)
+    text = netlists.run(command, log, 7200, cwd=cwd)
+    open(done, "w").write(f"{stamp} seconds {time.time() - started:.1f}")
     return text, time.time() - started
 
 
@@ -340,6 +386,7 @@ def power(work, mode, sdc, saif, scope, sources, spefs, instances):
         "POWER_PARTITION_SPEF": spefs["dep_partition"],
         "POWER_SDC": os.path.join(netlists.ROOT, "constraints", "chofu_dep", f"{sdc}.sdc"),
         "POWER_SAIF": saif,
+        "POWER_PINS": os.path.splitext(saif)[0] + "_pins.tcl",
         "POWER_SCOPE": scope,
         "POWER_INSTANCES": instances,
     }
@@ -469,9 +516,12 @@ def main():
                                  bench_folder) for run in ("workload", "shift")}
         for mode, run, _ in MODES:
             saifs[mode] = os.path.join(work, f"{mode}.saif")
-            for path in (saifs[mode], saifs[mode] + ".raw"):
-                if os.path.exists(path):
-                    os.remove(path)
+            if os.path.exists(saifs[mode]):
+                os.remove(saifs[mode])
+            if not os.path.isfile(saifs[mode] + ".raw"):
+                log = os.path.join(work, f"dump_{mode}.log.done")
+                if os.path.exists(log):
+                    os.remove(log)
             dump = [f"+power_saif={saifs[mode]}.raw"]
             if run == "shift":
                 start, end = shift_window(longest)
@@ -512,7 +562,8 @@ def main():
             continue
         try:
             windows[mode] = dump_window(outputs[mode])
-            scopes[mode] = window_saif(saifs[mode] + ".raw", saifs[mode], *windows[mode])
+            scopes[mode] = window_saif(saifs[mode] + ".raw", saifs[mode],
+                                       os.path.join(work, f"{mode}_pins.tcl"), *windows[mode])
         except netlists.Missing as error:
             tally.check(False, f"{mode}: {error}")
             continue

@@ -1,5 +1,6 @@
 # POWER OF ONE MODE ON BOTH LEVELS
 # Settings come from power_modes.py in the environment; every line that it reads starts with a capital word.
+# Activity densities are per ns.
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL  power_modes.tcl: $name is not set"
@@ -58,6 +59,26 @@ if {![file exists $saif]} {
 if {[catch {read_saif -scope [setting POWER_SCOPE] $saif} error]} {
   fail "read_saif $saif failed: $error"
 }
+
+# Cells whose names hold a divider come as commands from the same dump, since the SAIF reader cannot name them.
+# A net of the cell model that is no pin of the cell (int_fwire_IQ, notifier) finds nothing.
+proc activity {pin density duty} {
+  set found [get_pins -quiet $pin]
+  if {$found eq ""} {
+    incr ::pins_missed
+    return
+  }
+  set_power_activity -pins $found -density $density -duty $duty
+  incr ::pins_set
+}
+set pins_set 0
+set pins_missed 0
+set pins [setting POWER_PINS]
+if {![file exists $pins]} {
+  fail "activity commands $pins not found"
+}
+source $pins
+puts "COMMANDS $pins_set set, $pins_missed not a pin"
 report_activity_annotation
 
 # POWER
