@@ -172,6 +172,10 @@ def window_saif(raw, output, pins, start_ns, end_ns):
                                    f"{int(found.group(3)) / (duration - start):.6g}\n")
                     count += 1
                 line = line[:found.start(2)] + str(zero) + line[found.end(2):]
+                # A net of a hierarchical scope named after a flattened hierarchy is no pin, so it is left out.
+                if kept == "keep" and "/" in found.group(1):
+                    continue
+                line = line[:found.start(1)] + escaped(found.group(1)) + line[found.end(1):]
             if kept == "keep":
                 target.write(line)
     if duration is None:
