@@ -295,7 +295,9 @@ def verilator_models(work):
 # SIMULATION
 def compile_bench(work, name, sources, top, defines, jobs):
     folder = os.path.join(work, f"obj_{name}")
-    command = ["verilator", "--timing", "--timescale", "1ns/1ps", "--trace-saif", "-Wno-fatal", "-Wno-lint",
+    # Verilator leaves names with a leading underscore out of its trace unless told, and Yosys names most cells so.
+    command = ["verilator", "--timing", "--timescale", "1ns/1ps", "--trace-saif", "--trace-underscore",
+               "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-SPECIFYIGN", "-Wno-ZERODLY",
                "--x-initial", "unique", "--x-assign", "unique", "--Mdir", folder, "--cc", "--main", "--exe",
                "--build", "-j", str(jobs), "--top-module", top, "-o", "bench"]
