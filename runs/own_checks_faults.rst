@@ -101,6 +101,11 @@ never in the repository, to show that it fails. The results were read from each 
    * - model tests (``make model-test``)
      - 37 broken copies of the model, one fault each
      - every copy fails its target tests; every test fails at least once
+   * - ``scripts/signoff`` power of every mode (``make signoff-power``)
+     - the top's sign-off folder given as ``build/signoff/none``, so its slow SPEF is missing
+     - ``FAIL  chofu_dep: SPEF build/signoff/none/parasitics/slow_1p08V_125C.spef not found``, ``0 passed, 1
+       failed``, exit 1; kept as a test in ``scripts/tests/test_power_modes.py``, with windows that never open
+       or never close, a missing figure and unreadable reports
    * - bench
      - 11 faults in copies of the RTL (DR-1 sign, forwarding off, saturation off, wstrb ignored, early
        ``img_tlast``, DR-2 range check off, backprojection not waiting for readout, no SLVERR during a pass,
