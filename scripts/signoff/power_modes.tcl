@@ -79,34 +79,6 @@ if {![file exists $pins]} {
 }
 source $pins
 puts "COMMANDS $pins_set set, $pins_missed not a pin"
-
-# Verilator leaves out of its trace every name with a leading underscore, as Yosys names most cells (_18118_).
-# Each pin of such a cell takes the activity of an annotated pin on its net, which carries the same value in a
-# run without delays. The sources are all found before the first is set, because setting an activity makes
-# OpenSTA propagate activities again.
-set copies {}
-foreach cell [get_cells -quiet -hierarchical _*] {
-  foreach pin [get_pins -quiet -of_objects $cell] {
-    if {[lindex [get_property $pin activity] 2] in {saif user input}} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    foreach other [get_pins -quiet -of_objects $net] {
-      set activity [get_property $other activity]
-      if {[lindex $activity 2] in {saif user input}} {
-        lappend copies $pin [lindex $activity 0] [lindex $activity 1]
-        break
-      }
-    }
-  }
-}
-foreach {pin density duty} $copies {
-  set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
-}
-puts "FILLED [expr {[llength $copies] / 3}] pins from their nets"
 report_activity_annotation
 
 # POWER
