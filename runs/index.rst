@@ -420,5 +420,15 @@ produce the figure.
      - -
      - -
      - :doc:`mutant_survivors`
+   * - power-modes
+     - chofu_dep, dep_partition
+     - power of every mode on the release 1.1 final netlists (``make signoff-power``); worst mode bist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`power_modes`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).
