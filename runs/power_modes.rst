@@ -148,7 +148,7 @@ underscore, so only 92.3% of the 611,497 pins got activity from the run (76,251 
 activity commands for cells named after a flattened hierarchy and from annotated pins on the same net), and
 OpenSTA propagated activity to the other 47,366 from their inputs. The script's 95% check fails on them. The
 benches were then built again with ``--trace-underscore`` (commit 8e4f18f), and every pin got its activity from
-the run. Three modes finished in that second invocation before this record was written:
+the run. Five modes finished in that second invocation before this record was written:
 
 .. list-table:: Second invocation, 611,497 of 611,497 pins annotated (mW)
    :header-rows: 1
@@ -162,6 +162,24 @@ the run. Three modes finished in that second invocation before this record was w
      - macro
      - each partition
      - first invocation
+   * - deposition
+     - 58.59
+     - 44.01
+     - 14.33
+     - 0.256
+     - 26.95
+     - 7.02
+     - 6.31 to 6.51
+     - 67.87
+   * - convolution
+     - 68.94
+     - 56.02
+     - 12.67
+     - 0.255
+     - 35.88
+     - 7.90
+     - 12.50
+     - 68.94
    * - bist
      - 173.17
      - 161.81
@@ -190,9 +208,10 @@ the run. Three modes finished in that second invocation before this record was w
      - 5.39
      - 40.50
 
-The propagated estimates of the first invocation were 5% high in shift and within 0.2% in bist and idle. Its
-three workload windows had not finished again (about 40 minutes of simulation each, side by side), so their
-figures above still rest on 92.3% of the pins. The per-instance table of the bist window from the second
+The propagated estimates of the first invocation were 16% high in deposition (the top's event arithmetic is
+mostly named by Yosys) and 5% in shift, and within 0.2% in the other modes. The backprojection window had not
+finished again (about 45 minutes of simulation), so its figures above, and the comparison with sign-off below,
+still rest on 92.3% of the pins. Bist stays the worst mode, 7.4% above that backprojection figure. The per-instance table of the bist window from the second
 invocation is ``build/signoff_scripts_dev/power_modes/instances_worst.tsv`` (196,628 leaf cells).
 
 Against sign-off
@@ -238,7 +257,7 @@ What was run and what was not
   read; the dumps were then taken through the handling of commits 74d0258 and c3a9ffd and the power sessions of
   ``scripts/signoff/power_modes.tcl`` by a short driver. The second is ``make signoff-power
   SIGNOFF_SCRIPTS_LOGS=build/signoff_scripts_dev POWER_JOBS=6`` at commit 8e4f18f, stopped in its workload
-  runs; its bist, shift and idle dumps went through the same driver. No invocation has yet ended with the
+  runs; its deposition, convolution, bist, shift and idle dumps went through the same driver. No invocation has yet ended with the
   script's own table and PASS and FAIL lines.
 - Glitches are not counted, because the runs have no cell delays.
 - The first sample of a dump counts one transition for every bit that is high at the window's start.
