@@ -10,6 +10,7 @@ import sys
 import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import feed_currents  # noqa: E402
 import netlists  # noqa: E402
 
 VOLTS = 1.08
@@ -209,7 +210,30 @@ def main():
                                               f"measured power, {MARGIN * total:.3f}% at {MARGIN} times it (block's "
                                               f"share {BLOCK_SHARE_PCT}% and {MARGIN * BLOCK_SHARE_PCT}%, limit "
                                               f"{LIMIT_PCT}% with the chip's grid)")
-    print(f"info  segment currents in {work}/chofu_dep/NET.current.csv, for the feed currents")
+
+    # FEED CURRENTS
+    rail_ma = 1e3 * sum(top_watts.values()) / VOLTS
+    print(f"{'net':4} {'edge':6} {'x um':>8} {'mA':>7}")
+    for net, layer, x, edge in feed_currents.feeds(arguments.config, arguments.die_height):
+        if ("chofu_dep", net) not in results:
+            continue
+        cut_y = feed_currents.CUT_UM if edge == "south" else arguments.die_height - feed_currents.CUT_UM
+        try:
+            amps, count = feed_currents.crossings(results[("chofu_dep", net)]["current_file"], layer, x,
+                                                  arguments.feed_width, cut_y)
+        except ValueError as error:
+            tally.check(False, str(error))
+            continue
+        if count == 0:
+            tally.check(False, f"{net} feed at x {x} ({edge}): no segment crosses y = {cut_y:.1f}")
+            continue
+        results[("chofu_dep", net)].setdefault("feeds", []).append(1e3 * amps)
+        print(f"{net:4} {edge:6} {x:8.1f} {1e3 * amps:7.2f}")
+    for net in NETS:
+        carried = sum(results.get(("chofu_dep", net), {}).get("feeds", []))
+        tally.check(abs(carried - rail_ma) <= feed_currents.SHARE_TOLERANCE * rail_ma,
+                    f"{arguments.mode}: the {net} feeds carry {carried:.1f} mA in all, against {rail_ma:.1f} mA "
+                    f"from the power")
     tally.finish()
 
 

@@ -13,9 +13,10 @@
 #      the early views' dates, so that make does not run the top's earlier stages again: those stay on the early
 #      views, whose clock latency differed from the final ones by 16 ps at most in the fourth rebuild;
 #   5. the spare-cell ECO of the top where an SRAM input is still slow (make chofu_dep-eco-spare), variant 'spare';
-#   6. the top's sign-off run, with the scan shift, four-state and BIST simulations beside it; then flat timing
-#      and the targets, which read both sign-off runs, with the power of every mode beside them (it takes the
-#      sign-off runs' parasitics);
+#   6. the top's sign-off run, with the scan shift, four-state and BIST simulations and the gate-level runs of
+#      every power mode beside it; then, from both sign-off runs, the power of every mode, the static drop and
+#      feed currents of the mode that draws the most, beside flat timing, the lockstep check, the feed currents
+#      of sign-off's own analysis and the targets;
 #   7. the hand-off views of both levels (make handoff), which take sign-off's parasitics.
 # Thread counts are pinned, since the flow repeats exactly only with the same ones.
 #   RECORD=1 passes --record to both sign-off runs, RELEASE=1 --release (and no --record, which signoff refuses
@@ -101,7 +102,7 @@ top_signoff() {
 }
 
 script() {
-  make -k "signoff-$1" TOP_VARIANT="$variant" PARTITION_VARIANT=base
+  make -k "signoff-$1" TOP_VARIANT="$variant" PARTITION_VARIANT=base POWER_JOBS=6
 }
 
 handoff() {
@@ -140,13 +141,17 @@ echo "variant $variant" >> "$logs/status"
 
 job top_signoff top_signoff &
 signoff_pid=$!
+job script_power-runs script power-runs &
+runs_pid=$!
 for name in scan-shift xprop bist; do
   job "script_$name" script "$name" || status=1
 done
 wait $signoff_pid || status=1
-job script_power script power &
+wait $runs_pid || status=1
+
+( job script_power script power && job script_ir-mode script ir-mode ) &
 power_pid=$!
-for name in flat-sta targets; do
+for name in flat-sta lockstep feeds targets; do
   job "script_$name" script "$name" || status=1
 done
 wait $power_pid || status=1

@@ -463,6 +463,9 @@ def main():
     parser.add_argument("--top-signoff", default=os.path.join(netlists.ROOT, "build", "signoff", "chofu_dep"))
     parser.add_argument("--partition-signoff", default=os.path.join(netlists.ROOT, "build", "signoff", "dep_partition"))
     parser.add_argument("--jobs", type=int, default=8, help="simulations, power sessions and compile jobs at once")
+    parser.add_argument("--runs-only", action="store_true",
+                        help="build the benches and make the runs, which a later invocation reuses, and stop "
+                             "before the power, which needs the sign-off runs' parasitics")
     arguments = parser.parse_args()
     for level in netlists.LEVELS:
         default = os.path.join(netlists.results(level), "6_final.odb")
@@ -474,18 +477,20 @@ def main():
 
     # INPUTS
     try:
-        for level, spef in spefs.items():
-            if not os.path.isfile(spef):
-                raise netlists.Missing(f"{level}: SPEF {spef} not found")
-        references = {"block": signoff_figure(arguments.top_signoff),
-                      "partition": signoff_figure(arguments.partition_signoff)}
+        if not arguments.runs_only:
+            for level, spef in spefs.items():
+                if not os.path.isfile(spef):
+                    raise netlists.Missing(f"{level}: SPEF {spef} not found")
+            references = {"block": signoff_figure(arguments.top_signoff),
+                          "partition": signoff_figure(arguments.partition_signoff)}
         sources = {level: write_netlist(level, getattr(arguments, level), work) for level in netlists.LEVELS}
         models = verilator_models(work)
         lengths = chain_lengths(sources, models)
     except netlists.Missing as error:
         tally.check(False, str(error))
         tally.finish()
-    print(f"read  {spefs['chofu_dep']}, and {spefs['dep_partition']} at each partition instance")
+    if not arguments.runs_only:
+        print(f"read  {spefs['chofu_dep']}, and {spefs['dep_partition']} at each partition instance")
     longest = max(length for length, _ in lengths.values())
     print(f"info  scan chains of the top: {len(lengths)}, the longest {longest} flops")
 
@@ -583,6 +588,10 @@ def main():
                                + (", the bench's FIGURE bp_start_ns and bp_end_ns)" if mode == "backprojection"
                                   else ")"))
 
+    if arguments.runs_only:
+        print("not run: the power of each mode, which a later invocation takes from these runs")
+        tally.finish()
+
     # POWER
     results, sta_seconds = {}, {}
     with concurrent.futures.ThreadPoolExecutor(max(1, min(arguments.jobs, len(MODES)))) as pool:
@@ -629,6 +638,7 @@ def main():
         try:
             output = os.path.join(work, "instances_worst.tsv")
             count = instance_table(os.path.join(work, f"instances_{worst}.txt"), output)
+            open(os.path.join(work, "worst_mode"), "w").write(worst + "\n")
             tally.check(True, f"per-instance power of {worst} written to {output} ({count} instances)")
         except netlists.Missing as error:
             tally.check(False, f"per-instance power of {worst}: {error}")

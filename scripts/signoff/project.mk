@@ -16,10 +16,10 @@ script_env = SIGNOFF_SCRIPTS_WORK=$(SIGNOFF_SCRIPTS_LOGS) PARTITION_VARIANT=$(PA
 netlist_options = $(if $(TOP_NETLIST),--chofu-dep $(TOP_NETLIST)) $(if $(PARTITION_NETLIST),--dep-partition $(PARTITION_NETLIST))
 
 .PHONY: signoff-scripts signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-power signoff-targets \
-	signoff-lockstep signoff-feeds
+	signoff-lockstep signoff-feeds signoff-power-runs signoff-ir-mode
 
 signoff-scripts: signoff-scan-shift signoff-xprop signoff-bist signoff-flat-sta signoff-power signoff-targets \
-	signoff-lockstep signoff-feeds
+	signoff-lockstep signoff-feeds signoff-ir-mode
 
 signoff-scan-shift:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
@@ -77,6 +77,13 @@ signoff-flat-sta:
 # mode takes the power at the slow corner with the sign-off runs' slow parasitics.
 POWER_JOBS ?= 8
 
+# The benches and runs alone, beside the top's sign-off run; signoff-power then reuses them.
+signoff-power-runs:
+	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
+	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/power_modes.py $(netlist_options) --jobs $(POWER_JOBS) --runs-only \
+		> $(SIGNOFF_SCRIPTS_LOGS)/power_modes_runs.log 2>&1; \
+		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/power_modes_runs.log; exit $$status
+
 signoff-power:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
 	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/power_modes.py $(netlist_options) --jobs $(POWER_JOBS) \
@@ -110,3 +117,15 @@ signoff-feeds:
 	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/feed_currents.py --signoff $(TOP_SIGNOFF) \
 		> $(SIGNOFF_SCRIPTS_LOGS)/feed_currents.log 2>&1; \
 		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/feed_currents.log; exit $$status
+
+# The static drop of both levels and the feed currents at the power of the mode that draws the most, from the
+# power script's table of that mode
+POWER_WORK = $(SIGNOFF_SCRIPTS_LOGS)/power_modes
+
+signoff-ir-mode:
+	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
+	mode=$$(cat $(POWER_WORK)/worst_mode 2>/dev/null || echo missing); \
+	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/ir_mode.py --power $(POWER_WORK)/instances_worst.tsv --mode $$mode \
+		$(if $(TOP_DATABASE),--chofu-dep $(TOP_DATABASE)) $(if $(PARTITION_DATABASE),--dep-partition $(PARTITION_DATABASE)) \
+		> $(SIGNOFF_SCRIPTS_LOGS)/ir_mode.log 2>&1; \
+		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/ir_mode.log; exit $$status
