@@ -42,7 +42,7 @@ def crossings(path, layer, x, width, cut_y):
             if row[0] != layer or row[3] != layer:
                 continue
             x0, y0, x1, y1 = float(row[1]), float(row[2]), float(row[4]), float(row[5])
-            if (y0 - cut_y) * (y1 - cut_y) >= 0:
+            if (y0 < cut_y) == (y1 < cut_y):
                 continue
             crossing_x = x0 + (x1 - x0) * (cut_y - y0) / (y1 - y0)
             if abs(crossing_x - x) <= width / 2:

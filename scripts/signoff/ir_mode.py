@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import csv
+import json
 import os
 import re
 import sys
@@ -45,6 +46,15 @@ def read_table(path):
     if not watts:
         raise netlists.Missing(f"{path} holds no instance")
     return watts
+
+
+def die_height(report):
+    if not os.path.isfile(report):
+        raise netlists.Missing(f"{report} not found")
+    height = json.load(open(report)).get("figures", {}).get("die_height_um")
+    if not isinstance(height, (int, float)):
+        raise netlists.Missing(f"{report} gives no die_height_um")
+    return float(height)
 
 
 def split_levels(watts, partition):
@@ -94,11 +104,13 @@ def analyse(work, level, net, odb, watts, sources):
     if "DONE" not in text:
         raise netlists.Missing(f"{level} {net}: the analysis did not finish (log {stem}.log)")
     matched = re.search(r"^MATCHED (\d+) of (\d+) instances, (\S+) W", text, flags=re.M)
+    unmatched = re.search(r"^UNMATCHED (\d+)(.*)$", text, flags=re.M)
     reported = re.search(r"Worstcase IR drop:\s*(\S+) V", text)
-    if matched is None or reported is None:
-        raise netlists.Missing(f"{level} {net}: no MATCHED or Worstcase IR drop line in {stem}.log")
+    if matched is None or unmatched is None or reported is None:
+        raise netlists.Missing(f"{level} {net}: no MATCHED, UNMATCHED or Worstcase IR drop line in {stem}.log")
     worst = worst_node(stem + ".voltage.csv", net)
     return {"matched": int(matched.group(1)), "given": int(matched.group(2)), "watts": float(matched.group(3)),
+            "unmatched": int(unmatched.group(1)), "unmatched_names": unmatched.group(2).strip(),
             "reported_v": float(reported.group(1)), "drop_v": worst[0], "at": worst[1:],
             "current_file": stem + ".current.csv"}
 
@@ -134,13 +146,15 @@ def main():
                         "(default: the one that draws the most)")
     parser.add_argument("--config", default=os.path.join(netlists.ROOT, "signoff", "chofu_dep.toml"))
     parser.add_argument("--feed-width", type=float, default=30.0)
-    parser.add_argument("--die-height", type=float, default=2967.3, help="the top's die height in um")
+    parser.add_argument("--top-signoff", default=os.path.join(netlists.ROOT, "build", "signoff", "chofu_dep"),
+                        help="the top's sign-off run, whose report gives the die height")
     arguments = parser.parse_args()
     tally = netlists.Tally("ir_mode")
     work = netlists.work_folder(os.path.join("ir_mode", arguments.mode))
 
     # INPUTS
     try:
+        arguments.die_height = die_height(os.path.join(arguments.top_signoff, "report.json"))
         watts = read_table(arguments.power)
         for path in (arguments.top, arguments.partition, TECH_LEF, arguments.config):
             if not os.path.isfile(path):
@@ -183,6 +197,8 @@ def main():
         given = len(top_watts if level == "chofu_dep" else partition_watts)
         tally.check(result["matched"] == given, f"{level} {net}: {result['matched']} of {given} instances of the "
                                                 f"table found in the database, {1e3 * result['watts']:.2f} mW")
+        tally.check(result["unmatched"] == 0, f"{level} {net}: {result['unmatched']} cells with signal pins in the "
+                                              f"database are not in the table {result['unmatched_names']}")
         results[(level, net)] = result
 
     # REPORT

@@ -57,7 +57,9 @@ while {[gets $table line] >= 0} {
   }
 }
 close $table
+# A cell with a signal pin that the table lacks would draw nothing, so each one is counted.
 set matched 0
+set missing {}
 set total 0.0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -65,9 +67,15 @@ foreach inst [$block getInsts] {
     psm::set_inst_power $inst [sta::cmd_scene] [dict get $watts $name]
     set total [expr {$total + [dict get $watts $name]}]
     incr matched
+  } else {
+    set kinds [lmap term [[$inst getMaster] getMTerms] {$term getSigType}]
+    if {[llength [lsearch -all -inline -not -regexp $kinds {POWER|GROUND}]] > 0} {
+      lappend missing $name
+    }
   }
 }
 puts "MATCHED $matched of [dict size $watts] instances, [format %.6e $total] W"
+puts "UNMATCHED [llength $missing] [lrange $missing 0 4]"
 
 # SOURCES
 # Given sources replace the net's pins, which stay in the grid as plain wires. Without any, the solver feeds

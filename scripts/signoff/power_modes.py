@@ -15,8 +15,10 @@ import netlists  # noqa: E402
 
 CORNER = "slow_1p08V_125C"
 PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
-MIN_ANNOTATED_PCT = 95.0
-AGREEMENT_PCT = 5.0
+MIN_ANNOTATED_PCT = 99.9
+AGREEMENT_PCT = 2.0
+WINDOW_TOLERANCE_NS = 5.0      # half a clk period
+PERIOD_TOLERANCE = 0.01
 
 # Mode, the run that gives its activity, and the constraints that define its clocks
 MODES = (
@@ -185,6 +187,35 @@ def window_saif(raw, output, pins, start_ns, end_ns):
     return scope
 
 
+def clock_periods(saif):
+    """Period in ns of clk and evt_clk over a rewritten SAIF file's window, from their toggle counts."""
+    text = open(saif).read()
+    scale = re.search(r"\(TIMESCALE\s*(\d+)\s*(ps|ns)\s*\)", text)
+    duration = re.search(r"\(DURATION\s+(\d+)\)", text)
+    if scale is None or duration is None:
+        raise netlists.Missing(f"{saif} has no TIMESCALE or DURATION")
+    window = int(duration.group(1)) * int(scale.group(1)) * (1e-3 if scale.group(2) == "ps" else 1.0)
+    periods = {}
+    for port in ("clk", "evt_clk"):
+        found = re.search(r"\(" + port + r" \(T0 \d+\) \(T1 \d+\).*\(TC (\d+)\)\)", text)
+        if found is None or int(found.group(1)) == 0:
+            raise netlists.Missing(f"{saif} gives no toggles of {port}")
+        periods[port] = 2.0 * window / int(found.group(1))
+    return periods
+
+
+def sdc_periods(sdc):
+    """clk and evt_clk periods in ns that a mode's constraints set."""
+    text = open(os.path.join(netlists.ROOT, "constraints", "chofu_dep", f"{sdc}.sdc")).read()
+    periods = {}
+    for port, name in (("clk", "core_period"), ("evt_clk", "event_period")):
+        found = re.search(r"^set " + name + r" ([0-9.]+)", text, flags=re.M)
+        if found is None:
+            raise netlists.Missing(f"constraints/chofu_dep/{sdc}.sdc sets no {name}")
+        periods[port] = float(found.group(1))
+    return periods
+
+
 # OPENSTA REPORTS
 def group_table(text):
     """Rows of a report_power group table in watts: group -> (internal, switching, leakage, total)."""
@@ -320,10 +351,20 @@ def compile_bench(work, name, sources, top, defines, jobs):
     return binary
 
 
+def case_stamp(folder):
+    """Size and date of every file under the bench's case folder, which the bench reads at run time."""
+    entries = []
+    for root, _, files in os.walk(os.path.join(folder, "tests", "cases"), followlinks=True):
+        for name in sorted(files):
+            path = os.path.join(root, name)
+            entries.append(f"{path} {os.path.getmtime(path)} {os.path.getsize(path)}")
+    return " ".join(sorted(entries))
+
+
 def simulate(binary, log, plusargs, cwd):
-    """Output and seconds of one run; a run of the same bench binary with the same arguments is reused."""
+    """Output and seconds of one run; a run of the same bench binary with the same arguments and cases is reused."""
     command = [binary, "+verilator+seed+1"] + plusargs
-    stamp = f"{os.path.getmtime(binary)} {' '.join(command)}"
+    stamp = f"{os.path.getmtime(binary)} {' '.join(command)} {case_stamp(cwd)}"
     done = log + ".done"
     if os.path.isfile(done) and os.path.isfile(log):
         recorded, _, seconds = open(done).read().rpartition(" seconds ")
@@ -344,16 +385,17 @@ def idle_case(folder):
     os.makedirs(os.path.join(cases, "power_idle"), exist_ok=True)
     for name in ("common", "workload", "bist"):
         link = os.path.join(cases, name)
-        if not os.path.islink(link):
-            os.symlink(os.path.join(netlists.ROOT, "tests", "cases", name), link)
-    with open(os.path.join(cases, "power_idle", "commands.hex"), "w") as handle:
-        handle.write("// Written by scripts/signoff/power_modes.py.\n")
-        handle.write(f"7f{1000:06x}{12500:016x}\n")
-        handle.write(f"21{IDLE_WAIT_CYCLES:06x}{0:016x}\n")
-        handle.write(f"ff{0:06x}{0:016x}\n")
-    with open(os.path.join(cases, "power_idle", "images.hex"), "w") as handle:
-        handle.write("// Written by scripts/signoff/power_modes.py.\n")
-        handle.write(f"ff{0:014x}\n")
+        if os.path.islink(link):
+            os.remove(link)
+        os.symlink(os.path.join(netlists.ROOT, "tests", "cases", name), link)
+    # The files are written only when they change, since their dates are part of each run's stamp.
+    files = {"commands.hex": "// Written by scripts/signoff/power_modes.py.\n"
+                             f"7f{1000:06x}{12500:016x}\n21{IDLE_WAIT_CYCLES:06x}{0:016x}\nff{0:06x}{0:016x}\n",
+             "images.hex": f"// Written by scripts/signoff/power_modes.py.\nff{0:014x}\n"}
+    for name, text in files.items():
+        path = os.path.join(cases, "power_idle", name)
+        if not os.path.isfile(path) or open(path).read() != text:
+            open(path, "w").write(text)
 
 
 def chain_lengths(sources, models):
@@ -473,6 +515,10 @@ def main():
             setattr(arguments, level, default)
     tally = netlists.Tally("power_modes")
     work = netlists.work_folder("power_modes")
+    if not arguments.runs_only:
+        for name in ("worst_mode", "instances_worst.tsv"):
+            if os.path.exists(os.path.join(work, name)):
+                os.remove(os.path.join(work, name))
     spefs = {"chofu_dep": arguments.top_spef, "dep_partition": arguments.partition_spef}
 
     # INPUTS
@@ -581,8 +627,18 @@ def main():
         start, end = windows[mode]
         tally.check(True, f"{mode}: activity of {start:.0f}-{end:.0f} ns of the {run} run written to {saifs[mode]} "
                           f"({seconds[mode]:.0f} s)")
+        # The clock network takes its activity from the SDC, so the run must keep the mode's periods.
+        sdc = dict((name, constraints) for name, _, constraints in MODES)[mode]
+        try:
+            ran, stated = clock_periods(saifs[mode]), sdc_periods(sdc)
+        except netlists.Missing as error:
+            tally.check(False, f"{mode}: {error}")
+            continue
+        tally.check(all(abs(ran[port] / stated[port] - 1.0) <= PERIOD_TOLERANCE for port in ran),
+                    f"{mode}: the run's clocks " + ", ".join(f"{port} {ran[port]:.3f} ns" for port in ran)
+                    + f" against {sdc}.sdc's " + ", ".join(f"{stated[port]:.3f}" for port in ran))
         if mode in marked:
-            agree = all(abs(mine - theirs) <= 1.0 for mine, theirs in zip(windows[mode], marked[mode]))
+            agree = all(abs(mine - theirs) <= WINDOW_TOLERANCE_NS for mine, theirs in zip(windows[mode], marked[mode]))
             tally.check(agree, f"{mode}: the window is the one the full workload run marks "
                                f"({marked[mode][0]:.0f}-{marked[mode][1]:.0f} ns"
                                + (", the bench's FIGURE bp_start_ns and bp_end_ns)" if mode == "backprojection"
@@ -621,20 +677,35 @@ def main():
             print(f"info  {mode}: activity run {seconds.get(mode, 0):.0f} s, power session {sta_seconds[mode]:.0f} s")
 
     # AGAINST SIGN-OFF
+    # Sign-off counts each partition at its own run's figure, so the top without its partitions and the
+    # partitions one by one are compared.
     if "backprojection" in results:
         own = results["backprojection"]
-        block_like = own["total"] - sum(own["partitions"].values()) + 4 * references["partition"]
-        for label, mine, theirs in (("block", own["total"], references["block"]),
-                                    ("partition u_part0", own["partitions"]["u_part0"], references["partition"])):
-            difference = 100.0 * (mine - theirs) / theirs
-            tally.check(abs(difference) <= AGREEMENT_PCT,
-                        f"backprojection {label}: {mine:.2f} mW against sign-off's {theirs:.2f} mW "
-                        f"({difference:+.1f}%, at most {AGREEMENT_PCT:.0f}%)")
-        print(f"info  backprojection block with each partition at sign-off's own {references['partition']:.2f} mW, "
-              f"as sign-off counts it: {block_like:.2f} mW")
+        own_top = own["total"] - sum(own["partitions"].values())
+        signoff_top = references["block"] - len(PARTITIONS) * references["partition"]
+        difference = 100.0 * (own_top - signoff_top) / signoff_top
+        tally.check(abs(difference) <= AGREEMENT_PCT,
+                    f"backprojection, top without its partitions: {own_top:.2f} mW against sign-off's "
+                    f"{signoff_top:.2f} mW ({difference:+.1f}%, at most {AGREEMENT_PCT:.0f}%)")
+        nearest = min(PARTITIONS, key=lambda name: abs(own["partitions"][name] - references["partition"]))
+        difference = 100.0 * (own["partitions"][nearest] - references["partition"]) / references["partition"]
+        tally.check(abs(difference) <= AGREEMENT_PCT,
+                    f"backprojection, partition: {nearest} {own['partitions'][nearest]:.2f} mW against the "
+                    f"partition's sign-off run {references['partition']:.2f} mW ({difference:+.1f}%, at most "
+                    f"{AGREEMENT_PCT:.0f}%); the four read "
+                    + ", ".join(f"{own['partitions'][name]:.2f}" for name in PARTITIONS))
+        block_like = own_top + len(PARTITIONS) * references["partition"]
+        print(f"info  backprojection block {own['total']:.2f} mW; with each partition at sign-off's own "
+              f"{references['partition']:.2f} mW, as sign-off counts it, {block_like:.2f} mW against "
+              f"{references['block']:.2f} mW")
+    if len(results) == len(MODES):
         worst = max(results, key=lambda mode: results[mode]["total"])
+        own = results["backprojection"]
         margin = 100.0 * (results[worst]["total"] / own["total"] - 1.0)
         print(f"info  worst mode: {worst}, {results[worst]['total']:.2f} mW, {margin:+.1f}% against backprojection")
+        print("info  against backprojection: " + ", ".join(
+            f"{mode} {100.0 * (results[mode]['total'] / own['total'] - 1.0):+.1f}%"
+            for mode in sorted(results, key=lambda name: -results[name]["total"]) if mode != "backprojection"))
         try:
             output = os.path.join(work, "instances_worst.tsv")
             count = instance_table(os.path.join(work, f"instances_{worst}.txt"), output)

@@ -126,6 +126,7 @@ signoff-ir-mode:
 	mkdir -p $(SIGNOFF_SCRIPTS_LOGS)
 	mode=$$(cat $(POWER_WORK)/worst_mode 2>/dev/null || echo missing); \
 	$(script_env) $(PYTHON) $(SIGNOFF_SCRIPTS)/ir_mode.py --power $(POWER_WORK)/instances_worst.tsv --mode $$mode \
+		--top-signoff $(TOP_SIGNOFF) \
 		$(if $(TOP_DATABASE),--chofu-dep $(TOP_DATABASE)) $(if $(PARTITION_DATABASE),--dep-partition $(PARTITION_DATABASE)) \
 		> $(SIGNOFF_SCRIPTS_LOGS)/ir_mode.log 2>&1; \
 		status=$$?; cat $(SIGNOFF_SCRIPTS_LOGS)/ir_mode.log; exit $$status

@@ -69,3 +69,13 @@ def test_missing_report_fails(tmp_path):
     done = run(tmp_path)
     assert done.returncode == 1
     assert "report.json not found" in done.stdout
+
+
+def test_nodes_on_the_cut_count_once(tmp_path):
+    nodes = ("TopMetal2,50.0,30.0,TopMetal2,50.0,40.0,6.0e-02\n"
+             "TopMetal2,50.0,40.0,TopMetal2,50.0,50.0,6.0e-02\n"
+             "TopMetal2,50.0,190.0,TopMetal2,58.0,120.0,4.8e-02\n")
+    layout(tmp_path, nodes, VSS)
+    done = run(tmp_path)
+    assert done.returncode == 0, done.stdout
+    assert ["VDD", "south", "50.0", "60.00"] in [line.split()[:4] for line in done.stdout.splitlines()]

@@ -239,3 +239,20 @@ def test_a_saif_without_duration_fails(tmp_path):
     with pytest.raises(netlists.Missing, match="no DURATION"):
         power_modes.window_saif(str(raw), str(tmp_path / "mode.saif"), str(tmp_path / "pins.tcl"), 4000.0,
                                 5000.0)
+
+
+def test_clock_periods(tmp_path):
+    saif = tmp_path / "mode.saif"
+    saif.write_text("(SAIFILE\n(TIMESCALE 1ps)\n(DURATION 40000000)\n (INSTANCE chofu_tb\n  (NET\n"
+                    "   (clk (T0 20000000) (T1 20000000) (TZ 0) (TX 0) (TB 0) (TC 4000))\n"
+                    "   (evt_clk (T0 20000000) (T1 20000000) (TZ 0) (TX 0) (TB 0) (TC 6400))\n")
+    periods = power_modes.clock_periods(str(saif))
+    assert periods == {"clk": pytest.approx(20.0), "evt_clk": pytest.approx(12.5)}
+    saif.write_text(saif.read_text().replace("(TC 6400)", "(TC 0)"))
+    with pytest.raises(netlists.Missing, match="no toggles of evt_clk"):
+        power_modes.clock_periods(str(saif))
+
+
+def test_sdc_periods():
+    assert power_modes.sdc_periods("func") == {"clk": 10.0, "evt_clk": 12.5}
+    assert power_modes.sdc_periods("shift") == {"clk": 40.0, "evt_clk": 40.0}
