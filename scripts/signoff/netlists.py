@@ -153,6 +153,12 @@ def level_arguments(parser, levels=LEVELS):
 
 
 # KIT MODELS
+def write_changed(path, text):
+    """Write a generated file only when its text changes, so that its date stays for the builds that read it."""
+    if not os.path.isfile(path) or open(path).read() != text:
+        open(path, "w").write(text)
+
+
 def kit_models(work, stuck_cells=False):
     """The kit's cell and SRAM models, with delays where zero-delay simulation races.
 
@@ -173,7 +179,7 @@ def kit_models(work, stuck_cells=False):
     if count == 0:
         raise Missing(f"no flop output found to delay in {cells}")
     delayed_cells = os.path.join(models, "sg13g2_stdcell_delayed.v")
-    open(delayed_cells, "w").write(text)
+    write_changed(delayed_cells, text)
 
     text = open(core).read()
     text, count = re.subn(r"assign\s+A_DOUT\s*=\s*dr_r\s*;", "assign #0.2 A_DOUT = dr_r;", text)
@@ -182,7 +188,7 @@ def kit_models(work, stuck_cells=False):
     if stuck_cells:
         text = text.replace("endmodule", STUCK_CELL + "endmodule")
     delayed_core = os.path.join(models, "sram_core_delayed.v")
-    open(delayed_core, "w").write("`timescale 1ns/10ps\n" + text)
+    write_changed(delayed_core, "`timescale 1ns/10ps\n" + text)
     print(f"read  kit models {cells}, {primitives}, {', '.join(wrappers)} and {core} "
           f"(copies with output delays in {models})")
     return [delayed_cells, primitives] + wrappers + [delayed_core]

@@ -319,7 +319,7 @@ def verilator_models(work):
     if count == 0 or renamed == 0:
         raise netlists.Missing(f"no delayed input copies found in {cells}")
     output = os.path.join(work, "models", "sg13g2_stdcell_verilator.v")
-    open(output, "w").write(text)
+    netlists.write_changed(output, text)
     return [output] + models[1:]
 
 
