@@ -569,8 +569,9 @@ def main():
     # has a run of its own that dumps its window and ends there. The workload bench finds its windows itself.
     saifs, started = {}, {}
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        jobs = {run: pool.submit(simulate, binaries[run], os.path.join(work, f"run_{run}.log"), plusargs[run],
-                                 bench_folder) for run in ("workload", "shift")}
+        # Full runs are keyed apart from the window runs, since the shift run and the shift mode share a name.
+        jobs = {f"full {run}": pool.submit(simulate, binaries[run], os.path.join(work, f"run_{run}.log"),
+                                           plusargs[run], bench_folder) for run in ("workload", "shift")}
         for mode, run, _ in MODES:
             saifs[mode] = os.path.join(work, f"{mode}.saif")
             if os.path.exists(saifs[mode]):
@@ -596,21 +597,21 @@ def main():
 
     # CHECK RUNS
     marked = {}
-    if "workload" in outputs:
-        text = outputs["workload"]
+    if "full workload" in outputs:
+        text = outputs["full workload"]
         tally.check("BENCH PASS" in text, f"workload run on the final netlists ended with BENCH PASS "
-                                          f"({seconds['workload']:.0f} s)")
+                                          f"({seconds['full workload']:.0f} s)")
         try:
             marked = workload_windows(marks(text), figures(text), POWER_FRAME)
         except netlists.Missing as error:
             tally.check(False, f"workload run: {error}")
-    if "shift" in outputs:
-        text = outputs["shift"]
+    if "full shift" in outputs:
+        text = outputs["full shift"]
         wrong = [line for line in text.splitlines() if re.match(r"CHAIN \d+ .* MISMATCHES [1-9]", line)]
         chains = len(re.findall(r"^CHAIN \d+ ", text, flags=re.M))
         tally.check("BENCH DONE" in text and chains == len(lengths) and not wrong,
                     f"shift run: {chains - len(wrong)} of {len(lengths)} chains shifted their pattern "
-                    f"({seconds['shift']:.0f} s)")
+                    f"({seconds['full shift']:.0f} s)")
 
     # ACTIVITY
     windows, scopes = {}, {}
