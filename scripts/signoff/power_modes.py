@@ -664,7 +664,7 @@ def main():
         figure = results[mode]
         share = 100.0 * figure["annotated"] / figure["pins"]
         tally.check(share >= MIN_ANNOTATED_PCT, f"{mode}: {share:.1f}% of {figure['pins']} pins have activity from "
-                                                f"the run (at least {MIN_ANNOTATED_PCT:.0f}%)")
+                                                f"the run (at least {MIN_ANNOTATED_PCT:.1f}%)")
     for mode, _, _ in MODES:
         if mode not in results:
             tally.check(False, f"{mode}: no power figure")
