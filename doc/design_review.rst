@@ -157,9 +157,10 @@ Plan review
        three gave about 38,300 cycles against 36,000.
      - Convolution may overlap the readout, only backprojection waits for
        it, and ``frame_cycles`` is measured with the sink always ready.
-     - Bench run ``workload`` (``frame_cycles`` 24,644) and bench run
-       ``slow``, which takes one pixel in three, checks that the next
-       convolution overlaps the readout and that no pixel is lost.
+     - Bench run ``workload`` (``frame_cycles`` 24,643 with the rounding
+       fix of commit 090277d, 24,644 before) and bench run ``slow``, which
+       takes one pixel in three, checks that the next convolution overlaps
+       the readout and that no pixel is lost.
 
 Second review
 =============
@@ -386,6 +387,57 @@ SE-2 to SE-4 are the review's findings.
      - Integration notes, section Power, with the figures of run record
        Supply entry.
 
+Power by mode
+=============
+
+The requirements take the backprojection pass to draw the most, and the
+plan sized the grid and shared the drop limit at 1.25 times its power.
+Sign-off measures that window only, so the premise stood unchecked until
+the power of every mode was measured on release 1.1's final netlists (run
+record Power of every mode). PM-1 is the premise, and PM-2 the share of the
+limit that the plan left to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 27 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - PM-1
+     - medium
+     - Memory BIST runs March C- on all 20 SRAMs in every cycle. On release
+       1.1's final netlists at the slow corner the block draws
+       173.17 mW in the first march against 161.25 mW in the
+       backprojection pass (+7.4%), with the SRAMs at 124.64 mW
+       against 86.19 mW. The current also sits elsewhere: the top's six
+       SRAMs draw in the spine, so the top's worst drop rises to 0.687%
+       (VDD) against 0.609% at the backprojection activity.
+     - The specification names BIST as the mode that draws the most and
+       takes the drop limit at 1.25 times its power. Both levels' drops at
+       the BIST activity come from the project's own analysis with
+       sign-off's feed points and resistances. The grid is unchanged, since
+       the drops stay within each level's share (top 0.687% of 0.8%,
+       partition 0.059% of 0.2%), 0.744% together against 1.0%
+       and 0.930% at 1.25 times the power against 2%.
+     - ``make signoff-power`` and ``make signoff-ir-mode`` in
+       ``make signoff``. Run record Power of every mode.
+   * - PM-2
+     - medium
+     - The top's 1.0% and the partition's 0.6% used the whole 1.6% that
+       the limit allows at the measured power, so the chip's grid from its
+       supply to the feeds' edge ends had no share. Any drop there broke
+       the limit.
+     - The specification shares the limit at 1.25 times the worst mode's
+       power as 0.75% for the chip's grid, 1.0% for the top and 0.25% for
+       the partition (0.6%, 0.8% and 0.2% at the measured power). The
+       integration notes give the chip each feed's current. Sign-off's
+       locked limits stay at 1.0% and 0.6%.
+     - The targets script and ``make signoff-ir-mode`` hold each level to
+       its share and the two together to 1.0%.
+
 Status
 ======
 
@@ -397,7 +449,9 @@ name a gate-level run, a sign-off check on final netlists or IR at the final
 layout are covered by the sixth rebuild and by the release 1.0 build, in each
 of which both levels ended SIGNOFF PASS with the gate-level runs, and the
 project's scan shift, four-state and BIST simulations passed on the final
-netlists.
+netlists. PM-1 and PM-2 rest on the project's own power and drop scripts on
+the release 1.1 build (run record Power of every mode), not yet on a release
+build of their own.
 
 The mutant check of both builds caught 28 of 30 mutants in the general draw
 of the top and 29 of 30 in the partition, against 85% needed, and 14 of 20

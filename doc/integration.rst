@@ -15,7 +15,9 @@ top and partition variant ``base``), and the figures are from that build
 unless they name another run. The supply pins and the IR figures are those
 of the supply-entry run (commit 9cbaa5e), which rebuilt the top with its
 taps as feeds from the die edges, and of the release 1.1 build (commit
-b804d8b), which read the same.
+b804d8b), which read the same. The power of every mode, the drop at the
+BIST activity and the feed currents come from the project's own scripts on
+the release 1.1 build (run record Power of every mode).
 
 Outline
 =======
@@ -185,19 +187,66 @@ of each pin's width 5 um inside the die edge, as ideal sources. It therefore
 assumes that the chip holds every pin's edge at the supply voltage.
 
 The specification's limit is a static drop of 2% per rail at 1.25 times the
-power of the backprojection pass, which is 1.6% at the measured power. The
-block shares it out as 1.0% to the top and 0.6% to the partition (the
-Chofu-DEP specification, section IR budget). With the feeds, the top read
-0.612% (VDD, at ``delaybuf_32_clk`` in the spine) and 0.466% (VSS), and the
-partition 0.067% (VDD) and 0.078% (VSS, at a clock buffer of bank 1), so
-0.690% for the worst of each level together, after fill (run record Supply
-entry). The feeds' own resistance accounts for about 1.1 mV (VDD) and 0.8 mV
-(VSS) of the top's figures. The power was 163.59 mW for the whole block,
-with each partition counted at the 35.83 mW of the partition's sign-off
-run. The drop in the chip's grid up to the pins' edge ends comes on top of
-these figures. At the measured power the block leaves 0.91 points of the
-1.6% to it, but the specification does not share the limit with the chip,
-so that share is the chip's to set.
+power of the mode that draws the most, memory BIST, and it is shared with
+the chip (Chofu-DEP specification, sections Power by mode and IR budget):
+
+==========================  ==================  ======================
+part                        at measured power   at 1.25 times it
+==========================  ==================  ======================
+chip grid up to the feeds   0.6% (6.5 mV)       0.75% (8.1 mV)
+top, feeds included         0.8% (8.6 mV)       1.0% (10.8 mV)
+partition                   0.2% (2.2 mV)       0.25% (2.7 mV)
+==========================  ==================  ======================
+
+The chip's grid must therefore hold each feed's edge end within 0.75% of
+the supply (8.1 mV at 1.08 V) while it carries 1.25 times the currents of
+the BIST column below. The block measured, at the slow corner (1.08 V,
+125 C) on its final netlists (run record Power of every mode):
+
+===============  ==========  ===============  =========
+mode             block mW    partition mW     mA a rail
+===============  ==========  ===============  =========
+deposition            58.59             6.51       54.2
+convolution           68.94            12.50       63.8
+backprojection       161.25            35.84      149.3
+BIST                 173.17            34.01      160.3
+scan shift            80.37            16.03       74.4
+idle                  40.50             5.39       37.5
+===============  ==========  ===============  =========
+
+A rail's current is the block's power over 1.08 V, and VDD and VSS carry
+the same. The partition column is the largest of the four partitions.
+
+In BIST the twelve feeds carry, from the project's own static analysis at
+that activity with the feeds' edge ends held at the supply (x in um, in the
+block's frame):
+
+=====  =====  ==========  =========  ============================
+rail   edge   feed x      mA         mA at 1.25 times the power
+=====  =====  ==========  =========  ============================
+VDD    south       549.8      23.97                         29.96
+VDD    south     1,699.4      23.81                         29.76
+VDD    south     2,849.0      24.66                         30.82
+VDD    north       549.8      24.77                         30.96
+VDD    north     1,699.4      29.60                         37.00
+VDD    north     2,849.0      33.54                         41.92
+VSS    south       599.8      30.94                         38.68
+VSS    south     1,749.4      21.98                         27.48
+VSS    south     2,899.0      26.47                         33.09
+VSS    north       599.8      34.22                         42.77
+VSS    north     1,749.4      21.29                         26.61
+VSS    north     2,899.0      25.45                         31.81
+=====  =====  ==========  =========  ============================
+
+The feeds of a rail do not share the current evenly, since the block draws
+it unevenly across the die: each feed takes between 13% and 21% of its
+rail. With the feeds, the block's own drop at the BIST activity was 0.687%
+(top, VDD, at ``delaybuf_32_clk`` in the spine) and 0.059% (partition),
+0.744% together, against its 1.0%. At the backprojection activity sign-off
+read 0.612% (top, VDD) and 0.078% (partition, VSS, at a clock buffer of
+bank 1), with each partition counted at the 35.83 mW of the partition's
+sign-off run (run record Release 1.1). The feeds' own resistance accounts
+for about 1.1 mV (VDD) and 0.8 mV (VSS) of the top's figures.
 
 Clocks
 ======
@@ -397,11 +446,12 @@ Estimates and what was not run
   the flow's final extraction, not from sign-off's, and model only the
   functional mode.
 - Neither extraction sees the fill that is in the GDS alone.
-- Power is sign-off's figure at the slow corner over the backprojection
-  window of the testbench's workload run. Sign-off notes that this activity
-  comes from a run without cell delays, so glitch power is left out.
-- IR drop is static only, with ideal sources at the twelve taps. No dynamic
-  drop or electromigration analysis was run.
+- Sign-off's power is taken at the slow corner over the backprojection
+  window of the testbench's workload run, and the project's own figures for
+  every mode at the same corner. Both come from runs without cell delays, so
+  glitch power is left out.
+- IR drop is static only, with ideal sources at the twelve feeds' edge ends.
+  No dynamic drop or electromigration analysis was run.
 - Sign-off's DRC and LVS passed at both levels. Its report notes that at the
   top they treat the partitions and the SRAMs as black boxes, the partition
   being checked in its sign-off run and the SRAMs being the kit's. The flow's own

@@ -834,15 +834,68 @@ Release 1.0 put the taps on the outermost straps over the partitions, 51 to
 91 um inside the outline, behind at least one TopMetal2 strap of the other
 rail, so a chip feed could not reach them (design review, finding SE-1).
 
+Power by mode
+-------------
+
+We measure the block's power in each mode at the slow corner (1.08 V,
+125 C) on the final netlists of both levels with sign-off's parasitics,
+with activity from a gate-level run of the mode at its own clocks over the
+window below (``make signoff-power``, ``scripts/signoff/power_modes.py``).
+
+===============  ===========================================  ========  =========  =========
+mode             window                                       block mW  partition  mA a rail
+===============  ===========================================  ========  =========  =========
+deposition       first event of the last frame to its marker     58.59       6.51       54.2
+convolution      ``ctl_frame_start`` to ``ctl_conv_done``        68.94      12.50       63.8
+backprojection   ``bp_start_ns`` to ``bp_end_ns``               161.25      35.84      149.3
+BIST             first March C- of all 20 SRAMs                 173.17      34.01      160.3
+scan shift       800 cycles once the chains are full             80.37      16.03       74.4
+idle             40 us after reset, clocks only                  40.50       5.39       37.5
+===============  ===========================================  ========  =========  =========
+
+The partition column is the largest of the four. Memory BIST draws the
+most, because the march runs all 20 SRAMs in every cycle, and the SRAMs
+alone draw 124.64 mW there against 86.19 mW in the backprojection
+pass. The limits of section IR budget are therefore taken at BIST's power.
+Scan shift at 25 MHz with random fill draws about half the backprojection
+power, and the idle block, with its clocks running, 40.50 mW. The windows
+are those of the workload's last frame, so the deposition window also holds
+the readout of the image before it for its first 20 us, as in operation
+(run record Power of every mode).
+
 IR budget
 ---------
 
-Static drop is linear in current. The limit of 2% at 1.25 times the power of
-the backprojection pass is therefore 2% / 1.25 = 1.6% at the measured
-backprojection power. We give 1.0% to the top and 0.6% to the partition, and
-the project reports their sum against 1.6%. Power is taken at the slow corner
-(1.08 V, so 10.8 mV and 6.5 mV) over the backprojection window of the
-workload run (``bp_start_ns`` to ``bp_end_ns``).
+Static drop is linear in current. The limit of 2% per rail at 1.25 times
+the power of the mode that draws the most is therefore 2% / 1.25 = 1.6% at
+that mode's measured power. The drops of the chip's grid up to the edge
+ends of the supply feeds, of the top and of the partition add, so the limit
+is shared between the three:
+
+==========================  ==================  ======================
+part                        at measured power   at 1.25 times it
+==========================  ==================  ======================
+chip grid up to the feeds   0.6% (6.5 mV)       0.75% (8.1 mV)
+top, feeds included         0.8% (8.6 mV)       1.0% (10.8 mV)
+partition                   0.2% (2.2 mV)       0.25% (2.7 mV)
+all                         1.6% (17.3 mV)      2.0% (21.6 mV)
+==========================  ==================  ======================
+
+The figures are at the slow corner (1.08 V). The chip's part is measured
+from its supply to the feeds' edge ends, with each feed carrying its own
+current (integration notes, section Power). The block's part takes the
+block's measured drops with margin: the top read 0.612% at backprojection
+(run record Release 1.1) and 0.687% at BIST, and the partition
+0.078% at backprojection. Sign-off's own limits for the levels stay
+at 1.0% (top) and 0.6% (partition), and the project's targets script holds
+each level to its share and the two together to 1.0%.
+
+The requirements take the backprojection pass to draw the most, but memory
+BIST draws more (section Power by mode). Sign-off's own power and drop are
+taken over the backprojection window of the workload run (``bp_start_ns`` to
+``bp_end_ns``), and the project's own analysis gives both levels' drops at
+the BIST activity with the same feed points and resistances. The shares
+hold at both.
 
 The supply feeds end on the outermost TopMetal2 straps over the partitions
 and TopMetal2 runs east-west, so the north-south current crosses the partitions
@@ -899,6 +952,24 @@ partition    35.83 mW            0.067% at (1,090.32, 831.09)     0.078% at (1,1
 top, 1.0     163.59 mW in all    0.573% at (1,315.92, 1,715.61)   0.386% at (1,315.92, 1,727.07)   1.0%
 top, feeds   163.59 mW in all    0.612% at (1,315.92, 1,715.61)   0.466% at (1,315.92, 1,727.07)   1.0%
 ===========  ==================  ===============================  ===============================  =======
+
+At the BIST activity the project's own analysis (``make signoff-ir-mode``,
+``scripts/signoff/ir_mode.py``) reads, with the shares above:
+
+==============  ==================  ===============================  ===============================  =======
+level           power               VDD                              VSS                              share
+==============  ==================  ===============================  ===============================  =======
+partition       34.01 mW            0.057% at (1,090.32, 831.09)     0.059% at (1,102.32, 828.21)     0.2%
+top             173.18 mW in all    0.687% at (1,315.92, 1,715.61)   0.555% at (1,315.92, 1,727.07)   0.8%
+==============  ==================  ===============================  ===============================  =======
+
+The worst points are the same buffers as at backprojection. Per rail the
+sums are 0.744% (VDD) and 0.614% (VSS) at the measured power, so
+0.930% and 0.768% at 1.25 times it, against the block's 1.25%
+and the limit's 2% (run record Power of every mode). At the backprojection
+activity the same analysis repeats sign-off's worst points and reads
+0.609% at the top (VDD) for 161.25 mW, against sign-off's 0.612% for
+163.59 mW, and the partition's figures exactly.
 
 The partition's worst points lie at the clock buffers of bank 1, and the
 top's at clock delay buffers in the spine (coordinates in um, each level in

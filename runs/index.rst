@@ -432,7 +432,7 @@ produce the figure.
      - :doc:`mutant_survivors`
    * - power-modes
      - chofu_dep, dep_partition
-     - power of every mode on the release 1.1 final netlists (``make signoff-power``); worst mode bist
+     - power of every mode on the release 1.1 final netlists (``make signoff-power``, commit 05f8323): BIST draws the most, 173.17 mW against 161.25 mW in backprojection; static drop at the BIST activity (``make signoff-ir-mode``) top 0.687%, partition 0.059%, 0.744% together; feed currents
      - -
      - -
      - -

@@ -117,6 +117,16 @@ never in the repository, to show that it fails. The results were read from each 
        ``ctl_bp_start`` two cycles long), and the top flattened by the mutant check
      - every copy fails every run, each with the check it was made for; the flattened top shows 0
        partitions and the script exits 1
+   * - ``scripts/signoff`` feed currents (``make signoff-feeds``)
+     - segment files in which a north feed's wire ends short of the cut, with a header of the wrong kind, a
+       power that the feeds do not add up to, and no sign-off report
+     - ``FAIL  VDD feed at x 50.0 (north): 0 segments``, ``unexpected header``, ``the feeds carry 108.0 mA``,
+       ``report.json not found``; exit 1 each; kept as tests in ``scripts/tests/test_feed_currents.py``
+   * - ``scripts/signoff`` static drop of one mode (``make signoff-ir-mode``)
+     - the BIST power table of release 1.1 with one made-up cell added at the top and one in ``u_part0``
+     - ``FAIL  chofu_dep VDD: 31195 of 31196 instances of the table found in the database`` and the same for
+       each level and rail, ``12 passed, 4 failed``, exit 1; bad tables and voltage files kept as tests in
+       ``scripts/tests/test_ir_mode.py``
 
 The SDC guard that looks for exactly one ``GCLK`` pin under ``u_cfg_gate`` and the floorplan's guard against a
 spine macro in front of a partition's pin window were also seen to stop on a bad input (tables moved to

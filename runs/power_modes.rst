@@ -2,8 +2,8 @@
 Power of every mode, release 1.1
 ==================================
 
-The specification sizes the grid for 1.25 times the power of the backprojection pass, the mode that was
-expected to draw the most. Sign-off measures that window alone, and it counts each partition with the power of
+The requirements size the grid for 1.25 times the power of the backprojection pass, which they take to draw
+the most. Sign-off measures that window alone, and it counts each partition with the power of
 its own run. We measured the block and each partition in every mode with ``scripts/signoff/power_modes.py``
 (``make signoff-power``) on the release 1.1 build: the final netlists of both levels written from their
 ``6_final.odb``, sign-off's slow SPEF of each level (the partition's at each of ``u_part0`` to ``u_part3``), the
@@ -40,13 +40,20 @@ at each mode's clocks, dumped as SAIF over the mode's window only:
 
 The bench finds each window itself (``scripts/signoff/power_window.sv``), so each window's run starts at once.
 A full workload run beside them checks the bench and the windows. It ended ``BENCH PASS`` with all four images
-matching the model, and printed ``FIGURE bp_start_ns 1171506`` and ``bp_end_ns 1335606``, the window of
-sign-off's own workload run; the dump ran from 1,171,505 to 1,335,605 ns at the clock edges.
+matching the model, and printed ``FIGURE bp_start_ns 1171505`` and ``bp_end_ns 1335605``, the window of
+sign-off's own workload run with the bench of commit 090277d; the dump ran over the same 1,171,505 to
+1,335,605 ns.
 
 Results
 =======
 
-.. list-table:: Power in mW at slow_1p08V_125C (first invocation, see below)
+The figures are from one complete invocation on the release 1.1 build (a copy of that build's results and
+sign-off runs), at commit 4d2e03d (runs) and commit 05f8323 (power, with the fix of the shift check): ``make
+signoff-power-runs`` made the benches and the runs, and ``make signoff-power`` reused them and took the power.
+Every pin of the 611,497 got its activity from the run in every mode, and the run's ``clk`` and ``evt_clk``
+periods, read from each activity file, lie within 0.3% of the mode's constraints.
+
+.. list-table:: Power in mW at slow_1p08V_125C
    :header-rows: 1
 
    * - mode
@@ -63,16 +70,16 @@ Results
      - u_part3
    * - deposition
      - 946,498-971,498
-     - 67.87
-     - 47.72
-     - 19.89
+     - 58.59
+     - 44.01
+     - 14.33
      - 0.256
      - 26.95
      - 7.02
-     - 6.52
-     - 6.32
-     - 6.47
-     - 6.47
+     - 6.51
+     - 6.31
+     - 6.46
+     - 6.46
    * - convolution
      - 971,785-1,053,825
      - 68.94
@@ -87,118 +94,42 @@ Results
      - 12.50
    * - backprojection
      - 1,171,505-1,335,605
-     - 161.26
+     - 161.25
      - 143.07
-     - 17.93
+     - 17.92
      - 0.254
      - 40.78
      - 86.19
      - 35.83
      - 34.66
      - 34.67
-     - 35.85
+     - 35.84
    * - bist
      - 70,705-173,145
-     - 172.91
-     - 161.71
-     - 10.94
-     - 0.254
-     - 29.70
-     - 124.64
-     - 33.95
-     - 33.95
-     - 33.95
-     - 33.95
-   * - shift
-     - 37,220-69,220
-     - 84.50
-     - 61.34
-     - 22.90
-     - 0.260
-     - 16.95
-     - 21.03
-     - 15.43
-     - 16.06
-     - 15.59
-     - 15.63
-   * - idle
-     - 12,285-52,285
-     - 40.50
-     - 32.00
-     - 8.24
-     - 0.252
-     - 25.47
-     - 0.10
-     - 5.39
-     - 5.39
-     - 5.39
-     - 5.39
-
-Clock and macro are OpenSTA's groups over the whole block. The partition columns are each instance's total.
-
-- The memory BIST draws the most: 172.91 mW, 7.2% above the backprojection pass (161.26 mW), because the march
-  runs all 20 SRAMs in every cycle (macro group 124.64 mW against 86.19 mW). It stays below the 1.25 times
-  backprojection (201.6 mW) that the grid is sized for, with 14% to spare.
-- In backprojection the partitions differ by 3.4% (u_part1 and u_part2 lowest), since their views hold
-  different counts. In deposition they differ by 3%, following the events' directions.
-
-These figures come from the script's first complete invocation, whose benches were built without
-``--trace-underscore``. Verilator then leaves out of its trace every cell that Yosys named with a leading
-underscore, so only 92.3% of the 611,497 pins got activity from the run (76,251 from the SAIF, 487,880 from the
-activity commands for cells named after a flattened hierarchy and from annotated pins on the same net), and
-OpenSTA propagated activity to the other 47,366 from their inputs. The script's 95% check fails on them. The
-benches were then built again with ``--trace-underscore`` (commit 8e4f18f), and every pin got its activity from
-the run. Five modes finished in that second invocation before this record was written:
-
-.. list-table:: Second invocation, 611,497 of 611,497 pins annotated (mW)
-   :header-rows: 1
-
-   * - mode
-     - block
-     - internal
-     - switching
-     - leakage
-     - clock
-     - macro
-     - each partition
-     - first invocation
-   * - deposition
-     - 58.59
-     - 44.01
-     - 14.33
-     - 0.256
-     - 26.95
-     - 7.02
-     - 6.31 to 6.51
-     - 67.87
-   * - convolution
-     - 68.94
-     - 56.02
-     - 12.67
-     - 0.255
-     - 35.88
-     - 7.90
-     - 12.50
-     - 68.94
-   * - bist
      - 173.17
      - 161.81
      - 11.11
      - 0.254
      - 29.70
-     - 124.65
+     - 124.64
      - 34.01
-     - 172.91
+     - 34.01
+     - 34.01
+     - 34.01
    * - shift
+     - 37,220-69,220
      - 80.37
      - 59.66
      - 20.45
      - 0.260
      - 16.95
      - 21.03
-     - 15.40 to 16.03
-     - 84.50
+     - 15.40
+     - 16.03
+     - 15.56
+     - 15.60
    * - idle
+     - 12,285-52,285
      - 40.50
      - 32.00
      - 8.25
@@ -206,62 +137,203 @@ the run. Five modes finished in that second invocation before this record was wr
      - 25.47
      - 0.10
      - 5.39
-     - 40.50
+     - 5.39
+     - 5.39
+     - 5.39
 
-The propagated estimates of the first invocation were 16% high in deposition (the top's event arithmetic is
-mostly named by Yosys) and 5% in shift, and within 0.2% in the other modes. The backprojection window had not
-finished again (about 45 minutes of simulation), so its figures above, and the comparison with sign-off below,
-still rest on 92.3% of the pins. Bist stays the worst mode, 7.4% above that backprojection figure. The per-instance table of the bist window from the second
-invocation is ``build/signoff_scripts_dev/power_modes/instances_worst.tsv`` (196,628 leaf cells).
+Clock and macro are OpenSTA's groups over the whole block; the partition columns are each instance's total.
+
+- Memory BIST draws the most: 173.17 mW, 7.4% above the backprojection pass (161.25 mW), because the march
+  runs all 20 SRAMs in every cycle (macro group 124.64 mW against 86.19 mW). The script's ranking against
+  backprojection reads ``bist +7.4%, shift -50.2%, convolution -57.2%, deposition -63.7%, idle -74.9%``.
+- In backprojection the partitions differ by 3.4% (``u_part1`` and ``u_part2`` lowest), since their views hold
+  different counts. In BIST they are equal.
+- The deposition window also holds the readout of image 2 for its first 20 us: that image's first pixel left
+  about 926 us into the run, and its pixels stream at one a cycle. This is the normal overlap of a frame's
+  deposition with the readout of the image before it.
 
 Against sign-off
 ================
 
 Sign-off's power check gives 163.59 mW for the block and 35.83 mW for the partition over the same window. Its
-block figure is the top's own cells and SRAMs (20.26 mW) plus four times the partition run's 35.83 mW, and the
-partition run takes its activity at ``u_part3``. Like with like, from the first invocation:
+block figure is the top's own cells and SRAMs plus four times the partition run's figure, and the partition
+run takes its activity at one partition. The script compares like with like:
 
-.. list-table::
+.. code-block:: text
+
+   PASS  backprojection, top without its partitions: 20.25 mW against sign-off's 20.26 mW (-0.1%, at most 2%)
+   PASS  backprojection, partition: u_part0 35.83 mW against the partition's sign-off run 35.83 mW (-0.0%, at
+         most 2%); the four read 35.83, 34.66, 34.67, 35.84
+   info  backprojection block 161.25 mW; with each partition at sign-off's own 35.83 mW, as sign-off counts it,
+         163.58 mW against 163.59 mW
+
+The block's 1.4% below sign-off comes from the partitions alone: ours are each measured (141.00 mW together),
+while sign-off counts one partition's figure four times (143.33 mW).
+
+Static drop at the BIST activity
+================================
+
+Because BIST draws more, and draws it in other places (the top's six SRAMs stand in the spine), the drop
+cannot be scaled from the backprojection figure. ``make signoff-ir-mode`` (``scripts/signoff/ir_mode.py``)
+takes the per-instance power of the worst mode from the power script and solves each level and rail with
+OpenROAD's PDNSim on its final database: the top fed at the twelve feeds' edge ends as sign-off's configuration
+gives them (a 30 x 30 um box at each), the partition over its own pins, and every layer's resistance from the
+technology LEF. Every cell with a signal pin in each database was found in the table.
+
+.. list-table:: Worst static drop, slow corner, 1.08 V
    :header-rows: 1
 
-   * - figure
-     - sign-off
-     - own
-     - difference
-   * - partition, at u_part3
-     - 35.83
-     - 35.85
-     - +0.1%
-   * - partition, at u_part0
-     - 35.83
-     - 35.83
-     - 0.0%
-   * - top without the partitions
-     - 20.26
-     - 20.25
-     - 0.0%
-   * - block
-     - 163.59
-     - 161.26
-     - -1.4%
+   * - level
+     - power (mW)
+     - VDD
+     - VSS
+     - share
+   * - top, BIST
+     - 173.18 in all
+     - 0.687% at ``delaybuf_32_clk`` (1,315.92, 1,715.61)
+     - 0.555% at ``delaybuf_27_clk`` (1,315.92, 1,727.07)
+     - 0.8%
+   * - partition, BIST (``u_part1``)
+     - 34.01
+     - 0.057% (1,090.32, 831.09)
+     - 0.059% (1,102.32, 828.21)
+     - 0.2%
+   * - top, backprojection
+     - 161.27 in all
+     - 0.609%, same buffer
+     - 0.466%, same buffer
+     - 0.8%
+   * - partition, backprojection (``u_part3``)
+     - 35.84
+     - 0.067%, same buffer
+     - 0.078%, same buffer
+     - 0.2%
 
-The whole difference at the block comes from the partitions: ours are each measured (141.01 mW together), while
-sign-off repeats u_part3's figure four times (143.33 mW). With each partition at 35.83 mW our block would read
-163.58 mW.
+At the BIST activity the two levels add up to 0.744% (VDD) and 0.614% (VSS) at the measured power, 0.930% and
+0.768% at 1.25 times it, against the block's 1.0% and 1.25% and the limit's 2%. No change to the grid is
+needed. At the backprojection activity the same analysis lands on sign-off's worst points and reads 0.609%
+(VDD) at the top for 161.27 mW, where sign-off reads 0.612% for 163.59 mW, and the partition's 0.067% and
+0.078% exactly, which we take as the check that the two analyses agree.
+
+Feed currents
+=============
+
+The current in each feed is read where the feed is still a plain TopMetal2 wire, 40 um inside the die edge,
+from the segment currents of the analysis (``scripts/signoff/feed_currents.py`` for sign-off's own
+``ir/NET.current.csv``; the same code inside ``ir_mode.py``). Each rail's six feeds add up to the rail current
+from the power within 0.1%.
+
+.. list-table:: mA in each feed (x in um)
+   :header-rows: 1
+
+   * - rail
+     - edge
+     - feed x
+     - BIST (own analysis)
+     - backprojection (sign-off)
+   * - VDD
+     - south
+     - 549.8
+     - 23.97
+     - 22.84
+   * - VDD
+     - south
+     - 1,699.4
+     - 23.81
+     - 22.62
+   * - VDD
+     - south
+     - 2,849.0
+     - 24.66
+     - 23.34
+   * - VDD
+     - north
+     - 549.8
+     - 24.77
+     - 23.45
+   * - VDD
+     - north
+     - 1,699.4
+     - 29.60
+     - 27.82
+   * - VDD
+     - north
+     - 2,849.0
+     - 33.54
+     - 31.41
+   * - VSS
+     - south
+     - 599.8
+     - 30.94
+     - 29.24
+   * - VSS
+     - south
+     - 1,749.4
+     - 21.98
+     - 20.78
+   * - VSS
+     - south
+     - 2,899.0
+     - 26.47
+     - 25.02
+   * - VSS
+     - north
+     - 599.8
+     - 34.22
+     - 32.32
+   * - VSS
+     - north
+     - 1,749.4
+     - 21.29
+     - 20.10
+   * - VSS
+     - north
+     - 2,899.0
+     - 25.45
+     - 24.02
+
+The BIST feeds carry 160.4 mA (VDD) and 160.3 mA (VSS) against 160.3 mA from 173.18 mW at 1.08 V, and sign-off's
+151.5 mA a rail against 151.5 mA from its 163.59 mW.
+
+Review and fixes
+================
+
+A reviewer with no part in the scripts read them and the development runs' files and reported nine faults
+with their cases, none serious. All were fixed before the invocation above (commits 4a493e7 and 4d2e03d):
+
+- A run was reused with changed bench cases, which the bench reads at run time: the cases' dates and sizes now
+  join each run's stamp.
+- A stale table of the worst mode could reach the drop analysis: it is removed at the start and written only
+  when all six modes have a figure, and ``ir_mode.py`` fails on any database cell with a signal pin that the
+  table lacks.
+- 95% of pins with activity from the run let an error of about 10% through: the first development invocation,
+  at 92.3%, put deposition 16% and shift 5% high. The bar is now 99.9%.
+- The clock tree takes its activity from the SDC, not from the run, in OpenSTA: each run's clock periods are
+  now read from its activity file and held to the mode's SDC.
+- Smaller ones: the window agreement allowed exactly 1 ns, the comparison with sign-off took the block and
+  ``u_part0`` within 5%, feed segments ending on the cut line were missed, and the drop analysis took a fixed
+  die height.
+
+Two more faults were found on the way. The kit model copies were written again at each invocation, so the
+power session would have built both benches again (about 17 minutes each) and made every run again instead of
+reusing them; they are now written only when their text changes (commit 4d2e03d). The full shift run and the
+shift window's run shared a key, so the check read the window run's output, which ends before the chains are
+compared, and failed with 0 of 20 chains (commit 05f8323). The full run itself had shifted all 20.
 
 What was run and what was not
 =============================
 
-- The first invocation is ``make signoff-power`` at commit fb72869 (log
-  ``build/signoff_scripts/power_modes.log``), stopped after its simulations because its SAIF files could not be
-  read; the dumps were then taken through the handling of commits 74d0258 and c3a9ffd and the power sessions of
-  ``scripts/signoff/power_modes.tcl`` by a short driver. The second is ``make signoff-power
-  SIGNOFF_SCRIPTS_LOGS=build/signoff_scripts_dev POWER_JOBS=6`` at commit 8e4f18f, stopped in its workload
-  runs; its deposition, convolution, bist, shift and idle dumps went through the same driver. No invocation has yet ended with the
-  script's own table and PASS and FAIL lines.
+- Run: ``make signoff-power-runs`` and ``make signoff-power`` (26 passed, 0 failed), ``make signoff-ir-mode``
+  (22 passed), ``make signoff-feeds`` (15 passed) and ``make signoff-targets`` (18 passed) on a copy of the
+  release 1.1 build; the drop analysis once more on the backprojection table. The runs took 84 s (shift) to
+  2,980 s (the backprojection window's run), each power session about 66 s.
+- Not run: ``make signoff`` as a whole with these jobs, which is release 1.2's.
 - Glitches are not counted, because the runs have no cell delays.
 - The first sample of a dump counts one transition for every bit that is high at the window's start.
-- The bist window's run stops at the end of the first march, so the rest of the ``bist`` case did not run there.
-  The full workload run ended ``BENCH PASS``; the shift run shifted its pattern through all 20 chains.
+- The bist window's run stops at the end of the first march, so the rest of the ``bist`` case does not run
+  there. The full workload run ended ``BENCH PASS`` with all four images matching the model and
+  ``frame_cycles`` 24,643; the full shift run shifted its pattern through all 20 chains.
 - The partitions' own clock and macro groups are not split out, since ``report_power -instances`` gives only
   internal, switching and leakage power.
+- The drop is static, with ideal sources at the feeds' edge ends. No dynamic drop was computed, although the
+  BIST march switches every SRAM in the same cycle.

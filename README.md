@@ -16,6 +16,11 @@ chip can reach them on TopMetal2, the kit's top metal, and the abstract leaves e
 of the other rail. Release 1.1 also carries a stronger BIST case from the work on the mutant survivors. The
 partition, the RTL, the constraints and the clocking are those of release 1.0.
 
+Since release 1.1 the project measures the power of every mode and the static drop of the mode that draws the
+most, which is memory BIST and not the backprojection pass, shares the drop limit with the chip's grid, and
+checks the four partitions' lockstep (see What is closed). These change no layout. Their figures come from
+runs on the release 1.1 build, and release 1.2, one whole `make signoff` run with them, has not been built yet.
+
 One whole `make signoff RECORD=1 RELEASE=1` run of commit b804d8b, on a clean clone with an empty `build/`,
 built both levels to filled GDS, ECOs included, and ended `SIGNOFF PASS` at both with the release bars
 (`--release`): `dep_partition` 30 checks, with the outline goal among the passed goals, and `chofu_dep`
@@ -38,13 +43,14 @@ and 0.3 ns setup uncertainty.
 | core clock, top | 100 MHz | setup +0.343 ns, hold +0.021 ns, every mode and corner; flat timing across both levels: setup +0.343 ns, hold +0.012 ns (fast), every mode | release 1.1 |
 | deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release 1.1 (sign-off bench, twelve runs) |
 | event stall while depositing | 0 | `event_stall_cycles` 0 | release 1.1 (bench workload) |
-| frame pass | within 36,000 cycles | `frame_cycles` 24,644 | release 1.1 (bench workload) |
+| frame pass | within 36,000 cycles | `frame_cycles` 24,644; 24,643 since the bench's rounding fix of commit 090277d, which counted a whole number of cycles as one more | release 1.1 (bench workload); mutants-6 |
 | partition size | 17,000 cells (plan) | 25,954 cells at 5 taps (ORFS synthesis, no buffers) | synth-taps |
 | top size | 15,000 cells (plan) | 16,933 cells | synth-taps |
 | partition utilization | 56% | 55.78% at the floorplan | release 1.1 (own targets script) |
 | partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release 1.1 |
 | channel between partitions | at most 40 um | 39.84 um | release 1.1 (own targets script) |
-| static IR drop | 1.6% at backprojection power (0.6% partition + 1.0% top) | partition 0.078% (VSS), top 0.612% (VDD) fed at the die edge, 0.690% together (own targets script, from both sign-off runs); fill floats and carries no current | release 1.1 |
+| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.17 mW (backprojection 161.25 mW, +7.4%); partition at most 35.84 mW (own power script, slow corner) | power-modes (release 1.1 build) |
+| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.687% (VDD), partition 0.059%, 0.744% together, 0.930% at 1.25 times the power; backprojection (sign-off): top 0.612% (VDD), partition 0.078% (VSS), 0.690% together (own targets script); fill floats and carries no current | power-modes, release 1.1 |
 | clock-tree skew | port registers within 500 ps of the mean | worst 0.100 ns (`clk`, slow); partition and top pass sign-off's clocks check | release 1.1 |
 | routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (616 of 616) | release 1.1 |
 | fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules with `--release`, every density rule at the top; the kit's 862 with its extra rules in the supply-entry run) and LVS pass at both | release 1.1 |
@@ -100,14 +106,31 @@ Closed:
 - Earlier runs: the sixth rebuild's whole `make signoff` run (runs/make_signoff_6.rst) and the edge-diodes run
   (runs/top_edge_diodes.rst), both signed off; the partition ended SIGNOFF PASS in every rebuild.
 
+- Power of every mode (`make signoff-power`, `scripts/signoff/power_modes.py`): the block and each partition in
+  deposition, convolution, backprojection, BIST, scan shift and idle, from gate-level runs of both final netlists
+  at each mode's clocks with sign-off's parasitics at the slow corner (runs/power_modes.rst). Memory BIST draws
+  the most, not backprojection as the requirements assumed (design review PM-1).
+- Static drop at the worst mode's power (`make signoff-ir-mode`, `scripts/signoff/ir_mode.py`), both levels on
+  their final databases with sign-off's feed points and resistances, and each feed's current
+  (`scripts/signoff/feed_currents.py` for sign-off's own analysis). The specification shares the 2% limit
+  between the chip's grid up to the feeds (0.75% at 1.25 times the power), the top (1.0%) and the partition
+  (0.25%), and the integration notes give the chip each mode's power and each feed's current (design review
+  PM-2).
+- Lockstep of the four partitions (`tests/lockstep/lockstep.sh`, in CI on the RTL and in `make signoff` on both
+  sign-off runs' gate-level builds): `ctl_idle` and `psum_valid` agree, and each partition gives its 4,096
+  partial sums exactly where the ports document puts them. The bench's cycle counts no longer round a whole
+  number up by one (commit 090277d); `frame_cycles` reads 24,643, recorded in `runs/signoff.csv`.
+
 Open:
+- Release 1.2, one whole `make signoff RECORD=1 RELEASE=1` run of a commit with the items above, has not been
+  run. The figures of those items come from runs on the release 1.1 build, whose layout they do not change.
 - Nothing of the sign-off is open: `signoff/pending` is empty.
-- The specification does not share the 2% IR limit with the chip's grid up to the supply pins. The block's
-  two levels use 0.690% of the 1.6% at the measured power, fed at the pins' edge ends.
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
   sizes as estimates; the partition's outline and utilization meet their targets).
-- Top mutants 23, 97 and 108 survive. They change no top-level output in any of the twelve bench runs because
-  the four partitions run in lockstep, which is argued, not proved (runs/mutant_survivors.rst).
+- Top mutants 23, 97 and 108 survive sign-off's mutant check, which runs the bench alone and may not reach
+  inside the design. The own lockstep check catches 23 on a scratch build of the mutant; 97 and 108 change no
+  partition pin, and that they change no top-level output rests on the lockstep, which is checked in every
+  bench run but not proved (runs/mutant_survivors.rst).
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels), and
   the kit's extra DRC rules in the release build, which signoff leaves out of a release of over 10,000 cells
   (they passed at the top in the supply-entry run and at the partition in the edge-diodes run).
@@ -120,8 +143,8 @@ The test command, which `.ci/run` calls, is:
 
 It runs the model's tests and the tests of the project's own checks (`make scripts-test`), checks that the
 committed test cases equal their generator's output, runs
-`signoff run --only lock,design,bench` for both levels (with `coverage` at the top) and the mutant check of
-both, takes `dep_partition` through global placement with the placed checks (unconstrained endpoints,
+`signoff run --only lock,design,bench` for both levels (with `coverage` at the top), the lockstep check on the
+top bench's build and the mutant check of both, takes `dep_partition` through global placement with the placed checks (unconstrained endpoints,
 constraints matching nothing, macro legality, supply connections) and the floorplan and scan targets
 (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels. It took 22 min on three cores
 (commit 60c3d1c), 14 min on eight (commit f4881f3) and 19 min on six beside a running build (commit b804d8b).
@@ -132,7 +155,9 @@ views, as the pipeline of `scripts/signoff/levels.sh`. `RECORD=1` records the si
 `runs/signoff.csv`. `RELEASE=1` applies the release bars and compares the figures with that file instead,
 since signoff records none in a release run. The top routes on the partition's timing views from before its
 ECO while the partition's ECO runs, and takes the final views from its own ECO on; the spare-cell ECO picks its
-own pairs; the simulations run beside the top's sign-off run. Its logs go to `build/make_signoff/`. It took
+own pairs; the simulations, the gate-level runs of every power mode among them, run beside the top's sign-off
+run, and the power of every mode, the static drop of the worst one, the feed currents, flat timing, the lockstep
+check and the targets follow it. Its logs go to `build/make_signoff/`. It took
 3 h 40 min in the release 1.1 build, hand-off views included (runs/release_1_1.rst), and runs outside CI; `levels.sh JOB` runs one of its
 jobs alone.
 
