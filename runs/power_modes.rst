@@ -320,6 +320,32 @@ reusing them; they are now written only when their text changes (commit 4d2e03d)
 shift window's run shared a key, so the check read the window run's output, which ends before the chains are
 compared, and failed with 0 of 20 chains (commit 05f8323). The full run itself had shifted all 20.
 
+Tail of make signoff on the same build
+======================================
+
+The end of ``make signoff`` was run on another copy of the release 1.1 build, as ``scripts/signoff/levels.sh``
+orders it from the top's sign-off run on: the sign-off run with the scan shift, four-state and BIST
+simulations and the power runs beside it, then the power, the drop of the worst mode, flat timing, the
+lockstep check, the feed currents, the targets and the hand-off views. It started at commit 881c556. The first
+power-runs job was stopped at 21:46 UTC to take the kit-model fix of commit 4d2e03d and started again; that
+second job failed its shift check with the shared key above, and the later jobs ran at commit 05f8323, so
+the driver ended with status 1 for those two jobs alone.
+
+.. code-block:: text
+
+   2026-12-25T22:49:12Z done  top_signoff        SIGNOFF PASS chofu_dep: 31 passed (record 23 of 23)
+   2026-12-25T22:51:19Z done  script_power        26 passed, 0 failed (every run reused)
+   2026-12-25T22:51:59Z done  script_ir-mode      22 passed, 0 failed
+   2026-12-25T22:56:44Z done  script_flat-sta     6 passed, 0 failed in each of the six sessions
+   2026-12-25T22:59:00Z done  script_lockstep     PASS: 38 passes checked (top and partition builds)
+   2026-12-25T22:59:05Z done  script_feeds        15 passed, 0 failed
+   2026-12-25T22:59:09Z done  script_targets      18 passed, 0 failed
+   2026-12-25T23:01:07Z done  handoff
+
+The sign-off run took 87 minutes and the power runs 47 minutes beside it, so the new jobs add about 4
+minutes after it (power and drop beside flat timing). The figures of every script equal those above. The
+partition's sign-off run was the copy's, so its lockstep build used the release 1.1 bench folder names.
+
 What was run and what was not
 =============================
 
@@ -327,7 +353,7 @@ What was run and what was not
   (22 passed), ``make signoff-feeds`` (15 passed) and ``make signoff-targets`` (18 passed) on a copy of the
   release 1.1 build; the drop analysis once more on the backprojection table. The runs took 84 s (shift) to
   2,980 s (the backprojection window's run), each power session about 66 s.
-- Not run: ``make signoff`` as a whole with these jobs, which is release 1.2's.
+- Not run: ``make signoff`` as a whole with these jobs from an empty build, which is release 1.2's.
 - Glitches are not counted, because the runs have no cell delays.
 - The first sample of a dump counts one transition for every bit that is high at the window's start.
 - The bist window's run stops at the end of the first march, so the rest of the ``bist`` case does not run
