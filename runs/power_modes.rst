@@ -344,7 +344,8 @@ the driver ended with status 1 for those two jobs alone.
 
 The sign-off run took 87 minutes and the power runs 47 minutes beside it, so the new jobs add about 4
 minutes after it (power and drop beside flat timing). The figures of every script equal those above. The
-partition's sign-off run was the copy's, so its lockstep build used the release 1.1 bench folder names.
+partition's sign-off run was release 1.1's own, whose gate-level build names that release's clone, so that path
+was linked to this clone for the lockstep check.
 
 What was run and what was not
 =============================
