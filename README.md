@@ -105,7 +105,6 @@ Closed:
 - Hand-off views of both levels (`make handoff`, below), from the release 1.1 build.
 - Earlier runs: the sixth rebuild's whole `make signoff` run (runs/make_signoff_6.rst) and the edge-diodes run
   (runs/top_edge_diodes.rst), both signed off; the partition ended SIGNOFF PASS in every rebuild.
-
 - Power of every mode (`make signoff-power`, `scripts/signoff/power_modes.py`): the block and each partition in
   deposition, convolution, backprojection, BIST, scan shift and idle, from gate-level runs of both final netlists
   at each mode's clocks with sign-off's parasitics at the slow corner (runs/power_modes.rst). Memory BIST draws
@@ -129,8 +128,8 @@ Open:
   sizes as estimates; the partition's outline and utilization meet their targets).
 - Top mutants 23, 97 and 108 survive sign-off's mutant check, which runs the bench alone and may not reach
   inside the design. The own lockstep check catches 23 on a scratch build of the mutant; 97 and 108 change no
-  partition pin, and that they change no top-level output rests on the lockstep, which is checked in every
-  bench run but not proved (runs/mutant_survivors.rst).
+  partition pin, and that they change no top-level output rests on the lockstep, which the own check watches in
+  all twelve bench runs but which is not proved (runs/mutant_survivors.rst).
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels), and
   the kit's extra DRC rules in the release build, which signoff leaves out of a release of over 10,000 cells
   (they passed at the top in the supply-entry run and at the partition in the edge-diodes run).
