@@ -420,10 +420,10 @@ limit that the plan left to the chip.
        the BIST activity come from the project's own analysis with
        sign-off's feed points and resistances. The grid is unchanged, since
        the drops stay within each level's share (top 0.687% of 0.8%,
-       partition 0.059% of 0.2%), 0.744% together against 1.0%
-       and 0.930% at 1.25 times the power against 2%.
+       partition 0.059% of 0.2%), 0.745% together against 1.0%
+       and 0.931% at 1.25 times the power against 2%.
      - ``make signoff-power`` and ``make signoff-ir-mode`` in
-       ``make signoff``. Run record Power of every mode.
+       ``make signoff``. Run records Power of every mode and Release 1.2.
    * - PM-2
      - medium
      - The top's 1.0% and the partition's 0.6% used the whole 1.6% that
@@ -449,9 +449,10 @@ name a gate-level run, a sign-off check on final netlists or IR at the final
 layout are covered by the sixth rebuild and by the release 1.0 build, in each
 of which both levels ended SIGNOFF PASS with the gate-level runs, and the
 project's scan shift, four-state and BIST simulations passed on the final
-netlists. PM-1 and PM-2 rest on the project's own power and drop scripts on
-the release 1.1 build (run record Power of every mode), not yet on a release
-build of their own.
+netlists. PM-1 and PM-2 rest on the project's own power and drop scripts,
+run first on the release 1.1 build (run record Power of every mode) and then
+as part of the release 1.2 build's ``make signoff`` run, which read the same
+figures (run record Release 1.2).
 
 The mutant check of both builds caught 28 of 30 mutants in the general draw
 of the top and 29 of 30 in the partition, against 85% needed, and 14 of 20

@@ -17,7 +17,9 @@ of the supply-entry run (commit 9cbaa5e), which rebuilt the top with its
 taps as feeds from the die edges, and of the release 1.1 build (commit
 b804d8b), which read the same. The power of every mode, the drop at the
 BIST activity and the feed currents come from the project's own scripts on
-the release 1.1 build (run record Power of every mode).
+the release 1.1 build (run record Power of every mode), and the release 1.2
+build (commit a455769), whose layout and views equal release 1.1's, read
+the same figures in its own ``make signoff`` run (run record Release 1.2).
 
 Outline
 =======
@@ -242,7 +244,7 @@ The feeds of a rail do not share the current evenly, since the block draws
 it unevenly across the die: each feed takes between 13% and 21% of its
 rail. With the feeds, the block's own drop at the BIST activity was 0.687%
 (top, VDD, at ``delaybuf_32_clk`` in the spine) and 0.059% (partition),
-0.744% together, against its 1.0%. At the backprojection activity sign-off
+0.745% together, against its 1.0%. At the backprojection activity sign-off
 read 0.612% (top, VDD) and 0.078% (partition, VSS, at a clock buffer of
 bank 1), with each partition counted at the 35.83 mW of the partition's
 sign-off run (run record Release 1.1). The feeds' own resistance accounts
@@ -445,6 +447,12 @@ Estimates and what was not run
   and its resistance is the same at all corners. The Liberty views come from
   the flow's final extraction, not from sign-off's, and model only the
   functional mode.
+- The top's Liberty views give ``axil_aclk`` only two arcs related to
+  ``axil_aclk`` itself, and none from ``clk``. OpenSTA's
+  ``write_timing_model`` writes different values for them in different
+  sessions on the same database (run record Release 1.2, section Hand-off
+  views), so they must not be used. Time ``axil_aclk`` and the AXI4-Lite
+  ports from the hand-off netlist, SPEF and SDC.
 - Neither extraction sees the fill that is in the GDS alone.
 - Sign-off's power is taken at the slow corner over the backprojection
   window of the testbench's workload run, and the project's own figures for

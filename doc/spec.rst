@@ -861,7 +861,8 @@ Scan shift at 25 MHz with random fill draws about half the backprojection
 power, and the idle block, with its clocks running, 40.50 mW. The windows
 are those of the workload's last frame, so the deposition window also holds
 the readout of the image before it for its first 20 us, as in operation
-(run record Power of every mode).
+(run record Power of every mode; the release 1.2 build read the same
+figures, run record Release 1.2).
 
 IR budget
 ---------
@@ -885,7 +886,7 @@ The figures are at the slow corner (1.08 V). The chip's part is measured
 from its supply to the feeds' edge ends, with each feed carrying its own
 current (integration notes, section Power). The block's part takes the
 block's measured drops with margin: the top read 0.612% at backprojection
-(run record Release 1.1) and 0.687% at BIST, and the partition
+(run records Release 1.1 and 1.2) and 0.687% at BIST, and the partition
 0.078% at backprojection. Sign-off's own limits for the levels stay
 at 1.0% (top) and 0.6% (partition), and the project's targets script holds
 each level to its share and the two together to 1.0%.
@@ -964,9 +965,10 @@ top             173.18 mW in all    0.687% at (1,315.92, 1,715.61)   0.555% at (
 ==============  ==================  ===============================  ===============================  =======
 
 The worst points are the same buffers as at backprojection. Per rail the
-sums are 0.744% (VDD) and 0.614% (VSS) at the measured power, so
-0.930% and 0.768% at 1.25 times it, against the block's 1.25%
-and the limit's 2% (run record Power of every mode). At the backprojection
+sums are 0.745% (VDD) and 0.614% (VSS) at the measured power, so
+0.931% and 0.768% at 1.25 times it, against the block's 1.25%
+and the limit's 2% (run records Power of every mode and Release 1.2, which
+read the same). At the backprojection
 activity the same analysis repeats sign-off's worst points and reads
 0.609% at the top (VDD) for 161.25 mW, against sign-off's 0.612% for
 163.59 mW, and the partition's figures exactly.

@@ -440,5 +440,25 @@ produce the figure.
      - -
      - -
      - :doc:`power_modes`
+   * - base (release 1.2)
+     - dep_partition
+     - one whole make signoff RELEASE=1 run of commit a455769 from a clean clone; layout equal to release 1.1's; sign-off with --release, SIGNOFF PASS, record 22 of 22; hand-off views
+     - +0.038 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - die 1618.56 x 1179.36 um
+     - :doc:`release_1_2`
+   * - base (release 1.2)
+     - chofu_dep
+     - the same run: layout equal to release 1.1's; sign-off with --release, SIGNOFF PASS, record 23 of 23, mutants 29 of 30 and 16 of 20; power of every mode (BIST 173.17 mW the most), drop at the BIST power 0.745% (VDD) and 0.614% (VSS) with the partition, lockstep 38 passes a level; every own script passes; hand-off views
+     - +0.343 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0 (sign-off drc, every density rule)
+     - die 3448.80 x 2967.30 um
+     - :doc:`release_1_2`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).

@@ -209,8 +209,8 @@ technology LEF. Every cell with a signal pin in each database was found in the t
      - 0.078%, same buffer
      - 0.2%
 
-At the BIST activity the two levels add up to 0.744% (VDD) and 0.614% (VSS) at the measured power, 0.930% and
-0.768% at 1.25 times it, against the block's 1.0% and 1.25% and the limit's 2%. No change to the grid is
+At the BIST activity the two levels add up to 0.745% (VDD) and 0.614% (VSS) at the measured power, 0.931% and
+0.768% at 1.25 times it (the script adds the unrounded drops), against the block's 1.0% and 1.25% and the limit's 2%. No change to the grid is
 needed. At the backprojection activity the same analysis lands on sign-off's worst points and reads 0.609%
 (VDD) at the top for 161.27 mW, where sign-off reads 0.612% for 163.59 mW, and the partition's 0.067% and
 0.078% exactly, which we take as the check that the two analyses agree.
@@ -354,7 +354,8 @@ What was run and what was not
   (22 passed), ``make signoff-feeds`` (15 passed) and ``make signoff-targets`` (18 passed) on a copy of the
   release 1.1 build; the drop analysis once more on the backprojection table. The runs took 84 s (shift) to
   2,980 s (the backprojection window's run), each power session about 66 s.
-- Not run: ``make signoff`` as a whole with these jobs from an empty build, which is release 1.2's.
+- Not run here: ``make signoff`` as a whole with these jobs from an empty build. The release 1.2 build ran it
+  and read the figures of this record (:doc:`release_1_2`).
 - Glitches are not counted, because the runs have no cell delays.
 - The first sample of a dump counts one transition for every bit that is high at the window's start.
 - The bist window's run stops at the end of the first march, so the rest of the ``bist`` case does not run

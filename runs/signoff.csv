@@ -15,7 +15,7 @@ chofu_dep,exceptions,14
 chofu_dep,hold_slack_ns,0.020994
 chofu_dep,max_delays_ns,10
 chofu_dep,period_ns,10
-chofu_dep,power_mw,163.59
+chofu_dep,power_mw,163.589
 chofu_dep,setup_slack_ns,0.342991
 chofu_dep,synth_cells,21560
 chofu_dep,timed_endpoints,24906
@@ -35,7 +35,7 @@ dep_partition,excepted_endpoints,0
 dep_partition,exceptions,3
 dep_partition,hold_slack_ns,0.011962
 dep_partition,period_ns,10
-dep_partition,power_mw,35.8324
+dep_partition,power_mw,35.8322
 dep_partition,setup_slack_ns,0.037981
 dep_partition,synth_cells,36833
 dep_partition,timed_endpoints,20217

@@ -7,58 +7,57 @@ streams it out on a 32-bit AXI4-Stream while the next frame is acquired. It is b
 OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and four identical hardened partitions
 (`dep_partition`, instances `u_part0` to `u_part3`), with 20 SRAMs.
 
-![the top's supply grid and its twelve supply feeds (release 1.1 build)](runs/img/chofu_dep_supply_entry_grid.png)
+![the top's supply grid and its twelve supply feeds (release 1.1 and 1.2 builds)](runs/img/chofu_dep_supply_entry_grid.png)
 
-This is **release 1.1**, commit b804d8b, and the design is **signed off**. Release 1.1 changes the top's
-supply entry: each rail's six TopMetal2 taps are now feeds that run from the die edge to the grid, so that the
-chip can reach them on TopMetal2, the kit's top metal, and the abstract leaves each one open
-(`doc/integration.rst`, Power). In release 1.0 (commit f4881f3) the taps lay inside the outline behind straps
-of the other rail. Release 1.1 also carries a stronger BIST case from the work on the mutant survivors. The
-partition, the RTL, the constraints and the clocking are those of release 1.0.
+This is **release 1.2**, commit a455769, and the design is **signed off**. Release 1.2 has release 1.1's layout,
+RTL, constraints and flow, and `make signoff` now also measures the power of every mode, the static drop of
+the mode that draws the most (memory BIST, not the backprojection pass), and each supply feed's current, holds
+each level's drop to its share of the limit, and checks the four partitions' lockstep on both final netlists.
+Its bench counts cycles without rounding a whole number up by one and times the `conflicts` case's markers pass
+to pass (runs/release_1_2.rst, What changed). Release 1.1 (commit b804d8b) brought the top's supply entry: each
+rail's six TopMetal2 taps are feeds from the die edge, which the chip can reach on TopMetal2, the kit's top
+metal (`doc/integration.rst`, Power). Release 1.0 is commit f4881f3.
 
-Since release 1.1 the project measures the power of every mode and the static drop of the mode that draws the
-most, which is memory BIST and not the backprojection pass, shares the drop limit with the chip's grid, and
-checks the four partitions' lockstep (see What is closed). These change no layout. Their figures come from
-runs on the release 1.1 build, and release 1.2, one whole `make signoff` run with them, has not been built yet.
-
-One whole `make signoff RECORD=1 RELEASE=1` run of commit b804d8b, on a clean clone with an empty `build/`,
+One whole `make signoff RECORD=1 RELEASE=1` run of commit a455769, on a clean clone with an empty `build/`,
 built both levels to filled GDS, ECOs included, and ended `SIGNOFF PASS` at both with the release bars
 (`--release`): `dep_partition` 30 checks, with the outline goal among the passed goals, and `chofu_dep`
 31 checks. Each compared its recorded figures with `runs/signoff.csv` (22 of 22 and 23 of 23 within the
 check's 2%). Every one of the project's own scripts passed on that build: scan shift (56 checks), the
-four-state reset check (34), BIST of all 20 SRAMs at once on the final netlists (7), flat timing across both
-levels (36) and targets (16). `make handoff` then built all 13 hand-off views of each level, and the top's
-abstract passed the supply-access check (12 of 12 pins). The run took 3 h 40 min (runs/release_1_1.rst, the
-release 1.1 record). `signoff/pending` is empty. The RTL is frozen (see below).
+four-state reset check (34), BIST of all 20 SRAMs at once on the final netlists (7), the gate-level runs and
+power of every mode (17 and 26), the drop at the worst mode's power (22), flat timing across both levels (36),
+the lockstep check (38 passes at each level), the feed currents (15) and targets (18). `make handoff` then built
+all 13 hand-off views of each level, and the top's abstract passed the supply-access check (12 of 12 pins). The
+run took 3 h 21 min, and both GDS files equal release 1.1's but for their header dates (runs/release_1_2.rst,
+the release 1.2 record). `signoff/pending` is empty. The RTL is frozen (see below).
 
 ## Targets against measured results
 
-Figures are from the release 1.1 build of commit b804d8b (runs/release_1_1.rst) unless the row names another
+Figures are from the release 1.2 build of commit a455769 (runs/release_1_2.rst) unless the row names another
 run of `runs/index.rst`, on the RTL of commit 8c82730, the frozen RTL. Slow corner is 1.08 V, 125 C, with 5% OCV
 and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.038 ns, hold +0.012 ns, every mode and corner | release 1.1 |
-| core clock, top | 100 MHz | setup +0.343 ns, hold +0.021 ns, every mode and corner; flat timing across both levels: setup +0.343 ns, hold +0.012 ns (fast), every mode | release 1.1 |
-| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release 1.1 (sign-off bench, twelve runs) |
-| event stall while depositing | 0 | `event_stall_cycles` 0 | release 1.1 (bench workload) |
-| frame pass | within 36,000 cycles | `frame_cycles` 24,644; 24,643 since the bench's rounding fix of commit 090277d, which counted a whole number of cycles as one more | release 1.1 (bench workload); mutants-6 |
+| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.038 ns, hold +0.012 ns, every mode and corner | release 1.2 |
+| core clock, top | 100 MHz | setup +0.343 ns, hold +0.021 ns, every mode and corner; flat timing across both levels: setup +0.343 ns, hold +0.012 ns (fast), every mode | release 1.2 |
+| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release 1.2 (sign-off bench, twelve runs) |
+| event stall while depositing | 0 | `event_stall_cycles` 0 | release 1.2 (bench workload) |
+| frame pass | within 36,000 cycles | `frame_cycles` 24,643 (24,644 in release 1.1, before the bench's rounding fix of commit 090277d, which counted a whole number of cycles as one more) | release 1.2 (bench workload) |
 | partition size | 17,000 cells (plan) | 25,954 cells at 5 taps (ORFS synthesis, no buffers) | synth-taps |
 | top size | 15,000 cells (plan) | 16,933 cells | synth-taps |
-| partition utilization | 56% | 55.78% at the floorplan | release 1.1 (own targets script) |
-| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release 1.1 |
-| channel between partitions | at most 40 um | 39.84 um | release 1.1 (own targets script) |
-| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.17 mW (backprojection 161.25 mW, +7.4%); partition at most 35.84 mW (own power script, slow corner) | power-modes (release 1.1 build) |
-| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.687% (VDD), partition 0.059%, 0.744% together, 0.930% at 1.25 times the power; backprojection (sign-off): top 0.612% (VDD), partition 0.078% (VSS), 0.690% together (own targets script); fill floats and carries no current | power-modes, release 1.1 |
-| clock-tree skew | port registers within 500 ps of the mean | worst 0.100 ns (`clk`, slow); partition and top pass sign-off's clocks check | release 1.1 |
-| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (616 of 616) | release 1.1 |
-| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules with `--release`, every density rule at the top; the kit's 862 with its extra rules in the supply-entry run) and LVS pass at both | release 1.1 |
-| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release 1.1 |
-| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release 1.1 |
-| spare cells | a group within 100 um of every logic cell | partition 40,571 cells, farthest 95.8 um; top 29,269 cells, farthest 90.2 um (own targets script) | release 1.1 |
-| supply entry | six TopMetal2 taps a rail, three north and three south | each a 30 um feed from the die edge; a chip feed reaches 12 of 12 pins in the abstract (own hand-off check) | release 1.1 |
-| coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions; also run in CI | release 1.1 (coverage check) |
+| partition utilization | 56% | 55.78% at the floorplan | release 1.2 (own targets script) |
+| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release 1.2 |
+| channel between partitions | at most 40 um | 39.84 um | release 1.2 (own targets script) |
+| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.17 mW (backprojection 161.25 mW, +7.4%, then scan shift 80.37 mW); partition at most 35.84 mW (own power script, slow corner) | release 1.2 |
+| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.687% (VDD), partition 0.059% (VSS), 0.745% together on VDD, 0.931% at 1.25 times the power; backprojection (sign-off): top 0.612% (VDD), partition 0.078% (VSS), 0.690% together (own targets script); fill floats and carries no current | release 1.2 |
+| clock-tree skew | port registers within 500 ps of the mean | worst 0.100 ns (`clk`, slow); partition and top pass sign-off's clocks check | release 1.2 |
+| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (616 of 616) | release 1.2 |
+| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules with `--release`, every density rule at the top; the kit's 862 with its extra rules in the supply-entry run, on the same layout) and LVS pass at both | release 1.2 |
+| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release 1.2 |
+| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release 1.2 |
+| spare cells | a group within 100 um of every logic cell | partition 40,571 cells, farthest 95.8 um; top 29,269 cells, farthest 90.2 um (own targets script) | release 1.2 |
+| supply entry | six TopMetal2 taps a rail, three north and three south | each a 30 um feed from the die edge; a chip feed reaches 12 of 12 pins in the abstract (own hand-off check) | release 1.2 |
+| coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions; also run in CI | release 1.2 (coverage check) |
 
 ## What is closed and what is open
 
@@ -102,13 +101,17 @@ Closed:
 - Release 1.1: one whole `make signoff RECORD=1 RELEASE=1` run of commit b804d8b from a clean clone with an
   empty `build/`, both levels `SIGNOFF PASS` with `--release`, every own script passing and the hand-off views
   built (runs/release_1_1.rst).
-- Hand-off views of both levels (`make handoff`, below), from the release 1.1 build.
+- Release 1.2: the same of commit a455769, with the power of every mode, the drop at the worst mode's power,
+  the feed currents and the lockstep check in the run; both levels `SIGNOFF PASS` with `--release`, every own
+  script passing, the layout and every hand-off view but the top's slow Liberty view (see Open) equal to
+  release 1.1's (runs/release_1_2.rst). `runs/signoff.csv` holds this build's figures.
+- Hand-off views of both levels (`make handoff`, below), from the release 1.2 build.
 - Earlier runs: the sixth rebuild's whole `make signoff` run (runs/make_signoff_6.rst) and the edge-diodes run
   (runs/top_edge_diodes.rst), both signed off; the partition ended SIGNOFF PASS in every rebuild.
 - Power of every mode (`make signoff-power`, `scripts/signoff/power_modes.py`): the block and each partition in
   deposition, convolution, backprojection, BIST, scan shift and idle, from gate-level runs of both final netlists
-  at each mode's clocks with sign-off's parasitics at the slow corner (runs/power_modes.rst). Memory BIST draws
-  the most, not backprojection as the requirements assumed (design review PM-1).
+  at each mode's clocks with sign-off's parasitics at the slow corner (runs/power_modes.rst, and in the release
+  1.2 build). Memory BIST draws the most, not backprojection as the requirements assumed (design review PM-1).
 - Static drop at the worst mode's power (`make signoff-ir-mode`, `scripts/signoff/ir_mode.py`), both levels on
   their final databases with sign-off's feed points and resistances, and each feed's current
   (`scripts/signoff/feed_currents.py` for sign-off's own analysis). The specification shares the 2% limit
@@ -121,15 +124,20 @@ Closed:
   number up by one (commit 090277d); `frame_cycles` reads 24,643, recorded in `runs/signoff.csv`.
 
 Open:
-- Release 1.2, one whole `make signoff RECORD=1 RELEASE=1` run of a commit with the items above, has not been
-  run. The figures of those items come from runs on the release 1.1 build, whose layout they do not change.
 - Nothing of the sign-off is open: `signoff/pending` is empty.
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
   sizes as estimates; the partition's outline and utilization meet their targets).
 - Top mutants 23, 97 and 108 survive sign-off's mutant check, which runs the bench alone and may not reach
   inside the design. The own lockstep check catches 23 on a scratch build of the mutant; 97 and 108 change no
   partition pin, and that they change no top-level output rests on the lockstep, which the own check watches in
-  all twelve bench runs but which is not proved (runs/mutant_survivors.rst).
+  all twelve bench runs of the RTL and of both levels' final netlists but which is not proved
+  (runs/mutant_survivors.rst). A k-induction proof of 108 on two whole partitions did not close.
+- The top's Liberty views give the output `axil_aclk` (the forwarded `cfg_clk`) two arcs whose related pin is
+  `axil_aclk` itself, and no arc from `clk`. OpenSTA's `write_timing_model` writes different values for them
+  from one session to the next on the same database (three sessions of the slow view gave three sets, among
+  them -1.095 ns, +0.0001 ns and INF), so they are not usable. The chip should time `axil_aclk` from the
+  hand-off netlist, SPEF and SDC until the hand-off flow writes a proper arc (runs/release_1_2.rst, Hand-off
+  views).
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels), and
   the kit's extra DRC rules in the release build, which signoff leaves out of a release of over 10,000 cells
   (they passed at the top in the supply-entry run and at the partition in the edge-diodes run).
@@ -157,7 +165,7 @@ ECO while the partition's ECO runs, and takes the final views from its own ECO o
 own pairs; the simulations, the gate-level runs of every power mode among them, run beside the top's sign-off
 run, and the power of every mode, the static drop of the worst one, the feed currents, flat timing, the lockstep
 check and the targets follow it. Its logs go to `build/make_signoff/`. It took
-3 h 40 min in the release 1.1 build, hand-off views included (runs/release_1_1.rst), and runs outside CI; `levels.sh JOB` runs one of its
+3 h 21 min in the release 1.2 build, hand-off views included (runs/release_1_2.rst), and runs outside CI; `levels.sh JOB` runs one of its
 jobs alone.
 
 ## Hand-off views
