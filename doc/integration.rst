@@ -451,8 +451,9 @@ Estimates and what was not run
   ``axil_aclk`` itself, and none from ``clk``. OpenSTA's
   ``write_timing_model`` writes different values for them in different
   sessions on the same database (run record Release 1.2, section Hand-off
-  views), so they must not be used. Time ``axil_aclk`` and the AXI4-Lite
-  ports from the hand-off netlist, SPEF and SDC.
+  views), so they must not be used, and the other ``axil_*`` pins have no
+  arcs. Time ``axil_aclk`` and the AXI4-Lite ports from the hand-off
+  netlist, SPEF and SDC.
 - Neither extraction sees the fill that is in the GDS alone.
 - Sign-off's power is taken at the slow corner over the backprojection
   window of the testbench's workload run, and the project's own figures for

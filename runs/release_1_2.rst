@@ -443,7 +443,11 @@ We ran the slow view's session twice more on this build's databases (folders ``b
 ``build/libtest2``). The first wrote release 1.1's file, and the second this build's, except that the
 ``cell_rise`` values of the ``falling_edge`` arc read ``INF`` in place of -4.99987 to -3.66848 ns. Every other
 line of the three files is the same. The writer is therefore not repeatable for these two self-related arcs,
-and their values are not usable. The chip should time ``axil_aclk`` from the hand-off netlist and SPEF with
+and their values are not usable. Reading the view further, none of the 114 other ``axil_*`` pins has an arc
+at all, in any of the three views, since their constraints count from the clock on ``axil_aclk``. The
+``img_*`` pins have their arcs from ``clk``. The other pins without an arc are ``scan_en`` and ``test_mode``,
+as the views model the functional mode only, and the 33 ``evt_tdata`` bits that the netlist leaves
+unconnected. The chip should time ``axil_aclk`` from the hand-off netlist and SPEF with
 the top's SDC, not from the Liberty views. This stays open in the README, since a fix changes the hand-off
 flow after this release.
 

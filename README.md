@@ -135,9 +135,9 @@ Open:
 - The top's Liberty views give the output `axil_aclk` (the forwarded `cfg_clk`) two arcs whose related pin is
   `axil_aclk` itself, and no arc from `clk`. OpenSTA's `write_timing_model` writes different values for them
   from one session to the next on the same database (three sessions of the slow view gave three sets, among
-  them -1.095 ns, +0.0001 ns and INF), so they are not usable. The chip should time `axil_aclk` from the
-  hand-off netlist, SPEF and SDC until the hand-off flow writes a proper arc (runs/release_1_2.rst, Hand-off
-  views).
+  them -1.095 ns, +0.0001 ns and INF), so they are not usable, and the other 114 `axil_*` pins have no arc
+  at all. The chip should time the AXI4-Lite port from the hand-off netlist, SPEF and SDC until the hand-off
+  flow models a forwarded clock (runs/release_1_2.rst, Hand-off views).
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels), and
   the kit's extra DRC rules in the release build, which signoff leaves out of a release of over 10,000 cells
   (they passed at the top in the supply-entry run and at the partition in the edge-diodes run).
