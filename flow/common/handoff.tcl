@@ -171,7 +171,67 @@ switch $::env(HANDOFF_STEP) {
     read_spef $::env(RESULTS_DIR)/6_final.spef
     # write_timing_model counts source latency into the model, so it is set to zero.
     set_clock_latency -source 0 [all_clocks]
+
     write_timing_model -scene $corner $out/${name}_$corner.lib
+
+    # OUTPUT TRANSITIONS
+    # write_timing_model writes a rise and a fall table into every edge arc of an output. Where no path gives that
+    # transition from that clock edge (a fall of the forwarded axil_aclk from the rising edge of clk), the table holds
+    # a value that changes from session to session, so such tables are removed after writing.
+    sta::worst_slack_cmd max
+    set reached {}
+    set timed {}
+    foreach port [all_outputs] {
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach side {min max} {
+        foreach transition {rise fall} {
+          set paths [$vertex path_iterator $transition $side]
+          while { [$paths has_next] } {
+            set tag [[$paths next] tag]
+            if { ![regexp {^\S+ \S+ [\^v](?:min|max) (\S+) ([\^v]) } $tag -> clock mark] } {
+              utl::error FLW 995 "unparsed path tag '$tag' at [get_full_name $port]"
+            }
+            set source [get_full_name [get_property [get_clocks $clock] sources]]
+            set type [expr { $mark eq "^" ? "rising_edge" : "falling_edge" }]
+            dict set reached "[get_full_name $port] $source $type $transition" 1
+            dict set timed [get_full_name $port] 1
+          }
+          $paths finish
+        }
+      }
+    }
+
+    set stream [open $out/${name}_$corner.lib]
+    set lines [split [read -nonewline $stream] "\n"]
+    close $stream
+    set kept {}
+    set skip ""
+    set removed 0
+    foreach line $lines {
+      if { $skip ne "" } {
+        if { $line eq "$skip\}" } {
+          set skip ""
+        }
+        continue
+      }
+      if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line] } {
+        set type ""
+      }
+      regexp {^\s*related_pin : "([^"]+)";} $line -> related
+      regexp {^\s*timing_type : (\w+);} $line -> type
+      if { [regexp {^(\s*)(?:cell_(rise|fall)|(rise|fall)_transition)\(} $line -> indent cell slew]
+           && $type in {rising_edge falling_edge} && [dict exists $timed $pin]
+           && ![dict exists $reached "$pin $related $type $cell$slew"] } {
+        set skip $indent
+        incr removed
+        continue
+      }
+      lappend kept $line
+    }
+    set stream [open $out/${name}_$corner.lib w]
+    puts $stream [join $kept "\n"]
+    close $stream
+    puts "Views: $removed tables of transitions that no path gives removed from ${name}_$corner.lib"
   }
   abstract {
     write_abstract_lef -bloat_occupied_layers $out/$name.lef
