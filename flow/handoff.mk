@@ -8,7 +8,7 @@
 #   LEVEL_{slow,typ,fast}.spef the parasitics of the final layout that sign-off extracted and timed, at its corners
 #   LEVEL_{func,shift,bist}.sdc each mode's constraints, written out whole by OpenSTA on the final layout
 #   MANIFEST                   size and SHA-256 of each file (scripts/handoff_manifest.py, which fails on a missing
-#                              or empty view)
+#                              or empty view, a Liberty arc related to its own pin and a signal pin without an arc)
 # The views, abstract and netlists come from flow/common/handoff.tcl through the flow's 'run' target, as the
 # partition's views for the top come from flow/chofu_dep/partition_views.mk. The SPEF files are sign-off's own
 # extraction, so the sign-off runs (build/signoff/LEVEL) of the same databases must have run. The top is the
