@@ -78,11 +78,60 @@ run.
        clock pin of their reference register with ``-reference_pin``.
    * - ``MANIFEST``
      - Size and SHA-256 of each file. The target fails on a missing or
-       empty view.
+       empty view, on a Liberty arc related to its own pin and on a signal
+       pin without an arc, other than ``scan_en``, ``test_mode``, the inputs
+       that the netlist leaves unconnected and the outputs that it ties.
 
 The Liberty corners are those of the SPEF files. The kit's fast SRAM views
 are characterised at -55 C only, so the fast Liberty view combines standard
 cells at -40 C with SRAMs at -55 C.
+
+AXI4-Lite in the Liberty views
+------------------------------
+
+The Liberty views relate every AXI4-Lite pin to ``clk``, because
+``write_timing_model`` writes arcs only for clocks whose source is a port.
+``axil_aclk`` has a rising-edge arc (rise) and a falling-edge arc (fall) from
+``clk``, which carry the insertion delay of the forwarded clock. The
+``axil_*`` inputs have setup and hold arcs, and the outputs clock-to-output
+arcs, on the rising edge of ``clk``, counted through ``u_cfg_gate`` to the
+AXI4-Lite registers. The views hold no clock division, so the chip adds it,
+together with the two-cycle relation between ``clk`` and the registers that
+capture only on every second edge (block instance ``u_top``):
+
+.. code-block:: tcl
+
+   create_generated_clock -name axil_aclk -source [get_pins u_top/clk] \
+     -edges {1 2 5} [get_pins u_top/axil_aclk]
+   set axil_inputs [get_pins -filter "direction==input" u_top/axil_*]
+   set_multicycle_path -setup 2 -end -from [get_clocks axil_aclk] -to $axil_inputs
+   set_multicycle_path -hold 1 -end -from [get_clocks axil_aclk] -to $axil_inputs
+   set_multicycle_path -setup 2 -start -from [get_clocks clk] \
+     -through [get_pins u_top/axil_*] -to [get_clocks axil_aclk]
+   set_multicycle_path -hold 1 -start -from [get_clocks clk] \
+     -through [get_pins u_top/axil_*] -to [get_clocks axil_aclk]
+
+Without the multicycle paths, setup is checked one ``clk`` period early. We
+compared the slow view, read by OpenSTA in a small chip netlist with these
+lines and the sign-off derates, uncertainty, drivers and loads, against flat
+timing of the release 1.2 database with ``func.sdc`` and the flow's final
+SPEF:
+
+=====================================  ===============  ===============
+slow corner                            flat             Liberty view
+=====================================  ===============  ===============
+``clk`` to ``axil_aclk`` rise, late    3.612 ns         3.582 ns
+``clk`` to ``axil_aclk`` rise, early   3.268 ns         3.241 ns
+``axil_awvalid`` setup slack           6.413 ns         6.462 ns
+``axil_awvalid`` hold slack            1.496 ns         1.496 ns
+``axil_rvalid`` setup slack            8.410 ns         8.098 ns
+``axil_rvalid`` hold slack             1.042 ns         0.730 ns
+=====================================  ===============  ===============
+
+The view has no credit for the 0.315 ns of common clock path, so the output
+slacks are smaller. Its setup and hold values are written without OCV
+derates, so the chip's derates reach only the arcs' delays. That leaves the
+input setup slack 0.05 ns above the flat figure.
 
 Signal pins
 ===========

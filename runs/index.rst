@@ -461,4 +461,5 @@ produce the figure.
      - die 3448.80 x 2967.30 um
      - :doc:`release_1_2`
 
-Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input).
+Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input) and :doc:`handoff_axil_arcs`
+(the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database).

@@ -132,12 +132,11 @@ Open:
   partition pin, and that they change no top-level output rests on the lockstep, which the own check watches in
   all twelve bench runs of the RTL and of both levels' final netlists but which is not proved
   (runs/mutant_survivors.rst). A k-induction proof of 108 on two whole partitions did not close.
-- The top's Liberty views give the output `axil_aclk` (the forwarded `cfg_clk`) two arcs whose related pin is
-  `axil_aclk` itself, and no arc from `clk`. OpenSTA's `write_timing_model` writes different values for them
-  from one session to the next on the same database (three sessions of the slow view gave three sets, among
-  them -1.095 ns, +0.0001 ns and INF), so they are not usable. The chip should time `axil_aclk` from the
-  hand-off netlist, SPEF and SDC until the hand-off flow writes a proper arc (runs/release_1_2.rst, Hand-off
-  views).
+- Release 1.2's top Liberty views give the output `axil_aclk` (the forwarded `cfg_clk`) two arcs whose related
+  pin is `axil_aclk` itself, with values that change from one session to the next, and the other AXI4-Lite pins
+  no arc. The hand-off flow now relates them to `clk` and writes the same views in every session
+  (runs/handoff_axil_arcs.rst), but no release build has been made with it. Until then the chip should time
+  `axil_aclk` from the hand-off netlist, SPEF and SDC.
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels), and
   the kit's extra DRC rules in the release build, which signoff leaves out of a release of over 10,000 cells
   (they passed at the top in the supply-entry run and at the partition in the edge-diodes run).
