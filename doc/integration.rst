@@ -89,8 +89,11 @@ cells at -40 C with SRAMs at -55 C.
 AXI4-Lite in the Liberty views
 ------------------------------
 
-The Liberty views relate every AXI4-Lite pin to ``clk``, because
-``write_timing_model`` writes arcs only for clocks whose source is a port.
+The Liberty views that the hand-off flow writes since commit 27445c8 relate
+every AXI4-Lite pin to ``clk``, because ``write_timing_model`` writes arcs
+only for clocks whose source is a port. No release build has these views
+yet, and release 1.2's views do not have them (section Estimates and what
+was not run).
 ``axil_aclk`` has a rising-edge arc (rise) and a falling-edge arc (fall) from
 ``clk``, which carry the insertion delay of the forwarded clock. The
 ``axil_*`` inputs have setup and hold arcs, and the outputs clock-to-output
@@ -496,8 +499,8 @@ Estimates and what was not run
   and its resistance is the same at all corners. The Liberty views come from
   the flow's final extraction, not from sign-off's, and model only the
   functional mode.
-- The top's Liberty views give ``axil_aclk`` only two arcs related to
-  ``axil_aclk`` itself, and none from ``clk``. OpenSTA's
+- Release 1.2's top Liberty views give ``axil_aclk`` only two arcs related
+  to ``axil_aclk`` itself, and none from ``clk``. OpenSTA's
   ``write_timing_model`` writes different values for them in different
   sessions on the same database (run record Release 1.2, section Hand-off
   views), so they must not be used, and the other ``axil_*`` pins have no

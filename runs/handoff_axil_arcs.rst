@@ -95,15 +95,24 @@ The manifest check fails on the release 1.2 top views and passes on the new ones
    PASS  chofu_dep_slow.lib (liberty, 177299 bytes)
    13 views passed; MANIFEST written
 
-It passes on the release 1.2 partition views. The new top views leave without an arc ``scan_en``,
+It passes on the release 1.2 partition views.
+
+``make handoff`` then ran as a whole at commit 27445c8 on a copy of the release 1.2 build (``NUM_CORES=4``,
+under 3 min). Both manifests passed (13 views a level), the top's three Liberty views have the SHA-256 sums
+above, so they are the files of the sessions above, and the partition's three are byte for byte release 1.2's.
+The clean-up step removed 4 tables from each top view and none from the partition's:
+
+.. code-block:: text
+
+   Views: 4 tables of transitions that no path gives removed from chofu_dep_slow.lib
+   Views: 0 tables of transitions that no path gives removed from dep_partition_slow.lib
+   13 views passed; MANIFEST written The new top views leave without an arc ``scan_en``,
 ``test_mode``, the 33 ``evt_tdata`` bits that the netlist leaves unconnected and the tied outputs
 ``axil_bresp[0]`` and ``axil_rresp[0]``.
 
 Not run
 =======
 
-- ``make handoff`` as a whole. The manifest ran on a folder holding the release 1.2 top views with the three
-  new Liberty files in their place.
 - The fast and typical views were not compared with flat timing, and the chip netlist used only the slow view.
 
 Weaknesses
