@@ -664,3 +664,20 @@ Not run, and weaknesses
   1,171,505 and 1,335,605 at both levels, 16 of 16 bench items passed at each. The README's and the design
   review's 24,644 come from release 1.1, built before this change.
 - Not run on this branch: the other sign-off checks, the flow, CI's placement targets and ``make signoff``.
+
+In release 1.2
+--------------
+
+``make signoff`` runs the lockstep check on both sign-off runs' gate-level builds, and in the release 1.2 build
+it passed 38 passes at each level. That build's mutant check lists top 23 (general draw) and 97, 103, 108 and
+111 (control draw) as survivors, and partition 6 and 91 (:doc:`release_1_2`).
+
+We then tried to prove top 108 by k-induction on a miter of two whole partitions, the original and the mutant,
+on the same pins, with one read value a bank shared by both copies, the top's BIST and drain behaviour assumed
+at the pins, and helper invariants for the pipelines, the bin FIFO, the read registers and the pin history. A
+negative run, the mutant's ``psum_valid`` port register loading its inverted next value, failed at step 3, so
+the miter is not vacuous near reset. The proof did not close. Each induction up to the last helper found a
+missing invariant. With the last one, the one-step check ran 42 min without a result at depth 10, and 42 and
+45 min at depths 4 and 2, and was stopped undecided. The assumptions at the pins were not checked against the
+top's controllers. The attempt is not part of the repository, since an undecided proof would stop
+``tests/mutants/prove.sh``, and top 108 stays a survivor.

@@ -131,7 +131,8 @@ Open:
   inside the design. The own lockstep check catches 23 on a scratch build of the mutant; 97 and 108 change no
   partition pin, and that they change no top-level output rests on the lockstep, which the own check watches in
   all twelve bench runs of the RTL and of both levels' final netlists but which is not proved
-  (runs/mutant_survivors.rst). A k-induction proof of 108 on two whole partitions did not close.
+  (runs/mutant_survivors.rst). A k-induction proof of 108 on two whole partitions was tried and ended
+  undecided; it is not part of the repository.
 - Release 1.2's top Liberty views give the output `axil_aclk` (the forwarded `cfg_clk`) two arcs whose related
   pin is `axil_aclk` itself, with values that change from one session to the next (three sessions of the slow
   view gave -1.095 ns, +0.0001 ns and INF among them), and the other 114 AXI4-Lite pins no arc. The hand-off
