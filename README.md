@@ -183,7 +183,7 @@ described in `doc/integration.rst`.
 | netlists without and with supply pins | `LEVEL.v`, `LEVEL_pg.v` |
 | SPEF of the final layout at sign-off's corners (sign-off's own extraction) | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` |
 | SDC of each mode, written out whole on the final layout | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, `LEVEL_bist.sdc` |
-| size and SHA-256 of each file (`scripts/handoff_manifest.py`, which fails on a missing or empty view, and at the top on a supply pin that a chip feed cannot reach) | `MANIFEST` |
+| size and SHA-256 of each file (`scripts/handoff_manifest.py`, which fails on a missing or empty view, at the top on a supply pin that a chip feed cannot reach, and since commit 27445c8 on a Liberty arc related to its own pin or a signal pin without an arc) | `MANIFEST` |
 
 The SPEF files are copied from the sign-off runs, so `make handoff` runs after them.
 
