@@ -83,6 +83,11 @@ never in the repository, to show that it fails. The results were read from each 
      - a hard-linked copy of the top's hand-off folder from the sixth rebuild with ``chofu_dep_typ.spef``
        removed, ``chofu_dep_bist.sdc`` emptied and the TopMetal2 rectangles of the LEF's ``VDD`` pin deleted
      - 3 of 13 views fail (missing, empty, no supply pin ``VDD``), no MANIFEST; exit 1
+   * - ``scripts/handoff_manifest.py``, Liberty arcs (an arc related to its own pin, a signal pin without an
+       arc)
+     - release 1.2's top hand-off views, and the check's own tests (``make scripts-test``)
+     - 3 of 13 views fail (the two ``axil_aclk`` arcs related to itself and 112 AXI4-Lite pins without an arc
+       in each Liberty view), no MANIFEST; exit 1; every bad test input fails (:doc:`handoff_axil_arcs`)
    * - ``scripts/lef_supply_access.py`` (a chip feed reaches every TopMetal2 supply pin), also run by
        ``scripts/handoff_manifest.py`` at the top
      - release 1.0's hand-off abstract (taps inside the outline, TopMetal2 obstructed from y = 6.28 um); the
