@@ -95,7 +95,9 @@ The manifest check fails on the release 1.2 top views and passes on the new ones
    PASS  chofu_dep_slow.lib (liberty, 177299 bytes)
    13 views passed; MANIFEST written
 
-It passes on the release 1.2 partition views.
+It passes on the release 1.2 partition views. The new top views leave without an arc ``scan_en``,
+``test_mode``, the 33 ``evt_tdata`` bits that the netlist leaves unconnected and the tied outputs
+``axil_bresp[0]`` and ``axil_rresp[0]``.
 
 ``make handoff`` then ran as a whole at commit 27445c8 on a copy of the release 1.2 build (``NUM_CORES=4``,
 under 3 min). Both manifests passed (13 views a level), the top's three Liberty views have the SHA-256 sums
@@ -106,9 +108,7 @@ The clean-up step removed 4 tables from each top view and none from the partitio
 
    Views: 4 tables of transitions that no path gives removed from chofu_dep_slow.lib
    Views: 0 tables of transitions that no path gives removed from dep_partition_slow.lib
-   13 views passed; MANIFEST written The new top views leave without an arc ``scan_en``,
-``test_mode``, the 33 ``evt_tdata`` bits that the netlist leaves unconnected and the tied outputs
-``axil_bresp[0]`` and ``axil_rresp[0]``.
+   13 views passed; MANIFEST written
 
 Not run
 =======
