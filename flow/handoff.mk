@@ -63,3 +63,34 @@ $(1)-handoff:
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) $(HANDOFF_DIR)/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_handoff,$(level))))
+
+# AXI4-LITE PATHS OF THE TOP'S VIEWS
+# Each corner's Liberty view of the top in a small chip netlist with the chip lines of the integration notes
+# (scripts/axil_views.tcl), and flat timing of the same databases with the flow's final extraction, which the views
+# are written from, print the same AXI4-Lite slacks into build/handoff_axil.
+HANDOFF_AXIL_DIR := $(CURDIR)/build/handoff_axil
+
+.PHONY: handoff-axil
+handoff-axil:
+	rm -rf $(HANDOFF_AXIL_DIR)
+	mkdir -p $(HANDOFF_AXIL_DIR)
+	set -e; variant=$$($(handoff_variant.chofu_dep)); \
+	top=$(FLOW_WORK)/results/ihp-sg13g2/chofu_dep/$$variant; \
+	for corner in slow fast; do \
+	  cd $(HANDOFF_AXIL_DIR); \
+	  AXIL_VIEW=$(HANDOFF_DIR)/chofu_dep/chofu_dep_$$corner.lib AXIL_NETLIST=$(HANDOFF_DIR)/chofu_dep/chofu_dep.v \
+	    AXIL_CORNER=$$corner sta -no_init -exit $(CURDIR)/scripts/axil_views.tcl > view_$$corner.log 2>&1 \
+	    || { grep FAIL view_$$corner.log; exit 1; }; \
+	  cd $(CURDIR); \
+	  SIGNOFF_SCRIPTS_WORK=$(HANDOFF_AXIL_DIR) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_TOP=$$top/6_final.odb \
+	    FLAT_PARTITION=$(HANDOFF_PARTITION_RESULTS)/6_final.odb FLAT_TOP_SPEF=$$top/6_final.spef \
+	    FLAT_PARTITION_SPEF=$(HANDOFF_PARTITION_RESULTS)/6_final.spef FLAT_REPORT_TCL=$(CURDIR)/scripts/axil_paths.tcl \
+	    sta -no_init -exit scripts/signoff/flat_sta.tcl > $(HANDOFF_AXIL_DIR)/flat_$$corner.log 2>&1 \
+	    || { grep FAIL $(HANDOFF_AXIL_DIR)/flat_$$corner.log; exit 1; }; \
+	  for source in view flat; do grep -c '^AXIL  .* slack' $(HANDOFF_AXIL_DIR)/$${source}_$$corner.log | grep -qx 12 \
+	    || { echo "FAIL  $$source $$corner: not 12 AXI4-Lite slacks"; exit 1; }; done; \
+	  echo "$$corner corner: view, then flat"; \
+	  grep '^AXIL  ' $(HANDOFF_AXIL_DIR)/view_$$corner.log > $(HANDOFF_AXIL_DIR)/view_$$corner.txt; \
+	  grep '^AXIL  ' $(HANDOFF_AXIL_DIR)/flat_$$corner.log > $(HANDOFF_AXIL_DIR)/flat_$$corner.txt; \
+	  paste -d '|' $(HANDOFF_AXIL_DIR)/view_$$corner.txt $(HANDOFF_AXIL_DIR)/flat_$$corner.txt; \
+	done

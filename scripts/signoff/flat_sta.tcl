@@ -287,6 +287,17 @@ if {!$no_spef} {
   check [expr {[llength $bare] == 0 && [llength $partly] == 0}] $message
 }
 
+# OWN REPORTS
+# FLAT_REPORT_TCL names a script that reports more paths in this session, for example scripts/axil_paths.tcl.
+set own_reports [setting FLAT_REPORT_TCL ""]
+if {$own_reports ne ""} {
+  if {![file exists $own_reports]} {
+    check 0 "FLAT_REPORT_TCL $own_reports not found"
+    finish
+  }
+  source $own_reports
+}
+
 # SLACK
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
