@@ -250,6 +250,31 @@ def annotation(text):
     return counts["saif"] + counts.get("input", 0) + counts.get("user", 0), sum(counts.values())
 
 
+def gated_trees(text):
+    """Gates, pins and pins without activity from the run of the gated clock trees, from gated_clocks.tcl."""
+    found = re.search(r"^GATED (\d+) gates, (\d+) pins, (\d+) without activity from the run$", text, flags=re.M)
+    if found is None:
+        raise netlists.Missing("the session did not report the gated clock trees")
+    missing = re.findall(r"^GATED MISSING (\S+)$", text, flags=re.M)
+    if len(missing) != int(found.group(3)):
+        raise netlists.Missing(f"the session counts {found.group(3)} gated pins without activity and lists "
+                               f"{len(missing)}")
+    return {"gates": int(found.group(1)), "pins": int(found.group(2)), "missing": missing}
+
+
+def gated_check(mode, trees):
+    """Whether every pin behind a clock gate has its activity from the run, and the line that says so."""
+    if trees["gates"] == 0 or trees["pins"] == 0:
+        return False, f"{mode}: no clock gate or gated pin found in the netlists"
+    missing = trees["missing"]
+    if missing:
+        return False, (f"{mode}: {len(missing)} of the {trees['pins']} pins of the gated clock trees have no activity "
+                       f"from the run, so OpenSTA would estimate them from the gates' enables: "
+                       + ", ".join(missing[:8]) + (" ..." if len(missing) > 8 else ""))
+    return True, (f"{mode}: every one of the {trees['pins']} pins of the {trees['gates']} gated clock trees has its "
+                  f"activity from the run")
+
+
 def power_report(text):
     """Block groups and each partition's row of one power_modes.tcl session, in mW."""
     if "\nDONE" not in text:
@@ -270,6 +295,7 @@ def power_report(text):
     if missing:
         raise netlists.Missing(f"no power for {', '.join(missing)}")
     result["annotated"], result["pins"] = annotation(text)
+    result["gated"] = gated_trees(text)
     return result
 
 
@@ -665,6 +691,7 @@ def main():
         share = 100.0 * figure["annotated"] / figure["pins"]
         tally.check(share >= MIN_ANNOTATED_PCT, f"{mode}: {share:.1f}% of {figure['pins']} pins have activity from "
                                                 f"the run (at least {MIN_ANNOTATED_PCT:.1f}%)")
+        tally.check(*gated_check(mode, figure["gated"]))
     for mode, _, _ in MODES:
         if mode not in results:
             tally.check(False, f"{mode}: no power figure")

@@ -80,6 +80,8 @@ if {![file exists $pins]} {
 source $pins
 puts "COMMANDS $pins_set set, $pins_missed not a pin"
 report_activity_annotation
+source [file join [file dirname [info script]] gated_clocks.tcl]
+report_gated_clock_activity
 
 # POWER
 puts "BLOCK"

@@ -130,3 +130,34 @@ def test_a_generated_clock_on_the_gate_output_still_takes_the_run(tmp_path):
                                                    "-divide_by 2 [get_pins u_gate/GCLK]\n"
                                                    "set_propagated_clock [all_clocks]"))
     assert power["u_gclk_buf"] == (0.0, 0.0)
+
+
+# THE POWER SCRIPT'S CHECK OF THE GATED TREES
+def gated_report(tmp_path, activity):
+    text = session(tmp_path, activity, f"source {SIGNOFF / 'gated_clocks.tcl'}\nreport_gated_clock_activity")
+    return power_modes.gated_trees(text)
+
+
+def test_the_gated_tree_is_found_from_the_gate_to_the_flops(tmp_path):
+    trees = gated_report(tmp_path, saif(gated=0))
+    assert trees == {"gates": 1, "pins": len(GATED_PINS), "missing": []}
+    assert power_modes.gated_check("deposition", trees)[0]
+
+
+def test_a_gated_net_without_activity_fails_the_power_script(tmp_path):
+    trees = gated_report(tmp_path, saif(gated=0, left_out=["u_gclk_buf/X"] + GATED_PINS[3:]))
+    assert trees["missing"] == ["u_gated_0/CLK", "u_gated_1/CLK", "u_gated_2/CLK", "u_gated_3/CLK", "u_gclk_buf/X"]
+    passed, message = power_modes.gated_check("deposition", trees)
+    assert not passed
+    assert "5 of the 7 pins" in message and "u_gclk_buf/X" in message
+
+
+def test_a_design_without_clock_gates_fails_the_check():
+    passed, message = power_modes.gated_check("idle", {"gates": 0, "pins": 0, "missing": []})
+    assert not passed
+    assert "no clock gate" in message
+
+
+def test_a_session_without_the_gated_line_fails():
+    with pytest.raises(power_modes.netlists.Missing, match="gated clock trees"):
+        power_modes.gated_trees("BLOCK\nDONE\n")

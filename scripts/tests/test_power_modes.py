@@ -49,9 +49,10 @@ def partition(name, total):
 """
 
 
-def session(annotated="saif          600000\nunannotated    11496\n"):
+def session(annotated="saif          600000\nunannotated    11496\n",
+            gated="GATED 70 gates, 15092 pins, 0 without activity from the run\n"):
     parts = "".join(partition(name, f"{0.04 + index / 1000:.6e}") for index, name in enumerate(power_modes.PARTITIONS))
-    return f"PARTITIONS u_part0 u_part1 u_part2 u_part3\n{annotated}BLOCK\n{BLOCK}{parts}DONE\n"
+    return f"PARTITIONS u_part0 u_part1 u_part2 u_part3\n{annotated}{gated}BLOCK\n{BLOCK}{parts}DONE\n"
 
 
 # WINDOWS
@@ -118,6 +119,24 @@ def test_a_report_without_a_group_row_fails():
 def test_a_session_without_activity_from_the_file_fails():
     with pytest.raises(netlists.Missing, match="activity file"):
         power_modes.power_report(session(annotated="unannotated 611496\n"))
+
+
+def test_a_session_gives_the_gated_trees():
+    result = power_modes.power_report(session(gated="GATED 70 gates, 15092 pins, 1 without activity from the run\n"
+                                                    "GATED MISSING u_part1/clkbuf_0_u_conv\\/engine_clk/X\n"))
+    assert result["gated"] == {"gates": 70, "pins": 15092, "missing": ["u_part1/clkbuf_0_u_conv\\/engine_clk/X"]}
+    assert not power_modes.gated_check("convolution", result["gated"])[0]
+
+
+def test_a_session_that_lists_fewer_gated_pins_than_it_counts_fails():
+    with pytest.raises(netlists.Missing, match="counts 2 gated pins"):
+        power_modes.power_report(session(gated="GATED 70 gates, 15092 pins, 2 without activity from the run\n"
+                                               "GATED MISSING u_part1/x/CLK\n"))
+
+
+def test_a_session_without_the_gated_trees_fails():
+    with pytest.raises(netlists.Missing, match="gated clock trees"):
+        power_modes.power_report(session(gated=""))
 
 
 def test_a_missing_partition_row_fails():
