@@ -11,7 +11,12 @@ proc gated_clock_pins {} {
       set next {}
       foreach driver $drivers {
         lappend found [get_full_name $driver]
-        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        # The tree builder's dummy loads leave their outputs unconnected, and OpenSTA then names the net NULL.
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net eq "" || $net eq "NULL"} {
+          continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
           lappend found [get_full_name $load]
           set cell [get_cells -of_objects $load]
           if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {

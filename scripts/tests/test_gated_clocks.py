@@ -17,7 +17,8 @@ LIBERTY = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / 
     / "sg13g2_stdcell_slow_1p08V_125C.lib"
 WINDOW_NS = 10000
 CLOCK_TOGGLES = 2000               # 10 ns clock over the window
-GATED_PINS = ["u_gate/GCLK", "u_gclk_buf/A", "u_gclk_buf/X"] + [f"u_gated_{index}/CLK" for index in range(4)]
+GATED_PINS = ["u_gate/GCLK", "u_gclk_buf/A", "u_gclk_buf/X", "u_dummy_load/A", "u_dummy_load/X"] \
+    + [f"u_gated_{index}/CLK" for index in range(4)]
 
 
 # ACTIVITY FILE
@@ -39,6 +40,7 @@ def saif(gated=0, root=CLOCK_TOGGLES, enable=None, left_out=()):
     cells = {"u_root": {"A": level(CLOCK_TOGGLES), "X": level(root)},
              "u_gate": {"CLK": level(root), "GATE": enable, "SCE": level(0), "GCLK": level(gated)},
              "u_gclk_buf": {"A": level(gated), "X": level(gated)},
+             "u_dummy_load": {"A": level(gated), "X": level(gated)},
              "u_free": {"CLK": level(root), "D": level(0), "RESET_B": level(0, high=True), "Q": level(0)}}
     for index in range(4):
         cells[f"u_gated_{index}"] = {"CLK": level(gated), "D": level(100), "RESET_B": level(0, high=True),
@@ -135,6 +137,7 @@ def test_a_generated_clock_on_the_gate_output_still_takes_the_run(tmp_path):
 # THE POWER SCRIPT'S CHECK OF THE GATED TREES
 def gated_report(tmp_path, activity):
     text = session(tmp_path, activity, f"source {SIGNOFF / 'gated_clocks.tcl'}\nreport_gated_clock_activity")
+    assert "Warning" not in text
     return power_modes.gated_trees(text)
 
 
@@ -145,11 +148,11 @@ def test_the_gated_tree_is_found_from_the_gate_to_the_flops(tmp_path):
 
 
 def test_a_gated_net_without_activity_fails_the_power_script(tmp_path):
-    trees = gated_report(tmp_path, saif(gated=0, left_out=["u_gclk_buf/X"] + GATED_PINS[3:]))
+    trees = gated_report(tmp_path, saif(gated=0, left_out=["u_gclk_buf/X"] + GATED_PINS[5:]))
     assert trees["missing"] == ["u_gated_0/CLK", "u_gated_1/CLK", "u_gated_2/CLK", "u_gated_3/CLK", "u_gclk_buf/X"]
     passed, message = power_modes.gated_check("deposition", trees)
     assert not passed
-    assert "5 of the 7 pins" in message and "u_gclk_buf/X" in message
+    assert "5 of the 9 pins" in message and "u_gclk_buf/X" in message
 
 
 def test_a_design_without_clock_gates_fails_the_check():

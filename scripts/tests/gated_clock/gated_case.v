@@ -1,4 +1,4 @@
-// One clock gate with its enable low, behind a root buffer, driving four flops through a buffer; one free flop.
+// One clock gate behind a root buffer, driving four flops and a dummy load through a buffer; one free flop.
 module gated_case (clk, enable, scan_en, d, q, free_d, free_q);
   input clk;
   input enable;
@@ -19,5 +19,6 @@ module gated_case (clk, enable, scan_en, d, q, free_d, free_q);
   sg13g2_dfrbpq_1 u_gated_1 (.CLK(gclk_buf), .D(d[1]), .RESET_B(1'b1), .Q(q[1]));
   sg13g2_dfrbpq_1 u_gated_2 (.CLK(gclk_buf), .D(d[2]), .RESET_B(1'b1), .Q(q[2]));
   sg13g2_dfrbpq_1 u_gated_3 (.CLK(gclk_buf), .D(d[3]), .RESET_B(1'b1), .Q(q[3]));
+  sg13g2_buf_1 u_dummy_load (.A(gclk_buf), .X());
   sg13g2_dfrbpq_1 u_free (.CLK(clk_root), .D(free_d), .RESET_B(1'b1), .Q(free_q));
 endmodule
