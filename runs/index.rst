@@ -460,6 +460,16 @@ produce the figure.
      - 0 (sign-off drc, every density rule)
      - die 3448.80 x 2967.30 um
      - :doc:`release_1_2`
+   * - gated-clocks
+     - chofu_dep, dep_partition
+     - power of every mode on a copy of the release 1.2 build with the check that every pin behind the 70 clock gates has the run's activity (OpenSTA credits the gates; every figure unchanged, the gates save 66.23 mW in deposition); breakdown of deposition and idle; SRAM access energy undercounted, BIST estimated at 200.98 mW with exclusive accesses
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`power_gated_clocks`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input) and :doc:`handoff_axil_arcs`
 (the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database).
