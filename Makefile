@@ -7,12 +7,13 @@ include flow/flow.mk
 include scripts/signoff/project.mk
 include flow/handoff.mk
 
-.PHONY: all ci model-test scripts-test cases cases-check bench-check lockstep-check mutants-check early-check partition-ci signoff
+.PHONY: all ci model-test scripts-test cases cases-check bench-check lockstep-check mutants-check mutant-proofs-check early-check \
+	partition-ci signoff
 
 all: ci
 
 # CONTINUOUS INTEGRATION
-ci: model-test scripts-test cases-check bench-check lockstep-check mutants-check partition-ci early-check
+ci: model-test scripts-test cases-check bench-check lockstep-check mutants-check mutant-proofs-check partition-ci early-check
 
 model-test:
 	$(PYTHON) -m pytest model/tests -q
@@ -41,6 +42,11 @@ lockstep-check: bench-check
 mutants-check:
 	$(SIGNOFF) run signoff/chofu_dep.toml --only mutants -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep.mutants
 	$(SIGNOFF) run signoff/dep_partition.toml --only mutants -j $(NUM_CORES) --out $(CHECK_OUT)/dep_partition.mutants
+
+# The proofs of the surviving mutants, their covers, and their assumptions checked on the bench check's own build
+mutant-proofs-check: bench-check
+	tests/mutants/prove.sh build/mutants
+	tests/mutants/assumptions.sh $(CHECK_OUT)/chofu_dep/bench build/proof-assumptions
 
 # Synthesis through global placement of the partition, with the placed checks and the floorplan targets.
 partition-ci: dep_partition-placed-check

@@ -37,6 +37,22 @@ module bank_read_check (
     if (loaded_q && !read_edge_q) assert (dout_q == dout);
   end
 
+`ifdef COVER
+  // A read and a BIST read load dout_q, and before the first read the mutant's register differs
+  logic bist_sampled_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) bist_sampled_q <= 1'b0;
+    else bist_sampled_q <= bist_read;
+  end
+
+  always_comb begin
+    cover (read_sampled_q && !bist_sampled_q);
+    cover (read_sampled_q && bist_sampled_q);
+    cover (rst_n && edge_seen_q && !loaded_q && dout_q != every_edge_q);
+  end
+`endif
+
 endmodule
 
 bind dep_bank bank_read_check u_check (.*);

@@ -4,6 +4,7 @@
 
 module conv_stage_check (
   input logic             engine_clk,
+  input logic             done,
   input logic             write_now,
   input logic [15:0]      result_b_q,
   input logic [3:0][15:0] stage_b_q
@@ -18,6 +19,25 @@ module conv_stage_check (
   always_comb begin
     if (write_now) assert (stage_b_q[2] == every_edge_q);
   end
+
+`ifdef DEEP_DONE
+  // False at the end of every pass, about 16,400 steps after a start, so the induction must fail
+  always_comb assert (!done);
+`endif
+
+`ifdef COVER
+  // A write happens, and after it the mutant's bit differs from the original's until the next one
+  logic written_q = 1'b0;
+
+  always_ff @(posedge engine_clk) begin
+    if (write_now) written_q <= 1'b1;
+  end
+
+  always_comb begin
+    cover (write_now);
+    cover (written_q && !write_now && stage_b_q[2][15] != every_edge_q[15]);
+  end
+`endif
 
 endmodule
 

@@ -23,6 +23,11 @@ module bp_start_check (
     if (bp_start) assert (state_q == 3'd3);
   end
 
+`ifdef DEEP_BP
+  // False from the backprojection on, about 18,500 steps after reset, so the induction must fail
+  always_comb assert (state_q != 3'd4);
+`endif
+
 endmodule
 
 // Helpers
@@ -151,3 +156,79 @@ module partition_link (
   );
 
 endmodule
+
+`ifdef COVER
+// COVERS
+// COVER_BIST: the bank's BIST enable and a BIST read reach the partition. COVER_PASS: ctl_bp_start
+// reaches the sequencer. Both come from reset under the proof's assumptions.
+module bist_read_cover (
+  input logic bist_en_q,
+  input logic bist_men_q,
+  input logic bist_ren_q
+);
+
+  always_comb begin
+    cover (bist_men_q);
+    cover (bist_en_q & bist_men_q & bist_ren_q);
+  end
+
+endmodule
+
+module bp_start_cover (
+  input logic bp_start,
+  input logic bp_go
+);
+
+  always_comb begin
+    cover (bp_start);
+    cover (bp_go);
+  end
+
+endmodule
+
+`ifdef COVER_BIST
+bind dep_partition bist_read_cover u_bist_read_cover (.*);
+`else
+bind dep_ctrl bp_start_cover u_bp_start_cover (.*);
+`endif
+
+// COVER_STIMULUS fixes one stimulus, so that the solver finds the long trace in reasonable time. A
+// trace under these extra assumptions is also a trace of the proof, whose inputs are free.
+`ifdef COVER_STIMULUS
+module cover_stimulus (
+  input logic       bist_start,
+  input logic       marker_take,
+  input logic       marker_ok,
+  input logic       sending,
+  input logic       credits_full,
+  input logic [2:0] other_idle,
+  input logic [2:0] other_conv_done,
+  input logic       readout_busy,
+  input logic       pipe_empty,
+  input logic       reg_valid,
+  input logic       bin_valid
+);
+
+  always_comb begin
+`ifdef COVER_BIST
+    assume (bist_start);
+    assume (!marker_take);
+`else
+    assume (!bist_start);
+    assume (marker_take == marker_ok);
+`endif
+    assume (!sending);
+    assume (credits_full);
+    assume (other_idle == 3'b111);
+    assume (other_conv_done == 3'b111);
+    assume (!readout_busy);
+    assume (pipe_empty);
+    assume (!reg_valid);
+    assume (!bin_valid);
+  end
+
+endmodule
+
+bind partition_link cover_stimulus u_cover_stimulus (.*);
+`endif
+`endif

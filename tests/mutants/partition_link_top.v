@@ -27,6 +27,9 @@ module partition_link_top (
   // The run starts in reset
   always @* begin
     if (!started) assume (!rst_n);
+`ifdef COVER_STIMULUS
+    else assume (rst_n);
+`endif
   end
 
   partition_link u_dut (
