@@ -26,17 +26,18 @@ for run in $runs; do
   grep -q "DONE" $log || { echo "FAIL: $proof $task did not finish, see $log"; status=1; }
 done
 
-# Every assertion of a proof is in the model that the solver read, and the induction checks add one.
+# Every assertion of a proof is in the model and in the solver's input, and the induction checks add one.
 for entry in bank_read_prove:3 bank_read_dout_on_write:3 bank_read_short:3 conv_stage_prove:1 conv_stage_taps7:1 \
              conv_stage_deep_done:2 partition_link_prove:5 partition_link_free_bp_start:5 partition_link_free_bist_men:5 \
              partition_link_short:5 partition_link_deep_bp:6; do
   task=${entry%%:*}
   expected=${entry#*:}
-  count=$(grep -c 'parameter .FLAVOR "assert"' $out/$task/model/design.il 2>/dev/null)
-  if [ "$count" = "$expected" ]; then
-    echo "$task: $count assert cells in the solved model"
+  cells=$(grep -c 'parameter .FLAVOR "assert"' $out/$task/model/design.il 2>/dev/null)
+  solved=$(grep -c '^; yosys-smt2-assert ' $out/$task/model/design_smt2.smt2 2>/dev/null)
+  if [ "$cells" = "$expected" ] && [ "$solved" = "$expected" ]; then
+    echo "$task: $cells assert cells in the model, $solved assertions in the solver's input"
   else
-    echo "FAIL: $task: $count assert cells in the solved model, not $expected"
+    echo "FAIL: $task: $cells assert cells in the model and $solved assertions in the solver's input, not $expected"
     status=1
   fi
 done
