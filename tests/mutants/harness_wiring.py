@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the wiring of a proof harness around its instances with the design's wiring of the same instances.
-
-Both sides are Yosys JSON netlists in which the compared modules are black boxes. Every input pin of a
-harness instance is classed by what drives it in the harness:
-
-- another harness instance: the design must drive it from the same pin of the mapped instance;
-- the harness clock: the design must drive it from its own clock port;
-- a harness input that reaches several pins (the reset): the design must drive them from one net;
-- an AND of such terms and free inputs: the design must drive it from an AND that has the same instance terms;
-- a constant: an assumption, which the bench checks at the pin; the design net is reported;
-- a harness input that reaches this pin alone, or an $anyseq: free, nothing to compare.
-"""
+"""Compares the wiring of a proof harness around its instances with the design's wiring of the same instances."""
 
 import argparse
 import json
@@ -72,6 +61,10 @@ class Netlist:
         return leaves if leaves is not None else [bit]
 
 
+# An input pin of a harness instance driven by another instance must be driven by the same pin in the design,
+# the harness clock by the design's clock port, and a harness input that reaches several pins (the reset) by
+# one net. An AND of instance terms and free inputs must be an AND with the same instance terms. A constant is
+# an assumption that the bench checks at the pin. An input that reaches one pin, or an $anyseq, is free.
 def harness_class(harness, bit, mapped, clock_bits, users):
     if isinstance(bit, str):
         return ("constant", bit)
