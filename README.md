@@ -76,6 +76,13 @@ Closed:
   stronger `bist` case (in release 1.1), top 0 by the pass-to-pass timing check of the `conflicts` case
   (commit a92f211, after release 1.1, so that release's own mutant check still lists it), and top 103 and 111
   and partition 6 and 91 are proved by k-induction (`tests/mutants/prove.sh`) to change no top-level output.
+  Every assumption that the proofs make at their harnesses' pins is checked (`make mutant-proofs-check`, in
+  CI): the harnesses' wiring against the RTL for all four partitions, the clock gate and macro stand-ins proved
+  against the kit's models the bench simulates, and the tied pins and the reset checked in all twelve bench
+  runs, with a negative build whose every broken assumption fails. Each proof has a cover from reset. Partition
+  6 is proved from each bank's first read; the cover of partition 91 (`bp_start` reaching the sequencer) comes
+  from a simulated trace of the proof's model, since the solver stopped undecided (runs/mutant_survivors.rst,
+  section Assumptions of the proofs).
 - Both levels routed, filled (Activ and metal, `flow/common/fill_gds.py` in each level's final stage) and
   streamed to GDS, with scan stitched (four chains a partition, four at the top), clock trees, decap, spare
   cells and antenna repair, an ECO stage after routing at each level (`make dep_partition-eco`,
@@ -152,7 +159,8 @@ The test command, which `.ci/run` calls, is:
 It runs the model's tests and the tests of the project's own checks (`make scripts-test`), checks that the
 committed test cases equal their generator's output, runs
 `signoff run --only lock,design,bench` for both levels (with `coverage` at the top), the lockstep check on the
-top bench's build and the mutant check of both, takes `dep_partition` through global placement with the placed checks (unconstrained endpoints,
+top bench's build, the mutant check of both, the mutant proofs with their covers and the check of their
+assumptions, takes `dep_partition` through global placement with the placed checks (unconstrained endpoints,
 constraints matching nothing, macro legality, supply connections) and the floorplan and scan targets
 (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels. It took 22 min on three cores
 (commit 60c3d1c), 14 min on eight (commit f4881f3) and 19 min on six beside a running build (commit b804d8b).
@@ -189,6 +197,6 @@ The SPEF files are copied from the sign-off runs, so `make handoff` runs after t
 
 Tools the project needs, all installed on the build machine (the fill step runs under Python with KLayout's
 `klayout` module, `KLAYOUT_PYTHON`, by default `$PYTHON_EXE`): the `signoff` command (the project's sign-off, and the
-only source of a SIGNOFF PASS), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator 5,
+only source of a SIGNOFF PASS), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), SymbiYosys with Yices, Verilator 5,
 Icarus Verilog, KLayout, the IHP SG13G2 kit, GNU make and Python 3 with pytest (`.ci/run` installs pytest when it
 is missing). `build/` holds every generated file and is never committed.
