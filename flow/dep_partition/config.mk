@@ -67,7 +67,14 @@ export POST_RESIZE_TCL = $(COMMON_FLOW)/repair_placed.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# A buffer every 200 um takes three levels off the deepest gated branch, which sets the insertion delay, and
+# 300 um broke the fanout limit of 8 at the bank gates' branches.
+export CTS_BUF_DISTANCE = 200
+# The tree builder takes sg13g2_buf_16 for the root, every leaf and every delay buffer, whatever the buffer list
+# says, so the sizes are named here: the tree then draws half the power.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+                  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 # Sign-off times each corner alone on extracted wires, so hold is repaired with room to spare.
 export HOLD_SLACK_MARGIN = 0.06
 export SKIP_CTS_REPAIR_TIMING = 1
