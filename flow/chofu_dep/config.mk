@@ -94,6 +94,12 @@ export SPARE_TIE = $(TIELO_CELL_AND_PORT)
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Drive-8 trunk and delay buffers and drive-4 leaves as in the partition, with the macro clock pins clustered
+# within 200 um, because clusters across the die left a leaf on millimetres of wire to the partitions' pins.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+                  -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+                  -macro_clustering_max_diameter 200
 export HOLD_SLACK_MARGIN = 0.03
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
