@@ -470,6 +470,16 @@ produce the figure.
      - -
      - -
      - :doc:`power_gated_clocks`
+   * - clock-tree-power (try0 to try6, top0 to top2)
+     - dep_partition, chofu_dep
+     - clock tree and global route on copies of release 1.2's placed databases: drive-8 trunk, root and delay buffers, drive-4 leaves, 200 um buffer distance in the partition, macro clusters within 200 um at the top; trees ahead of the gates 3.37 to 1.60 mW (partition) and 11.83 to 6.13 mW (top), block estimated -13.25 mW in deposition and -12.58 mW in idle
+     - +0.058 (partition), +0.002 (top), global route
+     - 0
+     - +0.061, +0.030 (global route, worst corner)
+     - 0
+     - -
+     - 1,564,330 and 8,794,907 design area with macros (global route)
+     - :doc:`clock_tree_power`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input) and :doc:`handoff_axil_arcs`
 (the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database).
