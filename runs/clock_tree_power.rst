@@ -75,7 +75,8 @@ build, p0 to p6 and t0 to t2 here):
 
 Each setting was written into the level's ``config.mk`` for its try. Try p0 repeated release 1.2's tree byte for
 byte (``4_1_cts.odb`` sha1 ``f00d1632...``). The top's release tree was built on its early partition views, so t0,
-on the final ones, has 178 delay buffers where release 1.2 had 172.
+on the final ones, has 178 delay buffers where release 1.2 had 172. The committed settings were run once more
+through the tree stage at both levels and gave p5's and t2's databases byte for byte.
 
 ``scripts/clock_tree_report.tcl`` gives the figures. After the tree it reads ``4_cts.odb`` in the flow's run
 target, with placement parasitics and the flow SDC read again as the post-tree script does. At global route it
