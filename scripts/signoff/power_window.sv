@@ -1,5 +1,11 @@
 `timescale 1ns/1ps
 
+// WINDOW STATE
+package power_window_state;
+  bit opened = 1'b0;
+  bit counting = 1'b0;
+endpackage
+
 // ACTIVITY DUMP
 // With +power_saif=FILE, +power_from_ns and +power_to_ns the design's activity is dumped over that window, and the
 // run ends with it. The workload bench takes +power_window=NAME instead, and power_marks finds that window.
@@ -18,13 +24,74 @@ module power_dump;
       #(from_ns - $realtime);
       $dumpfile(file);
       $dumpvars(0, dut);
+      power_window_state::opened = 1'b1;
+      power_window_state::counting = 1'b1;
       $display("POWER DUMP ON %0.3f", $realtime);
       #(to_ns - from_ns);
+      power_window_state::counting = 1'b0;
       $display("POWER DUMP OFF %0.3f", $realtime);
       $finish;
     end
   end
 endmodule
+
+// SRAM ACCESSES
+// Every rising clock edge inside the window is counted by the state of each port's enables, indexed {MEN, WEN, REN},
+// for the access energy that the Liberty gives each state. The window opens and closes on rising edges, so each
+// edge is taken at the falling edge before it, and an enable that changes between the two is counted as unsettled.
+module sram_access_count (
+  input A_CLK,
+  input A_MEN,
+  input A_WEN,
+  input A_REN,
+  input A_BIST_CLK,
+  input A_BIST_MEN,
+  input A_BIST_WEN,
+  input A_BIST_REN
+);
+  longint unsigned port [8];
+  longint unsigned bist [8];
+  longint unsigned unsettled = 0;
+  logic [2:0] port_state;
+  logic [2:0] bist_state;
+  logic port_counted = 1'b0;
+  logic bist_counted = 1'b0;
+
+  initial
+    for (int i = 0; i < 8; i++) begin
+      port[i] = 0;
+      bist[i] = 0;
+    end
+
+  // Functional port
+  always @(negedge A_CLK) begin
+    port_counted = power_window_state::counting;
+    port_state = {A_MEN, A_WEN, A_REN};
+    if (port_counted) port[port_state]++;
+  end
+
+  always @(posedge A_CLK)
+    if (port_counted && {A_MEN, A_WEN, A_REN} != port_state) unsettled++;
+
+  // BIST port
+  always @(negedge A_BIST_CLK) begin
+    bist_counted = power_window_state::counting;
+    bist_state = {A_BIST_MEN, A_BIST_WEN, A_BIST_REN};
+    if (bist_counted) bist[bist_state]++;
+  end
+
+  always @(posedge A_BIST_CLK)
+    if (bist_counted && {A_BIST_MEN, A_BIST_WEN, A_BIST_REN} != bist_state) unsettled++;
+
+  final
+    if (power_window_state::opened)
+      $display("SRAM ACCESS %m A %0d %0d %0d %0d %0d %0d %0d %0d BIST %0d %0d %0d %0d %0d %0d %0d %0d UNSETTLED %0d",
+               port[0], port[1], port[2], port[3], port[4], port[5], port[6], port[7],
+               bist[0], bist[1], bist[2], bist[3], bist[4], bist[5], bist[6], bist[7], unsettled);
+endmodule
+
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist sram_access_count power_access (.*);
+bind RM_IHPSG13_1P_512x32_c2_bm_bist sram_access_count power_access (.*);
 
 `ifndef POWER_SHIFT
 // WINDOW MARKS
@@ -58,12 +125,15 @@ module power_marks;
       $dumpfile(file);
       $dumpvars(0, chofu_tb.dut);
       opened = 1'b1;
+      power_window_state::opened = 1'b1;
+      power_window_state::counting = 1'b1;
       $display("POWER DUMP ON %0.3f", $realtime);
     end
   endtask
 
   task automatic close_window();
     if (opened) begin
+      power_window_state::counting = 1'b0;
       $display("POWER DUMP OFF %0.3f", $realtime);
       $finish;
     end
