@@ -15,6 +15,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "signoff"))
 import netlists  # noqa: E402
 import power_modes  # noqa: E402
+from sram_access import clock_energies, holds  # noqa: E402,F401
 
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "A_DOUT", "L_HI", "L_LO"}
 TREE = re.compile(r"sg13g2_(buf|inv|dlygate)")
@@ -202,33 +203,6 @@ def instance_power(path):
 
 
 # SRAM ACCESS ENERGY
-def clock_energies(liberty):
-    """Each clock pin's (when, pJ per cycle) pairs from an SRAM's Liberty, rise and fall together."""
-    text = open(liberty).read()
-    energies = {}
-    for port, pin in (("A", "A_CLK"), ("A_BIST", "A_BIST_CLK")):
-        start = text.index(f"pin({pin})")
-        block = text[start:text.index("bus(", start)]
-        groups = re.findall(r'internal_power\(\)\s*\{\s*when\s*:\s*"([^"]*)"\s*;\s*rise_power\("scalar"\)\s*\{\s*'
-                            r'values\s*\(([-0-9.]+)\);\s*\}\s*fall_power\("scalar"\)\s*\{\s*values\s*\(([-0-9.]+)\);',
-                            block)
-        if len(groups) != 8:
-            raise netlists.Missing(f"{liberty}: {len(groups)} internal power groups on {pin}, expected 8")
-        energies[port] = [(when, float(rise) + float(fall)) for when, rise, fall in groups]
-    return energies
-
-
-def holds(when, state):
-    """Whether a Liberty when expression over MEN, WEN and REN holds in a state (men, wen, ren)."""
-    values = dict(zip(("MEN", "WEN", "REN"), state))
-    for term in when.split("&"):
-        term = term.strip()
-        name = term.lstrip("!").split("_")[-1]
-        if values[name] == term.startswith("!"):
-            return False
-    return True
-
-
 def access_power(energies, duties, rate, exclusive):
     """mW of one port's clock pin: duties of MEN, WEN and REN taken apart, as OpenSTA does, or as exclusive accesses.
 

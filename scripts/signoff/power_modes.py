@@ -12,6 +12,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlists  # noqa: E402
+import sram_access  # noqa: E402
 
 CORNER = "slow_1p08V_125C"
 PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
@@ -285,9 +286,9 @@ def power_report(text):
     result = {"internal": groups["Total"][0] * 1e3, "switching": groups["Total"][1] * 1e3,
               "leakage": groups["Total"][2] * 1e3, "total": groups["Total"][3] * 1e3,
               "clock": groups["Clock"][3] * 1e3, "macro": groups["Macro"][3] * 1e3, "partitions": {}}
-    for part in text.split("\nPARTITION ")[1:]:
+    for part in text.split("\nMEMORY ", 1)[0].split("\nPARTITION ")[1:]:
         name = part.split(None, 1)[0]
-        rows = instance_rows(part.split("\nPARTITION ", 1)[0])
+        rows = instance_rows(part)
         if name not in rows:
             raise netlists.Missing(f"report_power -instances gave no row for {name}")
         result["partitions"][name] = rows[name][3] * 1e3
@@ -296,7 +297,21 @@ def power_report(text):
         raise netlists.Missing(f"no power for {', '.join(missing)}")
     result["annotated"], result["pins"] = annotation(text)
     result["gated"] = gated_trees(text)
+    result["memories"] = memory_rows(text)
+    result["liberty"] = re.findall(r"^LIBERTY (\S+)$", text, flags=re.M)
     return result
+
+
+def memory_rows(text):
+    """Each memory cell's type and power in W, from the session's MEMORY lines and its MEMORIES report."""
+    cells = dict(re.findall(r"^MEMORY (\S+) (\S+)$", text, flags=re.M))
+    if "\nMEMORIES\n" not in text:
+        raise netlists.Missing("the session did not report the memories")
+    rows = {name.replace("\\", ""): row
+            for name, row in instance_rows(text.split("\nMEMORIES\n", 1)[1].split("\nINSTANCES ", 1)[0]).items()}
+    if not cells or set(rows) != set(cells):
+        raise netlists.Missing(f"the session lists {len(cells)} memories and reports the power of {len(rows)}")
+    return {name: (cells[name], rows[name]) for name in cells}
 
 
 # NETLISTS AND MODELS
@@ -451,9 +466,18 @@ def liberty_files():
     return [cells] + srams
 
 
-def power(work, mode, sdc, saif, scope, sources, spefs, instances):
+def liberty_without_access(work):
+    """The Liberty files, each SRAM's as a run-time copy whose clock pins draw nothing."""
+    cells, *srams = liberty_files()
+    folder = os.path.join(work, "liberty")
+    os.makedirs(folder, exist_ok=True)
+    return [cells] + [sram_access.without_clock_energy(path, os.path.join(folder, os.path.basename(path)))
+                      for path in srams]
+
+
+def power(work, mode, sdc, saif, scope, sources, spefs, instances, liberty, label=""):
     environment = {
-        "POWER_LIBERTY": " ".join(liberty_files()),
+        "POWER_LIBERTY": " ".join(liberty),
         "POWER_TOP_NETLIST": sources["chofu_dep"],
         "POWER_PARTITION_NETLIST": sources["dep_partition"],
         "POWER_TOP_SPEF": spefs["chofu_dep"],
@@ -464,7 +488,7 @@ def power(work, mode, sdc, saif, scope, sources, spefs, instances):
         "POWER_SCOPE": scope,
         "POWER_INSTANCES": instances,
     }
-    log = os.path.join(work, f"power_{mode}.log")
+    log = os.path.join(work, f"power_{mode}{label}.log")
     if shutil.which("sta") is None:
         raise netlists.Missing("sta is not on PATH")
     # Each session gets its settings through env, because the sessions run side by side.
@@ -480,6 +504,93 @@ def power(work, mode, sdc, saif, scope, sources, spefs, instances):
     return power_report(open(log).read()), time.time() - started
 
 
+# SRAM ACCESSES
+def with_counted_access(before, without, counted):
+    """A mode's figures in mW with each SRAM's clock-pin energy taken from the run's counts.
+
+    before and without are the sessions with the kit's SRAM Liberty and with the copy whose clock pins draw nothing;
+    counted gives each SRAM's clock-pin mW from the counts. The copy must change nothing but those SRAMs' power.
+    """
+    if not without["liberty"] or sorted(without["liberty"]) == sorted(before["liberty"]):
+        raise netlists.Missing("the session without the SRAM clock pins' energy read the same Liberty files")
+    memories = before["memories"]
+    for name, label in ((set(without["memories"]), "the session without clock-pin energy"), (set(counted), "the counts")):
+        if name != set(memories):
+            different = sorted(name ^ set(memories))
+            raise netlists.Missing(f"{label} and the session differ in SRAMs: {', '.join(different[:4])}")
+    risen = [name for name in memories if without["memories"][name][1][0] > memories[name][1][0] + 1e-9]
+    if risen:
+        raise netlists.Missing(f"the internal power of {len(risen)} SRAMs rises without their clock pins' energy, "
+                               f"{risen[0]} first")
+    removed = 1e3 * sum(memories[name][1][3] - without["memories"][name][1][3] for name in memories)
+    for key in ("total", "macro"):
+        if abs(before[key] - without[key] - removed) > 0.01:
+            raise netlists.Missing(f"without the SRAM clock pins' energy the {key} falls by "
+                                   f"{before[key] - without[key]:.3f} mW, the SRAMs' rows by {removed:.3f} mW")
+    for key in ("switching", "leakage", "clock"):
+        if abs(before[key] - without[key]) > 0.01:
+            raise netlists.Missing(f"without the SRAM clock pins' energy the {key} power moved by "
+                                   f"{without[key] - before[key]:+.3f} mW")
+    rows, change = {}, {}
+    for name, (kind, row) in without["memories"].items():
+        internal = row[0] + 1e-3 * counted[name]
+        rows[name] = (kind, (internal, row[1], row[2], row[3] - row[0] + internal))
+        change[name] = 1e3 * (rows[name][1][3] - memories[name][1][3])
+    after = dict(before, memories=rows, partitions=dict(before["partitions"]))
+    for key in ("total", "internal", "macro"):
+        after[key] = before[key] + sum(change.values())
+    for partition in after["partitions"]:
+        after["partitions"][partition] += sum(value for name, value in change.items()
+                                              if name.startswith(partition + "/"))
+    return after
+
+
+def counted_access(mode, run, before, without, output, saif, period_ns, energies, work):
+    """A mode's figures with the SRAM access energy counted from the run, and each SRAM's row of the table."""
+    counts = sram_access.counts(output, "scan_shift_tb" if run == "shift" else "chofu_tb")
+    memories = before["memories"]
+    extra = sorted(set(counts) - set(memories))
+    if extra:
+        raise netlists.Missing(f"counts for cells that are no memory of the netlist: {', '.join(extra[:4])}")
+    window_ns, activity = sram_access.pin_activity(saif, os.path.splitext(saif)[0] + "_pins.tcl", list(memories))
+    faults, counted, rows = [], {}, []
+    for name, (kind, row) in sorted(memories.items()):
+        if kind not in energies:
+            faults.append(f"{name}: {kind} has no clock-pin energies")
+            continue
+        if name not in counts:
+            faults.append(f"{name}: no count in the run")
+            continue
+        faults += sram_access.check(name, counts[name], activity[name], window_ns, period_ns)
+        if faults:
+            continue
+        counted[name] = sram_access.access_mw(counts[name], energies[kind], window_ns)
+        opensta = 1e3 * (row[3] - without["memories"][name][1][3])
+        independent = sram_access.independent_mw(activity[name], energies[kind], period_ns)
+        rows.append((name, sram_access.summary(counts[name]), opensta, independent, counted[name]))
+    if faults:
+        raise netlists.Missing("; ".join(faults[:6]) + (f" ({len(faults)} faults)" if len(faults) > 6 else ""))
+    after = with_counted_access(before, without, counted)
+
+    table_file = os.path.join(work, f"sram_access_{mode}.txt")
+    head = (f"{'SRAM':<44}{'reads':>8}{'writes':>8}{'both':>6}{'enabled':>9}{'unenabled':>10}{'edges':>8}"
+            f"{'OpenSTA mW':>12}{'products mW':>13}{'counted mW':>12}")
+    with open(table_file, "w") as handle:
+        handle.write(f"{mode}: edges of each SRAM's clock in {window_ns:.0f} ns by the state of its enables, both "
+                     "ports, and its clock pins' power\n" + head + "\n")
+        for name, summary, opensta, independent, mine in rows:
+            handle.write(f"{name:<44}" + "".join(f"{value:{width}d}" for value, width in
+                                                 zip(summary, (8, 8, 6, 9, 10, 8)))
+                         + f"{opensta:12.3f}{independent:13.3f}{mine:12.3f}\n")
+    totals = [sum(row[1][index] for row in rows) for index in range(6)]
+    opensta, independent, mine = (sum(row[index] for row in rows) for index in (2, 3, 4))
+    print(f"info  {mode}: SRAM clock pins {opensta:.2f} mW as OpenSTA weighs the enables ({independent:.2f} mW as "
+          f"products of the duties), {mine:.2f} mW from the counts: {totals[0]} reads, {totals[1]} writes, "
+          f"{totals[2]} both, {totals[3]} enabled edges without access and {totals[4]} with WEN or REN but not MEN, "
+          f"of {totals[5]} edges of {len(rows)} SRAMs")
+    return after, rows
+
+
 # REPORT
 def signoff_figure(folder):
     path = os.path.join(folder, "report.json")
@@ -491,12 +602,19 @@ def signoff_figure(folder):
     return float(value)
 
 
-def instance_table(report, output):
-    """The per-instance report of one mode as a table of leaf instances in W."""
+def instance_table(report, output, replaced=None):
+    """The per-instance report of one mode as a table of leaf instances in W, with the rows given replaced."""
     rows = instance_rows(open(report).read())
     leaves = {name: row for name, row in rows.items() if name not in PARTITIONS}
     if not leaves:
         raise netlists.Missing(f"{report} holds no instance row")
+    replaced = replaced or {}
+    plain = {name.replace("\\", ""): name for name in leaves}
+    missing = [name for name in replaced if name not in plain]
+    if missing:
+        raise netlists.Missing(f"{report} has no row for {', '.join(sorted(missing)[:4])}")
+    for name, row in replaced.items():
+        leaves[plain[name]] = row
     with open(output, "w") as handle:
         handle.write("instance\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n")
         for name, row in sorted(leaves.items()):
@@ -676,11 +794,25 @@ def main():
         tally.finish()
 
     # POWER
-    results, sta_seconds = {}, {}
-    with concurrent.futures.ThreadPoolExecutor(max(1, min(arguments.jobs, len(MODES)))) as pool:
+    # Each mode has a second session in which the SRAMs' clock pins draw nothing, for the counted access energy.
+    results, without, sta_seconds = {}, {}, {}
+    try:
+        plain_liberty, access_liberty = liberty_files(), liberty_without_access(work)
+    except (netlists.Missing, OSError, ValueError) as error:
+        tally.check(False, f"SRAM Liberty without clock-pin energy: {error}")
+        tally.finish()
+    with concurrent.futures.ThreadPoolExecutor(max(1, min(arguments.jobs, 2 * len(MODES)))) as pool:
         jobs = {mode: pool.submit(power, work, mode, sdc, saifs[mode], scopes[mode], sources, spefs,
-                                  os.path.join(work, f"instances_{mode}.txt"))
+                                  os.path.join(work, f"instances_{mode}.txt"), plain_liberty)
                 for mode, _, sdc in MODES if mode in scopes}
+        access_jobs = {mode: pool.submit(power, work, mode, sdc, saifs[mode], scopes[mode], sources, spefs, "",
+                                         access_liberty, "_without_sram_clock")
+                       for mode, _, sdc in MODES if mode in scopes}
+    for mode, job in access_jobs.items():
+        try:
+            without[mode], _ = job.result()
+        except netlists.Missing as error:
+            tally.check(False, f"{mode}: power without the SRAM clock pins: {error}")
     for mode, job in jobs.items():
         try:
             results[mode], sta_seconds[mode] = job.result()
@@ -696,9 +828,37 @@ def main():
         if mode not in results:
             tally.check(False, f"{mode}: no power figure")
 
+    # SRAM ACCESSES
+    counted = {}
+    try:
+        energies = {name: {port: sram_access.state_energies(groups) for port, groups in
+                           sram_access.clock_energies(path).items()}
+                    for name, path in zip(netlists.SRAMS, plain_liberty[1:])}
+    except netlists.Missing as error:
+        tally.check(False, f"SRAM clock-pin energies: {error}")
+        energies = None
+    for mode, run, sdc in MODES:
+        if energies is None or mode not in results or mode not in without:
+            continue
+        try:
+            counted[mode], rows = counted_access(mode, run, results[mode], without[mode], outputs[mode], saifs[mode],
+                                                 sdc_periods(sdc)["clk"], energies, work)
+        except netlists.Missing as error:
+            tally.check(False, f"{mode}: SRAM access counts: {error}")
+            continue
+        tally.check(True, f"{mode}: the access counts of all {len(rows)} SRAMs agree with the SAIF "
+                          f"(per-SRAM table {os.path.join(work, f'sram_access_{mode}.txt')})")
+    for mode, _, _ in MODES:
+        if mode in results and mode not in counted:
+            tally.check(False, f"{mode}: no power with the SRAM accesses counted from the run")
+
     # TABLE
     print()
+    print("SRAM access energy as OpenSTA weighs the enables' duties, each as if independent:")
     table(results, windows)
+    print()
+    print("SRAM access energy counted from the run (the block's power):")
+    table(counted, windows)
     print()
     for mode, _, _ in MODES:
         if mode in results:
@@ -713,7 +873,8 @@ def main():
         signoff_top = references["block"] - len(PARTITIONS) * references["partition"]
         difference = 100.0 * (own_top - signoff_top) / signoff_top
         tally.check(abs(difference) <= AGREEMENT_PCT,
-                    f"backprojection, top without its partitions: {own_top:.2f} mW against sign-off's "
+                    f"backprojection with OpenSTA's weighting of the SRAM enables, top without its partitions: "
+                    f"{own_top:.2f} mW against sign-off's "
                     f"{signoff_top:.2f} mW ({difference:+.1f}%, at most {AGREEMENT_PCT:.0f}%)")
         nearest = min(PARTITIONS, key=lambda name: abs(own["partitions"][name] - references["partition"]))
         difference = 100.0 * (own["partitions"][nearest] - references["partition"]) / references["partition"]
@@ -726,23 +887,26 @@ def main():
         print(f"info  backprojection block {own['total']:.2f} mW; with each partition at sign-off's own "
               f"{references['partition']:.2f} mW, as sign-off counts it, {block_like:.2f} mW against "
               f"{references['block']:.2f} mW")
-    if len(results) == len(MODES):
-        worst = max(results, key=lambda mode: results[mode]["total"])
-        own = results["backprojection"]
-        margin = 100.0 * (results[worst]["total"] / own["total"] - 1.0)
-        print(f"info  worst mode: {worst}, {results[worst]['total']:.2f} mW, {margin:+.1f}% against backprojection")
+    if len(counted) == len(MODES):
+        worst = max(counted, key=lambda mode: counted[mode]["total"])
+        own = counted["backprojection"]
+        margin = 100.0 * (counted[worst]["total"] / own["total"] - 1.0)
+        print(f"info  worst mode: {worst}, {counted[worst]['total']:.2f} mW, {margin:+.1f}% against backprojection")
         print("info  against backprojection: " + ", ".join(
-            f"{mode} {100.0 * (results[mode]['total'] / own['total'] - 1.0):+.1f}%"
-            for mode in sorted(results, key=lambda name: -results[name]["total"]) if mode != "backprojection"))
+            f"{mode} {100.0 * (counted[mode]['total'] / own['total'] - 1.0):+.1f}%"
+            for mode in sorted(counted, key=lambda name: -counted[name]["total"]) if mode != "backprojection"))
         try:
             output = os.path.join(work, "instances_worst.tsv")
-            count = instance_table(os.path.join(work, f"instances_{worst}.txt"), output)
+            replaced = {name: row for name, (_, row) in counted[worst]["memories"].items()}
+            count = instance_table(os.path.join(work, f"instances_{worst}.txt"), output, replaced)
             open(os.path.join(work, "worst_mode"), "w").write(worst + "\n")
-            tally.check(True, f"per-instance power of {worst} written to {output} ({count} instances)")
+            tally.check(True, f"per-instance power of {worst} written to {output} ({count} instances, the "
+                              f"{len(replaced)} SRAMs' with their counted access energy)")
         except netlists.Missing as error:
             tally.check(False, f"per-instance power of {worst}: {error}")
     print("not counted: glitches, since the runs have no cell delays; the partitions' own clock and macro groups, "
-          "which report_power -instances does not split")
+          "which report_power -instances does not split. The SRAMs' other input pins keep OpenSTA's internal power, "
+          "which weighs each toggle's energy by MEN's duty")
     tally.finish()
 
 

@@ -20,6 +20,7 @@ foreach library [setting POWER_LIBERTY] {
     fail "Liberty $library not found"
   }
   read_liberty $library
+  puts "LIBERTY $library"
 }
 
 # NETLISTS
@@ -90,6 +91,12 @@ foreach instance $partitions {
   puts "PARTITION $instance"
   report_power -instances [get_cells $instance] -digits 6
 }
+set memories [get_cells -hierarchical -filter "is_memory"]
+foreach memory $memories {
+  puts "MEMORY [get_full_name $memory] [get_property $memory ref_name]"
+}
+puts "MEMORIES"
+report_power -instances $memories -digits 6
 if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
   report_power -instances [get_cells -hierarchical *] -digits 6 > $::env(POWER_INSTANCES)
   puts "INSTANCES $::env(POWER_INSTANCES)"

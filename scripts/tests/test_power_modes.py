@@ -49,10 +49,23 @@ def partition(name, total):
 """
 
 
+MEMORIES = """MEMORY u_part0/g_bank[0].u_bank.u_sram/u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
+MEMORY u_img_buffer.g_buffer[0].u_sram.u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
+MEMORIES
+     Internal    Switching      Leakage        Total
+        Power        Power        Power        Power (Watts)
+----------------------------------------------------
+ 6.000000e-03 0.000000e+00 5.000000e-06 6.005000e-03 u_part0/g_bank\\[0\\].u_bank.u_sram\\/u_macro
+ 2.000000e-03 0.000000e+00 5.000000e-06 2.005000e-03 u_img_buffer.g_buffer\\[0\\].u_sram.u_macro
+"""
+
+
 def session(annotated="saif          600000\nunannotated    11496\n",
-            gated="GATED 70 gates, 15092 pins, 0 without activity from the run\n"):
+            gated="GATED 70 gates, 15092 pins, 0 without activity from the run\n", memories=MEMORIES, block=BLOCK,
+            liberty="LIBERTY /pdk/cells.lib\nLIBERTY /pdk/sram.lib\n"):
     parts = "".join(partition(name, f"{0.04 + index / 1000:.6e}") for index, name in enumerate(power_modes.PARTITIONS))
-    return f"PARTITIONS u_part0 u_part1 u_part2 u_part3\n{annotated}{gated}BLOCK\n{BLOCK}{parts}DONE\n"
+    return (f"{liberty}PARTITIONS u_part0 u_part1 u_part2 u_part3\n{annotated}{gated}BLOCK\n{block}{parts}{memories}"
+            "DONE\n")
 
 
 # WINDOWS
@@ -106,6 +119,20 @@ def test_session_figures_in_milliwatts():
     assert (result["annotated"], result["pins"]) == (600000, 611496)
 
 
+def test_a_session_gives_each_memory():
+    memories = power_modes.power_report(session())["memories"]
+    assert memories["u_part0/g_bank[0].u_bank.u_sram/u_macro"] == ("RM_IHPSG13_1P_1024x64_c2_bm_bist",
+                                                                   (6e-3, 0.0, 5e-6, 6.005e-3))
+    assert len(memories) == 2
+
+
+def test_a_session_without_the_memories_fails():
+    with pytest.raises(netlists.Missing, match="did not report the memories"):
+        power_modes.power_report(session(memories=""))
+    with pytest.raises(netlists.Missing, match="lists 1 memories and reports the power of 2"):
+        power_modes.power_report(session(memories=MEMORIES.replace("MEMORY u_img", "NOTE u_img")))
+
+
 def test_a_failed_session_gives_its_reason():
     with pytest.raises(netlists.Missing, match="SPEF /x.spef not found"):
         power_modes.power_report("PARTITIONS u_part0\nFAIL  SPEF /x.spef not found\n")
@@ -152,6 +179,18 @@ def test_instance_table_lists_leaf_cells(tmp_path):
     output = tmp_path / "instances.tsv"
     assert power_modes.instance_table(str(report), str(output)) == 1
     assert "u_part0/g_bank[3].u_bank.u_sram/u_macro\t" in output.read_text()
+
+
+def test_instance_table_with_replaced_rows(tmp_path):
+    report = tmp_path / "instances.txt"
+    report.write_text(" 6.2e-03 0.0e+00 5.2e-06 6.2e-03 u_part0/g_bank\\[3\\].u_bank.u_sram\\/u_macro\n"
+                      " 1.0e-06 1.0e-06 1.0e-09 2.0e-06 u_part0/x\n")
+    output = tmp_path / "instances.tsv"
+    power_modes.instance_table(str(report), str(output), {"u_part0/g_bank[3].u_bank.u_sram/u_macro": (1, 0, 0, 1)})
+    assert "u_part0/g_bank[3].u_bank.u_sram/u_macro\t1.000000e+00\t0.000000e+00\t0.000000e+00\t1.000000e+00" \
+        in output.read_text()
+    with pytest.raises(netlists.Missing, match="no row for u_part1/y"):
+        power_modes.instance_table(str(report), str(output), {"u_part1/y": (1, 0, 0, 1)})
 
 
 def test_signoff_figure(tmp_path):
@@ -275,3 +314,98 @@ def test_clock_periods(tmp_path):
 def test_sdc_periods():
     assert power_modes.sdc_periods("func") == {"clk": 10.0, "evt_clk": 12.5}
     assert power_modes.sdc_periods("shift") == {"clk": 40.0, "evt_clk": 40.0}
+
+
+# SRAM ACCESSES
+BANK = "u_part0/g_bank[0].u_bank.u_sram/u_macro"
+BUFFER = "u_img_buffer.g_buffer[0].u_sram.u_macro"
+
+# The session without the SRAM clock pins' energy: 5.0 and 0.5 mW less in the two rows, the macro group and the total
+WITHOUT = session(memories=MEMORIES.replace(" 6.000000e-03 0.000000e+00 5.000000e-06 6.005000e-03",
+                                            " 1.000000e-03 0.000000e+00 5.000000e-06 1.005000e-03")
+                  .replace(" 2.000000e-03 0.000000e+00 5.000000e-06 2.005000e-03",
+                           " 1.500000e-03 0.000000e+00 5.000000e-06 1.505000e-03"),
+                  block=BLOCK.replace("1.005316e-01 0.000000e+00 9.668751e-05 1.006282e-01",
+                                      "9.503160e-02 0.000000e+00 9.668751e-05 9.512820e-02")
+                  .replace("1.951570e-01 7.608838e-02 2.586315e-04 2.715040e-01",
+                           "1.896570e-01 7.608838e-02 2.586315e-04 2.660040e-01"),
+                  liberty="LIBERTY /pdk/cells.lib\nLIBERTY /work/liberty/sram.lib\n")
+
+COUNTS = ("SRAM ACCESS chofu_tb.dut.u_part0.g_bank[0].u_bank.u_sram/u_macro.power_access "
+          "A 50 0 0 0 0 30 20 0 BIST 100 0 0 0 0 0 0 0 UNSETTLED 0\n"
+          "SRAM ACCESS chofu_tb.dut.u_img_buffer.g_buffer[0].u_sram.u_macro.power_access "
+          "A 80 0 10 0 0 0 10 0 BIST 100 0 0 0 0 0 0 0 UNSETTLED 0\n")
+
+
+def test_counted_access_replaces_the_clock_pins_share():
+    before, without = power_modes.power_report(session()), power_modes.power_report(WITHOUT)
+    after = power_modes.with_counted_access(before, without, {BANK: 8.0, BUFFER: 1.0})
+    assert after["memories"][BANK][1] == pytest.approx((9e-3, 0.0, 5e-6, 9.005e-3))
+    assert after["total"] == pytest.approx(271.504 + 3.0 + 0.5)
+    assert after["macro"] == pytest.approx(100.6282 + 3.5)
+    assert after["internal"] == pytest.approx(195.157 + 3.5)
+    assert after["clock"] == before["clock"]
+    assert after["partitions"]["u_part0"] == pytest.approx(40.0 + 3.0)
+    assert after["partitions"]["u_part1"] == before["partitions"]["u_part1"]
+    assert before["total"] == pytest.approx(271.504)
+
+
+def test_counted_access_needs_every_sram_and_a_copy_that_changes_only_them():
+    before, without = power_modes.power_report(session()), power_modes.power_report(WITHOUT)
+    with pytest.raises(netlists.Missing, match="the counts and the session differ"):
+        power_modes.with_counted_access(before, without, {BANK: 8.0})
+    moved = power_modes.power_report(WITHOUT.replace("2.045016e-02 9.798443e-03 3.091406e-05 3.027952e-02",
+                                                     "2.045016e-02 9.798443e-03 3.091406e-05 3.127952e-02"))
+    with pytest.raises(netlists.Missing, match="clock power moved"):
+        power_modes.with_counted_access(before, moved, {BANK: 8.0, BUFFER: 1.0})
+    fallen = power_modes.power_report(WITHOUT.replace("1.896570e-01 7.608838e-02 2.586315e-04 2.660040e-01",
+                                                      "1.886570e-01 7.608838e-02 2.586315e-04 2.650040e-01"))
+    with pytest.raises(netlists.Missing, match="the total falls by 6.500 mW, the SRAMs' rows by 5.500 mW"):
+        power_modes.with_counted_access(before, fallen, {BANK: 8.0, BUFFER: 1.0})
+    with pytest.raises(netlists.Missing, match="rises without"):
+        power_modes.with_counted_access(without, before, {BANK: 8.0, BUFFER: 1.0})
+    with pytest.raises(netlists.Missing, match="read the same Liberty files"):
+        power_modes.with_counted_access(before, power_modes.power_report(session()), {BANK: 8.0, BUFFER: 1.0})
+
+
+def access_files(tmp_path, bank_men=0.5):
+    saif = tmp_path / "mode.saif"
+    nets = "".join(f"      ({pin} (T0 {1000000 - high}) (T1 {high}) (TZ 0) (TX 0) (TB 0) (TC {toggles}))\n"
+                   for pin, high, toggles in (("A_CLK", 500000, 200), ("A_MEN", 100000, 20), ("A_WEN", 200000, 20),
+                                              ("A_REN", 0, 0), ("A_BIST_CLK", 500000, 200), ("A_BIST_MEN", 0, 0),
+                                              ("A_BIST_WEN", 0, 0), ("A_BIST_REN", 0, 0)))
+    saif.write_text("(SAIFILE\n(TIMESCALE 1ps)\n(DURATION 1000000)\n (INSTANCE TOP\n  (INSTANCE chofu_tb\n"
+                    "   (INSTANCE dut\n    (INSTANCE u_img_buffer.g_buffer\\[0\\].u_sram.u_macro\n     (NET\n"
+                    f"{nets}     )\n    )\n   )\n  )\n )\n)\n")
+    bank = "u_part0/g_bank\\[0\\].u_bank.u_sram\\/u_macro"
+    commands = [(pin, 0.2, duty) for pin, duty in (("A_CLK", 0.5), ("A_MEN", bank_men), ("A_WEN", 0.2),
+                                                   ("A_REN", 0.3), ("A_BIST_CLK", 0.5), ("A_BIST_MEN", 0),
+                                                   ("A_BIST_WEN", 0), ("A_BIST_REN", 0))]
+    (tmp_path / "mode_pins.tcl").write_text("".join(f"activity {{{bank}/{pin}}} {density} {duty}\n"
+                                                    for pin, density, duty in commands))
+    return str(saif)
+
+
+def test_counted_access_from_a_run_and_its_saif(tmp_path, capsys):
+    before, without = power_modes.power_report(session()), power_modes.power_report(WITHOUT)
+    energies = {"RM_IHPSG13_1P_1024x64_c2_bm_bist": {port: [0, 0, 0.8, 0, 0, 68.0, 86.0, 94.0]
+                                                     for port in ("A", "A_BIST")}}
+    after, rows = power_modes.counted_access("deposition", "workload", before, without, COUNTS,
+                                             access_files(tmp_path), 10.0, energies, str(tmp_path))
+    counted = {name: row[4] for name, row in zip((BANK, BUFFER), sorted(rows, key=lambda row: row[0] != BANK))}
+    assert counted[BANK] == pytest.approx((30 * 68.0 + 20 * 86.0) / 1000)
+    assert counted[BUFFER] == pytest.approx((10 * 86.0 + 10 * 0.8) / 1000)
+    assert after["total"] == pytest.approx(271.504 - 5.5 + counted[BANK] + counted[BUFFER])
+    assert "30 reads, 30 writes, 0 both" in capsys.readouterr().out
+    assert (tmp_path / "sram_access_deposition.txt").is_file()
+
+
+def test_counts_beyond_the_saif_fail_the_mode(tmp_path):
+    before, without = power_modes.power_report(session()), power_modes.power_report(WITHOUT)
+    energies = {"RM_IHPSG13_1P_1024x64_c2_bm_bist": {port: [0] * 8 for port in ("A", "A_BIST")}}
+    with pytest.raises(netlists.Missing, match="more than the 40.0 edges with A_MEN high"):
+        power_modes.counted_access("deposition", "workload", before, without, COUNTS,
+                                   access_files(tmp_path, bank_men=0.4), 10.0, energies, str(tmp_path))
+    with pytest.raises(netlists.Missing, match="no count in the run"):
+        power_modes.counted_access("deposition", "workload", before, without, COUNTS.splitlines()[0] + "\n",
+                                   access_files(tmp_path), 10.0, energies, str(tmp_path))
