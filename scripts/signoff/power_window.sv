@@ -2,8 +2,10 @@
 
 // WINDOW STATE
 package power_window_state;
-  bit opened = 1'b0;
-  bit counting = 1'b0;
+  localparam real FINISH_NS = 0.05;    // from the closing edge to the end of the run
+  localparam real SETTLE_NS = 0.02;    // from a counted edge to its enables' second sample, before any register moves
+  bit      opened = 1'b0;
+  realtime opened_ns = 0.0;
 endpackage
 
 // ACTIVITY DUMP
@@ -24,21 +26,23 @@ module power_dump;
       #(from_ns - $realtime);
       $dumpfile(file);
       $dumpvars(0, dut);
+      power_window_state::opened_ns = $realtime;
       power_window_state::opened = 1'b1;
-      power_window_state::counting = 1'b1;
       $display("POWER DUMP ON %0.3f", $realtime);
       #(to_ns - from_ns);
-      power_window_state::counting = 1'b0;
       $display("POWER DUMP OFF %0.3f", $realtime);
+      #(power_window_state::FINISH_NS);
       $finish;
     end
   end
 endmodule
 
 // SRAM ACCESSES
-// Every rising clock edge inside the window is counted by the state of each port's enables, indexed {MEN, WEN, REN},
-// for the access energy that the Liberty gives each state. The window opens and closes on rising edges, so each
-// edge is taken at the falling edge before it, and an enable that changes between the two is counted as unsettled.
+// Every rising clock edge after the window opens is counted by the state of each port's enables, indexed
+// {MEN, WEN, REN}, for the access energy that the Liberty gives each state. The window opens and closes on rising
+// edges: the edge at its opening belongs to the cycle before it, and the run ends a little after the closing edge so
+// that this edge is counted. An enable that has changed shortly after the edge is counted as unsettled, since the
+// edge then raced it.
 module sram_access_count (
   input A_CLK,
   input A_MEN,
@@ -54,8 +58,6 @@ module sram_access_count (
   longint unsigned unsettled = 0;
   logic [2:0] port_state;
   logic [2:0] bist_state;
-  logic port_counted = 1'b0;
-  logic bist_counted = 1'b0;
 
   initial
     for (int i = 0; i < 8; i++) begin
@@ -64,24 +66,24 @@ module sram_access_count (
     end
 
   // Functional port
-  always @(negedge A_CLK) begin
-    port_counted = power_window_state::counting;
+  always @(posedge A_CLK) begin
     port_state = {A_MEN, A_WEN, A_REN};
-    if (port_counted) port[port_state]++;
+    if (power_window_state::opened && $realtime > power_window_state::opened_ns) begin
+      port[port_state]++;
+      #(power_window_state::SETTLE_NS);
+      if ({A_MEN, A_WEN, A_REN} != port_state) unsettled++;
+    end
   end
-
-  always @(posedge A_CLK)
-    if (port_counted && {A_MEN, A_WEN, A_REN} != port_state) unsettled++;
 
   // BIST port
-  always @(negedge A_BIST_CLK) begin
-    bist_counted = power_window_state::counting;
+  always @(posedge A_BIST_CLK) begin
     bist_state = {A_BIST_MEN, A_BIST_WEN, A_BIST_REN};
-    if (bist_counted) bist[bist_state]++;
+    if (power_window_state::opened && $realtime > power_window_state::opened_ns) begin
+      bist[bist_state]++;
+      #(power_window_state::SETTLE_NS);
+      if ({A_BIST_MEN, A_BIST_WEN, A_BIST_REN} != bist_state) unsettled++;
+    end
   end
-
-  always @(posedge A_BIST_CLK)
-    if (bist_counted && {A_BIST_MEN, A_BIST_WEN, A_BIST_REN} != bist_state) unsettled++;
 
   final
     if (power_window_state::opened)
@@ -125,16 +127,16 @@ module power_marks;
       $dumpfile(file);
       $dumpvars(0, chofu_tb.dut);
       opened = 1'b1;
+      power_window_state::opened_ns = $realtime;
       power_window_state::opened = 1'b1;
-      power_window_state::counting = 1'b1;
       $display("POWER DUMP ON %0.3f", $realtime);
     end
   endtask
 
   task automatic close_window();
     if (opened) begin
-      power_window_state::counting = 1'b0;
       $display("POWER DUMP OFF %0.3f", $realtime);
+      #(power_window_state::FINISH_NS);
       $finish;
     end
   endtask

@@ -7,7 +7,7 @@ import netlists
 
 PORTS = ("A", "A_BIST")
 ENABLES = ("MEN", "WEN", "REN")
-EDGE_TOLERANCE = 1    # the window's two ends cut one cycle between them
+EDGE_TOLERANCE = 1.5    # a part cycle at each end of the window
 
 
 def state(index):

@@ -186,10 +186,14 @@ def test_opensta_takes_the_clock_pins_as_products_of_duties(tmp_path, men, wen, 
 
 # BENCH
 BENCH = """`timescale 1ns/1ps
-module one (input clk, input men, wen, ren, bist_men);
+module one (input clk, input men, wen, ren, bist_men, racing);
   RM_IHPSG13_1P_1024x64_c2_bm_bist \\u_a.g[0].u_macro  (.A_CLK(clk), .A_MEN(men), .A_WEN(wen), .A_REN(ren),
     .A_ADDR(10'd0), .A_DIN(64'd0), .A_DLY(1'b1), .A_DOUT(), .A_BM(64'd0), .A_BIST_CLK(clk), .A_BIST_EN(1'b0),
     .A_BIST_MEN(bist_men), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b1), .A_BIST_ADDR(10'd0), .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0));
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_racing (.A_CLK(clk), .A_MEN(racing), .A_WEN(1'b0), .A_REN(1'b1),
+    .A_ADDR(10'd0), .A_DIN(64'd0), .A_DLY(1'b1), .A_DOUT(), .A_BM(64'd0), .A_BIST_CLK(clk), .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0), .A_BIST_ADDR(10'd0), .A_BIST_DIN(64'd0),
     .A_BIST_BM(64'd0));
 endmodule
 
@@ -199,10 +203,11 @@ module scan_shift_tb;
   logic wen = 1'b0;
   logic ren = 1'b0;
   logic bist_men = 1'b0;
+  logic racing = 1'b0;
   int cycle = 0;
 
   always #20 clk = ~clk;
-  one dut (.clk(clk), .men(men), .wen(wen), .ren(ren), .bist_men(bist_men));
+  one dut (.clk(clk), .men(men), .wen(wen), .ren(ren), .bist_men(bist_men), .racing(racing));
 
   // Cycle c: idle, write, read, in turn; the BIST port enabled in every fifth
   always @(posedge clk) begin
@@ -211,6 +216,7 @@ module scan_shift_tb;
     wen <= #0.1 (cycle % 3 == 1);
     ren <= #0.1 (cycle % 3 == 2);
     bist_men <= #0.1 (cycle % 5 == 0);
+    racing <= #0.01 ~racing;
   end
 endmodule
 """
@@ -231,8 +237,11 @@ def test_the_bench_counts_each_state_of_the_enables(tmp_path):
     done = subprocess.run([str(tmp_path / "obj" / "bench"), f"+power_saif={tmp_path / 'x.saif'}",
                            "+power_from_ns=420", "+power_to_ns=1620"], capture_output=True, text=True, timeout=60)
     found = sram_access.counts(done.stdout, "scan_shift_tb")
-    assert list(found) == ["u_a.g[0].u_macro"]
+    assert sorted(found) == ["u_a.g[0].u_macro", "u_racing"]
     count = found["u_a.g[0].u_macro"]
     assert count["A"] == [10, 0, 0, 0, 0, 10, 10, 0]
     assert count["A_BIST"] == [0, 24, 0, 0, 0, 6, 0, 0]
     assert count["unsettled"] == 0
+    # An enable that changes 10 ps after the edge raced it at every edge
+    assert found["u_racing"]["unsettled"] == 30
+    assert "POWER DUMP OFF 1620.000" in done.stdout
