@@ -116,27 +116,33 @@ def window_saif(raw, output, pins, start_ns, end_ns):
     OpenSTA's SAIF reader takes no instance name that holds a divider, which every cell that synthesis named after
     a flattened hierarchy does (g_bank[0].u_bank.u_sram/_2_), nor one that starts with '$' (Verilator's primitives
     inside the cell models). Cells of the first kind go to a Tcl file of activity commands instead, the second kind
-    is left out, and brackets in the remaining names are escaped.
+    is left out, and brackets in the remaining names are escaped. It also reads only one scope at the root, so every
+    root scope but the bench's (Verilator traces a package as one) is left out.
     """
+    bench = bench_root(raw)
     scale = None
     duration = None
     scope = None
     depth = 0
     path = []                  # (name, depth, kept) of each open instance
     count = 0
+    roots = 0
     with open(raw) as source, open(output, "w") as target, open(pins, "w") as commands:
         for line in source:
             found = re.match(r"\s*\(INSTANCE\s+(\S+)", line)
             if found:
                 name = found.group(1)
                 inside = path[-1][2] if path else "keep"
+                if not path:
+                    roots += 1
+                    inside = "keep" if roots == bench else "drop"
                 kept = inside
                 if inside == "keep" and scope is not None and "/" in name:
                     kept = "pins"
                 elif inside != "keep" or name.startswith("$"):
                     kept = "drop"
                 path.append((name, depth, kept))
-                if name == "dut" and scope is None:
+                if name == "dut" and scope is None and kept == "keep":
                     scope = "/".join(entry[0] for entry in path)
                     top = len(path)
                 if kept == "keep":
@@ -186,6 +192,21 @@ def window_saif(raw, output, pins, start_ns, end_ns):
     if scope is None:
         raise netlists.Missing(f"{raw} has no instance dut")
     return scope
+
+
+def bench_root(raw):
+    """Position among the root scopes of a dump of the one that holds the design (dut)."""
+    depth, roots = 0, 0
+    with open(raw) as source:
+        for line in source:
+            found = re.match(r"\s*\(INSTANCE\s+(\S+)", line)
+            if found:
+                if depth == 1:
+                    roots += 1
+                elif found.group(1) == "dut" and roots:
+                    return roots
+            depth += line.count("(") - line.count(")")
+    raise netlists.Missing(f"{raw} has no instance dut")
 
 
 def clock_periods(saif):
@@ -523,8 +544,9 @@ def with_counted_access(before, without, counted):
         raise netlists.Missing(f"the internal power of {len(risen)} SRAMs rises without their clock pins' energy, "
                                f"{risen[0]} first")
     removed = 1e3 * sum(memories[name][1][3] - without["memories"][name][1][3] for name in memories)
-    for key in ("total", "macro"):
-        if abs(before[key] - without[key] - removed) > 0.01:
+    # OpenSTA's total row differs from the sum of its groups by up to about 20 uW.
+    for key, tolerance in (("macro", 0.01), ("total", 0.05)):
+        if abs(before[key] - without[key] - removed) > tolerance:
             raise netlists.Missing(f"without the SRAM clock pins' energy the {key} falls by "
                                    f"{before[key] - without[key]:.3f} mW, the SRAMs' rows by {removed:.3f} mW")
     for key in ("switching", "leakage", "clock"):
