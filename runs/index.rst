@@ -470,6 +470,16 @@ produce the figure.
      - -
      - -
      - :doc:`power_gated_clocks`
+   * - sram-access
+     - chofu_dep, dep_partition
+     - power of every mode on a copy of the release 1.2 build with each SRAM's clock-pin energy counted from runs made again with a counting bench: BIST 200.98 mW the most (173.17 with OpenSTA's weighting), backprojection 174.21 mW; drop at the BIST power 0.801% (VDD, both levels), 1.002% at 1.25 times it; BIST feeds 186.1 mA a rail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`power_sram_access`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input) and :doc:`handoff_axil_arcs`
 (the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database).

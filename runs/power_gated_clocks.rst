@@ -201,6 +201,7 @@ For scan shift the enables come from shifting data, and no estimate is given. Th
 exclusive accesses (``instances_bist_exclusive.tsv``) through ``ir_mode.py`` read 0.801% (VDD) and 0.665% (VSS)
 for both levels, 1.002% and 0.831% at 1.25 times the power, against the block's 1.25% and the limit's 2%. The
 BIST feeds then carry 186.1 mA a rail. These are estimates, and the power script does not yet count accesses.
+The counts from later runs gave the same figures (:doc:`power_sram_access`).
 
 Image readout
 -------------
