@@ -132,6 +132,17 @@ never in the repository, to show that it fails. The results were read from each 
      - ``FAIL  chofu_dep VDD: 31195 of 31196 instances of the table found in the database`` and the same for
        each level and rail, ``12 passed, 4 failed``, exit 1; bad tables and voltage files kept as tests in
        ``scripts/tests/test_ir_mode.py``
+   * - ``scripts/signoff`` SRAM access counts (``make signoff-power``, run record SRAM access energy counted from
+       the runs)
+     - count lines with a negative count, a field missing, another bench's names, one SRAM twice or none at all;
+       counts against a SAIF whose clock toggles, WEN duty or MEN duty disagree, one with a pin missing, and an
+       unsettled edge; a second session that read the kit's Liberty, moved the clock group or lowered the total
+       more than its SRAM rows; a bench macro whose enable moves 10 ps after the edge
+     - each fails its mode with the reason, kept as tests in ``scripts/tests/test_sram_access.py`` and
+       ``test_power_modes.py``; the bench flags all 30 edges of the racing enable. On the real runs a first
+       tolerance of 0.01 mW on the total failed backprojection (``the total falls by 85.109 mW, the SRAMs' rows
+       by 85.120 mW``, ``31 passed, 4 failed``, exit 1), since OpenSTA's total row differs from the sum of its
+       groups
 
 The SDC guard that looks for exactly one ``GCLK`` pin under ``u_cfg_gate`` and the floorplan's guard against a
 spine macro in front of a partition's pin window were also seen to stop on a bad input (tables moved to
