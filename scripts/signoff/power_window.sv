@@ -1,5 +1,13 @@
 `timescale 1ns/1ps
 
+// WINDOW STATE
+package power_window_state;
+  localparam real FINISH_NS = 0.05;    // from the closing edge to the end of the run
+  localparam real SETTLE_NS = 0.02;    // from a counted edge to its enables' second sample, before any register moves
+  bit      opened = 1'b0;
+  realtime opened_ns = 0.0;
+endpackage
+
 // ACTIVITY DUMP
 // With +power_saif=FILE, +power_from_ns and +power_to_ns the design's activity is dumped over that window, and the
 // run ends with it. The workload bench takes +power_window=NAME instead, and power_marks finds that window.
@@ -18,13 +26,74 @@ module power_dump;
       #(from_ns - $realtime);
       $dumpfile(file);
       $dumpvars(0, dut);
+      power_window_state::opened_ns = $realtime;
+      power_window_state::opened = 1'b1;
       $display("POWER DUMP ON %0.3f", $realtime);
       #(to_ns - from_ns);
       $display("POWER DUMP OFF %0.3f", $realtime);
+      #(power_window_state::FINISH_NS);
       $finish;
     end
   end
 endmodule
+
+// SRAM ACCESSES
+// Every rising clock edge after the window opens is counted by the state of each port's enables, indexed
+// {MEN, WEN, REN}, for the access energy that the Liberty gives each state. The window opens and closes on rising
+// edges: the edge at its opening belongs to the cycle before it, and the run ends a little after the closing edge so
+// that this edge is counted. An enable that has changed shortly after the edge is counted as unsettled, since the
+// edge then raced it.
+module sram_access_count (
+  input A_CLK,
+  input A_MEN,
+  input A_WEN,
+  input A_REN,
+  input A_BIST_CLK,
+  input A_BIST_MEN,
+  input A_BIST_WEN,
+  input A_BIST_REN
+);
+  longint unsigned port [8];
+  longint unsigned bist [8];
+  longint unsigned unsettled = 0;
+  logic [2:0] port_state;
+  logic [2:0] bist_state;
+
+  initial
+    for (int i = 0; i < 8; i++) begin
+      port[i] = 0;
+      bist[i] = 0;
+    end
+
+  // Functional port
+  always @(posedge A_CLK) begin
+    port_state = {A_MEN, A_WEN, A_REN};
+    if (power_window_state::opened && $realtime > power_window_state::opened_ns) begin
+      port[port_state]++;
+      #(power_window_state::SETTLE_NS);
+      if ({A_MEN, A_WEN, A_REN} != port_state) unsettled++;
+    end
+  end
+
+  // BIST port
+  always @(posedge A_BIST_CLK) begin
+    bist_state = {A_BIST_MEN, A_BIST_WEN, A_BIST_REN};
+    if (power_window_state::opened && $realtime > power_window_state::opened_ns) begin
+      bist[bist_state]++;
+      #(power_window_state::SETTLE_NS);
+      if ({A_BIST_MEN, A_BIST_WEN, A_BIST_REN} != bist_state) unsettled++;
+    end
+  end
+
+  final
+    if (power_window_state::opened)
+      $display("SRAM ACCESS %m A %0d %0d %0d %0d %0d %0d %0d %0d BIST %0d %0d %0d %0d %0d %0d %0d %0d UNSETTLED %0d",
+               port[0], port[1], port[2], port[3], port[4], port[5], port[6], port[7],
+               bist[0], bist[1], bist[2], bist[3], bist[4], bist[5], bist[6], bist[7], unsettled);
+endmodule
+
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist sram_access_count power_access (.*);
+bind RM_IHPSG13_1P_512x32_c2_bm_bist sram_access_count power_access (.*);
 
 `ifndef POWER_SHIFT
 // WINDOW MARKS
@@ -58,6 +127,8 @@ module power_marks;
       $dumpfile(file);
       $dumpvars(0, chofu_tb.dut);
       opened = 1'b1;
+      power_window_state::opened_ns = $realtime;
+      power_window_state::opened = 1'b1;
       $display("POWER DUMP ON %0.3f", $realtime);
     end
   endtask
@@ -65,6 +136,7 @@ module power_marks;
   task automatic close_window();
     if (opened) begin
       $display("POWER DUMP OFF %0.3f", $realtime);
+      #(power_window_state::FINISH_NS);
       $finish;
     end
   endtask
