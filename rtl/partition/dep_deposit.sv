@@ -2,7 +2,9 @@
 module dep_deposit (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              enable,
+  input  logic              flush,
   input  logic [13:0]       fifo_head,
   input  logic              fifo_not_empty,
   output logic              fifo_pop,
@@ -32,6 +34,10 @@ module dep_deposit (
   logic [3:0]       forward_valid_q;  // write sampled at the last edge
   logic [3:0][11:0] forward_entry_q;
   logic [3:0][15:0] forward_count_q;
+
+  logic [3:0]       pipe_enable;
+  logic [3:0]       pipe_clk;
+  logic [3:0]       count_clk;
 
   logic [3:0]       forward_hit;
   logic [3:0][15:0] read_count;
@@ -69,19 +75,6 @@ module dep_deposit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (read_go[b]) begin
-        queue_first_q[b] <= (queue_count_q[b] == 2'd2) ? queue_second_q[b] : head_entry;
-      end else if (queue_push[b] && queue_count_q[b] == 2'd0) begin
-        queue_first_q[b] <= head_entry;
-      end
-      if (queue_push[b]) begin
-        queue_second_q[b] <= head_entry;
-      end
-    end
-  end
-
   // Read, update and forward stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,11 +88,46 @@ module dep_deposit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_entry_q <= queue_first_q;
-    update_entry_q <= read_entry_q;
-    forward_entry_q <= update_entry_q;
-    forward_count_q <= new_count;
+  // BANK PIPELINES
+  // A bank's queue and entry registers change only in the three cycles after a push or a read, so
+  // they stop with the bank's queue and stages empty. The bank clear after reset opens them too, to
+  // settle their first values.
+  for (genvar b = 0; b < 4; b++) begin : g_pipe
+    assign pipe_enable[b] = flush | queue_push[b] | (queue_count_q[b] != 2'd0) | read_valid_q[b]
+                          | update_valid_q[b] | forward_valid_q[b];
+
+    clk_gate u_pipe_gate (
+      .clk         (clk),
+      .enable      (pipe_enable[b]),
+      .test_enable (scan_en),
+      .gclk        (pipe_clk[b])
+    );
+
+    always_ff @(posedge pipe_clk[b]) begin
+      if (read_go[b]) begin
+        queue_first_q[b] <= (queue_count_q[b] == 2'd2) ? queue_second_q[b] : head_entry;
+      end else if (queue_push[b] && queue_count_q[b] == 2'd0) begin
+        queue_first_q[b] <= head_entry;
+      end
+      if (queue_push[b]) begin
+        queue_second_q[b] <= head_entry;
+      end
+      read_entry_q[b] <= queue_first_q[b];
+      update_entry_q[b] <= read_entry_q[b];
+      forward_entry_q[b] <= update_entry_q[b];
+    end
+
+    // The forwarded count is read only in the cycle after its write, so it loads with the write alone.
+    clk_gate u_count_gate (
+      .clk         (clk),
+      .enable      (update_valid_q[b]),
+      .test_enable (scan_en),
+      .gclk        (count_clk[b])
+    );
+
+    always_ff @(posedge count_clk[b]) begin
+      forward_count_q[b] <= new_count[b];
+    end
   end
 
   // Saturating increment with forwarding of the write still in flight.

@@ -204,7 +204,9 @@ module dep_partition #(
   dep_deposit u_deposit (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .enable         (mode_deposit),
+    .flush          (mode_clear),
     .fifo_head      (fifo_head),
     .fifo_not_empty (fifo_not_empty),
     .fifo_pop       (fifo_pop),
