@@ -22,6 +22,7 @@ module dep_backproj (
 
   logic        active_q;
   logic [14:0] step_q;
+  logic        step_clk;
   logic        engine_clk;
   logic        init_now;
   logic        run_now;
@@ -94,7 +95,14 @@ module dep_backproj (
   logic [25:0]       accum_next;
 
   // Step counter
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start | active_q),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= 1'b0;
       step_q <= '0;
@@ -176,7 +184,7 @@ module dep_backproj (
   end
 
   // Wait for the bank data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid_q <= '0;
     end else begin
@@ -213,7 +221,7 @@ module dep_backproj (
   assign bin11 = bank_bin[sample_parity_q[2] ^ 2'b11];
 
   // Bilinear blend in two separable steps
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
     end else begin
@@ -253,9 +261,11 @@ module dep_backproj (
   assign weighted_full = interp_q * weight_q;
 
   // Sum over the four views
+  // The last partial sum leaves in the last step, so the valid flags, the sum and the port registers
+  // change only while active_q is set and share the engine clock.
   assign accum_next = ((stage_view_q[7] == 2'd0) ? 26'd0 : accum_q) + 26'(weighted_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       accum_q <= '0;
       psum_valid_q <= 1'b0;

@@ -32,6 +32,7 @@ module dep_conv #(
 
   logic        active_q;
   logic [13:0] step_q;
+  logic        step_clk;
   logic        engine_clk;
 
   logic        read_now;
@@ -67,7 +68,14 @@ module dep_conv #(
   logic [15:0]          last_b;
 
   // Step counter
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start | active_q),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= 1'b0;
       step_q <= '0;
