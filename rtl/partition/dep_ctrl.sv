@@ -17,7 +17,8 @@ module dep_ctrl (
   output logic       bp_go,
   output logic [9:0] clear_addr,
   output logic       ctl_idle_q,
-  output logic       ctl_conv_done_q
+  output logic       ctl_conv_done_q,
+  output logic       busy
 );
 
   typedef enum logic [2:0] {
@@ -32,6 +33,7 @@ module dep_ctrl (
   logic [9:0] clear_count_q;
   logic       frame_pending_q;
   logic       drained;
+  logic       idle_next;
 
   assign mode_clear = (state_q == CLEAR);
   assign mode_deposit = (state_q == DEPOSIT);
@@ -88,13 +90,18 @@ module dep_ctrl (
     end
   end
 
+  assign idle_next = mode_deposit & ~frame_pending_q & ~frame_start & drained;
+
+  // Idle now and reported idle, so every register that follows the sequencer holds its value.
+  assign busy = ~idle_next | ~ctl_idle_q;
+
   // Status port registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctl_idle_q <= 1'b0;
       ctl_conv_done_q <= 1'b0;
     end else begin
-      ctl_idle_q <= mode_deposit & ~frame_pending_q & ~frame_start & drained;
+      ctl_idle_q <= idle_next;
       ctl_conv_done_q <= (state_q == CONV_DONE);
     end
   end

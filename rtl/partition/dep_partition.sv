@@ -101,6 +101,9 @@ module dep_partition #(
   logic [3:0][63:0]  dout_q;
 
   logic unused_test;
+  logic ctrl_busy;
+  logic core_enable;
+  logic core_clk;
 
   // Chains are stitched by the flow
   assign scan_out = '0;
@@ -145,11 +148,23 @@ module dep_partition #(
     end
   end
 
+  // CORE CLOCK
+  // Every unit but the port registers and the banks stops while the partition reports idle and no
+  // register access is in flight. The banks stay on clk, since BIST runs while the partition is idle.
+  assign core_enable = ctrl_busy | cfg_valid_q | cfg_rvalid;
+
+  clk_gate u_core_gate (
+    .clk         (clk),
+    .enable      (core_enable),
+    .test_enable (scan_en),
+    .gclk        (core_clk)
+  );
+
   // BIN INPUT
   dep_bin_fifo #(
     .DEPTH (BIN_FIFO_DEPTH)
   ) u_bin_fifo (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .push         (bin_valid_q),
@@ -164,7 +179,7 @@ module dep_partition #(
   dep_view_regs #(
     .KERNEL_TAPS (KERNEL_TAPS)
   ) u_view_regs (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .cfg_valid    (cfg_valid_q),
@@ -180,7 +195,7 @@ module dep_partition #(
 
   // SEQUENCER
   dep_ctrl u_ctrl (
-    .clk             (clk),
+    .clk             (core_clk),
     .rst_n           (rst_n),
     .frame_start     (frame_start_q),
     .bp_start        (bp_start_q),
@@ -197,12 +212,13 @@ module dep_partition #(
     .bp_go           (bp_go),
     .clear_addr      (clear_addr),
     .ctl_idle_q      (ctl_idle),
-    .ctl_conv_done_q (ctl_conv_done)
+    .ctl_conv_done_q (ctl_conv_done),
+    .busy            (ctrl_busy)
   );
 
   // DEPOSITION
   dep_deposit u_deposit (
-    .clk            (clk),
+    .clk            (core_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .enable         (mode_deposit),
@@ -224,7 +240,7 @@ module dep_partition #(
   dep_conv #(
     .KERNEL_TAPS (KERNEL_TAPS)
   ) u_conv (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .start     (conv_go),
@@ -240,7 +256,7 @@ module dep_partition #(
 
   // BACKPROJECTION
   dep_backproj u_backproj (
-    .clk          (clk),
+    .clk          (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .start        (bp_go),

@@ -23,7 +23,9 @@ module dep_view_regs #(
   /* verilator lint_on UNUSEDPARAM */
 
   logic        write_strobe;
+  logic        read_strobe;
   logic        regs_clk;
+  logic        read_clk;
   logic [1:0]  view;
   logic [2:0]  tap;
   logic        is_rot;
@@ -76,15 +78,28 @@ module dep_view_regs #(
     end
   end
 
+  assign read_strobe = cfg_valid & ~cfg_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid_q <= 1'b0;
+    end else begin
+      cfg_rvalid_q <= read_strobe;
+    end
+  end
+
+  clk_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_strobe),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_rdata_q <= '0;
     end else begin
-      cfg_rvalid_q <= cfg_valid & ~cfg_write;
-      if (cfg_valid && !cfg_write) begin
-        cfg_rdata_q <= read_data;
-      end
+      cfg_rdata_q <= read_data;
     end
   end
 
