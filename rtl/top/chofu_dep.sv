@@ -306,6 +306,7 @@ module chofu_dep (
     credit_sender u_sender (
       .clk         (clk),
       .rst_n       (rst_core_n),
+      .scan_en     (scan_en),
       .send        (send[p]),
       .send_data   (send_data),
       .credit_ok   (credit_ok[p]),
@@ -318,6 +319,7 @@ module chofu_dep (
     part_link u_link (
       .clk             (clk),
       .rst_n           (rst_core_n),
+      .scan_en         (scan_en),
       .frame_start     (frame_start),
       .bp_start        (bp_start),
       .conv_done       (conv_done[p]),

@@ -2,6 +2,7 @@
 module credit_sender (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        send,
   input  logic [13:0] send_data,
   output logic        credit_ok,
@@ -21,6 +22,8 @@ module credit_sender (
   logic        credit_spine_q;
   logic        credit_in_q;
   logic [4:0]  count_q;
+  logic        port_clk;
+  logic        spine_clk;
 
   // Outbound port and spine registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -33,13 +36,26 @@ module credit_sender (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      port_data_q <= send_data;
-    end
-    if (port_valid_q) begin
-      spine_data_q <= port_data_q;
-    end
+  clk_gate u_port_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  clk_gate u_spine_gate (
+    .clk         (clk),
+    .enable      (port_valid_q),
+    .test_enable (scan_en),
+    .gclk        (spine_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data_q <= send_data;
+  end
+
+  always_ff @(posedge spine_clk) begin
+    spine_data_q <= port_data_q;
   end
 
   assign bin_valid = spine_valid_q;

@@ -2,6 +2,7 @@
 module part_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   // Top side
   input  logic        frame_start,
   input  logic        bp_start,
@@ -71,10 +72,17 @@ module part_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reg_valid) begin
-      cfg_spine_q <= {reg_write, reg_addr, reg_wdata};
-    end
+  logic bus_clk;
+
+  clk_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (reg_valid),
+    .test_enable (scan_en),
+    .gclk        (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    cfg_spine_q <= {reg_write, reg_addr, reg_wdata};
   end
 
   assign ctl_frame_start = ctl_spine_q[0];
@@ -124,16 +132,42 @@ module part_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (psum_valid) begin
-      psum_spine_q <= psum_data;
-    end
-    if (psum_valid_spine_q) begin
-      psum_port_q <= psum_spine_q;
-    end
-    if (cfg_rvalid) begin
-      rdata_spine_q <= cfg_rdata;
-    end
+  // Data stages load only with their valid flags
+  logic sum_spine_clk;
+  logic sum_port_clk;
+  logic rdata_clk;
+
+  clk_gate u_sum_spine_gate (
+    .clk         (clk),
+    .enable      (psum_valid),
+    .test_enable (scan_en),
+    .gclk        (sum_spine_clk)
+  );
+
+  clk_gate u_sum_port_gate (
+    .clk         (clk),
+    .enable      (psum_valid_spine_q),
+    .test_enable (scan_en),
+    .gclk        (sum_port_clk)
+  );
+
+  clk_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (cfg_rvalid),
+    .test_enable (scan_en),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge sum_spine_clk) begin
+    psum_spine_q <= psum_data;
+  end
+
+  always_ff @(posedge sum_port_clk) begin
+    psum_port_q <= psum_spine_q;
+  end
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_spine_q <= cfg_rdata;
   end
 
   assign conv_done = status_port_q[0];
