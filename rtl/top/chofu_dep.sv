@@ -540,6 +540,7 @@ module chofu_dep (
   img_readout u_img_readout (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .start         (image_done),
     .busy          (readout_busy),
     .rd_valid      (rd_valid),

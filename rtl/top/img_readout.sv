@@ -2,6 +2,7 @@
 module img_readout (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   output logic        busy,
   // Buffer reads
@@ -26,13 +27,14 @@ module img_readout (
   logic [2:0]  reserved_q;
   logic        issue;
 
-  logic [63:0] slot_q [SLOTS];
+  logic [SLOTS-1:0][63:0] slot_q;
   logic [1:0]  push_ptr_q;
   logic [1:0]  pop_ptr_q;
   logic [2:0]  count_q;
   logic        pop;
   logic        take;
   logic        half_q;
+  logic        tdata_clk;
 
   logic        tvalid_q;
   logic [31:0] tdata_q;
@@ -94,9 +96,19 @@ module img_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_data_valid) begin
-      slot_q[push_ptr_q] <= rd_data;
+  // Each slot loads only when a word arrives for it
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic slot_clk;
+
+    clk_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (rd_data_valid & (push_ptr_q == 2'(i))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_q[i] <= rd_data;
     end
   end
 
@@ -130,10 +142,15 @@ module img_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      tdata_q <= half_q ? slot_q[pop_ptr_q][63:32] : slot_q[pop_ptr_q][31:0];
-    end
+  clk_gate u_tdata_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (tdata_clk)
+  );
+
+  always_ff @(posedge tdata_clk) begin
+    tdata_q <= half_q ? slot_q[pop_ptr_q][63:32] : slot_q[pop_ptr_q][31:0];
   end
 
   assign busy = busy_q;
