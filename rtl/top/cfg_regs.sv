@@ -2,6 +2,7 @@
 module cfg_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   // From the AXI4-Lite slave
   input  logic             req,
   input  logic             req_write,
@@ -142,7 +143,18 @@ module cfg_regs (
   end
 
   // ACCESS SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The request registers change only on a request, in a state other than IDLE, or with read data
+  // from a partition, so they stop between accesses. req comes from the AXI4-Lite slave on cfg_clk.
+  logic access_clk;
+
+  clk_gate u_access_gate (
+    .clk         (clk),
+    .enable      (req | (state_q != IDLE) | (|part_rvalid)),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       done_err_q <= 1'b0;
@@ -206,7 +218,6 @@ module cfg_regs (
     if (!rst_n) begin
       tables_loaded_q <= 1'b0;
       accept_q <= 1'b0;
-      tof_scale_q <= '0;
       bist_start_q <= 1'b0;
       drop_clear_q <= 1'b0;
     end else begin
@@ -219,10 +230,15 @@ module cfg_regs (
         bist_start_q <= req_wdata[1];
         drop_clear_q <= req_wdata[2];
       end
-      if (start && !error && req_write && sel_tof) begin
-        tof_scale_q <= req_wdata[15:0];
-      end
       accept_q <= tables_loaded_q & ~bist_busy;
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tof_scale_q <= '0;
+    end else if (start && !error && req_write && sel_tof) begin
+      tof_scale_q <= req_wdata[15:0];
     end
   end
 
@@ -257,7 +273,7 @@ module cfg_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (part_go) begin
       part_write_q <= req_write;
       part_addr_q <= sel_kernel ? {1'b1, view[3:2], req_addr[4:2]} : {3'b000, sel_weight, view[3:2]};

@@ -506,6 +506,7 @@ module chofu_dep (
   psum_adder u_psum_adder (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .bp_start    (bp_start),
     .sum_valid   (sum_valid),
     .sum_data    (sum_data),
@@ -589,6 +590,7 @@ module chofu_dep (
   cfg_regs u_cfg_regs (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .req           (req),
     .req_write     (req_write),
     .req_addr      (req_addr),
