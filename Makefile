@@ -7,12 +7,12 @@ include flow/flow.mk
 include scripts/signoff/project.mk
 include flow/handoff.mk
 
-.PHONY: all ci model-test scripts-test cases cases-check bench-check lockstep-check mutants-check early-check partition-ci signoff
+.PHONY: all ci model-test scripts-test cases cases-check bench-check lockstep-check gating-check mutants-check early-check partition-ci signoff
 
 all: ci
 
 # CONTINUOUS INTEGRATION
-ci: model-test scripts-test cases-check bench-check lockstep-check mutants-check partition-ci early-check
+ci: model-test scripts-test cases-check bench-check lockstep-check gating-check mutants-check partition-ci early-check
 
 model-test:
 	$(PYTHON) -m pytest model/tests -q
@@ -37,6 +37,10 @@ bench-check:
 # The partitions' pins, which the sign-off bench may not reach, checked on the bench check's own build
 lockstep-check: bench-check
 	tests/lockstep/lockstep.sh $(CHECK_OUT)/chofu_dep/bench build/lockstep
+
+# The power clock gates against free-running copies of their registers, on the bench check's own build
+gating-check: bench-check
+	tests/gating/gating.sh $(CHECK_OUT)/chofu_dep/bench build/gating
 
 mutants-check:
 	$(SIGNOFF) run signoff/chofu_dep.toml --only mutants -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep.mutants
