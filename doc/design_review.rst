@@ -438,6 +438,118 @@ limit that the plan left to the chip.
      - The targets script and ``make signoff-ir-mode`` hold each level to
        its share and the two together to 1.0%.
 
+Clock gates for power
+=====================
+
+The clock gates added for power after release 1.2 (Chofu-DEP specification,
+section Clock gates for power) change the clock structure: the partition
+gets a gate at the root of its core with the earlier gates behind it, the
+register block's gate takes an enable from ``cfg_clk``, two of the top's
+gates take enables from partition pins, every new gate must pass scan
+shift and leave BIST alone, and some port registers now sit behind gates.
+Each change is listed below with the case that
+would break it and the check that covers it. The rows were written with the
+change and have not been through an independent review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 27 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - CG-1
+     - serious
+     - A gate at the root of the partition's core stops units that still
+       have a load pending. A register read leaves ``cfg_rvalid`` set for
+       one cycle while the partition is idle. With only the sequencer's idle
+       state in the enable, the flag is never cleared, the top keeps taking
+       read data from that partition, and a later read returns a wrong
+       value (bench runs ``conflicts`` and ``bist`` fail).
+     - The core runs while the sequencer is not idle now or did not report
+       idle in the last cycle, and while a register access or read response
+       is in flight. Idle twice in a row leaves no bin, deposition stage,
+       credit or engine step pending. The earlier gates of the bin FIFO,
+       view registers and engines, and the new ones, sit behind it.
+     - Gate check in all twelve runs: with the core gate closed every
+       gate behind it is closed and every register directly behind it holds
+       its next value. Seen to fail, with the two bench runs, with
+       ``cfg_rvalid`` taken out of the enable.
+   * - CG-2
+     - minor
+     - A deposition bank's entry registers follow the queue head one, two
+       and three cycles later. An enable without the forward stage closes a
+       cycle early and leaves ``forward_entry_q`` at the last written entry,
+       where the free-running register takes the next queue head. No output
+       changes, because the forwarding compare reads the register only in
+       the cycle after a write, so the bench cannot see it, but the
+       register no longer holds the value it had before the change.
+     - The bank's gate stays open while a bin is queued or pushed and while
+       any of the read, update and forward stages is valid, which covers all
+       three cycles, and during the bank clear. The forwarded count loads
+       with its bank's write, the only cycle whose value is read.
+     - Gate check: each bank's next queue and entry values equal the held
+       ones whenever its gate is closed, and the forwarded count matches a
+       free-running copy wherever it is read. Seen to fail with
+       ``forward_valid_q`` taken out of the enable, while the bench passed.
+   * - CG-3
+     - medium
+     - The register block's gate opens on ``req`` from the AXI4-Lite slave,
+       which runs on ``cfg_clk``. Were the enable asynchronous to ``clk``,
+       the gate's latch could capture it mid-change and the access sequence
+       could miss its first edge.
+     - ``cfg_clk`` is generated from ``clk`` by ``u_cfg_gate`` and declared
+       as a generated clock, so ``req`` is launched on a ``clk`` edge and
+       reaches the gate's latch as an ordinary one-cycle path, as it already
+       reached the state register. No constraint is added.
+     - Gate check: free-running copies of the timing scale, partition bus
+       and read-data registers in all twelve runs. Sign-off timing of the
+       top's clock-gating check, not yet run on the new RTL.
+   * - CG-4
+     - medium
+     - The link's partial-sum and read-data gates take ``psum_valid`` and
+       ``cfg_rvalid`` from the partition's port registers. A gate sits ahead
+       of its registers in the tree, so its enable has less of the period
+       than the spine register it replaces had.
+     - The partition drives these pins from registers within its 2 ns, and
+       the spine stage is at the pin window, so the enable path is one
+       short net. The functional gates of the top have no generated clock
+       and rely on the Liberty clock-gating checks, and so do these.
+     - Gate check in all twelve runs. Sign-off timing at the top, not yet
+       run on the new RTL.
+   * - CG-5
+     - serious
+     - Memory BIST runs while the partitions report idle, when the core
+       gate is closed. Banks, read registers or compare registers behind it
+       would miss the whole march. In scan shift a closed gate would stop
+       its chain segment.
+     - The banks, their read gates, read registers and BIST compare
+       registers stay on ``clk``. Every new gate takes ``scan_en`` as its
+       test enable, so in shift every gate, and every gate behind the core
+       gate, passes every pulse, as ``test_enable`` of ``clk_gate`` does for
+       the earlier gates.
+     - Bench run ``bist`` (all 20 fail flags and the march) passes. The
+       scan shift simulation through every chain runs on the final
+       netlists in ``make signoff`` and has not been run on the new RTL.
+   * - CG-6
+     - medium
+     - Port registers now sit behind gates: the partition's ``ctl_idle``,
+       ``ctl_conv_done``, ``bin_credit`` and ``cfg_rvalid`` registers
+       behind the core gate, its ``psum_*`` and ``cfg_rdata`` registers
+       behind a second gate under it, and the top's ``img_tdata`` register
+       behind ``u_tdata_gate``. Sign-off holds registers on port paths to
+       3% of the period or 500 ps of their mean clock arrival, and a tree
+       that balances the gated branches coarsely can spread them further.
+     - None in the RTL. The top's event FIFO words already take
+       ``evt_tdata`` behind a gate in release 1.2, which met the check, but
+       no partition port register was behind a gate before, and none
+       behind two.
+     - Sign-off ``clocks`` and ``slack`` on a new layout of both levels,
+       not yet run.
+
+
 Status
 ======
 

@@ -864,6 +864,110 @@ the readout of the image before it for its first 20 us, as in operation
 (run record Power of every mode; the release 1.2 build read the same
 figures, run record Release 1.2).
 
+Clock gates for power
+---------------------
+
+The figures above are release 1.2's. Its breakdown of deposition and idle
+(run record Clock gates in the power of each mode, section Breakdown of
+deposition and idle) found 8.16 mW in deposition and 14.78 mW in idle in the
+clock pins of registers on the free clock that load without new data, and
+about 5.3 mW a partition of tree and register pins that run while the
+partition is idle. The RTL therefore gates those registers, and the
+partition's core, with ``clk_gate`` instances. Every new gate takes
+``scan_en`` as its test enable, as the earlier gates do, so in scan shift
+every gate passes every pulse, gates behind gates included. Every enable
+comes from registers on ``clk``, or from ``req`` of the AXI4-Lite slave on
+``cfg_clk``, which is generated from ``clk`` and is timed to it.
+
+==========================================  =========  ====================================================
+gate, per partition or link                 registers  enable
+==========================================  =========  ====================================================
+partition ``u_core_gate``                   53         ``~idle_next | ~ctl_idle_q | cfg_valid_q | cfg_rvalid``
+deposition ``u_pipe_gate``, one a bank      60         bank clear, push, queued bin, or a read, update or
+                                                       forward stage in flight
+deposition ``u_count_gate``, one a bank     16         ``update_valid_q`` of the bank
+convolution ``u_step_gate``                 15         ``start | active_q``
+backprojection ``u_step_gate``              16         ``start | active_q``
+backprojection ``u_engine_gate``            +60        ``active_q``, as before
+view registers ``u_read_gate``              32         a register read
+link ``u_bus_gate``                         39         ``reg_valid``
+link ``u_sum_spine_gate``                   26         ``psum_valid`` from the partition
+link ``u_sum_port_gate``                    26         ``psum_valid_spine_q``
+link ``u_rdata_gate``                       32         ``cfg_rvalid`` from the partition
+credit sender ``u_port_gate``               14         ``send``
+credit sender ``u_spine_gate``              14         ``port_valid_q``
+readout ``u_slot_gate``, one a slot         64         ``rd_data_valid`` for that slot
+readout ``u_tdata_gate``                    32         ``take``
+register block ``u_access_gate``            123        ``req``, a state other than IDLE, or partition read
+                                                       data
+partial-sum adder ``u_pixel_gate``          52         ``bp_start`` or all four partial sums valid
+==========================================  =========  ====================================================
+
+Register counts are those of the flow's synthesis. The partition's other
+units (bin FIFO store, view registers, both engines and step counters, the
+deposition gates) now sit behind ``u_core_gate``. Only the port registers,
+the banks with their read and BIST compare registers, and the bank read
+gates stay on ``clk``, because BIST runs while the partition reports idle.
+
+Each enable is high in every cycle in which a register behind it would load
+a new value on the free clock:
+
+- Where the registers were already written as ``if (enable) q <= d``, the
+  gate's enable is that condition, and the registers load on the same edges
+  as before. This holds for the link, sender, readout, register block and
+  adder gates, the read-back register and the step counters.
+- The backprojection's valid flags, sum and partial-sum port registers
+  change only while ``active_q`` is set, because the last partial sum leaves
+  in the last step of the pass, so they join the engine clock.
+- A deposition bank's queue registers change only on a push or a read, its
+  read, update and forward entries follow the queue head one, two and three
+  cycles later, and each of those cycles has a queued bin or a stage in
+  flight. The bank clear opens the gate as well, so the entries settle to
+  the values of the free-running design after reset.
+- ``forward_count_q`` now loads only with its bank's write. The forwarding
+  path reads it only in the cycle after that write, so every value that is
+  read is unchanged. In other cycles its value differs from release 1.2's,
+  since it no longer follows read data that nobody uses.
+- The partition's core stops only while it reported idle in the last cycle
+  and is idle now, with no register access and no read response in flight.
+  Idle twice in a row means that no bin is arriving or queued, that every
+  deposition stage and the credit return are empty, that the sequencer
+  waits in deposition with no frame pending and that both engines are
+  stopped, so nothing behind the gate has a load pending.
+
+The gate check (``make gating-check``, ``tests/gating``) holds this in all
+twelve bench runs. For the argued enables it compares each register's next
+value with its value whenever the gate is closed, and for the others it
+keeps a copy of each register as before on the free clock and compares it
+with the gated register in every cycle.
+
+The saving is an estimate from release 1.2's netlists and per-instance
+power in each mode, with the share of cycles in which each gate is open
+taken from the bench run over the same window (``scripts/gate_savings.py``,
+``tests/gating/gate_duty.sv``, run record Clock gates for power recovery).
+It counts each gated register's clock-pin power, and the power of each
+release 1.2 clock-tree cell whose every sink moves behind one gate, in the
+cycles where the gate is closed. The new gate cells cost about 0.1 mW in
+deposition, convolution and backprojection and 0.04 mW in idle and BIST.
+
+===============  ========  ===================  ==================  ==============  =============
+mode             release   register clock pins  tree cells behind   estimate        change
+                 1.2 mW    mW                   the gates mW        mW
+===============  ========  ===================  ==================  ==============  =============
+deposition        58.59    -8.02                -2.33               48.34           -17.5%
+convolution       68.94    -8.54                -2.21               58.31           -15.4%
+backprojection   161.25    -7.47                -2.07               151.83          -5.8%
+BIST             173.17    -9.37                -4.30               159.54          -7.9%
+scan shift        80.37    0                    0                   about 80.40     +0.04%
+idle              40.50    -10.39               -4.31               25.84           -36.2%
+===============  ========  ===================  ==================  ==============  =============
+
+Without the tree cells the saving in deposition is 7.92 mW (13.5%), short
+of the 15% that the gates are meant to reach. The tree will be built again
+by the flow, so its share is confirmed only by a power run on a new layout,
+which has not been made. In scan shift every gate is open, and only the
+gate cells add power.
+
 IR budget
 ---------
 
@@ -1007,3 +1111,45 @@ utilization            55.78% (56% target)
 
 At 56% the cell area after scan sets the height, and 1.6:1 does not bind,
 since the cell area is above the 314,700 um2 at which it would.
+
+Clock gates added after the freeze
+----------------------------------
+
+The RTL has changed once since the freeze, for power. The reason is the
+breakdown of deposition and idle in the run record Clock gates in the power
+of each mode: registers on the free clock that load without new data, and
+partitions whose clocks run while they are idle (section Power by mode,
+Clock gates for power). The change adds clock gates and puts these
+registers behind them:
+
+- each deposition bank's queue and entry registers and its forwarded count;
+- the backprojection's valid flags, sum and partial-sum port registers,
+  and both step counters;
+- the partition's core, everything but the port registers and the banks;
+- the view registers' read-back register;
+- the link's register bus, partial-sum and read-data stages and the credit
+  sender's data stages;
+- the readout's word slots and stream data register;
+- the register block's access registers and the partial-sum adder's pixel
+  registers.
+
+What is seen at the ports and registers is unchanged, and the Chofu-DEP
+ports and registers document stands as it was. All twelve bench runs pass
+with the same figures (``frame_cycles`` 24,643, ``deposit_rate_pct``
+99.99, ``event_stall_cycles`` 0), the backprojection latency and the
+partitions' lockstep are as before (``make lockstep-check``), and the gate
+check shows that no gated register misses a load (``make gating-check``).
+One internal register, ``forward_count_q``, takes new values in cycles where
+nothing reads it.
+
+The outline does not follow on its own. The flow's synthesis and scan
+replacement of the new RTL give the partition 459,421 um2 of cells, against
+462,732 um2 for release 1.2. Most of the difference is synthesis mapping
+the changed netlist a little differently (the convolution, whose RTL gained
+only a gate on its step counter, comes out 4,000 um2 smaller). The
+floorplan step sizes the core from that area at 56%, so it makes the core
+309 rows high (1,168.02 um, die 1,618.56 x 1,175.58 um) where the frozen
+outline has 310 rows. Keeping the outline above needs the floorplan to take
+the frozen height, at a utilization of 55.38%. Neither has been settled,
+and no layout of the new RTL has been made (run record Clock gates for
+power recovery).

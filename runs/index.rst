@@ -470,6 +470,16 @@ produce the figure.
      - -
      - -
      - :doc:`power_gated_clocks`
+   * - power-gates-rtl
+     - chofu_dep, dep_partition
+     - RTL with clock gates for power: bench, lockstep, gate check (150,084,938 closed-gate edges, no miss) and mutants (top 30 of 30 and 16 of 20, partition 29 of 30 and 19 of 20) pass; flow synthesis and the partition's floorplan sizing only (core one row lower); estimated -17.5% in deposition and -36.2% in idle
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition 1,492,180, top 1,006,137 (synthesis, with SRAMs)
+     - :doc:`power_recovery_gates`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input) and :doc:`handoff_axil_arcs`
 (the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database).
