@@ -60,6 +60,14 @@ multiplexer, with the same effect. The analysis of :doc:`mutant_survivors` other
 survivor 108 the backprojection's valid flags now also stop with the engine clock. The model tests (63), the
 scripts' tests (77) and the cases check pass.
 
+On the partition's synthesized netlist, with the kit's gate cells, ``signoff run signoff/dep_partition.toml
+--only gatesim`` passed all twelve runs from three random starts and from all ones (``synth/test=workload passes
+from seed1, seed2, seed3, ones``), and failed only for the final netlist, which does not exist. The top's gate-level
+runs need the partition's Liberty view and did not run. ``signoff run --early`` on both levels' synthesized
+netlists passed ``sdc``, ``constrained`` and ``exceptions`` in every mode (partition 29, 26 and 3 items, top 30, 16
+and 3), with no SDC change: the new functional gates, like the earlier ones, have no generated clock and are
+checked by the Liberty's clock-gating arcs.
+
 Synthesis
 =========
 
@@ -137,5 +145,6 @@ What was not done
   clock-gating checks of the new gates (CG-3, CG-4) are unchecked.
 - The duty comes from partition 0 and link 0 and is used for all four.
 - The partition's outline moves with the smaller netlist, as above.
-- ``make ci`` was not run whole, since its ``partition-ci`` and ``early-check`` targets place the partition. The
-  scan shift simulation and the gate-level bench runs need final netlists and were not run.
+- ``make ci`` was not run whole, since its ``partition-ci`` and ``early-check`` targets place the partition; the
+  early runs above took the synthesized netlists instead. The scan shift simulation and the gate-level runs on
+  final netlists need a layout and were not run.
