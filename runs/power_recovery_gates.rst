@@ -141,7 +141,8 @@ What was not done
 =================
 
 - No placement, clock tree, routing or power run on the new RTL. The tree share of the estimate assumes that the
-  tree cells now behind a gate keep their power, and the flow will build a new tree. Port skew (CG-6) and the
+  tree cells now behind a gate keep their power, and the flow will build a new tree, which may also add delay
+  buffers to balance the branches behind two gates against the free ones. Port skew (CG-6) and the
   clock-gating checks of the new gates (CG-3, CG-4) are unchecked.
 - The duty comes from partition 0 and link 0 and is used for all four.
 - The partition's outline moves with the smaller netlist, as above.
