@@ -74,6 +74,12 @@ def measure(odb_path, floorplan_path, settings):
     aspect = max(die_width, die_height) / min(die_width, die_height)
     limit = float(setting(settings, "PARTITION_MAX_ASPECT"))
     check.expect(aspect <= limit, f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} (limit {limit})")
+    frozen_width = float(setting(settings, "PARTITION_DIE_WIDTH"))
+    frozen_height = float(setting(settings, "PARTITION_DIE_HEIGHT"))
+    check.expect(die.xMin() == 0 and die.yMin() == 0 and round(frozen_width * dbu) == die.dx()
+                 and round(frozen_height * dbu) == die.dy(),
+                 f"die {die_width:.2f} x {die_height:.2f} um at the origin, the frozen outline "
+                 f"{frozen_width:.2f} x {frozen_height:.2f} um")
 
     # BANKS
     banks = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),

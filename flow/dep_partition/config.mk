@@ -43,7 +43,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export TMPDIR = /tmp
 
 # FLOORPLAN
-# Die and core follow from the cell area after scan replacement (size.tcl).
+# The outline fixed at RTL freeze, which the top's floorplan is built around. size.tcl fails if the
+# banks and the channel give another width, or if the cells after scan replacement need more than
+# PARTITION_UTILIZATION of its free core area.
+export PARTITION_DIE_WIDTH = 1618.56
+export PARTITION_DIE_HEIGHT = 1179.36
 export PARTITION_UTILIZATION = 56
 export PARTITION_CHANNEL = 40
 export PARTITION_MAX_ASPECT = 1.6

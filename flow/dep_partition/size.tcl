@@ -39,7 +39,9 @@ if { $banks != 4 || [$bank_master getName] ne $::env(SRAM_NAME) } {
 }
 
 # OUTLINE
-# The banks set the width; the height follows from the cell area at the target utilization.
+# The outline was fixed at RTL freeze, since the top's floorplan is built around it, so it is taken as
+# given whatever the cell area. The banks and the port channel must still give its width, and the
+# cells must fit its free core area at the target utilization.
 foreach lib [[ord::get_db] getLibs] {
   if { [$lib findSite $::env(PLACE_SITE)] ne "NULL" } {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -49,29 +51,34 @@ set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set bank_width [expr { double([$bank_master getWidth]) / $dbu }]
 set bank_height [expr { double([$bank_master getHeight]) / $dbu }]
-set utilization [expr { $::env(PARTITION_UTILIZATION) / 100.0 }]
 set margin_x [expr { 10 * $site_width }]
 set margin_y [expr { $row_height }]
 
 set core_width [expr { 2 * $bank_width + $::env(PARTITION_CHANNEL) }]
 set core_width [expr { ceil($core_width / $site_width - 1e-6) * $site_width }]
-set core_area [expr { $cell_area / $utilization + 4 * $bank_width * $bank_height }]
-set core_height [expr { ceil($core_area / $core_width / $row_height) * $row_height }]
 set die_width [expr { $core_width + 2 * $margin_x }]
-set die_height [expr { $core_height + 2 * $margin_y }]
+if { abs($die_width - $::env(PARTITION_DIE_WIDTH)) > 0.001 } {
+  utl::error FLW 903 [format "banks and channel give a die %.2f um wide, the frozen outline %.2f um" \
+    $die_width $::env(PARTITION_DIE_WIDTH)]
+}
 
-# At this width a small netlist gives a flat rectangle; then the aspect limit sets the height.
-set min_height [expr { $die_width / $::env(PARTITION_MAX_ASPECT) }]
-if { $die_height < $min_height } {
-  set core_height [expr { ceil(($min_height - 2 * $margin_y) / $row_height) * $row_height }]
-  set die_height [expr { $core_height + 2 * $margin_y }]
-  utl::warn FLW 902 [format "aspect limit sets the height; utilization falls to %.1f%%" \
-    [expr { 100 * $cell_area / ($core_width * $core_height - 4 * $bank_width * $bank_height) }]]
+set die_height $::env(PARTITION_DIE_HEIGHT)
+set core_height [expr { $die_height - 2 * $margin_y }]
+set rows [expr { round($core_height / $row_height) }]
+if { abs($rows * $row_height - $core_height) > 0.001 } {
+  utl::error FLW 904 [format "the frozen die height %.2f um leaves no whole number of %.2f um rows" \
+    $die_height $row_height]
+}
+
+set free_area [expr { $core_width * $core_height - 4 * $bank_width * $bank_height }]
+set utilization [expr { 100.0 * $cell_area / $free_area }]
+if { $utilization > $::env(PARTITION_UTILIZATION) } {
+  utl::error FLW 905 [format "cells of %.0f um2 fill %.2f%% of the frozen outline's free core area, above %s%%" \
+    $cell_area $utilization $::env(PARTITION_UTILIZATION)]
 }
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr { $margin_x + $core_width }] \
   [expr { $margin_y + $core_height }]]
-puts [format "Partition outline: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
-  $cell_area $core_width $core_height $die_width $die_height \
-  [expr { max($die_width, $die_height) / min($die_width, $die_height) }]]
+puts [format "Partition outline: cells %.0f um2, core %.2f x %.2f um (%d rows), die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $core_width $core_height $rows $die_width $die_height $utilization]
