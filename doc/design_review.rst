@@ -130,8 +130,9 @@ Plan review
        and otherwise 1.6:1 sets the outline and the utilization is reported
        as a miss.
      - ``make dep_partition-placed-check`` runs ``check_floorplan.py`` on
-       the placed partition: aspect, utilization within 1% of 56%, the 40 um
-       channel, halos and pins. Run records Trial synthesis and the kernel
+       the placed partition: aspect, the frozen die, utilization within 1%
+       of 56%, the 40 um channel, halos and pins. The floorplan step stops
+       on cells that need more than 56% of the frozen outline. Run records Trial synthesis and the kernel
        length (5 taps, nearest 17,000) and Partition placement (55.78% at
        the floorplan, 1.372:1).
    * - DR-10

@@ -652,8 +652,12 @@ only the port wiring.
 count after scan comes nearest 17,000. Where two values come about equally
 near, the one that keeps 56% within 1.6:1 is taken. If none does, 1.6:1 sets
 the outline and the utilization below 56% is reported as a miss with its
-figure. The floorplan step computes the outline by the formulas above from
-the netlist after scan replacement and warns when 1.6:1 binds.
+figure. The formulas above set the outline once, at RTL freeze (section RTL
+freeze). From then on the floorplan step takes the frozen die as fixed
+numbers from the partition's flow settings and does not size it again. It
+stops if the banks and the port channel no longer give the frozen width, or
+if the cells after scan replacement would need more than 56% of the frozen
+core less the banks, and it prints the utilization that they reach.
 
 The trial synthesis of every allowed length (run record Trial synthesis and
 the kernel length) gave 25,954, 30,731, 35,683 and 39,940 cells for 5, 7, 9
@@ -1109,8 +1113,12 @@ aspect ratio           1.372:1 (at most 1.6:1)
 utilization            55.78% (56% target)
 =====================  ================================
 
-At 56% the cell area after scan sets the height, and 1.6:1 does not bind,
-since the cell area is above the 314,700 um2 at which it would.
+At 56% the cell area after scan set the height, and 1.6:1 did not bind,
+since the cell area is above the 314,700 um2 at which it would. The top's
+floorplan is built around this outline, so it does not move with a later
+netlist. A netlist that needs more than 56% of it fails the floorplan step,
+and one that needs less leaves the utilization below 56%, which is then
+reported as a miss with its figure.
 
 Clock gates added after the freeze
 ----------------------------------
@@ -1142,14 +1150,30 @@ check shows that no gated register misses a load (``make gating-check``).
 One internal register, ``forward_count_q``, takes new values in cycles where
 nothing reads it.
 
-The outline does not follow on its own. The flow's synthesis and scan
+The outline stays the frozen one. The flow's synthesis and scan
 replacement of the new RTL give the partition 459,421 um2 of cells, against
 462,732 um2 for release 1.2. Most of the difference is synthesis mapping
 the changed netlist a little differently (the convolution, whose RTL gained
-only a gate on its step counter, comes out 4,000 um2 smaller). The
-floorplan step sizes the core from that area at 56%, so it makes the core
-309 rows high (1,168.02 um, die 1,618.56 x 1,175.58 um) where the frozen
-outline has 310 rows. Keeping the outline above needs the floorplan to take
-the frozen height, at a utilization of 55.38%. Neither has been settled,
-and no layout of the new RTL has been made (run record Clock gates for
-power recovery).
+only a gate on its step counter, comes out 4,000 um2 smaller). Sized from
+that area at 56%, the core would be 309 rows high (1,168.02 um, die
+1,618.56 x 1,175.58 um), which would move every partition and the spine in
+the top. The floorplan step takes the frozen outline instead:
+
+=====================  ================================  ====================
+figure                 release 1.2                       clock gates
+=====================  ================================  ====================
+cells after scan       462,732 um2                       459,421 um2
+core                   1,608.96 x 1,171.80 um, 310 rows  the same
+die ``W`` x ``H``      1,618.56 x 1,179.36 um            the same
+utilization            55.78%                            55.38%
+=====================  ================================  ====================
+
+The utilization is 0.62 points under the 56% target. The requirements set
+56% for die cost and fix the outline at RTL freeze, and they do not provide
+for a netlist that shrinks after the freeze. The die keeps its frozen area,
+so the die cost does not change, but the figure does not reach 56%. We
+report it as a miss with its figure, as for an outline that 1.6:1 sets. The
+placed floorplan check in CI accepts 1 point below to 0.5 above the target
+and passes it. The sign-off targets script asks for 56% to the nearest
+whole percent and will fail it. No layout of the new RTL beyond global
+placement has been made (run record Clock gates for power recovery).

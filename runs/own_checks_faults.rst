@@ -26,6 +26,16 @@ never in the repository, to show that it fails. The results were read from each 
    * - ``scripts/check_floorplan.py``
      - bank 2 turned to R0 in a copy of the placed database
      - orientation miss printed, exit 1
+   * - ``scripts/check_floorplan.py``, frozen outline
+     - the clock-gated partition's floorplan (310 rows) held to a configuration copy whose frozen height is
+       1,175.58 um, the 309-row die
+     - ``MISS  die 1618.56 x 1179.36 um at the origin, the frozen outline 1618.56 x 1175.58 um``, exit 1
+   * - partition floorplan step (``flow/dep_partition/size.tcl``), frozen outline
+     - the clock-gated netlist with ``PARTITION_UTILIZATION=55``; with ``PARTITION_DIE_HEIGHT=1180.00``;
+       with ``PARTITION_CHANNEL=60``
+     - FLW-0905, ``cells of 459421 um2 fill 55.38% of the frozen outline's free core area, above 55%``;
+       FLW-0904, ``the frozen die height 1180.00 um leaves no whole number of 3.78 um rows``; FLW-0903,
+       ``banks and channel give a die 1638.72 um wide, the frozen outline 1618.56 um``; make stops each time
    * - ``scripts/signoff`` scan shift
      - first flop of chain 2 with SCE tied to 0; chain 1 given one flop short
      - 0 of 256 bits (all X); 121 of 256 bits; exit 1 each
