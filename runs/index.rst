@@ -480,6 +480,16 @@ produce the figure.
      - -
      - partition 1,492,180, top 1,006,137 (synthesis, with SRAMs)
      - :doc:`power_recovery_gates`
+   * - power-gates-ci
+     - dep_partition
+     - ``make ci`` on the clock-gated RTL (commit 72ce1e5), global placement in the frozen outline (310 rows, 55.38% at the floorplan, 0.62 points under 56%); every target passes, 25 min on three cores
+     - -
+     - -
+     - -
+     - -
+     - -
+     - die 1618.56 x 1179.36 um, cells 459,421 after scan
+     - :doc:`power_recovery_gates`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input) and :doc:`handoff_axil_arcs`
 (the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database).

@@ -10,8 +10,8 @@ partition is idle. The gates, their enables and why each opens in time are in th
 mode, Clock gates for power), and the changes of the clock structure in the design review (CG-1 to CG-6). The aim
 was 15% less power in deposition and 25% less in idle at the slow corner, with no other mode more than 1% higher.
 
-No layout was made, so the saving below is an estimate. Everything in this record ran on the RTL of the branch's
-last RTL commit, with three threads.
+No layout beyond the partition's global placement was made, so the saving below is an estimate. Everything in
+this record ran on the RTL of the branch's last RTL commit, with three threads.
 
 Checks
 ======
@@ -91,15 +91,71 @@ each bank's pipeline 60 and count 16, step counters 15 and 16, backprojection en
 32, link bus 39, partial-sum spine and port 26 each, read data 32, sender stages 14 each, readout slots 64 each
 and stream data 32, register block 123, adder 52. The partition keeps 90 registers on ``clk`` (570 before).
 
-The floorplan step (``make dep_partition-floorplan``, no placement) sizes the outline from the netlist after
-scan:
+The floorplan step (``make dep_partition-floorplan``, no placement) first sized the outline from the netlist
+after scan, as it did up to release 1.2:
 
 .. code-block:: text
 
    Partition outline: cells 459421 um2, core 1608.96 x 1168.02 um, die 1618.56 x 1175.58 um, aspect 1.377
 
-against release 1.2's ``cells 462732 um2, core 1608.96 x 1171.80 um, die 1618.56 x 1179.36 um``. The core loses
-one row, so the frozen outline holds only if the floorplan takes the frozen height, at 55.38%. That is open.
+against release 1.2's ``cells 462732 um2, core 1608.96 x 1171.80 um, die 1618.56 x 1179.36 um``. The core lost
+one row, which would have moved the partitions and the spine in the top, whose floorplan is built around the
+frozen outline. The floorplan step now takes the frozen die from the partition's flow settings
+(``PARTITION_DIE_WIDTH``, ``PARTITION_DIE_HEIGHT``) and stops if the cells would need more than 56% of its free
+core area. With the new netlist it gives the frozen outline:
+
+.. code-block:: text
+
+   Partition outline: cells 459421 um2, core 1608.96 x 1171.80 um (310 rows), die 1618.56 x 1179.36 um, utilization 55.38%
+
+=====================  =====================  =====================  ==================
+figure                 release 1.2            sized from the cells   frozen outline
+=====================  =====================  =====================  ==================
+cells after scan       462,732 um2            459,421 um2            459,421 um2
+core rows              310                    309                    310
+die um                 1,618.56 x 1,179.36    1,618.56 x 1,175.58    1,618.56 x 1,179.36
+utilization            55.78%                 55.79%                 55.38%
+=====================  =====================  =====================  ==================
+
+The utilization is 0.62 points under the specification's 56%. The placed check in CI (1 point below to 0.5
+above) passes it, and the sign-off targets script, which asks for 56% to the nearest whole percent, will fail it.
+It stands among the pending misses with its figure.
+
+Continuous integration
+======================
+
+``make ci NUM_CORES=3`` ran whole on commit 72ce1e5 from an empty ``build/``, beside a release build, and passed
+in 25 min 1 s. The times are from the log's line stamps:
+
+=================  ===========  ======================================================================
+target             time         result
+=================  ===========  ======================================================================
+model-test         4 s          63 passed
+scripts-test       5 s          77 passed
+cases-check        44 s         committed cases equal the generator's
+bench-check        1 min 5 s    partition lock, design, bench (15 items) pass; top also coverage
+                                (3 items), bench 16 items; ``frame_cycles`` 24,643, ``deposit_rate_pct``
+                                99.99, ``event_stall_cycles`` 0
+lockstep-check     38 s         ``PASS: 38 passes checked``
+gating-check       37 s         ``PASS: 33 checkers in 12 runs``, no miss
+mutants-check      17 min 7 s   top 684 s, partition 342 s; both pass with the survivors above
+partition-ci       3 min 15 s   synthesis to global placement (1 min 50 s), placed checks pass in the
+                                flow, func, shift and bist SDCs, ``check_floorplan: all targets met``
+early-check        1 min 26 s   ``--early`` passes lock, constrained, exceptions and sdc at both levels
+=================  ===========  ======================================================================
+
+The floorplan check's lines for the outline:
+
+.. code-block:: text
+
+   ok    die 1618.56 x 1179.36 um, aspect 1.372 (limit 1.6)
+   ok    die 1618.56 x 1179.36 um at the origin, the frozen outline 1618.56 x 1179.36 um
+   ok    utilization 55.38% at the floorplan (459421 um2 of cells over 829595 um2; target 56.0%, from 1 point below to 0.5 above)
+   info  58.23% of the free core area holds cells after placement, spares and repair buffers included
+
+Global placement ended at a weighted congestion of 1.1048 (release 1.2's build 1.1104), with 2,565 scan flops on
+four chains of 641 to 642, and 52 spare-cell groups on the grid with 9 added. The top's early run judged the top alone, since the
+partition has no Liberty view in CI.
 
 Estimate
 ========
@@ -140,12 +196,11 @@ the gate cells add power, about 0.03 mW at 25 MHz. The register clock pins alone
 What was not done
 =================
 
-- No placement, clock tree, routing or power run on the new RTL. The tree share of the estimate assumes that the
-  tree cells now behind a gate keep their power, and the flow will build a new tree, which may also add delay
-  buffers to balance the branches behind two gates against the free ones. Port skew (CG-6) and the
+- No clock tree, routing or power run on the new RTL, and no placement of the top. The tree share of the estimate
+  assumes that the tree cells now behind a gate keep their power, and the flow will build a new tree, which may
+  also add delay buffers to balance the branches behind two gates against the free ones. Port skew (CG-6) and the
   clock-gating checks of the new gates (CG-3, CG-4) are unchecked.
 - The duty comes from partition 0 and link 0 and is used for all four.
-- The partition's outline moves with the smaller netlist, as above.
-- ``make ci`` was not run whole, since its ``partition-ci`` and ``early-check`` targets place the partition; the
-  early runs above took the synthesized netlists instead. The scan shift simulation and the gate-level runs on
-  final netlists need a layout and were not run.
+- The sign-off targets script did not run, since it needs final databases. Its utilization check is expected to
+  fail at 55.38%, as above.
+- The scan shift simulation and the gate-level runs on final netlists need a layout and were not run.

@@ -124,7 +124,10 @@ Closed:
   number up by one (commit 090277d); `frame_cycles` reads 24,643, recorded in `runs/signoff.csv`.
 
 Open:
-- Nothing of the sign-off is open: `signoff/pending` is empty.
+- Release 1.2 left nothing of the sign-off open. The clock gates for power (runs/power_recovery_gates.rst) have
+  no layout beyond the partition's global placement in `make ci`. There the partition keeps the outline frozen
+  at RTL freeze, at 55.38% utilization, 0.62 points under 56%, and `signoff/pending` lists that miss with its
+  figure.
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
   sizes as estimates; the partition's outline and utilization meet their targets).
 - Top mutants 23, 97 and 108 survive sign-off's mutant check, which runs the bench alone and may not reach
@@ -155,7 +158,8 @@ committed test cases equal their generator's output, runs
 top bench's build and the mutant check of both, takes `dep_partition` through global placement with the placed checks (unconstrained endpoints,
 constraints matching nothing, macro legality, supply connections) and the floorplan and scan targets
 (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels. It took 22 min on three cores
-(commit 60c3d1c), 14 min on eight (commit f4881f3) and 19 min on six beside a running build (commit b804d8b).
+(commit 60c3d1c), 14 min on eight (commit f4881f3), 19 min on six beside a running build (commit b804d8b) and
+25 min on three beside a release build (commit 72ce1e5).
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
