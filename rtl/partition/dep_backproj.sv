@@ -1,6 +1,7 @@
 // Backprojection of the four local views into the partial-sum stream.
 module dep_backproj (
   input  logic              clk,
+  input  logic              port_clk,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              start,
@@ -261,23 +262,27 @@ module dep_backproj (
   assign weighted_full = interp_q * weight_q;
 
   // Sum over the four views
-  // The last partial sum leaves in the last step, so the valid flags, the sum and the port registers
-  // change only while active_q is set and share the engine clock.
+  // The last partial sum leaves in the last step, so the valid flags and the sum change only while
+  // active_q is set and share the engine clock. The port registers stay on the free clock.
   assign accum_next = ((stage_view_q[7] == 2'd0) ? 26'd0 : accum_q) + 26'(weighted_q);
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       accum_q <= '0;
+    end else if (stage_valid_q[7]) begin
+      accum_q <= accum_next;
+    end
+  end
+
+  // Partial-sum port registers
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       psum_valid_q <= 1'b0;
       psum_data_q <= '0;
     end else begin
-      psum_valid_q <= 1'b0;
-      if (stage_valid_q[7]) begin
-        accum_q <= accum_next;
-        if (stage_view_q[7] == 2'd3) begin
-          psum_valid_q <= 1'b1;
-          psum_data_q <= accum_next;
-        end
+      psum_valid_q <= stage_valid_q[7] & (stage_view_q[7] == 2'd3);
+      if (stage_valid_q[7] && stage_view_q[7] == 2'd3) begin
+        psum_data_q <= accum_next;
       end
     end
   end

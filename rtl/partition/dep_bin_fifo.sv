@@ -3,6 +3,7 @@ module dep_bin_fifo #(
   parameter int DEPTH = 16
 ) (
   input  logic        clk,
+  input  logic        port_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        push,
@@ -66,7 +67,7 @@ module dep_bin_fifo #(
   end
 
   // Credit port register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_credit_q <= 1'b0;
     end else begin

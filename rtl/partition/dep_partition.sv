@@ -165,6 +165,7 @@ module dep_partition #(
     .DEPTH (BIN_FIFO_DEPTH)
   ) u_bin_fifo (
     .clk          (core_clk),
+    .port_clk     (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .push         (bin_valid_q),
@@ -180,6 +181,7 @@ module dep_partition #(
     .KERNEL_TAPS (KERNEL_TAPS)
   ) u_view_regs (
     .clk          (core_clk),
+    .port_clk     (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .cfg_valid    (cfg_valid_q),
@@ -196,6 +198,7 @@ module dep_partition #(
   // SEQUENCER
   dep_ctrl u_ctrl (
     .clk             (core_clk),
+    .port_clk        (clk),
     .rst_n           (rst_n),
     .frame_start     (frame_start_q),
     .bp_start        (bp_start_q),
@@ -257,6 +260,7 @@ module dep_partition #(
   // BACKPROJECTION
   dep_backproj u_backproj (
     .clk          (core_clk),
+    .port_clk     (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .start        (bp_go),

@@ -3,6 +3,7 @@ module dep_view_regs #(
   parameter int KERNEL_TAPS = 7
 ) (
   input  logic                                   clk,
+  input  logic                                   port_clk,
   input  logic                                   rst_n,
   input  logic                                   scan_en,
   input  logic                                   cfg_valid,
@@ -25,7 +26,6 @@ module dep_view_regs #(
   logic        write_strobe;
   logic        read_strobe;
   logic        regs_clk;
-  logic        read_clk;
   logic [1:0]  view;
   logic [2:0]  tap;
   logic        is_rot;
@@ -80,26 +80,16 @@ module dep_view_regs #(
 
   assign read_strobe = cfg_valid & ~cfg_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read port registers
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid_q <= 1'b0;
-    end else begin
-      cfg_rvalid_q <= read_strobe;
-    end
-  end
-
-  clk_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_strobe),
-    .test_enable (scan_en),
-    .gclk        (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) begin
       cfg_rdata_q <= '0;
     end else begin
-      cfg_rdata_q <= read_data;
+      cfg_rvalid_q <= read_strobe;
+      if (read_strobe) begin
+        cfg_rdata_q <= read_data;
+      end
     end
   end
 
