@@ -38,9 +38,11 @@ bench-check:
 lockstep-check: bench-check
 	tests/lockstep/lockstep.sh $(CHECK_OUT)/chofu_dep/bench build/lockstep
 
-# The power clock gates against free-running copies of their registers, on the bench check's own build
+# The power clock gates against free-running copies of their registers, on the bench check's own build,
+# then once with each of three gate enables broken, where the check must fail
 gating-check: bench-check
 	tests/gating/gating.sh $(CHECK_OUT)/chofu_dep/bench build/gating
+	tests/gating/negative.sh $(CHECK_OUT)/chofu_dep/bench build/gating-negative
 
 mutants-check:
 	$(SIGNOFF) run signoff/chofu_dep.toml --only mutants -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep.mutants
