@@ -1,9 +1,9 @@
 // Backprojection of the four local views into the partial-sum stream.
 module dep_backproj (
   input  logic              clk,
-  input  logic              port_clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              core_enable,
   input  logic              start,
   input  logic [3:0][31:0]  rot,
   input  logic [3:0][15:0]  weight,
@@ -98,7 +98,7 @@ module dep_backproj (
   // Step counter
   clk_gate u_step_gate (
     .clk         (clk),
-    .enable      (start | active_q),
+    .enable      (core_enable & (start | active_q)),
     .test_enable (scan_en),
     .gclk        (step_clk)
   );
@@ -128,7 +128,7 @@ module dep_backproj (
 
   clk_gate u_engine_gate (
     .clk         (clk),
-    .enable      (active_q),
+    .enable      (core_enable & active_q),
     .test_enable (scan_en),
     .gclk        (engine_clk)
   );
@@ -263,7 +263,7 @@ module dep_backproj (
 
   // Sum over the four views
   // The last partial sum leaves in the last step, so the valid flags and the sum change only while
-  // active_q is set and share the engine clock. The port registers stay on the free clock.
+  // active_q is set and share the engine clock. The port registers stay on clk.
   assign accum_next = ((stage_view_q[7] == 2'd0) ? 26'd0 : accum_q) + 26'(weighted_q);
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
@@ -275,7 +275,7 @@ module dep_backproj (
   end
 
   // Partial-sum port registers
-  always_ff @(posedge port_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       psum_valid_q <= 1'b0;
       psum_data_q <= '0;

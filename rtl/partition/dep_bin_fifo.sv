@@ -3,9 +3,10 @@ module dep_bin_fifo #(
   parameter int DEPTH = 16
 ) (
   input  logic        clk,
-  input  logic        port_clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        core_enable,
   input  logic        push,
   input  logic [13:0] push_data,
   input  logic        pop,
@@ -54,8 +55,8 @@ module dep_bin_fifo #(
 
   // Storage
   clk_gate u_store_gate (
-    .clk         (clk),
-    .enable      (write),
+    .clk         (free_clk),
+    .enable      (core_enable & write),
     .test_enable (scan_en),
     .gclk        (store_clk)
   );
@@ -67,7 +68,7 @@ module dep_bin_fifo #(
   end
 
   // Credit port register
-  always_ff @(posedge port_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_credit_q <= 1'b0;
     end else begin

@@ -5,6 +5,7 @@ module dep_conv #(
   input  logic                                      clk,
   input  logic                                      rst_n,
   input  logic                                      scan_en,
+  input  logic                                      core_enable,
   input  logic                                      start,
   input  logic [3:0][(KERNEL_TAPS-1)/2:0][15:0]     kernel,
   input  logic [3:0][63:0]                          dout_q,
@@ -70,7 +71,7 @@ module dep_conv #(
   // Step counter
   clk_gate u_step_gate (
     .clk         (clk),
-    .enable      (start | active_q),
+    .enable      (core_enable & (start | active_q)),
     .test_enable (scan_en),
     .gclk        (step_clk)
   );
@@ -101,7 +102,7 @@ module dep_conv #(
 
   clk_gate u_engine_gate (
     .clk         (clk),
-    .enable      (active_q),
+    .enable      (core_enable & active_q),
     .test_enable (scan_en),
     .gclk        (engine_clk)
   );

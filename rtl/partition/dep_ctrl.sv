@@ -1,7 +1,7 @@
 // Partition sequencer for bank clear, deposition, convolution and backprojection.
 module dep_ctrl (
   input  logic       clk,
-  input  logic       port_clk,
+  input  logic       free_clk,
   input  logic       rst_n,
   input  logic       frame_start,
   input  logic       bp_start,
@@ -97,7 +97,7 @@ module dep_ctrl (
   assign busy = ~idle_next | ~ctl_idle_q;
 
   // Status port registers
-  always_ff @(posedge port_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctl_idle_q <= 1'b0;
       ctl_conv_done_q <= 1'b0;

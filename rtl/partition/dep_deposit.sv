@@ -1,8 +1,10 @@
 // Deposition read-modify-write on the four banks, with a two-entry queue per bank.
 module dep_deposit (
   input  logic              clk,
+  input  logic              free_clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              core_enable,
   input  logic              enable,
   input  logic              flush,
   input  logic [13:0]       fifo_head,
@@ -97,8 +99,8 @@ module dep_deposit (
                           | update_valid_q[b] | forward_valid_q[b];
 
     clk_gate u_pipe_gate (
-      .clk         (clk),
-      .enable      (pipe_enable[b]),
+      .clk         (free_clk),
+      .enable      (core_enable & pipe_enable[b]),
       .test_enable (scan_en),
       .gclk        (pipe_clk[b])
     );
@@ -119,8 +121,8 @@ module dep_deposit (
 
     // The forwarded count is read only in the cycle after its write, so it loads with the write alone.
     clk_gate u_count_gate (
-      .clk         (clk),
-      .enable      (update_valid_q[b]),
+      .clk         (free_clk),
+      .enable      (core_enable & update_valid_q[b]),
       .test_enable (scan_en),
       .gclk        (count_clk[b])
     );

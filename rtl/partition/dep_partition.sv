@@ -149,9 +149,11 @@ module dep_partition #(
   end
 
   // CORE CLOCK
-  // Every unit but the port registers and the banks stops while the partition reports idle and no
-  // register access is in flight. The banks stay on clk, since BIST runs while the partition is idle.
-  assign core_enable = ctrl_busy | cfg_valid_q | cfg_rvalid;
+  // The sequencer, bin FIFO pointers and deposition queues stop while the partition reports idle. The
+  // units' own gates take clk and this enable as well, so that no register sits behind two gates and
+  // every gated branch of the tree is equally deep. The port registers, the view registers and the
+  // banks stay on clk, since register accesses and BIST run while the partition is idle.
+  assign core_enable = ctrl_busy;
 
   clk_gate u_core_gate (
     .clk         (clk),
@@ -165,9 +167,10 @@ module dep_partition #(
     .DEPTH (BIN_FIFO_DEPTH)
   ) u_bin_fifo (
     .clk          (core_clk),
-    .port_clk     (clk),
+    .free_clk     (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .core_enable  (core_enable),
     .push         (bin_valid_q),
     .push_data    (bin_data_q),
     .pop          (fifo_pop),
@@ -180,8 +183,7 @@ module dep_partition #(
   dep_view_regs #(
     .KERNEL_TAPS (KERNEL_TAPS)
   ) u_view_regs (
-    .clk          (core_clk),
-    .port_clk     (clk),
+    .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .cfg_valid    (cfg_valid_q),
@@ -198,7 +200,7 @@ module dep_partition #(
   // SEQUENCER
   dep_ctrl u_ctrl (
     .clk             (core_clk),
-    .port_clk        (clk),
+    .free_clk        (clk),
     .rst_n           (rst_n),
     .frame_start     (frame_start_q),
     .bp_start        (bp_start_q),
@@ -222,8 +224,10 @@ module dep_partition #(
   // DEPOSITION
   dep_deposit u_deposit (
     .clk            (core_clk),
+    .free_clk       (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .core_enable    (core_enable),
     .enable         (mode_deposit),
     .flush          (mode_clear),
     .fifo_head      (fifo_head),
@@ -243,26 +247,27 @@ module dep_partition #(
   dep_conv #(
     .KERNEL_TAPS (KERNEL_TAPS)
   ) u_conv (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .start     (conv_go),
-    .kernel    (kernel),
-    .dout_q    (dout_q),
-    .bank_men  (conv_men),
-    .bank_wen  (conv_wen),
-    .bank_ren  (conv_ren),
-    .bank_addr (conv_addr),
-    .bank_din  (conv_din),
-    .done      (conv_done)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .core_enable (core_enable),
+    .start       (conv_go),
+    .kernel      (kernel),
+    .dout_q      (dout_q),
+    .bank_men    (conv_men),
+    .bank_wen    (conv_wen),
+    .bank_ren    (conv_ren),
+    .bank_addr   (conv_addr),
+    .bank_din    (conv_din),
+    .done        (conv_done)
   );
 
   // BACKPROJECTION
   dep_backproj u_backproj (
-    .clk          (core_clk),
-    .port_clk     (clk),
+    .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .core_enable  (core_enable),
     .start        (bp_go),
     .rot          (rot),
     .weight       (weight),

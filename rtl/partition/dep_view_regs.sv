@@ -3,7 +3,6 @@ module dep_view_regs #(
   parameter int KERNEL_TAPS = 7
 ) (
   input  logic                                   clk,
-  input  logic                                   port_clk,
   input  logic                                   rst_n,
   input  logic                                   scan_en,
   input  logic                                   cfg_valid,
@@ -81,7 +80,7 @@ module dep_view_regs #(
   assign read_strobe = cfg_valid & ~cfg_write;
 
   // Read port registers
-  always_ff @(posedge port_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid_q <= 1'b0;
       cfg_rdata_q <= '0;

@@ -7,7 +7,8 @@ module gate_check;
 endmodule
 
 // CHECKERS
-// Each samples on the free clock at the rising edge, before any register of that edge has loaded.
+// Each samples on the free clock at the rising edge, before any register of that edge has loaded, and only
+// once the reset has been seen low, since the state before the first reset is random.
 
 // The registers behind a closed gate must already hold their next value.
 module hold_check #(
@@ -23,9 +24,11 @@ module hold_check #(
 
   longint closed = 0;
   longint missed = 0;
+  logic   reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b1 && enable !== 1'b1) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+    if (reset_seen && rst_n === 1'b1 && enable !== 1'b1) begin
       closed++;
       if (next !== held) begin
         missed++;
@@ -58,10 +61,13 @@ module shadow_check #(
   longint missed = 0;
 
   // Reset clears both copies alike, so the comparison starts at the first load after it.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       loaded <= 1'b0;
-    end else begin
+      if (rst_n === 1'b0) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       if (gate_open !== 1'b1) closed++;
       if (loaded) begin
         compared++;
@@ -97,9 +103,11 @@ module forward_check #(
   longint closed = 0;
   longint compared = 0;
   longint missed = 0;
+  logic   reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+    if (reset_seen && rst_n === 1'b1) begin
       if (gate_open !== 1'b1) closed++;
       if (forward_valid === 1'b1) begin
         compared++;
@@ -117,14 +125,14 @@ module forward_check #(
 endmodule
 
 // PARTITION
-// Each checker reads the enable pins of the gates that clock its registers, so a gate wired to another
-// enable than the one that the checker expects shows as a miss.
+// Each checker reads the enable pin of the gate that clocks its registers, so a gate wired to another
+// enable than the one that the checker expects shows as a miss. The units' gates take the core enable
+// themselves, so their pins already hold it.
 module partition_gates (
   input logic             clk,
   input logic             rst_n,
   input logic             core_open,
-  // units that follow the core gate
-  input logic [13:0]      nested_enable,
+  // registers behind the core gate
   input logic [1:0]       fifo_move,
   input logic [2:0]       ctrl_state,
   input logic [7:0]       queue_move,
@@ -161,8 +169,6 @@ module partition_gates (
   localparam string COUNT_GATE[4] = '{"u_deposit.g_pipe[0].u_count_gate", "u_deposit.g_pipe[1].u_count_gate",
                                       "u_deposit.g_pipe[2].u_count_gate", "u_deposit.g_pipe[3].u_count_gate"};
 
-  hold_check #(.WIDTH(14), .GATE("u_core_gate")) core_nested (.clk, .rst_n, .enable(core_open),
-                                                              .next(nested_enable), .held(14'd0));
   hold_check #(.WIDTH(2), .GATE("u_core_gate")) core_fifo (.clk, .rst_n, .enable(core_open), .next(fifo_move),
                                                            .held(2'd0));
   hold_check #(.WIDTH(3), .GATE("u_core_gate")) core_ctrl (.clk, .rst_n, .enable(core_open), .next(ctrl_state),
@@ -173,22 +179,22 @@ module partition_gates (
                                                               .held(stage_held));
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    hold_check #(.WIDTH(60), .GATE(PIPE_GATE[b])) pipe (.clk, .rst_n, .enable(core_open & pipe_open[b]),
+    hold_check #(.WIDTH(60), .GATE(PIPE_GATE[b])) pipe (.clk, .rst_n, .enable(pipe_open[b]),
                                                         .next(pipe_next[b]), .held(pipe_held[b]));
-    forward_check #(.GATE(COUNT_GATE[b])) count (.clk, .rst_n, .gate_open(core_open & count_open[b]),
+    forward_check #(.GATE(COUNT_GATE[b])) count (.clk, .rst_n, .gate_open(count_open[b]),
                                                  .new_count(new_count[b]), .forward_valid(forward_valid[b]),
                                                  .gated(forward_count[b]));
   end
 
   shadow_check #(.WIDTH(15), .GATE("u_conv.u_step_gate")) conv_counter (.clk, .rst_n,
-    .gate_open(core_open & conv_step_open), .load(1'b1), .next(conv_step_next), .gated(conv_step));
+    .gate_open(conv_step_open), .load(1'b1), .next(conv_step_next), .gated(conv_step));
   shadow_check #(.WIDTH(16), .GATE("u_backproj.u_step_gate")) bp_counter (.clk, .rst_n,
-    .gate_open(core_open & bp_step_open), .load(1'b1), .next(bp_step_next), .gated(bp_step));
+    .gate_open(bp_step_open), .load(1'b1), .next(bp_step_next), .gated(bp_step));
   shadow_check #(.WIDTH(7), .GATE("u_backproj.u_engine_gate")) bp_valid (.clk, .rst_n,
-    .gate_open(core_open & bp_engine_open), .load(1'b1), .next({sample_valid_next, stage_valid_next}),
+    .gate_open(bp_engine_open), .load(1'b1), .next({sample_valid_next, stage_valid_next}),
     .gated({sample_valid, stage_valid}));
   shadow_check #(.WIDTH(26), .GATE("u_backproj.u_engine_gate")) bp_accum (.clk, .rst_n,
-    .gate_open(core_open & bp_engine_open), .load(accum_load), .next(accum_next), .gated(accum));
+    .gate_open(bp_engine_open), .load(accum_load), .next(accum_next), .gated(accum));
 
 endmodule
 
@@ -196,13 +202,6 @@ bind dep_partition partition_gates gate_check (
   .clk               (clk),
   .rst_n             (rst_n),
   .core_open         (u_core_gate.enable),
-  .nested_enable     ({u_bin_fifo.u_store_gate.enable, u_view_regs.u_regs_gate.enable,
-                       u_conv.u_step_gate.enable, u_conv.u_engine_gate.enable, u_backproj.u_step_gate.enable,
-                       u_backproj.u_engine_gate.enable, u_deposit.g_pipe[3].u_pipe_gate.enable,
-                       u_deposit.g_pipe[2].u_pipe_gate.enable, u_deposit.g_pipe[1].u_pipe_gate.enable,
-                       u_deposit.g_pipe[0].u_pipe_gate.enable, u_deposit.g_pipe[3].u_count_gate.enable,
-                       u_deposit.g_pipe[2].u_count_gate.enable, u_deposit.g_pipe[1].u_count_gate.enable,
-                       u_deposit.g_pipe[0].u_count_gate.enable}),
   .fifo_move         ({u_bin_fifo.write, u_bin_fifo.read}),
   .ctrl_state        ({mode_deposit, frame_start_q, conv_go}),
   .queue_move        ({u_deposit.queue_push, u_deposit.read_go}),

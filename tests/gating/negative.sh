@@ -12,7 +12,7 @@ mkdir -p $out
 # name@RTL file@text of the enable@broken enable@run
 cases="sequence@rtl/top/cfg_regs.sv@.enable      (req | (state_q != IDLE) | (|part_rvalid)),@.enable      (req | (|part_rvalid)),@+test=conflicts
 pipeline@rtl/partition/dep_deposit.sv@| update_valid_q[b] | forward_valid_q[b];@| update_valid_q[b];@+test=workload
-core@rtl/partition/dep_partition.sv@assign core_enable = ctrl_busy | cfg_valid_q | cfg_rvalid;@assign core_enable = ctrl_busy | cfg_rvalid;@+test=conflicts"
+core@rtl/partition/dep_partition.sv@assign core_enable = ctrl_busy;@assign core_enable = ctrl_busy & ~frame_start_q;@+test=workload"
 
 failed=0
 while IFS='@' read -r name file good bad run; do
