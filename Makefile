@@ -7,7 +7,7 @@ include flow/flow.mk
 include scripts/signoff/project.mk
 include flow/handoff.mk
 
-.PHONY: all ci model-test scripts-test cases cases-check bench-check lockstep-check gating-check mutants-check early-check partition-ci signoff
+.PHONY: all ci model-test scripts-test cases cases-check bench-check lockstep-check gating-check bist-rtl-check mutants-check early-check partition-ci signoff
 
 all: ci
 
@@ -43,6 +43,11 @@ lockstep-check: bench-check
 gating-check: bench-check
 	tests/gating/gating.sh $(CHECK_OUT)/chofu_dep/bench build/gating
 	tests/gating/negative.sh $(CHECK_OUT)/chofu_dep/bench build/gating-negative
+
+# March C- on the RTL through AXI4-Lite, clean and with a stuck-at-1 cell in u_part2's bank 1, whose BIST_FAIL
+# bit (0x200) must rise while every other stays 0. It takes about two minutes and runs outside CI.
+bist-rtl-check:
+	$(PYTHON) scripts/signoff/bist_netlist.py --chofu-dep rtl --fault 'u_part2/g_bank[1]'
 
 mutants-check:
 	$(SIGNOFF) run signoff/chofu_dep.toml --only mutants -j $(NUM_CORES) --out $(CHECK_OUT)/chofu_dep.mutants

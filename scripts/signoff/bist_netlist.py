@@ -62,6 +62,8 @@ def main():
     tally = netlists.Tally("bist_netlist")
     label = "_".join(f"{level}-{os.path.basename(getattr(arguments, level)).split('.')[0]}"
                      for level in netlists.LEVELS)
+    if arguments.chofu_dep == "rtl":
+        label = "chofu_dep-rtl"
     work = netlists.work_folder(os.path.join("bist_netlist", label))
 
     try:

@@ -1,50 +1,95 @@
-// Top bench that counts how often each power clock gate is open in the power script's windows.
+// Top bench that counts how often each power clock gate is open, and how often its enable pin changes, in the power script's windows.
 
 module gate_duty;
 
   chofu_tb tb ();
 
-  localparam int GATES = 24;
+  localparam int PARTITION_GATES = 12;
+  localparam int LINK_GATES = 6;
+  localparam int TOP_GATES = 7;
+  localparam int GATES = 4 * PARTITION_GATES + 4 * LINK_GATES + TOP_GATES;
   localparam int WINDOWS = 5;
 
-  // Partition 0 and link 0 stand for all four
-  string gate_name [GATES] = '{"core", "pipe0", "pipe1", "pipe2", "pipe3", "count0", "count1", "count2", "count3",
-                               "conv_step", "bp_step", "bp_engine", "read", "link_bus", "link_sum_spine",
-                               "link_sum_port", "link_rdata", "sender_port", "sender_spine", "slot0", "slot1",
-                               "slot2", "slot3", "readout_tdata"};
   string window_name [WINDOWS] = '{"deposition", "idle", "convolution", "backprojection", "bist"};
+  string partition_gate [PARTITION_GATES] = '{"core", "pipe0", "pipe1", "pipe2", "pipe3", "count0", "count1",
+                                              "count2", "count3", "conv_step", "bp_step", "bp_engine"};
+  string link_gate [LINK_GATES] = '{"link_bus", "link_sum_spine", "link_sum_port", "link_rdata", "sender_port",
+                                    "sender_spine"};
+  string top_gate [TOP_GATES] = '{"slot0", "slot1", "slot2", "slot3", "readout_tdata", "cfg_access", "psum_pixel"};
 
-  logic core;
+  // ENABLE PINS
   logic [GATES-1:0] open_now;
 
-  assign core = tb.dut.u_part0.core_enable;
-  assign open_now[0] = core;
-  assign open_now[4:1] = {4{core}} & tb.dut.u_part0.u_deposit.pipe_enable;
-  assign open_now[8:5] = {4{core}} & tb.dut.u_part0.u_deposit.update_valid_q;
-  assign open_now[9] = core & (tb.dut.u_part0.conv_go | tb.dut.u_part0.u_conv.active_q);
-  assign open_now[10] = core & (tb.dut.u_part0.bp_go | tb.dut.u_part0.u_backproj.active_q);
-  assign open_now[11] = core & tb.dut.u_part0.u_backproj.active_q;
-  assign open_now[12] = core & tb.dut.u_part0.u_view_regs.read_strobe;
-  assign open_now[13] = tb.dut.g_link[0].u_link.reg_valid;
-  assign open_now[14] = tb.dut.g_link[0].u_link.psum_valid;
-  assign open_now[15] = tb.dut.g_link[0].u_link.psum_valid_spine_q;
-  assign open_now[16] = tb.dut.g_link[0].u_link.cfg_rvalid;
-  assign open_now[17] = tb.dut.g_link[0].u_sender.send;
-  assign open_now[18] = tb.dut.g_link[0].u_sender.port_valid_q;
-  for (genvar i = 0; i < 4; i++) begin : g_slot
-    assign open_now[19+i] = tb.dut.u_img_readout.rd_data_valid & (tb.dut.u_img_readout.push_ptr_q == 2'(i));
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    localparam int BASE = p * PARTITION_GATES;
+    if (p == 0) begin : g_pins
+      assign open_now[BASE +: PARTITION_GATES] = {
+        tb.dut.u_part0.u_backproj.u_engine_gate.enable, tb.dut.u_part0.u_backproj.u_step_gate.enable,
+        tb.dut.u_part0.u_conv.u_step_gate.enable,
+        tb.dut.u_part0.u_deposit.g_pipe[3].u_count_gate.enable, tb.dut.u_part0.u_deposit.g_pipe[2].u_count_gate.enable,
+        tb.dut.u_part0.u_deposit.g_pipe[1].u_count_gate.enable, tb.dut.u_part0.u_deposit.g_pipe[0].u_count_gate.enable,
+        tb.dut.u_part0.u_deposit.g_pipe[3].u_pipe_gate.enable, tb.dut.u_part0.u_deposit.g_pipe[2].u_pipe_gate.enable,
+        tb.dut.u_part0.u_deposit.g_pipe[1].u_pipe_gate.enable, tb.dut.u_part0.u_deposit.g_pipe[0].u_pipe_gate.enable,
+        tb.dut.u_part0.u_core_gate.enable};
+    end else if (p == 1) begin : g_pins
+      assign open_now[BASE +: PARTITION_GATES] = {
+        tb.dut.u_part1.u_backproj.u_engine_gate.enable, tb.dut.u_part1.u_backproj.u_step_gate.enable,
+        tb.dut.u_part1.u_conv.u_step_gate.enable,
+        tb.dut.u_part1.u_deposit.g_pipe[3].u_count_gate.enable, tb.dut.u_part1.u_deposit.g_pipe[2].u_count_gate.enable,
+        tb.dut.u_part1.u_deposit.g_pipe[1].u_count_gate.enable, tb.dut.u_part1.u_deposit.g_pipe[0].u_count_gate.enable,
+        tb.dut.u_part1.u_deposit.g_pipe[3].u_pipe_gate.enable, tb.dut.u_part1.u_deposit.g_pipe[2].u_pipe_gate.enable,
+        tb.dut.u_part1.u_deposit.g_pipe[1].u_pipe_gate.enable, tb.dut.u_part1.u_deposit.g_pipe[0].u_pipe_gate.enable,
+        tb.dut.u_part1.u_core_gate.enable};
+    end else if (p == 2) begin : g_pins
+      assign open_now[BASE +: PARTITION_GATES] = {
+        tb.dut.u_part2.u_backproj.u_engine_gate.enable, tb.dut.u_part2.u_backproj.u_step_gate.enable,
+        tb.dut.u_part2.u_conv.u_step_gate.enable,
+        tb.dut.u_part2.u_deposit.g_pipe[3].u_count_gate.enable, tb.dut.u_part2.u_deposit.g_pipe[2].u_count_gate.enable,
+        tb.dut.u_part2.u_deposit.g_pipe[1].u_count_gate.enable, tb.dut.u_part2.u_deposit.g_pipe[0].u_count_gate.enable,
+        tb.dut.u_part2.u_deposit.g_pipe[3].u_pipe_gate.enable, tb.dut.u_part2.u_deposit.g_pipe[2].u_pipe_gate.enable,
+        tb.dut.u_part2.u_deposit.g_pipe[1].u_pipe_gate.enable, tb.dut.u_part2.u_deposit.g_pipe[0].u_pipe_gate.enable,
+        tb.dut.u_part2.u_core_gate.enable};
+    end else begin : g_pins
+      assign open_now[BASE +: PARTITION_GATES] = {
+        tb.dut.u_part3.u_backproj.u_engine_gate.enable, tb.dut.u_part3.u_backproj.u_step_gate.enable,
+        tb.dut.u_part3.u_conv.u_step_gate.enable,
+        tb.dut.u_part3.u_deposit.g_pipe[3].u_count_gate.enable, tb.dut.u_part3.u_deposit.g_pipe[2].u_count_gate.enable,
+        tb.dut.u_part3.u_deposit.g_pipe[1].u_count_gate.enable, tb.dut.u_part3.u_deposit.g_pipe[0].u_count_gate.enable,
+        tb.dut.u_part3.u_deposit.g_pipe[3].u_pipe_gate.enable, tb.dut.u_part3.u_deposit.g_pipe[2].u_pipe_gate.enable,
+        tb.dut.u_part3.u_deposit.g_pipe[1].u_pipe_gate.enable, tb.dut.u_part3.u_deposit.g_pipe[0].u_pipe_gate.enable,
+        tb.dut.u_part3.u_core_gate.enable};
+    end
   end
-  assign open_now[23] = tb.dut.u_img_readout.take;
 
-  // The cfg_regs and psum_adder gates
-  logic access_open;
-  logic pixel_open;
-  assign access_open = tb.dut.u_cfg_regs.req | (tb.dut.u_cfg_regs.state_q != 2'd0) | (|tb.dut.u_cfg_regs.part_rvalid);
-  assign pixel_open = tb.dut.u_psum_adder.bp_start | (&tb.dut.u_psum_adder.sum_valid);
+  for (genvar p = 0; p < 4; p++) begin : g_link
+    localparam int BASE = 4 * PARTITION_GATES + p * LINK_GATES;
+    assign open_now[BASE +: LINK_GATES] = {
+      tb.dut.g_link[p].u_sender.u_spine_gate.enable, tb.dut.g_link[p].u_sender.u_port_gate.enable,
+      tb.dut.g_link[p].u_link.u_rdata_gate.enable, tb.dut.g_link[p].u_link.u_sum_port_gate.enable,
+      tb.dut.g_link[p].u_link.u_sum_spine_gate.enable, tb.dut.g_link[p].u_link.u_bus_gate.enable};
+  end
 
-  longint open_count [WINDOWS][GATES + 2];
+  assign open_now[GATES-1 -: TOP_GATES] = {
+    tb.dut.u_psum_adder.u_pixel_gate.enable, tb.dut.u_cfg_regs.u_access_gate.enable,
+    tb.dut.u_img_readout.u_tdata_gate.enable, tb.dut.u_img_readout.g_slot[3].u_slot_gate.enable,
+    tb.dut.u_img_readout.g_slot[2].u_slot_gate.enable, tb.dut.u_img_readout.g_slot[1].u_slot_gate.enable,
+    tb.dut.u_img_readout.g_slot[0].u_slot_gate.enable};
+
+  string gate_name [GATES];
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < PARTITION_GATES; i++) gate_name[p * PARTITION_GATES + i] = $sformatf("u_part%0d.%s", p, partition_gate[i]);
+      for (int i = 0; i < LINK_GATES; i++) gate_name[4 * PARTITION_GATES + p * LINK_GATES + i] = $sformatf("g_link[%0d].%s", p, link_gate[i]);
+    end
+    for (int i = 0; i < TOP_GATES; i++) gate_name[GATES - TOP_GATES + i] = top_gate[i];
+  end
+
+  longint open_count [WINDOWS][GATES];
+  longint toggle_count [WINDOWS][GATES];
   longint cycles [WINDOWS];
   logic   in_window [WINDOWS] = '{default: 1'b0};
+  logic [GATES-1:0] open_last;
 
   // WINDOWS
   // As the power script marks them: the deposition of frame 3 from its first event to its marker, 40 us of idle
@@ -84,18 +129,20 @@ module gate_duty;
     for (int w = 0; w < WINDOWS; w++) begin
       if (in_window[w]) begin
         cycles[w]++;
-        for (int i = 0; i < GATES; i++) if (open_now[i] === 1'b1) open_count[w][i]++;
-        if (access_open === 1'b1) open_count[w][GATES]++;
-        if (pixel_open === 1'b1) open_count[w][GATES+1]++;
+        for (int i = 0; i < GATES; i++) begin
+          if (open_now[i] === 1'b1) open_count[w][i]++;
+          if (open_now[i] !== open_last[i]) toggle_count[w][i]++;
+        end
       end
     end
+    open_last = open_now;
   end
 
   final begin
     for (int w = 0; w < WINDOWS; w++) begin
-      for (int i = 0; i < GATES; i++) $display("DUTY %s %s %0d %0d", window_name[w], gate_name[i], open_count[w][i], cycles[w]);
-      $display("DUTY %s cfg_access %0d %0d", window_name[w], open_count[w][GATES], cycles[w]);
-      $display("DUTY %s psum_pixel %0d %0d", window_name[w], open_count[w][GATES+1], cycles[w]);
+      for (int i = 0; i < GATES; i++) begin
+        $display("DUTY %s %s %0d %0d %0d", window_name[w], gate_name[i], open_count[w][i], toggle_count[w][i], cycles[w]);
+      end
     end
   end
 
