@@ -443,13 +443,20 @@ Clock gates for power
 
 The clock gates added for power after release 1.2 (Chofu-DEP specification,
 section Clock gates for power) change the clock structure: the partition
-gets a gate at the root of its core with the earlier gates behind it, the
-register block's gate takes an enable from ``cfg_clk``, two of the top's
-gates take enables from partition pins, every new gate must pass scan
-shift and leave BIST alone, and some port registers now sit behind gates.
-Each change is listed below with the case that
-would break it and the check that covers it. The rows were written with the
-change and have not been through an independent review.
+gets a gate for its sequencer and queues and every unit gate takes the same
+enable, the register block's gate takes an enable from ``cfg_clk``, two of
+the top's gates take enables from partition pins, every new gate must pass
+scan shift and leave BIST alone, and the partition's clock tree is built
+again around the gates. Each change is listed below with the case that
+would break it and the check that covers it.
+
+Rows CG-1 to CG-6 were written with the change. A reviewer's pass on the
+branch then worked the partition through clock tree synthesis and the gate
+check through a broken enable. It found no missed load, but its cases
+changed CG-1, CG-3 to CG-6 and added CG-7 to CG-10. Those rows say so. The
+tree figures are from the clock tree run on the new RTL against release
+1.2's (run record Clock gates for power recovery, section Clock tree), at
+the slow corner unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -463,20 +470,22 @@ change and have not been through an independent review.
    * - CG-1
      - serious
      - A gate at the root of the partition's core stops units that still
-       have a load pending. A register read leaves ``cfg_rvalid`` set for
-       one cycle while the partition is idle. With only the sequencer's idle
-       state in the enable, the flag is never cleared, the top keeps taking
-       read data from that partition, and a later read returns a wrong
-       value (bench runs ``conflicts`` and ``bist`` fail).
-     - The core runs while the sequencer is not idle now or did not report
-       idle in the last cycle, and while a register access or read response
-       is in flight. Idle twice in a row leaves no bin, deposition stage,
-       credit or engine step pending. The earlier gates of the bin FIFO,
-       view registers and engines, and the new ones, sit behind it.
-     - Gate check in all twelve runs: with the core gate closed every
-       gate behind it is closed and every register directly behind it holds
-       its next value. Seen to fail, with the two bench runs, with
-       ``cfg_rvalid`` taken out of the enable.
+       have a load pending. A frame start that arrives while the partition
+       is idle must open it in the same cycle, or the sequencer never leaves
+       deposition and the top waits for ``ctl_conv_done`` (bench run
+       ``workload`` ends at its watchdog).
+     - The core gate opens while the sequencer is not idle now or did not
+       report idle in the last cycle. Idle twice in a row leaves no bin,
+       deposition stage, credit or engine step pending, and a frame start
+       clears idle at once. Since the reviewer's pass, the units' own gates
+       take ``clk`` and this enable rather than the core's clock, so no
+       register is behind two gates, and register accesses, which reach
+       only the view and port registers on ``clk``, no longer open it.
+     - Gate check (reviewer's pass: reads the gate's own enable pin):
+       with that pin low the registers behind the core gate hold their
+       next value, in all twelve runs. Seen to fail with ``frame_start_q``
+       masked out of the enable (``make gating-check``, its third broken
+       enable).
    * - CG-2
      - minor
      - A deposition bank's entry registers follow the queue head one, two
@@ -491,22 +500,35 @@ change and have not been through an independent review.
        three cycles, and during the bank clear. The forwarded count loads
        with its bank's write, the only cycle whose value is read.
      - Gate check: each bank's next queue and entry values equal the held
-       ones whenever its gate is closed, and the forwarded count matches a
-       free-running copy wherever it is read. Seen to fail with
-       ``forward_valid_q`` taken out of the enable, while the bench passed.
+       ones whenever its gate's enable pin is low, and the forwarded count
+       matches a free-running copy wherever it is read, in all twelve runs.
+       Seen to fail with ``forward_valid_q`` taken out of the enable, while
+       the bench passed (``make gating-check``).
    * - CG-3
      - medium
      - The register block's gate opens on ``req`` from the AXI4-Lite slave,
        which runs on ``cfg_clk``. Were the enable asynchronous to ``clk``,
        the gate's latch could capture it mid-change and the access sequence
-       could miss its first edge.
+       could miss its first edge. Reviewer's pass: the gate check's
+       sequence checker compared the enable's own terms with 0 while the
+       gate was closed, which always holds, so with ``state_q != IDLE``
+       dropped from the enable all twelve bench runs hung and the checker
+       reported nothing.
      - ``cfg_clk`` is generated from ``clk`` by ``u_cfg_gate`` and declared
        as a generated clock, so ``req`` is launched on a ``clk`` edge and
        reaches the gate's latch as an ordinary one-cycle path, as it already
-       reached the state register. No constraint is added.
-     - Gate check: free-running copies of the timing scale, partition bus
-       and read-data registers in all twelve runs. Sign-off timing of the
-       top's clock-gating check, not yet run on the new RTL.
+       reached the state register. No constraint is added. The sequence
+       checker now keeps a copy of the access sequence's case statement on
+       the free clock, loaded from the registers' present values in every
+       cycle, and compares the real state, error, read data and table
+       request registers with it.
+     - Gate check: the sequence copy and free-running copies of the timing
+       scale, partition bus and read-data registers, against the gate's
+       enable pin, in all twelve runs. Seen to fail with ``state_q !=
+       IDLE`` dropped from the enable (``gated c00000000, free-running
+       copy 000000000``, ``make gating-check``, its first broken enable).
+       Sign-off timing of the top's clock-gating check, not yet run on the
+       new RTL.
    * - CG-4
      - medium
      - The link's partial-sum and read-data gates take ``psum_valid`` and
@@ -517,38 +539,109 @@ change and have not been through an independent review.
        the spine stage is at the pin window, so the enable path is one
        short net. The functional gates of the top have no generated clock
        and rely on the Liberty clock-gating checks, and so do these.
-     - Gate check in all twelve runs. Sign-off timing at the top, not yet
-       run on the new RTL.
+     - Gate check: the partial-sum gates compare in all twelve runs, but
+       the read-data gates compare only in runs with a read of that
+       partition, links 0 to 3 in 1, 3, 2 and 5 of the twelve (reviewer's
+       pass: the summary now reports each gate). Sign-off timing at the
+       top, not yet run on the new RTL.
    * - CG-5
      - serious
      - Memory BIST runs while the partitions report idle, when the core
        gate is closed. Banks, read registers or compare registers behind it
        would miss the whole march. In scan shift a closed gate would stop
-       its chain segment.
+       its chain segment. Reviewer's pass: bench run ``bist`` is a clean
+       march, whose fail flags read 0 whether or not the compare path
+       works.
      - The banks, their read gates, read registers and BIST compare
        registers stay on ``clk``. Every new gate takes ``scan_en`` as its
-       test enable, so in shift every gate, and every gate behind the core
-       gate, passes every pulse, as ``test_enable`` of ``clk_gate`` does for
-       the earlier gates.
-     - Bench run ``bist`` (all 20 fail flags and the march) passes. The
-       scan shift simulation through every chain runs on the final
-       netlists in ``make signoff`` and has not been run on the new RTL.
+       test enable, so in shift every gate passes every pulse, as
+       ``test_enable`` of ``clk_gate`` does for the earlier gates.
+     - ``make bist-rtl-check``: March C- through AXI4-Lite on the RTL,
+       clean (``BIST_FAIL`` 0) and with a stuck-at-1 cell in bank 1 of
+       ``u_part2`` (``BIST_FAIL`` 0x200, ``bist_fail_any`` 1). The scan
+       shift simulation through every chain runs on the final netlists in
+       ``make signoff`` and has not been run on the new RTL.
    * - CG-6
      - medium
-     - Port registers now sit behind gates: the partition's ``ctl_idle``,
-       ``ctl_conv_done``, ``bin_credit`` and ``cfg_rvalid`` registers
-       behind the core gate, its ``psum_*`` and ``cfg_rdata`` registers
-       behind a second gate under it, and the top's ``img_tdata`` register
-       behind ``u_tdata_gate``. Sign-off holds registers on port paths to
-       3% of the period or 500 ps of their mean clock arrival, and a tree
-       that balances the gated branches coarsely can spread them further.
-     - None in the RTL. The top's event FIFO words already take
-       ``evt_tdata`` behind a gate in release 1.2, which met the check, but
-       no partition port register was behind a gate before, and none
-       behind two.
-     - Sign-off ``clocks`` and ``slack`` on a new layout of both levels,
-       not yet run.
-
+     - Port registers sat behind gates: the partition's ``ctl_idle``,
+       ``ctl_conv_done``, ``bin_credit`` and ``cfg_rvalid`` registers behind
+       the core gate, its ``psum_*`` and ``cfg_rdata`` registers behind a
+       second gate under it, and the top's ``img_tdata`` register behind
+       ``u_tdata_gate``. Sign-off holds registers on port paths to 3% of the
+       period or 500 ps of their mean clock arrival. Reviewer's pass: in a
+       clock tree run the mean clock arrival at the partition's 141 port
+       registers rose from 2.33 to 3.54 ns, and the port budgets' reference
+       pin was ``u_view_regs/cfg_rdata_q[0]``, behind two gates.
+     - The partition's 63 output port registers and the read-back register
+       are on ``clk`` again, as in release 1.2, and the read-back gate is
+       gone. The input port registers were never gated. The top's
+       ``img_tdata`` register stays behind ``u_tdata_gate``, as the top's
+       event FIFO words already take ``evt_tdata`` behind a gate in release
+       1.2, which met the check.
+     - Clock tree run of the partition: mean arrival at the 141 port
+       registers 2.26 ns against 2.22 ns for release 1.2, and 2.19 ns over
+       all registers. Sign-off ``clocks`` and ``slack`` on a new layout of
+       both levels, not yet run.
+   * - CG-7
+     - serious
+     - Reviewer's pass: the tree builder balances every register against
+       the deepest branch, two gates down under the core gate. Clock and
+       delay buffers rose from 609 to 770, hold repair from 274 to 504
+       endpoints and from 210 to 511 cells, a 0.77 ns delay cell on
+       ``cfg_addr[2]`` took its setup slack from 0.93 to 0.09 ns, and 65 of
+       74 input port paths were under 0.3 ns against 6 (release 1.2 signed
+       off with 38 ps on these paths).
+     - Port registers on ``clk`` (CG-6) did not do it alone: the port
+       registers then sat at 3.37 ns, 0.22 ns after the mean, hold repair
+       put a delay cell on all 74 input paths, and 52 were under 0.3 ns.
+       With every gate one
+       level deep (CG-1) the gated branches are equally deep and the free
+       branch needs fewer delay buffers.
+     - Clock tree run: clock and delay buffers 728 (release 1.2 609),
+       delay buffers 43 (26), hold repair 219 endpoints and 168 cells (274
+       and 210), ``cfg_addr[2]`` 0.92 ns (0.88), input ports worst 0.18 ns
+       (0.22) with 34 of 74 under 0.3 ns and 35 through a hold cell (7 and
+       7). The input ports stay a listed weakness until a routed layout is
+       timed.
+   * - CG-8
+     - minor
+     - Reviewer's pass: the gated registers' clock arrives later than the
+       banks' clock pins, so setup into the SRAM inputs falls. The
+       deposition increment into ``A_DIN`` fell from 3.35 to 2.33 ns with
+       the core gate in the tree.
+     - None needed: the paths meet with margin. With the gates one level
+       deep the deposition increment is back to 3.48 ns (3.98 in release
+       1.2's run). The convolution's step counter, now behind its own gate,
+       reaches ``A_DIN`` with 2.03 ns (4.00).
+     - Clock tree run, slow corner, worst ``A_DIN`` path from each unit.
+       Sign-off ``slack`` on a routed layout, not yet run.
+   * - CG-9
+     - medium
+     - Reviewer's pass: the partition's insertion delay is part of every
+       path between the top's spine registers and the port registers, and
+       the top's tree must absorb any rise in it.
+     - None needed after CG-6 and CG-7: the mean arrival at the port
+       registers is 2.26 ns against 2.22 ns at the slow corner (+37 ps) and
+       1.06 against 1.05 ns at the fast corner (+5 ps), and over all
+       registers 2.19 against 2.20 ns.
+     - Clock tree run, both corners, one OpenSTA session each. The top's
+       timing with the new partition view, not yet run.
+   * - CG-10
+     - medium
+     - Reviewer's pass: the flow SDC leaves ``scan_en`` free and gives it
+       5 ns of the 10 ns period from the mean clock arrival, but a gate's
+       test enable is checked against the gate's own clock pin, which sits
+       early in the tree (0.81 to 1.82 ns). Setup repair started at
+       -1.285 ns at ``u_backproj/u_engine_gate`` SCE with two gate levels,
+       and at -0.807 ns with one.
+     - Kept, with this reason: ``scan_en`` changes only in test, where
+       every clock runs at 40 ns, and sign-off's modes hold it constant, so
+       the flow's 10 ns budget is stricter than any use and only the flow
+       times it. Repair meets it by resizing, as it met release 1.2's
+       (0.021 ns after repair).
+     - Clock tree run: every SCE path met after repair, worst 0.175 ns at
+       ``u_conv/u_engine_gate``. Scan shift simulation on the final
+       netlists, not yet run on the new RTL.
 
 Status
 ======
