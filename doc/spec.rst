@@ -872,24 +872,23 @@ The figures above are release 1.2's. Its breakdown of deposition and idle
 deposition and idle) found 8.16 mW in deposition and 14.78 mW in idle in the
 clock pins of registers on the free clock that load without new data, and
 about 5.3 mW a partition of tree and register pins that run while the
-partition is idle. The RTL therefore gates those registers, and the
-partition's core, with ``clk_gate`` instances. Every new gate takes
-``scan_en`` as its test enable, as the earlier gates do, so in scan shift
-every gate passes every pulse, gates behind gates included. Every enable
-comes from registers on ``clk``, or from ``req`` of the AXI4-Lite slave on
-``cfg_clk``, which is generated from ``clk`` and is timed to it.
+partition is idle. The RTL therefore gates those registers with
+``clk_gate`` instances. Every new gate takes ``scan_en`` as its test
+enable, as the earlier gates do, so in scan shift every gate passes every
+pulse. Every enable comes from registers on ``clk``, or from ``req`` of the
+AXI4-Lite slave on ``cfg_clk``, which is generated from ``clk`` and is
+timed to it.
 
 ==========================================  =========  ====================================================
 gate, per partition or link                 registers  enable
 ==========================================  =========  ====================================================
-partition ``u_core_gate``                   53         ``~idle_next | ~ctl_idle_q | cfg_valid_q | cfg_rvalid``
-deposition ``u_pipe_gate``, one a bank      60         bank clear, push, queued bin, or a read, update or
-                                                       forward stage in flight
-deposition ``u_count_gate``, one a bank     16         ``update_valid_q`` of the bank
-convolution ``u_step_gate``                 15         ``start | active_q``
-backprojection ``u_step_gate``              16         ``start | active_q``
-backprojection ``u_engine_gate``            +60        ``active_q``, as before
-view registers ``u_read_gate``              32         a register read
+partition ``u_core_gate``                   49         ``~idle_next | ~ctl_idle_q``
+deposition ``u_pipe_gate``, one a bank      60         core enable and bank clear, push, queued bin, or a
+                                                       read, update or forward stage in flight
+deposition ``u_count_gate``, one a bank     16         core enable and ``update_valid_q`` of the bank
+convolution ``u_step_gate``                 15         core enable and ``start | active_q``
+backprojection ``u_step_gate``              16         core enable and ``start | active_q``
+backprojection ``u_engine_gate``            +33        core enable and ``active_q`` (``active_q`` before)
 link ``u_bus_gate``                         39         ``reg_valid``
 link ``u_sum_spine_gate``                   26         ``psum_valid`` from the partition
 link ``u_sum_port_gate``                    26         ``psum_valid_spine_q``
@@ -903,11 +902,15 @@ register block ``u_access_gate``            123        ``req``, a state other th
 partial-sum adder ``u_pixel_gate``          52         ``bp_start`` or all four partial sums valid
 ==========================================  =========  ====================================================
 
-Register counts are those of the flow's synthesis. The partition's other
-units (bin FIFO store, view registers, both engines and step counters, the
-deposition gates) now sit behind ``u_core_gate``. Only the port registers,
-the banks with their read and BIST compare registers, and the bank read
-gates stay on ``clk``, because BIST runs while the partition reports idle.
+Register counts are those of the partition's clock tree run and of the
+flow's synthesis for the top. The core gate holds the sequencer, the bin
+FIFO pointers and the deposition queues and stage flags. Every other
+partition gate, including release 1.2's gates of the bin FIFO store and the
+convolution engine, takes ``clk`` and the core enable together, so no
+register sits behind two gates and the tree builder balances branches of
+one depth. The port registers, the view registers with their write gate,
+and the banks with their read and BIST compare registers stay on ``clk``,
+because register accesses and BIST run while the partition reports idle.
 
 Each enable is high in every cycle in which a register behind it would load
 a new value on the free clock:
@@ -915,10 +918,11 @@ a new value on the free clock:
 - Where the registers were already written as ``if (enable) q <= d``, the
   gate's enable is that condition, and the registers load on the same edges
   as before. This holds for the link, sender, readout, register block and
-  adder gates, the read-back register and the step counters.
-- The backprojection's valid flags, sum and partial-sum port registers
-  change only while ``active_q`` is set, because the last partial sum leaves
-  in the last step of the pass, so they join the engine clock.
+  adder gates and the step counters.
+- The backprojection's valid flags and sum change only while ``active_q``
+  is set, because the last partial sum leaves in the last step of the pass,
+  so they join the engine clock. The partial-sum port registers stay on
+  ``clk``.
 - A deposition bank's queue registers change only on a push or a read, its
   read, update and forward entries follow the queue head one, two and three
   cycles later, and each of those cycles has a queued bin or a stage in
@@ -929,44 +933,69 @@ a new value on the free clock:
   read is unchanged. In other cycles its value differs from release 1.2's,
   since it no longer follows read data that nobody uses.
 - The partition's core stops only while it reported idle in the last cycle
-  and is idle now, with no register access and no read response in flight.
-  Idle twice in a row means that no bin is arriving or queued, that every
-  deposition stage and the credit return are empty, that the sequencer
-  waits in deposition with no frame pending and that both engines are
-  stopped, so nothing behind the gate has a load pending.
+  and is idle now. Idle twice in a row means that no bin is arriving or
+  queued, that every deposition stage and the credit return are empty, that
+  the sequencer waits in deposition with no frame pending and that both
+  engines are stopped, so nothing behind the gate has a load pending. The
+  unit gates take the core enable as well, so they pass no pulse that the
+  core would have stopped.
 
-The gate check (``make gating-check``, ``tests/gating``) holds this in all
-twelve bench runs. For the argued enables it compares each register's next
-value with its value whenever the gate is closed, and for the others it
-keeps a copy of each register as before on the free clock and compares it
-with the gated register in every cycle.
+The gate check (``make gating-check``, ``tests/gating``) holds this. Each
+checker reads the enable pin of the gate that clocks its registers. For the
+core and the deposition pipelines it compares each register's next value
+with its value whenever that pin is low, and for the other gates, the
+register block's access sequence among them, it keeps a copy of the
+registers as before on the free clock and compares the gated registers
+with it in every cycle. Every new gate is compared in at least one of the
+twelve bench runs, most in all twelve, but the links' read-data gates
+compare only in the runs that read their partition (1, 3, 2 and 5 of twelve
+for links 0 to 3), and the sender gates of links 1 and 2 compare nothing in
+run ``rate``. Release 1.2's gates have no checker, except the
+backprojection engine gate, whose registers changed. Three broken enables
+are built and run by the same target, and each fails the check.
 
-The saving is an estimate from release 1.2's netlists and per-instance
-power in each mode, with the share of cycles in which each gate is open
-taken from the bench run over the same window (``scripts/gate_savings.py``,
-``tests/gating/gate_duty.sv``, run record Clock gates for power recovery).
-It counts each gated register's clock-pin power, and the power of each
-release 1.2 clock-tree cell whose every sink moves behind one gate, in the
-cycles where the gate is closed. The new gate cells cost about 0.1 mW in
-deposition, convolution and backprojection and 0.04 mW in idle and BIST.
+The saving is an estimate, not a power run on a layout. It comes from
+``scripts/gate_savings.py`` with the share of cycles in which each gate is
+open from the gate duty bench over the power script's windows, for each
+partition and link (``tests/gating/duty.sh``, run record Clock gates for
+power recovery, section Estimate). Each part names what made it:
 
-===============  ========  ===================  ==================  ==============  =============
-mode             release   register clock pins  tree cells behind   estimate        change
-                 1.2 mW    mW                   the gates mW        mW
-===============  ========  ===================  ==================  ==============  =============
-deposition        58.59    -8.02                -2.33               48.34           -17.5%
-convolution       68.94    -8.54                -2.21               58.31           -15.4%
-backprojection   161.25    -7.47                -2.07               151.83          -5.8%
-BIST             173.17    -9.37                -4.30               159.54          -7.9%
-scan shift        80.37    0                    0                   about 80.40     +0.04%
-idle              40.50    -10.39               -4.31               25.84           -36.2%
-===============  ========  ===================  ==================  ==============  =============
+- register clock pins: release 1.2's clock-pin power of each gated register
+  from the breakdown, in the cycles where its gate is closed;
+- partition tree: release 1.2's running tree against the tree of the
+  partition's clock tree run on the new RTL, each new tree cell at the mean
+  power of release 1.2's running tree cells of its master, in the cycles
+  where the gate above it is open;
+- gate cells: the 75 new ``sg13g2_slgcp_1`` from the slow Liberty, 0.011 pJ
+  on CLK in every cycle, 0.012 pJ on GCLK in open cycles, 0.015 pJ at each
+  enable change, 4.6 fF of CLK pin load and 2 nW of leakage;
+- hold cells: the clock tree run has 168 against release 1.2's 210, and the
+  42 fewer a partition, at the mean power of release 1.2's hold cells, change
+  no mode by more than 0.04 mW (included in the estimate).
 
-Without the tree cells the saving in deposition is 7.92 mW (13.5%), short
-of the 15% that the gates are meant to reach. The tree will be built again
-by the flow, so its share is confirmed only by a power run on a new layout,
-which has not been made. In scan shift every gate is open, and only the
-gate cells add power.
+The top's clock tree has not been built on the new RTL, so no share of it
+is counted.
+
+===============  ========  ===========  ==========  ========  ===========  ===============
+mode             release   register     partition   gate      estimate mW  change
+                 1.2 mW    clock pins   tree mW     cells mW
+                           mW
+===============  ========  ===========  ==========  ========  ===========  ===============
+deposition        58.59    -7.23        -3.99       +0.14     47.51        -18.9%
+convolution       68.94    -7.72        -4.56       +0.13     56.79        -17.6%
+backprojection   161.25    -7.02        -5.05       +0.14     149.32       -7.4%
+BIST             173.17    -8.48        -5.61       +0.12     159.19       -8.1%
+scan shift        80.37    0            +0.27       +0.05     80.65        +0.3%
+idle              40.50    -9.49        -5.61       +0.12     25.51        -37.0%
+===============  ========  ===========  ==========  ========  ===========  ===============
+
+The register clock pins alone save 12.3% in deposition and 23.4% in idle,
+short of the 15% and 25% that the gates are meant to reach, so both aims
+rest on the partition tree share. That share comes from a tree built at
+the clock tree stage and priced with release 1.2's cells, and is confirmed
+only by a power run on a routed layout, which has not been made. In scan
+shift every gate is open, and the gate cells and the larger tree add
+0.3%, within the 1% allowed to other modes.
 
 IR budget
 ---------
@@ -1123,33 +1152,35 @@ Clock gates for power). The change adds clock gates and puts these
 registers behind them:
 
 - each deposition bank's queue and entry registers and its forwarded count;
-- the backprojection's valid flags, sum and partial-sum port registers,
-  and both step counters;
-- the partition's core, everything but the port registers and the banks;
-- the view registers' read-back register;
+- the backprojection's valid flags and sum, and both step counters;
+- the partition's sequencer, bin FIFO pointers and deposition queues, on a
+  core gate whose enable every other partition gate also takes;
 - the link's register bus, partial-sum and read-data stages and the credit
   sender's data stages;
 - the readout's word slots and stream data register;
 - the register block's access registers and the partial-sum adder's pixel
   registers.
 
+The partition's port registers, its view registers and its banks stay on
+``clk``. A first version also gated the partition's output port registers
+and the read-back register, and put the unit gates behind the core gate.
+Its clock tree run put the port registers 1.2 ns later and doubled hold
+repair, so both were undone (design review, rows CG-6 and CG-7).
+
 What is seen at the ports and registers is unchanged, and the Chofu-DEP
 ports and registers document stands as it was. All twelve bench runs pass
 with the same figures (``frame_cycles`` 24,643, ``deposit_rate_pct``
 99.99, ``event_stall_cycles`` 0), the backprojection latency and the
 partitions' lockstep are as before (``make lockstep-check``), and the gate
-check shows that no gated register misses a load (``make gating-check``).
-One internal register, ``forward_count_q``, takes new values in cycles where
-nothing reads it.
+check finds no gated register that misses a load in the runs where its gate
+is compared (``make gating-check``, section Power by mode, Clock gates for
+power). One internal register, ``forward_count_q``, takes new values in
+cycles where nothing reads it.
 
-The outline does not follow on its own. The flow's synthesis and scan
-replacement of the new RTL give the partition 459,421 um2 of cells, against
-462,732 um2 for release 1.2. Most of the difference is synthesis mapping
-the changed netlist a little differently (the convolution, whose RTL gained
-only a gate on its step counter, comes out 4,000 um2 smaller). The
-floorplan step sizes the core from that area at 56%, so it makes the core
-309 rows high (1,168.02 um, die 1,618.56 x 1,175.58 um) where the frozen
-outline has 310 rows. Keeping the outline above needs the floorplan to take
-the frozen height, at a utilization of 55.38%. Neither has been settled,
-and no layout of the new RTL has been made (run record Clock gates for
-power recovery).
+The outline stays the frozen one. The flow's synthesis and scan
+replacement of the new RTL give the partition 460,792 um2 of cells, against
+462,732 um2 for release 1.2, and the floorplan takes the frozen outline from
+the flow's settings instead of sizing the core from the cell area, at a
+utilization of 55.54%. The partition has been built through clock tree
+synthesis on the new RTL, and no routed layout of it, nor any layout of the
+top, has been made (run record Clock gates for power recovery).
