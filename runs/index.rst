@@ -472,13 +472,24 @@ produce the figure.
      - :doc:`power_gated_clocks`
    * - power-gates-rtl
      - chofu_dep, dep_partition
-     - RTL with clock gates for power: bench, lockstep, gate check (150,084,938 closed-gate edges, no miss) and mutants (top 30 of 30 and 16 of 20, partition 29 of 30 and 19 of 20) pass; flow synthesis and the partition's floorplan sizing only (core one row lower); estimated -17.5% in deposition and -36.2% in idle
+     - RTL with clock gates for power, first version: bench, lockstep, gate check and mutants pass; flow synthesis and the partition's floorplan sizing only; its estimate (-17.5% in deposition, -36.2% in idle) had tree and gate cell shares without support and is replaced by power-gates-cts
      - -
      - -
      - -
      - -
      - -
      - partition 1,492,180, top 1,006,137 (synthesis, with SRAMs)
+     - :doc:`power_recovery_gates`
+   * - power-gates-cts
+     - dep_partition
+     - clock tree, after a reviewer's pass: port registers on clk and every gate one level deep; port registers' mean clock arrival 2.26 ns (release 1.2 2.22), 728 clock and delay buffers (609), hold 219 endpoints and 168 cells (274 and 210), 34 of 74 input ports under 0.3 ns (7); gate check per gate with three broken enables; estimated -18.9% in deposition and -37.0% in idle with the partition tree share, -12.3% and -23.4% on register clock pins alone
+     - clock tree synthesis and repair
+     - +0.067 slow, +1.016 fast
+     - 0
+     - +0.059 (fast)
+     - -
+     - -
+     - 1,494,557 (synthesis, with SRAMs)
      - :doc:`power_recovery_gates`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input) and :doc:`handoff_axil_arcs`

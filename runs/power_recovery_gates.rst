@@ -5,13 +5,93 @@ Clock gates for power recovery
 The breakdown of release 1.2's deposition and idle power (:doc:`power_gated_clocks`) found 8.16 mW in deposition
 and 14.78 mW in idle in the clock pins of free-running registers that load without new data, and about 5.3 mW a
 partition of tree and register pins that run while a partition is idle. We put those registers behind clock
-gates on enables from existing control state, and the partition's core behind one gate that closes while the
-partition is idle. The gates, their enables and why each opens in time are in the specification (section Power by
-mode, Clock gates for power), and the changes of the clock structure in the design review (CG-1 to CG-6). The aim
-was 15% less power in deposition and 25% less in idle at the slow corner, with no other mode more than 1% higher.
+gates on enables from existing control state, and the partition's sequencer and queues behind a core gate that
+closes while the partition is idle. The gates, their enables and why each opens in time are in the specification
+(section Power by mode, Clock gates for power), and the changes of the clock structure in the design review
+(CG-1 to CG-10). The aim was 15% less power in deposition and 25% less in idle at the slow corner, with no other
+mode more than 1% higher.
 
-No layout was made, so the saving below is an estimate. Everything in this record ran on the RTL of the branch's
-last RTL commit, with three threads.
+The first version put every partition unit behind the core gate, with the units' own gates under it, and gated
+the partition's output port registers. A reviewer's pass on the branch found no missed load, but a clock tree run
+with port registers 1.2 ns late and hold repair doubled, a gate check that compared some enables with their own
+terms, an estimate whose tree and gate cell shares had no support, and a BIST case that could not fail. This
+record gives the version after those fixes. Everything ran with three threads, pinned to three cores.
+
+Clock tree
+==========
+
+The tree builder balances every register against the deepest gated branch. With two gates in series (core, then
+a unit gate) that branch was 0.8 ns and several buffer levels deeper than the free one, so the free registers got
+delay buffers, the port registers landed after the mean arrival that the port budgets count from, and hold repair
+put a delay cell (0.7 ns at the slow corner) on every input port path:
+
+.. code-block:: text
+
+   [INFO CTS-0036]  inserted 158 delay buffers
+   [INFO RSZ-0046] Found 468 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% |  -0.578 | -84.108 | g_bank[2].u_bank.u_sram/u_macro/A_DIN[25]
+
+Moving the output port registers and the read-back register back to ``clk`` (step 1 below) did not help, since
+the free branch was still balanced against the deep one. The fix that did is to keep every gate one level deep:
+the units' gates take ``clk`` and the core enable together (step 2). The function is the same, because a pulse
+passed the two gates in series exactly when both enables were high. The core gate now holds only the sequencer,
+the bin FIFO pointers and the deposition queues (49 registers), and register accesses no longer open it.
+
+.. code-block:: text
+
+   [INFO CTS-0036]  inserted 70 delay buffers
+   [INFO RSZ-0046] Found 219 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 168 hold buffers.
+
+``make dep_partition-synth``, ``-floorplan``, ``-place`` and ``-cts`` with ``NUM_CORES=3`` in a build of our own,
+nothing copied from the release 1.2 build. The figures come from ``scripts/cts_port_figures.tcl``, one OpenSTA
+session a corner and database (``openroad``, flow SDC read after the tree as ``post_cts.tcl`` reads it), on the
+new ``4_cts.odb`` and on release 1.2's. Hold endpoints are the flow log's ``RSZ-0046`` line, hold cells the
+database's delay cells. Slow corner unless stated:
+
+=====================================================  ===========  ===================  ==================
+figure                                                 release 1.2  step 1, port         step 2, gates one
+                                                                    registers on clk     level deep
+=====================================================  ===========  ===================  ==================
+mean clock arrival, 141 port registers                 2.22 ns      3.37 ns              2.26 ns
+mean clock arrival, all registers                      2.20 ns      3.15 ns              2.19 ns
+mean clock arrival, port registers, fast corner        1.05 ns      1.55 ns              1.06 ns
+clock and delay buffers (``clkbuf_*``, ``delaybuf_*``)  609          781                  728
+delay buffers                                          26           101                  43
+hold repair endpoints / hold cells                     274 / 210    468 / 469            219 / 168
+input ports under 0.3 ns setup slack, of 74            7            52                   34
+input ports through a hold cell, of 74                 7            74                   35
+input ports, worst and mean setup slack                0.22, 0.80   0.07, 0.26           0.18, 0.57
+``cfg_addr[2]`` setup slack                            0.88 ns      0.22 ns              0.92 ns
+input ports, worst setup slack, fast corner            1.04 ns      0.95 ns              1.02 ns
+scan_en into the gates' SCE after repair               0.021 ns     0.042 ns             0.175 ns
+gates' CLK pins, clock arrival                         0.85-1.53    0.84-2.75            0.81-1.82
+``A_DIN`` from the deposition increment                3.98 ns      3.04 ns              3.48 ns
+``A_DIN`` from the convolution step counter            4.00 ns                           2.03 ns
+=====================================================  ===========  ===================  ==================
+
+The port budgets' reference pin at the slow corner was ``u_view_regs/kernel[102]`` in release 1.2,
+``u_backproj/stage_fu_q[0]`` in step 1 and ``u_conv/stage_b_q[23]`` in step 2, each the register nearest the mean
+arrival; the reviewer's run of the first version had ``u_view_regs/cfg_rdata_q[0]``, behind two gates. No port
+register is behind a gate now.
+
+The reviewer's own run of the first version read 2.33 to 3.54 ns at the port registers, 609 to 770 buffers and
+274 to 504 hold endpoints. Our release 1.2 figures differ slightly from the reviewer's (2.22 against 2.33 ns,
+``cfg_addr[2]`` 0.88 against 0.93 ns, 7 against 6 input ports under 0.3 ns), which we take to be a different
+parasitics estimate; both sides of our table come from the same script.
+
+Step 2 gives back most of release 1.2's tree. What is left:
+
+- 35 input ports still pass a hold cell, against 7, and 34 are under 0.3 ns at the slow corner, against 7. The
+  port registers sit 0.07 ns after the all-register mean (0.02 ns in release 1.2), and the reference pin is a
+  convolution engine register with 0.22 ns between its early and late arrival, so a small hold miss on an input
+  gets a whole 0.7 ns delay cell. Release 1.2 signed off with 38 ps on these paths after routing; the new
+  layout's figure is unknown until it is routed. This is a listed weakness.
+- 119 more clock and delay buffers, mostly the roots of the gated subtrees.
+- Setup from the convolution's step counter, now behind its own gate, into ``A_DIN`` falls from 4.00 to 2.03 ns,
+  still met.
+- The flow's repair of ``scan_en`` into the gates' SCE pins starts at -0.807 ns at
+  ``u_backproj/u_engine_gate`` (-2.061 ns in step 1) and ends met. The budget is kept (design review, CG-10).
 
 Checks
 ======
@@ -20,132 +100,155 @@ Checks
 
    make bench-check lockstep-check gating-check NUM_CORES=3
    make mutants-check NUM_CORES=3
-   make model-test scripts-test cases-check
+   tests/mutants/prove.sh build/mutants
+   make bist-rtl-check scripts-test
 
-All twelve bench runs pass at both levels, with the same figures as release 1.2 (``frame_cycles`` 24,643,
-``deposit_rate_pct`` 99.99, grouped and random 100.01, ``event_stall_cycles`` 0, ``bp_start_ns`` 1,171,505 and
-``bp_end_ns`` 1,335,605), and coverage passes. The lockstep check reads ``PASS: 38 passes checked``, as for
-release 1.2.
+CHECK RESULTS
 
-The gate check (``tests/gating``) binds 33 kinds of checker into the bench, 123 instances a run:
+Gate check
+----------
+
+The gate check (``tests/gating``) binds the checkers into the bench, 99 a run, and a small module into every
+``clk_gate`` so that the summary knows each gate of the design. Each checker reads the enable pin of the gate
+that clocks its registers. The first version's checkers took retyped enables, and its access sequence checker
+compared ``req``, ``state_q != IDLE`` and the read flags with 0 while the gate was closed, which always holds:
+with ``state_q != IDLE`` dropped from ``cfg_regs.sv``'s gate enable all twelve bench runs hung and the checker
+reported nothing. That checker now loads a copy of the sequence's case statement on the free clock from the
+registers' present values in every cycle and compares state, error flag, read data and table request with it.
+The summary used to add each checker's counts over the four partitions and the twelve runs. It now reports
+each gate, fails a gate that no run compared, and fails a gate of the design that has no checker unless it is
+one of release 1.2's:
 
 .. code-block:: text
 
-   dut.u_part*.gate_check.core_nested                                      48      2032801      2032801       0
-   dut.u_part*.gate_check.g_bank[*].pipe                                  192     24869230     24869230       0
-   dut.u_part*.gate_check.g_bank[*].count                                 192     26068525       136399       0
-   dut.g_link[*].u_link.gate_check_sum_spine                               48      5926688      4480200       0
-   PASS: 33 checkers in 12 runs, 150084938 closed-gate edges, 111186739 comparisons, no miss
+   gate                                         checkers  runs       closed     compared  missed
+   g_link[0].u_link.u_rdata_gate                       1  1/12      1637673       108661       0
+   g_link[1].u_link.u_rdata_gate                       1  3/12      1637671       283958       0
+   g_link[1].u_sender.u_port_gate                      1 11/12      1557888      1415611       0
+   u_cfg_regs.u_access_gate                            4 12/12      6161840      5420425       0
+   u_part0.u_core_gate                                 4 12/12      2154072      2154072       0
+   PASS: 79 gates with 99 checkers in 12 runs, each gate compared in at least one run, no miss; 66 gates of release 1.2 have no checker
 
-The columns are instances, edges with the gate closed, comparisons and misses, summed over the twelve runs. The
-check was seen to fail twice on a scratch change of the RTL, undone afterwards:
+The 79 are the 75 new gates and release 1.2's backprojection engine gate in each partition, whose registers
+changed. The links' read-data gates compare in 1, 3, 2 and 5 of the twelve runs and the sender gates of links 1
+and 2 in 11, since only runs that read a partition, or that send it a bin, exercise them. The earlier claim that
+every gate was checked in all twelve runs was wrong.
 
-- ``forward_valid_q`` taken out of a bank's pipeline enable: every run failed the ``pipe`` checker, for example
-  ``closed gate with next d732b0d73d73d73 and held d732b0d73d732b0``, while all twelve bench runs passed.
-- ``cfg_rvalid`` taken out of the partition's core enable: runs ``conflicts`` and ``bist`` failed the
-  ``core_rvalid`` checker, and the bench failed the same two runs (``read of 0200: 3fb1f9ba, expected
-  0000ffff``).
+``make gating-check`` then builds three broken enables from copies of the RTL and requires a ``GATECHECK FAIL``:
 
-The mutant draws move with the new RTL lines. Both levels meet their bars, with the same survivors as release 1.2:
+.. code-block:: text
 
-=========  ================  ================  ===========================================================
-level      general draw      control draw      survivors
-=========  ================  ================  ===========================================================
-top        30 of 30 (85%)    16 of 20 (70%)    97, 103, 108, 111, the same lines as before
-partition  29 of 30 (85%)    19 of 20 (70%)    5 (release 1.2's 6, ``dep_bank.sv``, the read flag) and 91
-=========  ================  ================  ===========================================================
+   pass: sequence: GATECHECK FAIL gate_check.tb.dut.u_cfg_regs.gate_check_sequence.sequence_copy: gated c00000000, free-running copy 000000000 at 1125000
+   pass: pipeline: GATECHECK FAIL gate_check.tb.dut.u_part3.gate_check.g_bank[2].pipe: closed gate with next d732b0d73d73d73 and held d732b0d73d732b0 at 70865000
+   pass: core: GATECHECK FAIL gate_check.tb.dut.u_part0.gate_check.core_ctrl: closed gate with next 6 and held 4 at 95975000
+   PASS: every broken enable failed the gate check
 
-Top survivor 97 is now link 2's ``psum_valid_spine_q`` as the enable of ``u_sum_port_gate`` rather than of a
-multiplexer, with the same effect. The analysis of :doc:`mutant_survivors` otherwise stands, except that under
-survivor 108 the backprojection's valid flags now also stop with the engine clock. The model tests (63), the
-scripts' tests (77) and the cases check pass.
+The first is the reviewer's case, which now fails the checker in the first access. The pipeline case (bank
+pipeline without ``forward_valid_q``) passes the bench. The core case masks ``frame_start_q`` out of the core
+enable, so a frame start while idle is lost. The checkers start at the first reset, since a broken core enable
+first showed as a miss at 5 ns, before the partition's reset had acted.
 
-On the partition's synthesized netlist, with the kit's gate cells, ``signoff run signoff/dep_partition.toml
---only gatesim`` passed all twelve runs from three random starts and from all ones (``synth/test=workload passes
-from seed1, seed2, seed3, ones``), and failed only for the final netlist, which does not exist. The top's gate-level
-runs need the partition's Liberty view and did not run. ``signoff run --early`` on both levels' synthesized
-netlists passed ``sdc``, ``constrained`` and ``exceptions`` in every mode (partition 29, 26 and 3 items, top 30, 16
-and 3), with no SDC change: the new functional gates, like the earlier ones, have no generated clock and are
-checked by the Liberty's clock-gating arcs.
+BIST
+----
+
+Bench run ``bist`` is a clean march and would read 0 with a broken compare path. ``make bist-rtl-check`` runs
+``scripts/signoff/bist_netlist.py --chofu-dep rtl``, March C- through AXI4-Lite on the RTL, clean and with a
+stuck-at-1 cell at word 341, bit 5 of ``u_part2``'s bank 1, in about two minutes:
+
+.. code-block:: text
+
+   BIST done after 112800 ns (11280 clk cycles), STATUS 00000010
+   BIST_FAIL 00000000 STATUS_FAIL_ANY 0
+   FAULT stuck-at-1 cell at word 341 bit 5 of bist_tb.dut.u_part2.g_bank[1].u_bank.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.stuck_setup
+   BIST_FAIL 00000200 STATUS_FAIL_ANY 1
+   7 passed, 0 failed
 
 Synthesis
 =========
 
-``make dep_partition-synth`` and ``make chofu_dep-synth`` (the flow's synthesis, 5 taps), against release 1.2's
-netlists. Areas include the SRAMs. The top's ``1_synth.odb`` step stops without the partition's abstract, after
-the netlist is written.
+``make dep_partition-synth`` (the flow's synthesis, 5 taps) against release 1.2's netlist and the first version's.
+Areas include the SRAMs. The top was not synthesized again; its RTL is that of the first version.
 
-==========  ===================  ===================  =========  =====  =================
-level       cells                area um2             registers  gates  ``mux2``
-==========  ===================  ===================  =========  =====  =================
-partition   36,837 to 36,725     1,498,553 to         2,569 to   8 to   57 to 68
-                                 1,492,180            2,565      20
-top         21,568 to 20,048     1,023,974 to         3,316 to   38 to  679 to 165
-                                 1,006,137            3,314      69
-==========  ===================  ===================  =========  =====  =================
+=============  ========  ============  =========  =====  ========
+partition      cells     area um2      registers  gates  ``mux2``
+=============  ========  ============  =========  =====  ========
+release 1.2    36,837    1,498,553     2,569      8      57
+first version  36,725    1,492,180     2,565      20     68
+this version   36,799    1,494,557     2,569      19     69
+=============  ========  ============  =========  =====  ========
 
-The partition loses bit 0 of the four ``pos_w_q`` registers, which synthesis now finds constant, and the top's
-register block encodes its sequencer in 2 bits rather than 4. Registers behind each new gate, per partition or
-link: core 53 (bin FIFO pointers and credit, sequencer, deposition queue counts and stage flags, ``cfg_rvalid``),
-each bank's pipeline 60 and count 16, step counters 15 and 16, backprojection engine 573 (60 more), read-back
-32, link bus 39, partial-sum spine and port 26 each, read data 32, sender stages 14 each, readout slots 64 each
-and stream data 32, register block 123, adder 52. The partition keeps 90 registers on ``clk`` (570 before).
-
-The floorplan step (``make dep_partition-floorplan``, no placement) sizes the outline from the netlist after
-scan:
+Registers behind each partition gate in the clock tree run: core 49, each bank's pipeline 60 and count 16, step
+counters 15 and 16, backprojection engine 550. The floorplan takes the frozen outline, at 55.54%:
 
 .. code-block:: text
 
-   Partition outline: cells 459421 um2, core 1608.96 x 1168.02 um, die 1618.56 x 1175.58 um, aspect 1.377
-
-against release 1.2's ``cells 462732 um2, core 1608.96 x 1171.80 um, die 1618.56 x 1179.36 um``. The core loses
-one row, so the frozen outline holds only if the floorplan takes the frozen height, at 55.38%. That is open.
+   Partition outline: cells 460792 um2, core 1608.96 x 1171.80 um (310 rows), die 1618.56 x 1179.36 um, utilization 55.54%
 
 Estimate
 ========
 
-``tests/gating/gate_duty.sv`` counts, over the power script's windows, how often each new gate is open in
-partition 0 and link 0. In the deposition window (2,500 cycles) the core gate is open 77.4% of the cycles, the
-four pipeline gates 33.4, 25.4, 21.1 and 13.8%, the count gates 2.9 to 7.5%, the sender gates 20.4%, each readout
-slot 10.2% and the stream data 81.8%, and the others never. In the idle window every new gate stays closed.
-``scripts/gate_savings.py`` then takes release 1.2's netlists and per-instance power from the breakdown's work
-folder, and counts for each gated register its clock-pin power, and for each clock-tree cell whose every sink
-moves behind one gate its power, in the cycles where the gate is closed.
+``tests/gating/duty.sh`` builds the gate duty bench (``tests/gating/gate_duty.sv``), which reads each new gate's
+enable pin in every partition and link and counts its open cycles and enable changes over the power script's
+windows, and runs it for the workload, BIST and the power script's idle case. In the deposition window (2,500
+cycles) partition 0's core gate is open 77.4% of the cycles and its four pipeline gates 33.4, 25.4, 21.1 and
+13.8%. In the idle window every new gate stays closed. ``scripts/gate_savings.py`` then
+takes release 1.2's netlists and per-instance power from the breakdown's work folder (a copy of the one made
+from the release 1.2 build):
 
 .. code-block:: sh
 
+   tests/gating/duty.sh build/signoff-ci/chofu_dep/bench build/gate_duty
    python3 scripts/gate_savings.py --work build/signoff_scripts/power_modes \
-       deposition=workload.log idle=idle.log convolution=workload.log backprojection=workload.log bist=bist.log
+       --liberty $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib --tree TREE_CELLS --hold 168 210 \
+       deposition=build/gate_duty/workload.log convolution=build/gate_duty/workload.log \
+       backprojection=build/gate_duty/workload.log bist=build/gate_duty/bist.log shift=- \
+       idle=build/gate_duty/power_idle.log
 
-mW saved, deposition and idle:
+``TREE_CELLS`` is the file that ``scripts/cts_port_figures.tcl`` writes for the new ``4_cts.odb`` when
+``TREE_CELLS`` is set. Each figure names what made it:
 
-==============================================  =====  =========  ==========  ======
-change                                          gates  registers  deposition  idle
-==============================================  =====  =========  ==========  ======
-deposition pipelines and forwarded counts       32     1,216      4.26        6.02
-step counters, backprojection output stages     8      364        1.51        1.51
-partition core and read-back                    8      340        1.07        3.24
-partition links                                 24     604        2.03        2.17
-image readout                                   5      288        0.83        1.09
-register block and partial-sum adder            2      175        0.66        0.66
-the 79 new gate cells                                             -0.10       -0.04
-all                                                               10.25       14.66
-==============================================  =====  =========  ==========  ======
+- register clock pins: release 1.2's clock-pin power of each gated register in the cycles where its gate is
+  closed, each partition and link at its own duty. The breakdown has clock-pin power for deposition and idle
+  only, and the other modes take deposition's;
+- partition tree: release 1.2's running tree (and its backprojection engine subtree) against the tree of the
+  step 2 clock tree run, each new cell at the mean power of release 1.2's running tree cells of its master in
+  that mode and partition, in the cycles where the gate above it is open. Subtrees of release 1.2's other gates
+  are left out on both sides. Four new ``sg13g2_buf_1`` dummy loads, a master that release 1.2's tree lacks, are
+  counted as ``sg13g2_buf_8``;
+- gate cells: the 75 new ``sg13g2_slgcp_1`` from the Liberty (``CLK 0.0108 pJ a cycle, GCLK 0.0124 pJ an open
+  cycle, GATE 0.0153 pJ a change, CLK pin 4.61 fF, leakage 2.01 nW, 1.08 V``, tables read at 0.1 ns slew and
+  23 fF), with each gate's own duty;
+- hold cells: 168 in the new run against 210, at the mean power of release 1.2's partition hold cells;
+- the top's tree: not counted, since the top has no clock tree run on the new RTL.
 
-Deposition falls from 58.59 to about 48.34 mW (-17.5%) and idle from 40.50 to about 25.84 mW (-36.2%).
-Convolution (-15.4%), backprojection (-5.8%) and BIST (-7.9%) fall too. In scan shift every gate is open and only
-the gate cells add power, about 0.03 mW at 25 MHz. The register clock pins alone give 7.92 mW in deposition
-(13.5%) and 10.35 mW in idle (25.6%).
+===============  ========  ===========  ==========  ========  ======  ===========  =======
+mode             release   register     partition   gate      hold    estimate mW  change
+                 1.2 mW    clock pins   tree mW     cells mW  cells
+===============  ========  ===========  ==========  ========  ======  ===========  =======
+deposition        58.59    -7.23        -3.99       +0.14     0.00    47.51        -18.9%
+convolution       68.94    -7.72        -4.56       +0.13     0.00    56.79        -17.6%
+backprojection   161.25    -7.02        -5.05       +0.14     0.00    149.32       -7.4%
+BIST             173.17    -8.48        -5.61       +0.12     -0.01   159.19       -8.1%
+scan shift        80.37    0            +0.27       +0.05     -0.04   80.65        +0.3%
+idle              40.50    -9.49        -5.61       +0.12     0.00    25.51        -37.0%
+===============  ========  ===========  ==========  ========  ======  ===========  =======
+
+The register clock pins alone give 12.3% in deposition and 23.4% in idle, so on them alone both aims are unmet
+(the first version's 13.5% in deposition fell with the port registers' return to ``clk``). The aims are met only
+with the partition tree share, which rests on a tree at the clock tree stage priced with release 1.2's cells.
+
+The first version's estimate counted each release 1.2 tree cell whose every sink moved behind one gate. With
+every unit behind the core gate, which is open 77% of deposition, about as many tree buffers ran as before, so
+its tree shares of -2.33, -2.21 and -2.07 mW in deposition, convolution and backprojection had no support, and
+its gate cell figures (-0.10 and -0.04 mW) came from no script. Both are replaced above.
 
 What was not done
 =================
 
-- No placement, clock tree, routing or power run on the new RTL. The tree share of the estimate assumes that the
-  tree cells now behind a gate keep their power, and the flow will build a new tree, which may also add delay
-  buffers to balance the branches behind two gates against the free ones. Port skew (CG-6) and the
-  clock-gating checks of the new gates (CG-3, CG-4) are unchecked.
-- The duty comes from partition 0 and link 0 and is used for all four.
-- The partition's outline moves with the smaller netlist, as above.
-- ``make ci`` was not run whole, since its ``partition-ci`` and ``early-check`` targets place the partition; the
-  early runs above took the synthesized netlists instead. The scan shift simulation and the gate-level runs on
-  final netlists need a layout and were not run.
+- No routed layout and no power run of the new RTL. The tree share is an estimate at the clock tree stage, and
+  the input port slacks are known only there.
+- The top was not synthesized or placed again, and its tree share, its port registers (``img_tdata`` behind
+  ``u_tdata_gate``) and the clock-gating checks of its new gates (CG-3, CG-4) are unchecked.
+- The scan shift simulation and the gate-level runs on final netlists need a layout and were not run.
+- ``make ci`` was not run whole, since its ``partition-ci`` and ``early-check`` targets place the partition, as the
+  clock tree run above did.

@@ -138,3 +138,8 @@ set din [get_pins -hierarchical */A_DIN*]
 set path [find_timing_paths -to $din -path_delay max]
 puts [format "SRAM A_DIN: worst setup slack %.3f ns at %s from %s" [get_property $path slack] \
   [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+
+# WHOLE DESIGN
+puts [format "whole design: worst setup slack %.3f ns, setup TNS %.3f ns, worst hold slack %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
