@@ -31,7 +31,7 @@ put a delay cell (0.7 ns at the slow corner) on every input port path:
    [INFO RSZ-0046] Found 468 endpoints with hold violations.
           0 |       0 |       0 |            0 |    +0.0% |  -0.578 | -84.108 | g_bank[2].u_bank.u_sram/u_macro/A_DIN[25]
 
-Moving the output port registers and the read-back register back to ``clk`` (step 1 below) did not help, since
+Moving the output port registers and the read-back register back to ``clk`` (step 1 below) helped little, since
 the free branch was still balanced against the deep one. The fix that did is to keep every gate one level deep:
 the units' gates take ``clk`` and the core enable together (step 2). The function is the same, because a pulse
 passed the two gates in series exactly when both enables were high. The core gate now holds only the sequencer,
@@ -101,9 +101,36 @@ Checks
    make bench-check lockstep-check gating-check NUM_CORES=3
    make mutants-check NUM_CORES=3
    tests/mutants/prove.sh build/mutants
-   make bist-rtl-check scripts-test
+   make bist-rtl-check scripts-test model-test cases-check
 
-CHECK RESULTS
+All on the RTL of the last RTL commit. All twelve bench runs pass at both levels, with the same figures as release
+1.2 (``frame_cycles`` 24,643, ``deposit_rate_pct`` 99.99, grouped and random 100.01, ``event_stall_cycles`` 0,
+``bp_start_ns`` 1,171,505 and ``bp_end_ns`` 1,335,605), and coverage passes. The lockstep check reads ``PASS: 38
+passes checked``. The proofs of ``tests/mutants`` and their negative runs end as expected, and the scripts' tests
+(77), the model tests (63) and the cases check pass.
+
+The mutant draws move with the new RTL lines. Both levels meet their bars:
+
+=========  ================  ================  ================================================================
+level      general draw      control draw      survivors
+=========  ================  ================  ================================================================
+top        30 of 30 (85%)    16 of 20 (70%)    97, 103 and 109 (the first version's 97, 103 and 108), and 105
+partition  28 of 30 (85%)    19 of 20 (70%)    5 (release 1.2's 6, ``dep_bank.sv``, the read flag), 91, and 21
+=========  ================  ================  ================================================================
+
+Two survivors are new:
+
+- Top 105, ``dep_backproj.sv:273``, ``stage_valid_q[7]`` stuck at 1 as the load condition of ``accum_q``. The
+  condition became one of its own when the partial-sum port registers left the engine clock. With it the sum
+  also loads in the steps without a valid sample at the start and the end of the pass, and the next valid
+  sample is each pixel's first view, which restarts the sum, so no partial sum changes. ``tests/mutants/port_trace.sh`` on this check's mutants folder
+  gives identical top-level output traces with 97, 103, 105 and 109 in all 48 runs (``mutant 105,
+  +test=workload: bench pass, outputs identical (3532 changes)``).
+- Partition 21, ``dep_conv.sv:125``, bit 0 of the constant in the left zero-padding test inverted, which
+  unmasks window sample 4 (column -1) in the first pair of each row. We did not work out whether that sample can
+  be nonzero there, which would make it a weak test, or is always zero, which would make it an equivalent. The
+  line is unchanged since release 1.2, and earlier draws did not reach it. It stays listed,
+  unanswered.
 
 Gate check
 ----------
