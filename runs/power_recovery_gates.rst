@@ -157,7 +157,9 @@ one of release 1.2's:
    PASS: 79 gates with 99 checkers in 12 runs, each gate compared in at least one run, no miss; 66 gates of release 1.2 have no checker
 
 The 79 are the 75 new gates and release 1.2's backprojection engine gate in each partition, whose registers
-changed. The links' read-data gates compare in 1, 3, 2 and 5 of the twelve runs and the sender gates of links 1
+changed. The summary was seen to fail on copies of the run logs with the links' read-data checker lines taken
+out (``FAIL: g_link[0].u_link.u_rdata_gate has no checker and is not a gate of release 1.2``) and with link 0's
+comparisons set to 0 (``FAIL: g_link[0].u_link.gate_check_rdata compared nothing in any run``). The links' read-data gates compare in 1, 3, 2 and 5 of the twelve runs and the sender gates of links 1
 and 2 in 11, since only runs that read a partition, or that send it a bin, exercise them. The earlier claim that
 every gate was checked in all twelve runs was wrong.
 
