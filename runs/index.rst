@@ -482,8 +482,7 @@ produce the figure.
      - :doc:`power_recovery_gates`
    * - power-gates-cts
      - dep_partition
-     - clock tree, after a reviewer's pass: port registers on clk and every gate one level deep; port registers' mean clock arrival 2.26 ns (release 1.2 2.22), 728 clock and delay buffers (609), hold 219 endpoints and 168 cells (274 and 210), 34 of 74 input ports under 0.3 ns (7); gate check per gate with three broken enables; estimated -18.9% in deposition and -37.0% in idle with the partition tree share, -12.3% and -23.4% on register clock pins alone
-     - clock tree synthesis and repair
+     - clock tree synthesis and repair, after a reviewer's pass: port registers on clk and every gate one level deep; port registers' mean clock arrival 2.26 ns (release 1.2 2.22), 728 clock and delay buffers (609), hold 219 endpoints and 168 cells (274 and 210), 34 of 74 input ports under 0.3 ns (7); gate check per gate with three broken enables; estimated -18.9% in deposition and -37.0% in idle with the partition tree share, -12.3% and -23.4% on register clock pins alone
      - +0.067 slow, +1.016 fast
      - 0
      - +0.059 (fast)

@@ -46,8 +46,8 @@ the bin FIFO pointers and the deposition queues (49 registers), and register acc
 ``make dep_partition-synth``, ``-floorplan``, ``-place`` and ``-cts`` with ``NUM_CORES=3`` in a build of our own,
 nothing copied from the release 1.2 build. The figures come from ``scripts/cts_port_figures.tcl``, one OpenSTA
 session a corner and database (``openroad``, flow SDC read after the tree as ``post_cts.tcl`` reads it), on the
-new ``4_cts.odb`` and on release 1.2's. Hold endpoints are the flow log's ``RSZ-0046`` line, hold cells the
-database's delay cells. Slow corner unless stated:
+new ``4_cts.odb`` and on release 1.2's. Clock and delay buffers are the tree builder's ``clkbuf_*`` and
+``delaybuf_*`` cells, hold endpoints the flow log's ``RSZ-0046`` line, hold cells the database's delay cells. Slow corner unless stated:
 
 =====================================================  ===========  ===================  ==================
 figure                                                 release 1.2  step 1, port         step 2, gates one
@@ -56,7 +56,7 @@ figure                                                 release 1.2  step 1, port
 mean clock arrival, 141 port registers                 2.22 ns      3.37 ns              2.26 ns
 mean clock arrival, all registers                      2.20 ns      3.15 ns              2.19 ns
 mean clock arrival, port registers, fast corner        1.05 ns      1.55 ns              1.06 ns
-clock and delay buffers (``clkbuf_*``, ``delaybuf_*``)  609          781                  728
+clock and delay buffers                                609          781                  728
 delay buffers                                          26           101                  43
 hold repair endpoints / hold cells                     274 / 210    468 / 469            219 / 168
 input ports under 0.3 ns setup slack, of 74            7            52                   34
