@@ -47,7 +47,8 @@ the bin FIFO pointers and the deposition queues (49 registers), and register acc
 nothing copied from the release 1.2 build. The figures come from ``scripts/cts_port_figures.tcl``, one OpenSTA
 session a corner and database (``openroad``, flow SDC read after the tree as ``post_cts.tcl`` reads it), on the
 new ``4_cts.odb`` and on release 1.2's. Clock and delay buffers are the tree builder's ``clkbuf_*`` and
-``delaybuf_*`` cells, hold endpoints the flow log's ``RSZ-0046`` line, hold cells the database's delay cells. Slow corner unless stated:
+``delaybuf_*`` cells, hold endpoints the flow log's ``RSZ-0046`` line, hold cells the database's delay cells.
+Slow corner unless stated:
 
 =====================================================  ===========  ===================  ==================
 figure                                                 release 1.2  step 1, port         step 2, gates one
