@@ -13,8 +13,8 @@ include flow/handoff.mk
 all: ci
 
 # CONTINUOUS INTEGRATION
-ci: model-test scripts-test cases-check bench-check lockstep-check gating-check mutants-check mutant-proofs-check partition-ci \
-	early-check
+ci: model-test scripts-test cases-check bench-check lockstep-check gating-check bist-rtl-check mutants-check \
+	mutant-proofs-check partition-ci early-check
 
 model-test:
 	$(PYTHON) -m pytest model/tests -q
@@ -47,7 +47,7 @@ gating-check: bench-check
 	tests/gating/negative.sh $(CHECK_OUT)/chofu_dep/bench build/gating-negative
 
 # March C- on the RTL through AXI4-Lite, clean and with a stuck-at-1 cell in u_part2's bank 1, whose BIST_FAIL
-# bit (0x200) must rise while every other stays 0. It takes about two minutes and runs outside CI.
+# bit (0x200) must rise while every other stays 0
 bist-rtl-check:
 	$(PYTHON) scripts/signoff/bist_netlist.py --chofu-dep rtl --fault 'u_part2/g_bank[1]'
 

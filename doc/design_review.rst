@@ -559,7 +559,7 @@ the slow corner unless stated.
        ``test_enable`` of ``clk_gate`` does for the earlier gates.
      - ``make bist-rtl-check``: March C- through AXI4-Lite on the RTL,
        clean (``BIST_FAIL`` 0) and with a stuck-at-1 cell in bank 1 of
-       ``u_part2`` (``BIST_FAIL`` 0x200, ``bist_fail_any`` 1). The scan
+       ``u_part2`` (``BIST_FAIL`` 0x200, ``bist_fail_any`` 1), in CI. The scan
        shift simulation through every chain runs on the final netlists in
        ``make signoff`` and has not been run on the new RTL.
    * - CG-6
