@@ -15,7 +15,8 @@ The first version put every partition unit behind the core gate, with the units'
 the partition's output port registers. A reviewer's pass on the branch found no missed load, but a clock tree run
 with port registers 1.2 ns late and hold repair doubled, a gate check that compared some enables with their own
 terms, an estimate whose tree and gate cell shares had no support, and a BIST case that could not fail. This
-record gives the version after those fixes. Everything ran with three threads, pinned to three cores.
+record gives the version after those fixes. Everything but the last ``make ci`` ran with three threads, pinned to
+three cores.
 
 Clock tree
 ==========
@@ -183,7 +184,8 @@ BIST
 
 Bench run ``bist`` is a clean march and would read 0 with a broken compare path. ``make bist-rtl-check`` runs
 ``scripts/signoff/bist_netlist.py --chofu-dep rtl``, March C- through AXI4-Lite on the RTL, clean and with a
-stuck-at-1 cell at word 341, bit 5 of ``u_part2``'s bank 1, in about two minutes:
+stuck-at-1 cell at word 341, bit 5 of ``u_part2``'s bank 1. It took 26 s on commit 39b3718 and now runs in
+``make ci``:
 
 .. code-block:: text
 
@@ -224,7 +226,8 @@ against release 1.2's ``cells 462732 um2, core 1608.96 x 1171.80 um, die 1618.56
 one row, which would have moved the partitions and the spine in the top, whose floorplan is built around the
 frozen outline. The floorplan step now takes the frozen die from the partition's flow settings
 (``PARTITION_DIE_WIDTH``, ``PARTITION_DIE_HEIGHT``) and stops if the cells would need more than 56% of its free
-core area. With this version's netlist it gives the frozen outline, in the clock tree run above:
+core area. With this version's netlist it gives the frozen outline, in the clock tree run above and in ``make ci``
+on commit 39b3718:
 
 .. code-block:: text
 
@@ -243,35 +246,69 @@ utilization            55.78%                 55.79%                 55.38%     
 Sized from the cells at 56%, this version's netlist would also give a 309-row core (822,843 um2 of free core
 needed, 823,513 um2 in 309 rows). The utilization is 0.46 points under the specification's 56%. The placed check
 in CI (1 point below to 0.5 above) passes it, and the sign-off targets script, which reads it to the nearest whole
-percent, would too. That script needs final databases and has not run on this RTL, which stands among the
-pending misses with the figure.
+percent, would too. That script needs final databases and has not run on this RTL. It stands among the pending
+misses with the figure.
 
 Continuous integration
 ======================
 
-``make ci NUM_CORES=3`` ran whole on the first version (commit 72ce1e5) from an empty ``build/``, beside a release
-build, and passed in 25 min 1 s. The times are from the log's line stamps:
+``make ci NUM_CORES=4`` ran whole on commit 39b3718, the merge of this version into main, from an empty
+``build/``, pinned to four cores beside a release build, and passed in 26 min 58 s. The times are from the log's
+line stamps:
 
-=================  ===========  ======================================================================
-target             time         result
-=================  ===========  ======================================================================
-model-test         4 s          63 passed
-scripts-test       5 s          77 passed
-cases-check        44 s         committed cases equal the generator's
-bench-check        1 min 5 s    partition lock, design, bench (15 items) pass; top also coverage
-                                (3 items), bench 16 items; ``frame_cycles`` 24,643, ``deposit_rate_pct``
-                                99.99, ``event_stall_cycles`` 0
-lockstep-check     38 s         ``PASS: 38 passes checked``
-gating-check       37 s         ``PASS: 33 checkers in 12 runs``, no miss (the first version's checker)
-mutants-check      17 min 7 s   top 684 s, partition 342 s; both pass
-partition-ci       3 min 15 s   synthesis to global placement (1 min 50 s), placed checks pass in the
-                                flow, func, shift and bist SDCs, ``check_floorplan: all targets met``
-early-check        1 min 26 s   ``--early`` passes lock, constrained, exceptions and sdc at both levels
-=================  ===========  ======================================================================
+=====================  ===========  ======================================================================
+target                 time         result
+=====================  ===========  ======================================================================
+model-test             5 s          63 passed
+scripts-test           4 s          77 passed
+cases-check            50 s         committed cases equal the generator's
+bench-check            51 s         partition lock, design, bench (15 items) pass; top also coverage
+                                    (lines 99.2%, branches 97.2%), bench 16 items; ``frame_cycles``
+                                    24,643, ``deposit_rate_pct`` 99.99, ``event_stall_cycles`` 0
+lockstep-check         33 s         ``PASS: 38 passes checked``
+gating-check           1 min 35 s   ``PASS: 79 gates with 99 checkers in 12 runs``, no miss; each of the
+                                    three broken enables fails the check
+bist-rtl-check         (26 s)       not yet in ``ci`` at this commit, run on its own after it: ``7 passed,
+                                    0 failed``, clean march and stuck-at-1 cell
+mutants-check          15 min 30 s  top 621 s, partition 307 s; both pass with the survivors below
+mutant-proofs-check    3 min 17 s   every proof, negative run, induction check and cover as expected;
+                                    ``PASS: the assumptions of the mutant proofs hold in every check``
+                                    (145 ``clk_gate`` instances in all twelve runs)
+partition-ci           2 min 56 s   synthesis to global placement (2 min 34 s), placed checks pass in the
+                                    flow, func, shift and bist SDCs, ``check_floorplan: all targets met``
+early-check            1 min 17 s   ``--early`` passes lock, constrained, exceptions and sdc at both levels
+=====================  ===========  ======================================================================
 
-Global placement ended at a weighted congestion of 1.1048 (release 1.2's build 1.1104), with 2,565 scan flops on
-four chains of 641 to 642, and 52 spare-cell groups on the grid with 9 added. The top's early run judged the top
-alone, since the partition has no Liberty view in CI. ``make ci`` has not run on this version.
+The mutant draws of this run are those of section Checks:
+
+=========  ===========================  ==========================  ===================================
+level      general draw, bar 85%        control draw, bar 70%       survivors
+=========  ===========================  ==========================  ===================================
+top        30 of 30 (100%)              16 of 20 (80%)              control 97, 103, 105 and 109
+partition  28 of 30 (93.3%)             19 of 20 (95%)              general 5 and 21, control 91
+=========  ===========================  ==========================  ===================================
+
+Top 105 and partition 21 are the new survivors. Top 105 has a reason (section Checks) and identical
+top-level output traces in all twelve bench runs of this check's mutant (``tests/mutants/port_trace.sh``), but
+no proof. Partition 21 is unanswered. The proofs of ``tests/mutants``, written for release 1.2's survivors,
+pass on this RTL, and their assumptions hold in all twelve bench runs, with every new gate among the 145 clock
+gate instances checked.
+
+The floorplan check's lines for the outline:
+
+.. code-block:: text
+
+   ok    die 1618.56 x 1179.36 um at the origin, the frozen outline 1618.56 x 1179.36 um
+   ok    utilization 55.54% at the floorplan (460792 um2 of cells over 829595 um2; target 56.0%, from 1 point below to 0.5 above)
+   info  58.39% of the free core area holds cells after placement, spares and repair buffers included
+
+Global placement ended at a weighted congestion of 1.1076 (release 1.2's build 1.1104), with 2,569 scan flops on
+four chains of 642 to 643. The top's early run judged the top alone, since the partition has no Liberty view in
+CI. Branch coverage reads 97.2%, against 98.1% for release 1.2, and passes.
+
+``make ci NUM_CORES=3`` also ran whole on the first version (commit 72ce1e5) and passed in 25 min 1 s, with the
+first version's gate check (``PASS: 33 checkers in 12 runs``), its floorplan at 55.38% and a congestion of
+1.1048.
 
 Estimate
 ========

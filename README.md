@@ -131,10 +131,14 @@ Closed:
   number up by one (commit 090277d); `frame_cycles` reads 24,643, recorded in `runs/signoff.csv`.
 
 Open:
-- Release 1.2 left nothing of the sign-off open. The clock gates for power (runs/power_recovery_gates.rst) have
-  no layout beyond the partition's global placement in `make ci`. There the partition keeps the outline frozen
-  at RTL freeze, at 55.38% utilization, 0.62 points under 56%, and `signoff/pending` lists that miss with its
-  figure.
+- Release 1.2 left nothing of the sign-off open. Release 1.3 (commit 657a27c, being built) has release 1.2's
+  RTL. The clock gates for power (runs/power_recovery_gates.rst) change the RTL after it, and no layout of this
+  RTL has been built beyond the partition's clock tree run and its global placement in `make ci`. Their saving
+  (18.9% in deposition, 37.0% in idle) is an estimate that meets both aims only with the partition tree's
+  share. The partition keeps the outline frozen at RTL freeze, at 55.54% utilization, 0.46 points under 56%,
+  and `signoff/pending` lists the targets script, which has not run on this RTL, with that figure. On this RTL
+  top mutant 105 and partition mutant 21 are new survivors: 105 leaves every top-level output trace unchanged
+  in all twelve bench runs but is not proved, and 21 is unanswered.
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
   sizes as estimates; the partition's outline and utilization meet their targets).
 - Top mutants 23, 97 and 108 survive sign-off's mutant check, which runs the bench alone and may not reach
@@ -161,13 +165,14 @@ The test command, which `.ci/run` calls, is:
 
 It runs the model's tests and the tests of the project's own checks (`make scripts-test`), checks that the
 committed test cases equal their generator's output, runs
-`signoff run --only lock,design,bench` for both levels (with `coverage` at the top), the lockstep check on the
-top bench's build, the mutant check of both, the mutant proofs with their covers and the check of their
-assumptions, takes `dep_partition` through global placement with the placed checks (unconstrained endpoints,
-constraints matching nothing, macro legality, supply connections) and the floorplan and scan targets
+`signoff run --only lock,design,bench` for both levels (with `coverage` at the top), the lockstep check and the
+gate check of the power clock gates (with three broken enables) on the top bench's build, the memory BIST march
+on the RTL, clean and with a stuck cell, the mutant check of both, the mutant proofs with their covers and the
+check of their assumptions, takes `dep_partition` through global placement with the placed checks (unconstrained
+endpoints, constraints matching nothing, macro legality, supply connections) and the floorplan and scan targets
 (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels. It took 22 min on three cores
-(commit 60c3d1c), 14 min on eight (commit f4881f3), 19 min on six beside a running build (commit b804d8b) and
-25 min on three beside a release build (commit 72ce1e5).
+(commit 60c3d1c), 14 min on eight (commit f4881f3), 19 min on six beside a running build (commit b804d8b),
+25 min on three beside a release build (commit 72ce1e5) and 27 min on four beside one (commit 39b3718).
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
