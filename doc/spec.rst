@@ -1210,5 +1210,7 @@ and passes it. The sign-off targets script reads the utilization to the
 nearest whole percent, so 55.54% would meet it, but the script needs final
 databases and has not run on this RTL. The partition has been built
 through clock tree synthesis on the new RTL, and no routed layout of it,
-nor any layout of the top, has been made (run record Clock gates for power
-recovery).
+nor any layout of the top, has been made. The figures are from the
+partition's clock tree run and from ``make ci`` on the merged RTL (run
+record Clock gates for power recovery, sections Partition outline and
+Continuous integration).

@@ -502,7 +502,7 @@ produce the figure.
      - :doc:`power_recovery_gates`
    * - power-gates-ci
      - dep_partition
-     - ``make ci`` on the merge of the reviewed clock gates into main (commit 39b3718), global placement in the frozen outline (310 rows, 55.54% at the floorplan, 0.46 points under 56%); every target passes, 26 min 58 s on four cores beside a release build; gate check 79 gates with 99 checkers, mutants top 30 of 30 and 16 of 20, partition 28 of 30 and 19 of 20 (new survivors top 105 and partition 21); the first version's run (commit 72ce1e5, 55.38%) passed in 25 min on three
+     - ``make ci`` on the merge of the reviewed clock gates into main (commit 39b3718), global placement in the frozen outline (310 rows, 55.54% at the floorplan, 0.46 points under 56%); every target passes, 26 min 58 s on four cores beside a release build (26 min 30 s on commit fbcf51b, with the BIST march on the RTL in CI); gate check 79 gates with 99 checkers, mutants top 30 of 30 and 16 of 20, partition 28 of 30 and 19 of 20 (new survivors top 105 and partition 21); the first version's run (commit 72ce1e5, 55.38%) passed in 25 min on three
      - -
      - -
      - -

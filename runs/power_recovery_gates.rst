@@ -306,6 +306,12 @@ Global placement ended at a weighted congestion of 1.1076 (release 1.2's build 1
 four chains of 642 to 643. The top's early run judged the top alone, since the partition has no Liberty view in
 CI. Branch coverage reads 97.2%, against 98.1% for release 1.2, and passes.
 
+``make ci NUM_CORES=4`` ran whole again on commit fbcf51b, where ``bist-rtl-check`` joins it, from an empty
+``build/`` beside the release build, and passed in 26 min 30 s. ``bist-rtl-check`` took 37 s there
+(``7 passed, 0 failed``), ``mutants-check`` 14 min 21 s (top 540 s, partition 319 s), ``gating-check`` 2 min 0 s,
+``mutant-proofs-check`` 3 min 1 s and ``early-check`` 1 min 4 s, and every other target was within 8 s of the
+times above. The draws, survivors, utilization and congestion were the same.
+
 ``make ci NUM_CORES=3`` also ran whole on the first version (commit 72ce1e5) and passed in 25 min 1 s, with the
 first version's gate check (``PASS: 33 checkers in 12 runs``), its floorplan at 55.38% and a congestion of
 1.1048.

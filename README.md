@@ -172,7 +172,7 @@ check of their assumptions, takes `dep_partition` through global placement with 
 endpoints, constraints matching nothing, macro legality, supply connections) and the floorplan and scan targets
 (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels. It took 22 min on three cores
 (commit 60c3d1c), 14 min on eight (commit f4881f3), 19 min on six beside a running build (commit b804d8b),
-25 min on three beside a release build (commit 72ce1e5) and 27 min on four beside one (commit 39b3718).
+25 min on three beside a release build (commit 72ce1e5) and 27 min on four beside one (commit fbcf51b).
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
