@@ -652,8 +652,12 @@ only the port wiring.
 count after scan comes nearest 17,000. Where two values come about equally
 near, the one that keeps 56% within 1.6:1 is taken. If none does, 1.6:1 sets
 the outline and the utilization below 56% is reported as a miss with its
-figure. The floorplan step computes the outline by the formulas above from
-the netlist after scan replacement and warns when 1.6:1 binds.
+figure. The formulas above set the outline once, at RTL freeze (section RTL
+freeze). From then on the floorplan step takes the frozen die as fixed
+numbers from the partition's flow settings and does not size it again. It
+stops if the banks and the port channel no longer give the frozen width, or
+if the cells after scan replacement would need more than 56% of the frozen
+core less the banks, and it prints the utilization that they reach.
 
 The trial synthesis of every allowed length (run record Trial synthesis and
 the kernel length) gave 25,954, 30,731, 35,683 and 39,940 cells for 5, 7, 9
@@ -864,6 +868,139 @@ the readout of the image before it for its first 20 us, as in operation
 (run record Power of every mode; the release 1.2 build read the same
 figures, run record Release 1.2).
 
+Clock gates for power
+---------------------
+
+The figures above are release 1.2's. Its breakdown of deposition and idle
+(run record Clock gates in the power of each mode, section Breakdown of
+deposition and idle) found 8.16 mW in deposition and 14.78 mW in idle in the
+clock pins of registers on the free clock that load without new data, and
+about 5.3 mW a partition of tree and register pins that run while the
+partition is idle. The RTL therefore gates those registers with
+``clk_gate`` instances. Every new gate takes ``scan_en`` as its test
+enable, as the earlier gates do, so in scan shift every gate passes every
+pulse. Every enable comes from registers on ``clk``, or from ``req`` of the
+AXI4-Lite slave on ``cfg_clk``, which is generated from ``clk`` and is
+timed to it.
+
+==========================================  =========  ====================================================
+gate, per partition or link                 registers  enable
+==========================================  =========  ====================================================
+partition ``u_core_gate``                   49         ``~idle_next | ~ctl_idle_q``
+deposition ``u_pipe_gate``, one a bank      60         core enable and bank clear, push, queued bin, or a
+                                                       read, update or forward stage in flight
+deposition ``u_count_gate``, one a bank     16         core enable and ``update_valid_q`` of the bank
+convolution ``u_step_gate``                 15         core enable and ``start | active_q``
+backprojection ``u_step_gate``              16         core enable and ``start | active_q``
+backprojection ``u_engine_gate``            +33        core enable and ``active_q`` (``active_q`` before)
+link ``u_bus_gate``                         39         ``reg_valid``
+link ``u_sum_spine_gate``                   26         ``psum_valid`` from the partition
+link ``u_sum_port_gate``                    26         ``psum_valid_spine_q``
+link ``u_rdata_gate``                       32         ``cfg_rvalid`` from the partition
+credit sender ``u_port_gate``               14         ``send``
+credit sender ``u_spine_gate``              14         ``port_valid_q``
+readout ``u_slot_gate``, one a slot         64         ``rd_data_valid`` for that slot
+readout ``u_tdata_gate``                    32         ``take``
+register block ``u_access_gate``            123        ``req``, a state other than IDLE, or partition read
+                                                       data
+partial-sum adder ``u_pixel_gate``          52         ``bp_start`` or all four partial sums valid
+==========================================  =========  ====================================================
+
+Register counts are those of the partition's clock tree run and of the
+flow's synthesis for the top. The core gate holds the sequencer, the bin
+FIFO pointers and the deposition queues and stage flags. Every other
+partition gate, including release 1.2's gates of the bin FIFO store and the
+convolution engine, takes ``clk`` and the core enable together, so no
+register sits behind two gates and the tree builder balances branches of
+one depth. The port registers, the view registers with their write gate,
+and the banks with their read and BIST compare registers stay on ``clk``,
+because register accesses and BIST run while the partition reports idle.
+
+Each enable is high in every cycle in which a register behind it would load
+a new value on the free clock:
+
+- Where the registers were already written as ``if (enable) q <= d``, the
+  gate's enable is that condition, and the registers load on the same edges
+  as before. This holds for the link, sender, readout, register block and
+  adder gates and the step counters.
+- The backprojection's valid flags and sum change only while ``active_q``
+  is set, because the last partial sum leaves in the last step of the pass,
+  so they join the engine clock. The partial-sum port registers stay on
+  ``clk``.
+- A deposition bank's queue registers change only on a push or a read, its
+  read, update and forward entries follow the queue head one, two and three
+  cycles later, and each of those cycles has a queued bin or a stage in
+  flight. The bank clear opens the gate as well, so the entries settle to
+  the values of the free-running design after reset.
+- ``forward_count_q`` now loads only with its bank's write. The forwarding
+  path reads it only in the cycle after that write, so every value that is
+  read is unchanged. In other cycles its value differs from release 1.2's,
+  since it no longer follows read data that nobody uses.
+- The partition's core stops only while it reported idle in the last cycle
+  and is idle now. Idle twice in a row means that no bin is arriving or
+  queued, that every deposition stage and the credit return are empty, that
+  the sequencer waits in deposition with no frame pending and that both
+  engines are stopped, so nothing behind the gate has a load pending. The
+  unit gates take the core enable as well, so they pass no pulse that the
+  core would have stopped.
+
+The gate check (``make gating-check``, ``tests/gating``) holds this. Each
+checker reads the enable pin of the gate that clocks its registers. For the
+core and the deposition pipelines it compares each register's next value
+with its value whenever that pin is low, and for the other gates, the
+register block's access sequence among them, it keeps a copy of the
+registers as before on the free clock and compares the gated registers
+with it in every cycle. Every new gate is compared in at least one of the
+twelve bench runs, most in all twelve, but the links' read-data gates
+compare only in the runs that read their partition (1, 3, 2 and 5 of twelve
+for links 0 to 3), and the sender gates of links 1 and 2 compare nothing in
+run ``rate``. Release 1.2's gates have no checker, except the
+backprojection engine gate, whose registers changed. Three broken enables
+are built and run by the same target, and each fails the check.
+
+The saving is an estimate, not a power run on a layout. It comes from
+``scripts/gate_savings.py`` with the share of cycles in which each gate is
+open from the gate duty bench over the power script's windows, for each
+partition and link (``tests/gating/duty.sh``, run record Clock gates for
+power recovery, section Estimate). Each part names what made it:
+
+- register clock pins: release 1.2's clock-pin power of each gated register
+  from the breakdown, in the cycles where its gate is closed;
+- partition tree: release 1.2's running tree against the tree of the
+  partition's clock tree run on the new RTL, each new tree cell at the mean
+  power of release 1.2's running tree cells of its master, in the cycles
+  where the gate above it is open;
+- gate cells: the 75 new ``sg13g2_slgcp_1`` from the slow Liberty, 0.011 pJ
+  on CLK in every cycle, 0.012 pJ on GCLK in open cycles, 0.015 pJ at each
+  enable change, 4.6 fF of CLK pin load and 2 nW of leakage;
+- hold cells: the clock tree run has 168 against release 1.2's 210, and the
+  42 fewer a partition, at the mean power of release 1.2's hold cells, change
+  no mode by more than 0.04 mW (included in the estimate).
+
+The top's clock tree has not been built on the new RTL, so no share of it
+is counted.
+
+===============  ========  ===========  ==========  ========  ===========  ===============
+mode             release   register     partition   gate      estimate mW  change
+                 1.2 mW    clock pins   tree mW     cells mW
+                           mW
+===============  ========  ===========  ==========  ========  ===========  ===============
+deposition        58.59    -7.23        -3.99       +0.14     47.51        -18.9%
+convolution       68.94    -7.72        -4.56       +0.13     56.79        -17.6%
+backprojection   161.25    -7.02        -5.05       +0.14     149.32       -7.4%
+BIST             173.17    -8.48        -5.61       +0.12     159.19       -8.1%
+scan shift        80.37    0            +0.27       +0.05     80.65        +0.3%
+idle              40.50    -9.49        -5.61       +0.12     25.51        -37.0%
+===============  ========  ===========  ==========  ========  ===========  ===============
+
+The register clock pins alone save 12.3% in deposition and 23.4% in idle,
+short of the 15% and 25% that the gates are meant to reach, so both aims
+rest on the partition tree share. That share comes from a tree built at
+the clock tree stage and priced with release 1.2's cells, and is confirmed
+only by a power run on a routed layout, which has not been made. In scan
+shift every gate is open, and the gate cells and the larger tree add
+0.3%, within the 1% allowed to other modes.
+
 IR budget
 ---------
 
@@ -1005,5 +1142,75 @@ aspect ratio           1.372:1 (at most 1.6:1)
 utilization            55.78% (56% target)
 =====================  ================================
 
-At 56% the cell area after scan sets the height, and 1.6:1 does not bind,
-since the cell area is above the 314,700 um2 at which it would.
+At 56% the cell area after scan set the height, and 1.6:1 did not bind,
+since the cell area is above the 314,700 um2 at which it would. The top's
+floorplan is built around this outline, so it does not move with a later
+netlist. A netlist that needs more than 56% of it fails the floorplan step,
+and one that needs less leaves the utilization below 56%, which is then
+reported as a miss with its figure.
+
+Clock gates added after the freeze
+----------------------------------
+
+The RTL has changed once since the freeze, for power. The reason is the
+breakdown of deposition and idle in the run record Clock gates in the power
+of each mode: registers on the free clock that load without new data, and
+partitions whose clocks run while they are idle (section Power by mode,
+Clock gates for power). The change adds clock gates and puts these
+registers behind them:
+
+- each deposition bank's queue and entry registers and its forwarded count;
+- the backprojection's valid flags and sum, and both step counters;
+- the partition's sequencer, bin FIFO pointers and deposition queues, on a
+  core gate whose enable every other partition gate also takes;
+- the link's register bus, partial-sum and read-data stages and the credit
+  sender's data stages;
+- the readout's word slots and stream data register;
+- the register block's access registers and the partial-sum adder's pixel
+  registers.
+
+The partition's port registers, its view registers and its banks stay on
+``clk``. A first version also gated the partition's output port registers
+and the read-back register, and put the unit gates behind the core gate.
+Its clock tree run put the port registers 1.2 ns later and doubled hold
+repair, so both were undone (design review, rows CG-6 and CG-7).
+
+What is seen at the ports and registers is unchanged, and the Chofu-DEP
+ports and registers document stands as it was. All twelve bench runs pass
+with the same figures (``frame_cycles`` 24,643, ``deposit_rate_pct``
+99.99, ``event_stall_cycles`` 0), the backprojection latency and the
+partitions' lockstep are as before (``make lockstep-check``), and the gate
+check finds no gated register that misses a load in the runs where its gate
+is compared (``make gating-check``, section Power by mode, Clock gates for
+power). One internal register, ``forward_count_q``, takes new values in
+cycles where nothing reads it.
+
+The outline stays the frozen one. The flow's synthesis and scan
+replacement of the new RTL give the partition 460,792 um2 of cells, against
+462,732 um2 for release 1.2. Sized from that area at 56%, the core would be
+309 rows high (1,168.02 um, die 1,618.56 x 1,175.58 um), which would move
+every partition and the spine in the top. The floorplan step takes the
+frozen outline instead:
+
+=====================  ================================  ====================
+figure                 release 1.2                       clock gates
+=====================  ================================  ====================
+cells after scan       462,732 um2                       460,792 um2
+core                   1,608.96 x 1,171.80 um, 310 rows  the same
+die ``W`` x ``H``      1,618.56 x 1,179.36 um            the same
+utilization            55.78%                            55.54%
+=====================  ================================  ====================
+
+The utilization is 0.46 points under the 56% target, against 0.22 for
+release 1.2. The requirements set 56% for die cost and fix the outline at
+RTL freeze, and they do not provide for a netlist that shrinks after the
+freeze. The die keeps its frozen area, so the die cost does not change. The
+placed floorplan check in CI accepts 1 point below to 0.5 above the target
+and passes it. The sign-off targets script reads the utilization to the
+nearest whole percent, so 55.54% would meet it, but the script needs final
+databases and has not run on this RTL. The partition has been built
+through clock tree synthesis on the new RTL, and no routed layout of it,
+nor any layout of the top, has been made. The figures are from the
+partition's clock tree run and from ``make ci`` on the merged RTL (run
+record Clock gates for power recovery, sections Partition outline and
+Continuous integration).

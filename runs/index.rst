@@ -483,6 +483,9 @@ produce the figure.
    * - sram-access
      - chofu_dep, dep_partition
      - power of every mode on a copy of the release 1.2 build with each SRAM's clock-pin energy counted from runs made again with a counting bench: BIST 200.98 mW the most (173.17 with OpenSTA's weighting), backprojection 174.21 mW; drop at the BIST power 0.801% (VDD, both levels), 1.002% at 1.25 times it; BIST feeds 186.1 mA a rail
+   * - power-gates-rtl
+     - chofu_dep, dep_partition
+     - RTL with clock gates for power, first version: bench, lockstep, gate check and mutants pass; flow synthesis and the partition's floorplan sizing only; its estimate (-17.5% in deposition, -36.2% in idle) had tree and gate cell shares without support and is replaced by power-gates-cts
      - -
      - -
      - -
@@ -490,6 +493,28 @@ produce the figure.
      - -
      - -
      - :doc:`power_sram_access`
+     - partition 1,492,180, top 1,006,137 (synthesis, with SRAMs)
+     - :doc:`power_recovery_gates`
+   * - power-gates-cts
+     - dep_partition
+     - clock tree synthesis and repair, after a reviewer's pass: port registers on clk and every gate one level deep; port registers' mean clock arrival 2.26 ns (release 1.2 2.22), 728 clock and delay buffers (609), hold 219 endpoints and 168 cells (274 and 210), 34 of 74 input ports under 0.3 ns (7); gate check per gate with three broken enables; estimated -18.9% in deposition and -37.0% in idle with the partition tree share, -12.3% and -23.4% on register clock pins alone
+     - +0.067 slow, +1.016 fast
+     - 0
+     - +0.059 (fast)
+     - -
+     - -
+     - 1,494,557 (synthesis, with SRAMs)
+     - :doc:`power_recovery_gates`
+   * - power-gates-ci
+     - dep_partition
+     - ``make ci`` on the merge of the reviewed clock gates into main (commit 39b3718), global placement in the frozen outline (310 rows, 55.54% at the floorplan, 0.46 points under 56%); every target passes, 26 min 58 s on four cores beside a release build (26 min 30 s on commit fbcf51b, with the BIST march on the RTL in CI); gate check 79 gates with 99 checkers, mutants top 30 of 30 and 16 of 20, partition 28 of 30 and 19 of 20 (new survivors top 105 and partition 21); the first version's run (commit 72ce1e5, 55.38%) passed in 25 min on three
+     - -
+     - -
+     - -
+     - -
+     - -
+     - die 1618.56 x 1179.36 um, cells 460,792 after scan
+     - :doc:`power_recovery_gates`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input) and :doc:`handoff_axil_arcs`
 (the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database).

@@ -3,6 +3,7 @@ module dep_backproj (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              core_enable,
   input  logic              start,
   input  logic [3:0][31:0]  rot,
   input  logic [3:0][15:0]  weight,
@@ -22,6 +23,7 @@ module dep_backproj (
 
   logic        active_q;
   logic [14:0] step_q;
+  logic        step_clk;
   logic        engine_clk;
   logic        init_now;
   logic        run_now;
@@ -94,7 +96,14 @@ module dep_backproj (
   logic [25:0]       accum_next;
 
   // Step counter
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_step_gate (
+    .clk         (clk),
+    .enable      (core_enable & (start | active_q)),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= 1'b0;
       step_q <= '0;
@@ -119,7 +128,7 @@ module dep_backproj (
 
   clk_gate u_engine_gate (
     .clk         (clk),
-    .enable      (active_q),
+    .enable      (core_enable & active_q),
     .test_enable (scan_en),
     .gclk        (engine_clk)
   );
@@ -176,7 +185,7 @@ module dep_backproj (
   end
 
   // Wait for the bank data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid_q <= '0;
     end else begin
@@ -213,7 +222,7 @@ module dep_backproj (
   assign bin11 = bank_bin[sample_parity_q[2] ^ 2'b11];
 
   // Bilinear blend in two separable steps
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
     end else begin
@@ -253,21 +262,27 @@ module dep_backproj (
   assign weighted_full = interp_q * weight_q;
 
   // Sum over the four views
+  // The last partial sum leaves in the last step, so the valid flags and the sum change only while
+  // active_q is set and share the engine clock. The port registers stay on clk.
   assign accum_next = ((stage_view_q[7] == 2'd0) ? 26'd0 : accum_q) + 26'(weighted_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       accum_q <= '0;
+    end else if (stage_valid_q[7]) begin
+      accum_q <= accum_next;
+    end
+  end
+
+  // Partial-sum port registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       psum_valid_q <= 1'b0;
       psum_data_q <= '0;
     end else begin
-      psum_valid_q <= 1'b0;
-      if (stage_valid_q[7]) begin
-        accum_q <= accum_next;
-        if (stage_view_q[7] == 2'd3) begin
-          psum_valid_q <= 1'b1;
-          psum_data_q <= accum_next;
-        end
+      psum_valid_q <= stage_valid_q[7] & (stage_view_q[7] == 2'd3);
+      if (stage_valid_q[7] && stage_view_q[7] == 2'd3) begin
+        psum_data_q <= accum_next;
       end
     end
   end

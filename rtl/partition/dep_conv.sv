@@ -5,6 +5,7 @@ module dep_conv #(
   input  logic                                      clk,
   input  logic                                      rst_n,
   input  logic                                      scan_en,
+  input  logic                                      core_enable,
   input  logic                                      start,
   input  logic [3:0][(KERNEL_TAPS-1)/2:0][15:0]     kernel,
   input  logic [3:0][63:0]                          dout_q,
@@ -32,6 +33,7 @@ module dep_conv #(
 
   logic        active_q;
   logic [13:0] step_q;
+  logic        step_clk;
   logic        engine_clk;
 
   logic        read_now;
@@ -67,7 +69,14 @@ module dep_conv #(
   logic [15:0]          last_b;
 
   // Step counter
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_step_gate (
+    .clk         (clk),
+    .enable      (core_enable & (start | active_q)),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q <= 1'b0;
       step_q <= '0;
@@ -93,7 +102,7 @@ module dep_conv #(
 
   clk_gate u_engine_gate (
     .clk         (clk),
-    .enable      (active_q),
+    .enable      (core_enable & active_q),
     .test_enable (scan_en),
     .gclk        (engine_clk)
   );

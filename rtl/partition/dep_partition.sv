@@ -101,6 +101,9 @@ module dep_partition #(
   logic [3:0][63:0]  dout_q;
 
   logic unused_test;
+  logic ctrl_busy;
+  logic core_enable;
+  logic core_clk;
 
   // Chains are stitched by the flow
   assign scan_out = '0;
@@ -145,13 +148,29 @@ module dep_partition #(
     end
   end
 
+  // CORE CLOCK
+  // The sequencer, bin FIFO pointers and deposition queues stop while the partition reports idle. The
+  // units' own gates take clk and this enable as well, so that no register sits behind two gates and
+  // every gated branch of the tree is equally deep. The port registers, the view registers and the
+  // banks stay on clk, since register accesses and BIST run while the partition is idle.
+  assign core_enable = ctrl_busy;
+
+  clk_gate u_core_gate (
+    .clk         (clk),
+    .enable      (core_enable),
+    .test_enable (scan_en),
+    .gclk        (core_clk)
+  );
+
   // BIN INPUT
   dep_bin_fifo #(
     .DEPTH (BIN_FIFO_DEPTH)
   ) u_bin_fifo (
-    .clk          (clk),
+    .clk          (core_clk),
+    .free_clk     (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .core_enable  (core_enable),
     .push         (bin_valid_q),
     .push_data    (bin_data_q),
     .pop          (fifo_pop),
@@ -180,7 +199,8 @@ module dep_partition #(
 
   // SEQUENCER
   dep_ctrl u_ctrl (
-    .clk             (clk),
+    .clk             (core_clk),
+    .free_clk        (clk),
     .rst_n           (rst_n),
     .frame_start     (frame_start_q),
     .bp_start        (bp_start_q),
@@ -197,14 +217,19 @@ module dep_partition #(
     .bp_go           (bp_go),
     .clear_addr      (clear_addr),
     .ctl_idle_q      (ctl_idle),
-    .ctl_conv_done_q (ctl_conv_done)
+    .ctl_conv_done_q (ctl_conv_done),
+    .busy            (ctrl_busy)
   );
 
   // DEPOSITION
   dep_deposit u_deposit (
-    .clk            (clk),
+    .clk            (core_clk),
+    .free_clk       (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .core_enable    (core_enable),
     .enable         (mode_deposit),
+    .flush          (mode_clear),
     .fifo_head      (fifo_head),
     .fifo_not_empty (fifo_not_empty),
     .fifo_pop       (fifo_pop),
@@ -222,18 +247,19 @@ module dep_partition #(
   dep_conv #(
     .KERNEL_TAPS (KERNEL_TAPS)
   ) u_conv (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .start     (conv_go),
-    .kernel    (kernel),
-    .dout_q    (dout_q),
-    .bank_men  (conv_men),
-    .bank_wen  (conv_wen),
-    .bank_ren  (conv_ren),
-    .bank_addr (conv_addr),
-    .bank_din  (conv_din),
-    .done      (conv_done)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .core_enable (core_enable),
+    .start       (conv_go),
+    .kernel      (kernel),
+    .dout_q      (dout_q),
+    .bank_men    (conv_men),
+    .bank_wen    (conv_wen),
+    .bank_ren    (conv_ren),
+    .bank_addr   (conv_addr),
+    .bank_din    (conv_din),
+    .done        (conv_done)
   );
 
   // BACKPROJECTION
@@ -241,6 +267,7 @@ module dep_partition #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .core_enable  (core_enable),
     .start        (bp_go),
     .rot          (rot),
     .weight       (weight),

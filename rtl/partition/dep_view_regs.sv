@@ -23,6 +23,7 @@ module dep_view_regs #(
   /* verilator lint_on UNUSEDPARAM */
 
   logic        write_strobe;
+  logic        read_strobe;
   logic        regs_clk;
   logic [1:0]  view;
   logic [2:0]  tap;
@@ -76,13 +77,16 @@ module dep_view_regs #(
     end
   end
 
+  assign read_strobe = cfg_valid & ~cfg_write;
+
+  // Read port registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid_q <= 1'b0;
       cfg_rdata_q <= '0;
     end else begin
-      cfg_rvalid_q <= cfg_valid & ~cfg_write;
-      if (cfg_valid && !cfg_write) begin
+      cfg_rvalid_q <= read_strobe;
+      if (read_strobe) begin
         cfg_rdata_q <= read_data;
       end
     end

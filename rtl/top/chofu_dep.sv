@@ -306,6 +306,7 @@ module chofu_dep (
     credit_sender u_sender (
       .clk         (clk),
       .rst_n       (rst_core_n),
+      .scan_en     (scan_en),
       .send        (send[p]),
       .send_data   (send_data),
       .credit_ok   (credit_ok[p]),
@@ -318,6 +319,7 @@ module chofu_dep (
     part_link u_link (
       .clk             (clk),
       .rst_n           (rst_core_n),
+      .scan_en         (scan_en),
       .frame_start     (frame_start),
       .bp_start        (bp_start),
       .conv_done       (conv_done[p]),
@@ -504,6 +506,7 @@ module chofu_dep (
   psum_adder u_psum_adder (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .bp_start    (bp_start),
     .sum_valid   (sum_valid),
     .sum_data    (sum_data),
@@ -538,6 +541,7 @@ module chofu_dep (
   img_readout u_img_readout (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .start         (image_done),
     .busy          (readout_busy),
     .rd_valid      (rd_valid),
@@ -586,6 +590,7 @@ module chofu_dep (
   cfg_regs u_cfg_regs (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .req           (req),
     .req_write     (req_write),
     .req_addr      (req_addr),
