@@ -483,6 +483,13 @@ produce the figure.
    * - sram-access
      - chofu_dep, dep_partition
      - power of every mode on a copy of the release 1.2 build with each SRAM's clock-pin energy counted from runs made again with a counting bench: BIST 200.98 mW the most (173.17 with OpenSTA's weighting), backprojection 174.21 mW; drop at the BIST power 0.801% (VDD, both levels), 1.002% at 1.25 times it; BIST feeds 186.1 mA a rail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`power_sram_access`
    * - power-gates-rtl
      - chofu_dep, dep_partition
      - RTL with clock gates for power, first version: bench, lockstep, gate check and mutants pass; flow synthesis and the partition's floorplan sizing only; its estimate (-17.5% in deposition, -36.2% in idle) had tree and gate cell shares without support and is replaced by power-gates-cts
@@ -491,8 +498,6 @@ produce the figure.
      - -
      - -
      - -
-     - -
-     - :doc:`power_sram_access`
      - partition 1,492,180, top 1,006,137 (synthesis, with SRAMs)
      - :doc:`power_recovery_gates`
    * - power-gates-cts

@@ -246,8 +246,8 @@ utilization            55.78%                 55.79%                 55.38%     
 Sized from the cells at 56%, this version's netlist would also give a 309-row core (822,843 um2 of free core
 needed, 823,513 um2 in 309 rows). The utilization is 0.46 points under the specification's 56%. The placed check
 in CI (1 point below to 0.5 above) passes it, and the sign-off targets script, which reads it to the nearest whole
-percent, would too. That script needs final databases and has not run on this RTL. It stands among the pending
-misses with the figure.
+percent, would too. That script needs final databases and has not run on this RTL. Since nothing fails, no
+row stands in ``signoff/pending`` for it, and the README gives the figure among the open items.
 
 Continuous integration
 ======================

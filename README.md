@@ -136,7 +136,8 @@ Open:
   RTL has been built beyond the partition's clock tree run and its global placement in `make ci`. Their saving
   (18.9% in deposition, 37.0% in idle) is an estimate that meets both aims only with the partition tree's
   share. The partition keeps the outline frozen at RTL freeze, at 55.54% utilization, 0.46 points under 56%,
-  and `signoff/pending` lists the targets script, which has not run on this RTL, with that figure. On this RTL
+  which the targets script, reading it to the nearest whole percent, would pass; that script has not run on
+  this RTL, which has no final database. On this RTL
   top mutant 105 and partition mutant 21 are new survivors: 105 leaves every top-level output trace unchanged
   in all twelve bench runs but is not proved, and 21 is unanswered.
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
