@@ -395,8 +395,10 @@ The requirements take the backprojection pass to draw the most, and the
 plan sized the grid and shared the drop limit at 1.25 times its power.
 Sign-off measures that window only, so the premise stood unchecked until
 the power of every mode was measured on release 1.1's final netlists (run
-record Power of every mode). PM-1 is the premise, and PM-2 the share of the
-limit that the plan left to the chip.
+record Power of every mode). The figures below are those measured later
+with each SRAM's clock-pin energy counted from the runs (run record SRAM
+access energy counted from the runs). PM-1 is the premise, and PM-2 the
+share of the limit that the plan left to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -409,22 +411,29 @@ limit that the plan left to the chip.
      - test or run
    * - PM-1
      - medium
-     - Memory BIST runs March C- on all 20 SRAMs in every cycle. On release
-       1.1's final netlists at the slow corner the block draws
-       173.17 mW in the first march against 161.25 mW in the
-       backprojection pass (+7.4%), with the SRAMs at 124.64 mW
-       against 86.19 mW. The current also sits elsewhere: the top's six
-       SRAMs draw in the spine, so the top's worst drop rises to 0.687%
-       (VDD) against 0.609% at the backprojection activity.
+     - Memory BIST runs March C- on all 20 SRAMs in every cycle. On a
+       copy of the release 1.2 build's final netlists at the slow corner
+       the block draws 200.98 mW in the first march against 174.21 mW in
+       the backprojection pass (+15.4%), with the SRAMs at 152.45 mW
+       against 99.15 mW. The first measurement, with OpenSTA's product of
+       the SRAM enables' duties, undercounted the SRAMs' access energy and
+       read 173.17 mW against 161.25 mW (+7.4%). The current also sits
+       elsewhere: the top's six SRAMs draw in the spine, so with that
+       weighting the top's worst drop rose from 0.609% at the
+       backprojection activity to 0.687% (VDD) at BIST. With the counted
+       energy it reads 0.744% at BIST. The drop at the counted
+       backprojection power has not been analysed.
      - The specification names BIST as the mode that draws the most and
        takes the drop limit at 1.25 times its power. Both levels' drops at
        the BIST activity come from the project's own analysis with
        sign-off's feed points and resistances. The grid is unchanged, since
-       the drops stay within each level's share (top 0.687% of 0.8%,
-       partition 0.059% of 0.2%), 0.745% together against 1.0%
-       and 0.931% at 1.25 times the power against 2%.
+       the drops stay within each level's share (top 0.744% of 0.8%,
+       0.056 points under it, and partition 0.059% of 0.2%), 0.801% together
+       against 1.0% and 1.002% at 1.25 times the power against the
+       block's 1.25% and the limit's 2%.
      - ``make signoff-power`` and ``make signoff-ir-mode`` in
-       ``make signoff``. Run records Power of every mode and Release 1.2.
+       ``make signoff``. Run records Power of every mode, Release 1.2
+       and SRAM access energy counted from the runs.
    * - PM-2
      - medium
      - The top's 1.0% and the partition's 0.6% used the whole 1.6% that
@@ -437,7 +446,12 @@ limit that the plan left to the chip.
        integration notes give the chip each feed's current. Sign-off's
        locked limits stay at 1.0% and 0.6%.
      - The targets script and ``make signoff-ir-mode`` hold each level to
-       its share and the two together to 1.0%.
+       its share and the two together to 1.0%. The targets script takes
+       sign-off's drops, 0.690% for both levels at backprojection, which
+       rest on sign-off's own power (163.59 mW). That power weighs the
+       SRAM enables as the first measurement did and is not corrected, so
+       only ``make signoff-ir-mode`` holds the shares at the counted
+       power.
 
 Clock gates for power
 =====================
@@ -658,7 +672,10 @@ project's scan shift, four-state and BIST simulations passed on the final
 netlists. PM-1 and PM-2 rest on the project's own power and drop scripts,
 run first on the release 1.1 build (run record Power of every mode) and then
 as part of the release 1.2 build's ``make signoff`` run, which read the same
-figures (run record Release 1.2).
+figures (run record Release 1.2). Their figures now come from the same
+scripts with each SRAM's accesses counted, run by their own targets on a
+copy of the release 1.2 build (run record SRAM access energy counted from
+the runs).
 
 The mutant check of both builds caught 28 of 30 mutants in the general draw
 of the top and 29 of 30 in the partition, against 85% needed, and 14 of 20

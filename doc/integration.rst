@@ -17,9 +17,9 @@ of the supply-entry run (commit 9cbaa5e), which rebuilt the top with its
 taps as feeds from the die edges, and of the release 1.1 build (commit
 b804d8b), which read the same. The power of every mode, the drop at the
 BIST activity and the feed currents come from the project's own scripts on
-the release 1.1 build (run record Power of every mode), and the release 1.2
-build (commit a455769), whose layout and views equal release 1.1's, read
-the same figures in its own ``make signoff`` run (run record Release 1.2).
+a copy of the release 1.2 build (commit a455769), whose layout and views
+equal release 1.1's, with each SRAM's clock-pin energy counted from the
+gate-level runs (run record SRAM access energy counted from the runs).
 
 Outline
 =======
@@ -255,16 +255,17 @@ partition                   0.2% (2.2 mV)       0.25% (2.7 mV)
 The chip's grid must therefore hold each feed's edge end within 0.75% of
 the supply (8.1 mV at 1.08 V) while it carries 1.25 times the currents of
 the BIST column below. The block measured, at the slow corner (1.08 V,
-125 C) on its final netlists (run record Power of every mode):
+125 C) on its final netlists (run record SRAM access energy counted from
+the runs):
 
 ===============  ==========  ===============  =========
 mode             block mW    partition mW     mA a rail
 ===============  ==========  ===============  =========
-deposition            58.59             6.51       54.2
-convolution           68.94            12.50       63.8
-backprojection       161.25            35.84      149.3
-BIST                 173.17            34.01      160.3
-scan shift            80.37            16.03       74.4
+deposition            72.03             9.29       66.7
+convolution           92.20            18.31       85.4
+backprojection       174.21            38.44      161.3
+BIST                 200.98            40.04      186.1
+scan shift            84.77            17.05       78.5
 idle                  40.50             5.39       37.5
 ===============  ==========  ===============  =========
 
@@ -278,29 +279,38 @@ block's frame):
 =====  =====  ==========  =========  ============================
 rail   edge   feed x      mA         mA at 1.25 times the power
 =====  =====  ==========  =========  ============================
-VDD    south       549.8      23.97                         29.96
-VDD    south     1,699.4      23.81                         29.76
-VDD    south     2,849.0      24.66                         30.82
-VDD    north       549.8      24.77                         30.96
-VDD    north     1,699.4      29.60                         37.00
-VDD    north     2,849.0      33.54                         41.92
-VSS    south       599.8      30.94                         38.68
-VSS    south     1,749.4      21.98                         27.48
-VSS    south     2,899.0      26.47                         33.09
-VSS    north       599.8      34.22                         42.77
-VSS    north     1,749.4      21.29                         26.61
-VSS    north     2,899.0      25.45                         31.81
+VDD    south       549.8      27.84                         34.80
+VDD    south     1,699.4      27.64                         34.55
+VDD    south     2,849.0      28.62                         35.78
+VDD    north       549.8      28.74                         35.93
+VDD    north     1,699.4      34.33                         42.91
+VDD    north     2,849.0      38.92                         48.65
+VSS    south       599.8      35.88                         44.85
+VSS    south     1,749.4      25.51                         31.89
+VSS    south     2,899.0      30.72                         38.40
+VSS    north       599.8      39.70                         49.63
+VSS    north     1,749.4      24.73                         30.91
+VSS    north     2,899.0      29.56                         36.95
 =====  =====  ==========  =========  ============================
 
 The feeds of a rail do not share the current evenly, since the block draws
 it unevenly across the die: each feed takes between 13% and 21% of its
-rail. With the feeds, the block's own drop at the BIST activity was 0.687%
-(top, VDD, at ``delaybuf_32_clk`` in the spine) and 0.059% (partition),
-0.745% together, against its 1.0%. At the backprojection activity sign-off
-read 0.612% (top, VDD) and 0.078% (partition, VSS, at a clock buffer of
-bank 1), with each partition counted at the 35.83 mW of the partition's
-sign-off run (run record Release 1.1). The feeds' own resistance accounts
-for about 1.1 mV (VDD) and 0.8 mV (VSS) of the top's figures.
+rail. With the feeds, the block's own drop at the BIST activity is 0.744%
+(top, VDD, at ``delaybuf_32_clk`` in the spine) and 0.057% (partition,
+VDD), 0.801% together at the measured power and 1.002% at 1.25 times it,
+against its 1.0% and 1.25%. The power of the first measurement, with
+OpenSTA's product of the SRAM enables' duties, undercounted the SRAMs'
+access energy, and its drop read 0.745% together (run record Power of
+every mode).
+
+At the backprojection activity sign-off read 0.612% (top, VDD) and 0.078%
+(partition, VSS, at a clock buffer of bank 1), with each partition counted
+at the 35.83 mW of the partition's sign-off run (run record Release 1.1).
+That drop rests on sign-off's own power, 163.59 mW, which weighs the SRAM
+enables as the first measurement did and is not corrected. The counted
+backprojection power is 174.21 mW. The feeds' own resistance
+accounts for about 1.1 mV (VDD) and 0.8 mV (VSS) of sign-off's top
+figures.
 
 Clocks
 ======
@@ -510,7 +520,10 @@ Estimates and what was not run
 - Sign-off's power is taken at the slow corner over the backprojection
   window of the testbench's workload run, and the project's own figures for
   every mode at the same corner. Both come from runs without cell delays, so
-  glitch power is left out.
+  glitch power is left out. Sign-off weighs the SRAM enables by the product
+  of their duties, while the project's figures count each SRAM's accesses
+  in the run. The SRAM enables in scan shift come from the bench's random
+  fill, so a production pattern set will give another shift figure.
 - IR drop is static only, with ideal sources at the twelve feeds' edge ends.
   No dynamic drop or electromigration analysis was run.
 - Sign-off's DRC and LVS passed at both levels. Its report notes that at the

@@ -845,28 +845,41 @@ We measure the block's power in each mode at the slow corner (1.08 V,
 125 C) on the final netlists of both levels with sign-off's parasitics,
 with activity from a gate-level run of the mode at its own clocks over the
 window below (``make signoff-power``, ``scripts/signoff/power_modes.py``).
+Each SRAM's clock-pin energy is counted from the run: every rising edge of
+``A_CLK`` and ``A_BIST_CLK`` in the window is counted by the state of that
+port's enables and charged the Liberty's energy for that state.
 
 ===============  ===========================================  ========  =========  =========
 mode             window                                       block mW  partition  mA a rail
 ===============  ===========================================  ========  =========  =========
-deposition       first event of the last frame to its marker     58.59       6.51       54.2
-convolution      ``ctl_frame_start`` to ``ctl_conv_done``        68.94      12.50       63.8
-backprojection   ``bp_start_ns`` to ``bp_end_ns``               161.25      35.84      149.3
-BIST             first March C- of all 20 SRAMs                 173.17      34.01      160.3
-scan shift       800 cycles once the chains are full             80.37      16.03       74.4
+deposition       first event of the last frame to its marker     72.03       9.29       66.7
+convolution      ``ctl_frame_start`` to ``ctl_conv_done``        92.20      18.31       85.4
+backprojection   ``bp_start_ns`` to ``bp_end_ns``               174.21      38.44      161.3
+BIST             first March C- of all 20 SRAMs                 200.98      40.04      186.1
+scan shift       800 cycles once the chains are full             84.77      17.05       78.5
 idle             40 us after reset, clocks only                  40.50       5.39       37.5
 ===============  ===========================================  ========  =========  =========
 
 The partition column is the largest of the four. Memory BIST draws the
-most, because the march runs all 20 SRAMs in every cycle, and the SRAMs
-alone draw 124.64 mW there against 86.19 mW in the backprojection
-pass. The limits of section IR budget are therefore taken at BIST's power.
-Scan shift at 25 MHz with random fill draws about half the backprojection
-power, and the idle block, with its clocks running, 40.50 mW. The windows
-are those of the workload's last frame, so the deposition window also holds
-the readout of the image before it for its first 20 us, as in operation
-(run record Power of every mode; the release 1.2 build read the same
-figures, run record Release 1.2).
+most, 15.4% above the backprojection pass, because the march runs all 20
+SRAMs in every cycle, and the SRAMs alone draw 152.45 mW there against
+99.15 mW in the backprojection pass. The limits of section IR budget are
+therefore taken at BIST's power. Scan shift at 25 MHz with random fill
+draws about half the backprojection power. The SRAM enables in shift also
+come from the random fill, so a production pattern set will give another
+figure. The idle block, with its clocks running, draws 40.50 mW. The
+windows are those of the workload's last frame, so the deposition window
+also holds the readout of the image before it for its first 20 us, as in
+operation (run record SRAM access energy counted from the runs, on a copy
+of the release 1.2 build).
+
+The first figures (run records Power of every mode and Release 1.2) took
+the SRAMs' clock-pin power from OpenSTA, which weighs each state of a
+port's enables by the product of their duties as if they were independent.
+A port reads, writes or does nothing in a cycle, so that weighting
+undercounted the access energy, and BIST read 173.17 mW and backprojection
+161.25 mW. Sign-off's own power check keeps that weighting
+(section IR budget).
 
 Clock gates for power
 ---------------------
@@ -1023,8 +1036,9 @@ The figures are at the slow corner (1.08 V). The chip's part is measured
 from its supply to the feeds' edge ends, with each feed carrying its own
 current (integration notes, section Power). The block's part takes the
 block's measured drops with margin: the top read 0.612% at backprojection
-(run records Release 1.1 and 1.2) and 0.687% at BIST, and the partition
-0.078% at backprojection. Sign-off's own limits for the levels stay
+in sign-off (run records Release 1.1 and 1.2) and 0.744% at BIST, and the
+partition 0.078% at backprojection. The top's margin to its 0.8% is
+therefore 0.056 points at BIST. Sign-off's own limits for the levels stay
 at 1.0% (top) and 0.6% (partition), and the project's targets script holds
 each level to its share and the two together to 1.0%.
 
@@ -1034,6 +1048,12 @@ taken over the backprojection window of the workload run (``bp_start_ns`` to
 ``bp_end_ns``), and the project's own analysis gives both levels' drops at
 the BIST activity with the same feed points and resistances. The shares
 hold at both.
+
+Sign-off's own power is not corrected for the SRAMs' access energy. It
+weighs the SRAM enables as OpenSTA does, agrees with the project's figure
+with that weighting to 0.1%, and reads 163.59 mW at backprojection, where
+the counted figure is 174.21 mW. Every drop that sign-off computes,
+and the targets script's figures taken from it, rest on that power.
 
 The supply feeds end on the outermost TopMetal2 straps over the partitions
 and TopMetal2 runs east-west, so the north-south current crosses the partitions
@@ -1097,18 +1117,22 @@ At the BIST activity the project's own analysis (``make signoff-ir-mode``,
 ==============  ==================  ===============================  ===============================  =======
 level           power               VDD                              VSS                              share
 ==============  ==================  ===============================  ===============================  =======
-partition       34.01 mW            0.057% at (1,090.32, 831.09)     0.059% at (1,102.32, 828.21)     0.2%
-top             173.18 mW in all    0.687% at (1,315.92, 1,715.61)   0.555% at (1,315.92, 1,727.07)   0.8%
+partition       40.04 mW            0.057% at (1,090.32, 831.09)     0.059% at (1,102.32, 828.21)     0.2%
+top             200.98 mW in all    0.744% at (1,315.92, 1,715.61)   0.605% at (1,315.92, 1,727.07)   0.8%
 ==============  ==================  ===============================  ===============================  =======
 
 The worst points are the same buffers as at backprojection. Per rail the
-sums are 0.745% (VDD) and 0.614% (VSS) at the measured power, so
-0.931% and 0.768% at 1.25 times it, against the block's 1.25%
-and the limit's 2% (run records Power of every mode and Release 1.2, which
-read the same). At the backprojection
+sums are 0.801% (VDD) and 0.665% (VSS) at the measured power, so
+1.002% and 0.831% at 1.25 times it, against the block's 1.25%
+and the limit's 2% (run record SRAM access energy counted from the runs).
+With OpenSTA's weighting of the SRAM enables the top read 0.687% and the
+VDD sum 0.745%, or 0.931% at 1.25 times the power (run records Power of
+every mode and Release 1.2), since that weighting undercounted the march's
+access energy by about a fifth. With that weighting, at the backprojection
 activity the same analysis repeats sign-off's worst points and reads
 0.609% at the top (VDD) for 161.25 mW, against sign-off's 0.612% for
-163.59 mW, and the partition's figures exactly.
+163.59 mW, and the partition's figures exactly. The drop at the counted
+backprojection power has not been analysed.
 
 The partition's worst points lie at the clock buffers of bank 1, and the
 top's at clock delay buffers in the spine (coordinates in um, each level in
@@ -1116,7 +1140,8 @@ its own frame). Per rail the sums are 0.640% (VDD) and 0.464% (VSS), and the
 sum of the two levels' worst figures, which the project's targets script
 reports, is 0.651%, all against 1.6% (run record Release 1.0). The sixth rebuild
 read the same drops. With the feeds the sums are 0.679% (VDD) and 0.544%
-(VSS), and the targets script reads 0.690% (run record Supply entry). The
+(VSS), and the targets script reads 0.690% (run record Supply entry), at
+sign-off's uncorrected 163.59 mW. The
 VSS drop rose by 0.86 mV, more than its feeds alone give, because the VSS
 strap nearest each edge is cut under the three VDD feeds.
 
