@@ -884,7 +884,14 @@ undercounted the access energy, and BIST read 173.17 mW and backprojection
 Clock gates for power
 ---------------------
 
-The figures above are release 1.2's. Its breakdown of deposition and idle
+The estimate in this section starts from release 1.2's figures as OpenSTA
+weighted the SRAM enables (58.59 mW in deposition, 40.50 mW in idle), since
+the breakdown was measured that way. The gates leave the SRAM access energy
+unchanged, so against the counted figures of the table above the same
+savings give deposition 60.95 mW (-15.4% of 72.03 mW), convolution
+80.05 mW (-13.2%), backprojection 162.28 mW (-6.8%), BIST 187.01 mW
+(-7.0%), scan shift 85.09 mW (+0.4%) and idle 25.52 mW (-37.0%), and the
+register clock pins alone 10.0% in deposition. Release 1.2's breakdown of deposition and idle
 (run record Clock gates in the power of each mode, section Breakdown of
 deposition and idle) found 8.16 mW in deposition and 14.78 mW in idle in the
 clock pins of registers on the free clock that load without new data, and
