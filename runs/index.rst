@@ -460,6 +460,26 @@ produce the figure.
      - 0 (sign-off drc, every density rule)
      - die 3448.80 x 2967.30 um
      - :doc:`release_1_2`
+   * - base (release 1.3)
+     - dep_partition
+     - make signoff RELEASE=1 of commit 657a27c from a clean clone, its remaining jobs started by hand after the top's sign-off job was killed for memory; layout and GDS equal to release 1.2's; sign-off with --release, SIGNOFF PASS, record 22 of 22; hand-off views
+     - +0.038 (sign-off)
+     - 0
+     - +0.012 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - die 1618.56 x 1179.36 um
+     - :doc:`release_1_3`
+   * - base (release 1.3)
+     - chofu_dep
+     - the same run: layout and GDS equal to release 1.2's; sign-off with --release, SIGNOFF PASS, record 23 of 23, mutants 29 of 30 and 16 of 20; every own script passes with release 1.2's figures; hand-off views equal to release 1.2's but the top's three Liberty views, which relate the AXI4-Lite pins to clk (slow view against flat timing within 0.05 ns on inputs, 0.31 ns pessimistic on outputs)
+     - +0.343 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0 (sign-off drc, every density rule)
+     - die 3448.80 x 2967.30 um
+     - :doc:`release_1_3`
    * - gated-clocks
      - chofu_dep, dep_partition
      - power of every mode on a copy of the release 1.2 build with the check that every pin behind the 70 clock gates has the run's activity (OpenSTA credits the gates; every figure unchanged, the gates save 66.23 mW in deposition); breakdown of deposition and idle; SRAM access energy undercounted, BIST estimated at 200.98 mW with exclusive accesses
