@@ -89,11 +89,10 @@ cells at -40 C with SRAMs at -55 C.
 AXI4-Lite in the Liberty views
 ------------------------------
 
-The Liberty views that the hand-off flow writes since commit 27445c8 relate
-every AXI4-Lite pin to ``clk``, because ``write_timing_model`` writes arcs
-only for clocks whose source is a port. No release build has these views
-yet, and release 1.2's views do not have them (section Estimates and what
-was not run).
+The Liberty views of release 1.3 (commit 657a27c) relate every AXI4-Lite
+pin to ``clk``, because ``write_timing_model`` writes arcs only for clocks
+whose source is a port. Release 1.2's views do not have these arcs (section
+Estimates and what was not run).
 ``axil_aclk`` has a rising-edge arc (rise) and a falling-edge arc (fall) from
 ``clk``, which carry the insertion delay of the forwarded clock. The
 ``axil_*`` inputs have setup and hold arcs, and the outputs clock-to-output
@@ -115,26 +114,32 @@ capture only on every second edge (block instance ``u_top``):
      -through [get_pins u_top/axil_*] -to [get_clocks axil_aclk]
 
 Without the multicycle paths, setup is checked one ``clk`` period early. We
-compared the slow view, read by OpenSTA in a small chip netlist with these
-lines and the sign-off derates, uncertainty, drivers and loads, against flat
-timing of the release 1.2 database with ``func.sdc`` and the flow's final
-SPEF:
+compared the slow and fast views of release 1.3, read by OpenSTA in a small
+chip netlist with these lines and the sign-off derates, uncertainty, drivers
+and loads, against flat timing of the release 1.3 databases with
+``func.sdc`` and the flow's final SPEF (``make handoff-axil``, run record
+Release 1.3, section Hand-off views), in ns:
 
-=====================================  ===============  ===============
-slow corner                            flat             Liberty view
-=====================================  ===============  ===============
-``clk`` to ``axil_aclk`` rise, late    3.612 ns         3.582 ns
-``clk`` to ``axil_aclk`` rise, early   3.268 ns         3.241 ns
-``axil_awvalid`` setup slack           6.413 ns         6.462 ns
-``axil_awvalid`` hold slack            1.496 ns         1.496 ns
-``axil_rvalid`` setup slack            8.410 ns         8.098 ns
-``axil_rvalid`` hold slack             1.042 ns         0.730 ns
-=====================================  ===============  ===============
+=====================================  ======  ======  ======  ======
+path                                   slow    slow    fast    fast
+                                       flat    view    flat    view
+=====================================  ======  ======  ======  ======
+``clk`` to ``axil_aclk`` rise, late    3.612   3.582   1.673   1.672
+``clk`` to ``axil_aclk`` rise, early   3.268   3.241   1.514   1.513
+``axil_awvalid`` setup slack           6.413   6.462   8.336   8.350
+``axil_awvalid`` hold slack            1.496   1.496   0.576   0.568
+``axil_wdata[0]`` setup slack          8.250   8.215   9.120   9.097
+``axil_wdata[0]`` hold slack           0.956   0.927   0.367   0.347
+``axil_rvalid`` setup slack            8.410   8.098   9.148   9.001
+``axil_rvalid`` hold slack             1.042   0.730   0.417   0.270
+=====================================  ======  ======  ======  ======
 
-The view has no credit for the 0.315 ns of common clock path, so the output
-slacks are smaller. Its setup and hold values are written without OCV
-derates, so the chip's derates reach only the arcs' delays. That leaves the
-input setup slack 0.05 ns above the flat figure.
+The view has no credit for the common clock path (0.315 ns at slow), so the
+output slacks are 0.31 ns (slow) and 0.15 ns (fast) smaller. Its setup and
+hold values are written without OCV derates, so the chip's derates reach
+only the arcs' delays. That leaves the ``axil_awvalid`` setup slack up to
+0.05 ns above the flat figure; the other inputs read 0.02 to 0.04 ns below
+it.
 
 Signal pins
 ===========
@@ -514,8 +519,9 @@ Estimates and what was not run
   ``write_timing_model`` writes different values for them in different
   sessions on the same database (run record Release 1.2, section Hand-off
   views), so they must not be used, and the other ``axil_*`` pins have no
-  arcs. Time ``axil_aclk`` and the AXI4-Lite ports from the hand-off
-  netlist, SPEF and SDC.
+  arcs. With release 1.2, time ``axil_aclk`` and the AXI4-Lite ports from
+  the hand-off netlist, SPEF and SDC; release 1.3's views carry the arcs
+  (section AXI4-Lite in the Liberty views).
 - Neither extraction sees the fill that is in the GDS alone.
 - Sign-off's power is taken at the slow corner over the backprojection
   window of the testbench's workload run, and the project's own figures for
