@@ -9,55 +9,61 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 ![the top's supply grid and its twelve supply feeds (release 1.1 and 1.2 builds)](runs/img/chofu_dep_supply_entry_grid.png)
 
-This is **release 1.2**, commit a455769, and the design is **signed off**. Release 1.2 has release 1.1's layout,
-RTL, constraints and flow, and `make signoff` now also measures the power of every mode, the static drop of
-the mode that draws the most (memory BIST, not the backprojection pass), and each supply feed's current, holds
-each level's drop to its share of the limit, and checks the four partitions' lockstep on both final netlists.
-Its bench counts cycles without rounding a whole number up by one and times the `conflicts` case's markers pass
-to pass (runs/release_1_2.rst, What changed). Release 1.1 (commit b804d8b) brought the top's supply entry: each
-rail's six TopMetal2 taps are feeds from the die edge, which the chip can reach on TopMetal2, the kit's top
-metal (`doc/integration.rst`, Power). Release 1.0 is commit f4881f3.
+This is **release 1.3**, commit 657a27c, and the design is **signed off**. Release 1.3 has release 1.2's
+layout, RTL, constraints and flow, with the hand-off fix of the top's Liberty views: they relate every
+AXI4-Lite pin and `axil_aclk` to `clk`, are the same in every session, and the manifest checks both
+(runs/handoff_axil_arcs.rst). Release 1.2 (commit a455769) brought the power of every mode, the static drop of
+the mode that draws the most (memory BIST), the feed currents and the lockstep check into `make signoff`.
+Release 1.1 (commit b804d8b) brought the top's supply entry: each rail's six TopMetal2 taps are feeds from the
+die edge, which the chip can reach on TopMetal2, the kit's top metal (`doc/integration.rst`, Power). Release
+1.0 is commit f4881f3.
 
-One whole `make signoff RECORD=1 RELEASE=1` run of commit a455769, on a clean clone with an empty `build/`,
-built both levels to filled GDS, ECOs included, and ended `SIGNOFF PASS` at both with the release bars
-(`--release`): `dep_partition` 30 checks, with the outline goal among the passed goals, and `chofu_dep`
-31 checks. Each compared its recorded figures with `runs/signoff.csv` (22 of 22 and 23 of 23 within the
-check's 2%). Every one of the project's own scripts passed on that build: scan shift (56 checks), the
-four-state reset check (34), BIST of all 20 SRAMs at once on the final netlists (7), the gate-level runs and
-power of every mode (17 and 26), the drop at the worst mode's power (22), flat timing across both levels (36),
-the lockstep check (38 passes at each level), the feed currents (15) and targets (18). `make handoff` then built
-all 13 hand-off views of each level, and the top's abstract passed the supply-access check (12 of 12 pins). The
-run took 3 h 21 min, and both GDS files equal release 1.1's but for their header dates (runs/release_1_2.rst,
-the release 1.2 record). `signoff/pending` is empty. The RTL is frozen (see below).
+`make signoff RECORD=1 RELEASE=1` of commit 657a27c, on a clean clone with an empty `build/`, built both
+levels to filled GDS, ECOs included, and ended `SIGNOFF PASS` at both with the release bars (`--release`):
+`dep_partition` 30 checks, with the outline goal among the passed goals, and `chofu_dep` 31 checks, each
+matching its recorded figures in `runs/signoff.csv` (22 of 22 and 23 of 23). It was not one uninterrupted run:
+the kernel's out-of-memory killer stopped the top's sign-off job at its first start, while other work shared
+the machine, and the remaining jobs were started by hand on the same build with the same commands
+(runs/release_1_3.rst, Stages). Every one of the project's own scripts passed on that build: scan shift (56
+checks), the four-state reset check (34), BIST of all 20 SRAMs at once on the final netlists (7), the
+gate-level runs and power of every mode (17 and 26), the drop at the worst mode's power (22), flat timing
+across both levels (36), the lockstep check (38 passes at each level), the feed currents (15) and targets
+(18). `make handoff` built all 13 hand-off views of each level. Both GDS files and every hand-off view equal
+release 1.2's, except the dates in the GDS and SPEF headers, the top's three Liberty views and the manifests.
+`signoff/pending` is empty.
+
+The main branch has moved on since release 1.3 (see Open): the power of every mode now counts each SRAM's
+access energy from the runs, the clock trees are built from smaller buffers, and the RTL has clock gates for
+power. No layout of this state has been built.
 
 ## Targets against measured results
 
-Figures are from the release 1.2 build of commit a455769 (runs/release_1_2.rst) unless the row names another
+Figures are from the release 1.3 build of commit 657a27c (runs/release_1_3.rst) unless the row names another
 run of `runs/index.rst`, on the RTL of commit 8c82730, the frozen RTL. Slow corner is 1.08 V, 125 C, with 5% OCV
 and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.038 ns, hold +0.012 ns, every mode and corner | release 1.2 |
-| core clock, top | 100 MHz | setup +0.343 ns, hold +0.021 ns, every mode and corner; flat timing across both levels: setup +0.343 ns, hold +0.012 ns (fast), every mode | release 1.2 |
-| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release 1.2 (sign-off bench, twelve runs) |
-| event stall while depositing | 0 | `event_stall_cycles` 0 | release 1.2 (bench workload) |
-| frame pass | within 36,000 cycles | `frame_cycles` 24,643 (24,644 in release 1.1, before the bench's rounding fix of commit 090277d, which counted a whole number of cycles as one more) | release 1.2 (bench workload) |
+| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.038 ns, hold +0.012 ns, every mode and corner | release 1.3 |
+| core clock, top | 100 MHz | setup +0.343 ns, hold +0.021 ns, every mode and corner; flat timing across both levels: setup +0.343 ns, hold +0.012 ns (fast), every mode | release 1.3 |
+| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release 1.3 (sign-off bench, twelve runs) |
+| event stall while depositing | 0 | `event_stall_cycles` 0 | release 1.3 (bench workload) |
+| frame pass | within 36,000 cycles | `frame_cycles` 24,643 (24,644 in release 1.1, before the bench's rounding fix of commit 090277d, which counted a whole number of cycles as one more) | release 1.3 (bench workload) |
 | partition size | 17,000 cells (plan) | 25,954 cells at 5 taps (ORFS synthesis, no buffers) | synth-taps |
 | top size | 15,000 cells (plan) | 16,933 cells | synth-taps |
-| partition utilization | 56% | 55.78% at the floorplan | release 1.2 (own targets script) |
-| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release 1.2 |
-| channel between partitions | at most 40 um | 39.84 um | release 1.2 (own targets script) |
-| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.17 mW (backprojection 161.25 mW, +7.4%, then scan shift 80.37 mW); partition at most 35.84 mW (own power script, slow corner) | release 1.2 |
-| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.687% (VDD), partition 0.059% (VSS), 0.745% together on VDD, 0.931% at 1.25 times the power; backprojection (sign-off): top 0.612% (VDD), partition 0.078% (VSS), 0.690% together (own targets script); fill floats and carries no current | release 1.2 |
-| clock-tree skew | port registers within 500 ps of the mean | worst 0.100 ns (`clk`, slow); partition and top pass sign-off's clocks check | release 1.2 |
-| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (616 of 616) | release 1.2 |
-| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules with `--release`, every density rule at the top; the kit's 862 with its extra rules in the supply-entry run, on the same layout) and LVS pass at both | release 1.2 |
-| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release 1.2 |
-| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release 1.2 |
-| spare cells | a group within 100 um of every logic cell | partition 40,571 cells, farthest 95.8 um; top 29,269 cells, farthest 90.2 um (own targets script) | release 1.2 |
-| supply entry | six TopMetal2 taps a rail, three north and three south | each a 30 um feed from the die edge; a chip feed reaches 12 of 12 pins in the abstract (own hand-off check) | release 1.2 |
-| coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions; also run in CI | release 1.2 (coverage check) |
+| partition utilization | 56% | 55.78% at the floorplan | release 1.3 (own targets script) |
+| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release 1.3 |
+| channel between partitions | at most 40 um | 39.84 um | release 1.3 (own targets script) |
+| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 200.98 mW with each SRAM's access energy counted from the runs (backprojection 174.21 mW, +15.4%, then convolution 92.20 mW); partition at most 40.04 mW (own power script, slow corner). Release 1.3's own script, which weighs the SRAM enables by the product of their duties as OpenSTA does, read 173.17 mW | sram-access (copy of the release 1.2 build, the layout of release 1.3) |
+| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST with counted SRAM energy (own analysis): top 0.744% (VDD), partition 0.057% (VDD), 0.801% together, 1.002% at 1.25 times the power; backprojection (sign-off, whose power weighs the SRAM enables by their duties): top 0.612% (VDD), partition 0.078% (VSS), 0.690% together (own targets script); fill floats and carries no current | sram-access; release 1.3 |
+| clock-tree skew | port registers within 500 ps of the mean | worst 0.100 ns (`clk`, slow); partition and top pass sign-off's clocks check | release 1.3 |
+| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (616 of 616) | release 1.3 |
+| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules with `--release`, every density rule at the top; the kit's 862 with its extra rules in the supply-entry run, on the same layout) and LVS pass at both | release 1.3 |
+| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release 1.3 |
+| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release 1.3 |
+| spare cells | a group within 100 um of every logic cell | partition 40,571 cells, farthest 95.8 um; top 29,269 cells, farthest 90.2 um (own targets script) | release 1.3 |
+| supply entry | six TopMetal2 taps a rail, three north and three south | each a 30 um feed from the die edge; a chip feed reaches 12 of 12 pins in the abstract (own hand-off check) | release 1.3 |
+| coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions; also run in CI | release 1.3 (coverage check) |
 
 ## What is closed and what is open
 
@@ -67,8 +73,9 @@ Closed:
   findings on the signed-off build and the supply entry's fault and three review findings
   (`doc/design_review.rst`).
 - Bit-exact reference model (`model/`), 63 tests.
-- RTL of both levels at full size, frozen at commit 8c82730 (section RTL freeze of the specification). A later
-  RTL change needs a reason from a report, a review or a failing test.
+- RTL of both levels at full size, frozen at commit 8c82730 (section RTL freeze of the specification), the RTL
+  of releases 1.0 to 1.3. A later RTL change needs a reason from a report, a review or a failing test; the clock
+  gates for power on main since release 1.3 name the power breakdown as theirs (see Open).
 - Top-level testbench, twelve runs in about 20 s, all passing; coverage 99.2% of lines and 98.1% of branches,
   checked in CI; mutants within the bars at both levels (top 29 of 30 in the general draw and 16 of 20 in
   control, partition 29 of 30 and 19 of 20, commit a92f211).
@@ -112,7 +119,24 @@ Closed:
   the feed currents and the lockstep check in the run; both levels `SIGNOFF PASS` with `--release`, every own
   script passing, the layout and every hand-off view but the top's slow Liberty view (see Open) equal to
   release 1.1's (runs/release_1_2.rst). `runs/signoff.csv` holds this build's figures.
-- Hand-off views of both levels (`make handoff`, below), from the release 1.2 build.
+- Release 1.3: `make signoff RECORD=1 RELEASE=1` of commit 657a27c, with the hand-off fix of the top's
+  AXI4-Lite Liberty arcs; both levels `SIGNOFF PASS` with `--release`, every own script passing with release
+  1.2's figures, both GDS files equal to release 1.2's record by record but for header dates
+  (`scripts/release_compare.py`), and every hand-off view but the top's three Liberty views and the manifests
+  equal to release 1.2's. The top's slow and fast views give the AXI4-Lite slacks within 0.05 ns of flat timing
+  on the inputs and 0.31 ns (slow) and 0.15 ns (fast) pessimistic on the outputs, which lack the shared clock
+  path's credit (`make handoff-axil`; runs/release_1_3.rst). The top's sign-off job was started a second time
+  after the kernel killed it for memory (see Open).
+- Hand-off views of both levels (`make handoff`, below), from the release 1.3 build.
+- Power of every mode with each SRAM's access energy counted from the runs (runs/power_sram_access.rst, on main
+  since release 1.3): the power bench counts each SRAM's clock edges by the state of its enables, since OpenSTA
+  weighs them by the product of independent duties and undercounted the accesses by up to 27.8 mW (BIST). BIST
+  draws 200.98 mW, and the drop at 1.25 times that power is 1.002% for both levels, within the block's 1.25%.
+  The specification, integration notes and design review give these figures. Sign-off's own power
+  (163.59 mW at backprojection) keeps OpenSTA's weighting.
+- Clock gates behind a closed gate are credited by the power script (runs/power_gated_clocks.rst): every pin
+  behind the 70 gates has the run's activity, and the breakdown of deposition and idle names where the power
+  goes (free-running register clock pins, the partitions' and the top's trees, SRAM access energy).
 - Earlier runs: the sixth rebuild's whole `make signoff` run (runs/make_signoff_6.rst) and the edge-diodes run
   (runs/top_edge_diodes.rst), both signed off; the partition ended SIGNOFF PASS in every rebuild.
 - Power of every mode (`make signoff-power`, `scripts/signoff/power_modes.py`): the block and each partition in
@@ -131,9 +155,17 @@ Closed:
   number up by one (commit 090277d); `frame_cycles` reads 24,643, recorded in `runs/signoff.csv`.
 
 Open:
-- Release 1.2 left nothing of the sign-off open. Release 1.3 (commit 657a27c, being built) has release 1.2's
-  RTL. The clock gates for power (runs/power_recovery_gates.rst) change the RTL after it, and no layout of this
-  RTL has been built beyond the partition's clock tree run and its global placement in `make ci`. Their saving
+- Release 1.3 was built as `make signoff RECORD=1 RELEASE=1` from a clean clone, but not in one uninterrupted
+  run: the kernel's out-of-memory killer stopped the top's sign-off job 7 minutes into its first start, and the
+  remaining jobs were started by hand on the same build (runs/release_1_3.rst, Stages). A whole uninterrupted
+  run of commit 657a27c is still to be made.
+- Power recovery in deposition and idle, on main since release 1.3 and not yet built to a layout. The clock
+  trees of both levels are built from drive-8 and drive-4 buffers instead of drive 16
+  (runs/clock_tree_power.rst; at global route on copies of release 1.2's databases the trees ahead of the gates
+  draw 1.60 mW a partition against 3.37 and 6.13 mW at the top against 11.83, with the top's setup margin at
+  +0.002 ns). The clock gates for power (runs/power_recovery_gates.rst) change the RTL after release 1.3, and no
+  layout of this RTL has been built beyond the partition's clock tree run and its global placement in
+  `make ci`. Their saving
   (18.9% in deposition, 37.0% in idle) is an estimate that meets both aims only with the partition tree's
   share. The partition keeps the outline frozen at RTL freeze, at 55.54% utilization, 0.46 points under 56%,
   which the targets script, reading it to the nearest whole percent, would pass; that script has not run on
@@ -148,12 +180,6 @@ Open:
   all twelve bench runs of the RTL and of both levels' final netlists but which is not proved
   (runs/mutant_survivors.rst). A k-induction proof of 108 on two whole partitions was tried and ended
   undecided; it is not part of the repository.
-- Release 1.2's top Liberty views give the output `axil_aclk` (the forwarded `cfg_clk`) two arcs whose related
-  pin is `axil_aclk` itself, with values that change from one session to the next (three sessions of the slow
-  view gave -1.095 ns, +0.0001 ns and INF among them), and the other 114 AXI4-Lite pins no arc. The hand-off
-  flow on main now relates them to `clk`, writes the same views in every session and checks both in the
-  manifest (runs/handoff_axil_arcs.rst), but no release build has been made with it. Until then the chip should
-  time the AXI4-Lite port from release 1.2's hand-off netlist, SPEF and SDC.
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels), and
   the kit's extra DRC rules in the release build, which signoff leaves out of a release of over 10,000 cells
   (they passed at the top in the supply-entry run and at the partition in the edge-diodes run).
@@ -173,7 +199,8 @@ check of their assumptions, takes `dep_partition` through global placement with 
 endpoints, constraints matching nothing, macro legality, supply connections) and the floorplan and scan targets
 (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels. It took 22 min on three cores
 (commit 60c3d1c), 14 min on eight (commit f4881f3), 19 min on six beside a running build (commit b804d8b),
-25 min on three beside a release build (commit 72ce1e5) and 27 min on four beside one (commit fbcf51b).
+25 min on three beside a release build (commit 72ce1e5), 27 min on four beside one (commit fbcf51b) and
+18 min on eight beside one, from a clean clone in CI's bare environment (commit 428b1b6).
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
@@ -184,7 +211,8 @@ ECO while the partition's ECO runs, and takes the final views from its own ECO o
 own pairs; the simulations, the gate-level runs of every power mode among them, run beside the top's sign-off
 run, and the power of every mode, the static drop of the worst one, the feed currents, flat timing, the lockstep
 check and the targets follow it. Its logs go to `build/make_signoff/`. It took
-3 h 21 min in the release 1.2 build, hand-off views included (runs/release_1_2.rst), and runs outside CI; `levels.sh JOB` runs one of its
+3 h 21 min in the release 1.2 build, hand-off views included (runs/release_1_2.rst), and 4 h 16 min in the
+release 1.3 build beside other work (runs/release_1_3.rst), and runs outside CI; `levels.sh JOB` runs one of its
 jobs alone.
 
 ## Hand-off views
