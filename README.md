@@ -7,7 +7,7 @@ streams it out on a 32-bit AXI4-Stream while the next frame is acquired. It is b
 OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and four identical hardened partitions
 (`dep_partition`, instances `u_part0` to `u_part3`), with 20 SRAMs.
 
-![the top's supply grid and its twelve supply feeds (release 1.1 and 1.2 builds)](runs/img/chofu_dep_supply_entry_grid.png)
+![the top's supply grid and its twelve supply feeds (release 1.1 to 1.3 builds)](runs/img/chofu_dep_supply_entry_grid.png)
 
 This is **release 1.3**, commit 657a27c, and the design is **signed off**. Release 1.3 has release 1.2's
 layout, RTL, constraints and flow, with the hand-off fix of the top's Liberty views: they relate every
