@@ -165,12 +165,11 @@ Open:
   draw 1.60 mW a partition against 3.37 and 6.13 mW at the top against 11.83, with the top's setup margin at
   +0.002 ns). The clock gates for power (runs/power_recovery_gates.rst) change the RTL after release 1.3, and no
   layout of this RTL has been built beyond the partition's clock tree run and its global placement in
-  `make ci`. Their saving
-  (18.9% in deposition, 37.0% in idle) is an estimate that meets both aims only with the partition tree's
-  share. The partition keeps the outline frozen at RTL freeze, at 55.54% utilization, 0.46 points under 56%,
+  `make ci`. Their saving is an estimate: 18.9% in deposition and 37.0% in idle against release 1.2's figures
+  with OpenSTA's SRAM weighting, 15.4% and 37.0% against the counted figures, and 10.0% in deposition from the
+  register clock pins alone, so the deposition aim rests on the partition tree's share. The partition keeps the outline frozen at RTL freeze, at 55.54% utilization, 0.46 points under 56%,
   which the targets script, reading it to the nearest whole percent, would pass; that script has not run on
-  this RTL, which has no final database. On this RTL
-  top mutant 105 and partition mutant 21 are new survivors: 105 leaves every top-level output trace unchanged
+  this RTL, which has no final database. On this RTL top mutant 105 and partition mutant 21 are new survivors: 105 leaves every top-level output trace unchanged
   in all twelve bench runs but is not proved, and 21 is unanswered.
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
   sizes as estimates; the partition's outline and utilization meet their targets).
