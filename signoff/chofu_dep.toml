@@ -132,7 +132,7 @@ reason = "FIFO words written on evt_clk, read on clk only after the synchronized
 scheme = "reset"
 from = ["rst_n", "evt_rst_n"]
 modes = ["func", "bist"]
-reason = "each reset asserts asynchronously and is released through its own domain's synchronizer; the other domain samples it only through a two-flop synchronizer, as a hold request"
+reason = "each reset asserts asynchronously and is released through a reset synchronizer of the domain it clears (rst_n also through one on evt_clk, for the event input's ready flag alone); the other domain's logic samples it only through a two-flop synchronizer, as a hold request"
 
 # SCAN
 [[inserted]]

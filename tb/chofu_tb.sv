@@ -208,7 +208,6 @@ module chofu_tb;
 
   // RESET BOOKKEEPING
   logic        ready_low_expected = 1'b1;  // tables not loaded or core in reset
-  int          core_reset_evt_edges = -1;  // evt_clk edges since rst_n fell, -1 when idle
   logic        core_reset_seen = 1'b0;     // rst_n low since the last clk sample
   logic        axil_reset_seen = 1'b0;     // rst_n low since the last AXI4-Lite sample
   real         core_reset_time = 0.0;
@@ -348,18 +347,13 @@ module chofu_tb;
   always begin
     logic [63:0] word;
     @(posedge evt_clk);
+    // The event FIFO is in reset with rst_n, so no edge after the assertion takes a word
+    if (!rst_n && $realtime > core_reset_time && evt_tvalid === 1'b1 && evt_tready !== 1'b0)
+      fail("a word was taken at an evt_clk edge while rst_n was asserted");
     evt_edge_time = $realtime;
     evt_valid_edge = evt_tvalid;
     evt_data_edge = evt_tdata;
     #(evt_period * 0.1);
-
-    if (core_reset_evt_edges >= 0) begin
-      core_reset_evt_edges++;
-      if (core_reset_evt_edges >= 3) begin
-        ready_low_expected = 1'b1;
-        core_reset_evt_edges = -1;
-      end
-    end
 
     if (evt_valid_edge && evt_ready_seen) begin
       if (stall_run >= 8 && stall_reports < 20) begin
@@ -753,7 +747,7 @@ module chofu_tb;
     core_reset_time = $realtime;
     core_reset_seen = 1'b1;
     axil_reset_seen = 1'b1;
-    core_reset_evt_edges = 0;
+    ready_low_expected = 1'b1;
     pixel_index = 0;
     image_index = next_image;
     aw_count = 0;

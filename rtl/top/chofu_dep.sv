@@ -47,6 +47,7 @@ module chofu_dep (
   logic cfg_clk;
   logic rst_core_n;
   logic rst_evt_n;
+  logic rst_core_evt_n;
 
   clk_reset u_clk_reset (
     .clk        (clk),
@@ -56,7 +57,8 @@ module chofu_dep (
     .test_mode  (test_mode),
     .cfg_clk    (cfg_clk),
     .rst_core_n (rst_core_n),
-    .rst_evt_n  (rst_evt_n)
+    .rst_evt_n  (rst_evt_n),
+    .rst_core_evt_n (rst_core_evt_n)
   );
 
   assign axil_aclk = cfg_clk;
@@ -159,6 +161,7 @@ module chofu_dep (
     .evt_clk    (evt_clk),
     .evt_rst_n  (evt_rst_n),
     .rst_evt_n  (rst_evt_n),
+    .rst_core_evt_n (rst_core_evt_n),
     .evt_tvalid (evt_tvalid),
     .evt_tready (evt_tready),
     .evt_tdata  (evt_tdata),

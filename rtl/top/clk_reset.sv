@@ -7,7 +7,8 @@ module clk_reset (
   input  logic test_mode,
   output logic cfg_clk,
   output logic rst_core_n,
-  output logic rst_evt_n
+  output logic rst_evt_n,
+  output logic rst_core_evt_n
 );
 
   logic cfg_phase_q;
@@ -18,6 +19,14 @@ module clk_reset (
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_core_n)
+  );
+
+  // rst_n on evt_clk, for the event input's ready flag alone
+  rst_sync u_rst_core_evt (
+    .clk       (evt_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_core_evt_n)
   );
 
   rst_sync u_rst_evt (

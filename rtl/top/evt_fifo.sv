@@ -4,6 +4,7 @@ module evt_fifo (
   input  logic        evt_clk,
   input  logic        evt_rst_n,
   input  logic        rst_evt_n,
+  input  logic        rst_core_evt_n,
   input  logic        evt_tvalid,
   output logic        evt_tready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -41,6 +42,7 @@ module evt_fifo (
   logic        ready_if_idle;
   logic        ready_if_write;
   logic        tready_q;
+  logic        tready_rst_n;
   logic [30:0] entry_d;
   logic [DEPTH-1:0][30:0] entries;
   logic [DEPTH-1:0] entry_clk;
@@ -132,8 +134,12 @@ module evt_fifo (
   assign ready_if_idle = write_ok & (used_now < 5'(DEPTH));
   assign ready_if_write = write_ok & (used_after_write < 5'(DEPTH));
 
-  always_ff @(posedge evt_clk or negedge rst_evt_n) begin
-    if (!rst_evt_n) begin
+  // Either reset clears the ready flag at its assertion, so no word is taken while the logic behind the input is in
+  // reset. Both clears are released on evt_clk.
+  assign tready_rst_n = rst_evt_n & rst_core_evt_n;
+
+  always_ff @(posedge evt_clk or negedge tready_rst_n) begin
+    if (!tready_rst_n) begin
       tready_q <= 1'b0;
     end else begin
       tready_q <= write ? ready_if_write : ready_if_idle;
