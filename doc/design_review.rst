@@ -186,7 +186,14 @@ Second review
      - A reset reaches the other domain only as a synchronized hold. Reads
        or ``evt_tready`` stop on the local clock first, and only then are the
        pointers cleared. The minimum reset length covers that sequence
-       (specification, section Resets).
+       (specification, section Resets). The one asynchronous action across
+       the domains is that ``rst_n`` clears the ``evt_tready`` flop at its
+       assertion, through a reset synchronizer on ``evt_clk``, because no
+       port may accept a transfer while the logic behind it is in reset. A
+       fall at an assertion is accepted outside the output budget, as at
+       ``evt_rst_n``: an asynchronous assertion has no timing relation to
+       ``evt_clk`` that a budget could state, and the release, which is on
+       ``evt_clk``, is within it.
      - Bench runs ``rst_core``, ``rst_evt`` and ``rst_both`` (``+seed=1``
        and ``+seed=3``) at 400 ns, the last with both resets at random points
        and random gaps. The sign-off ``crossings`` check finds any

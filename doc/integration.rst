@@ -409,7 +409,9 @@ Resets
 reset          clears                                           released through
 =============  ===============================================  ===========================
 ``rst_n``      the ``clk`` and ``cfg_clk`` domains, AXI4-Lite,  two-flop synchronizer on
-               the partitions and the event FIFO                ``clk``
+               the partitions and the event FIFO                ``clk``, and one on
+                                                                ``evt_clk`` for
+                                                                ``evt_tready``
 ``evt_rst_n``  the ``evt_clk`` domain and the event FIFO        two-flop synchronizer on
                                                                 ``evt_clk``
 =============  ===============================================  ===========================
@@ -421,8 +423,9 @@ alone and of both together, so no order between them is required (the
 Chofu-DEP specification, section Resets). A power-up sequence beyond these
 rules is not stated.
 
-- A reset of either domain drops the events held in the event FIFO, without
-  counting them.
+- Either reset clears ``evt_tready`` at its assertion, so no word is taken
+  while it is asserted. A reset of either domain drops the events held in the
+  event FIFO, without counting them.
 - An AXI4-Lite transaction in progress at ``rst_n`` is lost without a
   response, and ``axil_aclk`` stays low until the synchronized release.
 - After ``rst_n`` each partition clears its banks, and ``ctl_idle`` rises

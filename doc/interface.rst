@@ -194,7 +194,7 @@ The budgets of 10 ns in and out are counted from the ``axil_aclk`` pin.
 - Addresses are byte addresses. An address with bits 1:0 not zero, or one
   outside the map, gets SLVERR, and a read of it returns 0.
 - A write with ``wstrb`` other than ``4'b1111`` gets SLVERR and changes
-  nothing.
+  nothing, whatever the address.
 - A write to a read-only register gets OKAY and changes nothing.
 
 Register map
@@ -269,15 +269,20 @@ CTRL and STATUS
 - ``tables_loaded`` is written by software once both tables hold valid data.
   It clears at ``rst_n`` and throughout a BIST run, and it must be set again
   after either. While it is 0, ``evt_tready`` stays 0 and no event is looked
-  up. Events already in the FIFO wait there.
+  up. Events already in the FIFO wait there. After the write that sets it,
+  ``evt_tready`` rises within four ``evt_clk`` cycles after its ``bvalid``,
+  when the FIFO has room and nothing else holds the input.
 - ``bist_start`` starts a BIST run. A write with both ``bist_start`` and
-  ``tables_loaded`` set leaves ``tables_loaded`` at 0.
+  ``tables_loaded`` set leaves ``tables_loaded`` at 0. A write with both
+  ``bist_start`` and ``drop_clear`` set also clears DROP_COUNT.
 - ``drop_clear`` clears DROP_COUNT.
 - ``accepting`` is ``tables_loaded`` and not ``pass_busy`` and not
   ``bist_busy``.
 - ``pass_busy`` is high from the cycle the frame marker is taken by dispatch
-  until every partition is idle after its bank clear. FRAME_COUNT increments
-  as it falls.
+  until every partition is idle after its bank clear. It falls, and
+  FRAME_COUNT increments, 1,019 cycles after the first pixel of the pass's
+  image. When the backprojection waits
+  for no readout, it rises 24,616 cycles before that pixel.
 - ``readout_busy`` is high from the start of an image's readout until its
   last pixel has been taken.
 - ``bist_busy`` is high from the ``bist_start`` write until the run has
@@ -314,7 +319,8 @@ resource. "Free" means either order can be seen and both are correct.
    * - CRYSTAL read during BIST
      - OKAY with data 0. The tables are under BIST control.
    * - VIEW_ROT, VIEW_WEIGHT or KERNEL write while ``pass_busy`` or ``bist_busy``
-     - SLVERR, nothing changes. Reads are served with OKAY.
+     - SLVERR, nothing changes, every KERNEL address included. Reads are
+       served with OKAY.
    * - VIEW_ROT, VIEW_WEIGHT or KERNEL write that completes before ``pass_busy`` rises
      - Applies to that pass.
    * - VIEW_ROT write during deposition
@@ -329,7 +335,8 @@ resource. "Free" means either order can be seen and both are correct.
      - OKAY and ignored as a whole. ``tables_loaded`` stays 0, and
        ``bist_start`` and ``drop_clear`` have no effect.
    * - ``tables_loaded`` cleared during deposition
-     - ``evt_tready`` falls within four ``evt_clk`` cycles. Events
+     - ``evt_tready`` falls within four ``evt_clk`` cycles after the write's
+       ``bvalid`` rises. Events
        taken meanwhile stay in the FIFO, events already looked up complete,
        and lookup resumes when the bit is set again.
    * - ``drop_clear`` in the cycle a bin is dropped
@@ -348,11 +355,14 @@ resource. "Free" means either order can be seen and both are correct.
        its clear have finished, and that pass's backprojection waits for the
        current readout. Back-to-back markers give one pass each.
    * - ``bist_start`` during a pass
-     - The run waits until the pass, its readout and its clear have finished.
+     - The run waits until the pass, its readout and its clear have finished,
+       and then the passes of markers already read from the FIFO.
    * - ``bist_start`` with events queued
      - Events still in the FIFO are read and discarded. They are neither
        deposited nor counted as drops, and a marker among them starts no pass.
-       Events already dispatched are deposited and then cleared by the march.
+       Words already read from the FIFO complete, and each marker among them
+       runs its pass, with its readout, before the BIST run. Events already
+       dispatched are deposited and then cleared by the march.
    * - Image readout and the next frame
      - The next frame's deposition and convolution run alongside. Its
        backprojection waits for the readout to end, so no pixel is
@@ -372,8 +382,8 @@ Resets. At the ports they give the following.
      - ``rst_n`` alone
      - ``evt_rst_n`` alone
    * - ``evt_tready``
-     - Falls on an ``evt_clk`` edge two to three cycles after the assertion.
-       Rises only after the release once ``tables_loaded`` has been set again.
+     - Falls at once. Rises only after the release once ``tables_loaded`` has
+       been set again.
      - Falls at once. Rises after the release, within eight ``evt_clk`` cycles
        later, when both FIFO sides are out of hold.
    * - ``img_*``
@@ -381,7 +391,8 @@ Resets. At the ports they give the following.
        is lost, and the next image starts at pixel (0, 0).
      - Not affected.
    * - ``axil_aclk``
-     - Stops low from the assertion until the synchronized release, then runs.
+     - A pulse in progress ends with the ``clk`` pulse. Then it stays low
+       until the synchronized release, and runs.
      - Not affected.
    * - AXI4-Lite
      - Every ready and valid output is 0. A transaction in progress is lost
@@ -433,8 +444,8 @@ Every ``dep_partition`` port is on ``clk``. Each functional input goes into a
 flop right after its pin, and each functional output leaves a flop right
 before its pin. Scan, ``test_mode`` and ``rst_n`` are direct nets. The
 parameter ``KERNEL_TAPS`` (odd, 5 to 11) sets the number of kernel taps. It
-defaults to 5, the value the top uses, and the cycle figures below are at 5
-taps. The partition has no reset synchronizer of its own, and its
+defaults to 5, the value the top uses. The cycle figures below hold at every
+``KERNEL_TAPS`` but ``ctl_conv_done``'s delay, which is given for each. The partition has no reset synchronizer of its own, and its
 ``rst_n`` is the top's synchronized core reset.
 
 .. list-table::
@@ -558,7 +569,8 @@ whatever the partition is doing, and waits there until deposition runs. The
 FIFO holds 16 bins. The top never sends more bins than it holds credits, so
 the FIFO cannot overflow, and a bin sent beyond 16 would be lost. Bins leave
 the FIFO in order, and ``bin_credit`` pulses once in the cycle after each one
-leaves.
+leaves. A bin that reaches the pins in the cycle of ``ctl_frame_start`` or
+later waits for the next frame.
 
 A bin high at the ``bin_valid`` pin in cycle c gives its credit at the
 ``bin_credit`` pin in cycle c+3 when the partition takes it at once. The top adds one port
@@ -585,10 +597,13 @@ the first cycle in which the output shows the result at its pin.
   and the deposition pipeline are empty. A pulse at any other time is
   ignored.
 - ``ctl_conv_done`` rises 8,204 cycles after ``ctl_frame_start`` when the
-  partition is idle at the pulse (8,206 cycles at 7 taps, whose pipeline is
-  longer). It stays high until 3 cycles after ``ctl_bp_start``.
+  partition is idle at the pulse (8,206 cycles at 7, 9 and 11 taps, whose
+  pipeline is longer). It stays high until 3 cycles after ``ctl_bp_start``.
 - ``ctl_bp_start`` is taken only while ``ctl_conv_done`` is high and is
   ignored otherwise.
+- Both pulses are judged one cycle after the pins, so a pulse up to 2 cycles
+  before ``ctl_idle`` rises after a clear, or before ``ctl_conv_done`` rises,
+  is taken.
 
 Partial sums
 ------------

@@ -89,8 +89,8 @@ in units of 1/64 pixel relative to the image centre. With ``(xa, ya)`` and
 fraction bits, register VIEW_ROT). The view alone does not give the direction
 from crystal A to crystal B along the view's axis, because on a ring of 512
 crystals it flips with the carry of ``a + b`` and with the order of the pair.
-The sign ``d`` corrects for both, so ``(a, b, t)`` and ``(b, a, -t)`` always
-give the same bin.
+The sign ``d`` corrects for both, so ``(a, b, t)`` and ``(b, a, -t)`` give the
+same bin whenever ``a`` and ``b`` differ and ``t`` is above -2048.
 
 Bin
 ---
@@ -271,8 +271,9 @@ frame waits for the readout. Its convolution may overlap the readout. A slow
 image sink therefore delays the next backprojection but never the next
 deposition or convolution.
 
-After every reset and after BIST each partition clears its banks before it
-reports idle, and the top dispatches nothing until all four are idle.
+After every reset each partition clears its banks before it reports idle,
+and a BIST run leaves them at zero. The top dispatches nothing until all four
+are idle.
 
 Marker timing
 -------------
@@ -464,7 +465,8 @@ Resets
 ``rst_n`` resets the ``clk`` and ``cfg_clk`` domains, the AXI4-Lite interface
 included. ``evt_rst_n`` resets the ``evt_clk`` domain. Each asserts
 asynchronously in its own domain and is released through a two-flop reset
-synchronizer in that domain. The partitions receive the top's synchronized
+synchronizer in that domain. ``rst_n`` also has a reset synchronizer on
+``evt_clk``, which clears the ``evt_tready`` flop alone. The partitions receive the top's synchronized
 core reset on their ``rst_n`` port as a direct net. In test mode the
 synchronizers are bypassed, so the reset pins control every flop directly.
 
@@ -475,9 +477,12 @@ Neither reset clears the other domain's side of the event FIFO
 asynchronously. A reset reaches the other side only as a synchronized hold,
 and the pointers change only on their own clock, so no flop on the far side
 samples a pointer, flag or data bit that changes asynchronously while it is
-in use. The one exception is the read pointer, which the core reset clears
-at once. The write side can see that change only in the few cycles before
-its own hold arrives, and every event then in the FIFO is dropped anyway.
+in use. There are two exceptions. The core reset clears the read pointer at
+once, and the write side can see that change only in the few cycles before
+its own hold arrives, when every event in the FIFO is dropped anyway. The
+core reset also clears the ``evt_tready`` flop at once, so that no word is
+taken while the core is in reset. That clear is released on ``evt_clk``,
+while ``wr_hold`` still holds the flop's input at 0.
 
 - On the ``clk`` side, ``rd_hold`` is set while the core reset is active or
   while ``evt_rst_n`` is seen low through a two-flop synchronizer on ``clk``.
@@ -486,9 +491,9 @@ its own hold arrives, and every event then in the FIFO is dropped anyway.
 - On the ``evt_clk`` side, ``wr_hold`` is set while ``evt_rst_n`` or
   ``rst_n``, each through a two-flop synchronizer on ``evt_clk``, is low.
   ``evt_tready`` is a flop that clears on the first ``evt_clk`` edge of
-  ``wr_hold``, and ``evt_rst_n`` also clears it at once through the
-  ``evt_clk`` domain's own reset synchronizer. The registered ``wr_hold_q``
-  is sent to the ``clk`` side.
+  ``wr_hold``, and either reset also clears it at once, each through a reset
+  synchronizer on ``evt_clk``. The registered ``wr_hold_q`` is sent to the
+  ``clk`` side.
 - The write pointer clears when ``wr_hold`` is set and the synchronized
   ``rd_hold_q`` is seen. The read pointer clears when ``rd_hold`` is set and
   the synchronized ``wr_hold_q`` is seen, or by the core reset.
@@ -510,9 +515,7 @@ When ``rst_n`` alone is asserted in mid-traffic:
   and in the partitions, and every register returns to its reset value.
 - ``tables_loaded`` clears. ``evt_tready`` stays low after the release until
   software has reloaded both crystal tables and set the bit again.
-- ``evt_tready`` falls on an ``evt_clk`` edge two to three cycles after the
-  assertion. Events accepted in those cycles are dropped with the rest of the
-  FIFO.
+- ``evt_tready`` falls at once, so no event is taken while ``rst_n`` is low.
 - Bins in the partitions' FIFOs, the frame being deposited, a pass in
   progress and the image being read out are lost. ``img_tvalid`` falls at
   once, and the next image starts again at pixel (0, 0).
@@ -590,7 +593,8 @@ cycles on each side of the march, and 14 cycles after ``bist_en`` falls for
 the last fail flags to return from the partitions.
 
 1. A BIST start waits for a running pass, its readout and its clear to
-   finish.
+   finish. Words already read from the FIFO complete, and each marker among
+   them runs its pass, with its readout, before the BIST run.
 2. Reads of events for deposition stop, and the design drains like a frame
    marker (credits back, partitions idle, readout done).
 3. Events still in the event FIFO are read and discarded. They are neither
