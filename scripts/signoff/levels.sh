@@ -9,6 +9,8 @@
 #      parasitics, and one session per corner as for the final views;
 #   3. side by side: the partition's ECO, final stage, final views and sign-off run; and the top to its detailed
 #      route on the early views (10 threads each);
+#      The final abstract then takes the early abstract's obstructions, which the top is routed against, where the
+#      final ones lie inside them, and the job fails where they don't (scripts/abstract_envelope.py);
 #   4. the top's ECO and final stage on the partition's final views. They are copied into the early folder with
 #      the early views' dates, so that make does not run the top's earlier stages again: those stay on the early
 #      views, whose clock latency differed from the final ones by 16 ps at most in the fourth rebuild;
@@ -73,7 +75,8 @@ early_views() {
 partition_final() {
   make dep_partition-eco NUM_CORES=10 &&
   make dep_partition-final NUM_CORES=10 &&
-  make -f flow/chofu_dep/partition_views.mk partition-views NUM_CORES=10
+  make -f flow/chofu_dep/partition_views.mk partition-views NUM_CORES=10 &&
+  python3 scripts/abstract_envelope.py "$part/base/dep_partition.lef" "$early/dep_partition.lef"
 }
 
 partition_signoff() {
