@@ -153,19 +153,27 @@ chofu_dep-edge-diodes:
 # (flow/common/eco_spare.tcl: metal only, no cell moves), and runs the final stage again.
 # ECO_SPARE_SWAPS names the pairs of driver and spare, instances of one routed database. With 'auto' they are
 # picked on variant OLD by flow/common/eco_spare_pick.tcl: a spare for the driver of each SRAM input whose slew
-# in the ECO's last extraction exceeds ECO_SPARE_SLEW, written to OLD's eco_spare_picks.txt. With no pair the
+# in the ECO's last extraction exceeds ECO_SPARE_SLEW, of each register data pin short of hold and of each cell
+# output over its capacitance limit, written to OLD's eco_spare_picks.txt. With no pair the
 # target stops after the pick and makes no variant; spare-variant prints the variant to sign off.
 # The fourth rebuild's top ran with the pair 'place9888 spare_32_6' named by hand; the pick chooses the same on
 # that database.
 ECO_BASE ?= base
 ECO_SPARE_SWAPS ?= auto
 ECO_SPARE_SLEW ?= 0.55
+# Register data pins under ECO_SPARE_HOLD ns of hold slack whose driver's loads all have ECO_SPARE_SETUP_ROOM ns of
+# setup slack, and cell outputs within ECO_SPARE_CAP_MARGIN percent of their capacitance limit, also get a spare
+# (see eco_spare_pick.tcl).
+ECO_SPARE_HOLD ?= 0.01
+ECO_SPARE_SETUP_ROOM ?= 1.0
+ECO_SPARE_CAP_MARGIN ?= 2
 spare_picks = $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(ECO_BASE)/eco_spare_picks.txt
 
 define level_eco_spare
 .PHONY: $(1)-eco-spare $(1)-spare-pick
 $(1)-spare-pick:
-	ECO_SPARE_SLEW=$$(ECO_SPARE_SLEW) ECO_SPARE_PICKS=$$(call spare_picks,$(1)).tmp \
+	ECO_SPARE_SLEW=$$(ECO_SPARE_SLEW) ECO_SPARE_HOLD=$$(ECO_SPARE_HOLD) ECO_SPARE_SETUP_ROOM=$$(ECO_SPARE_SETUP_ROOM) \
+	  ECO_SPARE_CAP_MARGIN=$$(ECO_SPARE_CAP_MARGIN) ECO_SPARE_PICKS=$$(call spare_picks,$(1)).tmp \
 	  $$(call orfs,$(1)) FLOW_VARIANT=$$(ECO_BASE) CORNERS="slow fast" \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_spare_pick.tcl RUN_LOG_NAME_STEM=5_5_spare_pick
 	mv $$(call spare_picks,$(1)).tmp $$(call spare_picks,$(1))

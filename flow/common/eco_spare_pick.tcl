@@ -6,6 +6,16 @@
 #   ECO_SPARE_PICKS: the file written, one "driver spare" pair per line, empty when no pin needs one
 # Sign-off reads 0.5952 ns as the SRAM inputs' slew limit. In the fourth rebuild's top the ECO's last extraction
 # read 0.62 ns on the image buffer's A_DIN[48], where sign-off read 0.6159 ns.
+# Two more kinds of pin get a spare in front of their driver, where ECO_SPARE_HOLD and ECO_SPARE_CAP_MARGIN are set:
+#   - a register data pin whose hold slack at any loaded corner is under ECO_SPARE_HOLD (ns), when every load of
+#     the driver's net has ECO_SPARE_SETUP_ROOM (ns) of setup slack or more, since the spare and its detour delay
+#     them all; the spare closest to the way from the driver to the pin is taken;
+#   - a cell output within ECO_SPARE_CAP_MARGIN percent of its capacitance limit at any loaded corner, or over it,
+#     whose paths have ECO_SPARE_SETUP_ROOM ns of setup slack; it then drives only the spare, and the spare closest
+#     to the driver is taken.
+# The ECO's last pass routes every wire again after its repairs, so hold misses of a few picoseconds and a pin
+# just over its capacitance limit can be left: in the seventh rebuild's top sign-off read hold -0.009 ns at
+# g_link[0].u_link.cfg_spine_q[29] (fast) and 300.7 fF on max_cap11702/X (limit 300 fF).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -46,6 +56,40 @@ foreach inst [$block getInsts] {
 }
 puts "free spare buffers: [llength $free]"
 
+# The free spare buffer, stronger than the driver, that adds the least wire to the way from the driver to the
+# target; a driver is given one spare at most.
+proc pick_spare {driver target_at reason} {
+  upvar 1 free free used used picks picks dbu dbu
+  if { [lsearch -exact -index 0 $picks [$driver getName]] >= 0 } {
+    puts "$reason: its driver [$driver getName] has its spare already"
+    return
+  }
+  set driver_at [center [$driver getBBox]]
+  set direct [distance $driver_at $target_at]
+  set best ""
+  set best_cost 0
+  foreach spare $free {
+    if { [lsearch -exact $used [$spare getName]] >= 0 } { continue }
+    if { [drive_of [[$spare getMaster] getName]] <= [drive_of [[$driver getMaster] getName]] } { continue }
+    set spare_at [center [$spare getBBox]]
+    set cost [expr { [distance $driver_at $spare_at] + [distance $spare_at $target_at] - $direct }]
+    if { $best eq "" || $cost < $best_cost } {
+      set best $spare
+      set best_cost $cost
+    }
+  }
+  if { $best eq "" } {
+    puts "WARNING: $reason: no free spare buffer is stronger than [$driver getName]"
+    return
+  }
+  lappend used [$best getName]
+  lappend picks [list [$driver getName] [$best getName]]
+  puts [format "pick: %s driven by %s (%s): %s (%s), %.1f um of added wire, %.1f um from the driver" \
+    $reason [$driver getName] [[$driver getMaster] getName] [$best getName] \
+    [[$best getMaster] getName] [expr { double($best_cost) / $dbu }] \
+    [expr { double([distance $driver_at [center [$best getBBox]]]) / $dbu }]]
+}
+
 set picks {}
 set used {}
 set slow_pins 0
@@ -67,36 +111,93 @@ foreach inst [$block getInsts] {
       puts "[get_full_name $pin] reads $slew ns; its driver [$driver getName] has its spare already"
       continue
     }
-    set driver_at [center [$driver getBBox]]
-    set pin_at [center [$iterm getBBox]]
-    set direct [distance $driver_at $pin_at]
-    set best ""
-    set best_cost 0
-    foreach spare $free {
-      if { [lsearch -exact $used [$spare getName]] >= 0 } { continue }
-      if { [drive_of [[$spare getMaster] getName]] <= [drive_of [[$driver getMaster] getName]] } { continue }
-      set spare_at [center [$spare getBBox]]
-      set cost [expr { [distance $driver_at $spare_at] + [distance $spare_at $pin_at] - $direct }]
-      if { $best eq "" || $cost < $best_cost } {
-        set best $spare
-        set best_cost $cost
-      }
-    }
-    if { $best eq "" } {
-      puts "WARNING: [get_full_name $pin] reads $slew ns and no free spare buffer is stronger than [$driver getName]"
-      continue
-    }
-    lappend used [$best getName]
-    lappend picks [list [$driver getName] [$best getName]]
-    puts [format "pick: %s (%.4f ns) driven by %s (%s): %s (%s), %.1f um of added wire, %.1f um from the driver" \
-      [get_full_name $pin] $slew [$driver getName] [[$driver getMaster] getName] [$best getName] \
-      [[$best getMaster] getName] [expr { double($best_cost) / $dbu }] \
-      [expr { double([distance $driver_at [center [$best getBBox]]]) / $dbu }]]
+    pick_spare $driver [center [$iterm getBBox]] "[get_full_name $pin] ($slew ns)"
   }
 }
+puts "SRAM inputs over $limit ns: $slow_pins"
+
+# HOLD
+if { [info exists ::env(ECO_SPARE_HOLD)] && $::env(ECO_SPARE_HOLD) ne "" } {
+  set hold_limit $::env(ECO_SPARE_HOLD)
+  set setup_room $::env(ECO_SPARE_SETUP_ROOM)
+  set hold_pins 0
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if { $slack eq "" || $slack >= $hold_limit } { continue }
+    incr hold_pins
+    set driver_pin [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if { $driver_pin eq "" } {
+      puts "WARNING: [get_full_name $pin] has hold slack $slack ns and is driven by a port, which no spare can help"
+      continue
+    }
+    set short 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+      set room [get_property $load slack_max]
+      if { $room ne "" && $room < $setup_room } {
+        puts "WARNING: [get_full_name $pin] has hold slack $slack ns, but [get_full_name $load] on the same net has\
+          only $room ns of setup slack"
+        set short 1
+      }
+    }
+    if { $short } { continue }
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    set iterm [sta::sta_to_db_pin $pin]
+    pick_spare $driver [center [$iterm getBBox]] "[get_full_name $pin] (hold slack $slack ns)"
+  }
+  puts "register data pins under $hold_limit ns of hold slack: $hold_pins"
+}
+
+# CAPACITANCE
+# The 500 outputs nearest their limit are listed, since the pick's extraction and sign-off's can differ by a
+# few femtofarads.
+if { [info exists ::env(ECO_SPARE_CAP_MARGIN)] && $::env(ECO_SPARE_CAP_MARGIN) ne "" } {
+  set cap_margin $::env(ECO_SPARE_CAP_MARGIN)
+  set near_pins 0
+  set report $::env(RESULTS_DIR)/eco_spare_capacitance.rpt
+  array unset cap_keys
+  set scenes [sta::parse_scenes_or_all cap_keys]
+  set_cmd_units -capacitance fF
+  sta::redirect_file_begin $report
+  sta::report_capacitance_checks NULL 500 0 0 $scenes max
+  sta::redirect_file_end
+  set stream [open $report r]
+  set rows 0
+  foreach line [split [read $stream] "\n"] {
+    if { ![regexp {^(\S+)\s+([0-9.e+-]+)\s+([0-9.e+-]+)\s+(-?[0-9.e+-]+) \((VIOLATED|MET)\)} $line -> name cap_limit cap] } {
+      continue
+    }
+    incr rows
+    if { $cap < (1.0 - $cap_margin / 100.0) * $cap_limit } { continue }
+    incr near_pins
+    set driver_pin [get_pins -quiet $name]
+    if { $driver_pin eq "" || [get_property $driver_pin direction] ne "output" } {
+      puts "WARNING: $name is within $cap_margin% of its capacitance limit and is not a cell output, which no spare\
+        can help"
+      continue
+    }
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    if { [[[sta::sta_to_db_pin $driver_pin] getNet] getSigType] eq "CLOCK" } {
+      puts "WARNING: $name is within $cap_margin% of its capacitance limit on a clock net, which is the tree's to mend"
+      continue
+    }
+    set room [get_property $driver_pin slack_max]
+    if { $room ne "" && $room < $::env(ECO_SPARE_SETUP_ROOM) } {
+      puts "WARNING: $name is within $cap_margin% of its capacitance limit, but its paths have only $room ns of setup\
+        slack for the spare's detour"
+      continue
+    }
+    pick_spare $driver [center [$driver getBBox]] "$name ($cap for at most $cap_limit)"
+  }
+  close $stream
+  if { $rows == 0 } {
+    utl::error FLW 982 "no capacitance check read from $report"
+  }
+  puts "cell outputs within $cap_margin% of their capacitance limit or over it: $near_pins of the $rows nearest"
+}
+
 set stream [open $::env(ECO_SPARE_PICKS) w]
 foreach pair $picks {
   puts $stream $pair
 }
 close $stream
-puts "SRAM inputs over $limit ns: $slow_pins; spares picked: [llength $picks]"
+puts "spares picked: [llength $picks]"
