@@ -35,8 +35,8 @@ proc
 opt_clean
 write_json $out/wiring/chofu_dep.json
 design -reset
-read_slang -D FUNCTIONAL --top dep_partition $(boxes dep_bank dep_conv sram_1024x64 clk_gate) $source/models.sv $files
-setattr -set keep 1 $(keep dep_bank dep_conv)
+read_slang -D FUNCTIONAL --top dep_partition $(boxes dep_bank dep_conv dep_backproj sram_1024x64 clk_gate) $source/models.sv $files
+setattr -set keep 1 $(keep dep_bank dep_conv dep_backproj)
 proc
 opt_clean
 write_json $out/wiring/dep_partition.json
@@ -64,6 +64,15 @@ setattr -set keep 1 t:dep_conv
 proc
 opt_clean
 write_json $out/wiring/conv_stage.json
+design -reset
+read_slang --top dep_backproj $mutants/formal_models.sv $rtl/partition/dep_backproj.sv
+read_verilog -formal $mutants/backproj_accum_top.v
+hierarchy -top backproj_accum_top
+blackbox dep_backproj
+setattr -set keep 1 t:dep_backproj
+proc
+opt_clean
+write_json $out/wiring/backproj_accum.json
 EOS
 (cd $root && yosys -q -l $out/wiring/yosys.log -s $out/wiring/read.ys > /dev/null 2>&1) ||
   fail "reading the harnesses and the RTL for the wiring check, see $out/wiring/yosys.log"
@@ -88,6 +97,8 @@ for b in 0 1 2 3; do
 done
 wiring conv_stage --harness $out/wiring/conv_stage.json:conv_stage_top \
   --design $out/wiring/dep_partition.json:dep_partition --map u_conv=u_conv
+wiring backproj_accum --harness $out/wiring/backproj_accum.json:backproj_accum_top \
+  --design $out/wiring/dep_partition.json:dep_partition --map u_backproj=u_backproj
 
 # negative run: partition 2 compared with the link of partition 1
 if python3 $mutants/harness_wiring.py --harness $out/wiring/partition_link.json:partition_link \
@@ -167,7 +178,7 @@ EOF
 # Each negative run must fail its own checks, and every check must fail in one of them.
 declare -A broken=(
   [pins]="dep_bank.scan_en_low dep_conv.scan_en_low dep_partition.test_mode_low dep_partition.scan_en_low dep_partition.scan_in_low bist_ctrl.scan_en_low"
-  [reset]="dep_bank.reset_first dep_conv.reset_first dep_partition.reset_first bist_ctrl.reset_first frame_ctrl.reset_first part_link.reset_first"
+  [reset]="dep_bank.reset_first dep_conv.reset_first dep_partition.reset_first bist_ctrl.reset_first frame_ctrl.reset_first part_link.reset_first dep_backproj.reset_first"
   [taps]="dep_conv.kernel_taps"
   [sram]="macro_1024x64.dout_moves_on_read"
   [gate]="clk_gate.latched_enable"

@@ -19,6 +19,7 @@ typedef enum int {
   BIST_RESET_FIRST,
   FRAME_RESET_FIRST,
   LINK_RESET_FIRST,
+  BACKPROJ_RESET_FIRST,
   CHECKS
 } check_t;
 
@@ -45,7 +46,8 @@ module proof_assumptions;
     "bist_ctrl.scan_en_low",
     "bist_ctrl.reset_first",
     "frame_ctrl.reset_first",
-    "part_link.reset_first"
+    "part_link.reset_first",
+    "dep_backproj.reset_first"
   };
   int     instances [CHECKS] = '{default: 0};
   longint evaluations [CHECKS] = '{default: 0};
@@ -272,3 +274,4 @@ bind bist_ctrl level_check #(proof_checks::BIST_SCAN_EN) u_proof_scan_en (.clk (
 bind bist_ctrl reset_first_check #(proof_checks::BIST_RESET_FIRST) u_proof_reset (.clk (clk), .rst_n (rst_n));
 bind frame_ctrl reset_first_check #(proof_checks::FRAME_RESET_FIRST) u_proof_reset (.clk (clk), .rst_n (rst_n));
 bind part_link reset_first_check #(proof_checks::LINK_RESET_FIRST) u_proof_reset (.clk (clk), .rst_n (rst_n));
+bind dep_backproj reset_first_check #(proof_checks::BACKPROJ_RESET_FIRST) u_proof_reset (.clk (clk), .rst_n (rst_n));
