@@ -260,18 +260,17 @@ partition                   0.2% (2.2 mV)       0.25% (2.7 mV)
 The chip's grid must therefore hold each feed's edge end within 0.75% of
 the supply (8.1 mV at 1.08 V) while it carries 1.25 times the currents of
 the BIST column below. The block measured, at the slow corner (1.08 V,
-125 C) on its final netlists (run record SRAM access energy counted from
-the runs):
+125 C) on its final netlists (run record Seventh rebuild):
 
 ===============  ==========  ===============  =========
 mode             block mW    partition mW     mA a rail
 ===============  ==========  ===============  =========
-deposition            72.03             9.29       66.7
-convolution           92.20            18.31       85.4
-backprojection       174.21            38.44      161.3
-BIST                 200.98            40.04      186.1
-scan shift            84.77            17.05       78.5
-idle                  40.50             5.39       37.5
+deposition            49.34             6.29       45.7
+convolution           62.64            13.63       58.0
+backprojection       143.15            33.30      132.5
+BIST                 173.85            36.03      161.0
+scan shift            77.46            15.60       71.7
+idle                  15.03             1.73       13.9
 ===============  ==========  ===============  =========
 
 A rail's current is the block's power over 1.08 V, and VDD and VSS carry
@@ -284,38 +283,35 @@ block's frame):
 =====  =====  ==========  =========  ============================
 rail   edge   feed x      mA         mA at 1.25 times the power
 =====  =====  ==========  =========  ============================
-VDD    south       549.8      27.84                         34.80
-VDD    south     1,699.4      27.64                         34.55
-VDD    south     2,849.0      28.62                         35.78
-VDD    north       549.8      28.74                         35.93
-VDD    north     1,699.4      34.33                         42.91
-VDD    north     2,849.0      38.92                         48.65
-VSS    south       599.8      35.88                         44.85
-VSS    south     1,749.4      25.51                         31.89
-VSS    south     2,899.0      30.72                         38.40
-VSS    north       599.8      39.70                         49.63
-VSS    north     1,749.4      24.73                         30.91
-VSS    north     2,899.0      29.56                         36.95
+VDD    south       549.8      24.14                         30.18
+VDD    south     1,699.4      23.94                         29.93
+VDD    south     2,849.0      24.76                         30.95
+VDD    north       549.8      24.89                         31.11
+VDD    north     1,699.4      29.66                         37.08
+VDD    north     2,849.0      33.59                         41.99
+VSS    south       599.8      31.01                         38.76
+VSS    south     1,749.4      22.06                         27.58
+VSS    south     2,899.0      26.56                         33.20
+VSS    north       599.8      34.36                         42.95
+VSS    north     1,749.4      21.41                         26.76
+VSS    north     2,899.0      25.59                         31.99
 =====  =====  ==========  =========  ============================
 
 The feeds of a rail do not share the current evenly, since the block draws
 it unevenly across the die: each feed takes between 13% and 21% of its
-rail. With the feeds, the block's own drop at the BIST activity is 0.744%
-(top, VDD, at ``delaybuf_32_clk`` in the spine) and 0.057% (partition,
-VDD), 0.801% together at the measured power and 1.002% at 1.25 times it,
-against its 1.0% and 1.25%. The power of the first measurement, with
-OpenSTA's product of the SRAM enables' duties, undercounted the SRAMs'
-access energy, and its drop read 0.745% together (run record Power of
-every mode).
+rail. With the feeds, the block's own drop at the BIST activity is 0.548%
+(top, VDD, at a clock buffer of the image buffer's capture gate in the
+spine) and 0.049% (partition, VDD), 0.597% together at the measured power
+and 0.746% at 1.25 times it, against its 1.0% and 1.25%.
 
-At the backprojection activity sign-off read 0.612% (top, VDD) and 0.078%
-(partition, VSS, at a clock buffer of bank 1), with each partition counted
-at the 35.83 mW of the partition's sign-off run (run record Release 1.1).
-That drop rests on sign-off's own power, 163.59 mW, which weighs the SRAM
-enables as the first measurement did and is not corrected. The counted
-backprojection power is 174.21 mW. The feeds' own resistance
-accounts for about 1.1 mV (VDD) and 0.8 mV (VSS) of sign-off's top
-figures.
+At the backprojection activity sign-off read 0.399% (top, VDD, at a clock
+buffer of the register tree) and 0.046% (partition, VDD), with each
+partition counted at the 30.69 mW of the partition's sign-off run. That drop
+rests on sign-off's own power, 132.47 mW, which weighs the SRAM enables by
+the product of their duties and is not corrected; the counted
+backprojection power is 143.15 mW. The feeds' own resistance accounted for
+about 1.1 mV (VDD) and 0.8 mV (VSS) of sign-off's top figures on release
+1.1's layout (run record Release 1.1).
 
 Clocks
 ======

@@ -856,26 +856,26 @@ port's enables and charged the Liberty's energy for that state.
 ===============  ===========================================  ========  =========  =========
 mode             window                                       block mW  partition  mA a rail
 ===============  ===========================================  ========  =========  =========
-deposition       first event of the last frame to its marker     72.03       9.29       66.7
-convolution      ``ctl_frame_start`` to ``ctl_conv_done``        92.20      18.31       85.4
-backprojection   ``bp_start_ns`` to ``bp_end_ns``               174.21      38.44      161.3
-BIST             first March C- of all 20 SRAMs                 200.98      40.04      186.1
-scan shift       800 cycles once the chains are full             84.77      17.05       78.5
-idle             40 us after reset, clocks only                  40.50       5.39       37.5
+deposition       first event of the last frame to its marker     49.34       6.29       45.7
+convolution      ``ctl_frame_start`` to ``ctl_conv_done``        62.64      13.63       58.0
+backprojection   ``bp_start_ns`` to ``bp_end_ns``               143.15      33.30      132.5
+BIST             first March C- of all 20 SRAMs                 173.85      36.03      161.0
+scan shift       800 cycles once the chains are full             77.46      15.60       71.7
+idle             40 us after reset, clocks only                  15.03       1.73       13.9
 ===============  ===========================================  ========  =========  =========
 
 The partition column is the largest of the four. Memory BIST draws the
-most, 15.4% above the backprojection pass, because the march runs all 20
+most, 21.4% above the backprojection pass, because the march runs all 20
 SRAMs in every cycle, and the SRAMs alone draw 152.45 mW there against
 99.15 mW in the backprojection pass. The limits of section IR budget are
 therefore taken at BIST's power. Scan shift at 25 MHz with random fill
 draws about half the backprojection power. The SRAM enables in shift also
 come from the random fill, so a production pattern set will give another
-figure. The idle block, with its clocks running, draws 40.50 mW. The
+figure. The idle block, with its clocks running, draws 15.03 mW. The
 windows are those of the workload's last frame, so the deposition window
 also holds the readout of the image before it for its first 20 us, as in
-operation (run record SRAM access energy counted from the runs, on a copy
-of the release 1.2 build).
+operation (run record Seventh rebuild, with the clock gates of section Clock
+gates for power).
 
 The first figures (run records Power of every mode and Release 1.2) took
 the SRAMs' clock-pin power from OpenSTA, which weighs each state of a
@@ -887,6 +887,14 @@ undercounted the access energy, and BIST read 173.17 mW and backprojection
 
 Clock gates for power
 ---------------------
+
+Measured on the seventh rebuild's final netlists, the gates and the clock
+trees of drive-8 and drive-4 buffers take the counted power of release 1.3's
+layout (72.03 mW in deposition, 92.20 in convolution, 174.21 in
+backprojection, 200.98 in BIST, 84.77 in scan shift and 40.50 in idle, run
+record SRAM access energy counted from the runs) to the table above:
+-31.5%, -32.1%, -17.8%, -13.5%, -8.6% and -62.9%. The estimate below, made
+before that layout, gave about half the saving in deposition and idle.
 
 The estimate in this section starts from release 1.2's figures as OpenSTA
 weighted the SRAM enables (58.59 mW in deposition, 40.50 mW in idle), since
@@ -1046,10 +1054,10 @@ all                         1.6% (17.3 mV)      2.0% (21.6 mV)
 The figures are at the slow corner (1.08 V). The chip's part is measured
 from its supply to the feeds' edge ends, with each feed carrying its own
 current (integration notes, section Power). The block's part takes the
-block's measured drops with margin: the top read 0.612% at backprojection
-in sign-off (run records Release 1.1 and 1.2) and 0.744% at BIST, and the
-partition 0.078% at backprojection. The top's margin to its 0.8% is
-therefore 0.056 points at BIST. Sign-off's own limits for the levels stay
+block's measured drops with margin: in the seventh rebuild the top read
+0.399% at backprojection in sign-off and 0.548% at BIST, and the partition
+0.046% and 0.049%. The top's margin to its 0.8% is therefore 0.252 points
+at BIST (0.056 points on release 1.3's layout, which read 0.744%). Sign-off's own limits for the levels stay
 at 1.0% (top) and 0.6% (partition), and the project's targets script holds
 each level to its share and the two together to 1.0%.
 
@@ -1062,8 +1070,8 @@ hold at both.
 
 Sign-off's own power is not corrected for the SRAMs' access energy. It
 weighs the SRAM enables as OpenSTA does, agrees with the project's figure
-with that weighting to 0.1%, and reads 163.59 mW at backprojection, where
-the counted figure is 174.21 mW. Every drop that sign-off computes,
+with that weighting to 0.1%, and reads 132.47 mW at backprojection, where
+the counted figure is 143.15 mW (seventh rebuild). Every drop that sign-off computes,
 and the targets script's figures taken from it, rest on that power.
 
 The supply feeds end on the outermost TopMetal2 straps over the partitions
@@ -1122,20 +1130,27 @@ top, 1.0     163.59 mW in all    0.573% at (1,315.92, 1,715.61)   0.386% at (1,3
 top, feeds   163.59 mW in all    0.612% at (1,315.92, 1,715.61)   0.466% at (1,315.92, 1,727.07)   1.0%
 ===========  ==================  ===============================  ===============================  =======
 
+The seventh rebuild, with the clock gates and the feeds, read 0.046% (VDD,
+at ``hold9650``, (813.80, 355.64)) and 0.042% (VSS) at the partition for
+30.69 mW, and 0.399% (VDD, at ``clkbuf_5_31_0_clk_regs``, (1,164.44,
+1,405.71)) and 0.335% (VSS) at the top for 132.47 mW in all.
+
 At the BIST activity the project's own analysis (``make signoff-ir-mode``,
 ``scripts/signoff/ir_mode.py``) reads, with the shares above:
 
 ==============  ==================  ===============================  ===============================  =======
 level           power               VDD                              VSS                              share
 ==============  ==================  ===============================  ===============================  =======
-partition       40.04 mW            0.057% at (1,090.32, 831.09)     0.059% at (1,102.32, 828.21)     0.2%
-top             200.98 mW in all    0.744% at (1,315.92, 1,715.61)   0.605% at (1,315.92, 1,727.07)   0.8%
+partition       36.03 mW            0.049% at (816.72, 355.32)       0.037% at (801.36, 381.78)       0.2%
+top             173.85 mW in all    0.548% at (1,768.28, 1,375.47)   0.472% at (1,169.72, 1,402.08)   0.8%
 ==============  ==================  ===============================  ===============================  =======
 
-The worst points are the same buffers as at backprojection. Per rail the
-sums are 0.801% (VDD) and 0.665% (VSS) at the measured power, so
-1.002% and 0.831% at 1.25 times it, against the block's 1.25%
-and the limit's 2% (run record SRAM access energy counted from the runs).
+Per rail the sums are 0.597% (VDD) and 0.509% (VSS) at the measured power,
+so 0.746% and 0.637% at 1.25 times it, against the block's 1.25% and the
+limit's 2% (run record Seventh rebuild). On release 1.3's layout, without
+the clock gates, the same analysis read 40.04 mW and 0.057% at the
+partition, 200.98 mW and 0.744% at the top, and a VDD sum of 1.002% at 1.25
+times the power (run record SRAM access energy counted from the runs).
 With OpenSTA's weighting of the SRAM enables the top read 0.687% and the
 VDD sum 0.745%, or 0.931% at 1.25 times the power (run records Power of
 every mode and Release 1.2), since that weighting undercounted the march's

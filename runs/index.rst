@@ -540,6 +540,26 @@ produce the figure.
      - -
      - die 1618.56 x 1179.36 um, cells 460,792 after scan
      - :doc:`power_recovery_gates`
+   * - rebuild-7
+     - dep_partition
+     - ``make signoff RECORD=1`` of d75a81a from a clean clone: the clock-gated RTL and the event-input mend; SIGNOFF PASS, 29 checks (DRC 862 rules); power 30.69 mW (sign-off's weighting), drop 0.046%, port registers 0.374 ns from the mean
+     - +0.097
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0
+     - 512,091
+     - :doc:`make_signoff_7`
+   * - rebuild-7
+     - chofu_dep
+     - variant ``spare`` after two mended sign-off starts (the abstract's obstructions, commit bb90c03; nine spares for hold and capacitance, commit 98beed5); SIGNOFF PASS, 30 checks (DRC 862 rules with density); every own script passes; power of every mode counted, BIST 173.85 mW (-13.5%), deposition 49.34 mW (-31.5%), idle 15.03 mW (-62.9%); drop 0.746% at 1.25 times BIST; flat timing setup +0.565 ns, hold +0.004 ns
+     - +0.565
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0
+     - 474,555
+     - :doc:`make_signoff_7`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input) and :doc:`handoff_axil_arcs`
 (the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database).

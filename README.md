@@ -7,63 +7,55 @@ streams it out on a 32-bit AXI4-Stream while the next frame is acquired. It is b
 OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and four identical hardened partitions
 (`dep_partition`, instances `u_part0` to `u_part3`), with 20 SRAMs.
 
-![the top's supply grid and its twelve supply feeds (release 1.1 to 1.3 builds)](runs/img/chofu_dep_supply_entry_grid.png)
+![the top in the seventh rebuild: the four partitions as abstracts, the SRAMs and logic in the spine](runs/img/chofu_dep_rebuild7_final.png)
 
-This is **release 1.3**, commit 657a27c, and the design is **signed off**. Release 1.3 has release 1.2's
-layout, RTL, constraints and flow, with the hand-off fix of the top's Liberty views: they relate every
-AXI4-Lite pin and `axil_aclk` to `clk`, are the same in every session, and the manifest checks both
-(runs/handoff_axil_arcs.rst). Release 1.2 (commit a455769) brought the power of every mode, the static drop of
-the mode that draws the most (memory BIST), the feed currents and the lockstep check into `make signoff`.
-Release 1.1 (commit b804d8b) brought the top's supply entry: each rail's six TopMetal2 taps are feeds from the
-die edge, which the chip can reach on TopMetal2, the kit's top metal (`doc/integration.rst`, Power). Release
-1.0 is commit f4881f3.
+The main branch is **signed off at both levels** in its seventh rebuild (runs/make_signoff_7.rst), whose figures
+this README gives (the RTL of commit d75a81a, the flow of commit 98beed5). That build is
+the first layout of the RTL with the clock gates for power and of the event input's reset mend: `evt_tready` now
+falls at the `rst_n` assertion, so no word is taken while the core is in reset. `make signoff RECORD=1` of
+commit d75a81a built both levels from a clean clone with an empty `build/`. Two faults of the top's sign-off stopped
+it, and each is mended by a scripted stage of the pipeline: the partition's final abstract takes the obstructions
+that the top was routed against (commit bb90c03, `scripts/abstract_envelope.py`), and the metal-only spare-cell
+ECO also gives spares to register data pins short of hold and to outputs at their capacitance limit (commit
+98beed5). The jobs after them ran on the same build with the same commands. `dep_partition` ended `SIGNOFF PASS`
+with 29 checks and `chofu_dep` with 30, both with `--record` and without the release bars; DRC ran the
+kit's 862 rules, its extra rules included, at both levels. Every one of the project's own scripts passed on that build: scan shift (56 checks), the
+four-state reset check (34), BIST of all 20 SRAMs at once on the final netlists (7), the gate-level runs and
+power of every mode (17 and 38), the drop at the worst mode's power (22), flat timing across both levels (36),
+the lockstep check (38 passes at each level), the feed currents (15) and targets (18), and `make handoff` built
+all 13 hand-off views of each level. `signoff/pending` is empty.
 
-`make signoff RECORD=1 RELEASE=1` of commit 657a27c, on a clean clone with an empty `build/`, built both
-levels to filled GDS, ECOs included, and ended `SIGNOFF PASS` at both with the release bars (`--release`):
-`dep_partition` 30 checks, with the outline goal among the passed goals, and `chofu_dep` 31 checks, each
-matching its recorded figures in `runs/signoff.csv` (22 of 22 and 23 of 23). It was not one uninterrupted run:
-the kernel's out-of-memory killer stopped the top's sign-off job at its first start, while other work shared
-the machine, and the remaining jobs were started by hand on the same build with the same commands
-(runs/release_1_3.rst, Stages). Every one of the project's own scripts passed on that build: scan shift (56
-checks), the four-state reset check (34), BIST of all 20 SRAMs at once on the final netlists (7), the
-gate-level runs and power of every mode (17 and 26), the drop at the worst mode's power (22), flat timing
-across both levels (36), the lockstep check (38 passes at each level), the feed currents (15) and targets
-(18). `make handoff` built all 13 hand-off views of each level. Both GDS files and every hand-off view equal
-release 1.2's, except the dates in the GDS and SPEF headers, the top's three Liberty views and the manifests.
-`signoff/pending` is empty.
-
-The main branch has moved on since release 1.3 (see Open): the power of every mode now counts each SRAM's
-access energy from the runs, the clock trees are built from smaller buffers, and the RTL has clock gates for
-power. No layout of this state has been built.
+The last release is **release 1.3**, commit 657a27c, whose layout has release 1.2's RTL, without the clock gates
+and the reset mend (runs/release_1_3.rst). No release build (`RELEASE=1`) of main has been made (see Open).
 
 ## Targets against measured results
 
-Figures are from the release 1.3 build of commit 657a27c (runs/release_1_3.rst) unless the row names another
-run of `runs/index.rst`, on the RTL of commit 8c82730, the frozen RTL. Slow corner is 1.08 V, 125 C, with 5% OCV
-and 0.3 ns setup uncertainty.
+Figures are from the seventh rebuild (runs/make_signoff_7.rst: partition `base`, top variant `spare`, on the RTL
+of commit d75a81a and the flow of commit 98beed5) unless the row names another run of `runs/index.rst`. Slow
+corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.038 ns, hold +0.012 ns, every mode and corner | release 1.3 |
-| core clock, top | 100 MHz | setup +0.343 ns, hold +0.021 ns, every mode and corner; flat timing across both levels: setup +0.343 ns, hold +0.012 ns (fast), every mode | release 1.3 |
-| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release 1.3 (sign-off bench, twelve runs) |
-| event stall while depositing | 0 | `event_stall_cycles` 0 | release 1.3 (bench workload) |
-| frame pass | within 36,000 cycles | `frame_cycles` 24,643 (24,644 in release 1.1, before the bench's rounding fix of commit 090277d, which counted a whole number of cycles as one more) | release 1.3 (bench workload) |
-| partition size | 17,000 cells (plan) | 25,954 cells at 5 taps (ORFS synthesis, no buffers) | synth-taps |
-| top size | 15,000 cells (plan) | 16,933 cells | synth-taps |
-| partition utilization | 56% | 55.78% at the floorplan | release 1.3 (own targets script) |
-| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release 1.3 |
-| channel between partitions | at most 40 um | 39.84 um | release 1.3 (own targets script) |
-| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 200.98 mW with each SRAM's access energy counted from the runs (backprojection 174.21 mW, +15.4%, then convolution 92.20 mW); partition at most 40.04 mW (own power script, slow corner). Release 1.3's own script, which weighs the SRAM enables by the product of their duties as OpenSTA does, read 173.17 mW | sram-access (copy of the release 1.2 build, the layout of release 1.3) |
-| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST with counted SRAM energy (own analysis): top 0.744% (VDD), partition 0.057% (VDD), 0.801% together, 1.002% at 1.25 times the power; backprojection (sign-off, whose power weighs the SRAM enables by their duties): top 0.612% (VDD), partition 0.078% (VSS), 0.690% together (own targets script); fill floats and carries no current | sram-access; release 1.3 |
-| clock-tree skew | port registers within 500 ps of the mean | worst 0.100 ns (`clk`, slow); partition and top pass sign-off's clocks check | release 1.3 |
-| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (616 of 616) | release 1.3 |
-| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules with `--release`, every density rule at the top; the kit's 862 with its extra rules in the supply-entry run, on the same layout) and LVS pass at both | release 1.3 |
-| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release 1.3 |
-| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release 1.3 |
-| spare cells | a group within 100 um of every logic cell | partition 40,571 cells, farthest 95.8 um; top 29,269 cells, farthest 90.2 um (own targets script) | release 1.3 |
-| supply entry | six TopMetal2 taps a rail, three north and three south | each a 30 um feed from the die edge; a chip feed reaches 12 of 12 pins in the abstract (own hand-off check) | release 1.3 |
-| coverage | 90% of lines and branches | top bench: 99.2% of lines, 98.1% of branches, no exclusions; also run in CI | release 1.3 (coverage check) |
+| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.097 ns, hold +0.031 ns, every mode and corner | rebuild-7 |
+| core clock, top | 100 MHz | setup +0.565 ns, hold +0.015 ns, every mode and corner; flat timing across both levels: setup +0.565 ns, hold +0.004 ns (fast), every mode | rebuild-7 |
+| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | rebuild-7 (sign-off bench, twelve runs) |
+| event stall while depositing | 0 | `event_stall_cycles` 0 | rebuild-7 (bench workload) |
+| frame pass | within 36,000 cycles | `frame_cycles` 24,643 | rebuild-7 (bench workload) |
+| partition size | 17,000 cells (plan) | 25,954 cells at 5 taps (ORFS synthesis, no buffers, frozen RTL) | synth-taps |
+| top size | 15,000 cells (plan) | 16,933 cells (frozen RTL) | synth-taps |
+| partition utilization | 56% | 55.54% at the floorplan (460,792 um2 of cells after scan in the outline fixed at RTL freeze); the own targets script reads it to the nearest whole percent and passes it | rebuild-7 (own targets script) |
+| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | rebuild-7 |
+| channel between partitions | at most 40 um | 39.84 um | rebuild-7 (own targets script) |
+| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.85 mW with each SRAM's access energy counted from the runs (backprojection 143.15, convolution 62.64, deposition 49.34, shift 77.46, idle 15.03 mW); partition at most 36.03 mW (own power script). Against the layout of release 1.3: BIST -13.5%, deposition -31.5%, idle -62.9% | rebuild-7 |
+| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.548% (VDD), partition 0.049% (VDD), 0.597% together, 0.746% at 1.25 times the power; backprojection (sign-off, whose power weighs the SRAM enables by their duties): top 0.399% (VDD), partition 0.046%, 0.445% together (own targets script); fill floats and carries no current | rebuild-7 |
+| clock-tree skew | port registers within 500 ps of the mean | top 0.220 ns (`clk`, slow); partition 0.374 ns (`clk`, slow); both pass sign-off's clocks check | rebuild-7 |
+| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (614 of 614); the stricter antenna probe marks 7 gates of the top, worst ratio 217.7 (limit 200; none over 220) | rebuild-7 |
+| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC with the kit's 862 rules, its extra rules included (every density rule at the top), and LVS pass at both | rebuild-7 |
+| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | rebuild-7 |
+| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | rebuild-7 |
+| spare cells | a group within 100 um of every logic cell | partition 40,669 cells, farthest 96.8 um; top 27,668 cells, farthest 90.5 um, 9 spares in use by the ECO (own targets script) | rebuild-7 |
+| supply entry | six TopMetal2 taps a rail, three north and three south | each a 30 um feed from the die edge; a chip feed reaches 12 of 12 pins in the abstract (own hand-off check) | rebuild-7 |
+| coverage | 90% of lines and branches | top bench: 99.2% of lines, 97.2% of branches, no exclusions; also run in CI | rebuild-7 (coverage check) |
 
 ## What is closed and what is open
 
@@ -74,12 +66,32 @@ Closed:
   (`doc/design_review.rst`).
 - Bit-exact reference model (`model/`), 63 tests.
 - RTL of both levels at full size, frozen at commit 8c82730 (section RTL freeze of the specification), the RTL
-  of releases 1.0 to 1.3. A later RTL change needs a reason from a report, a review or a failing test; the clock
-  gates for power on main since release 1.3 name the power breakdown as theirs (see Open).
-- Top-level testbench, twelve runs in about 20 s, all passing; coverage 99.2% of lines and 98.1% of branches,
-  checked in CI; mutants within the bars at both levels (top 29 of 30 in the general draw and 16 of 20 in
-  control, partition 29 of 30 and 19 of 20, commit a92f211).
-- Mutant survivors of release 1.0 (runs/mutant_survivors.rst): of the ten, top 100 and 105 are caught by the
+  of releases 1.0 to 1.3. A later RTL change needs a reason from a report, a review or a failing test: the clock
+  gates for power name the power breakdown (runs/power_recovery_gates.rst), and the event input's reset mend
+  (commit d75a81a) the testbench's check that no word is taken at an `evt_clk` edge while `rst_n` is low, which
+  its runs `rst_core` and `rst_both` (seed 3) failed before the mend. Both are in the seventh rebuild.
+- Top-level testbench, the specification's copy, twelve runs in about 20 s, all passing on the RTL and on both
+  final netlists; coverage 99.2% of lines and 97.2% of branches, checked in CI; mutants within the bars at both
+  levels (top 30 of 30 in the general draw and 16 of 20 in control, partition 28 of 30 and 19 of 20, in the
+  seventh rebuild).
+- Seventh rebuild (runs/make_signoff_7.rst): `make signoff RECORD=1` of commit d75a81a from a clean clone, the
+  partition and the top `SIGNOFF PASS` (29 and 30 checks, DRC with the kit's 862 rules), every own script
+  passing, the hand-off views built. Two sign-off faults of the top were mended by scripted stages and the jobs
+  after them run by hand on the same build: the partition's final abstract now takes the obstructions that the
+  top was routed against (`scripts/abstract_envelope.py`, eight unit tests), and the spare-cell ECO's pick also
+  mends hold misses and outputs at their capacitance limit (nine metal-only swaps in this build).
+  `runs/signoff.csv` holds its figures. The measured power of every mode, with the clock gates and the smaller
+  clock-tree buffers, is 13.5% (BIST) to 62.9% (idle) under the layout of release 1.3, and the drop at 1.25
+  times the BIST power is 0.746% (VDD) for both levels.
+- Documents: the ports document and the specification state the outcome of thirteen cases that a reader had
+  to guess (partial `wstrb`, KERNEL writes while busy, `axil_aclk` at `rst_n`, `ctl_conv_done`'s delay at every
+  tap count, a BIST run and the banks, the pair symmetry's bounds, a bin at `ctl_frame_start`, the
+  `tables_loaded` timing, `pass_busy` against the first pixel, where the frame-control pulses are judged, the
+  markers already read at a BIST start, and `bist_start` with `drop_clear`).
+- Mutant survivors (runs/mutant_survivors.rst). On the clock-gated RTL, top 105 (`accum_q` loading at every
+  engine edge) is proved by k-induction to change no output (`backproj_accum`, with its negative run, covers
+  and wiring check, in `make mutant-proofs-check`), and partition 5 is release 1.0's partition 6 under a new
+  number. Of release 1.0's ten survivors, top 100 and 105 are caught by the
   stronger `bist` case (in release 1.1), top 0 by the pass-to-pass timing check of the `conflicts` case
   (commit a92f211, after release 1.1, so that release's own mutant check still lists it), and top 103 and 111
   and partition 6 and 91 are proved by k-induction (`tests/mutants/prove.sh`) to change no top-level output.
@@ -127,13 +139,13 @@ Closed:
   on the inputs and 0.31 ns (slow) and 0.15 ns (fast) pessimistic on the outputs, which lack the shared clock
   path's credit (`make handoff-axil`; runs/release_1_3.rst). The top's sign-off job was started a second time
   after the kernel killed it for memory (see Open).
-- Hand-off views of both levels (`make handoff`, below), from the release 1.3 build.
-- Power of every mode with each SRAM's access energy counted from the runs (runs/power_sram_access.rst, on main
-  since release 1.3): the power bench counts each SRAM's clock edges by the state of its enables, since OpenSTA
-  weighs them by the product of independent duties and undercounted the accesses by up to 27.8 mW (BIST). BIST
-  draws 200.98 mW, and the drop at 1.25 times that power is 1.002% for both levels, within the block's 1.25%.
-  The specification, integration notes and design review give these figures. Sign-off's own power
-  (163.59 mW at backprojection) keeps OpenSTA's weighting.
+- Hand-off views of both levels (`make handoff`, below), from the seventh rebuild; release 1.3's views are
+  those of its own build.
+- Power of every mode with each SRAM's access energy counted from the runs (runs/power_sram_access.rst): the
+  power bench counts each SRAM's clock edges by the state of its enables, since OpenSTA weighs them by the
+  product of independent duties and undercounted the accesses (by 27.8 mW in BIST on the layout of release
+  1.3). The specification and integration notes give the seventh rebuild's figures. Sign-off's own power
+  (132.47 mW at backprojection) keeps OpenSTA's weighting.
 - Clock gates behind a closed gate are credited by the power script (runs/power_gated_clocks.rst): every pin
   behind the 70 gates has the run's activity, and the breakdown of deposition and idle names where the power
   goes (free-running register clock pins, the partitions' and the top's trees, SRAM access energy).
@@ -155,33 +167,27 @@ Closed:
   number up by one (commit 090277d); `frame_cycles` reads 24,643, recorded in `runs/signoff.csv`.
 
 Open:
-- Release 1.3 was built as `make signoff RECORD=1 RELEASE=1` from a clean clone, but not in one uninterrupted
-  run: the kernel's out-of-memory killer stopped the top's sign-off job 7 minutes into its first start, and the
-  remaining jobs were started by hand on the same build (runs/release_1_3.rst, Stages). A whole uninterrupted
-  run of commit 657a27c is still to be made.
-- Power recovery in deposition and idle, on main since release 1.3 and not yet built to a layout. The clock
-  trees of both levels are built from drive-8 and drive-4 buffers instead of drive 16
-  (runs/clock_tree_power.rst; at global route on copies of release 1.2's databases the trees ahead of the gates
-  draw 1.60 mW a partition against 3.37 and 6.13 mW at the top against 11.83, with the top's setup margin at
-  +0.002 ns). The clock gates for power (runs/power_recovery_gates.rst) change the RTL after release 1.3, and no
-  layout of this RTL has been built beyond the partition's clock tree run and its global placement in
-  `make ci`. Their saving is an estimate: 18.9% in deposition and 37.0% in idle against release 1.2's figures
-  with OpenSTA's SRAM weighting, 15.4% and 37.0% against the counted figures, and 10.0% in deposition from the
-  register clock pins alone, so the deposition aim rests on the partition tree's share. The partition keeps the outline frozen at RTL freeze, at 55.54% utilization, 0.46 points under 56%,
-  which the targets script, reading it to the nearest whole percent, would pass; that script has not run on
-  this RTL, which has no final database. On this RTL top mutant 105 and partition mutant 21 are new survivors: 105 leaves every top-level output trace unchanged
-  in all twelve bench runs but is not proved, and 21 is unanswered.
+- No release build of main: the seventh rebuild ran without the release bars (`RELEASE=1`, which also compare
+  every figure with `runs/signoff.csv`), and not as one uninterrupted `make signoff` run, since two of the top's
+  sign-off starts were stopped for the mends above. One whole `make signoff RECORD=1 RELEASE=1` of the current
+  main (about 3 h 40 min alone on the machine) is the next step. Release 1.3 itself was not one uninterrupted
+  run either (runs/release_1_3.rst, Stages).
+- The partition's port registers spread 0.374 ns from their mean clock arrival (slow), within the 500 ps of the
+  specification but wider than the 0.131 ns of the clock tree run at global route; the cause was not traced.
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
-  sizes as estimates; the partition's outline and utilization meet their targets).
-- Top mutants 23, 97 and 108 survive sign-off's mutant check, which runs the bench alone and may not reach
-  inside the design. The own lockstep check catches 23 on a scratch build of the mutant; 97 and 108 change no
-  partition pin, and that they change no top-level output rests on the lockstep, which the own check watches in
-  all twelve bench runs of the RTL and of both levels' final netlists but which is not proved
-  (runs/mutant_survivors.rst). A k-induction proof of 108 on two whole partitions was tried and ended
-  undecided; it is not part of the repository.
-- Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels), and
-  the kit's extra DRC rules in the release build, which signoff leaves out of a release of over 10,000 cells
-  (they passed at the top in the supply-entry run and at the partition in the edge-diodes run).
+  sizes as estimates; the partition's outline meets its target). The partition's utilization at the floorplan is
+  55.54%, 0.46 points under its 56% target, which the own targets script passes to the nearest whole percent.
+- Mutant survivors of sign-off's mutant check on the current RTL (runs/mutant_survivors.rst, section Survivors
+  of the clock-gated RTL): top 97 and 109 change no top-level output only because the four partitions run in
+  lockstep, which the own lockstep check watches in all twelve bench runs of the RTL and of both levels' final
+  netlists but which is not proved; 109 changes partition 2's `psum_valid` in every pass after the first, and
+  the own lockstep check catches it on a scratch build, but sign-off's check, which sees only the top's ports,
+  cannot. Partition 21 is unanswered: by reading the RTL it adds column 63 of the row before to columns 0 and 1
+  of a row's convolution, which a run with counts in column 63 would show; no such run exists in the locked
+  bench. Top 103 and partition 5 and 91 are proved.
+- The stricter antenna probe marks seven gates of the top with cumulative ratios of 200.0 to 217.7 against the
+  rule's 200 (none over 220); they were not identified.
+- Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels).
 
 ## Building and testing
 
@@ -198,20 +204,23 @@ check of their assumptions, takes `dep_partition` through global placement with 
 endpoints, constraints matching nothing, macro legality, supply connections) and the floorplan and scan targets
 (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels. It took 22 min on three cores
 (commit 60c3d1c), 14 min on eight (commit f4881f3), 19 min on six beside a running build (commit b804d8b),
-25 min on three beside a release build (commit 72ce1e5), 27 min on four beside one (commit fbcf51b) and
-18 min on eight beside one, from a clean clone in CI's bare environment (commit 428b1b6).
+25 min on three beside a release build (commit 72ce1e5), 27 min on four beside one (commit fbcf51b),
+18 min on eight beside one (commit 428b1b6) and 33 min on three beside the top's sign-off run (commit a0a7189),
+each from a clean clone in CI's bare environment.
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
 views, as the pipeline of `scripts/signoff/levels.sh`. `RECORD=1` records the sign-off figures in
 `runs/signoff.csv`. `RELEASE=1` applies the release bars and compares the figures with that file instead,
 since signoff records none in a release run. The top routes on the partition's timing views from before its
-ECO while the partition's ECO runs, and takes the final views from its own ECO on; the spare-cell ECO picks its
-own pairs; the simulations, the gate-level runs of every power mode among them, run beside the top's sign-off
+ECO while the partition's ECO runs, and takes the final views from its own ECO on; the partition's final
+abstract keeps the obstructions that the top was routed against, and the job stops where the final ones reach
+outside them; the spare-cell ECO picks its own pairs; the simulations, the gate-level runs of every power mode among them, run beside the top's sign-off
 run, and the power of every mode, the static drop of the worst one, the feed currents, flat timing, the lockstep
 check and the targets follow it. Its logs go to `build/make_signoff/`. It took
-3 h 21 min in the release 1.2 build, hand-off views included (runs/release_1_2.rst), and 4 h 16 min in the
-release 1.3 build beside other work (runs/release_1_3.rst), and runs outside CI; `levels.sh JOB` runs one of its
+3 h 21 min in the release 1.2 build, hand-off views included (runs/release_1_2.rst), 4 h 16 min in the
+release 1.3 build beside other work (runs/release_1_3.rst) and 4 h 8 min in the seventh rebuild, two stopped
+sign-off starts of the top included (runs/make_signoff_7.rst), and runs outside CI; `levels.sh JOB` runs one of its
 jobs alone.
 
 ## Hand-off views
