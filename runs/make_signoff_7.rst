@@ -129,7 +129,7 @@ From the start to the end of the hand-off views the build took 4 h 8 min (15:54:
 about 36 min went to the two stopped sign-off starts and the two mends. The gate-level power runs of variant
 ``base`` had been started beside the first sign-off start and were stopped
 with the pipeline; they were run again on variant ``spare``. Nothing else ran on the machine but a CI run of
-commit a0a7189 on three cores at a lower priority (18:56 to 19:29) and the stricter antenna probe (section
+commit a0a7189 on three cores at a lower priority (18:50 to 19:22) and the stricter antenna probe (section
 Stricter antenna probe), each started with a higher out-of-memory score than the build.
 
 
