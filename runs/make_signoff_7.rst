@@ -27,7 +27,8 @@ What is in the build
      fail run/test=rst_core: BENCH FAIL rst_core: evt_tready high while the core is in reset or the tables are not loaded (at 81929.6 ns)
      fail run/test=rst_both,seed=3: BENCH FAIL rst_both: a word was taken at an evt_clk edge while rst_n was asserted (at 74135.9 ns)
 
-  With the mend all 16 bench items pass at both levels, on the RTL and, in ``gatesim``, on both final netlists.
+  With the mend every bench item passes (16 at the top, 15 at the partition), on the RTL and, in ``gatesim``
+  (24 items a level), on both final netlists.
 - Flow: release 1.3's, with the clock tree sizing of :doc:`clock_tree_power` in ``CTS_ARGS``, the partition's
   outline fixed in its configuration, and the two stages below.
 
