@@ -116,9 +116,9 @@ Plan review
        partition chain when a 0 passes.
      - Scan, test and reset nets cross the partition boundary unregistered.
      - The scan shift simulation through every chain (``make
-       signoff-scan-shift``). It has run only on placed netlists so far,
-       without a run record. On the final netlists it has not run, since
-       they do not exist yet.
+       signoff-scan-shift``), on both levels' final netlists in every
+       ``make signoff`` run; 56 checks passed in the seventh rebuild (run
+       record Seventh rebuild).
    * - DR-9
      - serious
      - The partition outline had no margin against 1.6:1. The banks fix the
@@ -196,9 +196,10 @@ Second review
        ``evt_clk``, is within it.
      - Bench runs ``rst_core``, ``rst_evt`` and ``rst_both`` (``+seed=1``
        and ``+seed=3``) at 400 ns, the last with both resets at random points
-       and random gaps. The sign-off ``crossings`` check finds any
-       unsynchronized crossing. It has run only on placed netlists so far,
-       without a run record, and not on final netlists.
+       and random gaps, in which no word is taken at an ``evt_clk`` edge
+       while ``rst_n`` is low. The sign-off ``crossings`` check finds any
+       unsynchronized crossing; it passed on both levels' final netlists
+       in the seventh rebuild (run record Seventh rebuild).
    * - SR-2
      - serious
      - Deposition truncated a position to its bin while backprojection split
