@@ -569,8 +569,10 @@ whatever the partition is doing, and waits there until deposition runs. The
 FIFO holds 16 bins. The top never sends more bins than it holds credits, so
 the FIFO cannot overflow, and a bin sent beyond 16 would be lost. Bins leave
 the FIFO in order, and ``bin_credit`` pulses once in the cycle after each one
-leaves. A bin that reaches the pins in the cycle of ``ctl_frame_start`` or
-later waits for the next frame.
+leaves. When the partition is idle at ``ctl_frame_start`` and no bin arrives
+in that cycle or the next, later bins wait for the next frame. Otherwise bins
+that arrive before ``ctl_conv_done`` rises may go to either frame, and the top
+sends none then.
 
 A bin high at the ``bin_valid`` pin in cycle c gives its credit at the
 ``bin_credit`` pin in cycle c+3 when the partition takes it at once. The top adds one port
@@ -597,8 +599,8 @@ the first cycle in which the output shows the result at its pin.
   and the deposition pipeline are empty. A pulse at any other time is
   ignored.
 - ``ctl_conv_done`` rises 8,204 cycles after ``ctl_frame_start`` when the
-  partition is idle at the pulse (8,206 cycles at 7, 9 and 11 taps, whose
-  pipeline is longer). It stays high until 3 cycles after ``ctl_bp_start``.
+  partition is idle at the pulse and no bin arrives in that cycle or the next
+  (8,206 cycles at 7, 9 and 11 taps, whose pipeline is longer). It stays high until 3 cycles after ``ctl_bp_start``.
 - ``ctl_bp_start`` is taken only while ``ctl_conv_done`` is high and is
   ignored otherwise.
 - Both pulses are judged one cycle after the pins, so a pulse up to 2 cycles

@@ -482,7 +482,8 @@ once, and the write side can see that change only in the few cycles before
 its own hold arrives, when every event in the FIFO is dropped anyway. The
 core reset also clears the ``evt_tready`` flop at once, so that no word is
 taken while the core is in reset. That clear is released on ``evt_clk``,
-while ``wr_hold`` still holds the flop's input at 0.
+and the flop's input stays 0 after it, because ``tables_loaded``, which
+``rst_n`` clears, holds the accept level low until software sets it again.
 
 - On the ``clk`` side, ``rd_hold`` is set while the core reset is active or
   while ``evt_rst_n`` is seen low through a two-flop synchronizer on ``clk``.
