@@ -13,7 +13,8 @@ status=0
 runs="bank_read:prove bank_read:dout_on_write bank_read:short bank_read:cover
       conv_stage:prove conv_stage:taps7 conv_stage:deep_done conv_stage:cover
       partition_link:prove partition_link:free_bp_start partition_link:free_bist_men partition_link:short
-      partition_link:deep_bp backproj_accum:prove backproj_accum:free_clock backproj_accum:deep_done backproj_accum:cover"
+      partition_link:deep_bp backproj_accum:prove backproj_accum:free_clock backproj_accum:deep_done backproj_accum:cover
+      conv_pad:prove conv_pad:neg_slot conv_pad:neg_plus_one conv_pad:cover"
 [ "$deep" = deep ] && runs="$runs partition_link:cover_bist partition_link:cover_pass"
 echo $runs | tr ' ' '\n' | xargs -P 2 -I RUN bash -c 'run=RUN; proof=${run%%:*}; task=${run#*:};
   sby -f -d '$out'/${proof}_$task $proof.sby $task > '$out'/${proof}_$task.log 2>&1 || touch '$out'/${proof}_$task.failed'
@@ -30,7 +31,7 @@ done
 for entry in bank_read_prove:3 bank_read_dout_on_write:3 bank_read_short:3 conv_stage_prove:1 conv_stage_taps7:1 \
              conv_stage_deep_done:2 partition_link_prove:5 partition_link_free_bp_start:5 partition_link_free_bist_men:5 \
              partition_link_short:5 partition_link_deep_bp:6 backproj_accum_prove:9 backproj_accum_free_clock:9 \
-             backproj_accum_deep_done:10; do
+             backproj_accum_deep_done:10 conv_pad_prove:1 conv_pad_neg_slot:1 conv_pad_neg_plus_one:1; do
   task=${entry%%:*}
   expected=${entry#*:}
   cells=$(grep -c 'parameter .FLAVOR "assert"' $out/$task/model/design.il 2>/dev/null)

@@ -90,8 +90,10 @@ Closed:
   markers already read at a BIST start, and `bist_start` with `drop_clear`).
 - Mutant survivors (runs/mutant_survivors.rst). On the clock-gated RTL, top 105 (`accum_q` loading at every
   engine edge) is proved by k-induction to change no output (`backproj_accum`, with its negative run, covers
-  and wiring check, in `make mutant-proofs-check`), and partition 5 is release 1.0's partition 6 under a new
-  number. Of release 1.0's ten survivors, top 100 and 105 are caught by the
+  and wiring check, in `make mutant-proofs-check`), partition 5 is release 1.0's partition 6 under a new
+  number, and partition 21 (the constant of the last window slot's left-padding test, a one-bit signed 0
+  that the mutant makes -1) is proved to leave that slot's masking unchanged in every state (`conv_pad`,
+  with two negative runs and covers). Of release 1.0's ten survivors, top 100 and 105 are caught by the
   stronger `bist` case (in release 1.1), top 0 by the pass-to-pass timing check of the `conflicts` case
   (commit a92f211, after release 1.1, so that release's own mutant check still lists it), and top 103 and 111
   and partition 6 and 91 are proved by k-induction (`tests/mutants/prove.sh`) to change no top-level output.
@@ -182,9 +184,7 @@ Open:
   lockstep, which the own lockstep check watches in all twelve bench runs of the RTL and of both levels' final
   netlists but which is not proved; 109 changes partition 2's `psum_valid` in every pass after the first, and
   the own lockstep check catches it on a scratch build, but sign-off's check, which sees only the top's ports,
-  cannot. Partition 21 is unanswered: by reading the RTL it adds column 63 of the row before to columns 0 and 1
-  of a row's convolution, which a run with counts in column 63 would show; no such run exists in the locked
-  bench. Top 103 and partition 5 and 91 are proved.
+  cannot. Top 103 and partition 5, 21 and 91 are proved.
 - The stricter antenna probe marks seven gates of the top with cumulative ratios of 200.0 to 217.7 against the
   rule's 200 (none over 220); they were not identified.
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels).
