@@ -403,8 +403,9 @@ layer judged; made at run time outside the repository, as in :doc:`make_signoff_
 variant ``spare`` in 29 min 28 s on one thread. It marked 7 gates (14 gate polygons, 64 markers over the Ant.b
 rules of Metal2 to TopMetal2), with worst cumulative ratios of 217.7, 207.8, 205.7, 202.6, 202.3, 202.0 and
 200.0 against the limit of 200. None is over 220, where the sixth rebuild's probe found six over 220 (worst
-433). The same probe on variant ``base`` gave the same seven gates. Which cells they are was not traced, and
-nothing was changed for them.
+433). The same probe on variant ``base`` gave the same seven gates, which :doc:`strict_antenna_gates`
+identifies (six SRAM inputs, four of them inside the partition, and one top input); nothing was changed for
+them.
 
 Not done
 ========
@@ -412,5 +413,4 @@ Not done
 - No release build: the release bars (``--release``), which compare every figure with ``runs/signoff.csv``,
   were not applied, and the build was not one uninterrupted ``make signoff`` run.
 - The hand-off views of this build were not compared with release 1.3's; they are of a new layout.
-- The strict antenna probe's seven gates were not identified.
 

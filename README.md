@@ -49,7 +49,7 @@ corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertainty.
 | power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.85 mW with each SRAM's access energy counted from the runs (backprojection 143.15, convolution 62.64, deposition 49.34, shift 77.46, idle 15.03 mW); partition at most 36.03 mW (own power script). Against the layout of release 1.3: BIST -13.5%, deposition -31.5%, idle -62.9% | rebuild-7 |
 | static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.548% (VDD), partition 0.049% (VDD), 0.597% together, 0.746% at 1.25 times the power; backprojection (sign-off, whose power weighs the SRAM enables by their duties): top 0.399% (VDD), partition 0.046%, 0.445% together (own targets script); fill floats and carries no current | rebuild-7 |
 | clock-tree skew | port registers within 500 ps of the mean | top 0.220 ns (`clk`, slow); partition 0.374 ns (`clk`, slow); both pass sign-off's clocks check | rebuild-7 |
-| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (614 of 614); the stricter antenna probe marks 7 gates of the top, worst ratio 217.7 (limit 200; none over 220) | rebuild-7 |
+| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (614 of 614); the stricter antenna probe marks 7 gates, six SRAM inputs and one top input, worst ratio 217.7 (limit 200; none over 220) | rebuild-7 |
 | fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC with the kit's 862 rules, its extra rules included (every density rule at the top), and LVS pass at both | rebuild-7 |
 | scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | rebuild-7 |
 | memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | rebuild-7 |
@@ -185,8 +185,10 @@ Open:
   netlists but which is not proved; 109 changes partition 2's `psum_valid` in every pass after the first, and
   the own lockstep check catches it on a scratch build, but sign-off's check, which sees only the top's ports,
   cannot. Top 103 and partition 5, 21 and 91 are proved.
-- The stricter antenna probe marks seven gates of the top with cumulative ratios of 200.0 to 217.7 against the
-  rule's 200 (none over 220); they were not identified.
+- The stricter antenna probe marks seven gates with cumulative ratios of 200.05 to 217.74 against the rule's
+  200 (none over 220; runs/strict_antenna_gates.rst): six SRAM inputs whose only diffusion, the driver's drain,
+  joins above a long Metal2 or Metal3 approach (four inside the partition, so in each copy), and the hold buffer
+  on the top input `evt_tdata[36]`, whose net has no diffusion. No diode was added for them.
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels).
 
 ## Building and testing
