@@ -561,6 +561,6 @@ produce the figure.
      - 474,555
      - :doc:`make_signoff_7`
 
-Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input) and :doc:`handoff_axil_arcs`
-(the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database), and
+Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input), :doc:`handoff_axil_arcs`
+(the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database) and
 :doc:`strict_antenna_gates` (the seven gates of rebuild 7's stricter antenna probe, read from its report).
