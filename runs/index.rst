@@ -562,5 +562,6 @@ produce the figure.
      - :doc:`make_signoff_7`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input), :doc:`handoff_axil_arcs`
-(the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database) and
-:doc:`strict_antenna_gates` (the seven gates of rebuild 7's stricter antenna probe, read from its report).
+(the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database),
+:doc:`strict_antenna_gates` (the seven gates of rebuild 7's stricter antenna probe, read from its report) and
+:doc:`partition_port_spread` (the partition's port-register spread in rebuild 7, read from its databases).

@@ -185,7 +185,8 @@ routing ended at 1,559,074 um against release 1.3's 1,529,407 um.
 
 The die of 1,908,864.92 um2 at 1.3724:1 is the fixed outline, within both goals. The port registers' spread
 from the mean arrival is wider than in the clock tree run of :doc:`clock_tree_power` (0.131 ns at global route),
-and 0.126 ns inside the specification's 500 ps; its cause was not traced.
+and 0.126 ns inside the specification's 500 ps. :doc:`partition_port_spread` traces it to delay buffers of
+the tree builder's latency balancing ahead of the shallow ``core_clk`` and step-clock branches.
 
 
 Top

@@ -175,7 +175,9 @@ Open:
   main (about 3 h 40 min alone on the machine) is the next step. Release 1.3 itself was not one uninterrupted
   run either (runs/release_1_3.rst, Stages).
 - The partition's port registers spread 0.374 ns from their mean clock arrival (slow), within the 500 ps of the
-  specification but wider than the 0.131 ns of the clock tree run at global route; the cause was not traced.
+  specification. Delay buffers of the tree builder's latency balancing stand ahead of the shallow `core_clk`
+  and step-clock branches, which sit 0.3 ns after the mean already at the tree stage (runs/partition_port_spread.rst).
+  Trimming them in the post-tree hook was not tried.
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
   sizes as estimates; the partition's outline meets its target). The partition's utilization at the floorplan is
   55.54%, 0.46 points under its 56% target, which the own targets script passes to the nearest whole percent.
