@@ -560,6 +560,26 @@ produce the figure.
      - 0
      - 474,555
      - :doc:`make_signoff_7`
+   * - base (release 1.4)
+     - dep_partition
+     - one uninterrupted make signoff RELEASE=1 of commit 8600514 from a clean clone (3 h 12 min for both levels); layout and GDS equal to rebuild 7's; sign-off with --release, SIGNOFF PASS, 30 checks, record 22 of 22; hand-off views equal to rebuild 7's but for dates
+     - +0.097 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 (sign-off drc, 590 rules)
+     - 512,091
+     - :doc:`release_1_4`
+   * - spare (release 1.4)
+     - chofu_dep
+     - the same run: layout and GDS equal to rebuild 7's variant spare; sign-off with --release, SIGNOFF PASS, 31 checks, record 23 of 23, mutants 30 of 30 and 16 of 20; every own script passes with rebuild 7's figures (BIST 173.85 mW, drop 0.746% at 1.25 times BIST, flat timing setup +0.565 ns, hold +0.004 ns)
+     - +0.565 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0 (sign-off drc, 590 rules, every density rule)
+     - 474,555
+     - :doc:`release_1_4`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input), :doc:`handoff_axil_arcs`
 (the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database),

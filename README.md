@@ -7,55 +7,51 @@ streams it out on a 32-bit AXI4-Stream while the next frame is acquired. It is b
 OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and four identical hardened partitions
 (`dep_partition`, instances `u_part0` to `u_part3`), with 20 SRAMs.
 
-![the top in the seventh rebuild: the four partitions as abstracts, the SRAMs and logic in the spine](runs/img/chofu_dep_rebuild7_final.png)
+![the top in release 1.4: the four partitions as abstracts, the SRAMs and logic in the spine](runs/img/chofu_dep_release_1_4_final.png)
 
-The main branch is **signed off at both levels** in its seventh rebuild (runs/make_signoff_7.rst), whose figures
-this README gives (the RTL of commit d75a81a, the flow of commit 98beed5). That build is
-the first layout of the RTL with the clock gates for power and of the event input's reset mend: `evt_tready` now
-falls at the `rst_n` assertion, so no word is taken while the core is in reset. `make signoff RECORD=1` of
-commit d75a81a built both levels from a clean clone with an empty `build/`. Two faults of the top's sign-off stopped
-it, and each is mended by a scripted stage of the pipeline: the partition's final abstract takes the obstructions
-that the top was routed against (commit bb90c03, `scripts/abstract_envelope.py`), and the metal-only spare-cell
-ECO also gives spares to register data pins short of hold and to outputs at their capacitance limit (commit
-98beed5). The jobs after them ran on the same build with the same commands. `dep_partition` ended `SIGNOFF PASS`
-with 29 checks and `chofu_dep` with 30, both with `--record` and without the release bars; DRC ran the
-kit's 862 rules, its extra rules included, at both levels. Every one of the project's own scripts passed on that build: scan shift (56 checks), the
-four-state reset check (34), BIST of all 20 SRAMs at once on the final netlists (7), the gate-level runs and
-power of every mode (17 and 38), the drop at the worst mode's power (22), flat timing across both levels (36),
-the lockstep check (38 passes at each level), the feed currents (15) and targets (18), and `make handoff` built
-all 13 hand-off views of each level. `signoff/pending` is empty.
-
-The last release is **release 1.3**, commit 657a27c, whose layout has release 1.2's RTL, without the clock gates
-and the reset mend (runs/release_1_3.rst). No release build (`RELEASE=1`) of main has been made (see Open).
+The main branch is **signed off at both levels** in **release 1.4**, commit 8600514 (runs/release_1_4.rst), whose
+figures this README gives. It is the first release of the RTL with the clock gates for power and the event
+input's reset mend (`evt_tready` falls at the `rst_n` assertion, so no word is taken while the core is in
+reset). One uninterrupted `make signoff RECORD=1 RELEASE=1` built it from a clean clone with an empty `build/`
+in 3 h 12 min: `dep_partition` ended `SIGNOFF PASS` with 30 checks and `chofu_dep` with 31, both with the release
+bars (`--release`), which also compare every recorded figure with `runs/signoff.csv`. Every one of the project's
+own scripts passed: scan shift (56 checks), the four-state reset check (34), BIST of all 20 SRAMs at once on the
+final netlists (7), the gate-level runs and power of every mode (17 and 38), the drop at the worst mode's power
+(22), flat timing across both levels (36), the lockstep check (38 passes at each level), the feed currents (15)
+and targets (18), and `make handoff` built all 13 hand-off views of each level. The release repeats the
+seventh rebuild (runs/make_signoff_7.rst), whose jobs after its two scripted mends had run by hand: both GDS
+files and every hand-off view are equal to that build's but for dates. `signoff/pending` is empty. The commits
+on main after 8600514 add a mutant proof and run records and change no file that `make signoff` reads.
 
 ## Targets against measured results
 
-Figures are from the seventh rebuild (runs/make_signoff_7.rst: partition `base`, top variant `spare`, on the RTL
-of commit d75a81a and the flow of commit 98beed5) unless the row names another run of `runs/index.rst`. Slow
+Figures are from release 1.4 (runs/release_1_4.rst: partition `base`, top variant `spare`, commit 8600514)
+unless the row names another run of `runs/index.rst`; the seventh rebuild gave the same figures on the same
+layout. Slow
 corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.097 ns, hold +0.031 ns, every mode and corner | rebuild-7 |
-| core clock, top | 100 MHz | setup +0.565 ns, hold +0.015 ns, every mode and corner; flat timing across both levels: setup +0.565 ns, hold +0.004 ns (fast), every mode | rebuild-7 |
-| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | rebuild-7 (sign-off bench, twelve runs) |
-| event stall while depositing | 0 | `event_stall_cycles` 0 | rebuild-7 (bench workload) |
-| frame pass | within 36,000 cycles | `frame_cycles` 24,643 | rebuild-7 (bench workload) |
+| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.097 ns, hold +0.031 ns, every mode and corner | release-1.4 |
+| core clock, top | 100 MHz | setup +0.565 ns, hold +0.015 ns, every mode and corner; flat timing across both levels: setup +0.565 ns, hold +0.004 ns (fast), every mode | release-1.4 |
+| deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release-1.4 (sign-off bench, twelve runs) |
+| event stall while depositing | 0 | `event_stall_cycles` 0 | release-1.4 (bench workload) |
+| frame pass | within 36,000 cycles | `frame_cycles` 24,643 | release-1.4 (bench workload) |
 | partition size | 17,000 cells (plan) | 25,954 cells at 5 taps (ORFS synthesis, no buffers, frozen RTL) | synth-taps |
 | top size | 15,000 cells (plan) | 16,933 cells (frozen RTL) | synth-taps |
-| partition utilization | 56% | 55.54% at the floorplan (460,792 um2 of cells after scan in the outline fixed at RTL freeze); the own targets script reads it to the nearest whole percent and passes it | rebuild-7 (own targets script) |
-| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | rebuild-7 |
-| channel between partitions | at most 40 um | 39.84 um | rebuild-7 (own targets script) |
-| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.85 mW with each SRAM's access energy counted from the runs (backprojection 143.15, convolution 62.64, deposition 49.34, shift 77.46, idle 15.03 mW); partition at most 36.03 mW (own power script). Against the layout of release 1.3: BIST -13.5%, deposition -31.5%, idle -62.9% | rebuild-7 |
-| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.548% (VDD), partition 0.049% (VDD), 0.597% together, 0.746% at 1.25 times the power; backprojection (sign-off, whose power weighs the SRAM enables by their duties): top 0.399% (VDD), partition 0.046%, 0.445% together (own targets script); fill floats and carries no current | rebuild-7 |
-| clock-tree skew | port registers within 500 ps of the mean | top 0.220 ns (`clk`, slow); partition 0.374 ns (`clk`, slow); both pass sign-off's clocks check | rebuild-7 |
-| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (614 of 614); the stricter antenna probe marks 7 gates, six SRAM inputs and one top input, worst ratio 217.7 (limit 200; none over 220) | rebuild-7 |
-| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC with the kit's 862 rules, its extra rules included (every density rule at the top), and LVS pass at both | rebuild-7 |
-| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | rebuild-7 |
-| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | rebuild-7 |
-| spare cells | a group within 100 um of every logic cell | partition 40,669 cells, farthest 96.8 um; top 27,668 cells, farthest 90.5 um, 9 spares in use by the ECO (own targets script) | rebuild-7 |
-| supply entry | six TopMetal2 taps a rail, three north and three south | each a 30 um feed from the die edge; a chip feed reaches 12 of 12 pins in the abstract (own hand-off check) | rebuild-7 |
-| coverage | 90% of lines and branches | top bench: 99.2% of lines, 97.2% of branches, no exclusions; also run in CI | rebuild-7 (coverage check) |
+| partition utilization | 56% | 55.54% at the floorplan (460,792 um2 of cells after scan in the outline fixed at RTL freeze); the own targets script reads it to the nearest whole percent and passes it | release-1.4 (own targets script) |
+| partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release-1.4 |
+| channel between partitions | at most 40 um | 39.84 um | release-1.4 (own targets script) |
+| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.85 mW with each SRAM's access energy counted from the runs (backprojection 143.15, convolution 62.64, deposition 49.34, shift 77.46, idle 15.03 mW); partition at most 36.03 mW (own power script). Against the layout of release 1.3: BIST -13.5%, deposition -31.5%, idle -62.9% | release-1.4 |
+| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.548% (VDD), partition 0.049% (VDD), 0.597% together, 0.746% at 1.25 times the power; backprojection (sign-off, whose power weighs the SRAM enables by their duties): top 0.399% (VDD), partition 0.046%, 0.445% together (own targets script); fill floats and carries no current | release-1.4 |
+| clock-tree skew | port registers within 500 ps of the mean | top 0.220 ns (`clk`, slow); partition 0.374 ns (`clk`, slow); both pass sign-off's clocks check | release-1.4 |
+| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (614 of 614); the stricter antenna probe marks 7 gates, six SRAM inputs and one top input, worst ratio 217.7 (limit 200; none over 220) | release-1.4; strict probe rebuild-7 |
+| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules in the release, every density rule at the top; the kit's 862 rules, its extra rules included, in the seventh rebuild on the same GDS content) and LVS pass at both | release-1.4, rebuild-7 |
+| scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release-1.4 |
+| memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release-1.4 |
+| spare cells | a group within 100 um of every logic cell | partition 40,669 cells, farthest 96.8 um; top 27,668 cells, farthest 90.5 um, 9 spares in use by the ECO (own targets script) | release-1.4 |
+| supply entry | six TopMetal2 taps a rail, three north and three south | each a 30 um feed from the die edge; a chip feed reaches 12 of 12 pins in the abstract (own hand-off check) | release-1.4 |
+| coverage | 90% of lines and branches | top bench: 99.2% of lines, 97.2% of branches, no exclusions; also run in CI | release-1.4 (coverage check) |
 
 ## What is closed and what is open
 
@@ -74,6 +70,10 @@ Closed:
   final netlists; coverage 99.2% of lines and 97.2% of branches, checked in CI; mutants within the bars at both
   levels (top 30 of 30 in the general draw and 16 of 20 in control, partition 28 of 30 and 19 of 20, in the
   seventh rebuild).
+- Release 1.4 (runs/release_1_4.rst): one uninterrupted `make signoff RECORD=1 RELEASE=1` of commit 8600514
+  from a clean clone with an empty `build/`, both levels `SIGNOFF PASS` with `--release` (30 and 31 checks),
+  every own script passing with the seventh rebuild's figures, both GDS files equal to that build's record by
+  record but for header dates, and every hand-off view equal to that build's but for dates.
 - Seventh rebuild (runs/make_signoff_7.rst): `make signoff RECORD=1` of commit d75a81a from a clean clone, the
   partition and the top `SIGNOFF PASS` (29 and 30 checks, DRC with the kit's 862 rules), every own script
   passing, the hand-off views built. Two sign-off faults of the top were mended by scripted stages and the jobs
@@ -141,8 +141,8 @@ Closed:
   on the inputs and 0.31 ns (slow) and 0.15 ns (fast) pessimistic on the outputs, which lack the shared clock
   path's credit (`make handoff-axil`; runs/release_1_3.rst). The top's sign-off job was started a second time
   after the kernel killed it for memory (see Open).
-- Hand-off views of both levels (`make handoff`, below), from the seventh rebuild; release 1.3's views are
-  those of its own build.
+- Hand-off views of both levels (`make handoff`, below), from release 1.4, equal to the seventh rebuild's but
+  for dates.
 - Power of every mode with each SRAM's access energy counted from the runs (runs/power_sram_access.rst): the
   power bench counts each SRAM's clock edges by the state of its enables, since OpenSTA weighs them by the
   product of independent duties and undercounted the accesses (by 27.8 mW in BIST on the layout of release
@@ -169,11 +169,6 @@ Closed:
   number up by one (commit 090277d); `frame_cycles` reads 24,643, recorded in `runs/signoff.csv`.
 
 Open:
-- No release build of main: the seventh rebuild ran without the release bars (`RELEASE=1`, which also compare
-  every figure with `runs/signoff.csv`), and not as one uninterrupted `make signoff` run, since two of the top's
-  sign-off starts were stopped for the mends above. One whole `make signoff RECORD=1 RELEASE=1` of the current
-  main (about 3 h 40 min alone on the machine) is the next step. Release 1.3 itself was not one uninterrupted
-  run either (runs/release_1_3.rst, Stages).
 - The partition's port registers spread 0.374 ns from their mean clock arrival (slow), within the 500 ps of the
   specification. Delay buffers of the tree builder's latency balancing stand ahead of the shallow `core_clk`
   and step-clock branches, which sit 0.3 ns after the mean already at the tree stage (runs/partition_port_spread.rst).
@@ -223,8 +218,9 @@ outside them; the spare-cell ECO picks its own pairs; the simulations, the gate-
 run, and the power of every mode, the static drop of the worst one, the feed currents, flat timing, the lockstep
 check and the targets follow it. Its logs go to `build/make_signoff/`. It took
 3 h 21 min in the release 1.2 build, hand-off views included (runs/release_1_2.rst), 4 h 16 min in the
-release 1.3 build beside other work (runs/release_1_3.rst) and 4 h 8 min in the seventh rebuild, two stopped
-sign-off starts of the top included (runs/make_signoff_7.rst), and runs outside CI; `levels.sh JOB` runs one of its
+release 1.3 build beside other work (runs/release_1_3.rst), 4 h 8 min in the seventh rebuild, two stopped
+sign-off starts of the top included (runs/make_signoff_7.rst), and 3 h 12 min in the release 1.4 build
+(runs/release_1_4.rst), and runs outside CI; `levels.sh JOB` runs one of its
 jobs alone.
 
 ## Hand-off views
