@@ -412,6 +412,7 @@ Not done
 ========
 
 - No release build: the release bars (``--release``), which compare every figure with ``runs/signoff.csv``,
-  were not applied, and the build was not one uninterrupted ``make signoff`` run.
+  were not applied, and the build was not one uninterrupted ``make signoff`` run. :doc:`release_1_4` is that
+  run, and it repeats this build's layout and figures.
 - The hand-off views of this build were not compared with release 1.3's; they are of a new layout.
 
