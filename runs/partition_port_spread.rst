@@ -76,16 +76,31 @@ The clock tree run's 0.131 ns (:doc:`clock_tree_power`) counts another set: ``ru
 leaves out ``rst_n`` and so sees only the 141 registers at the functional ports. On this build that set reads
 0.246 ns at global route and 0.245 ns final, and that run was made on release 1.2's RTL, which had no core gate.
 
-Possible fix
-============
+A trim of the balancing buffers
+===============================
 
-Not made and not run. A step in the post-tree hook, ahead of timing repair, would bypass a balancing buffer
-wherever every register behind it arrives more than one buffer delay after the mean, timing the tree again
-after each removal. About three buffers ahead of the core and step gates' leaf and two in the ``clk_regs`` chain
-would come out, and we estimate the figure would fall to about 0.2 ns, then set by the early ``u_view_regs``
-registers. The tree builder's ``-delay_buffer_derate`` and ``-no_insertion_delay`` were not tried. The effect
-shows at the tree stage, so either can be judged there. The clock tree report script should also count the
-registers that ``rst_n`` reaches, as sign-off does.
+We tried the simplest fix at the tree stage, on release 1.4's ``4_1_cts.odb`` (equal to the seventh rebuild's),
+without writing a database: ``runs/scripts/port_spread_trim.tcl`` bypasses a delay buffer wherever every
+register behind it lies more than 0.10 ns (one buffer) after the mean, the latest first, and times the tree
+again after each bypass with placement parasitics, the platform's slow Liberty and derates at 1.0. The port
+registers are sign-off's 656, from the ``port_register`` rows of its timing folder. It does not cure the spread:
+
+.. code-block:: text
+
+   before: registers 2569, mean 1.979, port-register spread 0.311 (u_deposit/queue_count_q[6]$_DFFE_PN0P_)
+   round 0: bypassed delaybuf_42_clk (16 registers behind), earliest register 0.273 after the mean; now mean 1.978, spread 0.311
+   round 1: bypassed delaybuf_46_clk (32 registers behind), earliest register 0.236 after the mean; now mean 1.974, spread 0.286
+   round 2: bypassed delaybuf_43_clk (16 registers behind), earliest register 0.171 after the mean; now mean 1.973, spread 0.286
+   round 3: bypassed delaybuf_55_clk (153 registers behind), earliest register 0.126 after the mean; now mean 1.703, spread 0.290
+   after: 4 removed, registers 2569, mean 1.703, port-register spread 0.290 (u_deposit/queue_count_q[6]$_DFFE_PN0P_)
+
+The buffers ahead of ``core_clk`` (``delaybuf_47_clk`` and ``delaybuf_48_clk``) also feed 216 registers whose
+earliest lies 0.235 ns after the mean, and that falls under the bar once the step-clock branch behind them is
+trimmed, so they stay. Bypassing the head of the ``clk_regs`` chain moved the mean of all registers by 0.27 ns,
+which the 153 registers behind it cannot explain; we did not find out why. A fix therefore needs the late
+branches rebalanced as a whole (their gates moved to an earlier tap, or the balancing told to leave them),
+and was not made. The tree builder's ``-delay_buffer_derate`` and ``-no_insertion_delay`` were not tried. The
+clock tree report script should also count the registers that ``rst_n`` reaches, as sign-off does.
 
 Not checked
 ===========

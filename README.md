@@ -172,7 +172,8 @@ Open:
 - The partition's port registers spread 0.374 ns from their mean clock arrival (slow), within the 500 ps of the
   specification. Delay buffers of the tree builder's latency balancing stand ahead of the shallow `core_clk`
   and step-clock branches, which sit 0.3 ns after the mean already at the tree stage (runs/partition_port_spread.rst).
-  Trimming them in the post-tree hook was not tried.
+  A greedy trim of those buffers, timed at the tree stage, took the figure only from 0.311 to 0.290 ns; the
+  branches need rebalancing as a whole, which was not done.
 - The partition is about 53% and the top about 13% over the plan's cell estimates (the requirements give these
   sizes as estimates; the partition's outline meets its target). The partition's utilization at the floorplan is
   55.54%, 0.46 points under its 56% target, which the own targets script passes to the nearest whole percent.
@@ -204,8 +205,9 @@ endpoints, constraints matching nothing, macro legality, supply connections) and
 (`scripts/check_floorplan.py`), and runs `signoff run --early` on both levels. It took 22 min on three cores
 (commit 60c3d1c), 14 min on eight (commit f4881f3), 19 min on six beside a running build (commit b804d8b),
 25 min on three beside a release build (commit 72ce1e5), 27 min on four beside one (commit fbcf51b),
-18 min on eight beside one (commit 428b1b6), 32 min on three beside the top's sign-off run (commit a0a7189)
-and 19 min on eight alone (commit 958e5dc), each from a clean clone in CI's bare environment.
+18 min on eight beside one (commit 428b1b6), 32 min on three beside the top's sign-off run (commit a0a7189),
+19 min on eight alone (commit 958e5dc) and 15 min on eight alone (commit fbb7929), each from a clean clone
+in CI's bare environment.
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
