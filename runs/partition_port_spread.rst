@@ -94,9 +94,9 @@ registers are sign-off's 656, from the ``port_register`` rows of its timing fold
    round 3: bypassed delaybuf_55_clk (153 registers behind), earliest register 0.126 after the mean; now mean 1.703, spread 0.290
    after: 4 removed, registers 2569, mean 1.703, port-register spread 0.290 (u_deposit/queue_count_q[6]$_DFFE_PN0P_)
 
-The buffers ahead of ``core_clk`` (``delaybuf_47_clk`` and ``delaybuf_48_clk``) also feed 216 registers whose
-earliest lies 0.235 ns after the mean, and that falls under the bar once the step-clock branch behind them is
-trimmed, so they stay. Bypassing the head of the ``clk_regs`` chain moved the mean of all registers by 0.27 ns,
+The buffers ahead of ``core_clk`` (``delaybuf_47_clk`` and ``delaybuf_48_clk``) also feed 216 registers, the
+earliest 0.235 ns after the mean before the trim. They were not picked in any round, and we did not trace their
+figures round by round. Bypassing the head of the ``clk_regs`` chain moved the mean of all registers by 0.27 ns,
 which the 153 registers behind it cannot explain; we did not find out why. A fix therefore needs the late
 branches rebalanced as a whole (their gates moved to an earlier tap, or the balancing told to leave them),
 and was not made. The tree builder's ``-delay_buffer_derate`` and ``-no_insertion_delay`` were not tried. The
