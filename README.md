@@ -65,11 +65,12 @@ Closed:
   of releases 1.0 to 1.3. A later RTL change needs a reason from a report, a review or a failing test: the clock
   gates for power name the power breakdown (runs/power_recovery_gates.rst), and the event input's reset mend
   (commit d75a81a) the testbench's check that no word is taken at an `evt_clk` edge while `rst_n` is low, which
-  its runs `rst_core` and `rst_both` (seed 3) failed before the mend. Both are in the seventh rebuild.
+  its runs `rst_core` and `rst_both` (seed 3) failed before the mend. Both are in the seventh rebuild and
+  release 1.4.
 - Top-level testbench, the specification's copy, twelve runs in about 20 s, all passing on the RTL and on both
   final netlists; coverage 99.2% of lines and 97.2% of branches, checked in CI; mutants within the bars at both
   levels (top 30 of 30 in the general draw and 16 of 20 in control, partition 28 of 30 and 19 of 20, in the
-  seventh rebuild).
+  seventh rebuild and release 1.4).
 - Release 1.4 (runs/release_1_4.rst): one uninterrupted `make signoff RECORD=1 RELEASE=1` of commit 8600514
   from a clean clone with an empty `build/`, both levels `SIGNOFF PASS` with `--release` (30 and 31 checks),
   every own script passing with the seventh rebuild's figures, both GDS files equal to that build's record by
