@@ -138,14 +138,21 @@ $$(call results,$(1))/5_route_eco.done: $$(call results,$(1))/5_3_fillcell.odb $
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_eco,$(level))))
 
-# PARTITION-EDGE DIODES
-# make chofu_dep-edge-diodes lists the partition-edge pins of a top database (EDGE_DIODE_ODB, by default the
-# variant's final one) that have no diode of their own (flow/chofu_dep/edge_diodes.tcl), and fails if there is one.
-EDGE_DIODE_ODB ?= $(call results,chofu_dep)/6_final.odb
-
-.PHONY: chofu_dep-edge-diodes
-chofu_dep-edge-diodes:
-	EDGE_DIODE_ODB=$(EDGE_DIODE_ODB) openroad -no_init -exit $(CURDIR)/flow/chofu_dep/edge_diode_check.tcl
+# BLOCK-PIN DIODES
+# make LEVEL-block-diodes lists the hardened-block pins of a database (BLOCK_DIODE_ODB, by default the level's final
+# one, at the top the variant's) that have no diode of their own (flow/common/block_diodes.tcl), and fails if there
+# is one, or if the database holds fewer hardened blocks than the level has (four SRAMs in the partition; four
+# partitions and four SRAMs at the top).
+block_diode_blocks.dep_partition := 4
+block_diode_blocks.chofu_dep := 8
+define level_block_diodes
+.PHONY: $(1)-block-diodes
+$(1)-block-diodes:
+	BLOCK_DIODE_ODB=$$(or $$(BLOCK_DIODE_ODB),$$(call results,$(1))/6_final.odb) \
+		BLOCK_DIODE_BLOCKS=$$(block_diode_blocks.$(1)) \
+		openroad -no_init -exit $(CURDIR)/flow/common/block_diode_check.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_block_diodes,$(level))))
 
 # SPARE-CELL ECO ON THE ROUTED DATABASE
 # make chofu_dep-eco-spare FLOW_VARIANT=NEW ECO_BASE=OLD copies variant OLD's results, logs, reports and objects

@@ -138,11 +138,13 @@ export ECO_GRT_ANTENNA_MARGIN = 30
 # thread), for wires that the ECO then removed.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_SPARE_TCL = $(TOP_FLOW)/spare_coverage.tcl
-# Every partition-edge pin that the ECO's repairs leave without a diode gets one after the last repair, and the
-# ECO and the spare-cell ECO stop if one is left without (the sixth rebuild's ECO left 11).
-export ECO_EDGE_DIODES_TCL = $(TOP_FLOW)/edge_diodes.tcl
+# Every pin of a partition or SRAM that the ECO's repairs leave without a diode gets one after the last repair, and
+# the ECO and the spare-cell ECO stop if one is left without (the sixth rebuild's ECO left 11).
+export ECO_EDGE_DIODES_TCL = $(COMMON_FLOW)/block_diodes.tcl
 
 # METAL FILL
 # The kit's rules on every metal up to TopMetal2. Activ and denser metal fill are added to the GDS after the
 # flow (flow/common/fill_gds.py); no poly fill is drawn.
 export USE_FILL = 1
+# No fill shape within 1 um of a hardened block: the block carries its own (flow/common/fill_trim.tcl).
+export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/fill_trim.tcl

@@ -5,4 +5,9 @@ source $::env(FASTROUTE_TCL)
 
 source $::env(TOP_FLOW)/clock_rules.tcl
 
-source $::env(TOP_FLOW)/partition_diodes.tcl
+# A diode beside each input pin of the partitions and SRAMs, and beside each gate that one of their outputs drives
+# (flow/common/block_diodes.tcl).
+source $::env(COMMON_FLOW)/block_diodes.tcl
+puts "Block-pin diodes: [block_diode_repair]"
+global_connect
+detailed_placement

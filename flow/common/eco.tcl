@@ -379,13 +379,14 @@ estimate_parasitics -global_routing
 report_eco routed
 repair_eco 0.15 0
 global_route -start_incremental
-# PARTITION-EDGE DIODES AFTER THE LAST REPAIR
-# Where ECO_EDGE_DIODES_TCL is set (the top), the repairs above are the last that add gates, so every partition-edge
-# pin that they left without a diode gets one here, and detailed placement below legalizes it.
+# BLOCK-PIN DIODES AFTER THE LAST REPAIR
+# Where ECO_EDGE_DIODES_TCL is set (both levels, flow/common/block_diodes.tcl), the repairs above are the last that
+# add gates, so every hardened-block pin that they left without a diode gets one here, and detailed placement below
+# legalizes it.
 if { [info exists ::env(ECO_EDGE_DIODES_TCL)] } {
   source $::env(ECO_EDGE_DIODES_TCL)
-  edge_diode_report "Partition-edge diodes after the last repair"
-  puts "Partition-edge diodes added: [edge_diode_repair]"
+  block_diode_report "Block-pin diodes after the last repair"
+  puts "Block-pin diodes added: [block_diode_repair]"
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
@@ -451,8 +452,8 @@ while { [check_antennas] && $antenna_rounds < 3 } {
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if { [info exists ::env(ECO_EDGE_DIODES_TCL)] && [edge_diode_report "Partition-edge diodes after routing"] } {
-  utl::error FLW 942 "partition-edge pins without a diode after the ECO"
+if { [info exists ::env(ECO_EDGE_DIODES_TCL)] && [block_diode_report "Block-pin diodes after routing"] } {
+  utl::error FLW 942 "hardened-block pins without a diode after the ECO"
 }
 
 # FILL

@@ -77,11 +77,11 @@ foreach {driver_name spare_name} $::env(ECO_SPARE_SWAPS) {
     [expr { (abs($sx - $dx) + abs($sy - $dy)) / $dbu }] um away"
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_spare.rpt
-# A swap adds no diode, so it must leave every partition-edge pin with its own (flow/chofu_dep/edge_diodes.tcl).
+# A swap adds no diode, so it must leave every hardened-block pin with its own (flow/common/block_diodes.tcl).
 if { [info exists ::env(ECO_EDGE_DIODES_TCL)] } {
   source $::env(ECO_EDGE_DIODES_TCL)
-  if { [edge_diode_report "Partition-edge diodes after the swaps"] } {
-    eco_error "partition-edge pins without a diode after the spare-cell ECO"
+  if { [block_diode_report "Block-pin diodes after the swaps"] } {
+    eco_error "hardened-block pins without a diode after the spare-cell ECO"
   }
 }
 

@@ -87,7 +87,7 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/global_route_hook.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -98,8 +98,13 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # The rules are flow.mk's copy of the kit's without TopMetal2. The platform sets FILL_CONFIG
 # unconditionally, hence the override.
 export USE_FILL = 1
+# No fill shape within 1 um of a hardened block: the block carries its own (flow/common/fill_trim.tcl).
+export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/fill_trim.tcl
 override export FILL_CONFIG = $(SRAM_VIEWS)/fill_partition.json
 
 # ECO
 # The global-route hook only sets the clock port's rule, so the ECO sources it again before routing.
 export ECO_ROUTE_TCL = $(PARTITION_FLOW)/pre_global_route.tcl
+# Every SRAM pin that the ECO's repairs leave without a diode gets one after the last repair, and the ECO stops if
+# one is left without after routing (flow/common/block_diodes.tcl).
+export ECO_EDGE_DIODES_TCL = $(COMMON_FLOW)/block_diodes.tcl
