@@ -146,5 +146,7 @@ export ECO_EDGE_DIODES_TCL = $(COMMON_FLOW)/block_diodes.tcl
 # The kit's rules on every metal up to TopMetal2. Activ and denser metal fill are added to the GDS after the
 # flow (flow/common/fill_gds.py); no poly fill is drawn.
 export USE_FILL = 1
-# No fill shape within 1 um of a hardened block: the block carries its own (flow/common/fill_trim.tcl).
+# No fill of the top within 1 um of a partition on the layers that the partition fills (flow/common/fill_trim.tcl).
 export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/fill_trim.tcl
+export FILL_TRIM_MASTERS = dep_partition
+export FILL_TRIM_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1

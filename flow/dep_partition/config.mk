@@ -98,8 +98,6 @@ export GND_NETS_VOLTAGES = VSS 0.0
 # The rules are flow.mk's copy of the kit's without TopMetal2. The platform sets FILL_CONFIG
 # unconditionally, hence the override.
 export USE_FILL = 1
-# No fill shape within 1 um of a hardened block: the block carries its own (flow/common/fill_trim.tcl).
-export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/fill_trim.tcl
 override export FILL_CONFIG = $(SRAM_VIEWS)/fill_partition.json
 
 # ECO
