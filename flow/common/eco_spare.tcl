@@ -85,6 +85,12 @@ if { [info exists ::env(ECO_EDGE_DIODES_TCL)] } {
   }
 }
 
+# A swap's new wires can break the antenna rule where the spare joins its net only on a higher metal than a long
+# run to a gate: in the eighth rebuild's first top spare-cell ECO the net that spare_81_6 took over (net11836) read
+# 822 on Metal3 against 200. Jumpers on the global routes lift such runs to a higher layer and add no cell; the
+# stage still stops if a violation is left after detailed routing.
+repair_antennas -jumper_only
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_spare.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_spare_antennas.log

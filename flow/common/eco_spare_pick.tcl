@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
       puts "WARNING: [get_full_name $pin] reads $slew ns and is driven by a port, which no spare can help"
       continue
     }
-    set driver [$block findInst [get_full_name [get_cells -of_objects $driver_pin]]]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
     if { [lsearch -exact -index 0 $picks [$driver getName]] >= 0 } {
       puts "[get_full_name $pin] reads $slew ns; its driver [$driver getName] has its spare already"
       continue
