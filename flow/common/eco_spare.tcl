@@ -1,10 +1,11 @@
-# METAL-ONLY ECO WITH SPARE CELLS ON THE ROUTED DATABASE
+# ECO WITH SPARE CELLS ON THE ROUTED DATABASE
 # A placed spare buffer is put in front of a weak driver: the driver then drives only the spare, and the spare
-# drives the driver's old net. No cell moves and none is added, so only wires change.
+# drives the driver's old net. No cell moves and none is added, so only wires change, except where a swap's new
+# route breaks the antenna rule: that net gets a diode (section Antennas below).
 #   ECO_INPUT, ECO_OUTPUT: databases in RESULTS_DIR
 #   ECO_SPARE_SWAPS: pairs of driver instance and spare instance, the spare a buffer whose output is free
 # Every net whose pins change loses its wires and is routed again by incremental global routing and detailed
-# routing. The stage stops on an antenna fault or a routing marker.
+# routing. The stage stops on an antenna fault left after its antenna rounds or on a routing marker.
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
 load_design $::env(ECO_INPUT) 5_route.sdc
@@ -85,17 +86,70 @@ if { [info exists ::env(ECO_EDGE_DIODES_TCL)] } {
   }
 }
 
-# A swap's new wires can break the antenna rule where the spare joins its net only on a higher metal than a long
-# run to a gate: in the eighth rebuild's first top spare-cell ECO the net that spare_81_6 took over (net11836) read
-# 822 on Metal3 against 200. Jumpers on the global routes lift such runs to a higher layer and add no cell; the
-# stage still stops if a violation is left after detailed routing.
-repair_antennas -jumper_only
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_spare.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+
+# ANTENNAS
+# A swap's new wires can break the antenna rule where the spare joins its net only on a higher metal than a long
+# run to a gate: in the eighth rebuild's first top spare-cell ECO the net that spare_81_6 took over (net11836)
+# read 822 on Metal3 against 200, and jumpers on its global route (repair_antennas -jumper_only) left it and one
+# more net over the limit after detailed routing. Such a net gets a diode as in the ECO's antenna rounds: the
+# decap and filler cells within 10 um of its gates are taken out, the diode goes in, the nets are routed again,
+# up to three rounds, and the fillers are placed again. Only then does the stage add a cell. It stops if a
+# violation is left.
+proc clear_spare_diode_room { report reach_um } {
+  set block [ord::get_db_block]
+  set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
+  set stream [open $report r]
+  set gates {}
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)/\S+\s+\(} $line -> name] } {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        eco_error "antenna report names $name, which the database does not hold"
+      }
+      lappend gates $inst
+    }
+  }
+  close $stream
+  set windows [lmap inst [lsort -unique $gates] {
+    set box [$inst getBBox]
+    list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]
+  }]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^sg13g2_(decap|fill)_} [[$inst getMaster] getName]] } { continue }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "ECO: antenna room: $removed decap and filler cells taken out around [llength $windows] pins"
+}
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 3 } {
+  set report $::env(REPORTS_DIR)/eco_spare_antennas_round$antenna_rounds.log
+  check_antennas -report_file $report
+  clear_spare_diode_room $report 10
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_spare_antennas.log
 if { [check_antennas] } {
   eco_error "antenna violations after the spare-cell ECO"
+}
+if { $antenna_rounds } {
+  puts "ECO: $antenna_rounds antenna rounds"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
 }
 set stream [open $::env(REPORTS_DIR)/5_route_drc_eco_spare.rpt r]
 set markers [regexp -all {violation type} [read $stream]]
