@@ -177,7 +177,7 @@ ECO_SPARE_CAP_MARGIN ?= 2
 spare_picks = $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(ECO_BASE)/eco_spare_picks.txt
 
 define level_eco_spare
-.PHONY: $(1)-eco-spare $(1)-spare-pick $(1)-eco-spare-here
+.PHONY: $(1)-eco-spare $(1)-spare-pick
 $(1)-spare-pick:
 	ECO_SPARE_SLEW=$$(ECO_SPARE_SLEW) ECO_SPARE_HOLD=$$(ECO_SPARE_HOLD) ECO_SPARE_SETUP_ROOM=$$(ECO_SPARE_SETUP_ROOM) \
 	  ECO_SPARE_CAP_MARGIN=$$(ECO_SPARE_CAP_MARGIN) ECO_SPARE_PICKS=$$(call spare_picks,$(1)).tmp \
@@ -197,27 +197,6 @@ $(1)-eco-spare: $$(if $$(filter auto,$$(ECO_SPARE_SWAPS)),$(1)-spare-pick)
 	ECO_INPUT=5_route_pre_spare.odb ECO_OUTPUT=5_route.odb ECO_SPARE_SWAPS="$$$$swaps" \
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_spare.tcl RUN_LOG_NAME_STEM=5_5_eco_spare && \
 	$$(MAKE) --no-print-directory $(1)-final
-
-# In place, on FLOW_VARIANT itself (the partition, whose views and abstract the top reads from one variant):
-# make LEVEL-eco-spare-here picks on the ECO's last extraction as above and, where it picks a pair, keeps the ECO's
-# routed database as 5_route_pre_spare.odb and writes the swapped one as 5_route.odb, which the final stage reads.
-# It runs once for each ECO result (5_route_spare.done); run again on the same ECO result, it starts from the kept
-# database.
-$(1)-eco-spare-here: $$(call results,$(1))/5_route_spare.done
-
-$$(call results,$(1))/5_route_spare.done: $$(call results,$(1))/5_route_eco.done $(CURDIR)/flow/common/eco_spare.tcl \
-		$(CURDIR)/flow/common/eco_spare_pick.tcl
-	if [ $$(call results,$(1))/5_route_pre_spare.odb -nt $$(call results,$(1))/5_route_eco.done ]; then \
-	  cp -p $$(call results,$(1))/5_route_pre_spare.odb $$(call results,$(1))/5_route.odb; fi
-	$$(MAKE) --no-print-directory $(1)-spare-pick ECO_BASE=$$(FLOW_VARIANT)
-	swaps="$$$$(cat $$(call results,$(1))/eco_spare_picks.txt)"; \
-	if [ -z "$$$$swaps" ]; then echo "Spare-cell ECO in place: no pair"; else \
-	  cp $$(call results,$(1))/5_route.odb $$(call results,$(1))/5_route_pre_spare.odb && \
-	  ECO_INPUT=5_route_pre_spare.odb ECO_OUTPUT=5_route.odb ECO_SPARE_SWAPS="$$$$swaps" \
-	    $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_spare.tcl RUN_LOG_NAME_STEM=5_5_eco_spare \
-	    || exit 1; \
-	fi
-	touch $$@
 
 # The variant that the spare-cell ECO left: FLOW_VARIANT when it made one from ECO_BASE, else ECO_BASE.
 .PHONY: $(1)-spare-variant

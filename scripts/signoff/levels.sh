@@ -74,7 +74,6 @@ early_views() {
 
 partition_final() {
   make dep_partition-eco NUM_CORES=10 &&
-  make dep_partition-eco-spare-here NUM_CORES=10 &&
   make dep_partition-final NUM_CORES=10 &&
   make -f flow/chofu_dep/partition_views.mk partition-views NUM_CORES=10 &&
   python3 scripts/abstract_envelope.py "$part/base/dep_partition.lef" "$early/dep_partition.lef"
