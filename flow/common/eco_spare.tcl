@@ -94,8 +94,8 @@ detailed_route {*}$route_args
 # run to a gate: in the eighth rebuild's first top spare-cell ECO the net that spare_81_6 took over (net11836)
 # read 822 on Metal3 against 200, and jumpers on its global route (repair_antennas -jumper_only) left it and one
 # more net over the limit after detailed routing. Such a net gets a diode as in the ECO's antenna rounds: the
-# decap and filler cells within 10 um of its gates are taken out, the diode goes in, the nets are routed again,
-# up to three rounds, and the fillers are placed again. Only then does the stage add a cell. It stops if a
+# decap and filler cells within 10 um of its gates are taken out, the diode goes in, the net loses its wires and
+# is routed again, up to three rounds, and the fillers are placed again. Only then does the stage add a cell. It stops if a
 # violation is left.
 proc clear_spare_diode_room { report reach_um } {
   set block [ord::get_db_block]
@@ -138,6 +138,17 @@ while { [check_antennas] && $antenna_rounds < 3 } {
   check_antennas -report_file $report
   clear_spare_diode_room $report 10
   repair_antennas
+  # The failing nets lose their wires and are routed anew with their diode: kept, a net's long run stays, and the
+  # router joins the diode to it where it likes (on Metal4 for net9763 of the eighth rebuild, whose Metal3 run to
+  # g_link[0].u_link.psum_spine_q[3]/D read 770.87 through three rounds).
+  set stream [open $report r]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^Net:\s+(\S+)} $line -> name] && [$block findNet $name] ne "NULL" } {
+      destroy_wire [$block findNet $name]
+      puts "ECO: $name routed anew with its diode"
+    }
+  }
+  close $stream
   detailed_route {*}$route_args
   incr antenna_rounds
 }
