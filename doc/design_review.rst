@@ -284,8 +284,9 @@ than in the plan. Each was fixed at its cause.
      - The top's ECO gives every partition-edge pin that its last repair
        left without a diode one of its own, before the last detailed
        route, and the ECO and the spare-cell ECO stop if a pin is left
-       without (``flow/chofu_dep/edge_diodes.tcl``).
-       ``make chofu_dep-edge-diodes`` lists such pins in any top database.
+       without (then ``flow/chofu_dep/edge_diodes.tcl``, since RL-1
+       ``flow/common/block_diodes.tcl`` for every hardened block).
+       ``make chofu_dep-block-diodes`` lists such pins in any top database.
      - Run record Partition-edge diodes: the listing reads 11 pins on the
        sixth rebuild's final top and none before its ECO. Rebuilt from its
        ECO at commit 726797a, the top's ECO placed 11 diodes, the listing
@@ -665,6 +666,64 @@ the slow corner unless stated.
      - Clock tree run: every SCE path met after repair, worst 0.175 ns at
        ``u_conv/u_engine_gate``. Scan shift simulation on the final
        netlists, not yet run on the new RTL.
+
+Findings on release 1.4
+=======================
+
+A reading of the GDS of both levels as built from commit 1acb504 (release
+1.4's layout), with the kit's full rule set in areas cut out of the top and
+with a stricter antenna count, found two faults that sign-off does not show: its DRC leaves the kit's extra rules out on a design of this
+size, and its antenna check reads the kit's deck, which gives a gate the
+diode limit wherever a diode lies on its net. Both were fixed in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 27 27
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - test or run
+   * - RL-1
+     - serious
+     - An SRAM input of the partition, bank 0 ``A_ADDR[9]``, read a
+       cumulative ratio of 222 on Metal4 against 200 when a diode counts
+       only from the metal that joins it (217.74 in the seventh rebuild's
+       stricter probe of the same layout). The only diffusion on the net was
+       its driver's drain, which a Metal5 hop joined above a long Metal2
+       approach, and the macro's own metal behind the pin added to the
+       ratio. The router's check sees neither the gate area nor the metal
+       inside a hardened block, and the flow's diodes guarded only the
+       partitions' pins at the top.
+     - Both levels place a diode beside each input pin of every hardened
+       block (the SRAMs, and at the top the partitions) and beside each gate
+       that a block output drives, before global routing; each level's ECO
+       gives every such pin that its last repair left without one a diode of
+       its own and stops if one is left after routing
+       (``flow/common/block_diodes.tcl``).
+     - Run record Eighth rebuild: the stricter probe
+       (``scripts/strict_antenna.py``) marks no gate in the partition's final
+       GDS, and at the top two scan flops' D pins on partition outputs
+       (279.12 and 315.51), whose diodes stand 15 um from the pin (open).
+       The diodes that the partition's ECO added after its last repair left
+       six SRAM inputs too slow for sign-off's electrical check (open).
+   * - RL-2
+     - serious
+     - The top's GDS broke the kit's Metal1 to Metal5 filler rules (width
+       under 1 um and over 5 um, space under 0.42 um) along the partitions'
+       west and east edges. The top's density fill sees a partition only
+       through its abstract, whose obstructions start 4.175 um inside those
+       edges, and it filled those strips over and beside the partition's own
+       fill.
+     - The top takes out each of its fill shapes on Metal1 to TopMetal1
+       within 1 um of a partition's outline before the final database is
+       written (``flow/common/fill_trim.tcl``). TopMetal2, which the
+       partitions leave to the top, keeps its fill.
+     - Run record Eighth rebuild: the kit's main and extra rules in 30 um
+       strips along every partition edge of the top's final GDS
+       (``scripts/drc_windows.py``) mark no filler rule away from the
+       cuts; the trim took out 7,494 fill shapes.
 
 Status
 ======

@@ -466,19 +466,21 @@ BIST simulation on the final netlists passed in the release build.
 Antennas and fill
 =================
 
-The partition's abstract carries no antenna values, so the router's check at
-the top cannot judge the nets at the partition edges. Before global routing
-the top therefore places an ``sg13g2_antennanp`` diode beside each partition
-input pin, and one beside each gate that a partition output drives. A later
-repair can put a buffer on such a net and leave the side that the partition
-drives without a diode. The top's ECO therefore gives every partition-edge
-pin its own diode after its last repair, and the ECO and the spare-cell ECO
-stop if a pin is left without one. In the sixth rebuild, built before this
-step existed, ``make chofu_dep-edge-diodes`` lists 11 partition-edge pins
-without a diode of their own, among them the repair buffer ``fanout12258``
-on ``u_part3/psum_valid``. In the release build the ECO placed 11 diodes
-for the same pins, and the check lists none of the 616 pins in the final
-database.
+Neither the partition's abstract nor the SRAM views carry the gate area
+behind an input or the metal inside the block, so the router's check cannot
+judge the nets at a hardened block's pins. An SRAM's own metal behind a pin
+added up to 68 to a gate's ratio against the limit of 200 in the seventh
+rebuild (run record Stricter antenna probe: the seven gates of rebuild 7,
+section Cause). Before global routing each level therefore places an
+``sg13g2_antennanp`` diode beside each input pin of its hardened blocks (the
+four SRAMs in a partition; the four partitions and four SRAMs at the top),
+and one beside each gate that a block output drives
+(``flow/common/block_diodes.tcl``). A later repair can put a buffer on such a
+net and leave the side that the block drives without a diode. Each level's
+ECO therefore gives every block pin its own diode after its last repair, and
+the ECO and the spare-cell ECO stop if a pin is left without one.
+``make dep_partition-block-diodes`` and ``make chofu_dep-block-diodes`` list
+such pins in any database of the level.
 
 The hand-off LEF is written by the same command as the partition's abstract
 and carries no antenna values either. The repository does not state the gate
@@ -492,7 +494,13 @@ The fill is drawn as follows:
   the SRAMs, nor at the top inside the partitions, which carry their fill.
   This fill is in the GDS alone.
 - The flow's density fill stands in the final database and in the GDS,
-  up to TopMetal2 at the top and up to TopMetal1 in the partitions.
+  up to TopMetal2 at the top and up to TopMetal1 in the partitions. At the
+  top it sees a partition only through its abstract, whose obstructions start
+  4.175 um inside the partition's west and east edges, so each top fill shape
+  on Metal1 to TopMetal1 within 1 um of a partition's outline is taken out
+  before the final database is written (``flow/common/fill_trim.tcl``). The
+  top's TopMetal2 fill over the partitions stays, since the partitions leave
+  that layer to the top.
 - No GatPoly fill is drawn. The top's sign-off DRC passed all density rules
   with the fill in the release build.
 - The fill floats, so it changes no static IR drop. The

@@ -580,6 +580,26 @@ produce the figure.
      - 0 (sign-off drc, 590 rules, every density rule)
      - 474,555
      - :doc:`release_1_4`
+   * - rebuild-8
+     - dep_partition
+     - ``make signoff RECORD=1`` of ad0c280 from an empty build, with three mends and the jobs after them run by hand: a diode at every SRAM pin; SIGNOFF FAIL, electrical (six SRAM inputs over the 0.5952 ns slew limit, worst 0.6886 ns; in ``signoff/pending``), 28 checks passed (DRC 862 rules); the stricter antenna probe marks no gate
+     - +0.079
+     - 0
+     - +0.0035 (fast)
+     - 0
+     - 0 (sign-off drc, 862 rules)
+     - 520,836
+     - :doc:`make_signoff_8`
+   * - rebuild-8
+     - chofu_dep
+     - variant ``spare`` on the partition of this build: block-pin diodes, the fill trim (7,494 shapes), spare-cell ECO with two antenna rounds; sign-off stopped before its density rules ended, all other checks ended: slack FAIL (hold -0.0137 ns, one endpoint, in ``signoff/pending``), the rest pass; the DRC strips along the partitions' edges mark no filler rule; the stricter antenna probe marks two flops' D pins (279.12, 315.51)
+     - +0.614
+     - 0
+     - -0.0137 (fast)
+     - 0
+     - 0 (main and extra rules); density not ended
+     - -
+     - :doc:`make_signoff_8`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input), :doc:`handoff_axil_arcs`
 (the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database),

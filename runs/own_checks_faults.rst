@@ -85,10 +85,25 @@ never in the repository, to show that it fails. The results were read from each 
      - the fourth rebuild's top (``spare1``, where ``spare_32_6`` drives a net after the spare-cell ECO) with
        the input of the free spare ``spare_33_6`` disconnected
      - fails (``not: spare_33_6/A``); the same top unchanged passes with ``spare_32_6`` counted as in use
-   * - ``make chofu_dep-edge-diodes`` (partition-edge pins without a diode of their own)
+   * - ``make chofu_dep-edge-diodes`` (partition-edge pins without a diode of their own; since the eighth rebuild
+       ``make chofu_dep-block-diodes``, below)
      - the sixth rebuild's final top (variant ``spare``), written before the ECO's diode step existed
      - 11 pins listed, among them ``fanout12258/A`` on ``g_link[3].u_link.psum_valid``; exit 1 (make exits 2).
        The same build's database before its ECO (``5_route_pre_eco.odb``) passes with 670 pins guarded
+   * - ``make dep_partition-block-diodes`` and ``make chofu_dep-block-diodes`` (hardened-block pins without a
+       diode of their own; the partition-edge check widened to every hardened block)
+     - the eighth rebuild's partition clock tree database (``4_cts.odb``), written before the diode step
+     - 1,392 pins listed (every SRAM input and every gate that an SRAM output drives); exit 1 (make exits 2). The
+       same build's final database passes with 1,392 pins guarded
+   * - ``scripts/strict_antenna.py`` (the stricter antenna probe)
+     - a gate drawn with a 200 um Metal1 wire (32 um2 on 0.13 um2 of gate), and a GDS that does not exist
+     - ``246.48 (over the limit from Ant.b_Metal1)``, exit 1; exit 2 for the missing GDS; the same gate with
+       20 um of wire passes; kept as tests in ``scripts/tests/test_strict_antenna.py``
+   * - ``scripts/drc_windows.py`` (the kit's main and extra rules in strips cut out of a GDS)
+     - one strip of the kit's SRAM with a Metal1 fill shape 0.5 um wide drawn inside it, away from the cuts,
+       and a cell name that the GDS does not hold
+     - ``FINDING: M1Fil.a1: 1``, exit 1; the name fails; the clean strip passes; kept as tests in
+       ``scripts/tests/test_drc_windows.py``
    * - ``scripts/handoff_manifest.py`` (hand-off views)
      - a hard-linked copy of the top's hand-off folder from the sixth rebuild with ``chofu_dep_typ.spef``
        removed, ``chofu_dep_bist.sdc`` emptied and the TopMetal2 rectangles of the LEF's ``VDD`` pin deleted

@@ -9,10 +9,23 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 ![the top in release 1.4: the four partitions as abstracts, the SRAMs and logic in the spine](runs/img/chofu_dep_release_1_4_final.png)
 
-The main branch is **signed off at both levels** in **release 1.4**, commit 8600514 (runs/release_1_4.rst), whose
-figures this README gives. It is the first release of the RTL with the clock gates for power and the event
-input's reset mend (`evt_tready` falls at the `rst_n` assertion, so no word is taken while the core is in
-reset). One uninterrupted `make signoff RECORD=1 RELEASE=1` built it from a clean clone with an empty `build/`
+The last state **signed off at both levels** is **release 1.4**, commit 8600514 (runs/release_1_4.rst), whose
+figures this README gives unless a row names another run. A reading of its GDS of both levels, built again
+from commit 1acb504, found two faults that sign-off does not show (design review RL-1 and RL-2; that GDS was not
+measured again here): an SRAM input of the
+partition reads an antenna ratio of 222 against 200 when a diode counts only from the metal that joins it, and
+the top's fill breaks the kit's Metal1 to Metal5 filler rules along the partitions' west and east edges. The flow
+on main mends both: a diode beside every pin of every hardened block at both levels
+(`flow/common/block_diodes.tcl`), and no top fill on the layers that a partition fills itself within 1 um of its
+outline (`flow/common/fill_trim.tcl`). **The eighth rebuild of that flow (runs/make_signoff_8.rst) is not signed
+off**: the partition ends SIGNOFF FAIL on six SRAM inputs over their slew limit (worst 0.6886 ns against
+0.5952 ns), which `signoff/pending` lists; the top's sign-off run (variant `spare`) misses
+hold by 0.0137 ns at one endpoint, also in `signoff/pending`, passes every other check that ended, and was
+stopped before its density rules ended. In that build the kit's full rule set in strips cut out along every
+partition edge marks no filler rule, and the stricter antenna count marks no gate in the partition and two flops'
+D pins at the top (see Open).
+
+One uninterrupted `make signoff RECORD=1 RELEASE=1` built release 1.4 from a clean clone with an empty `build/`
 in 3 h 12 min: `dep_partition` ended `SIGNOFF PASS` with 30 checks and `chofu_dep` with 31, both with the release
 bars (`--release`), which also compare every recorded figure with `runs/signoff.csv`. Every one of the project's
 own scripts passed: scan shift (56 checks), the four-state reset check (34), BIST of all 20 SRAMs at once on the
@@ -20,8 +33,7 @@ final netlists (7), the gate-level runs and power of every mode (17 and 38), the
 (22), flat timing across both levels (36), the lockstep check (38 passes at each level), the feed currents (15)
 and targets (18), and `make handoff` built all 13 hand-off views of each level. The release repeats the
 seventh rebuild (runs/make_signoff_7.rst), whose jobs after its two scripted mends had run by hand: both GDS
-files and every hand-off view are equal to that build's but for dates. `signoff/pending` is empty. The commits
-on main after 8600514 add a mutant proof and run records and change no file that `make signoff` reads.
+files and every hand-off view are equal to that build's but for dates.
 
 ## Targets against measured results
 
@@ -32,7 +44,7 @@ corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.097 ns, hold +0.031 ns, every mode and corner | release-1.4 |
+| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.097 ns, hold +0.031 ns, every mode and corner; eighth rebuild: setup +0.079 ns, hold +0.0035 ns | release-1.4; rebuild-8 |
 | core clock, top | 100 MHz | setup +0.565 ns, hold +0.015 ns, every mode and corner; flat timing across both levels: setup +0.565 ns, hold +0.004 ns (fast), every mode | release-1.4 |
 | deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release-1.4 (sign-off bench, twelve runs) |
 | event stall while depositing | 0 | `event_stall_cycles` 0 | release-1.4 (bench workload) |
@@ -45,8 +57,8 @@ corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertainty.
 | power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.85 mW with each SRAM's access energy counted from the runs (backprojection 143.15, convolution 62.64, deposition 49.34, shift 77.46, idle 15.03 mW); partition at most 36.03 mW (own power script). Against the layout of release 1.3: BIST -13.5%, deposition -31.5%, idle -62.9% | release-1.4 |
 | static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.548% (VDD), partition 0.049% (VDD), 0.597% together, 0.746% at 1.25 times the power; backprojection (sign-off, whose power weighs the SRAM enables by their duties): top 0.399% (VDD), partition 0.046%, 0.445% together (own targets script); fill floats and carries no current | release-1.4 |
 | clock-tree skew | port registers within 500 ps of the mean | top 0.220 ns (`clk`, slow); partition 0.374 ns (`clk`, slow); both pass sign-off's clocks check | release-1.4 |
-| routing, antennas | clean | partition and top: routing and antenna pass; every partition-edge pin has a diode of its own (614 of 614); the stricter antenna probe marks 7 gates, six SRAM inputs and one top input, worst ratio 217.7 (limit 200; none over 220) | release-1.4; strict probe rebuild-7 |
-| fill, DRC, LVS | clean | Activ and metal fill at both levels; DRC (590 rules in the release, every density rule at the top; the kit's 862 rules, its extra rules included, in the seventh rebuild on the same GDS content) and LVS pass at both | release-1.4, rebuild-7 |
+| routing, antennas | clean | release 1.4: routing and antenna pass at both levels; every partition-edge pin has a diode of its own (614 of 614); the stricter antenna probe marks an SRAM input of the partition at 217.7 to 222 (limit 200). Eighth rebuild: sign-off's routing and antenna checks pass at both levels; every pin of every hardened block has a diode of its own (1,392 in the partition, 1,686 at the top); the stricter probe marks no gate in the partition and two at the top at 279.1 and 315.5 (see Open) | release-1.4, strict probe rebuild-7; rebuild-8 |
+| fill, DRC, LVS | clean | release 1.4: Activ and metal fill at both levels; sign-off's DRC (590 rules in the release, every density rule at the top; the kit's 862 rules in the seventh rebuild on the same GDS content) and LVS pass at both, but the kit's rules on areas cut out of the top mark fill shapes over 5 um wide, under 1 um wide and under 0.42 um apart along the partitions' west and east edges (design review RL-2). Eighth rebuild: the partition's DRC passes the kit's 862 rules and its LVS passes; at the top LVS passes, every table of the main and extra rules ended with 0 markers and the density rules were not judged (run stopped); the kit's main and extra rules in strips cut out along every partition edge mark no filler rule away from the cuts | release-1.4, rebuild-7; rebuild-8 |
 | scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release-1.4 |
 | memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release-1.4 |
 | spare cells | a group within 100 um of every logic cell | partition 40,669 cells, farthest 96.8 um; top 27,668 cells, farthest 90.5 um, 9 spares in use by the ECO (own targets script) | release-1.4 |
@@ -110,13 +122,25 @@ Closed:
   cells and antenna repair, an ECO stage after routing at each level (`make dep_partition-eco`,
   `make chofu_dep-eco`) and a metal-only spare-cell ECO stage on the top's routed database
   (`make chofu_dep-eco-spare`), which picks its own pairs.
-- Partition-edge antenna diodes. The partition's abstract carries no antenna values, so the top places a diode
-  beside each partition input and beside each gate that a partition output drives. A repair buffer of the
-  top's ECO could take a net's diodes to its own output and leave its input, driven by the partition, without
-  one: in the sixth rebuild 11 partition-edge pins had no diode of their own, among them the repair buffer
-  `fanout12258` alone on `u_part3/psum_valid`. Since commit 726797a the ECO gives each such pin a diode after
-  its last repair and stops if one is left without; `make chofu_dep-edge-diodes` lists such pins in any top
-  database and reads none in the final top of the edge-diodes run and of the release build.
+- Antenna diodes at every hardened block (since commit ad0c280; design review SB-1 and RL-1). Neither the
+  partition's abstract nor the SRAM views carry antenna values, so both levels place a diode beside each input
+  pin of every hardened block (the SRAMs, and at the top the partitions) and beside each gate that a block output
+  drives, before global routing (`flow/common/block_diodes.tcl`). A repair buffer of an ECO can take a net's
+  diodes to its own output and leave the block's side without one (in the sixth rebuild 11 partition-edge pins,
+  among them `fanout12258` alone on `u_part3/psum_valid`), so each level's ECO gives every such pin a diode of its
+  own after its last repair and stops if one is left without, and the spare-cell ECO stops if a swap leaves one.
+  `make dep_partition-block-diodes` and `make chofu_dep-block-diodes` list such pins in any database; both
+  final databases of the eighth rebuild read none (1,392 pins in the partition, 1,686 at the top).
+- No top fill over a partition's own (since commit d3ada9e; design review RL-2). The top's density fill saw a
+  partition only through its abstract, whose obstructions start 4.175 um inside its west and east edges, and
+  filled those strips over and beside the partition's fill. The top now takes out each of its fill shapes on
+  Metal1 to TopMetal1 within 1 um of a partition's outline (`flow/common/fill_trim.tcl`; 7,494 shapes in the
+  eighth rebuild); TopMetal2, which the partitions leave to the top, keeps its fill.
+- Two probes beside sign-off, each with tests in `make scripts-test`: `scripts/strict_antenna.py` (the kit's
+  antenna deck with a diode counted only from the layer that joins it; fails over 220) and
+  `scripts/drc_windows.py` (the kit's main and extra rules in 30 um strips cut out along every partition edge of
+  the top's GDS; a marker counts where its rule's reach lies inside the strips). Neither is part of
+  `make signoff`, and sign-off's antenna and DRC checks stay the judges.
 - Release 1.0: one whole `make signoff RECORD=1 RELEASE=1` run of commit f4881f3 from a clean clone with an
   empty `build/`, both levels `SIGNOFF PASS` with `--release`, every own script passing and the hand-off views
   built (runs/release_1_0.rst). It repeated the sixth rebuild's partition and the edge-diodes run's top to the
@@ -184,10 +208,27 @@ Open:
   netlists but which is not proved; 109 changes partition 2's `psum_valid` in every pass after the first, and
   the own lockstep check catches it on a scratch build, but sign-off's check, which sees only the top's ports,
   cannot. Top 103 and partition 5, 21 and 91 are proved.
-- The stricter antenna probe marks seven gates with cumulative ratios of 200.05 to 217.74 against the rule's
-  200 (none over 220; runs/strict_antenna_gates.rst): six SRAM inputs whose only diffusion, the driver's drain,
-  joins above a long Metal2 or Metal3 approach (four inside the partition, so in each copy), and the hold buffer
-  on the top input `evt_tdata[36]`, whose net has no diffusion. No diode was added for them.
+- **The eighth rebuild (runs/make_signoff_8.rst) is not signed off.** `signoff/pending` lists its misses:
+  - Partition, electrical: six SRAM inputs over the kit's 0.5952 ns slew limit at slow in func, shift and bist,
+    worst bank 2 `A_BIST_DIN[60]` and `[61]` at 0.6886 ns. A repeater of the ECO's last repair (`wire9933`,
+    `sg13g2_buf_1`) drives them from 240 um, and the diodes that the ECO then gave the pins were legalized 20 and
+    55 um away. The ECO adds these diodes after its last repair and times the SRAM pins on a global-route
+    estimate, which read at least 0.24 ns under the extraction. A spare-cell ECO in place on the partition left
+    the swapped nets open at the SRAM pins, for a cause not found, and was taken out of the flow.
+  - Top, hold: -0.0137 ns at fast on one endpoint (`u_evt_dispatch.send_data[5]` to
+    `g_link[0].u_sender.port_data_q[5]/D`) in func, shift and bist; the spare-cell ECO's buffer took it from
+    -0.052 ns, not far enough.
+  - Top, DRC density rules: not judged; the run was stopped before its density deck ended. Every table of the
+    main and extra rules had ended with 0 markers.
+  - The project's scripts after the top's sign-off run (power of every mode, drop, flat timing, lockstep, feed
+    currents, targets) and the hand-off views were not run on this build.
+- The stricter antenna probe (`scripts/strict_antenna.py`) marks no gate in the eighth rebuild's partition GDS
+  (release 1.4: 217.74 in the seventh rebuild's probe, 222 in a later reading of the same layout), and two at
+  the top, over the 220 that may stand: the scan flops `g_link[2].u_link.reg_rdata[29]` (315.51 from Metal2) and
+  `g_link[0].u_link.reg_rdata[27]` (279.12), whose D pins the partitions' `cfg_rdata` outputs drive. Each has
+  its diode, placed at the flop's lower right corner and so 15 um from the D pin, and the diode joins the long
+  Metal2 run from the partition pin only on a higher metal. Sign-off's antenna check passes both. Top inputs
+  that drive a gate directly still carry no diode (the seventh rebuild's probe: `evt_tdata[36]` at 200.05).
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels).
 
 ## Building and testing
@@ -207,8 +248,8 @@ endpoints, constraints matching nothing, macro legality, supply connections) and
 (commit 60c3d1c), 14 min on eight (commit f4881f3), 19 min on six beside a running build (commit b804d8b),
 25 min on three beside a release build (commit 72ce1e5), 27 min on four beside one (commit fbcf51b),
 18 min on eight beside one (commit 428b1b6), 32 min on three beside the top's sign-off run (commit a0a7189),
-19 min on eight alone (commit 958e5dc) and 15 min on eight alone (commits fbb7929 and 8090ee2), each from a
-clean clone in CI's bare environment.
+19 min on eight alone (commit 958e5dc), 15 min on eight alone (commits fbb7929 and 8090ee2) and 25 min on four
+beside the eighth rebuild (commit b592f99), each from a clean clone in CI's bare environment.
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
