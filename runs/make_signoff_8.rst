@@ -113,7 +113,7 @@ Stages
        gate-level power runs beside it
      - b592f99
      - 17:30:46
-     - stopped at DRC_STOP_TIME with its density rules running; every other check had ended (section Top)
+     - stopped at 18:50 with its density rules running; every other check had ended (section Top)
 
 A CI run of commit b592f99 (``.ci/run`` in a clean clone, four cores, a lower priority) and the two probes on
 the final GDS files ran beside the build, each of the probes with a higher out-of-memory score.
@@ -248,8 +248,8 @@ Sign-off of variant ``spare`` (``build/make_signoff/top_signoff.log``):
 Its DRC had written the report databases of every table of the kit's main rules and of its extra rules, split
 in six parts (``front``, ``back``, ``wells``, ``extra0`` to ``extra5``), each with 0 markers, on the whole top GDS
 with the partitions; the extra rules' log reads ``Number of DRC errors for maximum rule set: 0``. The density
-deck, which began at 18:14, had reached ``M1Fil.k`` at 18:39 and had not ended when the run was stopped at
-DRC_STOP_TIME to close the session, so the density rules of this layout are not judged and the run wrote no
+deck, which began at 18:14, had reached ``M2Fil.h`` (the fourth of its fifteen filler-coverage steps) at 18:49 and had not ended when the run was stopped at
+18:50 to close the session, so the density rules of this layout are not judged and the run wrote no
 verdict line and no ``report.json``.
 
 The one hold miss is the endpoint for which the spare-cell pick put ``spare_58_6`` (``sg13g2_buf_4``) in front of
