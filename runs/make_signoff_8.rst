@@ -248,7 +248,7 @@ Sign-off of variant ``spare`` (``build/make_signoff/top_signoff.log``):
 Its DRC had written the report databases of every table of the kit's main rules and of its extra rules, split
 in six parts (``front``, ``back``, ``wells``, ``extra0`` to ``extra5``), each with 0 markers, on the whole top GDS
 with the partitions; the extra rules' log reads ``Number of DRC errors for maximum rule set: 0``. The density
-deck, which began at 18:14, had reached ``M2Fil.h`` (the fourth of its fifteen filler-coverage steps) at 18:49 and had not ended when the run was stopped at
+deck, which began at 18:14, had reached ``M2Fil.h`` at 18:49 and had not ended when the run was stopped at
 18:50 to close the session, so the density rules of this layout are not judged and the run wrote no
 verdict line and no ``report.json``.
 
