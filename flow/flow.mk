@@ -172,6 +172,8 @@ ECO_SPARE_SLEW ?= 0.55
 # setup slack, and cell outputs within ECO_SPARE_CAP_MARGIN percent of their capacitance limit, also get a spare
 # (see eco_spare_pick.tcl).
 ECO_SPARE_HOLD ?= 0.01
+# A pin gets one spare in a chain for each ECO_SPARE_HOLD_STEP ns of hold that it lacks (three at most).
+ECO_SPARE_HOLD_STEP ?= 0.03
 ECO_SPARE_SETUP_ROOM ?= 1.0
 ECO_SPARE_CAP_MARGIN ?= 2
 spare_picks = $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(ECO_BASE)/eco_spare_picks.txt
@@ -179,7 +181,7 @@ spare_picks = $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(ECO_BASE)/eco_spare_picks.t
 define level_eco_spare
 .PHONY: $(1)-eco-spare $(1)-spare-pick
 $(1)-spare-pick:
-	ECO_SPARE_SLEW=$$(ECO_SPARE_SLEW) ECO_SPARE_HOLD=$$(ECO_SPARE_HOLD) ECO_SPARE_SETUP_ROOM=$$(ECO_SPARE_SETUP_ROOM) \
+	ECO_SPARE_SLEW=$$(ECO_SPARE_SLEW) ECO_SPARE_HOLD=$$(ECO_SPARE_HOLD) ECO_SPARE_HOLD_STEP=$$(ECO_SPARE_HOLD_STEP) ECO_SPARE_SETUP_ROOM=$$(ECO_SPARE_SETUP_ROOM) \
 	  ECO_SPARE_CAP_MARGIN=$$(ECO_SPARE_CAP_MARGIN) ECO_SPARE_PICKS=$$(call spare_picks,$(1)).tmp \
 	  $$(call orfs,$(1)) FLOW_VARIANT=$$(ECO_BASE) CORNERS="slow fast" \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco_spare_pick.tcl RUN_LOG_NAME_STEM=5_5_spare_pick

@@ -237,8 +237,7 @@ proc stronger_master {name} {
 }
 
 set ::pin_buffers 0
-proc repair_macro_pins {allow_buffers} {
-  set macro_slew 0.5
+proc repair_macro_pins {allow_buffers macro_slew} {
   set slow_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } { continue }
@@ -254,9 +253,11 @@ proc repair_macro_pins {allow_buffers} {
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
     set cell [get_cells -of_objects $driver]
     set master [stronger_master [get_property $cell ref_name]]
-    if { $master ne "" } {
+    while { $master ne "" } {
       replace_cell $cell $master
       puts "Upsized [get_full_name $cell] to $master for [get_full_name $pin]"
+      if { [get_property $pin slew_max] <= $macro_slew } { break }
+      set master [stronger_master $master]
     }
     if { $allow_buffers && [get_property $pin slew_max] > $macro_slew } {
       # insert_buffer crashed here in the top's hierarchy (a signal 11 while naming the cell), so the buffer is
@@ -326,18 +327,22 @@ proc buffer_macro_outputs {} {
   puts "SRAM output buffers: $buffered"
 }
 
-proc repair_eco {setup_margin allow_buffers} {
+# MACRO_SLEW is the slew (ns) that SRAM inputs are repaired to, against sign-off's 0.5952 ns: 0.5 on the
+# extraction, and 0.35 on the global-route estimate, which read low. In the eighth rebuild's partition
+# g_bank[2] A_BIST_DIN[60] and [61], driven by a buf_1 240 um away, passed 0.5 on the estimate, and the ECO's
+# extraction after detailed routing read 0.69 ns (sign-off 0.6886 ns).
+proc repair_eco {setup_margin allow_buffers macro_slew} {
   set_max_fanout 8 [current_design]
   if { $allow_buffers } {
     buffer_macro_outputs
   }
   repair_design -slew_margin 15 -cap_margin 10 -verbose
-  repair_macro_pins $allow_buffers
+  repair_macro_pins $allow_buffers $macro_slew
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.06 -setup_margin 0.05 -verbose
 }
 
-repair_eco 0.1 1
+repair_eco 0.1 1 0.5
 report_eco repaired
 if { [info exists ::env(ECO_SPARE_TCL)] } {
   source $::env(ECO_SPARE_TCL)
@@ -377,16 +382,18 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_eco routed
-repair_eco 0.15 0
+repair_eco 0.15 0 0.35
 global_route -start_incremental
 # BLOCK-PIN DIODES AFTER THE LAST REPAIR
 # Where ECO_EDGE_DIODES_TCL is set (both levels, flow/common/block_diodes.tcl), the repairs above are the last that
-# add gates, so every hardened-block pin that they left without a diode gets one here, and detailed placement below
-# legalizes it.
+# add gates, so every hardened-block pin that they left without a diode gets one here. Each gate's diode that lies
+# more than 2 um from its spot against the gate's edge nearer to the guarded pin moves there first, and new ones go
+# there too (block_diode_gate_spot). Detailed placement below legalizes them.
 if { [info exists ::env(ECO_EDGE_DIODES_TCL)] } {
   source $::env(ECO_EDGE_DIODES_TCL)
+  puts "Gate diodes moved to their pins: [block_diode_to_pins 2]"
   block_diode_report "Block-pin diodes after the last repair"
-  puts "Block-pin diodes added: [block_diode_repair]"
+  puts "Block-pin diodes added: [block_diode_repair pin]"
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt

@@ -8,8 +8,9 @@
 # read 0.62 ns on the image buffer's A_DIN[48], where sign-off read 0.6159 ns.
 # Two more kinds of pin get a spare in front of their driver, where ECO_SPARE_HOLD and ECO_SPARE_CAP_MARGIN are set:
 #   - a register data pin whose hold slack at any loaded corner is under ECO_SPARE_HOLD (ns), when every load of
-#     the driver's net has ECO_SPARE_SETUP_ROOM (ns) of setup slack or more, since the spare and its detour delay
-#     them all; the spare closest to the way from the driver to the pin is taken;
+#     the driver's net has ECO_SPARE_SETUP_ROOM (ns) of setup slack or more, since the spares and their detour
+#     delay them all; the spare closest to the way from the driver to the pin is taken, and a chain of them where
+#     the pin lacks more than ECO_SPARE_HOLD_STEP (ns);
 #   - a cell output within ECO_SPARE_CAP_MARGIN percent of its capacitance limit at any loaded corner, or over it,
 #     whose paths have ECO_SPARE_SETUP_ROOM ns of setup slack; it then drives only the spare, and the spare closest
 #     to the driver is taken.
@@ -56,13 +57,13 @@ foreach inst [$block getInsts] {
 }
 puts "free spare buffers: [llength $free]"
 
-# The free spare buffer, stronger than the driver, that adds the least wire to the way from the driver to the
-# target; a driver is given one spare at most.
-proc pick_spare {driver target_at reason} {
+# The free spare buffer, stronger than the driver (of any strength where ANY_DRIVE is 1), that adds the least wire
+# to the way from the driver to the target; a driver is given one spare at most. Returns the spare, or "".
+proc pick_spare {driver target_at reason {any_drive 0}} {
   upvar 1 free free used used picks picks dbu dbu
   if { [lsearch -exact -index 0 $picks [$driver getName]] >= 0 } {
     puts "$reason: its driver [$driver getName] has its spare already"
-    return
+    return ""
   }
   set driver_at [center [$driver getBBox]]
   set direct [distance $driver_at $target_at]
@@ -70,7 +71,9 @@ proc pick_spare {driver target_at reason} {
   set best_cost 0
   foreach spare $free {
     if { [lsearch -exact $used [$spare getName]] >= 0 } { continue }
-    if { [drive_of [[$spare getMaster] getName]] <= [drive_of [[$driver getMaster] getName]] } { continue }
+    if { !$any_drive && [drive_of [[$spare getMaster] getName]] <= [drive_of [[$driver getMaster] getName]] } {
+      continue
+    }
     set spare_at [center [$spare getBBox]]
     set cost [expr { [distance $driver_at $spare_at] + [distance $spare_at $target_at] - $direct }]
     if { $best eq "" || $cost < $best_cost } {
@@ -80,7 +83,7 @@ proc pick_spare {driver target_at reason} {
   }
   if { $best eq "" } {
     puts "WARNING: $reason: no free spare buffer is stronger than [$driver getName]"
-    return
+    return ""
   }
   lappend used [$best getName]
   lappend picks [list [$driver getName] [$best getName]]
@@ -88,6 +91,7 @@ proc pick_spare {driver target_at reason} {
     $reason [$driver getName] [[$driver getMaster] getName] [$best getName] \
     [[$best getMaster] getName] [expr { double($best_cost) / $dbu }] \
     [expr { double([distance $driver_at [center [$best getBBox]]]) / $dbu }]]
+  return $best
 }
 
 set picks {}
@@ -120,6 +124,7 @@ puts "SRAM inputs over $limit ns: $slow_pins"
 if { [info exists ::env(ECO_SPARE_HOLD)] && $::env(ECO_SPARE_HOLD) ne "" } {
   set hold_limit $::env(ECO_SPARE_HOLD)
   set setup_room $::env(ECO_SPARE_SETUP_ROOM)
+  set hold_step $::env(ECO_SPARE_HOLD_STEP)
   set hold_pins 0
   foreach pin [all_registers -data_pins] {
     set slack [get_property $pin slack_min]
@@ -142,7 +147,16 @@ if { [info exists ::env(ECO_SPARE_HOLD)] && $::env(ECO_SPARE_HOLD) ne "" } {
     if { $short } { continue }
     set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
     set iterm [sta::sta_to_db_pin $pin]
-    pick_spare $driver [center [$iterm getBBox]] "[get_full_name $pin] (hold slack $slack ns)"
+    # One spare in the eighth rebuild's top added 0.038 ns at the fast corner (-0.052 to -0.0137 ns at
+    # g_link[0].u_sender.port_data_q[5]/D), short of the miss: a pin gets a chain of spares, one for each
+    # ECO_SPARE_HOLD_STEP ns that it lacks, three at most, each spare after the first taking the one before as its
+    # driver.
+    set chain [expr { min(3, int(ceil(($hold_limit - $slack) / $hold_step))) }]
+    set reason "[get_full_name $pin] (hold slack $slack ns, $chain spares)"
+    set spare [pick_spare $driver [center [$iterm getBBox]] $reason]
+    for { set k 1 } { $k < $chain && $spare ne "" } { incr k } {
+      set spare [pick_spare $spare [center [$iterm getBBox]] "$reason, spare [expr { $k + 1 }]" 1]
+    }
   }
   puts "register data pins under $hold_limit ns of hold slack: $hold_pins"
 }
