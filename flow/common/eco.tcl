@@ -252,11 +252,11 @@ proc repair_macro_pins {allow_buffers macro_slew} {
   foreach {pin iterm} $slow_pins {
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
     set cell [get_cells -of_objects $driver]
+    # A driver of several slow pins is upsized only as far as the pin at hand still needs.
     set master [stronger_master [get_property $cell ref_name]]
-    while { $master ne "" } {
+    while { $master ne "" && [get_property $pin slew_max] > $macro_slew } {
       replace_cell $cell $master
       puts "Upsized [get_full_name $cell] to $master for [get_full_name $pin]"
-      if { [get_property $pin slew_max] <= $macro_slew } { break }
       set master [stronger_master $master]
     }
     if { $allow_buffers && [get_property $pin slew_max] > $macro_slew } {
@@ -328,9 +328,11 @@ proc buffer_macro_outputs {} {
 }
 
 # MACRO_SLEW is the slew (ns) that SRAM inputs are repaired to, against sign-off's 0.5952 ns: 0.5 on the
-# extraction, and 0.35 on the global-route estimate, which read low. In the eighth rebuild's partition
-# g_bank[2] A_BIST_DIN[60] and [61], driven by a buf_1 240 um away, passed 0.5 on the estimate, and the ECO's
-# extraction after detailed routing read 0.69 ns (sign-off 0.6886 ns).
+# extraction, and 0.3 on the global-route estimate, which leaves out the coupling to neighbouring wires. In the
+# eighth rebuild's partition g_bank[2] A_BIST_DIN[60] and [61], driven by a buf_1 240 um away, read 0.377 ns on a
+# fresh global route of the final database and 0.69 ns in the ECO's extraction after detailed routing (sign-off
+# 0.6886 ns): of the net's 66.3 fF, 50 fF were coupling, 31 fF of it to two wires running beside it. A_DIN[10]
+# read 0.354 and 0.60 ns.
 proc repair_eco {setup_margin allow_buffers macro_slew} {
   set_max_fanout 8 [current_design]
   if { $allow_buffers } {
@@ -382,7 +384,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_eco routed
-repair_eco 0.15 0 0.35
+repair_eco 0.15 0 0.3
 global_route -start_incremental
 # BLOCK-PIN DIODES AFTER THE LAST REPAIR
 # Where ECO_EDGE_DIODES_TCL is set (both levels, flow/common/block_diodes.tcl), the repairs above are the last that
