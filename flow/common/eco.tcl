@@ -236,6 +236,40 @@ proc stronger_master {name} {
   return ""
 }
 
+# An SRAM input whose driver stands REACH um or more away gets a driver of strength 4 at least, whatever the
+# estimate reads: the global-route estimate leaves out the coupling to neighbouring wires, which on such a long net
+# can be most of its load (see repair_eco).
+proc strengthen_far_drivers {reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr { $reach_um * [$block getDbUnitsPerMicron] }]
+  set strengthened 0
+  foreach inst [$block getInsts] {
+    if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } { continue }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+      if { $driver eq "" } { continue }
+      set cell [get_cells -of_objects $driver]
+      set box [[sta::sta_to_db_inst $cell] getBBox]
+      set pin_box [$iterm getBBox]
+      set distance [expr { abs(([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2)
+                           + abs(([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2) }]
+      if { $distance < $reach } { continue }
+      set master [get_property $cell ref_name]
+      while { [regexp {_([0-9]+)$} $master -> drive] && $drive < 4 } {
+        set master [stronger_master $master]
+        if { $master eq "" } { break }
+        replace_cell $cell $master
+        incr strengthened
+        puts [format "Upsized %s to %s for %s, %.0f um away" [get_full_name $cell] $master [get_full_name $pin] \
+          [expr { $distance / double([$block getDbUnitsPerMicron]) }]]
+      }
+    }
+  }
+  puts "Drivers of far SRAM inputs upsized: $strengthened steps"
+}
+
 set ::pin_buffers 0
 proc repair_macro_pins {allow_buffers macro_slew} {
   set slow_pins {}
@@ -332,13 +366,15 @@ proc buffer_macro_outputs {} {
 # eighth rebuild's partition g_bank[2] A_BIST_DIN[60] and [61], driven by a buf_1 240 um away, read 0.377 ns on a
 # fresh global route of the final database and 0.69 ns in the ECO's extraction after detailed routing (sign-off
 # 0.6886 ns): of the net's 66.3 fF, 50 fF were coupling, 31 fF of it to two wires running beside it. A_DIN[10]
-# read 0.354 and 0.60 ns.
+# read 0.354 and 0.60 ns. At 0.3 ns the ECO still left wire9933 as it was, so every SRAM input whose driver
+# stands 100 um or more away also gets a driver of strength 4 at least (strengthen_far_drivers).
 proc repair_eco {setup_margin allow_buffers macro_slew} {
   set_max_fanout 8 [current_design]
   if { $allow_buffers } {
     buffer_macro_outputs
   }
   repair_design -slew_margin 15 -cap_margin 10 -verbose
+  strengthen_far_drivers 100
   repair_macro_pins $allow_buffers $macro_slew
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.06 -setup_margin 0.05 -verbose
