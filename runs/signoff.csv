@@ -28,15 +28,15 @@ dep_partition,bench_deposit_rate_pct,99.99
 dep_partition,bench_deposit_rate_random_pct,100.01
 dep_partition,bench_event_stall_cycles,0
 dep_partition,bench_frame_cycles,24643
-dep_partition,cell_area_um2,520836
+dep_partition,cell_area_um2,522926
 dep_partition,core_area_um2,1.88538e+06
 dep_partition,die_area_um2,1.90886e+06
 dep_partition,excepted_endpoints,0
 dep_partition,exceptions,3
-dep_partition,hold_slack_ns,0.003513
+dep_partition,hold_slack_ns,0.001983
 dep_partition,period_ns,10
-dep_partition,power_mw,30.6931
-dep_partition,setup_slack_ns,0.079123
+dep_partition,power_mw,30.7049
+dep_partition,setup_slack_ns,0.087713
 dep_partition,synth_cells,36795
 dep_partition,timed_endpoints,20250
-dep_partition,wire_length_um,1.57754e+06
+dep_partition,wire_length_um,1.57895e+06
