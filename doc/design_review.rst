@@ -674,7 +674,9 @@ A reading of the GDS of both levels as built from commit 1acb504 (release
 1.4's layout), with the kit's full rule set in areas cut out of the top and
 with a stricter antenna count, found two faults that sign-off does not show: its DRC leaves the kit's extra rules out on a design of this
 size, and its antenna check reads the kit's deck, which gives a gate the
-diode limit wherever a diode lies on its net. Both were fixed in the flow.
+diode limit wherever a diode lies on its net. Both were fixed in the flow
+(RL-1, RL-2). The eighth and ninth rebuilds of that flow found two more
+(RL-3, fixed; RL-4, open).
 
 .. list-table::
    :header-rows: 1
@@ -705,9 +707,11 @@ diode limit wherever a diode lies on its net. Both were fixed in the flow.
      - Run record Eighth rebuild: the stricter probe
        (``scripts/strict_antenna.py``) marks no gate in the partition's final
        GDS, and at the top two scan flops' D pins on partition outputs
-       (279.12 and 315.51), whose diodes stand 15 um from the pin (open).
-       The diodes that the partition's ECO added after its last repair left
-       six SRAM inputs too slow for sign-off's electrical check (open).
+       (279.12 and 315.51), whose diodes stood 15 um from the pin. Since
+       commit 0194706 each level's ECO moves a gate's diode against the
+       gate's edge nearer to the pin; run record Ninth rebuild: the probe
+       marks no gate in the partition and neither D pin at the top, but
+       one buffer input beside a partition input pin (RL-4, open).
    * - RL-2
      - serious
      - The top's GDS broke the kit's Metal1 to Metal5 filler rules (width
@@ -723,7 +727,40 @@ diode limit wherever a diode lies on its net. Both were fixed in the flow.
      - Run record Eighth rebuild: the kit's main and extra rules in 30 um
        strips along every partition edge of the top's final GDS
        (``scripts/drc_windows.py``) mark no filler rule away from the
-       cuts; the trim took out 7,494 fill shapes.
+       cuts; the trim took out 7,494 fill shapes. Run record Ninth
+       rebuild: the same strips of its top GDS mark no filler
+       rule away from the cuts either, and its sign-off DRC passes every
+       density rule.
+   * - RL-3
+     - serious
+     - The eighth rebuild's partition ended SIGNOFF FAIL on six SRAM inputs
+       over their 0.5952 ns slew limit (worst bank 2 ``A_BIST_DIN[60]`` and
+       ``[61]`` at 0.6886 ns). The ECO repairs the SRAM inputs on its
+       global-route estimate after routing every net again, and the estimate
+       leaves out the coupling to neighbouring wires: that net's
+       ``sg13g2_buf_1``, 243 um away, read 0.377 ns on a fresh global route
+       and 0.69 ns in the extraction, where about 50 of the net's 66.3 fF
+       were coupling.
+     - Each repair of the ECO gives every SRAM input whose driver stands
+       100 um or more away a driver of strength 4 at least, and on the
+       global-route estimate repairs the SRAM inputs to 0.3 ns
+       (``flow/common/eco.tcl``, commits edef84c and f707ddb).
+     - Run record Ninth rebuild: the partition ends SIGNOFF PASS; its worst
+       SRAM input slew is 0.5349 ns.
+   * - RL-4
+     - serious
+     - A gate on a net that also reaches a hardened block's input has no
+       diode of its own: the block input's diode stands by the block pin,
+       and the router's antenna check counts it for the whole net. In the
+       ninth rebuild's top the stricter probe reads 395.82 from Metal2 on
+       the input of ``max_cap11807`` (``sg13g2_buf_1``), 14 um from the diode
+       of ``u_part3/bist_addr[2]`` on the same net. 404 of the 431 gates on
+       such nets at the top, and 61 of 93 in the partition, stand more than
+       10 um from every diode on their net.
+     - Not fixed. The fix that follows is a diode beside each gate of such a
+       net too, as for the gates that a block output drives.
+     - Run record Ninth rebuild, section The stricter antenna probe on the
+       top. Sign-off's antenna check passes the net.
 
 Status
 ======

@@ -475,7 +475,11 @@ section Cause). Before global routing each level therefore places an
 ``sg13g2_antennanp`` diode beside each input pin of its hardened blocks (the
 four SRAMs in a partition; the four partitions and four SRAMs at the top),
 and one beside each gate that a block output drives
-(``flow/common/block_diodes.tcl``). A later repair can put a buffer on such a
+(``flow/common/block_diodes.tcl``). Each level's ECO, which routes every
+signal net again, moves each gate's diode against the gate's edge nearer to
+the guarded pin: a median 5.7 um from the pin in the partition and 4.7 um at
+the top in the ninth rebuild (run record Ninth rebuild), against 17.3 and
+15.4 um at the gate's corner. A later repair can put a buffer on such a
 net and leave the side that the block drives without a diode. Each level's
 ECO therefore gives every block pin its own diode after its last repair, and
 the ECO and the spare-cell ECO stop if a pin is left without one.

@@ -600,6 +600,26 @@ produce the figure.
      - 0 (main and extra rules); density not ended
      - -
      - :doc:`make_signoff_8`
+   * - rebuild-9
+     - dep_partition
+     - the eighth rebuild's build from the ECO on (commit f707ddb): far SRAM inputs' drivers at strength 4, gate diodes beside their pins; SIGNOFF PASS, 29 checks (DRC 862 rules), worst SRAM input slew 0.5349 ns; the stricter antenna probe marks no gate
+     - +0.088
+     - 0
+     - +0.0020 (fast)
+     - 0
+     - 0 (sign-off drc, 862 rules)
+     - 522,930
+     - :doc:`make_signoff_9`
+   * - rebuild-9
+     - chofu_dep
+     - variant ``spare`` on the partition of this build: three capacitance spares, two antenna rounds; SIGNOFF PASS, 30 checks (DRC 862 rules and density), mutants 30 of 30 and 16 of 20; the DRC strips along the partitions' edges mark no filler rule; the stricter antenna probe marks one buffer input (395.82, design review RL-4)
+     - +0.662 (sign-off)
+     - 0
+     - +0.0107 (sign-off)
+     - 0
+     - 0 (sign-off drc, 862 rules, every density rule)
+     - -
+     - :doc:`make_signoff_9`
 
 Records without a layout run: :doc:`own_checks_faults` (each own check on a bad input), :doc:`handoff_axil_arcs`
 (the top's Liberty views at the AXI4-Lite port, written again from the release 1.2 database),

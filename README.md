@@ -9,7 +9,7 @@ OpenROAD-flow-scripts and our own Tcl hooks, as a top level (`chofu_dep`) and fo
 
 ![the top in release 1.4: the four partitions as abstracts, the SRAMs and logic in the spine](runs/img/chofu_dep_release_1_4_final.png)
 
-The last state **signed off at both levels** is **release 1.4**, commit 8600514 (runs/release_1_4.rst), whose
+The last release is **release 1.4**, commit 8600514 (runs/release_1_4.rst), signed off at both levels, whose
 figures this README gives unless a row names another run. A reading of its GDS of both levels, built again
 from commit 1acb504, found two faults that sign-off does not show (design review RL-1 and RL-2; that GDS was not
 measured again here): an SRAM input of the
@@ -17,13 +17,16 @@ partition reads an antenna ratio of 222 against 200 when a diode counts only fro
 the top's fill breaks the kit's Metal1 to Metal5 filler rules along the partitions' west and east edges. The flow
 on main mends both: a diode beside every pin of every hardened block at both levels
 (`flow/common/block_diodes.tcl`), and no top fill on the layers that a partition fills itself within 1 um of its
-outline (`flow/common/fill_trim.tcl`). **The eighth rebuild of that flow (runs/make_signoff_8.rst) is not signed
-off**: the partition ends SIGNOFF FAIL on six SRAM inputs over their slew limit (worst 0.6886 ns against
-0.5952 ns), which `signoff/pending` lists; the top's sign-off run (variant `spare`) misses
-hold by 0.0137 ns at one endpoint, also in `signoff/pending`, passes every other check that ended, and was
-stopped before its density rules ended. In that build the kit's full rule set in strips cut out along every
-partition edge marks no filler rule, and the stricter antenna count marks no gate in the partition and two flops'
-D pins at the top (see Open).
+outline (`flow/common/fill_trim.tcl`). **The ninth rebuild of that flow (runs/make_signoff_9.rst, flow of
+commit f707ddb) is signed off at both levels**: `dep_partition` ends `SIGNOFF PASS` with 29 checks and
+`chofu_dep` (variant `spare`) with 30, with the kit's 862 DRC rules at both and every density rule at the top, and
+`signoff/pending` is empty. It is not a release run. It also mends the eighth rebuild's misses
+(runs/make_signoff_8.rst): its ECOs now give every SRAM input whose driver stands 100 um or more away a driver of
+strength 4 at least (the partition's worst SRAM input slew is 0.5349 ns against 0.5952 ns; design review RL-3),
+move each gate's diode beside the pin it guards, and the spare-cell pick chains spares on a pin short of hold.
+In that build the kit's full rule set in strips cut out along every partition edge marks no filler rule away
+from the cuts, and the stricter antenna count marks no gate in the partition and one buffer input at the top, at
+395.82 from Metal2, on a net that reaches a partition input (design review RL-4; see Open).
 
 One uninterrupted `make signoff RECORD=1 RELEASE=1` built release 1.4 from a clean clone with an empty `build/`
 in 3 h 12 min: `dep_partition` ended `SIGNOFF PASS` with 30 checks and `chofu_dep` with 31, both with the release
@@ -44,8 +47,8 @@ corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.097 ns, hold +0.031 ns, every mode and corner; eighth rebuild: setup +0.079 ns, hold +0.0035 ns | release-1.4; rebuild-8 |
-| core clock, top | 100 MHz | setup +0.565 ns, hold +0.015 ns, every mode and corner; flat timing across both levels: setup +0.565 ns, hold +0.004 ns (fast), every mode | release-1.4 |
+| core clock, partition | 100 MHz, no negative slack at sign-off | setup +0.097 ns, hold +0.031 ns, every mode and corner; ninth rebuild: setup +0.088 ns, hold +0.002 ns, every mode and corner | release-1.4; rebuild-9 |
+| core clock, top | 100 MHz | setup +0.565 ns, hold +0.015 ns, every mode and corner; flat timing across both levels: setup +0.565 ns, hold +0.004 ns (fast), every mode; ninth rebuild (variant `spare`): sign-off setup +0.662 ns, hold +0.0107 ns, every mode and corner, but flat timing misses hold by 0.010 ns at one endpoint (fast; see Open) | release-1.4; rebuild-9 |
 | deposition rate | one event per cycle, no partition over half | `deposit_rate_pct` 99.99; grouped runs of 16: 100.01 | release-1.4 (sign-off bench, twelve runs) |
 | event stall while depositing | 0 | `event_stall_cycles` 0 | release-1.4 (bench workload) |
 | frame pass | within 36,000 cycles | `frame_cycles` 24,643 | release-1.4 (bench workload) |
@@ -54,11 +57,11 @@ corner is 1.08 V, 125 C, with 5% OCV and 0.3 ns setup uncertainty.
 | partition utilization | 56% | 55.54% at the floorplan (460,792 um2 of cells after scan in the outline fixed at RTL freeze); the own targets script reads it to the nearest whole percent and passes it | release-1.4 (own targets script) |
 | partition outline and aspect | die at most 1,908,865 um2, at most 1.6:1 | 1618.56 x 1179.36 um (1,908,864.92 um2), 1.372:1; sign-off goals pass | release-1.4 |
 | channel between partitions | at most 40 um | 39.84 um | release-1.4 (own targets script) |
-| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.85 mW with each SRAM's access energy counted from the runs (backprojection 143.15, convolution 62.64, deposition 49.34, shift 77.46, idle 15.03 mW); partition at most 36.03 mW (own power script). Against the layout of release 1.3: BIST -13.5%, deposition -31.5%, idle -62.9% | release-1.4 |
-| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.548% (VDD), partition 0.049% (VDD), 0.597% together, 0.746% at 1.25 times the power; backprojection (sign-off, whose power weighs the SRAM enables by their duties): top 0.399% (VDD), partition 0.046%, 0.445% together (own targets script); fill floats and carries no current | release-1.4 |
-| clock-tree skew | port registers within 500 ps of the mean | top 0.220 ns (`clk`, slow); partition 0.374 ns (`clk`, slow); both pass sign-off's clocks check | release-1.4 |
-| routing, antennas | clean | release 1.4: routing and antenna pass at both levels; every partition-edge pin has a diode of its own (614 of 614); the stricter antenna probe marks an SRAM input of the partition at 217.7 to 222 (limit 200). Eighth rebuild: sign-off's routing and antenna checks pass at both levels; every pin of every hardened block has a diode of its own (1,392 in the partition, 1,686 at the top); the stricter probe marks no gate in the partition and two at the top at 279.1 and 315.5 (see Open) | release-1.4, strict probe rebuild-7; rebuild-8 |
-| fill, DRC, LVS | clean | release 1.4: Activ and metal fill at both levels; sign-off's DRC (590 rules in the release, every density rule at the top; the kit's 862 rules in the seventh rebuild on the same GDS content) and LVS pass at both, but the kit's rules on areas cut out of the top mark fill shapes over 5 um wide, under 1 um wide and under 0.42 um apart along the partitions' west and east edges (design review RL-2). Eighth rebuild: the partition's DRC passes the kit's 862 rules and its LVS passes; at the top LVS passes, every table of the main and extra rules ended with 0 markers and the density rules were not judged (run stopped); the kit's main and extra rules in strips cut out along every partition edge mark no filler rule away from the cuts | release-1.4, rebuild-7; rebuild-8 |
+| power, every mode | the grid carries 1.25 times the power of the mode that draws the most | BIST draws the most, 173.85 mW with each SRAM's access energy counted from the runs (backprojection 143.15, convolution 62.64, deposition 49.34, shift 77.46, idle 15.03 mW); partition at most 36.03 mW (own power script). Against the layout of release 1.3: BIST -13.5%, deposition -31.5%, idle -62.9%. Ninth rebuild: BIST 174.57 mW | release-1.4; rebuild-9 |
+| static IR drop | 2% at 1.25 times the worst mode's power, shared: chip's grid up to the feeds 0.75%, top 1.0%, partition 0.25% (0.6%, 0.8% and 0.2% at the measured power) | BIST (own analysis): top 0.548% (VDD), partition 0.049% (VDD), 0.597% together, 0.746% at 1.25 times the power; backprojection (sign-off, whose power weighs the SRAM enables by their duties): top 0.399% (VDD), partition 0.046%, 0.445% together (own targets script); fill floats and carries no current. Ninth rebuild, BIST: 0.561% (VDD) together, 0.701% at 1.25 times the power | release-1.4; rebuild-9 |
+| clock-tree skew | port registers within 500 ps of the mean | top 0.220 ns (`clk`, slow); partition 0.374 ns (`clk`, slow); both pass sign-off's clocks check; ninth rebuild: top 0.402 ns, partition 0.372 ns | release-1.4; rebuild-9 |
+| routing, antennas | clean | release 1.4: routing and antenna pass at both levels; every partition-edge pin has a diode of its own (614 of 614); the stricter antenna probe marks an SRAM input of the partition at 217.7 to 222 (limit 200). Ninth rebuild: sign-off's routing and antenna checks pass at both levels; every pin of every hardened block has a diode of its own (1,392 in the partition, 1,686 at the top); the stricter probe marks no gate in the partition and one buffer input at the top at 395.82 (design review RL-4, see Open; the eighth rebuild's two flop D pins at 279.1 and 315.5 are no longer marked) | release-1.4, strict probe rebuild-7; rebuild-9 |
+| fill, DRC, LVS | clean | release 1.4: Activ and metal fill at both levels; sign-off's DRC (590 rules in the release, every density rule at the top; the kit's 862 rules in the seventh rebuild on the same GDS content) and LVS pass at both, but the kit's rules on areas cut out of the top mark fill shapes over 5 um wide, under 1 um wide and under 0.42 um apart along the partitions' west and east edges (design review RL-2). Ninth rebuild: the partition's DRC passes the kit's 862 rules and its LVS passes; at the top its DRC passes the kit's 862 rules and every density rule, and its LVS passes; the kit's main and extra rules in strips cut out along every partition edge mark no filler rule away from the cuts | release-1.4, rebuild-7; rebuild-9 |
 | scan | every chain shifts on the final netlists | all 20 chains pass (own script, 56 checks) | release-1.4 |
 | memory BIST | March C- of all 20 SRAMs at once | passes on the final netlists (7 checks) | release-1.4 |
 | spare cells | a group within 100 um of every logic cell | partition 40,669 cells, farthest 96.8 um; top 27,668 cells, farthest 90.5 um, 9 spares in use by the ECO (own targets script) | release-1.4 |
@@ -130,12 +133,22 @@ Closed:
   among them `fanout12258` alone on `u_part3/psum_valid`), so each level's ECO gives every such pin a diode of its
   own after its last repair and stops if one is left without, and the spare-cell ECO stops if a swap leaves one.
   `make dep_partition-block-diodes` and `make chofu_dep-block-diodes` list such pins in any database; both
-  final databases of the eighth rebuild read none (1,392 pins in the partition, 1,686 at the top).
+  final databases of the ninth rebuild read none (1,392 pins in the partition, 1,686 at the top). Since commit
+  0194706 the ECO moves each gate's diode against the gate's edge nearer to the guarded pin (a median 5.7 um
+  from it in the ninth rebuild's partition and 4.7 um at the top, against 17.3 and 15.4 um before).
 - No top fill over a partition's own (since commit d3ada9e; design review RL-2). The top's density fill saw a
   partition only through its abstract, whose obstructions start 4.175 um inside its west and east edges, and
   filled those strips over and beside the partition's fill. The top now takes out each of its fill shapes on
   Metal1 to TopMetal1 within 1 um of a partition's outline (`flow/common/fill_trim.tcl`; 7,494 shapes in the
-  eighth rebuild); TopMetal2, which the partitions leave to the top, keeps its fill.
+  eighth and ninth rebuilds); TopMetal2, which the partitions leave to the top, keeps its fill.
+- Ninth rebuild (runs/make_signoff_9.rst), on the eighth rebuild's routed databases from the ECOs on: both
+  levels `SIGNOFF PASS` (29 and 30 checks; DRC with the kit's 862 rules at both, every density rule at the top),
+  `signoff/pending` empty, `runs/signoff.csv` holding its figures. It mends the eighth rebuild's misses: each
+  level's ECO gives every SRAM input whose driver stands 100 um or more away a driver of strength 4 at least, since
+  the global-route estimate leaves out the coupling that made six partition SRAM inputs slow (design review RL-3;
+  the worst is now 0.5349 ns against 0.5952 ns), and the top's one hold miss is gone (+0.0107 ns). The spare-cell
+  pick now chains up to three spares on a pin short of hold, one for each 0.03 ns it lacks; no pin needed it in
+  this build. Every own script passed on it but flat timing (see Open), and `make handoff` wrote 13 views a level.
 - Two probes beside sign-off, each with tests in `make scripts-test`: `scripts/strict_antenna.py` (the kit's
   antenna deck with a diode counted only from the layer that joins it; fails over 220) and
   `scripts/drc_windows.py` (the kit's main and extra rules in 30 um strips cut out along every partition edge of
@@ -208,27 +221,24 @@ Open:
   netlists but which is not proved; 109 changes partition 2's `psum_valid` in every pass after the first, and
   the own lockstep check catches it on a scratch build, but sign-off's check, which sees only the top's ports,
   cannot. Top 103 and partition 5, 21 and 91 are proved.
-- **The eighth rebuild (runs/make_signoff_8.rst) is not signed off.** `signoff/pending` lists its misses:
-  - Partition, electrical: six SRAM inputs over the kit's 0.5952 ns slew limit at slow in func, shift and bist,
-    worst bank 2 `A_BIST_DIN[60]` and `[61]` at 0.6886 ns. A repeater of the ECO's last repair (`wire9933`,
-    `sg13g2_buf_1`) drives them from 240 um, and the diodes that the ECO then gave the pins were legalized 20 and
-    55 um away. The ECO adds these diodes after its last repair and times the SRAM pins on a global-route
-    estimate, which read at least 0.24 ns under the extraction. A spare-cell ECO in place on the partition left
-    the swapped nets open at the SRAM pins, for a cause not found, and was taken out of the flow.
-  - Top, hold: -0.0137 ns at fast on one endpoint (`u_evt_dispatch.send_data[5]` to
-    `g_link[0].u_sender.port_data_q[5]/D`) in func, shift and bist; the spare-cell ECO's buffer took it from
-    -0.052 ns, not far enough.
-  - Top, DRC density rules: not judged; the run was stopped before its density deck ended. Every table of the
-    main and extra rules had ended with 0 markers.
-  - The project's scripts after the top's sign-off run (power of every mode, drop, flat timing, lockstep, feed
-    currents, targets) and the hand-off views were not run on this build.
-- The stricter antenna probe (`scripts/strict_antenna.py`) marks no gate in the eighth rebuild's partition GDS
-  (release 1.4: 217.74 in the seventh rebuild's probe, 222 in a later reading of the same layout), and two at
-  the top, over the 220 that may stand: the scan flops `g_link[2].u_link.reg_rdata[29]` (315.51 from Metal2) and
-  `g_link[0].u_link.reg_rdata[27]` (279.12), whose D pins the partitions' `cfg_rdata` outputs drive. Each has
-  its diode, placed at the flop's lower right corner and so 15 um from the D pin, and the diode joins the long
-  Metal2 run from the partition pin only on a higher metal. Sign-off's antenna check passes both. Top inputs
-  that drive a gate directly still carry no diode (the seventh rebuild's probe: `evt_tdata[36]` at 200.05).
+- The ninth rebuild (runs/make_signoff_9.rst) is signed off at both levels but is not a release: its route stages
+  are the eighth rebuild's, and `make signoff RELEASE=1` from an empty build has not been run on the flow of
+  commit f707ddb.
+- **The project's flat timing of both levels misses hold in the ninth rebuild** (`make signoff-flat-sta`, FAIL):
+  -0.010 ns at the fast corner in func, shift and bist at one endpoint, `g_link[0].u_link.psum_spine_q[19]` to
+  `g_link[0].u_link.sum_data[19]/D`, the top's own registers, where sign-off, which times the top on the
+  partitions' Liberty views, reads +0.0107 ns. Flat timing read it 0.021 ns worse; in release 1.4 flat timing's
+  worst hold read 0.011 ns under sign-off's (+0.004 against +0.015). The spare-cell pick gives a spare only under 0.01 ns in the ECO's last
+  extraction, which read +0.0107 ns here. Setup and every slow-corner hold item of flat timing pass (setup
+  +0.657 ns). Not mended in this build.
+- The stricter antenna probe (`scripts/strict_antenna.py`) marks no gate in the ninth rebuild's partition GDS
+  (release 1.4: 217.74 in the seventh rebuild's probe, 222 in a later reading of the same layout), and at the top
+  the input of the buffer `max_cap11807` at 395.82 from Metal2, over the 220 that may stand (design review RL-4).
+  Its net reaches the partition input `u_part3/bist_addr[2]`, whose diode stands 14 um away and joins the net only
+  on a higher metal; the diode step guards a block's inputs and the gates that a block output drives, but not the
+  other gates on a net that reaches a block input, and 404 of the 431 such gates at the top stand more than 10 um
+  from every diode on their net. Sign-off's antenna check passes the net. Top inputs that drive a gate directly
+  still carry no diode (the seventh rebuild's probe: `evt_tdata[36]` at 200.05).
 - Not run: the flow's own `make lvs`, which fails as installed (sign-off's lvs check passed at both levels).
 
 ## Building and testing
@@ -249,8 +259,8 @@ endpoints, constraints matching nothing, macro legality, supply connections) and
 25 min on three beside a release build (commit 72ce1e5), 27 min on four beside one (commit fbcf51b),
 18 min on eight beside one (commit 428b1b6), 32 min on three beside the top's sign-off run (commit a0a7189),
 19 min on eight alone (commit 958e5dc), 15 min on eight alone (commits fbb7929 and 8090ee2), 25 min on four
-beside the eighth rebuild (commit b592f99) and 19 min on eight alone (commit 7b2d2c5), each from a clean clone in
-CI's bare environment.
+beside the eighth rebuild (commit b592f99), 19 min on eight alone (commit 7b2d2c5) and 23 min on four beside the
+ninth rebuild's top sign-off run (commit 8830ce6), each from a clean clone in CI's bare environment.
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
