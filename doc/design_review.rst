@@ -739,7 +739,7 @@ diode limit wherever a diode lies on its net. Both were fixed in the flow
        global-route estimate after routing every net again, and the estimate
        leaves out the coupling to neighbouring wires: that net's
        ``sg13g2_buf_1``, 243 um away, read 0.377 ns on a fresh global route
-       and 0.69 ns in the extraction, where about 50 of the net's 66.3 fF
+       and 0.69 ns in the extraction, where 45 of the net's 66.3 fF
        were coupling.
      - Each repair of the ECO gives every SRAM input whose driver stands
        100 um or more away a driver of strength 4 at least, and on the

@@ -48,7 +48,7 @@ A global route of the eighth rebuild's final partition database made afresh, wit
 -global_routing``, read 0.377 ns on bank 2 ``A_BIST_DIN[60]`` and ``[61]``, 0.557 ns on ``[56]`` to ``[58]`` and
 0.354 ns on ``A_DIN[10]``; the ECO's extraction after detailed routing read 0.69, 0.65 and 0.60 ns. In that
 extraction the net of ``[60]`` and ``[61]`` (driven by ``wire9933``, ``sg13g2_buf_1``, 243 um away) carries
-66.3 fF, of which about 50 fF is coupling to neighbouring wires, 31 fF of it to two wires that run beside it;
+66.3 fF, of which 45.2 fF is coupling to neighbouring wires, 31 fF of it to two wires that run beside it;
 the estimate leaves coupling out. Two starts of the partition's ECO were stopped in detailed routing once their
 logs showed ``wire9933`` left as it was: with 0.35 ns on the estimate (commit 0194706), and with 0.3 ns
 (commit edef84c). The third start (commit f707ddb) upsized it to ``sg13g2_buf_4`` in the ECO's first repair, as
@@ -119,7 +119,9 @@ Stages
      - 00:20:45
      - 2 min 4 s, 13 views a level
 
-The two probes ran beside the sign-off runs, each with a higher out-of-memory score.
+The two probes ran beside the sign-off runs, each with a higher out-of-memory score. After the build a comment
+of ``flow/common/eco.tcl`` was corrected (the coupling on the net of ``A_BIST_DIN[60]``, 45 fF, not 50); no code
+of the flow changed after commit f707ddb.
 
 Partition
 =========

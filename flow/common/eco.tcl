@@ -365,7 +365,7 @@ proc buffer_macro_outputs {} {
 # extraction, and 0.3 on the global-route estimate, which leaves out the coupling to neighbouring wires. In the
 # eighth rebuild's partition g_bank[2] A_BIST_DIN[60] and [61], driven by a buf_1 240 um away, read 0.377 ns on a
 # fresh global route of the final database and 0.69 ns in the ECO's extraction after detailed routing (sign-off
-# 0.6886 ns): of the net's 66.3 fF, 50 fF were coupling, 31 fF of it to two wires running beside it. A_DIN[10]
+# 0.6886 ns): of the net's 66.3 fF, 45 fF were coupling, 31 fF of it to two wires running beside it. A_DIN[10]
 # read 0.354 and 0.60 ns. At 0.3 ns the ECO still left wire9933 as it was, so every SRAM input whose driver
 # stands 100 um or more away also gets a driver of strength 4 at least (strengthen_far_drivers).
 proc repair_eco {setup_margin allow_buffers macro_slew} {
