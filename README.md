@@ -259,8 +259,8 @@ endpoints, constraints matching nothing, macro legality, supply connections) and
 25 min on three beside a release build (commit 72ce1e5), 27 min on four beside one (commit fbcf51b),
 18 min on eight beside one (commit 428b1b6), 32 min on three beside the top's sign-off run (commit a0a7189),
 19 min on eight alone (commit 958e5dc), 15 min on eight alone (commits fbb7929 and 8090ee2), 25 min on four
-beside the eighth rebuild (commit b592f99), 19 min on eight alone (commit 7b2d2c5) and 23 min on four beside the
-ninth rebuild's top sign-off run (commit 8830ce6), each from a clean clone in CI's bare environment.
+beside the eighth rebuild (commit b592f99), 19 min on eight alone (commit 7b2d2c5), 23 min on four beside the
+ninth rebuild's top sign-off run (commit 8830ce6) and 19 min on eight alone (commit ea10172), each from a clean clone in CI's bare environment.
 
 `make signoff` rebuilds every level to GDS from an empty `build/`, ECOs included, runs the whole sign-off of
 both levels into `build/signoff/` and the project's own scripts (`scripts/signoff/`), and ends with the hand-off
